@@ -1,0 +1,20 @@
+// ============================================================================
+// slss_clock_gate.sv
+// Latch-based clock gate with test enable
+// ============================================================================
+
+module slss_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
