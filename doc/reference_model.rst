@@ -8,9 +8,9 @@ Reference model
 The reference model is a Python 3 program (numpy only) that follows the receive path of
 Tektite-SLSS at the widths of the RTL. It generates the two SystemVerilog packages that hold
 the S-PSS references and the decimator taps, writes the waveform files of the testbench, and
-measures detection performance. The decimator, derotator, lane samples, correlator lanes and
-peak detector are bit-true. The S-SSS detector is bit-true to the arithmetic given in
-section 8, and ranking and tracking are modelled in floating point.
+measures detection performance. The decimator, derotator, lane samples, correlator lanes,
+peak detector and S-SSS detector are bit-true, and ranking and tracking are modelled in
+floating point. Where the RTL differs from the model, section 11 says so.
 
 The model is run with one of three commands, listed in the table below.
 
@@ -23,8 +23,9 @@ Command                                          Result
 ================================================ ============================================
 
 The ``figures`` command fails when a generated package differs from what the model would write
-now, or when the FFT form of the lanes differs from their integer arithmetic. It takes about
-70 s with seed 1.
+now, when the FFT form of the lanes differs from their integer arithmetic, or when the
+decimator breaks its rules for the start-of-subframe flag (section 3.2). It takes about 60 s
+with seed 1.
 
 2. Waveforms and mapping
 ========================
@@ -36,11 +37,24 @@ section 8.4.3.1.
 
 S-SSB subcarrier 65 is placed at 0 Hz. The S-PSS and S-SSS then span -63 to +63 subcarriers
 (+-1.89 MHz) symmetrically, and the Nyquist bin of the 3.84 Msps stream is empty in those
-symbols. The PSBCH spans -65 to +66 subcarriers, and after decimation its subcarriers 0, 130
-and 131 fold onto 128, 2 and 3, while subcarrier 129 falls on the Nyquist bin. The S-PSS and
-S-SSS symbols carry nothing on these subcarriers, so they never fold onto themselves. The
-decimator passband is symmetric about 0 Hz, so the transceiver must be tuned to subcarrier
-65. A tuning error of one subcarrier pushes an outermost subcarrier onto the band edge, and
+symbols. The PSBCH spans -65 to +66 subcarriers, and the 128 bins of the decimated stream
+hold only 128 of its 132 subcarriers. Four pairs of PSBCH subcarriers therefore share a bin,
+as given in the table below with the gain of the decimator chain at each subcarrier.
+
+============== ========================== ========================
+Bin            Subcarrier, gain           Folded subcarrier, gain
+============== ========================== ========================
++63            128, -5.1 dB               0, -7.1 dB
++-64 (Nyquist) 129, -6.1 dB               1, -6.1 dB
+-63            2, -5.1 dB                 130, -7.1 dB
+-62            3, -4.3 dB                 131, -8.3 dB
+============== ========================== ========================
+
+Each pair is 128 subcarriers apart. Subcarriers 1 and 129 lie at -1.92 and +1.92 MHz, which
+are the same frequency at 3.84 Msps, so neither of them can be told from the other. The S-PSS
+and S-SSS symbols carry nothing on subcarriers 0, 1 and 129 to 131, so they never fold onto
+themselves. The decimator passband is symmetric about 0 Hz, so the transceiver must be tuned
+to subcarrier 65. A tuning error of one subcarrier pushes an outermost subcarrier onto the band edge, and
 the derotator step that then moves subcarrier 65 back to 0 Hz is 131,072 for each
 subcarrier of 30 kHz.
 
@@ -64,6 +78,9 @@ with its own reference gives a normalized metric (section 7) of 0.725 to 0.750.
 
 3. Decimator
 ============
+
+3.1 Stages
+----------
 
 Each antenna has three half-band stages from 30.72 to 3.84 Msps. The taps are least-squares
 designs with a scale of 2^15 = 1.0. Every stage sums to exactly 32,768, and the zero taps stay
@@ -90,20 +107,43 @@ odd (1, 3, 5 and so on), and stages 2 and 3 keep their input samples 0, 2, 4 and
 counted from the first one after the flag. Decimated sample d (0 for the first after the
 flag) is produced when input 8d + 1 arrives and is centred on input 8d - 56. The chain delay
 is therefore exactly 7 decimated samples, and an S-PSS useful part that starts 148 samples
-after a slot boundary on the flag is seen at dec_index 155. The filter history is cleared
-only by reset.
+after a slot boundary on the flag is seen at dec_index 155.
 
 The passband of the chain is flat to 0.1 dB up to 1.5 MHz (subcarrier 50). It is 1.8 dB down
 at 1.74 MHz (subcarrier 58) and 5.1 dB down at 1.89 MHz (subcarrier 63), the outermost
 subcarrier of the S-PSS and S-SSS.
 
+3.2 Start-of-subframe flag
+--------------------------
+
+After a reset the decimator drops its input until the first start-of-subframe flag, and the
+flagged sample becomes input 0 of an empty chain. The running phase is counted in inputs from
+that flag. A receive reset has the same effect, because it flushes the chain and the
+decimator then waits for the next flag. The model function is ``slss_filters.decimate_stream``.
+
+A later flag that falls a multiple of 8 inputs after the start of the running phase only
+restarts the index. The output completed by the input after the flag takes index 0, and the
+history is kept. A flag off that phase flushes the chain. Every output completed fewer than
+15 inputs before the flag is lost, which is one output when the flag lies 8k + 1 inputs after
+the start of the running phase and two outputs otherwise. The chain then starts again from empty history at the
+flag, as after a reset, and the running phase is counted from it. Between flags the index
+wraps from 3,839 to 0.
+
+The chain takes 40 core cycles from the input that completes an output to the output itself,
+which is 16 inputs at the nominal 2.5 cycles an input. An output completed exactly 16 inputs
+before an off-phase flag is therefore on the boundary. The model keeps it, but the RTL can
+lose it when the inputs leave the FIFO unevenly, so a testbench must accept either.
+
 4. Derotator
 ============
 
-The derotator turns each decimated sample by -2 pi phase / 2^24. The phase of sample index i
-is (i x step) mod 2^24, so the accumulator restarts at index 0. The step is
-round(f / 3.84 MHz x 2^24) for a correction of f Hz (0.229 Hz per step), and a positive step
-removes a positive offset.
+The derotator turns each decimated sample by -2 pi phase / 2^24. The step is taken from
+DEROT_FREQ_A or DEROT_FREQ_B when a sample of index 0 arrives, and the phase restarts at 0
+there. Each later sample advances the phase by that step, so the phase of index i is
+(i x step) mod 2^24, and a write to the register takes effect at the next index 0. Before the
+first index 0 after reset the step is 0. The step is round(f / 3.84 MHz x 2^24) for a
+correction of f Hz (0.229 Hz per step), and a positive step removes a positive offset. The
+model function ``slss_receiver.derotate`` takes the register value as each sample arrives.
 
 The top 12 bits of the phase address a table of C = round(32767 cos(2 pi k / 4096)) and
 S = round(32767 sin(2 pi k / 4096)). The outputs are
@@ -191,29 +231,46 @@ value of THRESHOLD is 32 (rho >= 0.125), for the reasons in section 10.
 8. S-SSS detector
 =================
 
-The S-SSS detector takes the 128 samples of each present antenna from the ring that start 274
-samples after the first S-PSS sample, which is the useful part of symbol 3. The arithmetic
-is given in the table below.
+The S-SSS detector transforms the useful part of symbol 3, which starts 274 samples after the
+first S-PSS sample, on both antennas. The ring delivers two consecutive samples of each
+antenna a cycle from an even ring position, so the window starts at the even position at or
+before first + 274, one sample inside the cyclic prefix when that sum is odd. An absent
+antenna contributes zero samples. The arithmetic is given in the table below, where n is the
+sequence element (0 to 126) on subcarrier n - 63 from 0 Hz and sat(x, m) clamps x to -m
+and +m.
 
-============================ ================================================================
-Step                         Arithmetic
-============================ ================================================================
-Twiddles                     W(n,t) = round(2047 exp(-j 2 pi (n - 63) t / 128)), 12 bits
-DFT                          Y(n) = sum over t of x(t) W(n,t), n = 0 to 126, full precision
-Bin reduction                Yr = sat12(Y >>> (WINDOW_SHIFT + 9)), floor, per component
-Differential bins            z(k) = sum over antennas of Yr(k+1) conj(Yr(k)), k = 0 to 125
-Register file                sat12(z >>> 9), floor, 126 x 2 x 12 = 3,024 bits
-Candidate sum                S = sum over k of c(k) z(k), c(k) = d(k) d(k+1) of the candidate
-Metric                       abs(Re S) + abs(Im S), at most 516,096 (20 bits)
-Decision                     largest metric over the 336 N_ID,1, the lowest N_ID,1 on a tie
-============================ ================================================================
+==================== ==========================================================================
+Step                 Arithmetic
+==================== ==========================================================================
+Samples              x = sat(s >>> max(WINDOW_SHIFT - 2, 0), 31) for each component, 6 bits
+Twiddles             C = round(3 cos(2 pi p / 128)), S = round(3 sin(2 pi p / 128)),
+                     p = (n - 63) t mod 128, so each takes the values -3 to 3
+Bins                 Yre(n) = sat((sum over t of xI C + xQ S) >>> 3, 127),
+                     Yim(n) = sat((sum over t of xQ C - xI S) >>> 3, 127), 8 bits
+Differential bins    D(k) = sat((sum over antennas of Yre(k+1) Yre(k) + Yim(k+1) Yim(k)) >>> 7,
+                     127), k = 0 to 125, 8 bits
+Bin store            126 x 8 = 1,008 bits
+Candidate sum        S = sum over k of c(k) D(k), c(k) = d(k) d(k+1) of the candidate
+Decision             largest S over the 336 N_ID,1, the lower N_ID,1 on a tie
+Metric               max(0, S) of the chosen candidate, at most 16,002
+==================== ==========================================================================
 
-The differential bins remove the phase ramp that a timing error puts across the subcarriers,
-so the statistic needs no channel estimate from the S-PSS. The search takes
-336 x 126 = 42,336 signed additions of complex bins. Over the 661 detected slots of section 10
-the largest reduced bin was 829 and the largest differential bin 793, against a full scale
-of 2,047, which leaves room for an RMS up to the 4.2 lane steps that the WINDOW_SHIFT rule
-allows.
+Every shift is arithmetic and rounds down, and the saturation is symmetric, so -32 and -128
+never appear. The bin sums are exact, because each of the four products summed over the
+symbol is at most 11,904 in magnitude.
+
+Only the real part of each differential bin is kept. A timing error of t samples turns every
+differential bin by 2 pi t / 128, so the candidate sum of the transmitted identity stays close
+to the real axis, and the statistic needs neither a channel estimate nor the S-PSS timing.
+The imaginary part would only add noise to the decision.
+
+The bins of elements 63 + m and 63 - m use the same four real sums (xI C, xQ S, xQ C and
+xI S), so one pass over the symbol gives both. With two samples of both antennas a cycle the
+DFT takes 64 bin pairs x 64 sample pairs = 4,096 cycles.
+
+Over the detected slots of section 10, 2.2% of the bin components and 2.7% of the
+differential bins reached their limit of 127. The cost of the widths is shown in section 10
+against the same statistic in floating point (``slss_sss.detect_id_exact``).
 
 9. Sync-source ranking and tracking
 ===================================
@@ -250,25 +307,26 @@ is the angle of the frequency product of section 7, smoothed with a gain of 1/4.
 10. Figures
 ===========
 
-The figures below were made by ``python3 model/slss_model.py figures`` with seed 1 (about 70 s).
+The figures below were made by ``python3 model/slss_model.py figures`` with seed 1 (about 60 s).
 Each slot is a full S-SSB slot with random SL ID and PSBCH, a random delay of 0 to 7 samples
 at 30.72 Msps, and a frequency offset drawn uniformly within 1.5 kHz of the hypothesis
 centre. Both antennas get independent noise and phase. SNR is the ratio of signal to noise
 power within 3.84 MHz. The signal is 32 RMS at the 12-bit port, and WINDOW_SHIFT follows the
 rule of section 5. A detection counts when its sequence is right and its lag is within one of
 the true lag. The detection figures at THRESHOLD 32, with 200 slots at each SNR, are given in
-the table below. The S-SSS columns give wrong IDs among the detected slots.
+the table below. The S-SSS columns give wrong IDs among the detected slots, with the
+detector's arithmetic of section 8 and with the same statistic in floating point.
 
-======== ================= ================ ===================== ================= ==========
-SNR (dB) Pd, by Doppler    Pd, mean (%)     S-SSS errors,         S-SSS errors,     Freq error
-         cell (%)                           symbol 3              symbols 3 and 4   RMS (Hz)
-======== ================= ================ ===================== ================= ==========
--7.5     6, 16, 12, 10     11               18 of 22              2 of 22           496-1114
--6.0     44, 58, 50, 42    48.5             54 of 97              2 of 97           520-797
--4.5     72, 80, 86, 74    78               27 of 156             0 of 156          553-828
--3.0     88, 92, 96, 96    93               4 of 186              0 of 186          464-668
-0.0      100 in each       100              0 of 200              0 of 200          356-436
-======== ================= ================ ===================== ================= ==========
+======== ================= ============ ================= ================= ==========
+SNR (dB) Pd, by Doppler    Pd, mean (%) S-SSS errors,     S-SSS errors,     Freq error
+         cell (%)                       detector          floating point    RMS (Hz)
+======== ================= ============ ================= ================= ==========
+-7.5     6, 16, 12, 10     11           10 of 22          9 of 22           496-1114
+-6.0     44, 58, 50, 42    48.5         18 of 97          17 of 97          520-797
+-4.5     72, 80, 86, 74    78           1 of 156          0 of 156          553-828
+-3.0     88, 92, 96, 96    93           0 of 186          0 of 186          464-668
+0.0      100 in each       100          0 of 200          0 of 200          356-436
+======== ================= ============ ================= ================= ==========
 
 No detection was reported at a wrong lag or sequence in any of the 1,000 slots. The mean
 normalized metric of the detections is 0.28 at 0 dB and 0.15 at -6 dB. The same slots were
@@ -283,6 +341,23 @@ SNR (dB) T = 24   T = 28   T = 32   T = 64
 -3.0     100.0    97.5     93.0     7.5
 0.0      100.0    100.0    100.0    66.5
 ======== ======== ======== ======== ========
+
+Detected slots are biased towards favourable noise, so the S-SSS was also run at the true
+position of 200 further slots at each SNR, with the frequency offset drawn uniformly within
+6 kHz. The wrong IDs are given in the table below.
+
+======== ============ ================
+SNR (dB) Detector     Floating point
+======== ============ ================
+-9.0     140          142
+-7.5     100          96
+-6.0     44           36
+-4.5     2            2
+-3.0     0            0
+======== ============ ================
+
+At -6 dB the widths of the detector add 8 wrong IDs in 200, which is less than 0.5 dB of SNR
+at that slope. Elsewhere the two agree within the spread of the counts.
 
 False alarms were counted on 1.5 s of noise through the whole chain, over both sequences and
 all four hypotheses. Too few events occur above a THRESHOLD of 20 to count, so the table
@@ -309,16 +384,62 @@ The tracking run follows one peer at 0 dB that drifts by 0.28 lags an occasion (
 with a 3 kHz offset over 30 occasions. After occasion 10 the predicted position is within
 0.05 lag RMS (0.12 lag at most) of the true one, and the frequency estimate ends at 3,245 Hz.
 
-11. Limitations
+11. Agreement with the RTL
+==========================
+
+The model functions were compared with the RTL units in unit simulations under Verilator, with
+the results given in the table below.
+
+==================== ================================== ================================================
+RTL unit             Model function                     Result
+==================== ================================== ================================================
+slss_decimator       ``slss_filters.decimate_stream``   equal samples and indices in 24 runs of 6,000
+                                                        full-scale inputs, flags on and off the phase
+slss_derotator       ``slss_receiver.derotate``         equal for 6,000 full-scale samples, DEROT_FREQ
+                                                        changed every 997 samples
+slss_sss_detector    ``slss_sss.detect_id``             equal ID and metric in 42 runs (with and without
+                                                        noise, noise alone, saturated input, one
+                                                        antenna, all-zero input, WINDOW_SHIFT 0 to 11)
+slss_peak_detector   ``slss_receiver.detect``           differs, see below
+==================== ================================== ================================================
+
+In those runs the detector reported its result 7,151 cycles (93 µs) after it was armed, with
+the symbol already written. The sample window and the lanes have not been compared.
+
+The peak detector is not finished. Its threshold comparison is that of section 7
+(2 B >= THRESHOLD x E, with E of the lag being judged), but the rest of its rule differs from
+the model in the points given in the table below.
+
+==================== ========================================= ==========================================
+Item                 Model (section 7)                         slss_peak_detector as it stands
+==================== ========================================= ==========================================
+Local maximum        B(s,L) against B(s,L-1) and B(s,L+1),     the best hypothesis of lag L against the
+                     the best hypothesis of each lag           same hypothesis at L-1 and L+1
+Second symbol        P(s,D,L+137) of the first symbol's        a candidate of its own, with its own best
+                     hypothesis, exactly 137 lags later        hypothesis, 136 to 138 lags later
+Pair condition       P1 + P2 >= THRESHOLD x (E1 + E2)          none
+Metric               P1 + P2, 26 bits                          B of the second symbol, 25 bits
+Pending candidates   4 for each sequence, a new one dropped    8 for both sequences, the oldest
+                     when the queue is full                    overwritten
+Frequency product    sat16((sum of c2 conj(c1)) >>> 9)         6-bit mantissas with one shift for each
+                                                               lag and hypothesis, 14-bit sum
+First lag            a missing neighbour counts as -1          no candidate at the first lag after reset
+==================== ========================================= ==========================================
+
+Without the pair condition a pair passes when each symbol reaches half the threshold, which
+is half the model's requirement on the sum. The detection and false-alarm figures of
+section 10 therefore do not hold for the RTL as it stands.
+
+12. Limitations
 ===============
 
-The ranking, the tracking loops and the frequency angle are floating point. The figures use AWGN with a
-random phase for each antenna and no fading, one peer per slot, and no adjacent-channel
-signal. The false-alarm rates above a THRESHOLD of 20 are extrapolations.
+The ranking, the tracking loops and the frequency angle are floating point. The figures use
+AWGN with a random phase for each antenna and no fading, one peer per slot, and no
+adjacent-channel signal. The false-alarm rates above a THRESHOLD of 20 are extrapolations.
 
-With the first S-SSS symbol alone, the ID is wrong for about half of the S-SSB that are
-detected at -6 dB. Averaging symbols 3 and 4 before the DFT, the second turned back by the
-frequency product of section 7, removes almost all of these errors (2 of 97). The model turns
-the second symbol by a 16-bit unit phasor, rounds the product by 15 bits and averages the two
-symbols with rounding. The RTL does not have this step. It needs the second symbol's samples
-in every DFT pass or a buffer of one symbol for each antenna.
+The S-SSS detector uses symbol 3 alone, so near the detection threshold the ID is often wrong
+(22% of slots at -6 dB). Averaging symbols 3 and 4 would need the second symbol in every DFT
+pass or a buffer of one symbol for each antenna, and neither the RTL nor the model does it.
+
+The model does not count cycles. It takes stream position 0 as an even ring position, and the
+outputs lost at an off-phase flag follow the nominal input cadence (section 3.2).

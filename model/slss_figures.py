@@ -26,6 +26,8 @@ NOISE_CHUNKS = 15
 NOISE_CHUNK_SAMPLES = 8 * 384000
 FA_THRESHOLDS = (12, 16, 20, 24, 28, 32)
 OTHER_THRESHOLDS = (24, 28, 64)
+SSS_SNRS_DB = (-9.0, -7.5, -6.0, -4.5, -3.0)
+SSS_TRIALS = 200
 OCCASIONS = 30
 DRIFT_PER_OCCASION = 0.28
 
@@ -44,7 +46,8 @@ def receive(rng, wave, snr_db, antennas=2):
     for _ in range(antennas):
         phase = np.exp(2j * np.pi * rng.random())
         port = filters.port_samples(wave * phase + noise(rng, len(wave), noise_rms))
-        streams.append(receiver.derotate(filters.decimate(port), receiver.nco_step(0.0)))
+        values, indices, _ = filters.decimate_stream(port, [0])
+        streams.append(receiver.derotate(values, indices, receiver.nco_step(0.0)))
     return streams
 
 
@@ -78,6 +81,27 @@ def check_lanes(rng):
         for lag in (0, 17, 471):
             assert (c_i[lag], c_q[lag]) == receiver.lane_results_direct(lane_i, lane_q, reference, lag)
     print("check  FFT lane results equal the lane arithmetic")
+
+
+def check_flags():
+    rng = np.random.default_rng(SEED)
+    port = rng.integers(-2048, 2048, 2400) + 1j * rng.integers(-2048, 2048, 2400)
+    on_phase = 805
+    off_phase = on_phase + 403
+    values, indices, completed = filters.decimate_stream(port, [5, on_phase, off_phase])
+
+    # On the running phase only the index restarts
+    whole = filters.decimate(port[5:off_phase])
+    before = completed < off_phase
+    assert np.array_equal(values[before], whole[:np.count_nonzero(before)])
+    assert indices[np.flatnonzero(completed == on_phase + 1)[0]] == 0
+
+    # Off the phase the last two outputs are lost and the history restarts
+    assert np.count_nonzero(before) == len(whole) - 2
+    after = ~before
+    assert np.array_equal(values[after], filters.decimate(port[off_phase:]))
+    assert indices[after][0] == 0
+    print("check  start-of-subframe flags on and off the decimator phase")
 
 
 # ----------------------------------------------------------------------------
@@ -120,14 +144,14 @@ def width_table(rng):
 # ----------------------------------------------------------------------------
 def detection_table(rng):
     print(f"\nDetection, 2 antennas, AWGN, THRESHOLD {receiver.DEFAULT_THRESHOLD}, {TRIALS} slots a cell")
-    print(f"  {'SNR dB':>6} {'Doppler kHz':>11} {'Pd %':>6} {'SSS err':>8} {'2 symbols':>9} {'freq rms Hz':>11} {'rho':>6} {'spurious':>8}")
-    largest_bin = largest_product = 0
+    print(f"  {'SNR dB':>6} {'Doppler kHz':>11} {'Pd %':>6} {'SSS err':>8} {'exact':>9} {'freq rms Hz':>11} {'rho':>6} {'spurious':>8}")
+    largest_bin = largest_product = clipped_bins = clipped_products = measured = 0
     other_hits = {}
     for snr_db in SNRS_DB:
         for threshold in OTHER_THRESHOLDS:
             other_hits[snr_db, threshold] = 0
         for centre in sequences.DOPPLER_HZ:
-            hits = id_errors = pair_errors = spurious = 0
+            hits = id_errors = exact_errors = spurious = 0
             freq_errors = []
             rhos = []
             for _ in range(TRIALS):
@@ -156,19 +180,25 @@ def detection_table(rng):
                 freq_errors.append(receiver.pair_frequency_hz(best) - freq_hz)
                 found_id, _, _ = sss.detect_id(streams, best["lag"], best["seq"], shift)
                 id_errors += found_id != sl_id
-                found_id, _, _ = sss.detect_id(streams, best["lag"], best["seq"], shift, (best["freq_re"], best["freq_im"]))
-                pair_errors += found_id != sl_id
+                exact_errors += sss.detect_id_exact(streams, best["lag"], best["seq"]) != sl_id
 
-                start = best["lag"] + sss.SSS_OFFSET
-                windows = [s[start:start + sequences.LOW_FFT] for s in streams]
-                for window in windows:
-                    largest_bin = max(largest_bin, *(int(np.abs(v).max()) for v in sss.dft_bins(window, shift)))
-                largest_product = max(largest_product, *(int(np.abs(v).max()) for v in sss.differential_bins(windows, shift)))
+                symbol = sss.windows(streams, best["lag"])
+                for window in symbol:
+                    for part in sss.dft_bins(window, shift):
+                        largest_bin = max(largest_bin, int(np.abs(part).max()))
+                        clipped_bins += int(np.sum(np.abs(part) == sss.BIN_LIMIT))
+                products = sss.differential_bins(symbol, shift)
+                largest_product = max(largest_product, int(np.abs(products).max()))
+                clipped_products += int(np.sum(np.abs(products) == sss.DIFF_LIMIT))
+                measured += 1
             freq_rms = np.sqrt(np.mean(np.square(freq_errors))) if freq_errors else float("nan")
             rho = np.mean(rhos) if rhos else float("nan")
             print(f"  {snr_db:>6.1f} {centre / 1000:>+11.1f} {100.0 * hits / TRIALS:>6.1f} "
-                  f"{id_errors:>4d}/{hits:<3d} {pair_errors:>5d}/{hits:<3d} {freq_rms:>11.0f} {rho:>6.3f} {spurious:>8d}")
-    print(f"  largest S-SSS bin {largest_bin}, largest differential bin {largest_product} (full scale 2047)")
+                  f"{id_errors:>4d}/{hits:<3d} {exact_errors:>5d}/{hits:<3d} {freq_rms:>11.0f} {rho:>6.3f} {spurious:>8d}")
+    bins = 2 * 2 * sequences.SEQ_LENGTH * measured
+    print(f"  S-SSS bins: largest {largest_bin}, at the limit {100.0 * clipped_bins / bins:.2f} % "
+          f"(limit {sss.BIN_LIMIT}); differential bins: largest {largest_product}, at the limit "
+          f"{100.0 * clipped_products / (sss.PRODUCTS * measured):.2f} % (limit {sss.DIFF_LIMIT})")
     print("\nPd % over all Doppler cells at other thresholds, same slots")
     print(f"  {'SNR dB':>6} " + " ".join(f"{'T ' + str(threshold):>6}" for threshold in OTHER_THRESHOLDS))
     for snr_db in SNRS_DB:
@@ -186,7 +216,8 @@ def false_alarm_table(rng):
         streams = []
         for _ in range(2):
             port = filters.port_samples(noise(rng, NOISE_CHUNK_SAMPLES, NOISE_RMS))
-            streams.append(receiver.derotate(filters.decimate(port), 0))
+            values, indices, _ = filters.decimate_stream(port, [0])
+            streams.append(receiver.derotate(values, indices, 0))
         shift = receiver.window_shift_for(streams[0])
         for antennas in (2, 1):
             results, energy, present = receiver.bank(streams[:antennas], shift)
@@ -262,6 +293,25 @@ def tracking_table(rng, snr_db=0.0):
     return rms
 
 
+def sss_table(rng):
+    print(f"\nS-SSS identity at the true position, 2 antennas, AWGN, {SSS_TRIALS} slots each, wrong IDs")
+    print(f"  {'SNR dB':>6} {'detector':>9} {'exact':>6}")
+    truth = LEAD_LAGS + sequences.symbol_start(1, False) + sequences.LOW_CP + filters.CHAIN_DELAY
+    for snr_db in SSS_SNRS_DB:
+        errors = exact_errors = 0
+        for _ in range(SSS_TRIALS):
+            sl_id = int(rng.integers(0, 672))
+            freq_hz = rng.uniform(-6000.0, 6000.0)
+            delay = int(rng.integers(0, 8))
+            streams = receive(rng, slot_wave(rng, sl_id, freq_hz, delay), snr_db)
+            shift = receiver.window_shift_for(streams[0])
+            lag = truth + int(round(delay / 8.0))
+            found_id, _, _ = sss.detect_id(streams, lag, sl_id // 336, shift)
+            errors += found_id != sl_id
+            exact_errors += sss.detect_id_exact(streams, lag, sl_id // 336) != sl_id
+        print(f"  {snr_db:>6.1f} {errors:>9d} {exact_errors:>6d}")
+
+
 def ranking_table():
     print("\nSync-source levels (1 is preferred)")
     cases = (
@@ -285,10 +335,12 @@ def run(root):
     rng = np.random.default_rng(SEED)
     check_tables(root)
     check_lanes(rng)
+    check_flags()
     filter_table()
     width_table(rng)
     detection_table(rng)
     false_alarm_table(rng)
     tracking_table(rng)
     ranking_table()
+    sss_table(rng)
     print(f"\nseed {SEED}, {time.time() - start:.0f} s")

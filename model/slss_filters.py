@@ -24,6 +24,15 @@ STAGES = (
 # 7 decimated samples (56 input samples) instead of 7.125.
 STAGE_PHASE = (1, 0, 0)
 CHAIN_DELAY = 7
+DECIMATION = 8
+SUBFRAME_OUTPUTS = 3840
+
+# An output still inside the stages when a flush arrives is lost. The chain
+# takes 40 core cycles from its newest input to the output, which is 16
+# inputs at the nominal 2.5 cycles an input. An output completed exactly 16
+# inputs before the flag sits on that boundary and is kept here, although
+# arrival jitter can lose it in the RTL.
+FLUSH_INPUTS = 15
 
 
 def design_halfband(taps, stop_start, grid=4000):
@@ -101,6 +110,47 @@ def decimate(samples, coefs=None):
         i = fir_stage(i, coef, shift, phase)
         q = fir_stage(q, coef, shift, phase)
     return i + 1j * q
+
+
+def decimate_stream(samples, flags, coefs=None):
+    """Decimate a port stream whose start-of-subframe flags sit at input positions flags.
+
+    Input before the first flag is dropped. A flag a multiple of 8 inputs after
+    the start of the running phase only restarts the index. Any other flag
+    flushes the chain: the outputs completed fewer than FLUSH_INPUTS inputs
+    before it are lost, and the chain starts again from empty history at the
+    flag. Returns the decimated samples, their indices and the input position
+    that completes each of them.
+    """
+    flags = sorted(int(f) for f in flags if 0 <= f < len(samples))
+    if not flags:
+        return np.zeros(0, dtype=complex), np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64)
+
+    # Runs of the chain between flushes
+    runs = []
+    start = flags[0]
+    for flag in flags[1:]:
+        if (flag - start) % DECIMATION:
+            runs.append((start, flag, flag - FLUSH_INPUTS))
+            start = flag
+    runs.append((start, len(samples), len(samples)))
+
+    values = []
+    completed = []
+    for start, end, last_kept in runs:
+        out = decimate(samples[start:end], coefs)
+        position = start + DECIMATION * np.arange(len(out)) + 1
+        keep = position <= last_kept
+        values.append(out[keep])
+        completed.append(position[keep])
+    values = np.concatenate(values)
+    completed = np.concatenate(completed)
+
+    # Index 0 is the output completed by the input after a flag
+    order = np.arange(len(completed))
+    restart = np.where(np.isin(completed - 1, flags), order, 0)
+    indices = (order - np.maximum.accumulate(restart)) % SUBFRAME_OUTPUTS
+    return values, indices, completed
 
 
 def port_samples(x):

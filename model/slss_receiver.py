@@ -34,14 +34,21 @@ def nco_table():
     return cos, sin
 
 
-def derotate(samples, step, first_index=0):
-    """Rotate decimated samples by -2*pi*phase/2**24, phase = index * step.
+def derotate(samples, indices, freq):
+    """Rotate decimated samples by -2*pi*phase/2**24.
 
-    The phase accumulator restarts at index 0, so first_index is the index of
-    samples[0] within its subframe.
+    freq is DEROT_FREQ as each sample leaves the decimator, one value or one
+    per sample. The step is taken at index 0, where the phase restarts, and the
+    phase then advances by that step for each sample. Samples before the first
+    index 0 keep phase 0, as after reset.
     """
-    index = (np.arange(len(samples)) + first_index) % sequences.SUBFRAME_SAMPLES
-    phase = (index * (step & ((1 << NCO_W) - 1))) & ((1 << NCO_W) - 1)
+    mask = (1 << NCO_W) - 1
+    indices = np.asarray(indices)
+    freq = np.broadcast_to(np.asarray(freq, dtype=np.int64) & mask, indices.shape)
+    order = np.arange(len(indices))
+    last_zero = np.maximum.accumulate(np.where(indices == 0, order, -1))
+    step = np.where(last_zero >= 0, freq[np.maximum(last_zero, 0)], 0)
+    phase = ((order - last_zero) * step) & mask
     address = phase >> (NCO_W - NCO_TABLE_BITS)
     cos, sin = nco_table()
     c = cos[address]
