@@ -1,0 +1,253 @@
+..
+   ===========================================================================
+   design_review.rst
+   Design review findings and their coverage
+   ===========================================================================
+
+##########################
+Tektite-SLSS Design Review
+##########################
+
+1 Findings
+==========
+
+The plan was checked against the requirement before design work, by working
+concrete cases through it and recomputing its budgets. Findings R1 to R13
+came from that check and R14 onwards are later findings. Each row gives the
+failing case, its severity, the fix that the design now follows or the reason
+for none, and the test or run that covers it. A row is open until its test or
+run has passed.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Peer captures were tied to fixed-hypothesis lanes. With 64
+       out-of-coverage peers (IDs 336 to 671, all on S-PSS sequence 1), only
+       the 8 sequence-1 lanes could capture, so 8 peers were re-measured per
+       occasion. A sweep of 64 took 8 occasions (1.28 s), in which a peer at
+       500 km/h drifts 2.3 lags, outside the capture window of one lag.
+     - high
+     - A capture table of 2 x LANES entries, each reading its sequence's
+       lanes on both antennas at the expected lag and its neighbours. With
+       16 lanes, 32 peers are re-measured per occasion for any mix of
+       sequences.
+     - bench run ``test=peers32`` (32 peers due in one occasion, all on one
+       sequence)
+     - open
+   * - R2
+     - A silent receive port stalled the search. With RXCLK_B stopped, the
+       window waited 320 cycles for antenna B, A's FIFO overflowed and about
+       14 decimated A samples were lost, which left 143 lags untested and
+       slipped the index by 3.6 µs.
+     - high
+     - Decimators never stall. Each antenna has a 4-sample elastic buffer,
+       an antenna empty for 40 cycles is dropped at once, and a full FIFO
+       drops and flags. An antenna returns only at a start-of-subframe flag,
+       which restarts its decimator phase and index.
+     - bench run ``test=clockstop`` (RXCLK_B stops and restarts in
+       mid-traffic)
+     - open
+   * - R3
+     - Receive capture missed setup on scan flops. The setup side keeps
+       0.55 ns after uncertainty and sdfxtp needs 0.46 ns (sdfrtn 0.72 ns) at
+       the slow corner, so data matched to the clock tree missed by 0.03 to
+       0.47 ns with derate.
+     - high
+     - The capture clock arrives about 0.6 ns after the data at the slow
+       corner, with cells of the tree's kind on both paths. Capture registers
+       have no reset, and falling-edge capture uses rising-edge scan flops on
+       an inverted clock branch.
+     - sign-off check timing of the receive ports at both corners, and the
+       margin and skew report for each lane
+     - open
+   * - R4
+     - The duty-cycle term, applied as rise-to-fall uncertainty, landed on
+       the Q-lane port check and gave 1.2 - 0.65 - 1.63 - 0.72 = -1.80 ns at
+       the slow corner.
+     - high
+     - The 1.63 ns term is applied only to register-to-register half-cycle
+       paths, on the clock pins of the capturing registers, and not to port
+       paths.
+     - sign-off check timing of the receive ports in ``func`` at both
+       corners
+     - open
+   * - R5
+     - The lane's single-cycle path was about eleven levels (mux, XOR, six
+       carry-save levels and a 17-bit adder), 12.83 ns against 12.62 ns at the
+       slow corner, and 1.8 ns short with the reference select and the window
+       fanout in the path.
+     - high
+     - Each lane registers its antenna row and reference taps, reduces in a
+       pipelined carry-save stage and keeps only a 3:2 compressor and an
+       adder in the accumulate loop. Slots overlap in the pipeline.
+     - placed-timing run at the slow corner, recorded in ``runs/``
+     - open
+   * - R6
+     - The requirement accepts 14 and 15 lanes, which the plan rejects.
+     - high
+     - None. A single-row broadcast serves one hypothesis per lane per lag,
+       so 14 lanes would need a second broadcast or a row select in each
+       lane, about half again the lane's cells. 16 to 24 lanes lie within the
+       accepted range, and a count above 38,000 cells at 16 lanes corrects
+       the planned size instead.
+     - elaboration assertion on LANES, and the first synthesis cell count
+     - open
+   * - R7
+     - The throughput figure measured the input rate. With a 13.020 ns core
+       period it read 8 x 32.552 / 13.020 = 20.0012 cycles a lag and failed
+       the limit of 20, though the bank had 2 cycles of slack.
+     - medium
+     - CORE_CLK is 13.0208 ns in the SDC and the testbench. The figure is the
+       slot sequencer's busy cycles per lag from the bank's counters, and the
+       run fails if a lag is skipped.
+     - FIGURE lag_cycles of the bench run ``test=workload`` of
+       ``tb/slss_tb.sv``, with its skipped-lag check
+     - open
+   * - R8
+     - A ring reader 1,023 samples behind the writer counted as safe, yet the
+       next write hit its word, and a port 1 read during a port 0 write of
+       the same word is undefined. A command read-back could meet a manager
+       write on a peer SRAM.
+     - medium
+     - Overrun is declared at 1,024 samples less the read pipeline depth
+       and one slot, checked when a read is issued. A peer read-back returns
+       the entry wholly from before or after an update (see R18).
+     - bench run ``test=backpressure`` (smp_ready held low into a ring
+       overrun, read-backs during peer updates)
+     - open
+   * - R9
+     - A known peer's peak took the only S-SSS detector of the occasion, and a
+       new peer 10 µs later was overwritten before its turn in every
+       occasion, so it was never identified.
+     - medium
+     - A differential statistic that needs no S-PSS DFT. Peaks that match a
+       tracked peer do not start the detector (refined by R15), and several
+       new peaks are served one per occasion in turn.
+     - bench run ``test=newpeers`` (a tracked peer and two new peers in one
+       occasion, all identified within three occasions)
+     - open
+   * - R10
+     - The S-SSS detector had nowhere to keep its 126 complex DFT bins (about
+       3,000 bits). It was estimated at 3,500 cells, and the 70 µm strip above
+       the ring could not hold it.
+     - medium
+     - A register-file bin store inside the detector, estimated at 7,000
+       cells, with the detector placed north-west of the ring cluster. Only
+       the ring read registers and the sample output stay in the strip. The
+       total estimate rises to about 47,000 cells.
+     - first synthesis cell count by unit, and the placed floorplan
+     - open
+   * - R11
+     - The drafted cell limit of 76,000 would have let 114,000 cells pass,
+       three times the estimate, and sync_pps had no crossing entry.
+     - medium
+     - The cell limit is 50,700, so the synthesis ceiling (1.5 x) is twice
+       the estimate. sync_pps is listed as a crossing in the project's
+       sign-off configuration, with a bounded delay.
+     - sign-off checks size and crossings
+     - open
+   * - R12
+     - All four SRAM edges carry signal pins, so a macro flush with the core
+       edge loses a port's pins.
+     - medium
+     - No macro is flush with the core edge, and each keeps at least 40 µm to
+       it.
+     - floorplan check in CI, ``scripts/check_floorplan.py`` (keep-outs and
+       macro placement)
+     - open
+   * - R13
+     - The S-SSB spans 132 subcarriers (3.96 MHz) but 3.84 Msps passes 128,
+       so PSBCH subcarriers 0, 1, 130 and 131 fold onto 128, 129, 2 and 3.
+     - note
+     - None, because the sample rate and the ring depth are the
+       requirement's. The aliasing is stated for the demodulator's owner.
+     - specification, section 14, and the integration notes
+     - done
+   * - R14
+     - Readmission could stop both antennas. Antenna B ran alone, and A
+       returned at its start-of-subframe flag, 5 core cycles ahead of B's.
+       The window then waited for A to hold 3,839, which A never produces,
+       while A's sample 0 came too soon for the 40-cycle drop. Both buffers
+       filled and no index could be accepted. One input pair lost on a
+       running antenna did the same at its next flag.
+     - high
+     - When the head indices differ, the earlier one passes with the other
+       antenna marked absent. A returning antenna's samples are discarded
+       until its index equals the next index the window accepts.
+     - bench run ``test=readmit`` (A returns beside a running B, and one
+       input pair is lost on B)
+     - open
+   * - R15
+     - A tracked peer's sidelink ID was never checked again. A second
+       vehicle on the same S-PSS sequence within 2 lags matched the tracked
+       peer, so its ID was never resolved. When the first vehicle left, the
+       entry lived on under the old ID with the second vehicle's timing and
+       frequency, and the manager ranked the wrong source.
+     - high
+     - Tracked peers join the S-SSS rotation. Each is due SSS_REVISIT
+       occasions after its last check and goes ahead of new peaks once
+       overdue, which bounds the wait. A check that returns a different ID
+       creates a new candidate, and the old entry is removed when its next
+       check misses its ID again.
+     - bench run ``test=replace`` (SL ID 17 takes over from tracked SL ID 0
+       one lag away on the same sequence)
+     - open
+   * - R16
+     - A receive reset asserted just before a core_clk edge changed the FIFO
+       read pointer and empty flag at an arbitrary time in the core cycle.
+       Decimator, buffer and admission registers could go metastable or
+       disagree, including logic shared with the other antenna. Simulation
+       and static timing both passed.
+     - high
+     - In CORE_CLK a receive reset is only a synchronized level, which blocks
+       FIFO reads and clears the read side synchronously. The minimum reset
+       pulse width in the specification ensures that the level is seen.
+     - bench run ``test=resets`` (each receive reset in mid-traffic), and
+       the sign-off check crossings
+     - open
+   * - R17
+     - Scan capture across clock domains was not checked. In capture, one
+       TEST_CLK pulse clocks a FIFO write pointer through the receive tree
+       (about 1.2 ns) and its synchronizer through the core tree (up to
+       3.5 ns), so new data arrived before the capturing edge. ``func`` cut
+       the path as asynchronous and ``shift`` disabled it with scan_en high.
+     - high
+     - The shift constraints keep test_mode at 1 and leave scan_en free, so
+       that capture paths across domains are timed on TEST_CLK and repaired
+       for hold.
+     - sign-off check timing in ``shift`` at the fast corner
+     - open
+   * - R18
+     - A peer read-back that had read words 0 to 3 waited while the manager
+       updated the entry, then returned the new words 4 to 7, mixing old
+       timing with new frequency.
+     - medium
+     - A read-back that has begun copies all eight words into a buffer before
+       the manager may write that entry, whatever rpt_ready does.
+     - bench run ``test=backpressure`` (read-backs of an entry while the
+       manager updates it)
+     - open
+   * - R19
+     - With the plan's S-SSS time of about 145 µs, the result of a new peak
+       arrives about 959 samples after the first S-PSS sample (402 + 145 µs x
+       3.84 Msps), but the S-SSB's first sample is overwritten after 876
+       (1,024 - 148), so a transfer started by the result would abort at
+       once. Antenna B's words, sent after all 1,920 of A's, would be lost
+       entirely.
+     - high
+     - The S-SSS result must arrive within 454 - D samples (118 µs) of the
+       end of the S-SSS symbol, and the detector as built needs about 90 µs.
+       Each sample is sent as A's word and then B's, following the writer.
+     - bench run ``test=sss`` (complete streams after the SSS reports, none
+       aborted)
+     - open

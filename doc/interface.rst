@@ -1,0 +1,528 @@
+..
+   ===========================================================================
+   interface.rst
+   Ports, registers, commands and report formats
+   ===========================================================================
+
+######################
+Tektite-SLSS Interface
+######################
+
+1 Ports
+=======
+
+The block has two DDR receive ports on the west edge, a command stream with
+the timing inputs and test ports on the south edge, and three streams to and
+from the PSBCH demodulator on the inner edges of the notch. The ports are
+listed below. Budgets are given as the delay outside the block, counted from
+the clock at the block's registers for CORE_CLK ports.
+
+==============  ===  =====  ========  ==================  ============================
+Port            Dir  Width  Clock     Edge                Budget outside
+==============  ===  =====  ========  ==================  ============================
+rxclk_a         in   1      RXCLK_A   west, upper half    forwarded clock
+rxa_data        in   12     RXCLK_A   west, upper half    valid 1.2 ns either side of
+                                                          each edge
+rxa_frame       in   1      RXCLK_A   west, upper half    as rxa_data
+rxa_rst_n       in   1      none      west, upper half    asynchronous
+rxclk_b         in   1      RXCLK_B   west, lower half    forwarded clock
+rxb_data        in   12     RXCLK_B   west, lower half    as rxa_data
+rxb_frame       in   1      RXCLK_B   west, lower half    as rxa_data
+rxb_rst_n       in   1      none      west, lower half    asynchronous
+core_clk        in   1      CORE_CLK  south               13.0208 ns period
+core_rst_n      in   1      none      south               asynchronous
+cmd_data        in   32     CORE_CLK  south               7.0 ns
+cmd_valid       in   1      CORE_CLK  south               7.0 ns
+cmd_ready       out  1      CORE_CLK  south               7.0 ns
+sync_pps        in   1      none      south               asynchronous
+sync_bs_frame   in   1      CORE_CLK  south               7.0 ns
+sync_bs_valid   in   1      CORE_CLK  south               7.0 ns
+test_clk        in   1      TEST_CLK  south               40 ns period, scan only
+test_mode       in   1      none      south               static in functional use
+scan_en         in   1      TEST_CLK  south               7.0 ns in shift
+scan_in         in   8      TEST_CLK  south               7.0 ns in shift
+scan_out        out  8      TEST_CLK  south               7.0 ns in shift
+rpt_data        out  64     CORE_CLK  notch, vertical     5.2 ns
+rpt_valid       out  1      CORE_CLK  notch, vertical     5.2 ns
+rpt_ready       in   1      CORE_CLK  notch, vertical     5.2 ns
+cov_data        in   16     CORE_CLK  notch, vertical     5.2 ns
+cov_valid       in   1      CORE_CLK  notch, vertical     5.2 ns
+cov_ready       out  1      CORE_CLK  notch, vertical     5.2 ns
+smp_data        out  32     CORE_CLK  notch, horizontal   5.2 ns
+smp_valid       out  1      CORE_CLK  notch, horizontal   5.2 ns
+smp_ready       in   1      CORE_CLK  notch, horizontal   5.2 ns
+smp_last        out  1      CORE_CLK  notch, horizontal   5.2 ns
+==============  ===  =====  ========  ==================  ============================
+
+Inputs are specified as driven by sky130_fd_sc_hd__buf_4 and outputs as
+driving 10 fF. On the three streams a word moves at a rising edge
+of core_clk when valid and ready are both high. Valid and data hold until the
+word moves, except when the sending side is reset.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+core_clk runs at 76.8 MHz (13.0208 ns). rxclk_a and rxclk_b run at
+30.72 MHz (32.552 ns) with a duty cycle of 45 to 55% and are asynchronous to
+core_clk and to each other. test_clk (40 ns) is used only while test_mode is
+high. In functional use test_mode and scan_en are held low.
+
+2.2 Resets
+----------
+
+core_rst_n, rxa_rst_n and rxb_rst_n are active low and asserted
+asynchronously. Each must stay low for at least 4 periods of each running
+clock that it reaches, which is 130.2 ns while the receive clocks run. The
+core reset reaches all three domains, and a receive reset reaches its
+receive domain and CORE_CLK. Release is synchronized in each domain by two
+stages, so the logic leaves reset on the second rising edge after the input
+rises.
+
+No port accepts a transfer while the logic behind it is in reset. The table
+below gives what each reset does when asserted alone.
+
+============  ===============================================================
+Reset         Outcome at the ports
+============  ===============================================================
+core_rst_n    cmd_ready, cov_ready, rpt_valid and smp_valid are low. A report,
+              stream word or coverage word in flight is lost, and a sample
+              stream ends without smp_last. No receive sample is written on
+              either port. Registers return to their reset values. After
+              release, a scrub of 64 cycles clears the valid bit of every
+              peer entry, and cmd_ready stays low until it ends.
+rxa_rst_n     Port A samples are discarded, and antenna A leaves the search.
+              Antenna B continues without loss, and the other ports keep
+              working. After release, antenna A returns at port A's next
+              start-of-subframe flag (section 3).
+rxb_rst_n     As rxa_rst_n, for port B and antenna B.
+============  ===============================================================
+
+In the first cycles after a reset ends, the outcome is as follows.
+
+* A command word offered in the first cycle after core_rst_n rises is not
+  taken, because cmd_ready stays low through the synchronizer and the scrub.
+  The first word is taken when cmd_ready rises.
+* A coverage word offered in the first cycle after core_rst_n rises is taken
+  once cov_ready rises, at the end of the scrub at the latest.
+* A receive sample in the first cycle after its reset rises is discarded,
+  like all samples before the port's next start-of-subframe flag. A flag
+  that arrives before the write side has left reset is not seen, and the
+  antenna then returns at the following flag, 1 ms later.
+
+A receive reset gives no ERROR report for the reset itself. Whether it also
+produces ANT_DROPPED for that antenna is free. STATUS bits 0 and 1 show
+whether each antenna takes part in the search.
+
+3 Receive ports
+===============
+
+rxa_data carries I as a 12-bit two's complement value with the rising edge of
+rxclk_a, and Q with the falling edge. rxa_frame carries the
+start-of-subframe flag with I and the sample-valid flag with Q. Port B is
+alike. Data and frame are valid from 1.2 ns before to 1.2 ns after each
+clock edge at the block's pins. One complex sample moves each rxclk period
+(30.72 Msps).
+
+A sample whose valid flag is low is taken as zero, so the sample cadence is
+kept. The start-of-subframe flag is high on the first sample of each 1 ms
+subframe (every 30,720 samples). It restarts the antenna's decimator phase
+and its decimated sample index, which runs from 0 to 3,839. Both ports must
+flag the same instant, so that equal indices on the two antennas are the same
+instant.
+
+Decimated sample d of a subframe is centred on input sample 8d - 56, counting
+the flagged sample as 0. The positions of received signals in DETECT, SSS
+and PEER reports therefore lie 7 decimated samples after their instant at
+the pins. An S-PSS whose useful part starts 148 decimated samples after a
+flagged slot boundary is reported at index 155. PPS_STAMP and BS_STAMP hold
+the value of TIMEBASE when the event is seen, which is the index of the
+newest sample accepted by the window.
+
+A pair that finds its FIFO full is dropped. STATUS bit 4 or 5 is set (sticky)
+and ERROR FIFO_OVERFLOW_A or FIFO_OVERFLOW_B is reported. An antenna whose
+samples stop arriving for 40 core cycles while the other's arrive is dropped
+and reported (ANT_DROPPED_A or ANT_DROPPED_B). The other antenna loses no
+sample. A dropped, reset or newly enabled antenna returns at its port's next
+start-of-subframe flag. Its decimated samples are then discarded until its
+index equals the next index that the window accepts, and its hypotheses
+count in the search once its window holds 128 new samples (STATUS bit 2 or
+3).
+
+4 Command stream
+================
+
+4.1 Packets
+-----------
+
+Commands arrive on cmd_data with cmd_valid and cmd_ready. A packet is one
+header word followed by ``length`` payload words. The header holds the
+opcode in bits 31 to 24, the length in bits 23 to 16 and the argument in
+bits 15 to 0. The opcodes are listed below.
+
+======  ==========  ======  ===================  ==================================
+Opcode  Name        Length  Argument             Action
+======  ==========  ======  ===================  ==================================
+0x01    WRITE       1       register address     writes the payload to the register
+0x02    READ        0       register address     one READ_DATA report
+0x03    PEER_READ   0       peer index, 0 to 63  eight PEER_DATA reports, words 0
+                                                 to 7
+0x04    PEER_WRITE  8       peer index, 0 to 63  writes the 8 payload words as
+                                                 words 0 to 7 of the entry
+0x05    PEER_CLEAR  0       peer index, or       clears the valid bit of the entry,
+                            0xFFFF for all       or of every entry
+======  ==========  ======  ===================  ==================================
+
+Packets are executed in the order received, so a READ after a WRITE returns
+the new value. WRITE, PEER_WRITE and PEER_CLEAR give no report.
+
+4.2 Malformed packets
+---------------------
+
+A packet is malformed when its opcode is unknown, its length differs from
+the table, or its argument is out of range. An argument is out of range when
+the register address is unknown, when WRITE names a read-only register, or
+when a peer index is above 63 (0xFFFF aside for PEER_CLEAR). The header and
+the ``length`` payload words that it announces are taken and discarded, and
+one ERROR report with code CMD_MALFORMED is sent, whose argument is header
+bits 31 to 16.
+
+4.3 Flow control
+----------------
+
+cmd_ready is low in the following cases, and no word is taken then.
+
+* core_rst_n is asserted, or the 64-cycle scrub after its release runs.
+* A READ or PEER_READ response is waiting for the report stream. Responses
+  are therefore never dropped.
+* A PEER_WRITE or PEER_CLEAR waits for the manager, which may be updating or
+  copying that entry.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+Registers are 32 bits wide at word addresses and are reached by WRITE and
+READ. Bits not listed read as zero and ignore writes. The map is given
+below.
+
+=======  ============  ======  ===========  ===============================================
+Address  Name          Access  Reset        Fields
+=======  ============  ======  ===========  ===============================================
+0x00     ID            RO      0x534C5353
+0x01     CONTROL       RW      0x0000001F   see section 5.2
+0x02     OCCASION      RW      0x000000A0   [15:0] S-SSB occasion period in subframes
+                                            (1 to 65,535), [31:16] offset in subframes
+0x03     THRESHOLD     RW      0x00000020   [7:0] detection threshold T
+0x04     WINDOW_SHIFT  RW      0x00000008   [3:0] right shift from 16-bit samples to the
+                                            lanes' 4-bit samples, saturating
+0x05     DEROT_FREQ_A  RW      0x00000000   [23:0] signed NCO step per decimated sample
+0x06     DEROT_FREQ_B  RW      0x00000000   [23:0] as DEROT_FREQ_A, for antenna B
+0x07     GNSS_TIMEOUT  RW      1,100        [15:0] subframes
+0x08     BS_TIMEOUT    RW      20           [15:0] subframes
+0x09     PEER_TIMEOUT  RW      4            [7:0] occasions without a measurement before
+                                            a peer expires
+0x0A     SSS_REVISIT   RW      8            [7:0] occasions between S-SSS checks of a
+                                            tracked peer
+0x10     STATUS        RO                   see section 5.2
+0x11     LAGS_DONE     RO      0            lag slots completed, wraps
+0x12     LAG_BUSY      RO      0            cycles the slot sequencer was busy, wraps
+0x13     SAMPLES_IN    RO      0            sample indices accepted by the window, wraps
+0x14     SYNC_STATE    RO      0            [27:0] as SYNC report bits 59 to 32
+0x15     REPORT_LOST   RO      0            reports dropped since reset
+0x16     TIMEBASE      RO      0            [27:12] subframe, [11:0] index of the window's
+                                            newest sample
+0x17     PPS_STAMP     RO      0            [27:12] subframe, [11:0] index at the last
+                                            sync_pps rising edge
+0x18     BS_STAMP      RO      0            [27:12] subframe, [11:0] index at the last
+                                            sync_bs_frame strobe
+=======  ============  ======  ===========  ===============================================
+
+The derotator removes a frequency of step x 3.84 MHz / 2\ :sup:`24` (about
+0.229 Hz per unit) and restarts its phase at index 0. A detection needs
+2P >= T E on each S-PSS symbol and P1 + P2 >= T (E1 + E2) for the pair, where
+P is the combined lane power of the best Doppler hypothesis over the present
+antennas and E is their combined window energy. The reference model holds the
+exact arithmetic. An occasion period of 0 must not be written, and its effect
+is not defined.
+
+5.2 CONTROL and STATUS
+----------------------
+
+The bits of CONTROL are listed below.
+
+===  ====================  =====  ==============================================
+Bit  Name                  Reset  Meaning when 1
+===  ====================  =====  ==============================================
+0    search enable         1      the correlator bank runs
+1    antenna A enable      1      antenna A takes part
+2    antenna B enable      1      antenna B takes part
+3    S-SSS enable          1      the S-SSS detector runs
+4    sample output enable  1      identified S-SSBs are streamed
+5    priority mode         0      base-station-based order (0: GNSS-based)
+6    PEER reports          0      PEER reports are sent
+7    DETECT reports        0      DETECT reports are sent
+===  ====================  =====  ==============================================
+
+The bits of STATUS are listed below.
+
+=======  =================================================
+Bits     Meaning
+=======  =================================================
+0        antenna A takes part in the search
+1        antenna B takes part in the search
+2        antenna A's window holds 128 new samples
+3        antenna B's window holds 128 new samples
+4        FIFO overflow on port A (sticky until reset)
+5        FIFO overflow on port B (sticky until reset)
+6        S-SSS detector busy
+7        sample output busy
+15:8     number of tracked peers
+=======  =================================================
+
+The throughput figure of the workload run is the change of LAG_BUSY divided
+by the change of LAGS_DONE over its measured interval, and the change of
+LAGS_DONE must equal the change of SAMPLES_IN.
+
+6 Report stream
+===============
+
+6.1 Formats
+-----------
+
+Reports leave on rpt_data with rpt_valid and rpt_ready. Bits 63 to 60 give
+the type and bits 59 to 0 the fields. Bits not listed are zero. The formats
+are listed below.
+
+====  =========  ================================================================
+Type  Name       Fields
+====  =========  ================================================================
+0x1   DETECT     [59] S-PSS sequence (N_ID,2), [58:57] Doppler hypothesis,
+                 [56:55] antennas present {B, A}, [54:39] subframe, [38:27]
+                 index of the first S-PSS symbol's first sample, [26:0] metric
+                 P1 + P2 (unsigned)
+0x2   SSS        [59:50] sidelink ID (0 to 671), [49:34] subframe, [33:22]
+                 index, [21:0] S-SSS metric
+0x3   PEER       [59:54] peer index, [53:44] sidelink ID, [43:32] timing
+                 error (signed), [31:16] frequency word (signed), [15:0] power
+                 (S-RSRP estimate)
+0x4   SYNC       [59:57] priority level (1 to 7, 0 for none), [56:55] kind
+                 (0 none, 1 GNSS, 2 base station, 3 peer), [54:49] peer index,
+                 [48:33] subframe and [32:21] index of the source's timing
+                 reference, [20:0] frequency word (signed, zero for GNSS and
+                 the base station)
+0x5   READ_DATA  [47:32] register address, [31:0] data
+0x6   PEER_DATA  [59:54] peer index, [53:51] word number (0 to 7), [31:0] word
+0x7   ERROR      [59:52] code, [51:36] argument
+0x8   OCCASION   [59:44] subframe of the occasion start, [43:38] peers
+                 re-measured, [37:32] peers missed (both saturate at 63)
+====  =========  ================================================================
+
+Not yet settled: the scaling of the PEER timing error, frequency word and
+power, and of the SYNC frequency word, is given with the manager's field
+formats.
+
+DETECT reports are sent only while CONTROL bit 7 is set, and PEER reports
+only while bit 6 is set. A SYNC report is sent whenever the kind, level or
+peer index of the selected source changes. For GNSS the timing reference is
+the last sync_pps edge and for the base station the last frame strobe, as in
+PPS_STAMP and BS_STAMP. A PEER_READ gives eight PEER_DATA reports, words 0
+to 7 in order, with no other report between them.
+
+6.2 Error codes
+---------------
+
+The ERROR codes and their arguments are listed below.
+
+====  =================  ===================================================
+Code  Name               Argument
+====  =================  ===================================================
+0x01  CMD_MALFORMED      header bits 31 to 16 (opcode and length)
+0x02  FIFO_OVERFLOW_A    0
+0x03  FIFO_OVERFLOW_B    0
+0x04  ANT_DROPPED_A      0
+0x05  ANT_DROPPED_B      0
+0x06  RING_OVERRUN_SMP   0 (the sample output fell behind the ring writer)
+0x07  RING_OVERRUN_SSS   0 (the S-SSS detector fell behind the ring writer)
+0x08  REPORT_LOST        reports dropped since the previous REPORT_LOST
+                         error, saturating at 0xFFFF
+====  =================  ===================================================
+
+6.3 Arbitration
+---------------
+
+Each source of reports has a holding register of one entry, except DETECT
+and PEER, which have queues of four, and ERROR, which keeps one pending flag
+for each code. When rpt_valid is low or the current report moves, the next
+report is taken from the source of highest priority that holds one. The
+priorities are listed below, highest first.
+
+========  ===============================  ==================================
+Priority  Source                           When its holding register is full
+========  ===============================  ==================================
+1         READ_DATA and PEER_DATA          the command interface stalls
+2         ERROR                            error of a pending code dropped
+                                           and counted
+3         SYNC                             new report dropped and counted
+4         SSS                              new report dropped and counted
+5         OCCASION                         new report dropped and counted
+6         PEER                             new report dropped and counted
+7         DETECT                           new report dropped and counted
+========  ===============================  ==================================
+
+A dropped report increments REPORT_LOST. Pending errors leave lowest code
+first. When no other error is pending and reports have been dropped since
+the last REPORT_LOST error, a REPORT_LOST error is sent with that count, so
+this error is not dropped itself. Reports of one source leave in the order
+they arrived. A READ of REPORT_LOST in the cycle of a drop returns the count
+from before or after it, which is free.
+
+7 Sample stream
+===============
+
+Each S-SSS result starts a transfer of its S-SSB from the ring while CONTROL
+bit 4 is set, on smp_data, smp_valid, smp_ready and smp_last.
+smp_data holds I in bits 31 to 16 and Q in bits 15 to 0, both 16-bit two's
+complement. A transfer covers 1,920 samples starting 148 samples before the
+first S-PSS symbol's first sample, which is the start of S-SSB symbol 0 with
+its cyclic prefix. Each sample is sent as antenna A's word followed by
+antenna B's word, 3,840 words in all, and smp_last is high on the final
+word. A word of an antenna that was absent for that sample is zero. The
+samples are corrected by the frequency estimated for that S-SSB.
+
+The stream follows the ring writer, so smp_valid can be low between words
+while the next sample has not been written. If smp_ready stays low until the
+stream falls behind the writer by the overrun bound (section 10), the
+transfer is aborted. After the words already read, one word of zero data is
+sent with smp_last high, and ERROR RING_OVERRUN_SMP follows. One transfer
+runs at a time, and an S-SSS result that arrives while a transfer runs is
+not streamed. The S-SSS result arrives early enough for the whole S-SSB to
+be read (specification, section 8), so a transfer with smp_ready held high
+is not aborted.
+
+8 Coverage stream
+=================
+
+The demodulator returns one coverage word for each PSBCH that it decodes, on
+cov_data with cov_valid and cov_ready. Its fields are listed below.
+
+======  ============================================================
+Bits    Field
+======  ============================================================
+5:0     peer index
+6       PSBCH CRC passed
+7       inCoverage flag from the PSBCH
+15:8    zero
+======  ============================================================
+
+When the CRC has passed, the manager stores the inCoverage flag in the peer
+entry, sets its coverage-known bit and uses the flag for ranking. A word with
+a failed CRC, a nonzero upper byte or an index of an empty entry is taken and
+ignored.
+
+cov_ready is low while core_rst_n is asserted, during the scrub after its
+release, and while the manager is writing or copying the entry that the word
+names. Whether words for other entries also wait during such a write is
+free.
+
+9 Sync inputs
+=============
+
+sync_pps is the GNSS 1PPS, asynchronous to all clocks. It must stay high and
+low for at least 2 core periods (26.1 ns) each. Its rising edge is
+synchronized and time-stamped in PPS_STAMP. GNSS counts as present while an
+edge has arrived within GNSS_TIMEOUT subframes.
+
+sync_bs_frame is a one-cycle strobe in CORE_CLK at each downlink frame
+boundary of the serving base station, qualified by the level sync_bs_valid.
+A strobe with sync_bs_valid high is time-stamped in BS_STAMP. The base
+station counts as present while sync_bs_valid is high and a strobe has
+arrived within BS_TIMEOUT subframes.
+
+10 Peer entries and contention
+==============================
+
+10.1 Peer entry
+---------------
+
+Each of the 64 peer entries holds eight words, read by PEER_READ and written
+by PEER_WRITE. The words are listed below.
+
+====  =====================================================================
+Word  Fields
+====  =====================================================================
+0     [31] valid, [30] tracked (S-SSS resolved), [29:20] sidelink ID, [19]
+      S-PSS sequence, [18:17] Doppler hypothesis, [16] inCoverage, [15]
+      coverage known, [7:0] age (occasions since the last measurement)
+1     [27:12] subframe position within the occasion period, [11:0] index of
+      the expected first S-PSS sample
+2     frequency word (signed)
+3     [31:16] last metric, [15:0] power (S-RSRP estimate)
+4     [15:8] priority level, [7:0] occasions since the last S-SSS check
+5     occasion count of the last measurement
+6     [31:16] early power, [15:0] late power, of the last measurement
+7     zero
+====  =====================================================================
+
+Not yet settled: the width and scaling of word 2, and the scaling of the
+power fields, follow the manager's field formats.
+
+10.2 Requests that meet
+-----------------------
+
+The table below gives the outcome wherever two requests can meet on one
+memory, entry or port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Ring write and sample output read on port 0 in the same cycle
+     - The write goes first and the read waits one cycle.
+   * - S-SSS read on port 1 and ring write on port 0
+     - They do not meet on one word. A read is issued only while the writer is
+       less than 1,024 - D - 20 samples ahead of it, where D is the read
+       pipeline depth, and this is checked when the read is issued. At the
+       bound the reader has overrun (RING_OVERRUN_SSS) and its S-SSB is
+       dropped.
+   * - Sample output read and the ring writer
+     - The read waits until its sample is written. At the bound above the
+       transfer aborts (RING_OVERRUN_SMP).
+   * - Command read-back on peer port 1 and a manager write on peer port 0,
+       same entry
+     - A read-back that has begun copies all eight words into a buffer before
+       the manager may write the entry, whatever rpt_ready does. A read-back
+       asked for during a write starts after it. The entry is returned wholly
+       from before or wholly from after an update.
+   * - PEER_WRITE or PEER_CLEAR and a manager update of the same entry
+     - They are applied one after the other, each as a whole. The order is
+       free.
+   * - Coverage word and a manager write or read-back copy of the same entry
+     - The word waits with cov_ready low and is applied after them.
+   * - Reports of several sources in one cycle
+     - Fixed priority, holding registers, drops counted (section 6.3).
+   * - Command during core reset or the scrub
+     - cmd_ready is low and nothing is taken.
+   * - S-SSB identified while a transfer runs
+     - It is not streamed.
+
+D is set by the RTL of each reader and is not yet measured. Reads from the
+two ports of one ring macro at the same address are allowed and both return
+the stored word.
+
+11 Test ports
+=============
+
+Scan uses test_clk, test_mode, scan_en, scan_in[7:0] and scan_out[7:0]. With
+test_mode high, all registers are clocked by test_clk and all resets come
+straight from their pins. With scan_en high, the 8 chains shift from scan_in to
+scan_out on rising edges of test_clk. With scan_en low and test_mode high, a
+test_clk pulse captures into all domains at once. The chain lengths are set
+by the flow and are not yet measured. In functional use test_mode and
+scan_en are held low, and scan_out is not defined.
