@@ -1,0 +1,558 @@
+// ============================================================================
+// slss_peak_detector.sv
+// Hypothesis power, local maximum and S-PSS pairing
+// ============================================================================
+
+module slss_peak_detector
+  import slss_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  config_t                         cfg,
+
+  input  logic                            res_valid,
+  input  logic [15:0]                     res_lag,
+  input  logic [15:0]                     res_subframe,
+  input  logic [11:0]                     res_index,
+  input  logic [1:0]                      res_present,
+  input  logic [SEARCH_LANES-1:0][12:0]   res_i,
+  input  logic [SEARCH_LANES-1:0][12:0]   res_q,
+  input  logic [1:0][15:0]                res_energy,
+
+  output logic                            lag_valid,
+  output logic [15:0]                     lag_number,
+  output logic [7:0][15:0]                lag_power,
+  output logic [7:0][23:0]                lag_mantissa,
+
+  output logic                            det_valid,
+  output logic                            det_seq,
+  output logic [1:0]                      det_doppler,
+  output logic [1:0]                      det_present,
+  output logic [15:0]                     det_subframe,
+  output logic [11:0]                     det_index,
+  output logic [15:0]                     det_lag,
+  output logic [26:0]                     det_metric,
+  output logic [15:0]                     det_freq_re,
+  output logic [15:0]                     det_freq_im
+);
+
+  localparam int HITS      = 8;
+  localparam int SQUARE_W  = 24;
+  localparam int POWER_W   = 25;
+  localparam int SCAN_IDLE = 16;
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+
+  // Four components share one shift, so the phase of the complex values is
+  // kept. Mantissas are 6-bit signed, rounded half up and saturated.
+  function automatic logic [23:0] normalize(input logic [3:0][12:0] values);
+    logic [11:0]        spread;
+    logic [2:0]         shift;
+    logic [23:0]        mantissa;
+    logic signed [13:0] scaled;
+    logic signed [13:0] rounded;
+    spread = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [12:0] value;
+      value  = values[k];
+      spread = spread | (value[11:0] ^ {12{value[12]}});
+    end
+    shift = '0;
+    for (int b = 5; b < 12; b++) begin
+      if (spread[b]) begin
+        shift = 3'(b - 4);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      scaled  = $signed({values[k], 1'b0}) >>> shift;
+      rounded = (scaled + 14'sd1) >>> 1;
+      if (rounded > 14'sd31) begin
+        rounded = 14'sd31;
+      end
+      mantissa[6*k +: 6] = rounded[5:0];
+    end
+    return mantissa;
+  endfunction
+
+  // Rows of an unsigned 12-bit square, x^2 = sum x_i 4^i + sum 2 x_i x_j 2^(i+j).
+  // Row i and row i+7 never overlap, so they are merged into seven rows.
+  function automatic logic [6:0][SQUARE_W-1:0] square_rows(input logic [11:0] value);
+    logic [11:0][SQUARE_W-1:0] single;
+    logic [6:0][SQUARE_W-1:0]  merged;
+    for (int i = 0; i < 12; i++) begin
+      single[i] = '0;
+      if (value[i]) begin
+        single[i] = (SQUARE_W'(value >> (i + 1)) << (2 * i + 2)) | (SQUARE_W'(1) << (2 * i));
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      merged[i] = single[i] | single[i+7];
+    end
+    merged[5] = single[5];
+    merged[6] = single[6];
+    return merged;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Lag tags and threshold product
+  // --------------------------------------------------------------------------
+
+  logic [15:0] current_lag;
+  logic [15:0] current_subframe;
+  logic [11:0] current_index;
+  logic [1:0]  current_present;
+  logic [15:0] previous_lag;
+  logic [15:0] previous_subframe;
+  logic [11:0] previous_index;
+  logic [1:0]  previous_present;
+  logic        current_seen;
+  logic        previous_seen;
+
+  // Current and previous lag tags
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      current_lag       <= res_lag;
+      current_subframe  <= res_subframe;
+      current_index     <= res_index;
+      current_present   <= res_present;
+      previous_lag      <= current_lag;
+      previous_subframe <= current_subframe;
+      previous_index    <= current_index;
+      previous_present  <= current_present;
+    end
+  end
+
+  // Lags seen since reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_seen  <= 1'b0;
+      previous_seen <= 1'b0;
+    end else if (res_valid) begin
+      current_seen  <= 1'b1;
+      previous_seen <= current_seen;
+    end
+  end
+
+  // A hit needs P * 256 >= threshold * E * 128, that is 2P >= threshold * E,
+  // with E the energy of the present antennas. The product is formed by
+  // shift and add in the eight cycles after the lag arrives.
+  logic [22:0] multiply_energy;
+  logic [7:0]  multiply_factor;
+  logic [22:0] multiply_total;
+  logic [22:0] threshold_previous;
+
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      multiply_energy    <= 23'(res_present[0] ? res_energy[0] : 16'd0)
+                          + 23'(res_present[1] ? res_energy[1] : 16'd0);
+      multiply_factor    <= cfg.threshold;
+      multiply_total     <= '0;
+      threshold_previous <= multiply_total;
+    end else begin
+      if (multiply_factor[0]) begin
+        multiply_total <= multiply_total + multiply_energy;
+      end
+      multiply_energy <= multiply_energy << 1;
+      multiply_factor <= multiply_factor >> 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Hypothesis power pipeline
+  // --------------------------------------------------------------------------
+
+  // One antenna of one hypothesis {seq, doppler} a cycle for 16 cycles:
+  // lane select, magnitude and mantissa, square rows, square, antenna sum.
+  // Absent antennas enter as zero. A scan lasts longer than the shortest
+  // slot, so the tags of the lag being judged travel with the pipeline.
+  logic [4:0]        scan_count;
+  logic              select_valid;
+  logic [3:0]        select_step;
+  logic [1:0][12:0]  select_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_count <= 5'(SCAN_IDLE);
+    end else if (res_valid) begin
+      scan_count <= '0;
+    end else if (scan_count != 5'(SCAN_IDLE)) begin
+      scan_count <= scan_count + 5'd1;
+    end
+  end
+
+  // Lane select, antenna A then B
+  always_ff @(posedge clk) begin
+    logic [3:0] lane;
+    lane            = {scan_count[3], scan_count[0], scan_count[2:1]};
+    select_step     <= scan_count[3:0];
+    select_value[0] <= current_present[scan_count[0]] ? res_i[lane] : '0;
+    select_value[1] <= current_present[scan_count[0]] ? res_q[lane] : '0;
+  end
+
+  logic              magnitude_valid;
+  logic [3:0]        magnitude_step;
+  logic [1:0][11:0]  magnitude;
+  logic [1:0][12:0]  antenna_a_value;
+  logic              mantissa_valid;
+  logic [2:0]        mantissa_hypothesis;
+  logic [23:0]       mantissa;
+
+  // Magnitudes and joint mantissas
+  always_ff @(posedge clk) begin
+    magnitude_step <= select_step;
+    for (int k = 0; k < 2; k++) begin
+      logic [12:0] value;
+      logic [12:0] absolute;
+      value        = select_value[k];
+      absolute     = value[12] ? -value : value;
+      magnitude[k] <= absolute[11:0];
+    end
+    if (!select_step[0]) begin
+      antenna_a_value <= select_value;
+    end
+    mantissa_hypothesis <= select_step[3:1];
+    mantissa            <= normalize({select_value, antenna_a_value});
+  end
+
+  logic [13:0][SQUARE_W-1:0] square_row;
+  logic [SQUARE_W-1:0]       tree_sum;
+  logic [SQUARE_W-1:0]       tree_carry;
+
+  always_comb begin
+    square_row[6:0]  = square_rows(magnitude[0]);
+    square_row[13:7] = square_rows(magnitude[1]);
+  end
+
+  slss_carry_save_tree #(.ROWS(14), .WIDTH(SQUARE_W)) u_square_tree (
+    .rows  (square_row),
+    .sum   (tree_sum),
+    .carry (tree_carry)
+  );
+
+  logic                 partial_valid;
+  logic [3:0]           partial_step;
+  logic [SQUARE_W-1:0]  partial_sum;
+  logic [SQUARE_W-1:0]  partial_carry;
+  logic                 square_valid;
+  logic [3:0]           square_step;
+  logic [SQUARE_W-1:0]  square;
+  logic [SQUARE_W-1:0]  antenna_a_square;
+  logic                 power_valid;
+  logic [2:0]           power_hypothesis;
+  logic [POWER_W-1:0]   power;
+
+  // Square, then antenna sum
+  always_ff @(posedge clk) begin
+    partial_step  <= magnitude_step;
+    partial_sum   <= tree_sum;
+    partial_carry <= tree_carry;
+    square_step   <= partial_step;
+    square        <= partial_sum + partial_carry;
+    if (!square_step[0]) begin
+      antenna_a_square <= square;
+    end
+    power_hypothesis <= square_step[3:1];
+    power            <= POWER_W'(antenna_a_square) + POWER_W'(square);
+  end
+
+  // Stage valids
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid    <= 1'b0;
+      magnitude_valid <= 1'b0;
+      mantissa_valid  <= 1'b0;
+      partial_valid   <= 1'b0;
+      square_valid    <= 1'b0;
+      power_valid     <= 1'b0;
+    end else begin
+      select_valid    <= scan_count != 5'(SCAN_IDLE);
+      magnitude_valid <= select_valid;
+      mantissa_valid  <= select_valid && select_step[0];
+      partial_valid   <= magnitude_valid;
+      square_valid    <= partial_valid;
+      power_valid     <= square_valid && square_step[0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lag store for the capture table
+  // --------------------------------------------------------------------------
+
+  // The tags of lag L-1 are taken when the first power of lag L appears,
+  // which is before the next slot can move them and after the last use of
+  // the previous ones. The store for the capture table is taken with the
+  // last power, the one that completes lag L.
+  logic [15:0]               judged_lag;
+  logic [15:0]               judged_subframe;
+  logic [11:0]               judged_index;
+  logic [1:0]                judged_present;
+  logic [22:0]               judged_threshold;
+  logic [15:0]               scanned_lag;
+  logic [7:0][POWER_W-1:0]   power_previous;
+  logic [7:0][23:0]          mantissa_current;
+  logic                      scan_first;
+  logic                      scan_last;
+
+  assign scan_first = power_valid && power_hypothesis == 3'd0;
+  assign scan_last  = power_valid && power_hypothesis == 3'd7;
+
+  // Judged tags and lag store
+  always_ff @(posedge clk) begin
+    if (scan_first) begin
+      judged_lag       <= previous_lag;
+      judged_subframe  <= previous_subframe;
+      judged_index     <= previous_index;
+      judged_present   <= previous_present;
+      judged_threshold <= threshold_previous;
+      scanned_lag      <= current_lag;
+    end
+    if (mantissa_valid) begin
+      mantissa_current[mantissa_hypothesis] <= mantissa;
+    end
+    if (scan_last) begin
+      lag_number   <= scanned_lag;
+      lag_mantissa <= mantissa_current;
+      for (int h = 0; h < 7; h++) begin
+        logic [POWER_W-1:0] previous;
+        previous     = power_previous[h];
+        lag_power[h] <= {1'b0, previous[POWER_W-1:10]};
+      end
+      lag_power[7] <= {1'b0, power[POWER_W-1:10]};
+    end
+  end
+
+  // Capture table pass start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_valid <= 1'b0;
+    end else begin
+      lag_valid <= scan_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Local maximum
+  // --------------------------------------------------------------------------
+
+  // Lag L-1 is judged while lag L streams past: its best hypothesis of each
+  // sequence must rise from L-2, not fall below L, and pass the threshold.
+  logic [1:0]                candidate_valid;
+  logic [1:0][1:0]           candidate_doppler;
+  logic [1:0][POWER_W-1:0]   candidate_power;
+  logic [1:0]                candidate_rising;
+  logic [1:0]                candidate_falling;
+  logic [POWER_W-1:0]        best_power;
+  logic [1:0]                best_doppler;
+  logic                      best_rising;
+
+  logic                      judge_seq;
+  logic                      rising;
+  logic                      sequence_end;
+  logic                      judged;
+  logic                      falling;
+  logic                      hit;
+  logic [POWER_W-1:0]        final_power;
+  logic [1:0]                final_doppler;
+  logic                      final_rising;
+
+  assign judge_seq    = power_hypothesis[2];
+  assign rising       = power > power_previous[power_hypothesis];
+  assign sequence_end = power_valid && power_hypothesis[1:0] == 2'd3;
+  assign judged       = candidate_valid[judge_seq] && candidate_doppler[judge_seq] == power_hypothesis[1:0];
+
+  // Judge and best of sequence
+  always_comb begin
+    falling = candidate_falling[judge_seq];
+    if (judged) begin
+      falling = power_previous[power_hypothesis] >= power;
+    end
+    hit = sequence_end && cfg.search_enable && candidate_valid[judge_seq]
+          && candidate_rising[judge_seq] && falling
+          && {candidate_power[judge_seq], 1'b0} >= (POWER_W + 1)'(judged_threshold);
+
+    final_power   = best_power;
+    final_doppler = best_doppler;
+    final_rising  = best_rising;
+    if (power_hypothesis[1:0] == 2'd0 || power > best_power) begin
+      final_power   = power;
+      final_doppler = power_hypothesis[1:0];
+      final_rising  = rising;
+    end
+  end
+
+  // Lag history and candidates
+  always_ff @(posedge clk) begin
+    if (power_valid) begin
+      power_previous[power_hypothesis] <= power;
+      best_power                       <= final_power;
+      best_doppler                     <= final_doppler;
+      best_rising                      <= final_rising;
+      if (judged) begin
+        candidate_falling[judge_seq] <= power_previous[power_hypothesis] >= power;
+      end
+      if (sequence_end) begin
+        candidate_power[judge_seq]   <= final_power;
+        candidate_doppler[judge_seq] <= final_doppler;
+        candidate_rising[judge_seq]  <= final_rising;
+      end
+    end
+  end
+
+  // A candidate needs a full lag before it, so the first lag after reset
+  // forms none.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= '0;
+    end else if (sequence_end) begin
+      candidate_valid[judge_seq] <= previous_seen;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pairing table
+  // --------------------------------------------------------------------------
+
+  // A hit at lag L-1 pairs with an earlier hit of its sequence 136 to 138 lags
+  // before. Each entry counts its age in lags, and entries too old to pair
+  // are dropped, so the table holds only hits that can still pair.
+  logic [HITS-1:0]               table_valid;
+  logic [HITS-1:0]               table_seq;
+  logic [HITS-1:0][1:0]          table_doppler;
+  logic [HITS-1:0][1:0]          table_present;
+  logic [HITS-1:0][7:0]          table_age;
+  logic [HITS-1:0][23:0]         table_mantissa;
+  logic [HITS-1:0][POWER_W-1:0]  table_power;
+  logic [HITS-1:0][22:0]         table_threshold;
+  logic [2:0]                    table_pointer;
+
+  logic [HITS-1:0]               table_match;
+  logic                          paired;
+  logic [2:0]                    pair_entry;
+  logic [POWER_W:0]              pair_power;
+  logic [23:0]                   pair_threshold;
+  logic                          pair_accept;
+
+  // Match a first symbol
+  always_comb begin
+    paired     = 1'b0;
+    pair_entry = '0;
+    for (int j = 0; j < HITS; j++) begin
+      table_match[j] = table_valid[j] && table_seq[j] == judge_seq
+                       && table_age[j] >= 8'(SYMBOL_SAMPLES - 1)
+                       && table_age[j] <= 8'(SYMBOL_SAMPLES + 1);
+    end
+    for (int j = HITS - 1; j >= 0; j--) begin
+      if (table_match[j]) begin
+        paired     = 1'b1;
+        pair_entry = 3'(j);
+      end
+    end
+  end
+
+  // Both symbols together must pass twice the threshold of one, which keeps
+  // a noise peak that pairs with a weak first symbol from being reported.
+  assign pair_power     = (POWER_W + 1)'(table_power[pair_entry]) + (POWER_W + 1)'(candidate_power[judge_seq]);
+  assign pair_threshold = 24'(table_threshold[pair_entry]) + 24'(judged_threshold);
+  assign pair_accept    = paired && pair_power >= (POWER_W + 1)'(pair_threshold);
+
+  // Valid bits and write pointer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_valid   <= '0;
+      table_pointer <= '0;
+    end else begin
+      if (scan_first) begin
+        for (int j = 0; j < HITS; j++) begin
+          if (table_age[j] >= 8'(SYMBOL_SAMPLES + 1)) begin
+            table_valid[j] <= 1'b0;
+          end
+        end
+      end
+      if (hit && pair_accept) begin
+        table_valid[pair_entry] <= 1'b0;
+      end else if (hit) begin
+        table_valid[table_pointer] <= 1'b1;
+        table_pointer              <= table_pointer + 3'd1;
+      end
+    end
+  end
+
+  // Ages and new hits
+  always_ff @(posedge clk) begin
+    if (scan_first) begin
+      for (int j = 0; j < HITS; j++) begin
+        table_age[j] <= table_age[j] + 8'd1;
+      end
+    end
+    if (hit && !pair_accept) begin
+      table_seq[table_pointer]      <= judge_seq;
+      table_doppler[table_pointer]  <= candidate_doppler[judge_seq];
+      table_present[table_pointer]  <= judged_present;
+      table_age[table_pointer]      <= '0;
+      table_mantissa[table_pointer] <= lag_mantissa[{judge_seq, candidate_doppler[judge_seq]}];
+      table_power[table_pointer]    <= candidate_power[judge_seq];
+      table_threshold[table_pointer] <= judged_threshold;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Detection
+  // --------------------------------------------------------------------------
+
+  // The two sequences are judged eight cycles apart and the phase step takes
+  // six, so a pair starts it at once and its tags go straight to the outputs.
+  // The metric is the combined power of both symbols.
+  logic        step_done;
+  logic [13:0] step_re;
+  logic [13:0] step_im;
+  logic        pair_found;
+
+  assign pair_found = hit && pair_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_valid <= 1'b0;
+    end else begin
+      det_valid <= step_done;
+    end
+  end
+
+  // Detection fields, first symbol's position
+  always_ff @(posedge clk) begin
+    if (pair_found) begin
+      logic [7:0] age;
+      age         = table_age[pair_entry];
+      det_seq     <= judge_seq;
+      det_doppler <= table_doppler[pair_entry];
+      det_present <= table_present[pair_entry];
+      det_lag     <= judged_lag - 16'(age);
+      det_metric  <= 27'(pair_power);
+      if (judged_index >= 12'(age)) begin
+        det_index    <= judged_index - 12'(age);
+        det_subframe <= judged_subframe;
+      end else begin
+        det_index    <= judged_index + 12'(SUBFRAME_SAMPLES) - 12'(age);
+        det_subframe <= judged_subframe - 16'd1;
+      end
+    end
+    if (step_done) begin
+      det_freq_re <= 16'($signed(step_re));
+      det_freq_im <= 16'($signed(step_im));
+    end
+  end
+
+  slss_phase_step u_step (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (pair_found),
+    .first   (table_mantissa[pair_entry]),
+    .second  (lag_mantissa[{judge_seq, table_doppler[pair_entry]}]),
+    .busy    (),
+    .done    (step_done),
+    .step_re (step_re),
+    .step_im (step_im)
+  );
+
+endmodule
