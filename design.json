@@ -87,7 +87,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=detect",
+      "+test=sss",
+      "+test=receive",
+      "+test=commands",
+      "+test=sync",
+      "+test=newpeers",
+      "+test=replace"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,7 @@ module slss_cmd_interface
   output logic         rsp_valid,
   output logic [63:0]  rsp_data,
   input  logic         rsp_ready,
+  input  logic         rsp_waiting,
 
   output logic         cmd_error_valid,
   output logic [15:0]  cmd_error_arg,
@@ -195,9 +196,10 @@ module slss_cmd_interface
       word_number     <= '0;
     end else begin
       state           <= state_next;
-      cmd_ready       <= table_ready && (state_next == HEADER || state_next == DISCARD
-                                         || state_next == REGISTER_PAYLOAD
-                                         || state_next == PEER_PAYLOAD);
+      cmd_ready       <= table_ready && !rsp_waiting && !(rsp_valid && rsp_ready)
+                         && (state_next == HEADER || state_next == DISCARD
+                             || state_next == REGISTER_PAYLOAD
+                             || state_next == PEER_PAYLOAD);
       cmd_error_valid <= state == HEADER && transfer && !header_good;
       peer_rd_req     <= state == HEADER && state_next == PEER_COPY;
       peer_wr_req     <= state == PEER_PAYLOAD && state_next == PEER_WRITE_WAIT;

@@ -13,6 +13,7 @@ module slss_report_interface
   input  logic        rsp_valid,
   input  logic [63:0] rsp_data,
   output logic        rsp_ready,
+  output logic        rsp_waiting,
 
   input  logic        cmd_error_valid,
   input  logic [15:0] cmd_error_arg,
@@ -110,6 +111,15 @@ module slss_report_interface
   end
 
   assign rsp_ready = output_free;
+
+  // Response held at the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_waiting <= 1'b0;
+    end else if (output_free) begin
+      rsp_waiting <= select_response;
+    end
+  end
 
   // Lowest error code first
   always_comb begin

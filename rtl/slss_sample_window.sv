@@ -50,7 +50,10 @@ module slss_sample_window
 );
 
   localparam int                 BUFFER_DEPTH = 4;
-  localparam int                 DROP_CYCLES  = 40;
+  // Three sample periods, not the two that a clean start needs: an
+  // off-phase flag flushes up to two decimator outputs, and the antenna's
+  // index 0 then comes about 45 cycles after the other antenna's 3838.
+  localparam int                 DROP_CYCLES  = 60;
   localparam int                 FIRST_OFFSET = SPSS_LENGTH - 1;
   localparam logic signed [12:0] HALF_RANGE   = 13'(SUBFRAME_SAMPLES / 2);
 
@@ -142,7 +145,7 @@ module slss_sample_window
       head_index[a] = head[43:32];
     end
 
-    // Empty for 40 cycles while the other holds a sample
+    // Empty for DROP_CYCLES while the other holds a sample
     for (int a = 0; a < 2; a++) begin
       starve[a] = enabled[a] && !have[a] && enabled[1-a] && have[1-a];
       drop[a]   = starve[a] && starve_count[a] == 6'(DROP_CYCLES - 1);

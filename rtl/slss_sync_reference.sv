@@ -45,8 +45,10 @@ module slss_sync_reference
   logic        pps_previous;
   logic        pps_edge;
   logic        bs_edge;
-  logic [16:0] prescaler;
-  logic        subframe_tick;
+  logic [16:0] gnss_prescaler;
+  logic [16:0] bs_prescaler;
+  logic        gnss_tick;
+  logic        bs_tick;
   logic        gnss_seen;
   logic [15:0] gnss_age;
   logic        bs_seen;
@@ -65,12 +67,14 @@ module slss_sync_reference
 
   assign pps_edge      = pps_synced && !pps_previous;
   assign bs_edge       = sync_bs_frame && sync_bs_valid;
-  assign subframe_tick = prescaler == 17'(SUBFRAME_CYCLES - 1);
+  assign gnss_tick     = gnss_prescaler == 17'(SUBFRAME_CYCLES - 1);
+  assign bs_tick       = bs_prescaler == 17'(SUBFRAME_CYCLES - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pps_previous <= 1'b0;
-      prescaler    <= '0;
+      gnss_prescaler <= '0;
+      bs_prescaler   <= '0;
       gnss_seen    <= 1'b0;
       gnss_age     <= '0;
       bs_seen      <= 1'b0;
@@ -79,13 +83,14 @@ module slss_sync_reference
       bs_stamp     <= '0;
     end else begin
       pps_previous <= pps_synced;
-      prescaler    <= subframe_tick ? 17'd0 : prescaler + 17'd1;
+      gnss_prescaler <= (pps_edge || gnss_tick) ? 17'd0 : gnss_prescaler + 17'd1;
+      bs_prescaler   <= (bs_edge || bs_tick) ? 17'd0 : bs_prescaler + 17'd1;
 
       if (pps_edge) begin
         gnss_seen <= 1'b1;
         gnss_age  <= '0;
         pps_stamp <= timebase;
-      end else if (subframe_tick && gnss_age != 16'hFFFF) begin
+      end else if (gnss_tick && gnss_age != 16'hFFFF) begin
         gnss_age <= gnss_age + 16'd1;
       end
 
@@ -93,12 +98,14 @@ module slss_sync_reference
         bs_seen  <= 1'b1;
         bs_age   <= '0;
         bs_stamp <= timebase;
-      end else if (subframe_tick && bs_age != 16'hFFFF) begin
+      end else if (bs_tick && bs_age != 16'hFFFF) begin
         bs_age <= bs_age + 16'd1;
       end
     end
   end
 
+  // Each age counts whole milliseconds from its own last event, so a source
+  // stays present for exactly N ms.
   assign gnss_present = gnss_seen && gnss_age < cfg.gnss_timeout;
   assign bs_present   = bs_seen && sync_bs_valid && bs_age < cfg.bs_timeout;
 

@@ -471,6 +471,7 @@ module slss_top
   logic        rsp_valid;
   logic [63:0] rsp_data;
   logic        rsp_ready;
+  logic        rsp_waiting;
   logic        cmd_error_valid;
   logic [15:0] cmd_error_arg;
 
@@ -602,6 +603,7 @@ module slss_top
     .rsp_valid       (rsp_valid),
     .rsp_data        (rsp_data),
     .rsp_ready       (rsp_ready),
+    .rsp_waiting     (rsp_waiting),
     .cmd_error_valid (cmd_error_valid),
     .cmd_error_arg   (cmd_error_arg),
     .peer_rd_req     (peer_rd_req),
@@ -626,6 +628,7 @@ module slss_top
     .rsp_valid             (rsp_valid),
     .rsp_data              (rsp_data),
     .rsp_ready             (rsp_ready),
+    .rsp_waiting           (rsp_waiting),
     .cmd_error_valid       (cmd_error_valid),
     .cmd_error_arg         (cmd_error_arg),
     .fifo_overflow         (fifo_overflow),

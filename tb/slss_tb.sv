@@ -1,0 +1,1963 @@
+// ============================================================================
+// slss_tb.sv
+// Self-checking top-level testbench of slss_top
+// ============================================================================
+
+module slss_tb;
+
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam real RX_PERIOD        = 32.552;
+  localparam real RX_QUARTER       = RX_PERIOD / 4.0;
+  localparam real SAMPLE_RATE      = 30.72e6;
+  localparam real TWO_PI           = 6.283185307179586;
+
+  localparam int  SUBFRAME_SAMPLES = 30720;
+  localparam int  SUBFRAME_LAGS    = 3840;
+  localparam int  SLOT_SAMPLES     = 15360;
+  localparam int  SSB_LAGS         = 1920;
+  localparam int  SSB_LEAD         = 148;
+  localparam int  CHAIN_DELAY      = 7;
+  localparam int  TOLERANCE        = 2;
+  localparam int  STREAM_WORDS     = 3840;
+
+  localparam int  MAX_SOURCES      = 40;
+  localparam int  SSS_FILES        = 38;
+
+  localparam logic [7:0] OP_WRITE      = 8'h01;
+  localparam logic [7:0] OP_READ       = 8'h02;
+  localparam logic [7:0] OP_PEER_READ  = 8'h03;
+  localparam logic [7:0] OP_PEER_WRITE = 8'h04;
+  localparam logic [7:0] OP_PEER_CLEAR = 8'h05;
+
+  localparam logic [3:0] RPT_DETECT    = 4'h1;
+  localparam logic [3:0] RPT_SSS       = 4'h2;
+  localparam logic [3:0] RPT_PEER      = 4'h3;
+  localparam logic [3:0] RPT_SYNC      = 4'h4;
+  localparam logic [3:0] RPT_READ_DATA = 4'h5;
+  localparam logic [3:0] RPT_PEER_DATA = 4'h6;
+  localparam logic [3:0] RPT_ERROR     = 4'h7;
+  localparam logic [3:0] RPT_OCCASION  = 4'h8;
+
+  localparam int ERR_CMD_MALFORMED    = 1;
+  localparam int ERR_FIFO_OVERFLOW_A  = 2;
+  localparam int ERR_FIFO_OVERFLOW_B  = 3;
+  localparam int ERR_ANT_DROPPED_A    = 4;
+  localparam int ERR_ANT_DROPPED_B    = 5;
+  localparam int ERR_RING_OVERRUN_SMP = 6;
+  localparam int ERR_RING_OVERRUN_SSS = 7;
+  localparam int ERR_REPORT_LOST      = 8;
+
+  localparam logic [15:0] REG_ID           = 16'h0000;
+  localparam logic [15:0] REG_CONTROL      = 16'h0001;
+  localparam logic [15:0] REG_OCCASION     = 16'h0002;
+  localparam logic [15:0] REG_THRESHOLD    = 16'h0003;
+  localparam logic [15:0] REG_WINDOW_SHIFT = 16'h0004;
+  localparam logic [15:0] REG_DEROT_FREQ_A = 16'h0005;
+  localparam logic [15:0] REG_DEROT_FREQ_B = 16'h0006;
+  localparam logic [15:0] REG_GNSS_TIMEOUT = 16'h0007;
+  localparam logic [15:0] REG_BS_TIMEOUT   = 16'h0008;
+  localparam logic [15:0] REG_PEER_TIMEOUT = 16'h0009;
+  localparam logic [15:0] REG_SSS_REVISIT  = 16'h000A;
+  localparam logic [15:0] REG_STATUS       = 16'h0010;
+  localparam logic [15:0] REG_LAGS_DONE    = 16'h0011;
+  localparam logic [15:0] REG_LAG_BUSY     = 16'h0012;
+  localparam logic [15:0] REG_SAMPLES_IN   = 16'h0013;
+  localparam logic [15:0] REG_SYNC_STATE   = 16'h0014;
+  localparam logic [15:0] REG_REPORT_LOST  = 16'h0015;
+  localparam logic [15:0] REG_TIMEBASE     = 16'h0016;
+  localparam logic [15:0] REG_PPS_STAMP    = 16'h0017;
+  localparam logic [15:0] REG_BS_STAMP     = 16'h0018;
+
+  // CONTROL bits
+  localparam logic [31:0] CTL_SEARCH   = 32'h01;
+  localparam logic [31:0] CTL_ANT_A    = 32'h02;
+  localparam logic [31:0] CTL_ANT_B    = 32'h04;
+  localparam logic [31:0] CTL_SSS      = 32'h08;
+  localparam logic [31:0] CTL_SAMPLES  = 32'h10;
+  localparam logic [31:0] CTL_BS_FIRST = 32'h20;
+  localparam logic [31:0] CTL_PEER_RPT = 32'h40;
+  localparam logic [31:0] CTL_DET_RPT  = 32'h80;
+  localparam logic [31:0] CTL_BASE     = CTL_SEARCH | CTL_ANT_A | CTL_ANT_B;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        rxclk_a = 1'b0;
+  logic [11:0] rxa_data = '0;
+  logic        rxa_frame = 1'b0;
+  logic        rxa_rst_n = 1'b1;
+  logic        rxclk_b = 1'b0;
+  logic [11:0] rxb_data = '0;
+  logic        rxb_frame = 1'b0;
+  logic        rxb_rst_n = 1'b1;
+  logic [31:0] cmd_data = '0;
+  logic        cmd_valid = 1'b0;
+  logic        cmd_ready;
+  logic        sync_pps = 1'b0;
+  logic        sync_bs_frame = 1'b0;
+  logic        sync_bs_valid = 1'b0;
+  logic [63:0] rpt_data;
+  logic        rpt_valid;
+  logic        rpt_ready = 1'b1;
+  logic [15:0] cov_data = '0;
+  logic        cov_valid = 1'b0;
+  logic        cov_ready;
+  logic [31:0] smp_data;
+  logic        smp_valid;
+  logic        smp_ready = 1'b1;
+  logic        smp_last;
+  logic        test_clk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  slss_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rxclk_a       (rxclk_a),
+    .rxa_data      (rxa_data),
+    .rxa_frame     (rxa_frame),
+    .rxa_rst_n     (rxa_rst_n),
+    .rxclk_b       (rxclk_b),
+    .rxb_data      (rxb_data),
+    .rxb_frame     (rxb_frame),
+    .rxb_rst_n     (rxb_rst_n),
+    .cmd_data      (cmd_data),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .sync_pps      (sync_pps),
+    .sync_bs_frame (sync_bs_frame),
+    .sync_bs_valid (sync_bs_valid),
+    .rpt_data      (rpt_data),
+    .rpt_valid     (rpt_valid),
+    .rpt_ready     (rpt_ready),
+    .cov_data      (cov_data),
+    .cov_valid     (cov_valid),
+    .cov_ready     (cov_ready),
+    .smp_data      (smp_data),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_last      (smp_last),
+    .test_clk      (test_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string  test_name = "workload";
+  real    core_period = 13.0208;
+  real    rx_skew = 4.3;
+  real    watchdog_ms = 8.0;
+  int     failures = 0;
+
+  // samples driven before the first start-of-subframe flag
+  longint start_sample = SUBFRAME_SAMPLES - 400;
+  longint sample_count [2] = '{0, 0};
+  bit     rx_running [2] = '{1'b1, 1'b1};
+  int     rx_skip [2] = '{0, 0};
+
+  function automatic longint now_lag();
+    return sample_count[0] / 8;
+  endfunction
+
+  function automatic longint lag_of(input int subframe, input int index);
+    return longint'(subframe) * SUBFRAME_LAGS + index;
+  endfunction
+
+  function automatic string position_text(input longint lag);
+    return $sformatf("sf%0d.%0d", lag / SUBFRAME_LAGS, lag % SUBFRAME_LAGS);
+  endfunction
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL [%s] %s: %s", test_name, position_text(now_lag()), message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%s] %s: %s", test_name, position_text(now_lag()), message);
+  endfunction
+
+  task automatic finish_run();
+    note($sformatf("%0.3f ms simulated", $realtime / 1.0e6));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL [%s] %0d checks failed", test_name, failures);
+    end
+    $finish;
+  endtask
+
+  // Port A takes sample n at a known time, so waits are computed rather than
+  // polled. A wait on sample_count would wake on every sample.
+  function automatic real sample_time(input longint n);
+    return 3.0 + real'(n - start_sample) * RX_PERIOD;
+  endfunction
+
+  task automatic wait_until(input int subframe, input int index);
+    real target;
+    target = sample_time(longint'(subframe) * SUBFRAME_SAMPLES + longint'(index) * 8) + 1.0;
+    if (target > $realtime) #(target - $realtime);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // polling delay, one wake-up instead of one per cycle
+  task automatic pause(input int cycles);
+    #(real'(cycles) * core_period);
+  endtask
+
+  // ==========================================================================
+  // Clocks and watchdog
+  // ==========================================================================
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("core period %0.4f ns", core_period);
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.0;
+    #(watchdog_ms * 1.0e6);
+    fail($sformatf("watchdog after %0.1f ms of simulated time", watchdog_ms));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Stimulus tables
+  // ==========================================================================
+
+  int spss_i [2][1024];
+  int spss_q [2][1024];
+  int sss_i [SSS_FILES][1024];
+  int sss_q [SSS_FILES][1024];
+  int psbch_i [1024];
+  int psbch_q [1024];
+  int sss_slot [672];
+  int symbol_of [SLOT_SAMPLES];
+  int useful_of [SLOT_SAMPLES];
+
+  logic [15:0] file_words [0:2047];
+
+  task automatic load_symbol(input string name, output int values_i [1024], output int values_q [1024]);
+    int  handle;
+    real power;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      fail($sformatf("stimulus file %s is missing", name));
+      finish_run();
+    end
+    $fclose(handle);
+    for (int k = 0; k < 2048; k++) file_words[k] = 'x;
+    $readmemh(name, file_words);
+    power = 0.0;
+    for (int k = 0; k < 1024; k++) begin
+      if ($isunknown(file_words[2 * k]) || $isunknown(file_words[2 * k + 1])) begin
+        fail($sformatf("stimulus file %s holds fewer than 1024 samples", name));
+        finish_run();
+      end
+      values_i[k] = int'($signed(file_words[2 * k]));
+      values_q[k] = int'($signed(file_words[2 * k + 1]));
+      power += real'(values_i[k]) ** 2 + real'(values_q[k]) ** 2;
+    end
+    // Every file is scaled to about 1024 RMS per component.
+    power = $sqrt(power / 2048.0);
+    if (power < 700.0 || power > 1400.0) begin
+      fail($sformatf("stimulus file %s has RMS %0.1f, expected about 1024", name, power));
+    end
+  endtask
+
+  task automatic load_stimulus();
+    int ids [SSS_FILES];
+    int count;
+    count = 0;
+    foreach (ids[k]) ids[k] = 0;
+    ids[count++] = 0;
+    ids[count++] = 17;
+    ids[count++] = 100;
+    ids[count++] = 335;
+    for (int id = 336; id <= 367; id++) ids[count++] = id;
+    ids[count++] = 400;
+    ids[count++] = 671;
+
+    for (int id = 0; id < 672; id++) sss_slot[id] = -1;
+    for (int k = 0; k < SSS_FILES; k++) begin
+      load_symbol($sformatf("tests/cases/sss_%03d.hex", ids[k]), sss_i[k], sss_q[k]);
+      sss_slot[ids[k]] = k;
+    end
+    load_symbol("tests/cases/spss_n0.hex", spss_i[0], spss_q[0]);
+    load_symbol("tests/cases/spss_n1.hex", spss_i[1], spss_q[1]);
+    load_symbol("tests/cases/psbch.hex", psbch_i, psbch_q);
+
+    // slot layout: symbol 0 has an 88-sample prefix, the others 72
+    for (int m = 0; m < SLOT_SAMPLES; m++) begin
+      int symbol;
+      int offset;
+      int prefix;
+      if (m < 1112) begin
+        symbol = 0;
+        offset = m;
+        prefix = 88;
+      end else begin
+        symbol = 1 + (m - 1112) / 1096;
+        offset = (m - 1112) % 1096;
+        prefix = 72;
+      end
+      symbol_of[m] = symbol;
+      useful_of[m] = (offset < prefix) ? offset + 1024 - prefix : offset - prefix;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sources
+  // ==========================================================================
+
+  // A source sends one S-SSB slot every period. Positions are given as the
+  // decimated index of its first S-PSS sample without the chain delay.
+  int     source_count = 0;
+  int     source_id [MAX_SOURCES];
+  longint source_first [MAX_SOURCES];
+  longint source_end [MAX_SOURCES];
+  longint source_period [MAX_SOURCES];
+  real    source_doppler [MAX_SOURCES];
+  real    source_gain [MAX_SOURCES][2];
+  real    source_phase [MAX_SOURCES][2];
+  bit     source_sync_only [MAX_SOURCES];
+
+  function automatic int add_source(input int id, input int spss_index, input int first_subframe,
+                                    input int end_subframe, input real doppler_hz,
+                                    input real gain_a, input real gain_b,
+                                    input int period_subframes = 1, input bit sync_only = 1'b0);
+    int s;
+    s = source_count;
+    if (s == MAX_SOURCES || sss_slot[id] < 0) begin
+      fail($sformatf("source table cannot take SL ID %0d", id));
+      return 0;
+    end
+    source_count++;
+    source_id[s]        = id;
+    source_first[s]     = longint'(first_subframe) * SUBFRAME_SAMPLES + longint'(spss_index - SSB_LEAD) * 8;
+    source_end[s]       = longint'(end_subframe) * SUBFRAME_SAMPLES + longint'(spss_index - SSB_LEAD) * 8;
+    source_period[s]    = longint'(period_subframes) * SUBFRAME_SAMPLES;
+    source_doppler[s]   = doppler_hz;
+    source_gain[s][0]   = gain_a;
+    source_gain[s][1]   = gain_b;
+    source_phase[s][0]  = 0.0;
+    source_phase[s][1]  = 0.9 + 0.37 * real'(s);
+    source_sync_only[s] = sync_only;
+    return s;
+  endfunction
+
+  function automatic int slot_count(input int s);
+    return int'((source_end[s] - source_first[s] + source_period[s] - 1) / source_period[s]);
+  endfunction
+
+  // first S-PSS sample of slot k as the design reports it, in bench lags
+  function automatic longint expected_lag(input int s, input int k);
+    return (source_first[s] + longint'(k) * source_period[s]) / 8 + SSB_LEAD + CHAIN_DELAY;
+  endfunction
+
+  function automatic int source_sequence(input int s);
+    return source_id[s] / 336;
+  endfunction
+
+  function automatic int hypothesis_of(input real doppler_hz);
+    if (doppler_hz < -3000.0) return 0;
+    if (doppler_hz < 0.0) return 1;
+    if (doppler_hz < 3000.0) return 2;
+    return 3;
+  endfunction
+
+  function automatic real hypothesis_hz(input int hypothesis);
+    return -4500.0 + 3000.0 * real'(hypothesis);
+  endfunction
+
+  function automatic void port_sample(input int antenna, input longint n, output int value_i, output int value_q);
+    real sum_i;
+    real sum_q;
+    sum_i = 0.0;
+    sum_q = 0.0;
+    for (int s = 0; s < source_count; s++) begin
+      longint offset;
+      longint slot_start;
+      int     m;
+      int     symbol;
+      int     u;
+      int     x_i;
+      int     x_q;
+      real    angle;
+      real    gain;
+      gain = source_gain[s][antenna];
+      if (n < source_first[s] || gain == 0.0) continue;
+      offset = (n - source_first[s]) % source_period[s];
+      slot_start = n - offset;
+      if (offset >= SLOT_SAMPLES || slot_start >= source_end[s]) continue;
+      m = int'(offset);
+      symbol = symbol_of[m];
+      u = useful_of[m];
+      if (symbol == 1 || symbol == 2) begin
+        x_i = spss_i[source_sequence(s)][u];
+        x_q = spss_q[source_sequence(s)][u];
+      end else if (symbol == 3 || symbol == 4) begin
+        x_i = sss_i[sss_slot[source_id[s]]][u];
+        x_q = sss_q[sss_slot[source_id[s]]][u];
+      end else if (symbol == 13 || source_sync_only[s]) begin
+        continue;
+      end else begin
+        x_i = psbch_i[u];
+        x_q = psbch_q[u];
+      end
+      angle = TWO_PI * source_doppler[s] * real'(n - source_first[s]) / SAMPLE_RATE + source_phase[s][antenna];
+      sum_i += gain * (real'(x_i) * $cos(angle) - real'(x_q) * $sin(angle));
+      sum_q += gain * (real'(x_i) * $sin(angle) + real'(x_q) * $cos(angle));
+    end
+
+    // 16-bit file scale to the 12-bit port, plus a little noise
+    value_i = int'(sum_i / 16.0) + int'($urandom_range(6)) - 3;
+    value_q = int'(sum_q / 16.0) + int'($urandom_range(6)) - 3;
+    if (value_i > 2047) value_i = 2047;
+    if (value_i < -2048) value_i = -2048;
+    if (value_q > 2047) value_q = 2047;
+    if (value_q < -2048) value_q = -2048;
+  endfunction
+
+  // ==========================================================================
+  // Receive ports
+  // ==========================================================================
+
+  // Data and frame change a quarter period after each edge, well outside the
+  // 1.2 ns window. A stopped clock still advances its sample count, so the
+  // samples it would have carried are lost as they would be on the board.
+  task automatic drive_port(input int antenna);
+    longint n;
+    int     value_i;
+    int     value_q;
+    #1.0;
+    n = start_sample;
+    #(2.0 + (antenna == 1 ? rx_skew : 0.0));
+    forever begin
+      port_sample(antenna, n, value_i, value_q);
+      sample_count[antenna] = n;
+      if (antenna == 0) begin
+        rxa_data = 12'(value_i);
+        rxa_frame = (n % SUBFRAME_SAMPLES) == 0;
+      end else begin
+        rxb_data = 12'(value_i);
+        rxb_frame = (n % SUBFRAME_SAMPLES) == 0;
+      end
+      #(RX_QUARTER);
+
+      if (rx_running[antenna] && rx_skip[antenna] == 0) begin
+        if (antenna == 0) rxclk_a = 1'b1;
+        else rxclk_b = 1'b1;
+      end
+      #(RX_QUARTER);
+
+      if (antenna == 0) begin
+        rxa_data = 12'(value_q);
+        rxa_frame = 1'b1;
+      end else begin
+        rxb_data = 12'(value_q);
+        rxb_frame = 1'b1;
+      end
+      #(RX_QUARTER);
+
+      if (antenna == 0) rxclk_a = 1'b0;
+      else rxclk_b = 1'b0;
+      if (rx_skip[antenna] > 0) rx_skip[antenna]--;
+      #(RX_QUARTER);
+      n++;
+    end
+  endtask
+
+  initial drive_port(0);
+  initial drive_port(1);
+
+  // ==========================================================================
+  // Command stream
+  // ==========================================================================
+
+  longint cmd_accepted = 0;
+
+  always @(posedge core_clk) begin
+    if (cmd_valid && cmd_ready) cmd_accepted <= cmd_accepted + 1;
+  end
+
+  task automatic send_word(input logic [31:0] word);
+    longint target;
+    int     cycles;
+    @(negedge core_clk);
+    cmd_data = word;
+    cmd_valid = 1'b1;
+    target = cmd_accepted + 1;
+    cycles = 0;
+    while (cmd_accepted < target) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 400000) begin
+        fail($sformatf("command word %08h not accepted in 400000 cycles", word));
+        finish_run();
+      end
+    end
+    cmd_valid = 1'b0;
+  endtask
+
+  function automatic logic [31:0] header(input logic [7:0] opcode, input int length, input int argument);
+    return {opcode, 8'(length), 16'(argument)};
+  endfunction
+
+  // ==========================================================================
+  // Report stream
+  // ==========================================================================
+
+  logic [63:0] response_queue [$];
+  logic [63:0] log_data [$];
+  longint      log_lag [$];
+  bit          error_allowed [256];
+  int          error_seen [256];
+  longint      error_lag [256];
+  logic [15:0] error_arg [256];
+  int          peer_data_next = 0;
+  int          peer_data_index = 0;
+  logic [63:0] held_data;
+  bit          held_pending = 1'b0;
+
+  function automatic void allow_error(input int code, input bit allowed);
+    error_allowed[code] = allowed;
+  endfunction
+
+  function automatic string report_text(input logic [63:0] d);
+    case (d[63:60])
+      RPT_DETECT:
+        return $sformatf("DETECT seq %0d hyp %0d ant %b at %0d.%0d metric %0d",
+                         d[59], d[58:57], d[56:55], d[54:39], d[38:27], d[26:0]);
+      RPT_SSS:
+        return $sformatf("SSS id %0d at %0d.%0d metric %0d", d[59:50], d[49:34], d[33:22], d[21:0]);
+      RPT_PEER:
+        return $sformatf("PEER %0d id %0d timing %0d freq %0d power %0d",
+                         d[59:54], d[53:44], $signed(d[43:32]), $signed(d[31:16]), d[15:0]);
+      RPT_SYNC:
+        return $sformatf("SYNC level %0d kind %0d peer %0d offset %0d.%0d freq %0d",
+                         d[59:57], d[56:55], d[54:49], d[48:33], d[32:21], $signed(d[20:0]));
+      RPT_ERROR:
+        return $sformatf("ERROR code %02h arg %04h", d[59:52], d[51:36]);
+      RPT_OCCASION:
+        return $sformatf("OCCASION sf %0d remeasured %0d missed %0d", d[59:44], d[43:38], d[37:32]);
+      RPT_READ_DATA:
+        return $sformatf("READ_DATA %04h = %08h", d[47:32], d[31:0]);
+      RPT_PEER_DATA:
+        return $sformatf("PEER_DATA %0d word %0d = %08h", d[59:54], d[53:51], d[31:0]);
+      default:
+        return $sformatf("unknown report %016h", d);
+    endcase
+  endfunction
+
+  function automatic void take_report(input logic [63:0] d);
+    logic [3:0] kind;
+    kind = d[63:60];
+
+    // eight PEER_DATA words in order, nothing between them
+    if (peer_data_next != 0) begin
+      if (kind != RPT_PEER_DATA || int'(d[59:54]) != peer_data_index || int'(d[53:51]) != peer_data_next) begin
+        fail($sformatf("PEER_DATA word %0d of peer %0d expected, got %s",
+                       peer_data_next, peer_data_index, report_text(d)));
+      end
+      peer_data_next = (peer_data_next + 1) % 8;
+    end else if (kind == RPT_PEER_DATA) begin
+      if (d[53:51] != 0) fail($sformatf("PEER_DATA does not start with word 0: %s", report_text(d)));
+      peer_data_index = int'(d[59:54]);
+      peer_data_next = 1;
+    end
+    if (kind == RPT_PEER_DATA && d[50:32] != 0) fail($sformatf("PEER_DATA bits 50:32 not zero: %016h", d));
+
+    if (kind == RPT_READ_DATA || kind == RPT_PEER_DATA) begin
+      response_queue.push_back(d);
+      return;
+    end
+
+    log_data.push_back(d);
+    log_lag.push_back(now_lag());
+    note(report_text(d));
+
+    if (kind == RPT_ERROR) begin
+      int code;
+      code = int'(d[59:52]);
+      error_seen[code]++;
+      error_lag[code] = now_lag();
+      error_arg[code] = d[51:36];
+      if (!error_allowed[code]) fail($sformatf("unexpected %s", report_text(d)));
+    end else if (kind == 4'h0 || kind > RPT_OCCASION) begin
+      fail($sformatf("report of unknown type %016h", d));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (rpt_valid && rpt_ready) take_report(rpt_data);
+
+    // a report holds until it is accepted
+    if (held_pending && core_rst_n) begin
+      if (!rpt_valid || rpt_data != held_data) fail("rpt_data or rpt_valid changed before rpt_ready");
+    end
+    held_pending = rpt_valid && !rpt_ready && core_rst_n;
+    held_data = rpt_data;
+  end
+
+  task automatic wait_response(output logic [63:0] d);
+    int cycles;
+    cycles = 0;
+    while (response_queue.size() == 0) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 400000) begin
+        fail("no response report in 400000 cycles");
+        finish_run();
+      end
+    end
+    d = response_queue.pop_front();
+  endtask
+
+  // ==========================================================================
+  // Register and peer access
+  // ==========================================================================
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    send_word(header(OP_WRITE, 1, int'(address)));
+    send_word(value);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    logic [63:0] d;
+    send_word(header(OP_READ, 0, int'(address)));
+    wait_response(d);
+    if (d[63:60] != RPT_READ_DATA || d[47:32] != address) begin
+      fail($sformatf("READ of %04h answered by %s", address, report_text(d)));
+    end
+    value = d[31:0];
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value != expected) fail($sformatf("register %04h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic write_peer(input int index, input logic [31:0] words [8]);
+    send_word(header(OP_PEER_WRITE, 8, index));
+    for (int w = 0; w < 8; w++) send_word(words[w]);
+  endtask
+
+  task automatic read_peer(input int index, output logic [31:0] words [8]);
+    logic [63:0] d;
+    send_word(header(OP_PEER_READ, 0, index));
+    for (int w = 0; w < 8; w++) begin
+      wait_response(d);
+      if (d[63:60] != RPT_PEER_DATA || int'(d[59:54]) != index || int'(d[53:51]) != w) begin
+        fail($sformatf("PEER_READ %0d word %0d answered by %s", index, w, report_text(d)));
+      end
+      words[w] = d[31:0];
+    end
+  endtask
+
+  // tracked peer entry with its expected first S-PSS sample
+  task automatic install_peer(input int index, input int id, input int doppler_hypothesis,
+                              input int expected_index, input int sss_age);
+    logic [31:0] words [8];
+    words[0] = {1'b1, 1'b1, 10'(id), 1'(id / 336), 2'(doppler_hypothesis), 1'b0, 1'b0, 7'd0, 8'd0};
+    words[1] = {4'd0, 16'd0, 12'(expected_index)};
+    words[2] = '0;
+    words[3] = '0;
+    words[4] = {16'd0, 8'd7, 8'(sss_age)};
+    words[5] = '0;
+    words[6] = '0;
+    words[7] = '0;
+    write_peer(index, words);
+  endtask
+
+  // ==========================================================================
+  // Sample stream
+  // ==========================================================================
+
+  logic [31:0] stream_words [$];
+  longint      stream_ends [$];
+  logic [31:0] stream_last_word = '0;
+  int          streams_done = 0;
+  int          streams_aborted = 0;
+  logic [31:0] stream_held_data;
+  bit          stream_held = 1'b0;
+  int          smp_mode = 0;
+  int          rpt_mode = 0;
+  int          rpt_stall = 0;
+  real         spss_reference_i [2][128];
+  real         spss_reference_q [2][128];
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+  localparam int READY_STALLS = 3;
+
+  function automatic void build_references();
+    for (int nid2 = 0; nid2 < 2; nid2++) begin
+      for (int k = 0; k < 128; k++) begin
+        spss_reference_i[nid2][k] = real'(spss_i[nid2][8 * k]);
+        spss_reference_q[nid2][k] = real'(spss_q[nid2][8 * k]);
+      end
+    end
+  endfunction
+
+  // Antenna words alternate (A then B for each sample). The S-PSS must
+  // correlate best 148 samples into the stream.
+  function automatic void check_stream_content(input int antenna);
+    real    best;
+    int     best_offset;
+    real    energy;
+    best = 0.0;
+    best_offset = -1;
+    energy = 0.0;
+    for (int w = 0; w < SSB_LAGS; w++) begin
+      logic [31:0] word;
+      word = stream_words[2 * w + antenna];
+      energy += real'($signed(word[31:16])) ** 2 + real'($signed(word[15:0])) ** 2;
+    end
+    if (energy == 0.0) begin
+      fail($sformatf("sample stream of antenna %0d is all zero", antenna));
+      return;
+    end
+    for (int offset = SSB_LEAD - 8; offset <= SSB_LEAD + 8; offset++) begin
+      for (int nid2 = 0; nid2 < 2; nid2++) begin
+        real sum_i;
+        real sum_q;
+        real window;
+        real reference;
+        real metric;
+        sum_i = 0.0;
+        sum_q = 0.0;
+        window = 0.0;
+        reference = 0.0;
+        for (int k = 0; k < 128; k++) begin
+          logic [31:0] word;
+          real y_i;
+          real y_q;
+          word = stream_words[2 * (offset + k) + antenna];
+          y_i = real'($signed(word[31:16]));
+          y_q = real'($signed(word[15:0]));
+          sum_i += y_i * spss_reference_i[nid2][k] + y_q * spss_reference_q[nid2][k];
+          sum_q += y_q * spss_reference_i[nid2][k] - y_i * spss_reference_q[nid2][k];
+          window += y_i * y_i + y_q * y_q;
+          reference += spss_reference_i[nid2][k] ** 2 + spss_reference_q[nid2][k] ** 2;
+        end
+        metric = (window > 0.0) ? (sum_i * sum_i + sum_q * sum_q) / (window * reference) : 0.0;
+        if (metric > best) begin
+          best = metric;
+          best_offset = offset;
+        end
+      end
+    end
+    if (best < 0.5 || best_offset < SSB_LEAD - TOLERANCE || best_offset > SSB_LEAD + TOLERANCE) begin
+      fail($sformatf("sample stream antenna %0d: S-PSS at word %0d (correlation %0.2f), expected %0d",
+                     antenna, best_offset, best, SSB_LEAD));
+    end else begin
+      note($sformatf("sample stream antenna %0d: S-PSS at %0d, correlation %0.2f", antenna, best_offset, best));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) stream_words.delete();
+    if (stream_held && core_rst_n && (!smp_valid || smp_data != stream_held_data)) begin
+      fail("smp_data or smp_valid changed before smp_ready");
+    end
+    stream_held = smp_valid && !smp_ready && core_rst_n;
+    stream_held_data = smp_data;
+    if (smp_valid && smp_ready && core_rst_n) begin
+      stream_words.push_back(smp_data);
+      if (smp_last) begin
+        stream_last_word = smp_data;
+        if (stream_words.size() == STREAM_WORDS) begin
+          stream_ends.push_back(now_lag());
+          streams_done++;
+          note("sample stream of 3840 words complete");
+          check_stream_content(0);
+          check_stream_content(1);
+        end else begin
+          streams_aborted++;
+          note($sformatf("sample stream ended after %0d words", stream_words.size()));
+        end
+        stream_words.delete();
+      end else if (stream_words.size() >= STREAM_WORDS) begin
+        fail("sample stream longer than 3840 words without smp_last");
+        stream_words.delete();
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    case (smp_mode)
+      READY_RANDOM: smp_ready = $urandom_range(1);
+      READY_LOW:    smp_ready = 1'b0;
+      default:      smp_ready = 1'b1;
+    endcase
+    case (rpt_mode)
+      READY_RANDOM: rpt_ready = $urandom_range(1);
+      READY_LOW:    rpt_ready = 1'b0;
+      READY_STALLS: begin
+        if (rpt_stall > 0) begin
+          rpt_stall--;
+          rpt_ready = 1'b0;
+        end else if ($urandom_range(15) == 0) begin
+          rpt_stall = int'($urandom_range(400));
+          rpt_ready = 1'b0;
+        end else begin
+          rpt_ready = 1'b1;
+        end
+      end
+      default: rpt_ready = 1'b1;
+    endcase
+  end
+
+  // ==========================================================================
+  // Outputs in core reset
+  // ==========================================================================
+
+  int reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      peer_data_next = 0;
+      reset_edges++;
+      if (reset_edges >= 2 && (cmd_ready || cov_ready || rpt_valid || smp_valid)) begin
+        fail($sformatf("in core reset: cmd_ready %b cov_ready %b rpt_valid %b smp_valid %b",
+                       cmd_ready, cov_ready, rpt_valid, smp_valid));
+      end
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Sync inputs
+  // ==========================================================================
+
+  bit     bs_strobes = 1'b0;
+  longint bs_strobe_lag = 0;
+  longint pps_lag = 0;
+
+  task automatic bs_strobe();
+    @(negedge core_clk);
+    sync_bs_frame = 1'b1;
+    bs_strobe_lag = now_lag();
+    @(negedge core_clk);
+    sync_bs_frame = 1'b0;
+  endtask
+
+  // strobes every half subframe while enabled, inside any BS_TIMEOUT
+  initial begin
+    int subframe;
+    subframe = 1;
+    forever begin
+      wait_until(subframe, 50);
+      if (bs_strobes) bs_strobe();
+      wait_until(subframe, 1970);
+      if (bs_strobes) bs_strobe();
+      subframe++;
+    end
+  end
+
+  task automatic pps_pulse();
+    #3.7;
+    sync_pps = 1'b1;
+    pps_lag = now_lag();
+    #1000.0;
+    sync_pps = 1'b0;
+  endtask
+
+  longint cov_accepted = 0;
+
+  always @(posedge core_clk) begin
+    if (cov_valid && cov_ready) cov_accepted <= cov_accepted + 1;
+  end
+
+  task automatic send_coverage(input logic [15:0] word);
+    longint target;
+    int     cycles;
+    @(negedge core_clk);
+    cov_data = word;
+    cov_valid = 1'b1;
+    target = cov_accepted + 1;
+    cycles = 0;
+    while (cov_accepted < target && cycles < 1000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    cov_valid = 1'b0;
+    if (cycles >= 1000) fail("cov_ready stayed low for 1000 cycles");
+  endtask
+
+  // ==========================================================================
+  // Timebase
+  // ==========================================================================
+
+  // The design counts subframes from its own start. Bench lags are converted
+  // with an offset taken from TIMEBASE after each core reset.
+  int     subframe_offset = 0;
+  longint timebase_latency = 0;
+
+  function automatic longint design_lag(input logic [15:0] subframe, input logic [11:0] index);
+    return longint'(int'($signed(16'(subframe - 16'(subframe_offset))))) * SUBFRAME_LAGS + longint'(index);
+  endfunction
+
+  task automatic read_timebase(output longint lag, output longint bench_lag);
+    logic [31:0] value;
+    read_register(REG_TIMEBASE, value);
+    bench_lag = now_lag();
+    lag = design_lag(value[27:12], value[11:0]);
+  endtask
+
+  task automatic calibrate_timebase();
+    logic [31:0] value;
+    longint      bench_lag;
+    longint      subframe;
+    read_register(REG_TIMEBASE, value);
+    bench_lag = now_lag();
+    subframe = (bench_lag - longint'(value[11:0]) + SUBFRAME_LAGS / 2) / SUBFRAME_LAGS;
+    subframe_offset = int'(value[27:12]) - int'(subframe);
+    timebase_latency = bench_lag - (subframe * SUBFRAME_LAGS + longint'(value[11:0]));
+    note($sformatf("TIMEBASE %0d.%0d, subframe offset %0d, latency %0d samples",
+                   value[27:12], value[11:0], subframe_offset, timebase_latency));
+    if (timebase_latency < 0 || timebase_latency > 16) begin
+      fail($sformatf("TIMEBASE lags the input by %0d samples", timebase_latency));
+    end
+  endtask
+
+  // SAMPLES_IN and TIMEBASE must advance with the input, sample for sample
+  longint snap_samples = 0;
+  longint snap_timebase = 0;
+  longint snap_bench = 0;
+
+  task automatic snapshot_continuity(input bit compare);
+    logic [31:0] samples;
+    longint      timebase;
+    longint      bench_lag;
+    longint      delta_samples;
+    longint      delta_timebase;
+    longint      delta_bench;
+    read_register(REG_SAMPLES_IN, samples);
+    read_timebase(timebase, bench_lag);
+    delta_samples = longint'(samples - 32'(snap_samples));
+    delta_timebase = timebase - snap_timebase;
+    delta_bench = bench_lag - snap_bench;
+    if (compare) begin
+      note($sformatf("continuity: SAMPLES_IN +%0d, TIMEBASE +%0d, input +%0d",
+                     delta_samples, delta_timebase, delta_bench));
+      if (delta_samples < delta_timebase - 1 || delta_samples > delta_timebase + 1) begin
+        fail($sformatf("SAMPLES_IN advanced %0d while TIMEBASE advanced %0d", delta_samples, delta_timebase));
+      end
+      if (delta_timebase < delta_bench - 2 || delta_timebase > delta_bench + 2) begin
+        fail($sformatf("TIMEBASE advanced %0d while the input advanced %0d samples", delta_timebase, delta_bench));
+      end
+    end
+    snap_samples = longint'(samples);
+    snap_timebase = timebase;
+    snap_bench = bench_lag;
+  endtask
+
+  // ==========================================================================
+  // Report checks
+  // ==========================================================================
+
+  function automatic longint report_lag(input logic [63:0] d);
+    case (d[63:60])
+      RPT_DETECT: return design_lag(d[54:39], d[38:27]);
+      RPT_SSS:    return design_lag(d[49:34], d[33:22]);
+      default:    return 0;
+    endcase
+  endfunction
+
+  // slot of a source within the tolerance of a reported position, or -1
+  function automatic int slot_near(input int s, input longint lag);
+    longint k;
+    longint first;
+    first = expected_lag(s, 0);
+    k = (lag - first + source_period[s] / 16) / (source_period[s] / 8);
+    if (lag < first - TOLERANCE || k < 0 || k >= slot_count(s)) return -1;
+    if (lag - expected_lag(s, int'(k)) > TOLERANCE || expected_lag(s, int'(k)) - lag > TOLERANCE) return -1;
+    return int'(k);
+  endfunction
+
+  // Neighbouring hypotheses differ by about 3% in power, so only the runs
+  // aimed at the search demand the exact one.
+  bit exact_hypothesis = 1'b1;
+
+  function automatic void check_detect(input int s, input int k, input logic [1:0] antennas);
+    longint      expected;
+    int          found;
+    logic [63:0] best;
+    expected = expected_lag(s, k);
+    found = 0;
+    best = '0;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      longint      lag;
+      d = log_data[r];
+      if (d[63:60] != RPT_DETECT) continue;
+      lag = report_lag(d);
+      if (lag < expected - TOLERANCE || lag > expected + TOLERANCE) continue;
+      found++;
+      if (int'(d[59]) != source_sequence(s)) begin
+        fail($sformatf("SL ID %0d at %s: %s has the wrong sequence",
+                       source_id[s], position_text(expected), report_text(d)));
+      end
+      if (found == 1 || d[26:0] > best[26:0]) best = d;
+    end
+    if (found == 0) begin
+      fail($sformatf("no DETECT for SL ID %0d (seq %0d) at %s",
+                     source_id[s], source_sequence(s), position_text(expected)));
+      return;
+    end
+    if (exact_hypothesis ? int'(best[58:57]) != hypothesis_of(source_doppler[s])
+                         : (int'(best[58:57]) > hypothesis_of(source_doppler[s]) + 1 ||
+                            int'(best[58:57]) + 1 < hypothesis_of(source_doppler[s]))) begin
+      fail($sformatf("SL ID %0d at %s, %0.1f kHz: strongest DETECT has hypothesis %0d, expected %0d",
+                     source_id[s], position_text(expected), source_doppler[s] / 1000.0,
+                     best[58:57], hypothesis_of(source_doppler[s])));
+    end
+    if (best[56:55] != antennas) begin
+      fail($sformatf("SL ID %0d at %s: DETECT antennas %b, expected %b",
+                     source_id[s], position_text(expected), best[56:55], antennas));
+    end
+  endfunction
+
+  // every DETECT after the given log entry belongs to a source slot
+  function automatic void check_no_stray_detect(input int first_entry);
+    for (int r = first_entry; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      longint      lag;
+      int          matched;
+      d = log_data[r];
+      if (d[63:60] != RPT_DETECT) continue;
+      lag = report_lag(d);
+      matched = 0;
+      for (int s = 0; s < source_count; s++) begin
+        if (slot_near(s, lag) >= 0) matched = 1;
+      end
+      if (matched == 0) fail($sformatf("DETECT at %s matches no source: %s", position_text(lag), report_text(d)));
+    end
+  endfunction
+
+  // SSS report with the source's SL ID at one of its slots, before the deadline
+  function automatic longint find_sss(input int s, input longint deadline);
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] != RPT_SSS || int'(d[59:50]) != source_id[s] || log_lag[r] > deadline) continue;
+      if (slot_near(s, report_lag(d)) >= 0) return log_lag[r];
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_sss(input int s, input longint deadline);
+    longint when;
+    when = find_sss(s, deadline);
+    if (when < 0) begin
+      fail($sformatf("no SSS report for SL ID %0d at its position by %s", source_id[s], position_text(deadline)));
+    end else begin
+      note($sformatf("SL ID %0d identified at %s", source_id[s], position_text(when)));
+    end
+  endfunction
+
+  function automatic void check_no_other_sss(input int first_entry);
+    for (int r = first_entry; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      int          matched;
+      d = log_data[r];
+      if (d[63:60] != RPT_SSS) continue;
+      matched = 0;
+      for (int s = 0; s < source_count; s++) begin
+        if (int'(d[59:50]) == source_id[s] && slot_near(s, report_lag(d)) >= 0) matched = 1;
+      end
+      if (matched == 0) fail($sformatf("SSS report matches no source: %s", report_text(d)));
+    end
+  endfunction
+
+  function automatic int count_reports(input logic [3:0] kind, input int first_entry);
+    int count;
+    count = 0;
+    for (int r = first_entry; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] == kind) count++;
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Start-up
+  // ==========================================================================
+
+  // All three resets are asserted from a running start so that the
+  // asynchronous reset edge is seen by every register.
+  task automatic reset_design();
+    int cycles;
+    #1.0;
+    core_rst_n = 1'b0;
+    rxa_rst_n = 1'b0;
+    rxb_rst_n = 1'b0;
+    #317.3;
+    rxa_rst_n = 1'b1;
+    #9.1;
+    rxb_rst_n = 1'b1;
+    #23.9;
+    core_rst_n = 1'b1;
+
+    // the peer scrub keeps cmd_ready low for 64 cycles
+    cycles = 0;
+    @(negedge core_clk);
+    while (!cmd_ready) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 2000) begin
+        fail("cmd_ready still low 2000 cycles after reset");
+        finish_run();
+      end
+    end
+    if (cycles < 64) fail($sformatf("cmd_ready rose %0d cycles after reset, before the 64-cycle scrub", cycles));
+    expect_register(REG_ID, 32'h534C5353);
+  endtask
+
+  task automatic reset_and_configure(input logic [31:0] control, input int occasion_period);
+    reset_design();
+    write_register(REG_CONTROL, control);
+    write_register(REG_OCCASION, 32'(occasion_period));
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  // Counters are read at rest: after reset, and again with both antennas
+  // disabled, when no index is accepted and every lag slot has finished.
+  task automatic run_workload();
+    logic [31:0] control;
+    logic [31:0] lags [2];
+    logic [31:0] busy [2];
+    logic [31:0] samples [2];
+    longint      delta_lags;
+    longint      delta_busy;
+    longint      delta_samples;
+    longint      expected;
+    real         lag_cycles;
+    int          s_near;
+    int          s_far;
+
+    watchdog_ms = 2.5;
+    control = CTL_BASE | CTL_SSS | CTL_SAMPLES | CTL_PEER_RPT | CTL_DET_RPT;
+    s_near = add_source(100, 248, 1, 3, 1500.0, 1.0, 0.8);
+    s_far = add_source(400, 2168, 1, 3, -1500.0, 0.8, 1.0);
+    reset_and_configure(control, 1);
+    read_register(REG_SAMPLES_IN, samples[0]);
+    read_register(REG_LAGS_DONE, lags[0]);
+    read_register(REG_LAG_BUSY, busy[0]);
+    if (samples[0] != lags[0]) fail($sformatf("at rest SAMPLES_IN %0d but LAGS_DONE %0d", samples[0], lags[0]));
+
+    // measured interval: admission at sf1 to sf2.2100
+    wait_until(1, 0);
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    wait_until(1, 200);
+    calibrate_timebase();
+    install_peer(7, 400, 1, 2168 + CHAIN_DELAY, 0);
+    wait_until(2, 2100);
+    write_register(REG_CONTROL, control & ~(CTL_ANT_A | CTL_ANT_B));
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    wait_cycles(100);
+    read_register(REG_SAMPLES_IN, samples[1]);
+    read_register(REG_LAGS_DONE, lags[1]);
+    read_register(REG_LAG_BUSY, busy[1]);
+
+    delta_lags = longint'(lags[1] - lags[0]);
+    delta_busy = longint'(busy[1] - busy[0]);
+    delta_samples = longint'(samples[1] - samples[0]);
+    expected = SUBFRAME_LAGS + 2100 - timebase_latency;
+    note($sformatf("LAGS_DONE +%0d, LAG_BUSY +%0d, SAMPLES_IN +%0d, input about %0d",
+                   delta_lags, delta_busy, delta_samples, expected));
+    if (delta_lags != delta_samples) begin
+      fail($sformatf("%0d lags completed for %0d samples accepted", delta_lags, delta_samples));
+    end
+    if (delta_samples < expected - 8 || delta_samples > expected + 8) begin
+      fail($sformatf("SAMPLES_IN advanced %0d, the input gave about %0d", delta_samples, expected));
+    end
+    if (delta_lags > 0) begin
+      lag_cycles = real'(delta_busy) / real'(delta_lags);
+      $display("FIGURE lag_cycles %0.2f", lag_cycles);
+      if (lag_cycles > 20.0) fail($sformatf("%0.2f busy cycles per lag, more than 20", lag_cycles));
+    end else begin
+      fail("no lag completed in the measured interval");
+    end
+
+    check_detect(s_near, 0, 2'b11);
+    check_detect(s_far, 0, 2'b11);
+    check_detect(s_near, 1, 2'b11);
+    check_no_stray_detect(0);
+    check_no_other_sss(0);
+    check_sss(s_near, lag_of(2, 2100));
+
+    // with smp_ready high every S-SSS result gives a whole transfer, which
+    // ends when the ring writer passes the end of its S-SSB
+    if (streams_aborted != 0) fail($sformatf("%0d sample streams aborted with smp_ready high", streams_aborted));
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      int          streamed;
+      d = log_data[r];
+      if (d[63:60] != RPT_SSS || report_lag(d) + SSB_LAGS - SSB_LEAD > lag_of(2, 2050)) continue;
+      streamed = 0;
+      foreach (stream_ends[e]) begin
+        if (stream_ends[e] > log_lag[r] && stream_ends[e] <= report_lag(d) + SSB_LAGS) streamed = 1;
+      end
+      if (streamed == 0) fail($sformatf("no complete sample stream for %s", report_text(d)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: detect
+  // ==========================================================================
+
+  task automatic run_detect();
+    int sources [8];
+    int ids [8];
+    int found;
+    watchdog_ms = 3.0;
+
+    // Only the sync symbols are sent, 548 samples apart, so that no S-PSS
+    // shares its window with another source.
+    ids = '{0, 336, 17, 400, 100, 671, 335, 367};
+    foreach (sources[k]) begin
+      int position;
+      real gain_a;
+      real gain_b;
+      position = 150 + 548 * k;
+      gain_a = (k == 2) ? 0.0 : (k == 5 ? 0.6 : 1.0);
+      gain_b = (k == 3) ? 0.0 : (k == 4 ? 0.6 : 1.0);
+      sources[k] = add_source(ids[k], position % SUBFRAME_LAGS, 1 + position / SUBFRAME_LAGS,
+                              2 + position / SUBFRAME_LAGS, hypothesis_hz((k + k / 2) % 4),
+                              gain_a, gain_b, 1, 1'b1);
+    end
+    reset_and_configure(CTL_BASE | CTL_DET_RPT, 1);
+    wait_until(1, 100);
+    calibrate_timebase();
+    snapshot_continuity(1'b0);
+
+    // one input pair lost on A: its index 3839 of sf1 never comes, B has it
+    wait_until(1, 500);
+    rx_skip[0] = 1;
+
+    found = 0;
+    while (found < 8 && now_lag() < lag_of(2, 700)) begin
+      pause(2000);
+      found = 0;
+      for (int r = 0; r < log_data.size(); r++) begin
+        if (log_data[r][63:60] == RPT_DETECT) found++;
+      end
+    end
+    wait_until(2, 300);
+    expect_status(4'b1111, "after a pair lost on A");
+    snapshot_continuity(1'b1);
+    foreach (sources[k]) check_detect(sources[k], 0, 2'b11);
+    check_no_stray_detect(0);
+  endtask
+
+  // ==========================================================================
+  // Run: sss
+  // ==========================================================================
+
+  bit stream_control = 1'b0;
+  bit stream_control_done = 1'b0;
+
+  // First transfer under random smp_ready, the next one held back until
+  // the ring writer overruns it.
+  initial begin
+    longint deadline;
+    int     aborted_before;
+    int     done_before;
+    wait (stream_control);
+    smp_mode = READY_RANDOM;
+    while (streams_done == 0 && streams_aborted == 0 && now_lag() < lag_of(3, 0)) pause(100);
+    if (streams_done == 0) fail("no complete sample stream with random smp_ready");
+
+    smp_mode = READY_LOW;
+    allow_error(ERR_RING_OVERRUN_SMP, 1'b1);
+    while (smp_valid !== 1'b1 && now_lag() < lag_of(3, 3000)) pause(20);
+    if (smp_valid !== 1'b1) begin
+      fail("no second sample stream started");
+    end else begin
+      // the S-SSB start is at least 550 samples old when its stream starts
+      note("second stream offered, smp_ready held low");
+      deadline = now_lag() + 600;
+      while (error_seen[ERR_RING_OVERRUN_SMP] == 0 && now_lag() < deadline) pause(20);
+      aborted_before = streams_aborted;
+      done_before = streams_done;
+      smp_mode = READY_ALWAYS;
+      pause(400);
+      if (streams_aborted != aborted_before + 1 || streams_done != done_before) begin
+        fail("stream held back past the ring did not end early with smp_last");
+      end else if (stream_last_word != 32'h0) begin
+        fail($sformatf("aborted stream ended on word %08h, expected zero", stream_last_word));
+      end
+      pause(400);
+      if (error_seen[ERR_RING_OVERRUN_SMP] != 1) begin
+        fail($sformatf("%0d RING_OVERRUN_SMP errors after the held stream", error_seen[ERR_RING_OVERRUN_SMP]));
+      end
+    end
+    allow_error(ERR_RING_OVERRUN_SMP, 1'b0);
+    smp_mode = READY_ALWAYS;
+    stream_control_done = 1'b1;
+  end
+
+  task automatic run_sss();
+    logic [31:0]  words [8];
+    logic [255:0] versions [$];
+    int           version_reads [$];
+    int           stable;
+    int           s_first;
+    int          s_second;
+    int          s_peer;
+    int          reads;
+    watchdog_ms = 4.5;
+    s_first = add_source(100, 248, 1, 4, 1500.0, 1.0, 0.8, 1, 1'b1);
+    s_second = add_source(671, 848, 1, 4, -4500.0, 0.8, 1.0, 1, 1'b1);
+    s_peer = add_source(336, 1500, 1, 4, -1500.0, 1.0, 1.0, 1, 1'b1);
+    reset_and_configure(CTL_BASE | CTL_SSS | CTL_SAMPLES | CTL_DET_RPT, 1);
+    wait_until(1, 100);
+    calibrate_timebase();
+    install_peer(5, 336, 1, 1500 + CHAIN_DELAY, 0);
+    stream_control = 1'b1;
+
+    // read-backs of a peer under re-measurement, with rpt_ready stalls
+    rpt_mode = READY_STALLS;
+    // A read-back that met an update would show, once, words taken partly
+    // from the version before and partly from the one after it.
+    reads = 0;
+    while (now_lag() < lag_of(3, 2200)) begin
+      logic [255:0] entry;
+      read_peer(5, words);
+      reads++;
+      entry = {words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7]};
+      if (versions.size() > 0 && versions[versions.size() - 1] == entry) begin
+        version_reads[version_reads.size() - 1]++;
+      end else begin
+        versions.push_back(entry);
+        version_reads.push_back(1);
+      end
+    end
+    rpt_mode = READY_ALWAYS;
+    stable = 0;
+    for (int v = 0; v < versions.size(); v++) begin
+      if (version_reads[v] >= 3) stable++;
+      if (v == 0 || v == versions.size() - 1 || version_reads[v] >= 3) continue;
+      if (versions[v] != versions[v - 1] && versions[v] != versions[v + 1]) begin
+        int mixed;
+        mixed = 1;
+        for (int w = 0; w < 8; w++) begin
+          if (versions[v][32 * w +: 32] != versions[v - 1][32 * w +: 32] &&
+              versions[v][32 * w +: 32] != versions[v + 1][32 * w +: 32]) mixed = 0;
+        end
+        if (mixed == 1) fail($sformatf("peer 5 read-back mixes two updates: %064h between %064h and %064h",
+                                       versions[v], versions[v - 1], versions[v + 1]));
+      end
+    end
+    note($sformatf("%0d read-backs of peer 5 saw %0d versions, %0d of them stable", reads, versions.size(), stable));
+    if (stable < 3) fail($sformatf("peer 5 showed %0d stable versions in three occasions", stable));
+
+    while (!stream_control_done && now_lag() < lag_of(4, 500)) pause(100);
+    if (!stream_control_done) fail("sample stream sequence did not finish");
+    check_sss(s_first, lag_of(4, 0));
+    check_sss(s_second, lag_of(4, 0));
+    check_no_other_sss(0);
+  endtask
+
+  // ==========================================================================
+  // Run: receive
+  // ==========================================================================
+
+  task automatic receive_reset(input int antenna);
+    // held for 12 receive periods, past 4 of each clock
+    #(RX_QUARTER * 0.5);
+    if (antenna == 0) rxa_rst_n = 1'b0;
+    else rxb_rst_n = 1'b0;
+    #(RX_PERIOD * 12.0);
+    if (antenna == 0) rxa_rst_n = 1'b1;
+    else rxb_rst_n = 1'b1;
+  endtask
+
+  task automatic expect_status(input logic [3:0] expected, input string label);
+    logic [31:0] status;
+    read_register(REG_STATUS, status);
+    if (status[3:0] != expected) fail($sformatf("%s: STATUS %08h, expected bits 3:0 %b", label, status, expected));
+  endtask
+
+  task automatic run_receive();
+    logic [31:0] words [8];
+    logic [63:0] d;
+    longint      accepted_before;
+    longint      cov_before;
+    longint      stopped;
+    int          cycles;
+    int          s_early;
+    int          s_late;
+    watchdog_ms = 5.0;
+    exact_hypothesis = 1'b0;
+    s_early = add_source(17, 1000, 1, 5, 1500.0, 1.0, 1.0, 1, 1'b1);
+    s_late = add_source(400, 2500, 1, 5, -1500.0, 1.0, 1.0, 1, 1'b1);
+    reset_and_configure(CTL_BASE | CTL_DET_RPT, 1);
+    install_peer(3, 100, 2, 3000, 0);
+    wait_until(1, 100);
+    calibrate_timebase();
+    snapshot_continuity(1'b0);
+
+    // RXCLK_B stops for 1300 samples: A goes on alone
+    wait_until(1, 1700);
+    allow_error(ERR_ANT_DROPPED_B, 1'b1);
+    rx_running[1] = 1'b0;
+    stopped = now_lag();
+    wait_until(1, 1800);
+    if (error_seen[ERR_ANT_DROPPED_B] != 1) begin
+      fail($sformatf("%0d ANT_DROPPED_B errors within 100 samples of the RXCLK_B stop", error_seen[ERR_ANT_DROPPED_B]));
+    end else if (error_lag[ERR_ANT_DROPPED_B] - stopped > 10) begin
+      fail($sformatf("ANT_DROPPED_B came %0d samples after the stop", error_lag[ERR_ANT_DROPPED_B] - stopped));
+    end
+    expect_status(4'b0101, "RXCLK_B stopped");
+    wait_until(1, 3000);
+    rx_running[1] = 1'b1;
+    wait_until(2, 150);
+    expect_status(4'b1111, "RXCLK_B back");
+    snapshot_continuity(1'b1);
+    if (error_seen[ERR_ANT_DROPPED_B] != 1) fail($sformatf("%0d ANT_DROPPED_B errors for one stop", error_seen[ERR_ANT_DROPPED_B]));
+    allow_error(ERR_ANT_DROPPED_B, 1'b0);
+
+    // rxa_rst_n alone: B goes on alone, A returns at the next flag
+    wait_until(2, 1600);
+    allow_error(ERR_ANT_DROPPED_A, 1'b1);
+    receive_reset(0);
+    wait_until(2, 1700);
+    expect_status(4'b1010, "in rxa_rst_n");
+    wait_until(3, 150);
+    allow_error(ERR_ANT_DROPPED_A, 1'b0);
+    expect_status(4'b1111, "after rxa_rst_n");
+    snapshot_continuity(1'b1);
+
+    // rxb_rst_n alone
+    wait_until(3, 1600);
+    allow_error(ERR_ANT_DROPPED_B, 1'b1);
+    receive_reset(1);
+    wait_until(3, 1700);
+    expect_status(4'b0101, "in rxb_rst_n");
+
+    wait_until(3, 2800);
+    check_detect(s_early, 0, 2'b11);
+    check_detect(s_late, 0, 2'b01);
+    check_detect(s_early, 1, 2'b11);
+    check_detect(s_late, 1, 2'b10);
+    check_detect(s_early, 2, 2'b11);
+    check_detect(s_late, 2, 2'b01);
+    check_no_stray_detect(0);
+
+    // core_rst_n alone, with a command and a coverage word offered in the
+    // first cycle after it
+    wait_until(3, 2900);
+    @(negedge core_clk);
+    #2.0;
+    core_rst_n = 1'b0;
+    repeat (20) @(negedge core_clk);
+    #3.1;
+    accepted_before = cmd_accepted;
+    cov_before = cov_accepted;
+    response_queue.delete();
+    core_rst_n = 1'b1;
+    cmd_data = header(OP_READ, 0, int'(REG_ID));
+    cmd_valid = 1'b1;
+    cov_data = {8'h00, 1'b1, 1'b1, 6'd3};
+    cov_valid = 1'b1;
+    cycles = 0;
+    while ((cmd_accepted == accepted_before || cov_accepted == cov_before) && cycles < 2000) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cmd_accepted != accepted_before && cmd_valid) begin
+        cmd_valid = 1'b0;
+        note($sformatf("READ offered at core reset release taken after %0d cycles", cycles));
+        if (cycles < 64) fail($sformatf("READ taken %0d cycles after core reset, inside the scrub", cycles));
+      end
+      if (cov_accepted != cov_before && cov_valid) cov_valid = 1'b0;
+    end
+    cmd_valid = 1'b0;
+    cov_valid = 1'b0;
+    if (cycles >= 2000) fail("command or coverage word not taken after core reset");
+    wait_response(d);
+    if (d[63:60] != RPT_READ_DATA || d[47:32] != REG_ID || d[31:0] != 32'h534C5353) begin
+      fail($sformatf("READ of ID offered at core reset release answered by %s", report_text(d)));
+    end
+    wait_cycles(50);
+    if (response_queue.size() != 0) fail($sformatf("%0d extra responses after one READ", response_queue.size()));
+
+    // registers and peer table back at reset values
+    expect_register(REG_CONTROL, 32'h0000001F);
+    expect_register(REG_OCCASION, 32'h000000A0);
+    read_peer(3, words);
+    if (words[0][31] != 1'b0) fail($sformatf("peer 3 word 0 %08h still valid after core reset", words[0]));
+    allow_error(ERR_ANT_DROPPED_B, 1'b0);
+    write_register(REG_CONTROL, CTL_BASE | CTL_DET_RPT);
+
+    wait_until(4, 150);
+    calibrate_timebase();
+    expect_status(4'b1111, "after core_rst_n");
+  endtask
+
+  // ==========================================================================
+  // Run: commands
+  // ==========================================================================
+
+  task automatic expect_malformed(input logic [31:0] first_word, input int payload_words, input logic [31:0] payload);
+    int errors_before;
+    errors_before = error_seen[ERR_CMD_MALFORMED];
+    send_word(first_word);
+    for (int w = 0; w < payload_words; w++) send_word(payload);
+    wait_cycles(40);
+    if (error_seen[ERR_CMD_MALFORMED] != errors_before + 1) begin
+      fail($sformatf("header %08h with %0d words: %0d CMD_MALFORMED errors", first_word, payload_words,
+                     error_seen[ERR_CMD_MALFORMED] - errors_before));
+    end else if (error_arg[ERR_CMD_MALFORMED] != first_word[31:16]) begin
+      fail($sformatf("header %08h: CMD_MALFORMED arg %04h", first_word, error_arg[ERR_CMD_MALFORMED]));
+    end
+    if (response_queue.size() != 0) begin
+      fail($sformatf("header %08h answered by %s", first_word, report_text(response_queue[0])));
+      response_queue.delete();
+    end
+    expect_register(REG_THRESHOLD, 32'h0000005A);
+  endtask
+
+  task automatic run_commands();
+    logic [15:0] rw_address [10];
+    logic [31:0] rw_reset [10];
+    logic [31:0] rw_mask [10];
+    logic [31:0] words [8];
+    logic [31:0] pattern [8];
+    logic [31:0] value;
+    logic [63:0] d;
+    int          blocked;
+    watchdog_ms = 1.0;
+    rw_address = '{REG_CONTROL, REG_OCCASION, REG_THRESHOLD, REG_WINDOW_SHIFT, REG_DEROT_FREQ_A,
+                   REG_DEROT_FREQ_B, REG_GNSS_TIMEOUT, REG_BS_TIMEOUT, REG_PEER_TIMEOUT, REG_SSS_REVISIT};
+    rw_reset = '{32'h1F, 32'hA0, 32'h20, 32'h08, 32'h0, 32'h0, 32'd1100, 32'd20, 32'd4, 32'd8};
+    rw_mask = '{32'hFF, 32'hFFFFFFFF, 32'hFF, 32'h0F, 32'hFFFFFF, 32'hFFFFFF, 32'hFFFF, 32'hFFFF, 32'hFF, 32'hFF};
+
+    // reset values, then the antennas stay off so that nothing moves
+    reset_design();
+    foreach (rw_address[r]) expect_register(rw_address[r], rw_reset[r]);
+    write_register(REG_CONTROL, 32'h0);
+
+    // field widths and independent storage
+    foreach (rw_address[r]) begin
+      if (r == 0) continue;
+      write_register(rw_address[r], 32'hFFFFFFFF);
+      expect_register(rw_address[r], rw_mask[r]);
+    end
+    foreach (rw_address[r]) begin
+      if (r == 0) continue;
+      write_register(rw_address[r], (32'h13579BDF + 32'(r) * 32'h01010101) & rw_mask[r]);
+    end
+    foreach (rw_address[r]) begin
+      if (r == 0) continue;
+      expect_register(rw_address[r], (32'h13579BDF + 32'(r) * 32'h01010101) & rw_mask[r]);
+    end
+    write_register(REG_THRESHOLD, 32'h5A);
+
+    // malformed packets, each followed by a good READ
+    allow_error(ERR_CMD_MALFORMED, 1'b1);
+    expect_malformed(32'h0000_0001, 0, 0);
+    expect_malformed(32'h0600_0001, 0, 0);
+    expect_malformed(32'hFF00_0003, 0, 0);
+    expect_malformed(header(OP_WRITE, 0, 3), 0, 0);
+    expect_malformed(header(OP_WRITE, 2, 3), 2, header(OP_READ, 0, 0));
+    expect_malformed(header(OP_READ, 1, 0), 1, header(OP_READ, 0, 0));
+    expect_malformed(header(OP_PEER_WRITE, 7, 2), 7, header(OP_READ, 0, 0));
+    expect_malformed(header(OP_PEER_READ, 2, 2), 2, header(OP_READ, 0, 0));
+    expect_malformed(header(OP_WRITE, 1, int'(REG_ID)), 1, 32'h0);
+    expect_malformed(header(OP_WRITE, 1, int'(REG_STATUS)), 1, 32'h0);
+    expect_malformed(header(OP_WRITE, 1, 16'h000B), 1, 32'h0);
+    expect_malformed(header(OP_WRITE, 1, 16'hFFFF), 1, 32'h0);
+    expect_malformed(header(OP_READ, 0, 16'h000B), 0, 0);
+    expect_malformed(header(OP_READ, 0, 16'h0019), 0, 0);
+    expect_malformed(header(OP_PEER_READ, 0, 64), 0, 0);
+    expect_malformed(header(OP_PEER_WRITE, 8, 64), 8, header(OP_READ, 0, 0));
+    expect_malformed(header(OP_PEER_CLEAR, 0, 64), 0, 0);
+    expect_malformed(header(OP_PEER_CLEAR, 0, 16'hFFFE), 0, 0);
+    allow_error(ERR_CMD_MALFORMED, 1'b0);
+
+    // peer entries round trip
+    pattern[0] = {1'b1, 1'b1, 10'd400, 1'b1, 2'd2, 1'b0, 1'b0, 7'd0, 8'd3};
+    pattern[1] = {4'd0, 16'd0, 12'd2075};
+    pattern[2] = 32'h0001_2345;
+    pattern[3] = 32'hABCD_1234;
+    pattern[4] = {16'd0, 8'd7, 8'd5};
+    pattern[5] = 32'h0000_0042;
+    pattern[6] = 32'h1111_2222;
+    pattern[7] = 32'h0;
+    write_peer(0, pattern);
+    pattern[0][29:20] = 10'd17;
+    pattern[0][19] = 1'b0;
+    pattern[3] = 32'h5A5A_A5A5;
+    write_peer(63, pattern);
+    read_peer(63, words);
+    foreach (words[w]) if (words[w] != pattern[w]) fail($sformatf("peer 63 word %0d reads %08h, wrote %08h", w, words[w], pattern[w]));
+    pattern[0][29:20] = 10'd400;
+    pattern[0][19] = 1'b1;
+    pattern[3] = 32'hABCD_1234;
+    read_peer(0, words);
+    foreach (words[w]) if (words[w] != pattern[w]) fail($sformatf("peer 0 word %0d reads %08h, wrote %08h", w, words[w], pattern[w]));
+
+    // coverage flags land in the entry, ignored words change nothing
+    send_coverage({8'h00, 1'b1, 1'b1, 6'd0});
+    wait_cycles(40);
+    read_peer(0, words);
+    if (words[0][16:15] != 2'b11) fail($sformatf("peer 0 word 0 %08h after inCoverage 1 from the demodulator", words[0]));
+    send_coverage({8'h01, 1'b0, 1'b1, 6'd0});
+    wait_cycles(40);
+    read_peer(0, words);
+    if (words[0][16:15] != 2'b11) fail($sformatf("peer 0 word 0 %08h after a coverage word with bits 15:8 set", words[0]));
+    send_coverage({8'h00, 1'b0, 1'b0, 6'd0});
+    wait_cycles(40);
+    read_peer(0, words);
+    if (words[0][16:15] != 2'b11) fail($sformatf("peer 0 word 0 %08h after a coverage word with a failed CRC", words[0]));
+
+    // PEER_CLEAR of one entry, then of all
+    send_word(header(OP_PEER_CLEAR, 0, 63));
+    read_peer(63, words);
+    if (words[0][31] != 1'b0) fail($sformatf("peer 63 word 0 %08h after PEER_CLEAR", words[0]));
+    read_peer(0, words);
+    if (words[0][31] != 1'b1) fail($sformatf("peer 0 word 0 %08h after PEER_CLEAR of peer 63", words[0]));
+    send_word(header(OP_PEER_CLEAR, 0, 16'hFFFF));
+    read_peer(0, words);
+    if (words[0][31] != 1'b0) fail($sformatf("peer 0 word 0 %08h after PEER_CLEAR of all", words[0]));
+
+    // cmd_ready low while a response waits for the report stream
+    rpt_mode = READY_LOW;
+    wait_cycles(2);
+    send_word(header(OP_READ, 0, int'(REG_THRESHOLD)));
+    wait_cycles(30);
+    blocked = 0;
+    repeat (200) begin
+      @(negedge core_clk);
+      if (cmd_ready) blocked++;
+    end
+    if (blocked != 0) fail($sformatf("cmd_ready high in %0d of 200 cycles with a READ response waiting", blocked));
+    rpt_mode = READY_ALWAYS;
+    wait_response(d);
+    if (d[31:0] != 32'h5A) fail($sformatf("READ held by the report stream answered %s", report_text(d)));
+
+    rpt_mode = READY_LOW;
+    wait_cycles(2);
+    send_word(header(OP_PEER_READ, 0, 0));
+    wait_cycles(30);
+    blocked = 0;
+    repeat (200) begin
+      @(negedge core_clk);
+      if (cmd_ready) blocked++;
+    end
+    if (blocked != 0) fail($sformatf("cmd_ready high in %0d of 200 cycles with PEER_DATA waiting", blocked));
+    rpt_mode = READY_ALWAYS;
+    for (int w = 0; w < 8; w++) wait_response(d);
+    read_register(REG_REPORT_LOST, value);
+    if (value != 0) fail($sformatf("REPORT_LOST %0d after the held responses", value));
+
+    // WRITE, PEER_WRITE and PEER_CLEAR give no report
+    for (int r = 0; r < log_data.size(); r++) begin
+      if (log_data[r][63:60] != RPT_ERROR) fail($sformatf("report without a request: %s", report_text(log_data[r])));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: sync
+  // ==========================================================================
+
+  task automatic expect_sync(input int level, input int kind, input string label);
+    logic [31:0] state;
+    int          latest;
+    read_register(REG_SYNC_STATE, state);
+    if (int'(state[27:25]) != level || int'(state[24:23]) != kind) begin
+      fail($sformatf("%s: SYNC_STATE level %0d kind %0d, expected level %0d kind %0d",
+                     label, state[27:25], state[24:23], level, kind));
+    end
+    latest = -1;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] == RPT_SYNC) latest = r;
+    end
+    if (latest < 0) begin
+      fail($sformatf("%s: no SYNC report yet", label));
+    end else if (int'(log_data[latest][59:57]) != level || int'(log_data[latest][56:55]) != kind) begin
+      fail($sformatf("%s: latest report is %s", label, report_text(log_data[latest])));
+    end else if (kind == 3 && int'(log_data[latest][54:49]) != 0) begin
+      fail($sformatf("%s: peer %0d selected, expected peer 0 (SL ID 336)", label, log_data[latest][54:49]));
+    end else begin
+      note($sformatf("%s: level %0d kind %0d", label, level, kind));
+    end
+
+    // GNSS and the base station carry their stamp and no frequency
+    if (kind == 1 || kind == 2) begin
+      logic [31:0] stamp;
+      read_register(kind == 1 ? REG_PPS_STAMP : REG_BS_STAMP, stamp);
+      if (state[16:0] != stamp[27:11] || (latest >= 0 && log_data[latest][20:0] != 21'd0)) begin
+        fail($sformatf("%s: SYNC_STATE %08h against stamp %08h", label, state, stamp));
+      end
+      if (latest >= 0 && log_data[latest][48:21] != stamp[27:0]) begin
+        fail($sformatf("%s: %s does not carry the stamp %08h", label, report_text(log_data[latest]), stamp));
+      end
+    end
+  endtask
+
+  task automatic expect_stamp(input logic [15:0] address, input longint event_lag, input string label);
+    logic [31:0] value;
+    longint      lag;
+    read_register(address, value);
+    lag = design_lag(value[27:12], value[11:0]);
+    if (lag < event_lag - timebase_latency - TOLERANCE || lag > event_lag - timebase_latency + TOLERANCE) begin
+      fail($sformatf("%s stamp %s, event at %s with %0d samples of latency",
+                     label, position_text(lag), position_text(event_lag), timebase_latency));
+    end
+  endtask
+
+  // The 32 peers (SL IDs 336 to 367, all S-PSS sequence 1) are installed
+  // before the first flag, so the first occasion holds them all. They send
+  // only their sync symbols, 105 samples apart, in sf1 alone. SL ID 336 ranks
+  // as a peer indirectly synchronized to GNSS, the others as any other peer.
+  task automatic run_sync();
+    int seen [32];
+    int occasions;
+    watchdog_ms = 3.0;
+    for (int k = 0; k < 32; k++) begin
+      void'(add_source(336 + k, 200 + 105 * k, 1, 2, hypothesis_hz(k % 4), 0.45, 0.45, 1, 1'b1));
+    end
+    reset_and_configure(CTL_BASE | CTL_PEER_RPT, 1);
+    write_register(REG_GNSS_TIMEOUT, 32'd1);
+    write_register(REG_BS_TIMEOUT, 32'd1);
+    for (int k = 0; k < 32; k++) install_peer(2 * k, 336 + k, k % 4, 200 + 105 * k + CHAIN_DELAY, 0);
+    if (now_lag() >= lag_of(1, 0)) fail("peers installed after the first flag");
+    wait_until(1, 100);
+    calibrate_timebase();
+
+    // GNSS and base station in both orders
+    wait_until(1, 1200);
+    pps_pulse();
+    wait_until(1, 1300);
+    expect_sync(1, 1, "GNSS first, GNSS appears");
+    expect_stamp(REG_PPS_STAMP, pps_lag, "PPS");
+    sync_bs_valid = 1'b1;
+    bs_strobes = 1'b1;
+    bs_strobe();
+    wait_until(1, 1400);
+    expect_stamp(REG_BS_STAMP, bs_strobe_lag, "base station");
+    expect_sync(1, 1, "GNSS first, base station appears");
+    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT | CTL_BS_FIRST);
+    wait_until(1, 1500);
+    expect_sync(1, 2, "base station first");
+    sync_bs_valid = 1'b0;
+    bs_strobes = 1'b0;
+    wait_until(1, 1650);
+    expect_sync(4, 1, "base station first, base station gone");
+    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT);
+    wait_until(1, 1800);
+    expect_sync(1, 1, "GNSS first, GNSS alone");
+    sync_bs_valid = 1'b1;
+    bs_strobes = 1'b1;
+    bs_strobe();
+
+    // the edge at sf1.1200 is within GNSS_TIMEOUT after the boundary
+    wait_until(2, 20);
+    expect_sync(1, 1, "GNSS first, one subframe boundary after the PPS edge");
+    wait_until(2, 100);
+    write_register(REG_PEER_TIMEOUT, 32'd1);
+
+    // GNSS has timed out by sf2.1500, the peers were measured in sf1
+    wait_until(2, 1500);
+    expect_sync(3, 3, "GNSS first, GNSS gone, peers above the base station");
+    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT | CTL_BS_FIRST);
+    wait_until(2, 1650);
+    expect_sync(1, 2, "base station first, peers present");
+    sync_bs_valid = 1'b0;
+    bs_strobes = 1'b0;
+    wait_until(2, 1800);
+    expect_sync(6, 3, "base station first, peers alone");
+
+    // sf2 passes without the peers
+    wait_until(3, 100);
+    expect_sync(0, 0, "peers expired");
+
+    occasions = 0;
+    foreach (seen[k]) seen[k] = 0;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] == RPT_OCCASION && log_lag[r] >= lag_of(2, 0) && log_lag[r] < lag_of(2, 300)) begin
+        if (design_lag(d[59:44], 12'd0) != lag_of(1, 0)) fail($sformatf("occasion at sf1 reported as %s", report_text(d)));
+        occasions++;
+        if (d[43:38] != 6'd32 || d[37:32] != 6'd0) fail($sformatf("32 peers due: %s", report_text(d)));
+      end
+      if (d[63:60] == RPT_PEER && log_lag[r] >= lag_of(2, 0) && log_lag[r] < lag_of(2, 300)) begin
+        int index;
+        index = int'(d[59:54]);
+        if (index % 2 != 0 || int'(d[53:44]) != 336 + index / 2) begin
+          fail($sformatf("PEER report for no installed peer: %s", report_text(d)));
+        end else begin
+          seen[index / 2]++;
+          if ($signed(d[43:32]) > 24 || $signed(d[43:32]) < -24) begin
+            fail($sformatf("peer on its expected lag: %s", report_text(d)));
+          end
+        end
+      end
+    end
+    if (occasions != 1) fail($sformatf("%0d OCCASION reports for the occasion at sf1", occasions));
+    foreach (seen[k]) begin
+      if (seen[k] != 1) fail($sformatf("peer %0d (SL ID %0d): %0d PEER reports for the sf1 occasion", 2 * k, 336 + k, seen[k]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: newpeers
+  // ==========================================================================
+
+  task automatic run_newpeers();
+    int     s_tracked;
+    int     s_new [2];
+    longint deadline;
+    watchdog_ms = 5.0;
+    s_tracked = add_source(400, 150, 1, 6, -1500.0, 1.0, 1.0, 1, 1'b1);
+    s_new[0] = add_source(17, 700, 1, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
+    s_new[1] = add_source(367, 1250, 1, 6, 4500.0, 1.0, 1.0, 1, 1'b1);
+    reset_and_configure(CTL_BASE | CTL_SSS | CTL_PEER_RPT | CTL_DET_RPT, 1);
+    write_register(REG_SSS_REVISIT, 32'd2);
+    wait_until(1, 40);
+    calibrate_timebase();
+    install_peer(20, 400, 1, 150 + CHAIN_DELAY, 0);
+
+    // found in sf1, then one S-SSS target in each of sf2, sf3 and sf4
+    deadline = lag_of(4, 2100);
+    while (now_lag() < deadline &&
+           (find_sss(s_tracked, deadline) < 0 || find_sss(s_new[0], deadline) < 0 || find_sss(s_new[1], deadline) < 0)) begin
+      pause(3000);
+    end
+    check_sss(s_new[0], deadline);
+    check_sss(s_new[1], deadline);
+    check_sss(s_tracked, deadline);
+    check_no_other_sss(0);
+  endtask
+
+  // ==========================================================================
+  // Run: replace
+  // ==========================================================================
+
+  task automatic run_replace();
+    logic [31:0] words [8];
+    longint      identified;
+    longint      deadline;
+    int          s_old;
+    int          s_new;
+    int          replaced;
+    int          peer_reports;
+    watchdog_ms = 5.0;
+    s_old = add_source(0, 150, 1, 2, 1500.0, 1.0, 1.0, 1, 1'b1);
+    s_new = add_source(17, 151, 2, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
+    reset_and_configure(CTL_BASE | CTL_SSS | CTL_PEER_RPT | CTL_DET_RPT, 1);
+    write_register(REG_SSS_REVISIT, 32'd1);
+    wait_until(1, 40);
+    calibrate_timebase();
+    install_peer(9, 0, 2, 150 + CHAIN_DELAY, 0);
+
+    // SL ID 17 takes over one lag later on the same sequence from sf2, and the
+    // old entry goes once a second check finds another ID
+    deadline = lag_of(4, 1000);
+    words[0] = 32'h8000_0000;
+    while (now_lag() < deadline && words[0][31] && words[0][29:20] == 10'd0) begin
+      pause(3000);
+      read_peer(9, words);
+    end
+    identified = find_sss(s_new, deadline);
+    if (identified < 0) begin
+      fail("SL ID 17 in place of tracked SL ID 0 was not identified");
+    end else begin
+      note($sformatf("SL ID 17 identified at %s", position_text(identified)));
+    end
+
+    replaced = 0;
+    peer_reports = 0;
+    for (int index = 0; index < 64; index++) begin
+      read_peer(index, words);
+      if (words[0][31] && int'(words[0][29:20]) == 0) begin
+        fail($sformatf("peer %0d still holds SL ID 0: %08h %08h", index, words[0], words[1]));
+      end
+      if (words[0][31] && int'(words[0][29:20]) == 17) begin
+        replaced++;
+        if (int'(words[1][11:0]) < 151 + CHAIN_DELAY - TOLERANCE || int'(words[1][11:0]) > 151 + CHAIN_DELAY + TOLERANCE) begin
+          fail($sformatf("peer %0d with SL ID 17 expects index %0d", index, words[1][11:0]));
+        end
+      end
+    end
+    if (replaced != 1) fail($sformatf("%0d valid entries hold SL ID 17", replaced));
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] == RPT_PEER && int'(d[53:44]) == 17) peer_reports++;
+    end
+    if (peer_reports == 0) fail("no PEER report for SL ID 17");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "sync") start_sample = SUBFRAME_SAMPLES - 2000;
+    foreach (error_allowed[code]) begin
+      error_allowed[code] = 1'b0;
+      error_seen[code] = 0;
+      error_lag[code] = 0;
+      error_arg[code] = '0;
+    end
+    load_stimulus();
+    build_references();
+    $display("[%s] run starts", test_name);
+
+    case (test_name)
+      "workload":     run_workload();
+      "detect":       run_detect();
+      "sss":          run_sss();
+      "receive":      run_receive();
+      "commands":     run_commands();
+      "sync":         run_sync();
+      "newpeers":     run_newpeers();
+      "replace":      run_replace();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(50);
+    finish_run();
+  end
+
+endmodule
