@@ -189,6 +189,11 @@ module slss_sync_manager
   logic [2:0]  best_level;
   logic [27:0] best_position;
   logic [20:0] best_frequency;
+  logic        ranked_valid     [2];
+  logic [5:0]  ranked_index     [2];
+  logic [2:0]  ranked_level     [2];
+  logic [27:0] ranked_position  [2];
+  logic [20:0] ranked_frequency [2];
   logic        selected_peer_valid;
   logic [5:0]  selected_peer_index;
 
@@ -234,6 +239,13 @@ module slss_sync_manager
     .pps_stamp           (pps_stamp),
     .bs_stamp            (bs_stamp)
   );
+
+  // Peers are ranked for both priority orders, so a change of CONTROL[5] needs no new sweep
+  assign best_valid     = ranked_valid[cfg.priority_mode];
+  assign best_index     = ranked_index[cfg.priority_mode];
+  assign best_level     = ranked_level[cfg.priority_mode];
+  assign best_position  = ranked_position[cfg.priority_mode];
+  assign best_frequency = ranked_frequency[cfg.priority_mode];
 
   assign sync_state = sync_report[59:32];
 
@@ -601,12 +613,12 @@ module slss_sync_manager
   logic [5:0]  remeasured_count;
   logic [5:0]  missed_count;
 
-  logic        run_best_valid;
-  logic [5:0]  run_best_index;
-  logic [2:0]  run_best_level;
-  logic [16:0] run_best_power;
-  logic [27:0] run_best_position;
-  logic [20:0] run_best_frequency;
+  logic        run_best_valid     [2];
+  logic [5:0]  run_best_index     [2];
+  logic [2:0]  run_best_level     [2];
+  logic [16:0] run_best_power     [2];
+  logic [27:0] run_best_position  [2];
+  logic [20:0] run_best_frequency [2];
 
   logic        new_after_valid;
   logic [5:0]  new_after_entry;
@@ -1136,7 +1148,7 @@ module slss_sync_manager
   logic [15:0] main_check;
   logic        main_tail;
   logic        main_position_ok;
-  logic [2:0]  main_level;
+  logic [2:0]  main_level [2];
   logic [15:0] main_age;
   logic [6:0]  main_age_field;
   logic        main_expire;
@@ -1151,7 +1163,7 @@ module slss_sync_manager
   logic [4:0]  main_slot;
   logic        main_slot_found;
   logic [16:0] main_power;
-  logic        main_better;
+  logic        main_better [2];
   logic        main_measured_now;
 
   logic [5:0]  result_timing;
@@ -1354,8 +1366,10 @@ module slss_sync_manager
             main_seen        <= occasion_gap;
             main_tail        <= word[1][27:12] == period_last && word[1][11:0] >= TAIL_START;
             main_position_ok <= word[1][27:12] <= period_last && word[1][11:0] <= LAST_INDEX;
-            main_level       <= priority_level(word[0][29:20], word[0][COVERAGE] && word[0][KNOWN],
-                                               cfg.priority_mode);
+            for (int mode = 0; mode < 2; mode++) begin
+              main_level[mode] <= priority_level(word[0][29:20], word[0][COVERAGE] && word[0][KNOWN],
+                                                 mode[0]);
+            end
           end else if (compute_step == 3'd1) begin
             main_measured <= occasion_gap;
             main_expire   <= main_seen > 16'(cfg.peer_timeout) || cfg.peer_timeout == 8'd0;
@@ -1363,8 +1377,11 @@ module slss_sync_manager
           end else if (compute_step == 3'd2) begin
             main_check  <= occasion_gap;
             main_bucket <= main_measured > 16'd7 ? 3'd7 : main_measured[2:0];
-            main_better <= !run_best_valid || main_level < run_best_level
-                           || (main_level == run_best_level && main_power > run_best_power);
+            for (int mode = 0; mode < 2; mode++) begin
+              main_better[mode] <= !run_best_valid[mode] || main_level[mode] < run_best_level[mode]
+                                   || (main_level[mode] == run_best_level[mode]
+                                       && main_power > run_best_power[mode]);
+            end
           end else begin
             word[0][VALID]   <= word[0][VALID] && !main_expire;
             word[0][PENDING] <= main_straddler || main_load;
@@ -1373,7 +1390,7 @@ module slss_sync_manager
             if (main_load) begin
               word[0][12:8] <= main_slot;
             end
-            word[4][15:0]    <= {5'd0, main_level, main_sss_age};
+            word[4][15:0]    <= {5'd0, main_level[cfg.priority_mode], main_sss_age};
           end
         end
 
@@ -1576,7 +1593,6 @@ module slss_sync_manager
   logic [5:0]  free_slots;
   logic [6:0]  threshold_next;
   logic        main_effects;
-  logic        ranked_mode;
 
   assign free_slots     = 6'd32 - reserved_count;
   assign threshold_next = threshold_sum + histogram[threshold_step];
@@ -1600,17 +1616,19 @@ module slss_sync_manager
       load_quota            <= '0;
       remeasured_count      <= '0;
       missed_count          <= '0;
-      run_best_valid        <= 1'b0;
-      run_best_index        <= '0;
-      run_best_level        <= '0;
-      run_best_power        <= '0;
-      run_best_position     <= '0;
-      run_best_frequency    <= '0;
-      best_valid            <= 1'b0;
-      best_index            <= '0;
-      best_level            <= '0;
-      best_position         <= '0;
-      best_frequency        <= '0;
+      for (int mode = 0; mode < 2; mode++) begin
+        run_best_valid[mode]     <= 1'b0;
+        run_best_index[mode]     <= '0;
+        run_best_level[mode]     <= '0;
+        run_best_power[mode]     <= '0;
+        run_best_position[mode]  <= '0;
+        run_best_frequency[mode] <= '0;
+        ranked_valid[mode]       <= 1'b0;
+        ranked_index[mode]       <= '0;
+        ranked_level[mode]       <= '0;
+        ranked_position[mode]    <= '0;
+        ranked_frequency[mode]   <= '0;
+      end
       next_start_subframe   <= '0;
       new_after_entry       <= '0;
       new_first_entry       <= '0;
@@ -1626,7 +1644,6 @@ module slss_sync_manager
       cap_clear             <= 1'b0;
       occasion_report_valid <= 1'b0;
       last_was_match        <= 1'b0;
-      ranked_mode           <= 1'b0;
       for (int bucket = 0; bucket < 8; bucket++) begin
         histogram[bucket] <= '0;
       end
@@ -1701,7 +1718,9 @@ module slss_sync_manager
             cap_clear        <= reserved_count == 6'd0;
             remeasured_count <= '0;
             missed_count     <= '0;
-            run_best_valid   <= 1'b0;
+            for (int mode = 0; mode < 2; mode++) begin
+              run_best_valid[mode] <= 1'b0;
+            end
             new_after_valid  <= 1'b0;
             new_first_valid  <= 1'b0;
             recheck_valid    <= 1'b0;
@@ -1722,13 +1741,15 @@ module slss_sync_manager
             if (main_tracked && word[0][PENDING] && !main_straddler && missed_count != 6'd63) begin
               missed_count <= missed_count + 6'd1;
             end
-            if (main_tracked && !main_expire && main_better) begin
-              run_best_valid     <= 1'b1;
-              run_best_index     <= job_entry;
-              run_best_level     <= main_level;
-              run_best_power     <= main_power;
-              run_best_position  <= word[1][27:0];
-              run_best_frequency <= word[2][20:0];
+            for (int mode = 0; mode < 2; mode++) begin
+              if (main_tracked && !main_expire && main_better[mode]) begin
+                run_best_valid[mode]     <= 1'b1;
+                run_best_index[mode]     <= job_entry;
+                run_best_level[mode]     <= main_level[mode];
+                run_best_power[mode]     <= main_power;
+                run_best_position[mode]  <= word[1][27:0];
+                run_best_frequency[mode] <= word[2][20:0];
+              end
             end
             if (word[0][VALID] && !word[0][TRACKED] && !main_expire) begin
               if (!new_first_valid) begin
@@ -1752,11 +1773,13 @@ module slss_sync_manager
             roll_entry <= roll_entry + 6'd1;
             if (roll_entry == 6'd63) begin
               occasion_report_valid <= 1'b1;
-              best_valid            <= run_best_valid;
-              best_index            <= run_best_index;
-              best_level            <= run_best_level;
-              best_position         <= run_best_position;
-              best_frequency        <= run_best_frequency;
+              for (int mode = 0; mode < 2; mode++) begin
+                ranked_valid[mode]     <= run_best_valid[mode];
+                ranked_index[mode]     <= run_best_index[mode];
+                ranked_level[mode]     <= run_best_level[mode];
+                ranked_position[mode]  <= run_best_position[mode];
+                ranked_frequency[mode] <= run_best_frequency[mode];
+              end
               roll_phase            <= ROLL_TARGET;
               if (recheck_valid && recheck_overdue) begin
                 target_fetch_entry   <= recheck_entry;
@@ -1790,15 +1813,16 @@ module slss_sync_manager
         end
       endcase
 
-      // Writes of the published best entry outside the sweep withdraw it
-      if (write_word0 && best_valid && job_entry == best_index && job_type != JOB_MAIN
-          && (!new_counted || job_type == JOB_PEER_WRITE)) begin
-        best_valid <= 1'b0;
+      // Writes of a published best entry outside the sweep withdraw it
+      for (int mode = 0; mode < 2; mode++) begin
+        if (write_word0 && ranked_valid[mode] && job_entry == ranked_index[mode] && job_type != JOB_MAIN
+            && (!new_counted || job_type == JOB_PEER_WRITE)) begin
+          ranked_valid[mode] <= 1'b0;
+        end
+        if (engine == ENGINE_CLEAR) begin
+          ranked_valid[mode] <= 1'b0;
+        end
       end
-      if (engine == ENGINE_CLEAR || cfg.priority_mode != ranked_mode) begin
-        best_valid <= 1'b0;
-      end
-      ranked_mode <= cfg.priority_mode;
     end
   end
 
