@@ -36,6 +36,8 @@ mutants:
 # Physical flow (synthesis to placement, later stages)
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+-include flow/backend.mk
+-include scripts/checks.mk
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/slss/place/slss_place.odb --out $(BUILD)/signoff/early

@@ -15,14 +15,15 @@ The plan was checked against the requirement before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R13
 came from that check and R14 onwards are later findings. Each row gives the
 failing case, its severity, the fix that the design now follows or the reason
-for none, and the test or run that covers it. A row is open until its test or
-run has passed.
+for none, and the test or run that covers it. A row is closed once that test
+or run has passed, and open otherwise. The bench runs are those of the Test
+Plan, section 2, and are named as in its ``+test`` plusargs.
 
 The findings are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 14 6
+   :widths: 5 35 8 30 16 6
 
    * - No.
      - Failing case
@@ -41,9 +42,9 @@ The findings are listed below.
        lanes on both antennas at the expected lag and its neighbours. With
        16 lanes, 32 peers are re-measured per occasion for any mix of
        sequences.
-     - bench run ``test=peers32`` (32 peers due in one occasion, all on one
-       sequence)
-     - open
+     - bench run ``sync`` (32 tracked peers on sequence 1 in one occasion,
+       OCCASION with 32 re-measured and 0 missed)
+     - closed
    * - R2
      - A silent receive port stalled the search. With RXCLK_B stopped, the
        window waited 320 cycles for antenna B, A's FIFO overflowed and about
@@ -51,12 +52,18 @@ The findings are listed below.
        slipped the index by 3.6 µs.
      - high
      - Decimators never stall. Each antenna has a 4-sample elastic buffer,
-       an antenna empty for 40 cycles is dropped at once, and a full FIFO
+       an antenna empty for 60 cycles is dropped at once, and a full FIFO
        drops and flags. An antenna returns only at a start-of-subframe flag,
-       which restarts its decimator phase and index.
-     - bench run ``test=clockstop`` (RXCLK_B stops and restarts in
-       mid-traffic)
-     - open
+       which restarts its decimator phase and index. The drop period was
+       first 40 cycles. The bench run ``detect`` showed that one input pair
+       lost on antenna A then dropped A, because the off-phase flag that
+       follows flushes up to two decimator outputs, so it is now three
+       sample periods.
+     - bench run ``receive`` (RXCLK_B stopped for 1,300 samples, one
+       ANT_DROPPED_B, A detects alone) and bench run ``detect`` (one input
+       pair lost on A, no ANT_DROPPED). The drop of antenna A is not
+       exercised, and a mutant of it survives.
+     - closed
    * - R3
      - Receive capture missed setup on scan flops. The setup side keeps
        0.55 ns after uncertainty and sdfxtp needs 0.46 ns (sdfrtn 0.72 ns) at
@@ -67,8 +74,8 @@ The findings are listed below.
        corner, with cells of the tree's kind on both paths. Capture registers
        have no reset, and falling-edge capture uses rising-edge scan flops on
        an inverted clock branch.
-     - sign-off check timing of the receive ports at both corners, and the
-       margin and skew report for each lane
+     - sign-off check ``slack`` on the receive ports at both corners, and the
+       margin and skew of each lane from ``scripts/lane_report.tcl``
      - open
    * - R4
      - The duty-cycle term, applied as rise-to-fall uncertainty, landed on
@@ -78,8 +85,8 @@ The findings are listed below.
      - The 1.63 ns term is applied only to register-to-register half-cycle
        paths, on the clock pins of the capturing registers, and not to port
        paths.
-     - sign-off check timing of the receive ports in ``func`` at both
-       corners
+     - sign-off checks ``sdc`` and ``slack`` on the receive ports in
+       ``func`` at both corners
      - open
    * - R5
      - The lane's single-cycle path was about eleven levels (mux, XOR, six
@@ -90,17 +97,20 @@ The findings are listed below.
      - Each lane registers its antenna row and reference taps, reduces in a
        pipelined carry-save stage and keeps only a 3:2 compressor and an
        adder in the accumulate loop. Slots overlap in the pipeline.
-     - placed-timing run at the slow corner, recorded in ``runs/``
+     - placed-timing run at the slow corner, not yet recorded in ``runs/``,
+       and the sign-off check ``slack``
      - open
    * - R6
      - The requirement accepts 14 and 15 lanes, which the plan rejects.
      - high
      - None. A single-row broadcast serves one hypothesis per lane per lag,
        so 14 lanes would need a second broadcast or a row select in each
-       lane, about half again the lane's cells. 16 to 24 lanes lie within the
-       accepted range, and a count above 38,000 cells at 16 lanes corrects
-       the planned size instead.
-     - elaboration assertion on LANES, and the first synthesis cell count
+       lane, about half again the lane's cells. LANES is 16, the lowest value
+       the bank supports, and the first synthesis count at 16 lanes corrects
+       the planned size.
+     - elaboration assertion on LANES in ``slss_correlator_bank``, and
+       runs/01 (108,554 cells at 16 lanes). The count fails the sign-off
+       check ``size`` (R20).
      - open
    * - R7
      - The throughput figure measured the input rate. With a 13.020 ns core
@@ -110,21 +120,22 @@ The findings are listed below.
      - CORE_CLK is 13.0208 ns in the SDC and the testbench. The figure is the
        slot sequencer's busy cycles per lag from the bank's counters, and the
        run fails if a lag is skipped.
-     - FIGURE lag_cycles of the bench run ``test=workload`` of
-       ``tb/slss_tb.sv``, with its skipped-lag check
-     - open
+     - bench run ``workload`` (``FIGURE lag_cycles 17.00``, lags equal to
+       samples accepted)
+     - closed
    * - R8
      - A ring reader 1,023 samples behind the writer counted as safe, yet the
        next write hit its word, and a port 1 read during a port 0 write of
        the same word is undefined. A command read-back could meet a manager
        write on a peer SRAM.
      - medium
-     - Overrun is declared at 1,024 samples less the read pipeline depth
-       and one slot, checked when a read is issued. A peer read-back returns
-       the entry wholly from before or after an update (see R18).
-     - bench run ``test=backpressure`` (smp_ready held low into a ring
-       overrun, read-backs during peer updates)
-     - open
+     - Overrun is declared at 1,000 samples, which is 1,024 less the read
+       pipeline depth of 4 and one slot of 20, checked when a read is issued.
+       A peer read-back returns the entry wholly from before or after an
+       update (see R18).
+     - bench run ``sss`` (smp_ready held low on the second stream into a
+       ring overrun, read-backs of a peer that the manager updates)
+     - closed
    * - R9
      - A known peer's peak took the only S-SSS detector of the occasion, and a
        new peer 10 µs later was overwritten before its turn in every
@@ -133,19 +144,20 @@ The findings are listed below.
      - A differential statistic that needs no S-PSS DFT. Peaks that match a
        tracked peer do not start the detector (refined by R15), and several
        new peaks are served one per occasion in turn.
-     - bench run ``test=newpeers`` (a tracked peer and two new peers in one
-       occasion, all identified within three occasions)
-     - open
+     - bench runs ``newpeers`` (a tracked peer and two new peers in one
+       subframe, all identified within three occasions) and ``sss``
+     - closed
    * - R10
      - The S-SSS detector had nowhere to keep its 126 complex DFT bins (about
        3,000 bits). It was estimated at 3,500 cells, and the 70 µm strip above
        the ring could not hold it.
      - medium
-     - A register-file bin store inside the detector, estimated at 7,000
-       cells, with the detector placed north-west of the ring cluster. Only
-       the ring read registers and the sample output stay in the strip. The
-       total estimate rises to about 47,000 cells.
-     - first synthesis cell count by unit, and the placed floorplan
+     - A register-file bin store inside the detector, with the detector
+       placed north-west of the ring cluster. The detector keeps only the real
+       part of each differential bin at 8 bits, 1,008 bits in all. Only the
+       ring read registers and the sample output stay in the strip.
+     - runs/01 (10,908 cells against 7,000 estimated), and the placed
+       floorplan checked by ``scripts/check_floorplan.py``
      - open
    * - R11
      - The drafted cell limit of 76,000 would have let 114,000 cells pass,
@@ -154,7 +166,8 @@ The findings are listed below.
      - The cell limit is 50,700, so the synthesis ceiling (1.5 x) is twice
        the estimate. sync_pps is listed as a crossing in the project's
        sign-off configuration, with a bounded delay.
-     - sign-off checks size and crossings
+     - sign-off checks ``size`` (fails on runs/01, R20) and ``crossings``
+       (not yet run)
      - open
    * - R12
      - All four SRAM edges carry signal pins, so a macro flush with the core
@@ -162,7 +175,7 @@ The findings are listed below.
      - medium
      - No macro is flush with the core edge, and each keeps at least 40 µm to
        it.
-     - floorplan check in CI, ``scripts/check_floorplan.py`` (keep-outs and
+     - ``scripts/check_floorplan.py`` on the placed block (keep-outs and
        macro placement)
      - open
    * - R13
@@ -171,8 +184,9 @@ The findings are listed below.
      - note
      - None, because the sample rate and the ring depth are the
        requirement's. The aliasing is stated for the demodulator's owner.
-     - specification, section 14, and the integration notes
-     - done
+     - Specification, section 14, and Integration Notes, section 10. No
+       test applies.
+     - open
    * - R14
      - Readmission could stop both antennas. Antenna B ran alone, and A
        returned at its start-of-subframe flag, 5 core cycles ahead of B's.
@@ -183,10 +197,13 @@ The findings are listed below.
      - high
      - When the head indices differ, the earlier one passes with the other
        antenna marked absent. A returning antenna's samples are discarded
-       until its index equals the next index the window accepts.
-     - bench run ``test=readmit`` (A returns beside a running B, and one
-       input pair is lost on B)
-     - open
+       until its index equals the next index the window accepts. The drop
+       period was then raised from 40 to 60 cycles, because the bench run
+       ``detect`` dropped antenna A after one lost input pair (R2).
+     - bench run ``detect`` (one input pair lost on A, no loss and no
+       ANT_DROPPED) and bench run ``receive`` (each receive reset alone in
+       mid-traffic, rejoin at the next flag)
+     - closed
    * - R15
      - A tracked peer's sidelink ID was never checked again. A second
        vehicle on the same S-PSS sequence within 2 lags matched the tracked
@@ -199,9 +216,9 @@ The findings are listed below.
        overdue, which bounds the wait. A check that returns a different ID
        creates a new candidate, and the old entry is removed when its next
        check misses its ID again.
-     - bench run ``test=replace`` (SL ID 17 takes over from tracked SL ID 0
-       one lag away on the same sequence)
-     - open
+     - bench run ``replace`` (SL ID 17 takes over from tracked SL ID 0 one
+       lag away on the same sequence)
+     - closed
    * - R16
      - A receive reset asserted just before a core_clk edge changed the FIFO
        read pointer and empty flag at an arbitrary time in the core cycle.
@@ -212,8 +229,8 @@ The findings are listed below.
      - In CORE_CLK a receive reset is only a synchronized level, which blocks
        FIFO reads and clears the read side synchronously. The minimum reset
        pulse width in the specification ensures that the level is seen.
-     - bench run ``test=resets`` (each receive reset in mid-traffic), and
-       the sign-off check crossings
+     - bench run ``receive`` (each receive reset alone in mid-traffic,
+       passed) and the sign-off check ``crossings`` (not yet run)
      - open
    * - R17
      - Scan capture across clock domains was not checked. In capture, one
@@ -225,7 +242,7 @@ The findings are listed below.
      - The shift constraints keep test_mode at 1 and leave scan_en free, so
        that capture paths across domains are timed on TEST_CLK and repaired
        for hold.
-     - sign-off check timing in ``shift`` at the fast corner
+     - sign-off check ``slack`` in ``shift`` at the fast corner
      - open
    * - R18
      - A peer read-back that had read words 0 to 3 waited while the manager
@@ -234,9 +251,9 @@ The findings are listed below.
      - medium
      - A read-back that has begun copies all eight words into a buffer before
        the manager may write that entry, whatever rpt_ready does.
-     - bench run ``test=backpressure`` (read-backs of an entry while the
-       manager updates it)
-     - open
+     - bench run ``sss`` (read-backs of a tracked peer while the manager
+       updates it, none mixing two versions)
+     - closed
    * - R19
      - With the plan's S-SSS time of about 145 µs, the result of a new peak
        arrives about 959 samples after the first S-PSS sample (402 + 145 µs x
@@ -245,9 +262,45 @@ The findings are listed below.
        once. Antenna B's words, sent after all 1,920 of A's, would be lost
        entirely.
      - high
-     - The S-SSS result must arrive within 454 - D samples (118 µs) of the
-       end of the S-SSS symbol, and the detector as built needs about 90 µs.
-       Each sample is sent as A's word and then B's, following the writer.
-     - bench run ``test=sss`` (complete streams after the SSS reports, none
-       aborted)
+     - The S-SSS result must arrive within 450 samples (117 µs) of the end
+       of the S-SSS symbol. The detector as built shares the products of
+       bins m and -m and returns its result about 7,150 cycles (93 µs) after
+       the symbol ends. Each sample is sent as A's word and then B's,
+       following the writer.
+     - bench runs ``sss`` (whole streams with the S-PSS 148 samples into
+       each antenna) and ``workload`` (S-SSS result and its whole stream)
+     - closed
+   * - R20
+     - The first synthesis at LANES = 16 gave 108,554 cells (runs/01). That
+       is 2.9 times the requirement's estimate of 38,000 cells and 43% above
+       the synthesis ceiling of 1.5 x 50,700 = 76,050 cells. The estimate
+       left out most of the storage (capture entries, the third half-band
+       stage at 16 bits, the manager's buffers and queues).
+     - high
+     - None yet. Mapping for area gave 106,280 cells, so the mapping is not
+       the cause. The half-band stages and the derotators' sine tables are
+       the largest candidates for rework.
+     - sign-off check ``size``, runs/01
      - open
+
+2 Verification status
+=====================
+
+The rows above rest on the sign-off checks of function and on the first
+synthesis. Their results are listed below.
+
+===============  ============================================  ============
+Check            Result                                        Status
+===============  ============================================  ============
+``bench``        all eight runs pass, ``lag_cycles`` 17.00     pass
+``coverage``     97.4% of lines, 95.4% of branches (bar 90%)   pass
+``mutants``      16 of 30 caught over all modules (bar 85%),   fail
+                 15 of 20 in control logic (bar 70%)
+``size``         108,554 cells against 76,050 (runs/01)        fail
+other checks     not yet run                                   open
+===============  ============================================  ============
+
+A passed bench run closes a row only as far as its checks reach. The
+surviving mutants mark checks that the bench still lacks, for example the
+drop of antenna A, exactly one DETECT for each S-SSB and sequence, and the
+alignment of antenna B's streamed words with antenna A's.

@@ -22,43 +22,55 @@ in the specification.
 2 Hand-off views
 ================
 
-The Makefile builds the hand-off views from the routed database. They are
-listed below.
+The flow writes the hand-off views from the finished database, with one
+session for the abstract and the netlist and one for each corner. They are
+listed below with their files under ``build/slss/``.
 
-===========  ===============================================================
-View         Content
-===========  ===============================================================
-GDS          the routed block with the SRAM macros merged
-LEF          abstract with the L outline, pins and routing obstructions on
-             met1 to met5
-Liberty      timing model of the block for each corner (ss_100C_1v60,
-             tt_025C_1v80, ff_n40C_1v95), each written in a separate session
-             from an SDC without driving cells
-netlist      final gate-level Verilog, scan chains included
-SPEF         extracted parasitics for each corner (slow with maximum RC,
-             typical, fast with minimum RC)
-SDC          one file for each mode, ``func`` and ``shift``
-pin order    the pins of each edge in order, with their layer
-===========  ===============================================================
+===========  ======================================  =====================================
+View         File                                    Content
+===========  ======================================  =====================================
+GDS          ``final/slss_final.gds``                the routed block with the SRAM macros
+                                                     merged
+LEF          ``handoff/slss_top.lef``                abstract of the bounding box, with
+                                                     the pins and with the notch and the
+                                                     occupied layers obstructed
+Liberty      ``handoff/slss_top_CORNER.lib``         timing model for each corner
+                                                     (ss_100C_1v60, tt_025C_1v80,
+                                                     ff_n40C_1v95), written from an SDC
+                                                     without driving cells
+netlist      ``handoff/slss_top.v``                  final gate-level Verilog, scan chains
+                                                     included, without physical-only cells
+SPEF         ``handoff/slss_top_CORNER.spef``        extracted parasitics (slow with
+                                                     maximum RC, typical, fast with
+                                                     minimum RC)
+SDC          ``handoff/slss_func.sdc``,              one file for each mode
+             ``handoff/slss_shift.sdc``
+pin order    ``handoff/slss_top_pins.txt``           the pins of each edge in order, with
+                                                     their layer
+===========  ======================================  =====================================
 
-Not yet settled: the make target and the file names of these views are added
-here once the hand-off step of the flow exists.
+The views are written by ``flow/views.tcl`` and the GDS by
+``flow/finish.tcl``. None of them has been built yet, because the flow has
+reached placement only.
 
 3 Outline and notch
 ===================
 
-The block is an L of about 2,820 µm by 1,880 µm, recomputed from the first
-synthesis. Its north-east corner is notched, about 1,130 µm wide and 850 µm
-high, for the PSBCH demodulator. The rpt and cov streams sit on the notch's
-vertical inner edge and the smp stream on its horizontal inner edge, each
-registered at the pins, so the demodulator should be placed against those
-edges.
+The core of the block is an L of 3,233 µm by 2,154 µm, derived from the
+first synthesis (runs/01) as the specification, section 10.1, shows. The die
+is about 10 µm larger on each side. Its north-east corner is notched,
+1,293 µm wide and 968 µm high, for the PSBCH demodulator. The rpt
+and cov streams sit on the notch's vertical inner edge and the smp stream on
+its horizontal inner edge, each registered at the pins, so the demodulator
+should be placed against those edges.
 
-The floorplan script builds an L-shaped die and obstructs the notch on every
-layer. Not yet settled: whether the hand-off views keep the polygonal die or
-give a rectangular die with the notch obstructed is recorded here from the
-floorplan run. In the second case the notch area is still free for the
+The floorplan gives OpenROAD the L as a polygonal die and core area, and the
+notch is also obstructed on every layer. The LEF abstract describes the
+bounding box with the notch obstructed, so the notch stays free for the
 demodulator at the top level.
+
+**Not yet shown:** routing, the LEF abstract and the GDS with the polygonal
+die. The flow has reached placement only.
 
 The block routes signals on met1 to met4 and its grid on met4 and met5, so
 the top must not route over it.
@@ -88,8 +100,8 @@ clock.
 5 Port budgets
 ==============
 
-The block was closed against the budgets below, counted from the mean clock
-arrival at its registers. Inputs were driven by sky130_fd_sc_hd__buf_4 and
+The block is timed against the budgets below, counted from the mean clock
+arrival at its registers. Inputs are driven by sky130_fd_sc_hd__buf_4 and
 outputs loaded with 10 fF. A weaker driver or heavier load at the top must be
 timed again against the block's Liberty.
 
@@ -129,7 +141,7 @@ corner are not yet measured.
 =======
 
 The block's grid is met4 and met5 straps, and its supplies are fed at its
-met5 straps. It is signed off at a static drop of at most 3% on each rail,
+met5 straps. Its sign-off limit is a static drop of at most 3% on each rail,
 with 5 mW in each of the six SRAMs (30 mW) and the logic power of the
 testbench's workload. Because the drops of the levels add, the chip grid from
 the pads to the block's met5 straps must keep its drop within the chip's
@@ -180,7 +192,10 @@ subcarriers. PSBCH subcarriers 0 and 1 fold onto subcarriers 128 and 129,
 and subcarriers 130 and 131 fold onto 2 and 3. The demodulator must allow for
 this aliasing.
 
-Each S-SSS result starts a transfer of its S-SSB. Each streamed sample is
-sent as antenna A's word followed by antenna B's word, and the stream
-follows the ring writer, so smp_valid can be low between words. The SSS
-report of the same result carries the transfer's sidelink ID and position.
+Each S-SSS result starts a transfer of its S-SSB, about 93 µs after the end
+of the S-SSS symbol. Each streamed sample is sent as antenna A's word
+followed by antenna B's word, and the stream follows the ring writer, so
+smp_valid can be low between words. The demodulator must start accepting
+words within about 24 µs of the first smp_valid, or the transfer aborts with
+ERROR RING_OVERRUN_SMP (interface document, section 7). The SSS report of the
+same result carries the transfer's sidelink ID and position.

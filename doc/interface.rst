@@ -104,9 +104,11 @@ In the first cycles after a reset ends, the outcome is as follows.
 
 * A command word offered in the first cycle after core_rst_n rises is not
   taken, because cmd_ready stays low through the synchronizer and the scrub.
-  The first word is taken when cmd_ready rises.
+  cmd_ready rises 65 cycles after the synchronizer releases, and the first
+  word is taken then.
 * A coverage word offered in the first cycle after core_rst_n rises is taken
-  once cov_ready rises, at the end of the scrub at the latest.
+  once cov_ready rises, one cycle after the synchronizer releases. It is
+  applied to its peer entry after the scrub.
 * A receive sample in the first cycle after its reset rises is discarded,
   like all samples before the port's next start-of-subframe flag. A flag
   that arrives before the write side has left reset is not seen, and the
@@ -143,9 +145,10 @@ newest sample accepted by the window.
 
 A pair that finds its FIFO full is dropped. STATUS bit 4 or 5 is set (sticky)
 and ERROR FIFO_OVERFLOW_A or FIFO_OVERFLOW_B is reported. An antenna whose
-samples stop arriving for 40 core cycles while the other's arrive is dropped
-and reported (ANT_DROPPED_A or ANT_DROPPED_B). The other antenna loses no
-sample. A dropped, reset or newly enabled antenna returns at its port's next
+samples stop arriving for 60 core cycles (three sample periods) while the
+other's arrive is dropped and reported (ANT_DROPPED_A or ANT_DROPPED_B). The
+other antenna loses no sample, and one lost input pair does not drop an
+antenna (specification, section 3.3). A dropped, reset or newly enabled antenna returns at its port's next
 start-of-subframe flag. Its decimated samples are then discarded until its
 index equals the next index that the window accepts, and its hypotheses
 count in the search once its window holds 128 new samples (STATUS bit 2 or
@@ -195,10 +198,16 @@ bits 31 to 16.
 cmd_ready is low in the following cases, and no word is taken then.
 
 * core_rst_n is asserted, or the 64-cycle scrub after its release runs.
-* A READ or PEER_READ response is waiting for the report stream. Responses
-  are therefore never dropped.
+* A READ or PEER_READ is being answered. cmd_ready falls after the header and
+  stays low while the response waits at the report port, including the
+  cycles in which it is held on rpt_data. It rises within two cycles after
+  the response (for PEER_READ, the eighth PEER_DATA report) is accepted on
+  the report stream. Responses are therefore never dropped.
 * A PEER_WRITE or PEER_CLEAR waits for the manager, which may be updating or
   copying that entry.
+
+WRITE packets and the payload of a malformed packet are taken without a
+pause.
 
 5 Registers
 ===========
@@ -216,16 +225,20 @@ Address  Name          Access  Reset        Fields
 0x00     ID            RO      0x534C5353
 0x01     CONTROL       RW      0x0000001F   see section 5.2
 0x02     OCCASION      RW      0x000000A0   [15:0] S-SSB occasion period in subframes
-                                            (1 to 65,535), [31:16] offset in subframes
+                                            (0 stands for 65,536), [31:16] offset in
+                                            subframes
 0x03     THRESHOLD     RW      0x00000020   [7:0] detection threshold T
-0x04     WINDOW_SHIFT  RW      0x00000008   [3:0] right shift from 16-bit samples to the
-                                            lanes' 4-bit samples, saturating
+                                            (specification, section 4.4)
+0x04     WINDOW_SHIFT  RW      0x00000008   [3:0] rounded right shift from 16-bit samples
+                                            to the lanes' 4-bit samples, saturating
+                                            (specification, section 3.4)
 0x05     DEROT_FREQ_A  RW      0x00000000   [23:0] signed NCO step per decimated sample
 0x06     DEROT_FREQ_B  RW      0x00000000   [23:0] as DEROT_FREQ_A, for antenna B
-0x07     GNSS_TIMEOUT  RW      1,100        [15:0] subframes
-0x08     BS_TIMEOUT    RW      20           [15:0] subframes
-0x09     PEER_TIMEOUT  RW      4            [7:0] occasions without a measurement before
-                                            a peer expires
+0x07     GNSS_TIMEOUT  RW      1,100        [15:0] milliseconds (section 9)
+0x08     BS_TIMEOUT    RW      20           [15:0] milliseconds (section 9)
+0x09     PEER_TIMEOUT  RW      4            [7:0] occasions without a matched detection
+                                            before an entry expires (specification,
+                                            section 6.3)
 0x0A     SSS_REVISIT   RW      8            [7:0] occasions between S-SSS checks of a
                                             tracked peer
 0x10     STATUS        RO                   see section 5.2
@@ -243,12 +256,10 @@ Address  Name          Access  Reset        Fields
 =======  ============  ======  ===========  ===============================================
 
 The derotator removes a frequency of step x 3.84 MHz / 2\ :sup:`24` (about
-0.229 Hz per unit) and restarts its phase at index 0. A detection needs
-2P >= T E on each S-PSS symbol and P1 + P2 >= T (E1 + E2) for the pair, where
-P is the combined lane power of the best Doppler hypothesis over the present
-antennas and E is their combined window energy. The reference model holds the
-exact arithmetic. An occasion period of 0 must not be written, and its effect
-is not defined.
+0.229 Hz per unit). It takes the step at the antenna's next index 0 and
+restarts its phase there. A detection needs 2P >= T E on each S-PSS symbol
+and P1 + P2 >= T (E1 + E2) for the pair, and the specification, section
+4.4, gives the whole rule.
 
 5.2 CONTROL and STATUS
 ----------------------
@@ -258,15 +269,22 @@ The bits of CONTROL are listed below.
 ===  ====================  =====  ==============================================
 Bit  Name                  Reset  Meaning when 1
 ===  ====================  =====  ==============================================
-0    search enable         1      the correlator bank runs
+0    search enable         1      the peak detector forms detections
 1    antenna A enable      1      antenna A takes part
 2    antenna B enable      1      antenna B takes part
-3    S-SSS enable          1      the S-SSS detector runs
+3    S-SSS enable          1      the manager arms the S-SSS detector
 4    sample output enable  1      identified S-SSBs are streamed
-5    priority mode         0      base-station-based order (0: GNSS-based)
+5    priority mode         0      base-station-based order (0: GNSS-based),
+                                  effective at once
 6    PEER reports          0      PEER reports are sent
 7    DETECT reports        0      DETECT reports are sent
 ===  ====================  =====  ==============================================
+
+The lanes, the capture table and the counters LAGS_DONE, LAG_BUSY and
+SAMPLES_IN run whatever the value of bit 0, so known peers are still
+re-measured while the search for new ones is off. Clearing bit 1 or 2 takes
+its antenna out of the search at once, without an ERROR report, and setting
+it again readmits the antenna at its port's next start-of-subframe flag.
 
 The bits of STATUS are listed below.
 
@@ -308,32 +326,64 @@ Type  Name       Fields
 0x2   SSS        [59:50] sidelink ID (0 to 671), [49:34] subframe, [33:22]
                  index, [21:0] S-SSS metric
 0x3   PEER       [59:54] peer index, [53:44] sidelink ID, [43:32] timing
-                 error (signed), [31:16] frequency word (signed), [15:0] power
-                 (S-RSRP estimate)
+                 error of the last merged measurement, [31:16] frequency
+                 word, bits 20 to 5 of entry word 2, [15:0] filtered power
 0x4   SYNC       [59:57] priority level (1 to 7, 0 for none), [56:55] kind
                  (0 none, 1 GNSS, 2 base station, 3 peer), [54:49] peer index,
                  [48:33] subframe and [32:21] index of the source's timing
-                 reference, [20:0] frequency word (signed, zero for GNSS and
-                 the base station)
+                 reference, [20:0] frequency word of a peer (zero otherwise)
 0x5   READ_DATA  [47:32] register address, [31:0] data
 0x6   PEER_DATA  [59:54] peer index, [53:51] word number (0 to 7), [31:0] word
 0x7   ERROR      [59:52] code, [51:36] argument
-0x8   OCCASION   [59:44] subframe of the occasion start, [43:38] peers
-                 re-measured, [37:32] peers missed (both saturate at 63)
+0x8   OCCASION   [59:44] subframe at which the ending occasion started,
+                 [43:38] peers re-measured, [37:32] peers missed (both
+                 saturate at 63)
 ====  =========  ================================================================
 
-Not yet settled: the scaling of the PEER timing error, frequency word and
-power, and of the SYNC frequency word, is given with the manager's field
-formats.
+DETECT reports are sent only while CONTROL bit 7 is set. A SYNC report is
+sent whenever the kind, level or peer index of the selected source changes.
+Its timing reference is PPS_STAMP for GNSS and BS_STAMP for the base station.
+For a peer it is word 1 [27:0] of its entry, the subframe within the
+occasion period and the index of its first S-PSS symbol. SYNC_STATE reads
+the live selection in the same layout. A PEER_READ gives eight PEER_DATA
+reports, words 0 to 7 in order, with no other report between them.
 
-DETECT reports are sent only while CONTROL bit 7 is set, and PEER reports
-only while bit 6 is set. A SYNC report is sent whenever the kind, level or
-peer index of the selected source changes. For GNSS the timing reference is
-the last sync_pps edge and for the base station the last frame strobe, as in
-PPS_STAMP and BS_STAMP. A PEER_READ gives eight PEER_DATA reports, words 0
-to 7 in order, with no other report between them.
+PEER reports are sent only while CONTROL bit 6 is set. At each occasion
+rollover, one is sent for every tracked entry whose measurement was merged
+during the ending occasion, followed by the OCCASION report. A peer counts
+as re-measured when its measurement was merged in the ending occasion, and
+as missed when it was loaded into the capture table but not merged, unless
+its capture was carried over the rollover (specification, section 6.3).
 
-6.2 Error codes
+6.2 Field scaling
+-----------------
+
+The scaling of the fields that the manager fills in is listed below. The same
+units apply to the peer entry (section 10.1).
+
+=========================  ====================================================
+Quantity                   Unit
+=========================  ====================================================
+timing error               signed, 1/16 lag, positive when the late power
+                           exceeds the early power (the peer arrives later
+                           than predicted), at most 8 in magnitude, or 16 when
+                           a neighbour exceeds the prompt power
+frequency word             signed 21 bits, the phase step between the two
+                           S-PSS symbols (137 samples) with 2\ :sup:`20` = pi,
+                           so 1 LSB is 0.01337 Hz and full scale ±14.0 kHz
+frequency word in PEER     bits 20 to 5 of the 21-bit word, 2\ :sup:`15` = pi
+power                      prompt power of the capture table, P1 + P2 of the
+                           peer's hypothesis at its expected lag with each P
+                           divided by 1,024, stored with a 4-bit exponent and
+                           a 5-bit mantissa (steps of about 3%)
+=========================  ====================================================
+
+The timing error is floor(8 \|L - E\| / (2P - E - L)) with the sign of
+L - E, where E, P and L are the early, prompt and late powers normalized to
+6 bits. A power of exponent e and mantissa m is restored as
+({1, m} << e) >> 5.
+
+6.3 Error codes
 ---------------
 
 The ERROR codes and their arguments are listed below.
@@ -352,7 +402,7 @@ Code  Name               Argument
                          error, saturating at 0xFFFF
 ====  =================  ===================================================
 
-6.3 Arbitration
+6.4 Arbitration
 ---------------
 
 Each source of reports has a holding register of one entry, except DETECT
@@ -394,15 +444,18 @@ antenna B's word, 3,840 words in all, and smp_last is high on the final
 word. A word of an antenna that was absent for that sample is zero. The
 samples are corrected by the frequency estimated for that S-SSB.
 
-The stream follows the ring writer, so smp_valid can be low between words
-while the next sample has not been written. If smp_ready stays low until the
-stream falls behind the writer by the overrun bound (section 10), the
-transfer is aborted. After the words already read, one word of zero data is
-sent with smp_last high, and ERROR RING_OVERRUN_SMP follows. One transfer
-runs at a time, and an S-SSS result that arrives while a transfer runs is
-not streamed. The S-SSS result arrives early enough for the whole S-SSB to
-be read (specification, section 8), so a transfer with smp_ready held high
-is not aborted.
+A transfer starts when the S-SSS detector returns its result, about 93 µs
+after the end of the S-SSS symbol, and then follows the ring writer, so
+smp_valid can be low between words while the next sample has not been
+written. At its start the transfer is about 24 µs ahead of the overrun bound
+of section 10.2 (specification, section 8). The demodulator must therefore
+start accepting words within about 24 µs of the first smp_valid, and a
+transfer with smp_ready held high is not aborted. If smp_ready stays low
+until the stream falls behind the writer by the overrun bound, the transfer
+is aborted. After the words already read, one word of zero data is sent with
+smp_last high, and ERROR RING_OVERRUN_SMP follows. One transfer runs at a
+time, and an S-SSS result that arrives while a transfer runs is not
+streamed.
 
 8 Coverage stream
 =================
@@ -424,24 +477,30 @@ entry, sets its coverage-known bit and uses the flag for ranking. A word with
 a failed CRC, a nonzero upper byte or an index of an empty entry is taken and
 ignored.
 
-cov_ready is low while core_rst_n is asserted, during the scrub after its
-release, and while the manager is writing or copying the entry that the word
-names. Whether words for other entries also wait during such a write is
-free.
+cov_ready is low while core_rst_n is asserted and in the cycle after each
+word is taken. A word with a passed CRC is held until the manager has applied
+it to its entry, which happens after the scrub and after any manager job or
+read-back copy ahead of it. One further word can be taken meanwhile, and
+cov_ready then stays low until the held word has been applied.
 
 9 Sync inputs
 =============
 
 sync_pps is the GNSS 1PPS, asynchronous to all clocks. It must stay high and
 low for at least 2 core periods (26.1 ns) each. Its rising edge is
-synchronized and time-stamped in PPS_STAMP. GNSS counts as present while an
-edge has arrived within GNSS_TIMEOUT subframes.
+synchronized and time-stamped in PPS_STAMP. GNSS counts as present for
+GNSS_TIMEOUT milliseconds after each edge.
 
 sync_bs_frame is a one-cycle strobe in CORE_CLK at each downlink frame
 boundary of the serving base station, qualified by the level sync_bs_valid.
 A strobe with sync_bs_valid high is time-stamped in BS_STAMP. The base
-station counts as present while sync_bs_valid is high and a strobe has
-arrived within BS_TIMEOUT subframes.
+station counts as present for BS_TIMEOUT milliseconds after each such strobe,
+and only while sync_bs_valid is high.
+
+Each timeout counts whole milliseconds of 76,800 core cycles from the
+source's own last event, so a timeout of N keeps the source present for
+exactly N ms, and a timeout of 0 keeps it absent. The count does not depend
+on the receive ports.
 
 10 Peer entries and contention
 ==============================
@@ -450,26 +509,58 @@ arrived within BS_TIMEOUT subframes.
 ---------------
 
 Each of the 64 peer entries holds eight words, read by PEER_READ and written
-by PEER_WRITE. The words are listed below.
+by PEER_WRITE. The words are listed below. Fields marked (rollover) are
+rewritten at every occasion rollover and are informative only.
 
-====  =====================================================================
-Word  Fields
-====  =====================================================================
-0     [31] valid, [30] tracked (S-SSS resolved), [29:20] sidelink ID, [19]
-      S-PSS sequence, [18:17] Doppler hypothesis, [16] inCoverage, [15]
-      coverage known, [7:0] age (occasions since the last measurement)
-1     [27:12] subframe position within the occasion period, [11:0] index of
-      the expected first S-PSS sample
-2     frequency word (signed)
-3     [31:16] last metric, [15:0] power (S-RSRP estimate)
-4     [15:8] priority level, [7:0] occasions since the last S-SSS check
-5     occasion count of the last measurement
-6     [31:16] early power, [15:0] late power, of the last measurement
-7     zero
-====  =====================================================================
+====  =======  ================================================================
+Word  Bits     Field
+====  =======  ================================================================
+0     31       valid
+0     30       tracked (sidelink ID resolved by the S-SSS detector), 0 for an
+               untracked candidate
+0     29:20    sidelink ID, 0 to 671
+0     19       S-PSS sequence (N_ID,2), 1 for IDs 336 and above
+0     18:17    Doppler hypothesis for the capture (0 to 3 for -4.5, -1.5,
+               +1.5 and +4.5 kHz)
+0     16       inCoverage from the PSBCH
+0     15       coverage known (a coverage word with a passed CRC has arrived)
+0     14       capture pending (loaded into the capture table, result not yet
+               merged)
+0     13       capture carried over a rollover
+0     12:8     capture slot of the pending capture
+0     7        ID mismatch seen at the last S-SSS check
+0     6:0      age, whole occasions since the last matched detection,
+               saturating at 127 (rollover)
+1     31:28    position fraction, signed, in 1/16 sample (-8 to +7)
+1     27:12    subframe of the first S-PSS symbol within the occasion period
+1     11:0     index of the first S-PSS symbol's first sample
+2     31:0     frequency word, 21 bits sign-extended to 32
+3     31:16    prompt power of the last merged measurement
+3     15:0     filtered power
+4     31:16    occasion count at the last S-SSS check
+4     15:8     priority level, 1 to 7, in the selected order (rollover)
+4     7:0      occasions since the last S-SSS check, saturating at 255
+               (rollover)
+5     15:0     occasion count of the last merged measurement, [31:16] zero
+6     15:0     occasion count of the last matched detection, [31:16] zero
+7     31:0     last capture result in compact form, [31] set until merged
+====  =======  ================================================================
 
-Not yet settled: the width and scaling of word 2, and the scaling of the
-power fields, follow the manager's field formats.
+The units of the frequency word and the powers are those of section 6.2. The
+compact capture result holds [30:25] the timing error, [24:21] the power
+exponent, [20:16] the power mantissa, and [15:8] and [7:0] the phase vector
+between the two S-PSS symbols, normalized to 8-bit I and Q.
+
+The occasion count is a 16-bit counter in the manager, 0 after reset and
+incremented at every rollover. Only differences of counts are used, so an
+entry written by PEER_WRITE should carry in words 4 to 6 counts taken from a
+read-back of a live entry. An entry written with a word 6 that is
+PEER_TIMEOUT or more occasions old expires at the next rollover.
+
+The scrub after core reset clears words 0 only. Words 1 to 7 of an unused
+entry read back whatever the SRAM holds. PEER_CLEAR writes word 0 as zero,
+and its argument 0xFFFF clears the 64 words 0 in 64 cycles. The count of
+tracked peers in STATUS follows every write of word 0.
 
 10.2 Requests that meet
 -----------------------
@@ -487,10 +578,11 @@ memory, entry or port.
      - The write goes first and the read waits one cycle.
    * - S-SSS read on port 1 and ring write on port 0
      - They do not meet on one word. A read is issued only while the writer is
-       less than 1,024 - D - 20 samples ahead of it, where D is the read
-       pipeline depth, and this is checked when the read is issued. At the
-       bound the reader has overrun (RING_OVERRUN_SSS) and its S-SSB is
-       dropped.
+       less than 1,024 - D - 20 = 1,000 samples ahead of it, where D = 4 is
+       the read pipeline depth, and this is checked when the read is issued.
+       A read 999 samples behind the writer is issued, and one 1,000 behind
+       is refused. At the bound the reader has overrun (RING_OVERRUN_SSS) and
+       its S-SSB is dropped.
    * - Sample output read and the ring writer
      - The read waits until its sample is written. At the bound above the
        transfer aborts (RING_OVERRUN_SMP).
@@ -504,17 +596,17 @@ memory, entry or port.
      - They are applied one after the other, each as a whole. The order is
        free.
    * - Coverage word and a manager write or read-back copy of the same entry
-     - The word waits with cov_ready low and is applied after them.
+     - The word is held and applied after them. A further word waits with
+       cov_ready low (section 8).
    * - Reports of several sources in one cycle
-     - Fixed priority, holding registers, drops counted (section 6.3).
+     - Fixed priority, holding registers, drops counted (section 6.4).
    * - Command during core reset or the scrub
      - cmd_ready is low and nothing is taken.
    * - S-SSB identified while a transfer runs
      - It is not streamed.
 
-D is set by the RTL of each reader and is not yet measured. Reads from the
-two ports of one ring macro at the same address are allowed and both return
-the stored word.
+Reads from the two ports of one ring macro at the same address are allowed
+and both return the stored word.
 
 11 Test ports
 =============

@@ -118,10 +118,12 @@ The decimators and derotators run on CORE_CLK with enables. A FIFO word
 arrives every 2.5 core cycles on average (76.8 / 30.72), and the three
 half-band stages produce samples every 5, 10 and 20 cycles. None of them
 stalls. The start-of-subframe flag restarts the decimator phase and the
-decimated sample index (0 to 3,839) of its antenna. The transceiver marks
-both ports at the same instant, so equal indices on the two antennas are the
-same instant. The derotator applies the coarse frequency step of
-DEROT_FREQ_A or DEROT_FREQ_B and restarts its phase at index 0.
+decimated sample index (0 to 3,839) of its antenna. A flag that falls off
+the running phase flushes the chain and loses up to two decimated outputs
+(Reference Model, section 3.2). The transceiver marks both ports at the same
+instant, so equal indices on the two antennas are the same instant. The
+derotator applies the coarse frequency step of DEROT_FREQ_A or DEROT_FREQ_B,
+taken at index 0, and restarts its phase there.
 
 3.3 Admission to the window
 ---------------------------
@@ -139,8 +141,8 @@ The rules below keep the search running when the two antennas disagree.
   is marked absent for it. Its window takes a zero sample for that index.
   This covers an input pair lost on a running antenna, which then produces
   no index 3,839 before its next flag.
-* An antenna whose buffer stays empty for 40 core cycles (two sample periods)
-  while the other holds a sample is dropped at once and reported
+* An antenna whose buffer stays empty for 60 core cycles (three sample
+  periods) while the other holds a sample is dropped at once and reported
   (ANT_DROPPED_A or ANT_DROPPED_B). The other antenna loses no sample.
 * A dropped, reset or newly enabled antenna returns at its port's next
   start-of-subframe flag. Its samples are then discarded until its index
@@ -151,13 +153,22 @@ The rules below keep the search running when the two antennas disagree.
 * The lanes of an antenna count in the search once its window holds 128 new
   samples.
 
-3.4 Sample window and lanes
----------------------------
+The drop rule waits three sample periods rather than two. After one input
+pair is lost on a running antenna, its next flag is off the decimator's
+phase and flushes up to two outputs, so its index 0 reaches the buffer about
+45 cycles after the other antenna's index 3,838. With a 40-cycle rule the
+bench run ``detect`` dropped antenna A in that case.
 
-The window holds 128 samples of each antenna, reduced to 4-bit I and 4-bit Q
-by the saturating right shift of WINDOW_SHIFT. It also keeps the energy of
-each antenna's window for the peak detector's normalization. The widths are
-confirmed by the reference model in ``model/``.
+3.4 Sample window
+-----------------
+
+The window holds 128 samples of each antenna at 4-bit I and 4-bit Q. Each
+16-bit component x is reduced to w = sat4((x + 2\ :sup:`s-1`) >>> s), where
+s is WINDOW_SHIFT (w = sat4(x) for s = 0) and sat4 clamps to -8 to 7. The
+window also keeps the energy of each antenna's window, the sum of
+wI\ :sup:`2` + wQ\ :sup:`2` over its 128 samples (at most 16,384), for the
+peak detector's normalization. The widths are those of the reference model
+(Reference Model, section 5).
 
 4 Correlator bank
 =================
@@ -175,7 +186,8 @@ accumulates through one 3:2 compressor and one adder in a single cycle. The
 accumulator loads on a lag's first row, so consecutive slots overlap in the
 lane pipeline.
 
-The cycle budget of a slot follows from the two rates.
+The cycle budget of a slot follows from the two rates. The slot figure is the
+``FIGURE lag_cycles`` of the bench run ``workload`` (section 13).
 
 =====================================  ===========
 Item                                   Cycles
@@ -183,11 +195,11 @@ Item                                   Cycles
 available (76.8 MHz / 3.84 Msps)       20
 shift of the new sample                1
 row broadcast (128 taps / 8 a cycle)   16
-bank occupancy, pipeline overlapped    at most 18
-slack                                  2
+slot, measured (bench run workload)    17.00
+slack                                  3
 =====================================  ===========
 
-The 2 cycles of slack absorb the uneven arrival of decimated samples and the
+The 3 cycles of slack absorb the uneven arrival of decimated samples and the
 frequency offset between the transceiver's clock and the core PLL. Each
 decimated sample index therefore starts one slot, and no lag is skipped.
 
@@ -201,10 +213,10 @@ hypothesis in bits 1 and 0. The four hypotheses are -4.5, -1.5, +1.5 and
 Lanes 16 and above are tracking lanes, whose antenna, sequence and Doppler
 hypothesis the manager sets for each S-SSB occasion.
 
-LANES is set in ``slss_pkg`` and defaults to 16. The bank supports 16 to 24
-lanes, and an elaboration assertion rejects other values. 14 and 15 lanes,
-which the requirement accepts, are not supported, because a single-row
-broadcast serves one hypothesis per lane per lag.
+LANES is set in ``slss_pkg`` and is 16. The bank supports 16 to 24 lanes,
+and an elaboration assertion rejects other values. 14 and 15 lanes, which
+the requirement accepts, are not supported, because a single-row broadcast
+serves one hypothesis per lane per lag. Section 12 gives the reason for 16.
 
 The S-PSS and S-SSS follow 3GPP TS 38.211 (NR; Physical channels and
 modulation), section 8.4.2. The sidelink ID is N_ID,1 + 336 N_ID,2, with
@@ -228,13 +240,51 @@ same lane. The entry reduces the results at the expected lag and its two
 neighbours, for both S-PSS symbols (137 samples apart), to early, prompt and
 late power and the prompt values. The manager derives timing from early
 against late power and frequency from the phase step between the two
-symbols.
+symbols (section 6.4).
 
 With 16 lanes, 32 peers are re-measured in each occasion whatever their
-sequences, so the 64 candidates are revisited every two occasions.
+sequences, so the 64 candidates are revisited every two occasions. The bench
+run ``sync`` re-measures 32 peers of one sequence in one occasion with none
+missed.
 
 The bank counts lags completed (LAGS_DONE) and cycles in which the slot
 sequencer was busy (LAG_BUSY). Both are readable registers.
+
+4.4 Peak detector
+-----------------
+
+The peak detector combines the antennas non-coherently and normalizes by the
+window energy. For each lag, sequence and Doppler hypothesis it forms
+P, the sum of \|c\|\ :sup:`2` over the present antennas, and E, the sum of
+their window energies. An antenna is present at a lag when it is enabled and
+its window holds 128 new samples. B is the largest P of the four hypotheses
+of a sequence, and d is the hypothesis that gives it.
+
+A lag is a candidate of its sequence when all of the conditions below hold,
+where T is THRESHOLD (reset value 0x20).
+
+* 2B >= T E.
+* B exceeds the power of hypothesis d at the previous lag.
+* B is not below the power of hypothesis d at the next lag.
+
+A candidate pairs with an earlier candidate of the same sequence 136 to 138
+lags before it, since the two S-PSS symbols are 137 samples apart. The pair
+is reported when P1 + P2 >= T (E1 + E2), where index 1 belongs to the first
+symbol and index 2 to the second. The detection carries the first symbol's
+position, lag and Doppler hypothesis, and its metric is P1 + P2. The
+condition on each symbol keeps a single strong S-PSS symbol from passing with
+a noise peak as its partner.
+
+Up to 8 unpaired candidates of both sequences are held, a new one replaces
+the oldest, and a candidate too old to pair is dropped. The first lag after
+reset forms no candidate. The frequency product of a detection is the sum
+over the present antennas of c2 conj(c1) for the detected hypothesis, formed
+from 6-bit mantissas that share one shift per lag and hypothesis.
+
+The reference model pairs with the first symbol's hypothesis exactly 137 lags
+later and uses 16-bit frequency products (Reference Model, sections 7 and
+11). Its detection figures, which set the reset value of THRESHOLD, are
+therefore an estimate for the rule above.
 
 5 S-SSS detection
 =================
@@ -243,54 +293,59 @@ sequencer was busy (LAG_BUSY). Both are readable registers.
 ------------
 
 The detector reads the first S-SSS symbol of both antennas from the ring,
-starting 274 samples after the first S-PSS sample, once the writer has passed
-the end of that symbol (first + 402). It computes 127 DFT bins with four
-complex multiply-accumulates a cycle, fed by the read-only ports of the four
-ring macros.
+starting 274 samples after the first S-PSS sample. The ring delivers two
+consecutive samples of each antenna a cycle from an even ring position, so
+the window starts at the even position at or before first + 274. The
+detector starts once the writer has written the last sample of that window,
+about first + 401. Its figures are given below.
 
-==============================================  ==================
-Item                                            Value
-==============================================  ==================
-DFT cycles (127 bins x 128 samples x 2 / 4)     8,128
-DFT time (8,128 x 13.0208 ns)                   106 µs
-DFT and 336-candidate search (plan estimate)    about 145 µs
-==============================================  ==================
+================================================  ============================
+Item                                              Value
+================================================  ============================
+DFT (64 bin pairs x 64 sample pairs)              4,096 cycles (53 µs)
+result after the end of the S-SSS symbol          about 7,150 cycles (93 µs)
+differential bin store (126 x 8 bits)             1,008 bits
+================================================  ============================
 
-The detector as built takes the products of bins m and -m from one pass and
-reads two samples of both antennas a cycle, so its DFT takes 64 bin pairs x 64
-sample pairs = 4,096 cycles (53 µs). With the differential bins and a search
-of 21 passes over 127 steps, it needs about 7,000 cycles (about 90 µs) from
-the end of the S-SSS symbol to its result, by count of its steps. The
-simulated figure is not yet measured.
+The bins of elements 63 + m and 63 - m use the same four real sums, so one
+pass over the symbol gives both, and the DFT takes 4,096 cycles rather than
+the 8,128 of one bin at a time. A search of 21 passes over 127 steps
+follows. The time to the result was 7,151 cycles in the unit simulations of
+the detector against the reference model (Reference Model, section 11).
 
-The statistic is differential across adjacent subcarriers. It needs no S-PSS
-DFT and does not depend on the residual timing error of the S-PSS peak. The
-126 differential bins are held in a register file inside the detector, at the
-width the reference model chooses.
+The arithmetic is that of the reference model (Reference Model, section 8).
+Each component is shifted right by WINDOW_SHIFT - 2 (at least 0) and
+saturated to ±31, which gives 6 bits. The twiddles are round(3 cos) and
+round(3 sin), so their magnitudes take three levels, and the bins are kept at
+8 bits. Only the real part of each differential bin, summed over the
+antennas, is kept, also at 8 bits. The statistic is differential
+across adjacent subcarriers, so it needs no S-PSS DFT and does not depend on
+the residual timing error of the S-PSS peak. The decision is the largest
+candidate sum over the 336 N_ID,1 (the lower N_ID,1 on a tie), and the
+metric is that sum, taken as 0 when negative, at most 16,002.
 
 5.2 Ring lifetimes
 ------------------
 
 A sample lives in the ring for 1,024 sample periods before the writer
-overwrites it. The lifetimes that bound the detector follow from that depth
-and the S-SSB layout at 3.84 Msps (137-sample symbols, S-SSS 274 samples
-after the first S-PSS sample).
+overwrites it, and a reader may use it while the writer is less than 1,000
+samples ahead (section 7.2). The lifetimes that bound the detector follow
+from that bound and the S-SSB layout at 3.84 Msps (137-sample symbols,
+S-SSS 274 samples after the first S-PSS sample).
 
 ===============================================  ================================  ==========
 Quantity                                         Arithmetic                        Time
 ===============================================  ================================  ==========
 ring depth                                       1,024 / 3.84 Msps                 267 µs
-S-SSS symbol, counted from its end               (1,024 - 128) / 3.84 Msps         233 µs
-first S-PSS symbol, counted from S-SSS end       (1,024 - 402) / 3.84 Msps         162 µs
+readable span                                    1,000 / 3.84 Msps                 260 µs
+S-SSS symbol, counted from its end               (1,000 - 128) / 3.84 Msps         227 µs
+S-SSB start, counted from the S-SSS symbol end   (1,000 - 550) / 3.84 Msps         117 µs
 ===============================================  ================================  ==========
 
-The planned DFT reads the ring for 106 µs of the 233 µs available, and the
-search then works from the bin store. The 162 µs figure would bind a detector
-that also transformed the S-PSS symbol, which this one avoids. The detector is
-busy for about 145 µs in the plan, and a second S-SSB of the same occasion
-would need another 106 µs of DFT, which exceeds its 233 µs. One S-SSB is
-therefore resolved in each occasion. The sample output sets a tighter deadline
-on the result (section 8).
+The DFT reads the ring for 53 µs of the 227 µs available, and the search then
+works from the bin store. The S-SSB start sets the tighter deadline, because
+the sample output begins there (section 8). The manager arms the detector
+for one S-SSB in each occasion (section 5.3).
 
 5.3 Choice of target
 --------------------
@@ -298,32 +353,40 @@ on the result (section 8).
 The manager arms the detector for one S-SSB per occasion. Targets are of two
 kinds.
 
-* A new peak is one that matches no tracked peer (same sequence, lag within 2
-  of the prediction). It is entered in the peer table as an untracked
+* A new peak is one that matches no peer entry (same sequence, position
+  within 2 samples). It is entered in the peer table as an untracked
   candidate.
 * A tracked peer is due for a check SSS_REVISIT occasions after its last one
   (default 8), and overdue after twice that.
 
-At the end of each occasion the manager chooses the next target in the order
+At each occasion rollover the manager chooses the next target in the order
 below.
 
 1. The overdue tracked peer that has waited longest.
-2. The next untracked candidate, taken in turn through the table.
+2. The next untracked candidate after the last one served, taken in turn
+   through the table.
 3. The due tracked peer that has waited longest.
 
-New peaks are therefore served one per occasion, and a tracked peer is
-checked within 2 x SSS_REVISIT + D occasions of its last check, where D is
-the number of overdue peers ahead of it.
+The detector is armed at the first detection of the target's sequence and
+position in the occasion, while S-SSS detection is enabled (CONTROL bit 3)
+and the detector is idle. New peaks are therefore served one per occasion,
+and a tracked peer is checked within 2 x SSS_REVISIT + D occasions of its
+last check, where D is the number of overdue peers ahead of it.
 
-When a check returns an ID that differs from the stored one, the manager
-creates a candidate with the new ID and marks the old entry, which becomes
-due again at once. If its next check also returns another ID, the old entry
-is removed, and if it returns the stored ID, the mark is cleared. A second
-vehicle that arrives within 2 lags on the same sequence therefore cannot
-take the place of a tracked peer unseen.
+A result for an untracked candidate makes it tracked under the resolved ID.
+If that ID is already tracked in another entry, that entry takes the new
+position and the candidate is deleted. When a check of a tracked peer returns
+another ID, the manager creates a candidate with the new ID and marks the old
+entry, which becomes due again at once. If its next check also returns
+another ID, the old entry is removed, and if it returns the stored ID, the
+mark is cleared. A second vehicle that arrives within 2 lags on the same
+sequence therefore cannot take the place of a tracked peer unseen.
 
 6 Sync-source manager
 =====================
+
+6.1 Priority levels
+-------------------
 
 The manager ranks the sources by the sidelink synchronization reference
 selection rules of 3GPP TS 38.331 (NR; Radio Resource Control (RRC) protocol
@@ -347,7 +410,8 @@ Level  GNSS-based (CONTROL[5] = 0)            Base-station-based (CONTROL[5] = 1
 =====  =====================================  =====================================
 
 A peer's level follows from its sidelink ID and its inCoverage flag, as
-listed below. Peers of the last class take level 7.
+listed below. The flag counts as set only when a coverage word with a good
+CRC has arrived for the peer and carried it.
 
 ================================  ==========================================
 Peer class                        Sidelink ID and inCoverage flag
@@ -359,23 +423,90 @@ synchronized to a base station    ID 1 to 335 (directly with inCoverage set,
 any other peer                    ID 337 to 671
 ================================  ==========================================
 
-GNSS is present while a rising edge of sync_pps has arrived within
-GNSS_TIMEOUT subframes (counted as 76,800 core cycles each). The base station
-is present while sync_bs_valid is high and a sync_bs_frame strobe has arrived
-within BS_TIMEOUT subframes. A tracked peer is present while it has been
-measured within PEER_TIMEOUT occasions. Among peers of equal level the one
-with the highest S-RSRP estimate is chosen, and the peer already selected
-counts with twice its power so that two peers of similar power do not
-alternate. Peers never take level 1 or 4, so GNSS, the base station and a
-peer never tie.
+6.2 Selection
+-------------
 
-The manager keeps timing and frequency for each source. It sends a SYNC
-report, and updates SYNC_STATE, whenever the kind, level or peer index of
-the selected source changes. The inCoverage flag of each peer comes from the
-demodulator's coverage stream and is kept in its peer entry (section 7.3).
+GNSS is present for GNSS_TIMEOUT milliseconds after each rising edge of
+sync_pps. The base station is present for BS_TIMEOUT milliseconds after each
+sync_bs_frame strobe, and only while sync_bs_valid is high. Each source
+counts its age in whole milliseconds of 76,800 core cycles from its own last
+event, so a timeout of N keeps it present for exactly N ms, and a timeout of
+0 keeps it absent. The ages do not use the timebase, so they run while the
+receive ports are stopped. The bench run ``sync`` checks these timeouts.
 
-Not yet settled: the scaling of the timing and frequency fields, which is
-confirmed with the manager's field formats.
+The lowest level present wins. Peers never take level 1 or 4, so GNSS, the
+base station and a peer never tie. Among tracked peers of one level the one
+with the highest filtered power is chosen, and the peer already selected
+counts with twice its power, so that two peers of similar power do not
+alternate.
+
+Peers are ranked at each occasion rollover for both priority orders at once,
+and CONTROL bit 5 picks one of the two rankings. A change of order therefore
+takes effect at once and does not withdraw the ranked peer (bench run
+``sync``). GNSS and base-station presence are followed in every cycle. A
+PEER_WRITE of a ranked peer, or any write that leaves it untracked
+(PEER_CLEAR, or removal after a second ID mismatch), withdraws it from the
+ranking until the next rollover.
+
+The manager sends a SYNC report, and updates SYNC_STATE, whenever the kind,
+level or peer index of the selected source changes. The fields are given in
+the interface document, section 6.
+
+6.3 Occasions and re-measurement
+--------------------------------
+
+An occasion starts at the first accepted index 0 of a subframe whose count
+modulo the OCCASION period equals the offset modulo the period. A period of 0
+acts as 65,536. At the start of each occasion the manager merges every
+result still waiting, increments its 16-bit occasion count, ages the table,
+ranks the peers, loads the capture table, sends the PEER and OCCASION
+reports and fetches the next S-SSS target.
+
+Up to 32 tracked entries are loaded each occasion, oldest measurement first.
+A load carries the absolute position of the peer's first S-PSS symbol. The
+capture table turns a position into a 16-bit lag count, which reaches only
+about 8.5 subframes ahead of the newest sample, so positions in subframes 0
+to 7 of the period are loaded at the rollover, and each later subframe's
+scan loads those up to 7 subframes ahead. A peer whose position lies in the
+last 384 samples of the period may still be under capture at the next
+rollover. It keeps its capture slot, is not reloaded in that occasion and is
+not counted as missed.
+
+Every detection is compared with all 64 entries. It matches an entry of the
+same sequence whose position lies within 2 samples of the detection, across
+subframe and period edges. Up to 4 matching entries record the occasion of
+the match, and a matching untracked candidate also takes the detection's
+position. A detection that matches nothing creates an untracked candidate in
+the first free entry. Untracked candidates age and expire like tracked
+entries but are not loaded into the capture table.
+
+An entry expires at the rollover at which the number of whole occasions
+since its last matched detection reaches PEER_TIMEOUT. With PEER_TIMEOUT of
+1, a peer detected in one occasion is present through the next one and
+absent after it. A PEER_TIMEOUT of 0 expires every entry at the next
+rollover.
+
+6.4 Tracking
+------------
+
+A capture result is merged into its entry only when the entry is waiting
+for it and was matched by a detection in the current or the previous
+occasion, so a capture of a peer that has left does not move the entry. A
+merge updates the entry as follows.
+
+* The position moves by the full timing error, which is derived from the
+  early, prompt and late powers in sixteenths of a lag and clipped to half a
+  lag (one lag when a neighbour exceeds the prompt power).
+* The frequency word takes the measured phase step between the two S-PSS
+  symbols on the first measurement, and otherwise moves halfway to it. The
+  Doppler hypothesis for the next capture follows from it, with boundaries
+  at -3, 0 and +3 kHz.
+* The filtered power takes the measured prompt power on the first
+  measurement, and otherwise moves a quarter of the way to it.
+
+Because the timing discriminator truncates, a residual error below 1/16 lag
+is not corrected. The interface document gives the scaling of each field in
+section 6.2 and the peer entry in section 10.1.
 
 7 Memories
 ==========
@@ -403,13 +534,16 @@ e lies in macro e[5] at address {e[4:0], word}.
 
 The ring writer is always ahead of both readers. A write on port 0 has
 priority over a sample output read, which then waits one cycle. A read of
-either reader is issued only while the writer is less than 1,024 - D - 20
-samples ahead of it, where D is the reader's read pipeline depth in cycles
-and 20 is one lag slot of margin. Counting D in samples rather than cycles
-overstates it, since the writer advances one sample every 20 cycles. The
-bound is checked when the read is issued, so no read meets a write of the
-same word. A reader that reaches the bound has overrun. This aborts its
-S-SSB and is reported (RING_OVERRUN_SSS or RING_OVERRUN_SMP).
+either reader is issued only while the writer is less than 1,024 - D - 20 =
+1,000 samples ahead of it, where D = 4 is the read pipeline depth of both
+readers in cycles and 20 is one lag slot of margin. A read 999 samples
+behind the writer is issued, and one 1,000 behind is refused. Counting D in
+samples rather than cycles overstates it, since the writer advances one
+sample every 20 cycles. The bound is checked when the read is issued, so no
+read meets a write of the same word. A reader that reaches the bound has
+overrun. This aborts its S-SSB and is reported (RING_OVERRUN_SSS or
+RING_OVERRUN_SMP). A sample output read ahead of the writer waits for its
+sample.
 
 Read data leaves a macro after the falling edge of its clock, so a read has
 half a cycle (section 10.4). It is registered beside the macro before it
@@ -432,31 +566,32 @@ of the same word.
 When the S-SSS detector returns a result and sample output is enabled, the
 block streams that S-SSB from the ring on the smp stream, 1,920 samples
 starting 148 samples before the first S-PSS sample, corrected by the
-frequency estimated for that S-SSB. The stream follows the ring writer,
-since the S-SSB (500 µs) is longer than the ring (267 µs). Each sample is
-sent as antenna A's word followed by antenna B's word, so the two antennas
-share one pass over the ring.
+frequency estimated for that S-SSB. The stream starts at the detector's
+result and follows the ring writer, since the S-SSB (500 µs) is longer than
+the ring (267 µs). Each sample is sent as antenna A's word followed by
+antenna B's word, so the two antennas share one pass over the ring.
 
-The first sample of the S-SSB is the oldest that the stream reads, and it
-must still lie within the overrun bound of section 7.2 when the stream
-starts. The detector starts when the writer passes the end of the S-SSS
-symbol (first + 402), so its result must arrive within the time derived
-below.
+The first sample of the S-SSB is the oldest that the stream reads, and each
+sample must still lie within the overrun bound of section 7.2 when it is
+read. The margin that the stream has at its start is derived below.
 
 =================================================  ===================
 Quantity                                           Samples
 =================================================  ===================
-writer position that overwrites the first sample   first - 148 + 1,024
-last writer position for the first read            first + 856 - D
-S-SSS symbol end                                   first + 402
-deadline for the result after the symbol end       454 - D (118 µs)
+first sample of the S-SSB                          first - 148
+last writer position at which it can be read       first + 851
+writer position at the detector's start            first + 401
+detector's result after its start                  about 357 (93 µs)
+writer position at the stream's start              about first + 758
+margin to the bound at the stream's start          about 92 (24 µs)
 =================================================  ===================
 
-The plan's estimate of 145 µs would miss this deadline, and the stream would
-abort at once. The detector as built needs about 90 µs (section 5.1). After
-its start the stream reads two words a sample at a higher rate than the
-writer advances, so it catches up with the writer while smp_ready stays
-high.
+The detector's result must therefore arrive within 450 samples (117 µs) of
+its start, and it arrives after about 357. The stream reads faster than the
+writer advances (one sample every 20 cycles), so the margin is kept while
+smp_ready stays high. If smp_ready stays low, the stream stops after three
+words and the writer closes the margin, so the demodulator must start
+accepting within about 24 µs of the first smp_valid, or the transfer aborts.
 
 9 Resets
 ========
@@ -523,63 +658,66 @@ total                                                          1.520
 =================================  ===================  =====  ============
 
 With a bounding box of width W = 1.5 H, the L covers
-(1 - 0.40 x 0.45) W H = 0.82 x 1.5 H² = 1.23 H².
+(1 - 0.40 x 0.45) W H = 0.82 x 1.5 H² = 1.23 H². The outline below is
+derived from the cell area of the first synthesis, 1.109 mm² (runs/01).
 
-===========================  =====================================  ==============
+===========================  =====================================  ================
 Quantity                     Arithmetic                             Result
-===========================  =====================================  ==============
-area of the L                (0.48 + 1.52) mm² / 0.46               4.35 mm²
-height H                     sqrt(4.35 / 1.23)                      1,880 µm
-width W                      1.5 x 1,880                            2,820 µm
-notch                        0.40 W x 0.45 H                        1,130 x 850 µm
-area left beside the macros  4.35 - 1.52                            2.83 mm²
-===========================  =====================================  ==============
+===========================  =====================================  ================
+area of the L                (1.109 + 1.520) mm² / 0.46             5.71 mm²
+height H                     sqrt(5.71 / 1.23) = 2,155.6 µm,        2,154 µm
+                             on the row grid
+width W                      1.5 x 2,155.6 µm, on the site grid     3,233 µm
+notch                        0.40 W x 0.45 H, on the grids          1,293 x 968 µm
+area left beside the macros  5.71 - 1.52                            4.19 mm²
+===========================  =====================================  ================
 
-The cells fill about 17% of the area left beside the macros (0.48 / 2.83),
+The cells fill about 26% of the area left beside the macros (1.109 / 4.19),
 which leaves room for the macro channels and keep-outs, the grid, the clock
-trees and repair.
+trees and repair. The floorplan script computes the outline in this way from
+the synthesized netlist. The planned figures and those of the first
+synthesis are compared below.
 
-The cell area of 0.48 mm² is the plan's. The figures are recomputed from the
-first synthesis.
+=======================  ==================  ==================
+Quantity                 Planned             First synthesis
+=======================  ==================  ==================
+cell area                0.48 mm²            1.109 mm²
+L area                   4.35 mm²            5.71 mm²
+bounding box             2,820 x 1,880 µm    3,233 x 2,154 µm
+notch                    1,130 x 850 µm      1,293 x 968 µm
+=======================  ==================  ==================
 
-=======================  ==========  =====================
-Quantity                 Planned     First synthesis
-=======================  ==========  =====================
-cell area                0.48 mm²    not yet measured
-L area                   4.35 mm²    not yet measured
-bounding box             2,820 x     not yet measured
-                         1,880 µm
-=======================  ==========  =====================
+The floorplan script gives OpenROAD the L as a polygonal die area and a
+polygonal core area (``initialize_floorplan`` with a polygon), with 10 µm
+between core and die edges. Rows, pins, taps, the grid and the placer follow
+the polygon, so the notch gets no rows. The notch is also obstructed on every
+layer, so that the router and the abstract see it.
 
-The floorplan script builds the die and the core as L-shaped polygons, with
-10 µm between core and die edges, and also obstructs the notch on every
-layer so that the router and the abstract see it. Not yet settled: whether
-the flow and the hand-off views keep the polygonal die, or whether a
-rectangular die with the blocked notch results, is recorded here once the
-floorplan has run.
+**Not yet shown:** routing, the LEF abstract and the GDS with the polygonal
+die. The flow has reached placement only.
 
 10.2 Placement
 --------------
 
-The first placement follows the data flow, and the floorplan scripts refine
-it from measured areas.
+The first placement follows the data flow, and the floorplan script places
+the macros from the measured outline.
 
 * A west band about 350 µm wide holds port A's capture, FIFO, decimator and
   derotator in its upper half and port B's in its lower half. Each port's
   capture registers are within 50 µm of its pins.
+* The four ring macros form a 2 by 2 cluster in the south band against the
+  40 µm keep-out of the east edge. The cluster is 2 x 683.1 + 60 = 1,426 µm
+  wide, so its west edge lies about 1,767 µm from the west edge of the core
+  (3,233 - 40 - 1,426). Its top lies about 70 µm below the notch's horizontal
+  edge, so that the ring read registers and the sample output sit between
+  the ring and the smp pins.
 * The sample window, the lanes and the peak detector fill the middle of the L
-  west of x = 1,350 µm.
-* The four ring macros form a 2 by 2 cluster in the south band east of that
-  line. The cluster is 2 x 683.1 + 60 = 1,426 µm wide, which leaves about
-  4 µm beside the 40 µm keep-out on the east edge (2,820 - 40 - 1,350 =
-  1,430 µm). Its top lies about 70 µm below the notch's horizontal edge, so
-  that the ring read registers and the sample output sit between the ring and
-  the smp pins.
+  between the west band and the ring cluster.
 * The S-SSS detector and its bin store lie north-west of the cluster, around
   the inner corner of the L.
-* The manager and the report logic lie in the east part of the north-west
-  arm, beside the notch's vertical edge, with the two peer macros along the
-  north edge of that arm.
+* The two peer macros lie along the north edge of the north-west arm, 200 µm
+  west of the notch's vertical edge. The manager and the report logic lie in
+  the band between them and the notch.
 * The command interface lies at the south edge west of the ring cluster.
 
 Macros keep channels of at least 60 µm between them, face the pins of their
@@ -596,25 +734,29 @@ at most 3% on each rail with 5 mW in each SRAM.
 ---------
 
 The pins are grouped by edge as in the interface document. The pitch
-available on each edge follows from the pin count and the edge length less
-40 µm at each corner. Pins on the vertical edges use met3 (track pitch
-0.68 µm) and pins on the horizontal edges use met2 (0.46 µm).
+available on each edge follows from the pin count and the edge length of the
+outline in section 10.1, less 40 µm at each corner. Pins on the vertical
+edges use met3 (track pitch 0.68 µm) and pins on the horizontal edges use
+met2 (0.46 µm).
 
 ================================  ====  ===========  ===========  ==========
 Edge                              Pins  Length (µm)  Usable (µm)  Pitch (µm)
 ================================  ====  ===========  ===========  ==========
-west (ports A and B)              30    1,880        1,800        60.0
-south                             58    2,820        2,740        47.2
-notch, vertical inner edge        84    850          770          9.2
-notch, horizontal inner edge      35    1,130        1,050        30.0
+west (ports A and B)              30    2,154        2,074        69.1
+south                             58    3,233        3,153        54.4
+notch, vertical inner edge        84    968          888          10.6
+notch, horizontal inner edge      35    1,293        1,213        34.7
 ================================  ====  ===========  ===========  ==========
 
 The densest edge, the notch's vertical edge with the rpt and cov streams,
-still has 13 met3 tracks per pin. The pins are therefore placed as compact
-groups rather than spread over the edges, at 6.8 µm on the west edge and the
-notch edges and 9.2 µm on the south edge. On the west edge each port's 15
-pins stay together in its half, with the clock pin in the middle of its 13
-data and frame pins.
+still has 15 met3 tracks per pin. The pins are therefore placed as compact
+groups rather than spread over the edges. They are 6.8 µm apart (10 met3
+tracks) on the west edge and the notch's vertical edge, and 9.2 µm apart
+(20 met2 tracks) on the south edge and the notch's horizontal edge. A port's
+group on the west edge then spans about 95 µm, the south group 524 µm, the
+notch's vertical group 564 µm and its horizontal group 313 µm. On the west
+edge each port's 15 pins stay together in its half, with the clock pin in
+the middle of its 13 data and frame pins.
 
 10.4 Timing plan
 ----------------
@@ -717,37 +859,44 @@ The chain lengths are set by the flow and are not yet measured.
 12 Size
 =======
 
-The cell estimate for each unit is given below with LANES = 16. It is 24%
-above the 38,000 cells that the requirement plans. LANES cannot go below 16,
-so a synthesized count above 38,000 at 16 lanes corrects the planned size,
-and no function is cut to reach it.
+The first synthesis (runs/01) mapped the full RTL with LANES = 16. Its cell
+count for each unit is given below beside the plan's estimate.
 
-=======================  =========  ===============  ==========  =================
-Unit                     Instances  Cells each       Cells       First synthesis
-=======================  =========  ===============  ==========  =================
-receive capture          2          200              400         not yet measured
-asynchronous FIFO        2          400              800         not yet measured
-decimator                2          3,000            6,000       not yet measured
-derotator                2          1,200            2,400       not yet measured
-sample window            1          5,500            5,500       not yet measured
-correlator lane          16         900              14,400      not yet measured
-peer capture table       1          2,500            2,500       not yet measured
-reference table          1          1,000            1,000       not yet measured
-peak detector            1          1,500            1,500       not yet measured
-S-SSS detector           1          7,000            7,000       not yet measured
-ring controller          1          800              800         not yet measured
-sample output            1          1,000            1,000       not yet measured
-sync-source manager      1          2,500            2,500       not yet measured
-command interface        1          900              900         not yet measured
-report interface         1          500              500         not yet measured
-coverage interface       1          200              200         not yet measured
-total                                                47,400      not yet measured
-=======================  =========  ===============  ==========  =================
+=========================  =========  ==========  ===============  ======
+Unit                       Instances  Estimate    First synthesis  Flops
+=========================  =========  ==========  ===============  ======
+correlator bank            1          24,900      42,363           11,342
+decimator                  2          6,000       19,952           3,928
+sync-source manager        1          2,500       14,223           2,518
+S-SSS detector             1          7,000       10,908           2,077
+derotator                  2          2,400       9,544            746
+sample output              1          1,000       3,849            469
+report interface           1          500         2,497            786
+command interface          1          900         2,396            496
+asynchronous FIFO          2          800         1,430            554
+ring controller            1          800         1,009            564
+capture, coverage, other              600         179              70
+total                                 47,400      108,554          23,480
+=========================  =========  ==========  ===============  ======
 
-The value of LANES in the first synthesis is not yet measured (16 planned).
+The correlator bank row holds the sample window, the lanes, the reference
+table, the peer capture table and the peak detector. The last unit row holds
+the two receive captures, the coverage interface and the remaining glue, and
+the figures of every unit with several instances cover all of them.
+
+LANES stays at 16, the lowest value that the bank supports. At 16 lanes the
+count is already 2.9 times the 38,000 cells that the requirement plans, so
+no value in the supported range comes nearer, and no function was cut to
+reach a size. The planned size is therefore corrected to the first synthesis
+count of 108,554 cells. The estimate left out most of the storage, chiefly
+the 32 capture entries, the third half-band stage at 16 bits for both
+components, and the manager's copy buffer, queues and two ranking trackers.
 
 The sign-off limit on cells is 50,700, and the synthesized netlist may hold
-1.5 times that (76,050 cells), which is twice the requirement's estimate.
+1.5 times that (76,050 cells). The count of runs/01 is 43% above that
+ceiling, so the size check fails (Design Review, R20). Area can only come
+back by reworking units, and the half-band stages and the derotators' sine
+tables are the largest candidates.
 
 13 Throughput figure
 ====================
@@ -758,7 +907,7 @@ the start and end of its measured interval and prints
 ``FIGURE lag_cycles N``, where N is the change in LAG_BUSY divided by the
 change in LAGS_DONE. The figure must be 20 or less. The run fails if the
 change in LAGS_DONE differs from the change in SAMPLES_IN, so a skipped lag
-cannot pass. The measured figure is not yet available.
+cannot pass. The bench run ``workload`` printed ``FIGURE lag_cycles 17.00``.
 
 14 Known limitation
 ===================

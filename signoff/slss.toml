@@ -21,3 +21,48 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ----------------------------------------------------------------------------
+# Scan and test inputs
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; in functional use scan_en and test_mode are 0"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from = ["sync_pps"]
+reason = "GNSS 1PPS is asynchronous to every clock; a two-flop synchronizer in the sync-source manager"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.wr_gray", "u_fifo_b.wr_gray"]
+reason = "Gray-coded FIFO write pointer into CORE_CLK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.rd_gray", "u_fifo_b.rd_gray"]
+reason = "Gray-coded FIFO read pointer into the receive domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.wr_rst_n", "u_fifo_b.wr_rst_n", "u_fifo_a.overflow", "u_fifo_b.overflow"]
+reason = "receive-side reset level and sticky overflow flag, both levels that CORE_CLK samples"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a.storage*", "u_fifo_b.storage*"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Power workload
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
