@@ -424,24 +424,39 @@ module slss_peak_detector
   logic [HITS-1:0][7:0]          table_age;
   logic [HITS-1:0][23:0]         table_mantissa;
   logic [HITS-1:0][POWER_W-1:0]  table_power;
-  logic [HITS-1:0][22:0]         table_threshold;
+  logic [HITS-1:0][POWER_W:0]    table_margin;
   logic [2:0]                    table_pointer;
 
+  logic [1:0][POWER_W:0]         candidate_margin;
+  logic [1:0][POWER_W:0]         candidate_shortfall;
   logic [HITS-1:0]               table_match;
   logic                          paired;
   logic [2:0]                    pair_entry;
   logic [POWER_W:0]              pair_power;
-  logic [23:0]                   pair_threshold;
-  logic                          pair_accept;
+
+  // Margin of each sequence's candidate over its own threshold. The
+  // candidate holds from the previous lag and the threshold from the start
+  // of this scan, at least three cycles before the sequence is judged, so
+  // the registered margins are current when a hit is paired.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 2; q++) begin
+      candidate_margin[q]    <= (POWER_W + 1)'(candidate_power[q]) - (POWER_W + 1)'(judged_threshold);
+      candidate_shortfall[q] <= (POWER_W + 1)'(judged_threshold) - (POWER_W + 1)'(candidate_power[q]);
+    end
+  end
 
   // Match a first symbol
   always_comb begin
     paired     = 1'b0;
     pair_entry = '0;
+    // Both symbols together must pass twice the threshold of one, which
+    // keeps a noise peak that pairs with a weak first symbol from being
+    // reported: the first symbol's margin must cover the second's shortfall.
     for (int j = 0; j < HITS; j++) begin
       table_match[j] = table_valid[j] && table_seq[j] == judge_seq
                        && table_age[j] >= 8'(SYMBOL_SAMPLES - 1)
-                       && table_age[j] <= 8'(SYMBOL_SAMPLES + 1);
+                       && table_age[j] <= 8'(SYMBOL_SAMPLES + 1)
+                       && $signed(table_margin[j]) >= $signed(candidate_shortfall[judge_seq]);
     end
     for (int j = HITS - 1; j >= 0; j--) begin
       if (table_match[j]) begin
@@ -451,11 +466,7 @@ module slss_peak_detector
     end
   end
 
-  // Both symbols together must pass twice the threshold of one, which keeps
-  // a noise peak that pairs with a weak first symbol from being reported.
-  assign pair_power     = (POWER_W + 1)'(table_power[pair_entry]) + (POWER_W + 1)'(candidate_power[judge_seq]);
-  assign pair_threshold = 24'(table_threshold[pair_entry]) + 24'(judged_threshold);
-  assign pair_accept    = paired && pair_power >= (POWER_W + 1)'(pair_threshold);
+  assign pair_power = (POWER_W + 1)'(table_power[pair_entry]) + (POWER_W + 1)'(candidate_power[judge_seq]);
 
   // Valid bits and write pointer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -470,7 +481,7 @@ module slss_peak_detector
           end
         end
       end
-      if (hit && pair_accept) begin
+      if (hit && paired) begin
         table_valid[pair_entry] <= 1'b0;
       end else if (hit) begin
         table_valid[table_pointer] <= 1'b1;
@@ -486,14 +497,14 @@ module slss_peak_detector
         table_age[j] <= table_age[j] + 8'd1;
       end
     end
-    if (hit && !pair_accept) begin
+    if (hit && !paired) begin
       table_seq[table_pointer]      <= judge_seq;
       table_doppler[table_pointer]  <= candidate_doppler[judge_seq];
       table_present[table_pointer]  <= judged_present;
       table_age[table_pointer]      <= '0;
       table_mantissa[table_pointer] <= lag_mantissa[{judge_seq, candidate_doppler[judge_seq]}];
       table_power[table_pointer]    <= candidate_power[judge_seq];
-      table_threshold[table_pointer] <= judged_threshold;
+      table_margin[table_pointer]   <= candidate_margin[judge_seq];
     end
   end
 
@@ -509,7 +520,7 @@ module slss_peak_detector
   logic [13:0] step_im;
   logic        pair_found;
 
-  assign pair_found = hit && pair_accept;
+  assign pair_found = hit && paired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
