@@ -1,0 +1,69 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing, finishing and hand-off checkpoints
+# ============================================================================
+
+# Reuses SLSS, OPENROAD, SRAM_VIEWS and the stamp and run_stage macros of
+# flow.mk, which must be included first.
+
+# The detailed router's result depends on the thread count, so it is pinned.
+FLOW_THREADS ?= 8
+
+HANDOFF      := $(SLSS)/handoff
+TOOL_ENV     := env FLOW_THREADS=$(FLOW_THREADS)
+ANALYSIS     := flow/config.tcl flow/analysis.tcl flow/timing_reports.tcl
+
+CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_shift.tcl \
+                 constraints/slss_func.sdc constraints/slss_shift.sdc $(SRAM_VIEWS)
+ROUTE_INPUTS  := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/route.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
+FINISH_INPUTS := $(SLSS)/route/slss_route.odb flow/config.tcl flow/finish.tcl
+VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb flow/config.tcl flow/views.tcl \
+                 constraints/slss_func.sdc constraints/slss_shift.sdc
+
+.PHONY: cts route finish views
+
+cts:    $(SLSS)/cts/slss_cts.odb
+route:  $(SLSS)/route/slss_route.odb
+finish: $(SLSS)/final/slss_final.odb
+views:  $(HANDOFF)/views.done
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+$(SLSS)/cts/inputs.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/final/inputs.sha: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; klayout -v)
+
+$(HANDOFF)/inputs.sha: $(VIEWS_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# ROUTE_GLOBAL_ONLY=1 stops the route stage after global routing and its
+# repair, so that timing and congestion are judged before detailed routing.
+# Shift mode gets its hold repair in a session of its own, because the port
+# delays of one mode can't be replaced by the other's in one session.
+$(SLSS)/cts/slss_cts.odb: $(SLSS)/cts/inputs.sha
+	$(call run_stage,cts,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts.tcl)
+	$(call run_stage,cts_shift,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_shift.tcl)
+
+$(SLSS)/route/slss_route.odb: $(SLSS)/route/inputs.sha
+	$(call run_stage,route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(SLSS)/final/slss_final.odb: $(SLSS)/final/inputs.sha
+	$(call run_stage,finish,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/finish.tcl)
+
+# One session for the abstract and netlist, and one for each corner's
+# parasitics and timing model.
+$(HANDOFF)/views.done: $(HANDOFF)/inputs.sha
+	$(call run_stage,abstract,$(TOOL_ENV) VIEW=abstract $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,slow,$(TOOL_ENV) VIEW=slow $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,typical,$(TOOL_ENV) VIEW=typical $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,fast,$(TOOL_ENV) VIEW=fast $(OPENROAD) -no_init -exit flow/views.tcl)
+	@touch $@

@@ -1,0 +1,145 @@
+# ============================================================================
+# config.tcl
+# Flow settings for slss_top, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+set design_top        slss_top
+set build_dir         build/slss
+set view_dir          $build_dir/views
+
+set platform_dir      $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef          $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef          $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+set slow_lib          $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib          $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib       $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+set sram_masters      {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+# The SRAMs ship a typical view only, so it serves every corner. The flow
+# reads run-time copies from view_dir (address slew limit dropped, antenna
+# gate area added); flow.mk writes them.
+set sram_lefs         {}
+set sram_libs         {}
+foreach master $sram_masters {
+    lappend sram_lefs $view_dir/$master.lef
+    lappend sram_libs $view_dir/${master}_TT_1p8V_25C.lib
+}
+
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_*
+    sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__sedfxtp_*
+    sky130_fd_sc_hd__sedfxbp_*
+    sky130_fd_sc_hd__dlxtp_*
+    sky130_fd_sc_hd__dlxtn_*
+    sky130_fd_sc_hd__dlxbn_*
+    sky130_fd_sc_hd__dlxbp_*
+    sky130_fd_sc_hd__dlrtp_*
+    sky130_fd_sc_hd__dlrtn_*
+    sky130_fd_sc_hd__dlrbp_*
+    sky130_fd_sc_hd__dlrbn_*
+}
+
+set tie_cell          sky130_fd_sc_hd__conb_1
+set tap_cell          sky130_fd_sc_hd__tapvpwrvgnd_1
+set site_name         unithd
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Flops map to plain flip-flops only. Scan twins are swapped in after the
+# floorplan, and enable flops are kept out because sedfxtp costs 0.39 ns.
+set synth_dont_use [concat $dont_use_cells {
+    sky130_fd_sc_hd__sdf*
+    sky130_fd_sc_hd__sdlclkp_*
+    sky130_fd_sc_hd__dlclkp_*
+    sky130_fd_sc_hd__dlygate*
+    sky130_fd_sc_hd__dlymetal*
+}]
+set abc_period_ps     13020
+set abc_driver        sky130_fd_sc_hd__buf_4
+set abc_load_ff       10
+set adder_map         $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core is an L: a bounding box aspect_ratio times as wide as tall, less
+# the notch at its north-east corner.
+set utilization       0.46
+set aspect_ratio      1.5
+set notch_width       0.40
+set notch_height      0.45
+set core_margin       10.0
+
+set macro_keepout     40.0
+set macro_channel     60.0
+set macro_halo        4.0
+set ring_top_gap      70.0
+set peer_notch_gap    200.0
+set rx_band           350.0
+set sram_y_pitch      6.9
+set sram_y_offset     0.8
+
+set pin_layer_h       met3
+set pin_layer_v       met2
+set pin_length        1.0
+set pin_width         {0.3 0.14}
+set rx_pin_pitch      6.8
+set south_pin_pitch   9.2
+set notch_pin_pitch   6.8
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width        0.48
+set strap_layers      {met4 met5}
+set strap_width       {1.6 1.6}
+set strap_pitch       {27.14 27.2}
+set strap_offset      {13.57 13.6}
+set tap_distance      14
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains       8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Placement threads are fixed so that runs repeat.
+set place_threads     8
+set place_density     0.62
+set fanout_limit      100
+set fanout_group      24
+set fanout_buffer     sky130_fd_sc_hd__buf_8
+set held_until_cts    {sky130_fd_sc_hd__sdf*_2 sky130_fd_sc_hd__sdf*_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set place_padding     1
+set min_layer         met1
+set max_layer         met4
+set clock_layer       met3
+set setup_margin      0.0
+set max_utilization   70
+
+# Global-route adjustments for the congestion estimate, met1 to met4.
+set route_adjustment  {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set route_iterations  10
+
+# Layer R (kohm/um) and C (pF/um) from the max calibre rules: minimum
+# width, one neighbour at pitch spacing, metal above and below.
+set layer_rc {
+    met1  0.000832  0.000136
+    met2  0.000832  0.000121
+    met3  0.000116  0.000154
+    met4  0.000116  0.000129
+    met5  0.0000121 0.000175
+}

@@ -1,0 +1,28 @@
+# ============================================================================
+# global_place.tcl
+# Scan stitching and timing-driven global placement
+# ============================================================================
+
+source flow/config.tcl
+set out_dir $build_dir/global
+file mkdir $out_dir
+set_thread_count $place_threads
+
+read_db $build_dir/floorplan/slss_floorplan.odb
+source flow/place_setup.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The chains are ordered on the initial placement, so that the Nesterov
+# placement that follows sees the scan nets.
+global_placement -skip_nesterov_place
+source flow/stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density \
+    -pad_left $place_padding -pad_right $place_padding
+
+write_db $out_dir/slss_global.odb

@@ -1,0 +1,36 @@
+# ============================================================================
+# place_setup.tcl
+# Libraries, constraints and wire estimates for placement
+# ============================================================================
+
+read_liberty $slow_lib
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+read_sdc constraints/slss_func.sdc
+
+# scan_en stays free in the flow, so that its net is buffered and shift
+# paths are repaired with the rest. Sign-off's modes hold it by case
+# analysis.
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# Flops and clock gates keep their size until the clock tree is built.
+# Resizing one re-estimates its whole unbuffered clock net (13,000 pins on
+# CORE_CLK), which held repair_design for over an hour instead of a minute.
+set_dont_use [concat $dont_use_cells $held_until_cts]
+
+# conb_1 next to some cells breaks npc.2, so it keeps a site clear each side.
+set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -1,0 +1,115 @@
+# ============================================================================
+# route.tcl
+# Global route, repair, antennas and detailed route
+# ============================================================================
+
+source flow/config.tcl
+set out_dir $build_dir/route
+file mkdir $out_dir
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+read_db $build_dir/cts/slss_cts.odb
+source flow/analysis.tcl
+source flow/timing_reports.tcl
+set ::clock_tree_built 1
+read_sdc constraints/slss_func.sdc
+free_scan_enable
+
+set_dont_use $dont_use_cells
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ============================================================================
+# Global route
+# ============================================================================
+# met5 belongs to the grid. The adjustments leave room on met1 and met2 for
+# pin access around the SRAMs and are set here only, because the placer
+# reads them too and inflated the cells of a flat block with them.
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
+
+# Overflow ends the stage here, with a database to look at, before repair
+# and detailed routing.
+pin_access
+if {[catch {global_route -verbose -congestion_report_file $out_dir/slss_grt_congestion.rpt} message]} {
+    write_db $out_dir/slss_global_route_failed.odb
+    error "global route failed: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+set hold_margin    0.10
+set setup_margin   0.0
+estimate_parasitics -global_routing
+report_stage_summary $out_dir/slss_grt_summary_before.txt "global route, before repair"
+
+repair_design -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/slss_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/slss_grt_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas on the guides
+# ----------------------------------------------------------------------------
+# The SRAM views that the flow reads carry a gate area on every input pin, so
+# long nets into the macros are protected as well.
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checkpoint and reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+write_guides $out_dir/slss_route.guide
+write_db $out_dir/slss_global_route.odb
+report_stage_summary $out_dir/slss_grt_summary.txt "global route, after repair"
+report_capture_window $out_dir/slss_grt_capture.rpt
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner > $out_dir/slss_grt_latency_$corner.rpt
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out_dir/slss_grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out_dir/slss_grt_hold.rpt
+report_design_area
+
+# A run can stop here, so that timing and congestion are judged first.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+    exit
+}
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+set route_args [list -output_drc $out_dir/slss_route_drc.rpt -output_maze $out_dir/slss_route_maze.log -verbose 1]
+detailed_route {*}$route_args
+
+# Diodes after routing take another round of the router each, so only a few
+# rounds are allowed.
+set antenna_rounds 0
+while {[check_antennas -report_file $out_dir/slss_route_antenna_$antenna_rounds.rpt] > 0 && $antenna_rounds < 3} {
+    repair_antennas $diode_cell -ratio_margin 30
+    detailed_placement
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+write_db $out_dir/slss_route.odb
+check_antennas -report_file $out_dir/slss_route_antenna.rpt
+report_design_area

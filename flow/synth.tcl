@@ -1,0 +1,98 @@
+# ============================================================================
+# synth.tcl
+# Yosys synthesis of slss_top for the slow corner
+# ============================================================================
+
+yosys -import
+source flow/config.tcl
+
+set out_dir $build_dir/synth
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+read_liberty -overwrite -setattr liberty_cell -lib $slow_lib {*}$sram_libs
+
+set blackboxes {}
+foreach master $sram_masters {
+    lappend blackboxes --blackboxed-module $master
+}
+read_slang --top $design_top --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(SLSS_RTL)
+setattr -unset init
+hierarchy -check -top $design_top
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+# Every module keeps its boundary, so equal registers of two lanes are never
+# merged into one flop that serves both, and cells count by module.
+synth -top $design_top -booth -noabc -extra-map $adder_map
+opt_clean -purge
+
+# Flops take the name of the register they hold.
+splitnets
+yosys rename -wire t:*DFF*
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+set dont_use_args {}
+foreach cell $synth_dont_use {
+    lappend dont_use_args -dont_use $cell
+}
+
+dfflibmap -liberty $slow_lib {*}$dont_use_args
+opt
+
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load_ff"
+close $constraints
+
+abc -script flow/abc_delay.script -liberty $slow_lib {*}$dont_use_args \
+    -constr $out_dir/abc.constr -D $abc_period_ps
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+tee -o $out_dir/slss_synth_check.txt check -assert -mapped
+tee -o $out_dir/slss_synth_cells.txt stat -liberty $slow_lib {*}[concat {*}[lmap lib $sram_libs {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/slss_synth.v
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+# Counted on a flattened copy, by the first instance under the top. Each
+# uniquified module name holds its base module and instance path.
+set module_of [dict create $design_top $design_top]
+foreach module [split [tee -q -s result.string select -list-mod =*] "\n"] {
+    if {[regexp {^([^$]+)\$[^.]+\.([^.]+)$} $module -> base path]} {
+        dict set module_of $path $base
+    }
+}
+
+flatten
+set counts [dict create]
+foreach cell [split [string trim [tee -q -s result.string select -list $design_top/t:sky130_*]] "\n"] {
+    regsub {^\$flatten\\} [lindex [split $cell /] 1] {} path
+    set parts [split $path .]
+    set unit [lindex $parts 0]
+    dict incr counts [expr {[llength $parts] > 1 && ![string match {$*} $unit] ? $unit : $design_top}]
+}
+
+set summary [open $out_dir/slss_synth_modules.txt w]
+puts $summary [format "%-20s %-24s %8s" instance module cells]
+set total 0
+foreach unit [lsort [dict keys $counts]] {
+    set module [expr {[dict exists $module_of $unit] ? [dict get $module_of $unit] : $design_top}]
+    puts $summary [format "%-20s %-24s %8d" $unit $module [dict get $counts $unit]]
+    incr total [dict get $counts $unit]
+}
+puts $summary [format "%-20s %-24s %8d" total "" $total]
+close $summary

@@ -1,0 +1,55 @@
+# ============================================================================
+# checks.mk
+# Scan, reset, clock, lane and utilization checks
+# ============================================================================
+
+OPENROAD    ?= openroad
+PYTHON      ?= python3
+BUILD       ?= build
+CHECKS      := $(BUILD)/checks
+STA_TIMEOUT ?= 1800
+
+# The latest stage on disk serves by default; the reports name it.
+LATEST_DB   := $(firstword $(wildcard $(BUILD)/slss/final/slss_final.odb $(BUILD)/slss/route/slss_route.odb \
+                 $(BUILD)/slss/cts/slss_cts.odb $(BUILD)/slss/place/slss_place.odb) $(BUILD)/slss/final/slss_final.odb)
+
+SCAN_DESIGN   ?= $(LATEST_DB)
+XPROP_NETLIST ?= $(BUILD)/slss/synth/slss_synth.v
+CLOCK_DB      ?= $(LATEST_DB)
+CLOCK_SDC     ?= constraints/slss_func.sdc
+SPEF_slow     ?=
+SPEF_fast     ?=
+UTIL_DB       ?= $(BUILD)/slss/place/slss_place.odb
+UTIL_MAX      ?=
+
+.PHONY: check-scan check-xprop check-lanes check-clocks check-utilization checks
+
+checks: check-scan check-xprop check-lanes check-clocks check-utilization
+
+check-scan:
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_DESIGN) --out $(CHECKS)/scan
+
+check-xprop:
+	bash scripts/xprop_reset_sim.sh $(XPROP_NETLIST) $(CHECKS)/xprop
+
+# ----------------------------------------------------------------------------
+# Timing reports, one session for each corner
+# ----------------------------------------------------------------------------
+# Both corners always run, and the target fails if either misses.
+sta_corner = DATABASE=$(CLOCK_DB) CORNER=$(2) SDC=$(CLOCK_SDC) SPEF=$(SPEF_$(2)) OUT_DIR=$(CHECKS)/$(1) \
+             timeout $(STA_TIMEOUT) $(OPENROAD) -threads 4 -no_init -no_splash -exit scripts/$(1).tcl
+
+check-lanes:
+	@status=0; \
+	$(call sta_corner,lane_report,slow) || status=1; \
+	$(call sta_corner,lane_report,fast) || status=1; \
+	exit $$status
+
+check-clocks:
+	@status=0; \
+	$(call sta_corner,clock_report,slow) || status=1; \
+	$(call sta_corner,clock_report,fast) || status=1; \
+	exit $$status
+
+check-utilization:
+	$(OPENROAD) -python -exit scripts/utilization_l.py $(UTIL_DB) $(if $(UTIL_MAX),--max $(UTIL_MAX))

@@ -1,0 +1,221 @@
+# ============================================================================
+# lane_report.tcl
+# Receive lane margins and skew at one corner
+# ============================================================================
+
+source flow/config.tcl
+
+set spread_limit 0.4
+
+proc fail {message} {
+    puts "LANES FAIL  $message"
+    exit 1
+}
+
+proc ns {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+foreach name {DATABASE CORNER OUT_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+}
+set database $::env(DATABASE)
+set corner   $::env(CORNER)
+set out_dir  $::env(OUT_DIR)
+set spef     [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set sdc      [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/slss_func.sdc"}]
+
+# ============================================================================
+# Session
+# ============================================================================
+switch $corner {
+    slow    { set cell_lib $slow_lib }
+    fast    { set cell_lib $fast_lib }
+    default { fail "CORNER must be slow or fast, not $corner" }
+}
+foreach file [concat $database $cell_lib $sram_libs $sdc] {
+    if {![file exists $file]} {
+        fail "$file not found"
+    }
+}
+file mkdir $out_dir
+
+read_db $database
+read_liberty $cell_lib
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        fail "$spef not found"
+    }
+    read_spef $spef
+    set parasitics "read from $spef"
+} elseif {$routed} {
+    set rc [dict get {slow max fast min} $corner]
+    define_process_corner -ext_model_index 0 $rc
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    set parasitics "extracted with the kit's $rc rules"
+} else {
+    foreach {layer resistance capacitance} $layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layer $clock_layer
+    estimate_parasitics -placement
+    set parasitics "estimated from placement with maximum layer RC"
+}
+
+# ============================================================================
+# Lanes
+# ============================================================================
+# Skew is the data delay from the lane pin to D less the clock delay from
+# the clock pin to CK. The setup figure pairs late data with an early clock,
+# the hold figure early data with a late clock.
+# Timing is updated in full first. A search from one receive pin on a cold
+# timer did not finish in 20 minutes on the placed database.
+report_worst_slack -max
+report_worst_slack -min
+
+set rows {}
+set tree_cells 0
+foreach {clock prefix} {RXCLK_A rxa RXCLK_B rxb} {
+    set lanes {}
+    for {set bit 0} {$bit < 12} {incr bit} {
+        lappend lanes "${prefix}_data\[$bit\]"
+    }
+    lappend lanes ${prefix}_frame
+
+    foreach lane $lanes {
+        set port [get_ports -quiet $lane]
+        if {$port eq ""} {
+            fail "port $lane not found"
+        }
+        set found {}
+        foreach {delay check} {max setup min hold} {
+            foreach path_end [find_timing_paths -from $port -path_delay $delay -group_path_count 64 -endpoint_path_count 1] {
+                if {[get_name [$path_end target_clk]] ne $clock} continue
+                set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+                set flop [get_full_name [[$path_end pin] instance]]
+                set data [$path_end path]
+                set clock_path [$path_end target_clk_path]
+                set data_delay  [expr {[$data arrival] - [[$data start_path] arrival]}]
+                set clock_delay [expr {[$clock_path arrival] - [[$clock_path start_path] arrival]}]
+                foreach pin [$clock_path pins] {
+                    set inst [$pin instance]
+                    if {$inst ne "NULL" && [regexp {clkbuf|clkdlybuf} [get_property $inst ref_name]]} {
+                        incr tree_cells
+                    }
+                }
+                dict set found [list $edge $flop] $check [list [ns [$path_end slack]] [ns [expr {$data_delay - $clock_delay}]]]
+            }
+        }
+        foreach edge {rise fall} {
+            set flops [dict filter $found key [list $edge *]]
+            if {[dict size $flops] == 0} {
+                fail "$lane has no capture flop on the $edge edge of $clock"
+            }
+            dict for {key checks} $flops {
+                if {![dict exists $checks setup] || ![dict exists $checks hold]} {
+                    fail "$lane to [lindex $key 1] lacks a setup or hold check"
+                }
+                lassign [dict get $checks setup] setup_slack setup_skew
+                lassign [dict get $checks hold] hold_slack hold_skew
+                lappend rows [list $prefix $lane {*}$key $setup_slack $hold_slack $setup_skew $hold_skew]
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Spread and report
+# ============================================================================
+set failures {}
+set csv [open $out_dir/lanes_$corner.csv w]
+set text [open $out_dir/lanes_$corner.txt w]
+puts $csv "corner,port,lane,edge,flop,setup_slack_ns,hold_slack_ns,skew_setup_ns,skew_hold_ns"
+
+set header [format "%-6s %-13s %-5s %9s %9s %11s %11s  %s" port lane edge setup hold "skew setup" "skew hold" "capture flop"]
+foreach channel [list stdout $text] {
+    puts $channel "Receive lanes of $database at the $corner corner"
+    puts $channel "Constraints $sdc, parasitics $parasitics"
+    if {$tree_cells == 0} {
+        puts $channel "Note: no clock buffer lies on any capture clock path, so no clock tree is built yet."
+    }
+    puts $channel ""
+    puts $channel $header
+}
+foreach row $rows {
+    lassign $row prefix lane edge flop setup_slack hold_slack setup_skew hold_skew
+    puts $csv [join [list $corner $prefix $lane $edge $flop \
+        [format %.3f $setup_slack] [format %.3f $hold_slack] [format %.3f $setup_skew] [format %.3f $hold_skew]] ,]
+    set line [format "%-6s %-13s %-5s %9.3f %9.3f %11.3f %11.3f  %s" $prefix $lane $edge \
+        $setup_slack $hold_slack $setup_skew $hold_skew $flop]
+    foreach channel [list stdout $text] {
+        puts $channel $line
+    }
+    if {$setup_slack < 0} {
+        lappend failures "$lane $edge setup margin [format %.3f $setup_slack] ns"
+    }
+    if {$hold_slack < 0} {
+        lappend failures "$lane $edge hold margin [format %.3f $hold_slack] ns"
+    }
+}
+
+foreach channel [list stdout $text] {
+    puts $channel ""
+    puts $channel [format "%-6s %-5s %-6s %9s %9s %9s %7s" port edge check "min skew" "max skew" spread limit]
+}
+foreach prefix {rxa rxb} {
+    foreach edge {rise fall} {
+        foreach {check column} {setup 6 hold 7} {
+            set skews [lmap row $rows {
+                if {[lindex $row 0] ne $prefix || [lindex $row 2] ne $edge} continue
+                lindex $row $column
+            }]
+            set low  [tcl::mathfunc::min {*}$skews]
+            set high [tcl::mathfunc::max {*}$skews]
+            set spread [expr {$high - $low}]
+            set line [format "%-6s %-5s %-6s %9.3f %9.3f %9.3f %7.3f" $prefix $edge $check $low $high $spread $spread_limit]
+            foreach channel [list stdout $text] {
+                puts $channel $line
+            }
+            if {$spread > $spread_limit} {
+                lappend failures "$prefix $edge $check skew spread [format %.3f $spread] ns"
+            }
+        }
+    }
+}
+close $csv
+
+if {[llength $failures]} {
+    set result "LANES FAIL  $corner: [llength $failures] misses, first [lindex $failures 0]"
+} else {
+    set result "LANES PASS  $corner: [llength $rows] capture flops, every margin positive, every spread within $spread_limit ns"
+}
+foreach channel [list stdout $text] {
+    puts $channel ""
+    foreach failure $failures {
+        puts $channel "miss  $failure"
+    }
+    puts $channel $result
+}
+close $text
+exit [expr {[llength $failures] ? 1 : 0}]
