@@ -55,7 +55,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -94,7 +94,8 @@
       "+test=commands",
       "+test=sync",
       "+test=newpeers",
-      "+test=replace"
+      "+test=replace",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

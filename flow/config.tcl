@@ -118,7 +118,7 @@ set scan_chains       8
 # ----------------------------------------------------------------------------
 # Placement threads are fixed so that runs repeat.
 set place_threads     8
-set place_density     0.62
+set place_density     0.50
 set fanout_limit      100
 set fanout_group      24
 set fanout_buffer     sky130_fd_sc_hd__buf_8

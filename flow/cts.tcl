@@ -97,6 +97,14 @@ proc bisect {insts size {span 0} {floor 0}} {
 }
 
 # Every clock gate below a clock net, nested gates included
+proc gates_below_all {gates} {
+    set found {}
+    foreach gate $gates {
+        lappend found {*}[gates_below [[$gate findITerm GCLK] getNet]]
+    }
+    return $found
+}
+
 proc gates_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -125,12 +133,16 @@ set gated_nets       {}
 # then lands about 0.6 ns after the data at the slow corner, and the offset
 # scales with the corner. The FIFO write side gets a tap and a tree.
 set rx_mux_cell        sky130_fd_sc_hd__mux2_4
-set rx_rise_buffer     sky130_fd_sc_hd__clkbuf_4
-set rx_clock_inverter  sky130_fd_sc_hd__clkinv_4
+set rx_rise_buffer     sky130_fd_sc_hd__clkbuf_2
+set rx_clock_inverter  sky130_fd_sc_hd__clkinv_2
 set rx_lane_delay      sky130_fd_sc_hd__clkbuf_1
-set rx_mux_offset      6.0
+set rx_delay_x         14.0
+set rx_column_x        22.0
+set rx_column_pitch    22.0
+set rx_mux_x           14.0
 set rx_designed        {}
 set rx_gates           {}
+set rx_tap_places      {}
 
 foreach {prefix clock_port} {rxa rxclk_a rxb rxclk_b} {
     set mux  [clock_mux $clock_port]
@@ -170,11 +182,22 @@ foreach {prefix clock_port} {rxa rxclk_a rxb rxclk_b} {
         }
     }
 
-    # The mux sits beside the capture flops, so that the clock and the lanes
-    # share the run from the pins.
-    lassign [centre [concat $rise_flops $fall_flops]] capture_x capture_y
+    # Each lane's two flops stand in a column beside its own pin, so that
+    # every lane has the same short run from the pin. The mux stands beside
+    # the clock pin, which is in the middle of the lanes.
+    foreach lane $lanes {
+        set pin_box [[$block findBTerm $lane] getBBox]
+        set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        set column $rx_column_x
+        foreach iterm [[[$block findBTerm $lane] getNet] getITerms] {
+            place_inst -name [[$iterm getInst] getName] -location [list $column $pin_y] -status PLACED
+            set column [expr {$column + $rx_column_pitch}]
+        }
+    }
+    set pin_box [[$block findBTerm $clock_port] getBBox]
+    set clock_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
     replace_cell [$mux getName] $rx_mux_cell
-    place_inst -name [$mux getName] -location [list [expr {$capture_x + $rx_mux_offset}] $capture_y] -status PLACED
+    place_inst -name [$mux getName] -location [list $rx_mux_x $clock_y] -status PLACED
 
     # Capture branch
     set rise_buffer [drive $rx_rise_buffer $root $rise_flops ${prefix}_rise_clock]
@@ -182,18 +205,23 @@ foreach {prefix clock_port} {rxa rxclk_a rxb rxclk_b} {
     place_inst -name [$inverter getName] -location [centre $fall_flops] -status PLACED
     lappend rx_designed $rise_buffer $inverter
 
-    # Lane delay cells, one per lane beside its two flops
+    # Lane delay cells, one per lane between its pin and its flops
     foreach lane $lanes {
         set loads [[[$block findBTerm $lane] getNet] getITerms]
+        set pin_box [[$block findBTerm $lane] getBBox]
+        set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
         set delay [insert_buffer -buffer_cell $rx_lane_delay -net [get_nets $lane] \
             -load_pins [lmap iterm $loads {sta_pin $iterm}] \
-            -location [centre [lmap iterm $loads {$iterm getInst}]] \
+            -location [list $rx_delay_x $pin_y] \
             -buffer_name ${prefix}_lane_delay -net_name ${prefix}_lane]
         lappend rx_designed [sta::sta_to_db_inst $delay]
     }
 
-    # FIFO write side
-    lappend rx_tap_nets [output_net [drive $tap_cell $root $fifo_flops ${prefix}_fifo_tap]]
+    # FIFO write side, with its tap beside the mux so that the mux sees a
+    # short load whatever the distance to the FIFO
+    set fifo_tap [drive $tap_cell $root $fifo_flops ${prefix}_fifo_tap [list [expr {$rx_mux_x + 6.0}] $clock_y]]
+    dict set rx_tap_places $fifo_tap [list [expr {$rx_mux_x + 6.0}] $clock_y]
+    lappend rx_tap_nets [output_net $fifo_tap]
     lappend rx_gates {*}[gates_below [lindex $rx_tap_nets end]]
 }
 
@@ -217,12 +245,13 @@ set large_gate_size    500
 # Buffers the pins of insts on net through a driver and levels of branches
 # down to one tap for each region. A region holds at most region_size insts
 # and is split further while it is wider than region_span um, down to
-# region_floor insts, so that sparse parts get small local trees.
-proc distribute {net insts name} {
+# region_floor insts, so that sparse parts get small local trees. The
+# joiners (small clock gates) hang beside the taps on the lowest branches.
+proc distribute {net insts name {joiners {}}} {
     global tap_cell free_tap_nets branch_fanout region_size region_span region_floor
-    set driver_cell [drive $tap_cell $net $insts ${name}_drive]
+    set driver_cell [drive $tap_cell $net [concat $insts $joiners] ${name}_drive]
     set driver [output_net $driver_cell]
-    set level {}
+    set level $joiners
     set index 0
     foreach group [bisect $insts $region_size $region_span $region_floor] {
         set tap [drive $tap_cell $driver $group ${name}_tap_$index]
@@ -230,7 +259,7 @@ proc distribute {net insts name} {
         lappend free_tap_nets [output_net $tap]
         incr index
     }
-    puts "$name: [llength $insts] registers on [llength $level] taps"
+    puts "$name: [llength $insts] registers on [llength $level] taps and gates"
     set depth 0
     while {[llength $level] > $branch_fanout} {
         set upper {}
@@ -243,7 +272,6 @@ proc distribute {net insts name} {
         incr depth
     }
     place_inst -name [$driver_cell getName] -location [centre $level] -status PLACED
-    return $driver
 }
 
 set core_mux  [clock_mux core_clk]
@@ -282,29 +310,33 @@ foreach iterm $sram_clock_pins {
     $iterm disconnect
 }
 
-set free_driver [distribute $core_root $core_flops core_free]
-
-# A small gate moves to the driver's net, beside the top level of branches,
-# so that the gate and its shallow tree take about the time of the branches
-# and taps that the free registers pass. A gate with a large array keeps
-# its place on the mux, because its own tree is as deep as that path.
-foreach gate $core_gates {
-    if {[llength [[output_net $gate] getITerms]] > $large_gate_size} {
-        continue
-    }
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $free_driver
-}
-
 # Each gate sits among its own sinks and roots a tree of its own.
-foreach gate [concat [gates_below $core_root] [gates_below $free_driver] $rx_gates] {
+foreach gate [concat $core_gates [gates_below_all $core_gates] $rx_gates] {
     set sinks [lmap iterm [[output_net $gate] getITerms] {
         if {[$iterm isInputSignal]} {$iterm getInst} else continue
     }]
     replace_cell [$gate getName] $core_gate_cell
     place_inst -name [$gate getName] -location [centre $sinks] -status PLACED
     lappend gated_nets [output_net $gate]
+}
+
+# A small gate joins the lowest branches beside the taps, so that the gate
+# and its shallow tree take about the time of a tap and its local tree. The
+# gates with large arrays share a driver of their own on the mux, because
+# their trees are about as deep as the branches and taps that the free
+# registers pass.
+set small_gates {}
+set large_gates {}
+foreach gate $core_gates {
+    if {[llength [[output_net $gate] getITerms]] <= $large_gate_size} {
+        lappend small_gates $gate
+    } else {
+        lappend large_gates $gate
+    }
+}
+distribute $core_root $core_flops core_free $small_gates
+if {[llength $large_gates]} {
+    drive $tap_cell $core_root $large_gates core_gate_drive
 }
 
 # ============================================================================
@@ -324,6 +356,12 @@ proc build_trees {nets cluster_size cluster_diameter} {
 }
 
 build_trees $rx_tap_nets   16 50
+
+# The tree builder moves a root driver to the middle of its sinks. The FIFO
+# taps go back beside their muxes.
+dict for {tap place} $rx_tap_places {
+    place_inst -name [$tap getName] -location $place -status PLACED
+}
 build_trees $free_tap_nets 20 60
 build_trees $gated_nets    24 60
 

@@ -50,13 +50,16 @@ foreach net_name $tree_nets {
             lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
         }
         if {[llength $sinks] <= $fanout_group} break
+        if {$level > 8} {
+            error "fanout tree for $net_name does not converge"
+        }
 
         set group_index 0
         foreach group [split_by_location $sinks $fanout_group] {
             set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
             insert_buffer -buffer_cell $fanout_buffer -net $net_name \
-                -load_pins [get_pins [lmap sink $group {lindex $sink 0}]] \
+                -load_pins [lmap sink $group {get_pins [lindex $sink 0]}] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name ${base}_tree${level}_$group_index -net_name ${base}_tree${level}_$group_index
             incr group_index

@@ -78,13 +78,15 @@ source $platform_dir/make_tracks.tcl
 
 # The notch belongs to the PSBCH demodulator. It lies outside the die
 # polygon already, and is also obstructed on every layer so that the router
-# and the abstract see it.
+# and the abstract see it. A placement blockage keeps the global placer from
+# pulling cells towards the notch pins into it.
 set tech [ord::get_db_tech]
 foreach layer_name {li1 met1 met2 met3 met4 met5} {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
         [ord::microns_to_dbu $die_nx] [ord::microns_to_dbu $die_ny] \
         [ord::microns_to_dbu $die_x1] [ord::microns_to_dbu $die_y1]
 }
+create_blockage -region [list $die_nx $die_ny $die_x1 $die_y1]
 
 set outline [open $out_dir/outline.txt w]
 puts $outline [format "%-16s %12.1f um2" "cell area" $cell_area]

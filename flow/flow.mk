@@ -19,16 +19,18 @@ RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/abc_delay.script $(SRAM_VIEWS)
 FLOORPLAN_INPUTS := $(SLSS)/synth/slss_synth.v flow/config.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_VIEWS)
 GLOBAL_INPUTS    := $(SLSS)/floorplan/slss_floorplan.odb flow/config.tcl flow/global_place.tcl flow/place_setup.tcl \
-                    flow/stitch.tcl constraints/slss_func.sdc
+                    flow/stitch.tcl flow/fanout_tree.tcl constraints/slss_func.sdc
 PLACE_INPUTS     := $(SLSS)/global/slss_global.odb flow/config.tcl flow/place.tcl flow/place_setup.tcl \
-                    flow/layout_image.py constraints/slss_func.sdc
+                    constraints/slss_func.sdc
 
 .PHONY: synth floorplan global_place place FORCE
 
 synth:        $(SLSS)/synth/slss_synth.v
 floorplan:    $(SLSS)/floorplan/slss_floorplan.odb
 global_place: $(SLSS)/global/slss_global.odb
-place:        $(SLSS)/place/slss_place.odb
+place:        $(SLSS)/place/slss_place.odb $(SLSS)/place/slss_place.png
+
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -90,4 +92,6 @@ $(SLSS)/global/slss_global.odb: $(SLSS)/global/inputs.sha
 
 $(SLSS)/place/slss_place.odb: $(SLSS)/place/inputs.sha
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
-	$(PYTHON_EXE) flow/layout_image.py $(SLSS)/place/slss_place.def $(SLSS)/place/slss_place.png
+
+$(SLSS)/place/slss_place.png: $(SLSS)/place/slss_place.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(SLSS)/place/slss_place.def $@

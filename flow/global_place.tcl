@@ -1,6 +1,6 @@
 # ============================================================================
 # global_place.tcl
-# Scan stitching and timing-driven global placement
+# Scan stitching, fanout trees and timing-driven global placement
 # ============================================================================
 
 source flow/config.tcl
@@ -18,6 +18,13 @@ source flow/place_setup.tcl
 # placement that follows sees the scan nets.
 global_placement -skip_nesterov_place
 source flow/stitch.tcl
+
+# ----------------------------------------------------------------------------
+# High-fanout nets
+# ----------------------------------------------------------------------------
+# The trees are built on the initial placement too, so that the resizer
+# inside the timing-driven placement finds them already balanced.
+source flow/fanout_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -40,11 +40,15 @@ if {$view eq "abstract"} {
     }
 
     # Pin order
-    # Horizontal-layer pins sit on upright edges and vertical-layer pins on
-    # level ones. An edge inside the bounding box is one of the notch's.
+    # Signal pins only, each on its edge in order. Horizontal-layer pins sit
+    # on upright edges and vertical-layer pins on level ones. An edge inside
+    # the bounding box is one of the notch's.
     set die [$block getDieArea]
     set pins {}
     foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]

@@ -14,6 +14,9 @@ module slss_tb;
 
   localparam real RX_PERIOD        = 32.552;
   localparam real RX_QUARTER       = RX_PERIOD / 4.0;
+  localparam real SLOW_PERIOD      = 13.3;
+  localparam real TEST_PERIOD      = 40.0;
+  localparam int  TEST_FLAG_SAMPLE = 200;
   localparam real SAMPLE_RATE      = 30.72e6;
   localparam real TWO_PI           = 6.283185307179586;
 
@@ -22,9 +25,30 @@ module slss_tb;
   localparam int  SLOT_SAMPLES     = 15360;
   localparam int  SSB_LAGS         = 1920;
   localparam int  SSB_LEAD         = 148;
+  localparam int  SYMBOL_LAGS      = 137;
   localparam int  CHAIN_DELAY      = 7;
   localparam int  TOLERANCE        = 2;
   localparam int  STREAM_WORDS     = 3840;
+
+  // 2 kHz of coarse correction at 3.84 MHz / 2^24 a step
+  localparam int  DEROT_STEP       = 8738;
+  localparam real DEROT_HZ         = real'(DEROT_STEP) * 3.84e6 / 16777216.0;
+
+  // The core leaves reset at the second rising edge after core_rst_n rises,
+  // scrubs the peer table during the next 64 and raises cmd_ready at the one
+  // after. Test mode takes the reset straight from the pin, two edges sooner.
+  localparam int  READY_EDGES      = 67;
+
+  // A residual step of 5 deg between the S-PSS symbols is 390 Hz. The
+  // decimator's band edges alone hold a clean S-PSS near 0.99 against the
+  // subsampled reference, and the 8-bit rotation table costs under 0.001.
+  localparam real STEP_LIMIT       = 5.0;
+  localparam real STREAM_FLOOR     = 0.98;
+
+  // Sources sit about 30 dB above the noise, so most differential bins of a
+  // right S-SSS are near their limit of 127 and its metric is far above half
+  // of the 16,002 that 126 bins can give.
+  localparam int  SSS_FLOOR        = 10000;
 
   localparam int  MAX_SOURCES      = 40;
   localparam int  SSS_FILES        = 38;
@@ -227,13 +251,40 @@ module slss_tb;
   // Clocks and watchdog
   // ==========================================================================
 
+  // The detect run clocks the core 2% slow, inside the two cycles of slot
+  // slack, so that lag slots start on varying cycles. The test-mode run
+  // clocks every domain from test_clk, which follows core_clk at the test
+  // period so that the port monitors keep one clock.
+  bit clock_hold = 1'b0;
+  bit test_clocking = 1'b0;
+
   initial begin
+    string name;
     if ($value$plusargs("period_ns=%f", core_period)) begin
       $display("core period %0.4f ns", core_period);
     end
+    void'($value$plusargs("test=%s", name));
+    if (name == "detect") begin
+      core_period = SLOW_PERIOD;
+      $display("core period %0.4f ns for the detect run", core_period);
+    end
+    if (name == "testmode") begin
+      core_period = TEST_PERIOD;
+      test_clocking = 1'b1;
+    end
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (!clock_hold || core_clk) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_clocking) begin
+      forever begin
+        @(core_clk);
+        test_clk = core_clk;
+      end
     end
   end
 
@@ -393,11 +444,26 @@ module slss_tb;
     return -4500.0 + 3000.0 * real'(hypothesis);
   endfunction
 
+  // Both ports carry the same samples, and each subframe repeats the last,
+  // noise included. Runs that compare one antenna with the other set it.
+  bit repeat_stimulus = 1'b0;
+
+  function automatic int fixed_noise(input longint n, input int component);
+    logic [31:0] hash;
+    hash = 32'(n % SUBFRAME_SAMPLES) * 32'd2654435761 + 32'(component) * 32'd40503;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'd2246822519;
+    hash = hash ^ (hash >> 13);
+    return int'(hash % 7) - 3;
+  endfunction
+
   function automatic void port_sample(input int antenna, input longint n, output int value_i, output int value_q);
     real sum_i;
     real sum_q;
+    int  side;
     sum_i = 0.0;
     sum_q = 0.0;
+    side = repeat_stimulus ? 0 : antenna;
     for (int s = 0; s < source_count; s++) begin
       longint offset;
       longint slot_start;
@@ -408,7 +474,7 @@ module slss_tb;
       int     x_q;
       real    angle;
       real    gain;
-      gain = source_gain[s][antenna];
+      gain = source_gain[s][side];
       if (n < source_first[s] || gain == 0.0) continue;
       offset = (n - source_first[s]) % source_period[s];
       slot_start = n - offset;
@@ -428,14 +494,20 @@ module slss_tb;
         x_i = psbch_i[u];
         x_q = psbch_q[u];
       end
-      angle = TWO_PI * source_doppler[s] * real'(n - source_first[s]) / SAMPLE_RATE + source_phase[s][antenna];
+      angle = TWO_PI * source_doppler[s] * real'(repeat_stimulus ? offset : n - source_first[s]) / SAMPLE_RATE
+              + source_phase[s][side];
       sum_i += gain * (real'(x_i) * $cos(angle) - real'(x_q) * $sin(angle));
       sum_q += gain * (real'(x_i) * $sin(angle) + real'(x_q) * $cos(angle));
     end
 
     // 16-bit file scale to the 12-bit port, plus a little noise
-    value_i = int'(sum_i / 16.0) + int'($urandom_range(6)) - 3;
-    value_q = int'(sum_q / 16.0) + int'($urandom_range(6)) - 3;
+    if (repeat_stimulus) begin
+      value_i = int'(sum_i / 16.0) + fixed_noise(n, 0);
+      value_q = int'(sum_q / 16.0) + fixed_noise(n, 1);
+    end else begin
+      value_i = int'(sum_i / 16.0) + int'($urandom_range(6)) - 3;
+      value_q = int'(sum_q / 16.0) + int'($urandom_range(6)) - 3;
+    end
     if (value_i > 2047) value_i = 2047;
     if (value_i < -2048) value_i = -2048;
     if (value_q > 2047) value_q = 2047;
@@ -454,6 +526,9 @@ module slss_tb;
     int     value_i;
     int     value_q;
     #1.0;
+    if (test_clocking) begin
+      drive_test_port(antenna);
+    end
     n = start_sample;
     #(2.0 + (antenna == 1 ? rx_skew : 0.0));
     forever begin
@@ -487,6 +562,41 @@ module slss_tb;
       else rxclk_b = 1'b0;
       if (rx_skip[antenna] > 0) rx_skip[antenna]--;
       #(RX_QUARTER);
+      n++;
+    end
+  endtask
+
+  // In test mode both ports are captured on test_clk. A FIFO that overflows
+  // drops every other pair, so the flag is held for two samples.
+  task automatic drive_test_port(input int antenna);
+    longint n;
+    int     value_i;
+    int     value_q;
+    bit     flagged;
+    n = 0;
+    forever begin
+      @(negedge test_clk);
+      #(TEST_PERIOD / 4.0);
+      port_sample(antenna, n, value_i, value_q);
+      flagged = n == TEST_FLAG_SAMPLE || n == TEST_FLAG_SAMPLE + 1;
+      sample_count[antenna] = n;
+      if (antenna == 0) begin
+        rxa_data = 12'(value_i);
+        rxa_frame = flagged;
+      end else begin
+        rxb_data = 12'(value_i);
+        rxb_frame = flagged;
+      end
+
+      @(posedge test_clk);
+      #(TEST_PERIOD / 4.0);
+      if (antenna == 0) begin
+        rxa_data = 12'(value_q);
+        rxa_frame = 1'b1;
+      end else begin
+        rxb_data = 12'(value_q);
+        rxb_frame = 1'b1;
+      end
       n++;
     end
   endtask
@@ -612,8 +722,10 @@ module slss_tb;
     end
   endfunction
 
+  // A random start can hold rpt_valid until the first edge in reset, so
+  // nothing is taken while core_rst_n is low.
   always @(posedge core_clk) begin
-    if (rpt_valid && rpt_ready) take_report(rpt_data);
+    if (rpt_valid && rpt_ready && core_rst_n) take_report(rpt_data);
 
     // a report holds until it is accepted
     if (held_pending && core_rst_n) begin
@@ -725,14 +837,49 @@ module slss_tb;
     end
   endfunction
 
-  // Antenna words alternate (A then B for each sample). The S-PSS must
-  // correlate best 148 samples into the stream.
+  // S-PSS correlation of one antenna's stream, near 1 for a clean symbol
+  function automatic void stream_correlation(input int antenna, input int offset, input int nid2,
+                                             output real sum_i, output real sum_q, output real metric);
+    real window;
+    real reference;
+    sum_i = 0.0;
+    sum_q = 0.0;
+    window = 0.0;
+    reference = 0.0;
+    for (int k = 0; k < 128; k++) begin
+      logic [31:0] word;
+      real y_i;
+      real y_q;
+      word = stream_words[2 * (offset + k) + antenna];
+      y_i = real'($signed(word[31:16]));
+      y_q = real'($signed(word[15:0]));
+      sum_i += y_i * spss_reference_i[nid2][k] + y_q * spss_reference_q[nid2][k];
+      sum_q += y_q * spss_reference_i[nid2][k] - y_i * spss_reference_q[nid2][k];
+      window += y_i * y_i + y_q * y_q;
+      reference += spss_reference_i[nid2][k] ** 2 + spss_reference_q[nid2][k] ** 2;
+    end
+    metric = (window > 0.0) ? (sum_i * sum_i + sum_q * sum_q) / (window * reference) : 0.0;
+  endfunction
+
+  // Antenna words alternate (A then B for each sample). Every source sits on
+  // the same lag at both antennas, so the S-PSS must correlate best exactly
+  // 148 samples into each antenna's stream. After the frequency correction
+  // the second S-PSS symbol must keep the phase of the first.
   function automatic void check_stream_content(input int antenna);
-    real    best;
-    int     best_offset;
-    real    energy;
+    real best;
+    int  best_offset;
+    int  best_nid2;
+    real energy;
+    real first_i;
+    real first_q;
+    real second_i;
+    real second_q;
+    real first_metric;
+    real second_metric;
+    real step;
     best = 0.0;
     best_offset = -1;
+    best_nid2 = 0;
     energy = 0.0;
     for (int w = 0; w < SSB_LAGS; w++) begin
       logic [31:0] word;
@@ -747,37 +894,31 @@ module slss_tb;
       for (int nid2 = 0; nid2 < 2; nid2++) begin
         real sum_i;
         real sum_q;
-        real window;
-        real reference;
         real metric;
-        sum_i = 0.0;
-        sum_q = 0.0;
-        window = 0.0;
-        reference = 0.0;
-        for (int k = 0; k < 128; k++) begin
-          logic [31:0] word;
-          real y_i;
-          real y_q;
-          word = stream_words[2 * (offset + k) + antenna];
-          y_i = real'($signed(word[31:16]));
-          y_q = real'($signed(word[15:0]));
-          sum_i += y_i * spss_reference_i[nid2][k] + y_q * spss_reference_q[nid2][k];
-          sum_q += y_q * spss_reference_i[nid2][k] - y_i * spss_reference_q[nid2][k];
-          window += y_i * y_i + y_q * y_q;
-          reference += spss_reference_i[nid2][k] ** 2 + spss_reference_q[nid2][k] ** 2;
-        end
-        metric = (window > 0.0) ? (sum_i * sum_i + sum_q * sum_q) / (window * reference) : 0.0;
+        stream_correlation(antenna, offset, nid2, sum_i, sum_q, metric);
         if (metric > best) begin
           best = metric;
           best_offset = offset;
+          best_nid2 = nid2;
         end
       end
     end
-    if (best < 0.5 || best_offset < SSB_LEAD - TOLERANCE || best_offset > SSB_LEAD + TOLERANCE) begin
-      fail($sformatf("sample stream antenna %0d: S-PSS at word %0d (correlation %0.2f), expected %0d",
+    if (best < STREAM_FLOOR || best_offset != SSB_LEAD) begin
+      fail($sformatf("sample stream antenna %0d: S-PSS at word %0d (correlation %0.3f), expected %0d",
                      antenna, best_offset, best, SSB_LEAD));
-    end else begin
-      note($sformatf("sample stream antenna %0d: S-PSS at %0d, correlation %0.2f", antenna, best_offset, best));
+      return;
+    end
+
+    stream_correlation(antenna, SSB_LEAD, best_nid2, first_i, first_q, first_metric);
+    stream_correlation(antenna, SSB_LEAD + SYMBOL_LAGS, best_nid2, second_i, second_q, second_metric);
+    step = $atan2(second_q * first_i - second_i * first_q, second_i * first_i + second_q * first_q) * 360.0 / TWO_PI;
+    note($sformatf("sample stream antenna %0d: S-PSS at %0d, correlation %0.3f and %0.3f, phase step %0.2f deg",
+                   antenna, best_offset, first_metric, second_metric, step));
+    if (step > STEP_LIMIT || step < -STEP_LIMIT) begin
+      fail($sformatf("sample stream antenna %0d: S-PSS phase step %0.2f deg after frequency correction", antenna, step));
+    end
+    if (second_metric < STREAM_FLOOR) begin
+      fail($sformatf("sample stream antenna %0d: second S-PSS correlation %0.3f", antenna, second_metric));
     end
   endfunction
 
@@ -1005,11 +1146,13 @@ module slss_tb;
 
   // Neighbouring hypotheses differ by about 3% in power, so only the runs
   // aimed at the search demand the exact one.
-  bit exact_hypothesis = 1'b1;
+  bit  exact_hypothesis = 1'b1;
+  real derotation_hz = 0.0;
 
   function automatic void check_detect(input int s, input int k, input logic [1:0] antennas);
     longint      expected;
     int          found;
+    int          hypothesis;
     logic [63:0] best;
     expected = expected_lag(s, k);
     found = 0;
@@ -1033,12 +1176,16 @@ module slss_tb;
                      source_id[s], source_sequence(s), position_text(expected)));
       return;
     end
-    if (exact_hypothesis ? int'(best[58:57]) != hypothesis_of(source_doppler[s])
-                         : (int'(best[58:57]) > hypothesis_of(source_doppler[s]) + 1 ||
-                            int'(best[58:57]) + 1 < hypothesis_of(source_doppler[s]))) begin
+    if (found > 1) begin
+      fail($sformatf("%0d DETECT reports for SL ID %0d at %s, one expected",
+                     found, source_id[s], position_text(expected)));
+    end
+    hypothesis = hypothesis_of(source_doppler[s] - derotation_hz);
+    if (exact_hypothesis ? int'(best[58:57]) != hypothesis
+                         : (int'(best[58:57]) > hypothesis + 1 || int'(best[58:57]) + 1 < hypothesis)) begin
       fail($sformatf("SL ID %0d at %s, %0.1f kHz: strongest DETECT has hypothesis %0d, expected %0d",
                      source_id[s], position_text(expected), source_doppler[s] / 1000.0,
-                     best[58:57], hypothesis_of(source_doppler[s])));
+                     best[58:57], hypothesis));
     end
     if (best[56:55] != antennas) begin
       fail($sformatf("SL ID %0d at %s: DETECT antennas %b, expected %b",
@@ -1046,8 +1193,33 @@ module slss_tb;
     end
   endfunction
 
-  // every DETECT after the given log entry belongs to a source slot
+  // the DETECT nearest to a source slot, or zero
+  function automatic logic [63:0] slot_detect(input int s, input int k);
+    logic [63:0] found;
+    longint      distance;
+    found = '0;
+    distance = TOLERANCE + 1;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      longint      offset;
+      d = log_data[r];
+      if (d[63:60] != RPT_DETECT) continue;
+      offset = report_lag(d) - expected_lag(s, k);
+      if (offset < 0) offset = -offset;
+      if (offset < distance) begin
+        found = d;
+        distance = offset;
+      end
+    end
+    return found;
+  endfunction
+
+  // Every DETECT after the given log entry belongs to a source slot, and no
+  // slot gives two. The reported index carries the 7-sample chain delay, so
+  // the last sample of the second S-PSS leaves the decimator when the input
+  // reaches the reported index plus 264, and no DETECT can come sooner.
   function automatic void check_no_stray_detect(input int first_entry);
+    bit slot_taken [longint];
     for (int r = first_entry; r < log_data.size(); r++) begin
       logic [63:0] d;
       longint      lag;
@@ -1055,9 +1227,22 @@ module slss_tb;
       d = log_data[r];
       if (d[63:60] != RPT_DETECT) continue;
       lag = report_lag(d);
+      if (log_lag[r] < lag + SYMBOL_LAGS + 127) begin
+        fail($sformatf("DETECT at %s before its second S-PSS arrived: %s", position_text(log_lag[r]), report_text(d)));
+      end
       matched = 0;
       for (int s = 0; s < source_count; s++) begin
-        if (slot_near(s, lag) >= 0) matched = 1;
+        int     k;
+        longint key;
+        k = slot_near(s, lag);
+        if (k < 0) continue;
+        matched = 1;
+        key = longint'(s) * 100000 + longint'(k);
+        if (slot_taken.exists(key)) begin
+          fail($sformatf("second DETECT for SL ID %0d at %s: %s",
+                         source_id[s], position_text(expected_lag(s, k)), report_text(d)));
+        end
+        slot_taken[key] = 1'b1;
       end
       if (matched == 0) fail($sformatf("DETECT at %s matches no source: %s", position_text(lag), report_text(d)));
     end
@@ -1079,8 +1264,14 @@ module slss_tb;
     when = find_sss(s, deadline);
     if (when < 0) begin
       fail($sformatf("no SSS report for SL ID %0d at its position by %s", source_id[s], position_text(deadline)));
-    end else begin
-      note($sformatf("SL ID %0d identified at %s", source_id[s], position_text(when)));
+      return;
+    end
+    note($sformatf("SL ID %0d identified at %s", source_id[s], position_text(when)));
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] != RPT_SSS || int'(d[59:50]) != source_id[s] || slot_near(s, report_lag(d)) < 0) continue;
+      if (d[21:0] < SSS_FLOOR) fail($sformatf("SL ID %0d with a clean S-SSS: %s", source_id[s], report_text(d)));
     end
   endfunction
 
@@ -1113,10 +1304,29 @@ module slss_tb;
   // Start-up
   // ==========================================================================
 
+  // Called between a falling and a rising edge of the core clock, or with
+  // the clock held low, just after core_rst_n rises.
+  task automatic expect_ready_edges();
+    int edges;
+    int expected;
+    expected = test_mode ? READY_EDGES - 2 : READY_EDGES;
+    edges = 0;
+    while (!cmd_ready) begin
+      @(negedge core_clk);
+      edges++;
+      if (edges > 2000) begin
+        fail("cmd_ready still low 2000 cycles after core reset");
+        finish_run();
+      end
+    end
+    if (edges != expected) begin
+      fail($sformatf("cmd_ready rose at rising edge %0d after core_rst_n, expected %0d", edges, expected));
+    end
+  endtask
+
   // All three resets are asserted from a running start so that the
   // asynchronous reset edge is seen by every register.
   task automatic reset_design();
-    int cycles;
     #1.0;
     core_rst_n = 1'b0;
     rxa_rst_n = 1'b0;
@@ -1125,21 +1335,10 @@ module slss_tb;
     rxa_rst_n = 1'b1;
     #9.1;
     rxb_rst_n = 1'b1;
-    #23.9;
-    core_rst_n = 1'b1;
-
-    // the peer scrub keeps cmd_ready low for 64 cycles
-    cycles = 0;
     @(negedge core_clk);
-    while (!cmd_ready) begin
-      @(negedge core_clk);
-      cycles++;
-      if (cycles > 2000) begin
-        fail("cmd_ready still low 2000 cycles after reset");
-        finish_run();
-      end
-    end
-    if (cycles < 64) fail($sformatf("cmd_ready rose %0d cycles after reset, before the 64-cycle scrub", cycles));
+    #2.0;
+    core_rst_n = 1'b1;
+    expect_ready_edges();
     expect_register(REG_ID, 32'h534C5353);
   endtask
 
@@ -1240,9 +1439,10 @@ module slss_tb;
   // ==========================================================================
 
   task automatic run_detect();
-    int sources [8];
-    int ids [8];
-    int found;
+    int     sources [8];
+    int     ids [8];
+    int     found;
+    longint stopped;
     watchdog_ms = 3.0;
 
     // Only the sync symbols are sent, 548 samples apart, so that no S-PSS
@@ -1281,6 +1481,20 @@ module slss_tb;
     snapshot_continuity(1'b1);
     foreach (sources[k]) check_detect(sources[k], 0, 2'b11);
     check_no_stray_detect(0);
+
+    // RXCLK_A stops: B goes on alone
+    wait_until(2, 500);
+    allow_error(ERR_ANT_DROPPED_A, 1'b1);
+    rx_running[0] = 1'b0;
+    stopped = now_lag();
+    wait_until(2, 580);
+    if (error_seen[ERR_ANT_DROPPED_A] != 1) begin
+      fail($sformatf("%0d ANT_DROPPED_A errors within 80 samples of the RXCLK_A stop", error_seen[ERR_ANT_DROPPED_A]));
+    end else if (error_lag[ERR_ANT_DROPPED_A] - stopped > 10) begin
+      fail($sformatf("ANT_DROPPED_A came %0d samples after the stop", error_lag[ERR_ANT_DROPPED_A] - stopped));
+    end
+    expect_status(4'b1010, "RXCLK_A stopped");
+    snapshot_continuity(1'b1);
   endtask
 
   // ==========================================================================
@@ -1336,9 +1550,9 @@ module slss_tb;
     int           version_reads [$];
     int           stable;
     int           s_first;
-    int          s_second;
-    int          s_peer;
-    int          reads;
+    int           s_second;
+    int           s_peer;
+    int           reads;
     watchdog_ms = 4.5;
     s_first = add_source(100, 248, 1, 4, 1500.0, 1.0, 0.8, 1, 1'b1);
     s_second = add_source(671, 848, 1, 4, -4500.0, 0.8, 1.0, 1, 1'b1);
@@ -1354,7 +1568,7 @@ module slss_tb;
     // A read-back that met an update would show, once, words taken partly
     // from the version before and partly from the one after it.
     reads = 0;
-    while (now_lag() < lag_of(3, 2200)) begin
+    while (!stream_control_done && now_lag() < lag_of(3, 2200)) begin
       logic [255:0] entry;
       read_peer(5, words);
       reads++;
@@ -1419,13 +1633,28 @@ module slss_tb;
     longint      cov_before;
     longint      stopped;
     int          cycles;
+    int          s_pair [2];
     int          s_early;
-    int          s_late;
-    watchdog_ms = 5.0;
+    int          s_single [3];
+    watchdog_ms = 4.0;
     exact_hypothesis = 1'b0;
-    s_early = add_source(17, 1000, 1, 5, 1500.0, 1.0, 1.0, 1, 1'b1);
-    s_late = add_source(400, 2500, 1, 5, -1500.0, 1.0, 1.0, 1, 1'b1);
+
+    // The S-SSBs after index 1700 are seen by A alone in sf1 and by B alone
+    // in sf2, on identical samples. Every source is offset by the derotator
+    // step, which both antennas remove. The first two share a sequence and
+    // lie 105 samples apart, so each first S-PSS meets the other's second.
+    repeat_stimulus = 1'b1;
+    s_pair[0] = add_source(336, 200, 1, 4, 4500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
+    s_pair[1] = add_source(367, 305, 1, 4, -4500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
+    s_early = add_source(100, 1000, 1, 4, -1500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
+    s_single[0] = add_source(17, 1800, 1, 4, 1500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
+    s_single[1] = add_source(400, 2350, 1, 4, -4500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
+    s_single[2] = add_source(671, 2900, 1, 4, 4500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
     reset_and_configure(CTL_BASE | CTL_DET_RPT, 1);
+    write_register(REG_DEROT_FREQ_A, 32'(DEROT_STEP));
+    write_register(REG_DEROT_FREQ_B, 32'(DEROT_STEP));
+    derotation_hz = DEROT_HZ;
+    if (now_lag() >= lag_of(1, 0)) fail("derotator steps written after the first flag");
     install_peer(3, 100, 2, 3000, 0);
     wait_until(1, 100);
     calibrate_timebase();
@@ -1451,36 +1680,35 @@ module slss_tb;
     if (error_seen[ERR_ANT_DROPPED_B] != 1) fail($sformatf("%0d ANT_DROPPED_B errors for one stop", error_seen[ERR_ANT_DROPPED_B]));
     allow_error(ERR_ANT_DROPPED_B, 1'b0);
 
-    // rxa_rst_n alone: B goes on alone, A returns at the next flag
+    // rxa_rst_n alone: B goes on alone
     wait_until(2, 1600);
     allow_error(ERR_ANT_DROPPED_A, 1'b1);
     receive_reset(0);
     wait_until(2, 1700);
     expect_status(4'b1010, "in rxa_rst_n");
-    wait_until(3, 150);
-    allow_error(ERR_ANT_DROPPED_A, 1'b0);
-    expect_status(4'b1111, "after rxa_rst_n");
-    snapshot_continuity(1'b1);
 
-    // rxb_rst_n alone
-    wait_until(3, 1600);
-    allow_error(ERR_ANT_DROPPED_B, 1'b1);
-    receive_reset(1);
-    wait_until(3, 1700);
-    expect_status(4'b0101, "in rxb_rst_n");
-
-    wait_until(3, 2800);
-    check_detect(s_early, 0, 2'b11);
-    check_detect(s_late, 0, 2'b01);
-    check_detect(s_early, 1, 2'b11);
-    check_detect(s_late, 1, 2'b10);
-    check_detect(s_early, 2, 2'b11);
-    check_detect(s_late, 2, 2'b01);
+    wait_until(2, 3300);
+    for (int k = 0; k < 2; k++) begin
+      check_detect(s_pair[0], k, 2'b11);
+      check_detect(s_pair[1], k, 2'b11);
+      check_detect(s_early, k, 2'b11);
+      foreach (s_single[j]) check_detect(s_single[j], k, k == 0 ? 2'b01 : 2'b10);
+    end
     check_no_stray_detect(0);
+    foreach (s_single[j]) begin
+      logic [63:0] alone_a;
+      logic [63:0] alone_b;
+      alone_a = slot_detect(s_single[j], 0);
+      alone_b = slot_detect(s_single[j], 1);
+      if ({alone_a[59:57], alone_a[38:0]} != {alone_b[59:57], alone_b[38:0]}) begin
+        fail($sformatf("SL ID %0d on identical samples: A alone %s, B alone %s", source_id[s_single[j]],
+                       report_text(alone_a), report_text(alone_b)));
+      end
+    end
 
     // core_rst_n alone, with a command and a coverage word offered in the
-    // first cycle after it
-    wait_until(3, 2900);
+    // first cycle after it. A returns with B at the next flag.
+    wait_until(2, 3500);
     @(negedge core_clk);
     #2.0;
     core_rst_n = 1'b0;
@@ -1501,7 +1729,10 @@ module slss_tb;
       if (cmd_accepted != accepted_before && cmd_valid) begin
         cmd_valid = 1'b0;
         note($sformatf("READ offered at core reset release taken after %0d cycles", cycles));
-        if (cycles < 64) fail($sformatf("READ taken %0d cycles after core reset, inside the scrub", cycles));
+        if (cycles != READY_EDGES + 1) begin
+          fail($sformatf("READ offered at core reset release taken at rising edge %0d, expected %0d",
+                         cycles, READY_EDGES + 1));
+        end
       end
       if (cov_accepted != cov_before && cov_valid) cov_valid = 1'b0;
     end
@@ -1520,12 +1751,21 @@ module slss_tb;
     expect_register(REG_OCCASION, 32'h000000A0);
     read_peer(3, words);
     if (words[0][31] != 1'b0) fail($sformatf("peer 3 word 0 %08h still valid after core reset", words[0]));
-    allow_error(ERR_ANT_DROPPED_B, 1'b0);
+    allow_error(ERR_ANT_DROPPED_A, 1'b0);
     write_register(REG_CONTROL, CTL_BASE | CTL_DET_RPT);
 
-    wait_until(4, 150);
+    wait_until(3, 150);
     calibrate_timebase();
     expect_status(4'b1111, "after core_rst_n");
+    snapshot_continuity(1'b0);
+
+    // rxb_rst_n alone: A goes on alone
+    wait_until(3, 300);
+    allow_error(ERR_ANT_DROPPED_B, 1'b1);
+    receive_reset(1);
+    wait_until(3, 400);
+    expect_status(4'b0101, "in rxb_rst_n");
+    snapshot_continuity(1'b1);
   endtask
 
   // ==========================================================================
@@ -1719,6 +1959,16 @@ module slss_tb;
       note($sformatf("%s: level %0d kind %0d", label, level, kind));
     end
 
+    // A peer carries the position of its entry. The sources hold their lag,
+    // so word 1 does not move after the report.
+    if (kind == 3 && latest >= 0) begin
+      logic [31:0] words [8];
+      read_peer(int'(log_data[latest][54:49]), words);
+      if (log_data[latest][48:21] != words[1][27:0]) begin
+        fail($sformatf("%s: %s, entry word 1 %08h", label, report_text(log_data[latest]), words[1]));
+      end
+    end
+
     // GNSS and the base station carry their stamp and no frequency
     if (kind == 1 || kind == 2) begin
       logic [31:0] stamp;
@@ -1750,11 +2000,12 @@ module slss_tb;
   task automatic run_sync();
     int seen [32];
     int occasions;
+    int detections;
     watchdog_ms = 3.0;
     for (int k = 0; k < 32; k++) begin
       void'(add_source(336 + k, 200 + 105 * k, 1, 2, hypothesis_hz(k % 4), 0.45, 0.45, 1, 1'b1));
     end
-    reset_and_configure(CTL_BASE | CTL_PEER_RPT, 1);
+    reset_and_configure(CTL_BASE | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_GNSS_TIMEOUT, 32'd1);
     write_register(REG_BS_TIMEOUT, 32'd1);
     for (int k = 0; k < 32; k++) install_peer(2 * k, 336 + k, k % 4, 200 + 105 * k + CHAIN_DELAY, 0);
@@ -1774,14 +2025,14 @@ module slss_tb;
     wait_until(1, 1400);
     expect_stamp(REG_BS_STAMP, bs_strobe_lag, "base station");
     expect_sync(1, 1, "GNSS first, base station appears");
-    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT | CTL_BS_FIRST);
+    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT | CTL_DET_RPT | CTL_BS_FIRST);
     wait_until(1, 1500);
     expect_sync(1, 2, "base station first");
     sync_bs_valid = 1'b0;
     bs_strobes = 1'b0;
     wait_until(1, 1650);
     expect_sync(4, 1, "base station first, base station gone");
-    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT);
+    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT | CTL_DET_RPT);
     wait_until(1, 1800);
     expect_sync(1, 1, "GNSS first, GNSS alone");
     sync_bs_valid = 1'b1;
@@ -1797,7 +2048,7 @@ module slss_tb;
     // GNSS has timed out by sf2.1500, the peers were measured in sf1
     wait_until(2, 1500);
     expect_sync(3, 3, "GNSS first, GNSS gone, peers above the base station");
-    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT | CTL_BS_FIRST);
+    write_register(REG_CONTROL, CTL_BASE | CTL_PEER_RPT | CTL_DET_RPT | CTL_BS_FIRST);
     wait_until(2, 1650);
     expect_sync(1, 2, "base station first, peers present");
     sync_bs_valid = 1'b0;
@@ -1836,6 +2087,25 @@ module slss_tb;
     foreach (seen[k]) begin
       if (seen[k] != 1) fail($sformatf("peer %0d (SL ID %0d): %0d PEER reports for the sf1 occasion", 2 * k, 336 + k, seen[k]));
     end
+
+    // The first SYNC report comes at the first occasion, before any
+    // measurement, with the installed position and frequency of peer 0.
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] != RPT_SYNC) continue;
+      if (d[59:21] != {3'd3, 2'd3, 6'd0, 16'd0, 12'd207} || d[20:0] != 21'd0) begin
+        fail($sformatf("first SYNC report %s, expected peer 0 at its installed position 207", report_text(d)));
+      end
+      break;
+    end
+
+    // The S-SSBs of one sequence overlap four deep, which can hide one and
+    // move the strongest hypothesis, so only strays and repeats are failed.
+    detections = count_reports(RPT_DETECT, 0);
+    note($sformatf("%0d DETECT reports for 32 overlapping S-SSBs", detections));
+    if (detections == 0) fail("no DETECT for 32 overlapping S-SSBs");
+    check_no_stray_detect(0);
   endtask
 
   // ==========================================================================
@@ -1846,10 +2116,10 @@ module slss_tb;
     int     s_tracked;
     int     s_new [2];
     longint deadline;
-    watchdog_ms = 5.0;
+    watchdog_ms = 4.5;
     s_tracked = add_source(400, 150, 1, 6, -1500.0, 1.0, 1.0, 1, 1'b1);
     s_new[0] = add_source(17, 700, 1, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
-    s_new[1] = add_source(367, 1250, 1, 6, 4500.0, 1.0, 1.0, 1, 1'b1);
+    s_new[1] = add_source(342, 1250, 1, 6, 4500.0, 1.0, 1.0, 1, 1'b1);
     reset_and_configure(CTL_BASE | CTL_SSS | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_SSS_REVISIT, 32'd2);
     wait_until(1, 40);
@@ -1928,6 +2198,58 @@ module slss_tb;
   endtask
 
   // ==========================================================================
+  // Run: testmode
+  // ==========================================================================
+
+  // Every domain runs on test_clk, so a pair arrives each cycle and the FIFOs
+  // may overflow. Both ports must still reach the window alike.
+  task automatic run_testmode();
+    logic [31:0] samples [2];
+    logic [31:0] state;
+    int          sync_reports;
+    watchdog_ms = 0.5;
+    test_mode = 1'b1;
+    allow_error(ERR_FIFO_OVERFLOW_A, 1'b1);
+    allow_error(ERR_FIFO_OVERFLOW_B, 1'b1);
+    reset_design();
+    write_register(REG_CONTROL, CTL_BASE);
+
+    // samples from both ports after the flag
+    while (sample_count[0] < TEST_FLAG_SAMPLE + 8 * 160) pause(100);
+    read_register(REG_SAMPLES_IN, samples[0]);
+    wait_cycles(400);
+    read_register(REG_SAMPLES_IN, samples[1]);
+    note($sformatf("SAMPLES_IN %0d, then %0d after 400 cycles", samples[0], samples[1]));
+    if (samples[0] == 0 || samples[1] == samples[0]) fail("SAMPLES_IN does not advance in test mode");
+    read_register(REG_STATUS, state);
+    if (state[1:0] != 2'b11) fail($sformatf("STATUS %08h in test mode, both antennas expected", state));
+
+    // GNSS selected, then a core reset while the clock is held
+    pps_pulse();
+    wait_cycles(50);
+    expect_sync(1, 1, "GNSS in test mode");
+    sync_reports = count_reports(RPT_SYNC, 0);
+    if (sync_reports != 1) fail($sformatf("%0d SYNC reports after GNSS appeared", sync_reports));
+
+    @(negedge core_clk);
+    clock_hold = 1'b1;
+    #(TEST_PERIOD);
+    core_rst_n = 1'b0;
+    #(TEST_PERIOD);
+    core_rst_n = 1'b1;
+    #(TEST_PERIOD);
+    clock_hold = 1'b0;
+    expect_ready_edges();
+    wait_cycles(200);
+    read_register(REG_SYNC_STATE, state);
+    if (state != 32'h0) fail($sformatf("SYNC_STATE %08h after core reset", state));
+    if (count_reports(RPT_SYNC, 0) != sync_reports) begin
+      fail("SYNC report after a core reset with no source present");
+    end
+    expect_register(REG_ID, 32'h534C5353);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1953,6 +2275,7 @@ module slss_tb;
       "sync":         run_sync();
       "newpeers":     run_newpeers();
       "replace":      run_replace();
+      "testmode":     run_testmode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
