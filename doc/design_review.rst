@@ -61,8 +61,8 @@ The findings are listed below.
        sample periods.
      - bench run ``receive`` (RXCLK_B stopped for 1,300 samples, one
        ANT_DROPPED_B, A detects alone) and bench run ``detect`` (one input
-       pair lost on A, no ANT_DROPPED). The drop of antenna A is not
-       exercised, and a mutant of it survives.
+       pair lost on A, no ANT_DROPPED; RXCLK_A stopped, one
+       ANT_DROPPED_A within 10 samples).
      - closed
    * - R3
      - Receive capture missed setup on scan flops. The setup side keeps
@@ -292,15 +292,18 @@ synthesis. Their results are listed below.
 ===============  ============================================  ============
 Check            Result                                        Status
 ===============  ============================================  ============
-``bench``        all eight runs pass, ``lag_cycles`` 17.00     pass
+``bench``        all nine runs pass, ``lag_cycles`` 17.00      pass
 ``coverage``     97.4% of lines, 95.4% of branches (bar 90%)   pass
-``mutants``      16 of 30 caught over all modules (bar 85%),   fail
-                 15 of 20 in control logic (bar 70%)
-``size``         108,554 cells against 76,050 (runs/01)        fail
+``mutants``      27 of 30 caught over all modules (bar 85%),   pass
+                 19 of 20 in control logic (bar 70%)
+``size``         109,205 cells against 76,050 (runs/README)    fail
 other checks     not yet run                                   open
 ===============  ============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. The
-surviving mutants mark checks that the bench still lacks, for example the
-drop of antenna A, exactly one DETECT for each S-SSB and sequence, and the
-alignment of antenna B's streamed words with antenna A's.
+coverage figures were measured before the ninth run (``testmode``) was
+added. The three mutants that survive are one bit of the sample output's
+phase step (its error stays under 5 degrees over an S-SSB), one addend bit
+of the capture table's power (the PEER power scaling has no exact value to
+compare against) and the reset of one FIFO synchronizer (probably
+equivalent, the proof timed out).

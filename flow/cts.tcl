@@ -130,8 +130,9 @@ set gated_nets       {}
 # ============================================================================
 # The 26 capture flops of a port hang on the clock mux through one cell for
 # each edge, and every lane gets a delay cell of the same family. The clock
-# then lands about 0.6 ns after the data at the slow corner, and the offset
-# scales with the corner. The FIFO write side gets a tap and a tree.
+# then lands about 0.5 ns after the data at the slow corner, which centres
+# the capture window, and the offset scales with the corner. The FIFO write
+# side gets a tap and a tree.
 set rx_mux_cell        sky130_fd_sc_hd__mux2_4
 set rx_rise_buffer     sky130_fd_sc_hd__clkbuf_2
 set rx_clock_inverter  sky130_fd_sc_hd__clkinv_2
@@ -230,8 +231,8 @@ foreach {prefix clock_port} {rxa rxclk_a rxb rxclk_b} {
 # ============================================================================
 # The mux sits at the clock pin. The free registers are spread over the
 # whole L, so they hang on a driver, levels of branches and one tap for each
-# region, with a small local tree below each tap. The clock gates hang on
-# the driver's net and root trees of their own.
+# region, with a small local tree below each tap. Every clock gate roots a
+# tree of its own.
 set core_mux_cell      sky130_fd_sc_hd__mux2_8
 set core_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 set core_mux_inset     4.0
@@ -398,7 +399,7 @@ foreach iterm $sram_clock_pins {
     incr index
 }
 
-# The designed receive cells keep their size and place through repair.
+# The designed receive cells keep their size through repair.
 foreach inst $rx_designed {
     $inst setDoNotTouch 1
 }

@@ -4,9 +4,9 @@
    Run 01: first synthesis of the full RTL
    ===========================================================================
 
-#####################################
+#######################################
 Run 01: First Synthesis of the Full RTL
-#####################################
+#######################################
 
 1 What was run
 ==============
@@ -37,7 +37,7 @@ command interface           2,396         900
 FIFOs (two)                 1,430         800
 ring controller             1,009         800
 capture, coverage, other      383         600
-total                     108,554      47,400
+total                      108,554     47,400
 =========================  ==========  ==============
 
 Of these, 23,480 are flip-flops (the window, lanes and capture table alone

@@ -4,9 +4,9 @@
    Run 02: bench, coverage and mutants on the full RTL
    ===========================================================================
 
-#############################################
+##############################################
 Run 02: Bench, Coverage and Mutants on the RTL
-#############################################
+##############################################
 
 1 What was run
 ==============
@@ -81,8 +81,27 @@ The survivors and the checks that would catch them are the following:
 * The manager's ranked position: no run compares a SYNC report's timing
   with the entry read back.
 
-4 Open
+4 After the bench rework
+========================
+
+Checks for the survivors above were added to the bench, with a ninth run in
+test mode (commit 8177fcf). The mutant check of that bench gave the figures
+below, against the earlier draw.
+
+==========================  ===================  ===================
+Mutants                     Before               After
+==========================  ===================  ===================
+all modules (bar 26)        16 of 30             27 of 30
+control logic (bar 14)      15 of 20             19 of 20
+==========================  ===================  ===================
+
+The nine runs take 34 s in all. Three mutants survive: one bit of the sample
+output's phase step (under 5 degrees over an S-SSB), one addend bit of the
+capture table's power (the PEER power scaling has no exact value in the
+interface), and the reset of one FIFO synchronizer, whose proof timed out.
+One control mutant survives, the lag tag of the lane results.
+
+5 Open
 ======
 
-The mutant bar fails and stands in signoff/pending. The bench runs took 40
-to 42 s in all on a loaded machine, at the 40 s budget.
+Coverage was not measured again after the ninth run was added.

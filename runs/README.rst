@@ -1,0 +1,46 @@
+..
+   ===========================================================================
+   README.rst
+   Table of runs
+   ===========================================================================
+
+####
+Runs
+####
+
+1 Table
+=======
+
+Each run that decided something is listed below, with the stage it reached.
+Timing is at the slow corner (ss, 1.60 V, 100 C) in ``func``, with placement
+parasitics and ideal clocks up to run 03b and with the built clock trees in
+run 04. Hold is the worst of both corners. A dash means that the stage did not produce the figure.
+
+=====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
+Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow        DRC    Area
+=====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
+01     159c1b4   synthesis       ..         ..           ..      ..              ..     108,554 cells, 1.109 mm2
+02     03eb69a   function        ..         ..           ..      ..              ..     ..
+03a    03eb69a   placement       -3.84      -3,013       ..      about 106,000   ..     52.5% of the L
+03b    2ffca04   placement       -3.00      -28,884      ..      not read        ..     52.7% of the L
+04     8177fcf   global route    -2.585     -1,345       +0.087  139,945         ..     ..
+=====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
+
+Run 03a was placed from the RTL of commit 03eb69a, before the peak
+detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
+reports. The placed picture of run 03b is ``slss_place.png``. Run 04 was
+made on a placement from uncommitted settings close to commit 8177fcf.
+
+2 Records
+=========
+
+The records below give the cause and fix behind each run.
+
+=======================================  ======================================================
+Record                                   Subject
+=======================================  ======================================================
+``01_first_synthesis.rst``               cell count by unit, LANES, outline
+``02_function_checks.rst``               bench failures and fixes, coverage, mutants
+``03_first_placement.rst``               stalled repair, placed timing, congestion
+``04_first_clock_tree.rst``              clock trees, repair after the tree, global route
+=======================================  ======================================================
