@@ -87,7 +87,10 @@ left as a ripple of maj3 cells:
    u_bank/u_detector/power[24]$_DFF_P_/D     15.121
    slack                                     -2.995 (VIOLATED)
 
-The placed target (WNS no worse than -0.65 ns) is not met. The adder
+A second placement of the same commit with ABC's delay target lowered from
+13.02 to 9.0 ns gave the same cell count (109,205) and the same WNS
+(-2.995 ns), so the target given to ABC does not reach this adder. The
+placed target (WNS no worse than -0.65 ns) is not met. The adder
 architecture of the synthesis (the Kogge-Stone map is given to Yosys, yet
 this sum came out as a carry ripple) is the next thing to settle; paths
 through scan_en, which the flow leaves free, appear at -2.9 ns and are
@@ -97,7 +100,7 @@ by case analysis.
 4 Picture
 =========
 
-runs/slss_place.png shows this placement: the L with its notch at the north
+runs/slss_place.png shows the same floorplan as placed in run 05: the L with its notch at the north
 east, the ring SRAMs in a 2 by 2 cluster in the south band, the peer SRAMs
 along the north edge of the north-west arm, and the correlator bank filling
 the middle of the L.

@@ -13,7 +13,7 @@ Runs
 
 Each run that decided something is listed below, with the stage it reached.
 Timing is at the slow corner (ss, 1.60 V, 100 C) in ``func``, with placement
-parasitics and ideal clocks up to run 03b and with the built clock trees in
+parasitics and ideal clocks up to run 03b and in run 05, and with the built clock trees in
 run 04. Hold is the worst of both corners. A dash means that the stage did not produce the figure.
 
 =====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
@@ -24,12 +24,17 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 03a    03eb69a   placement       -3.84      -3,013       ..      about 106,000   ..     52.5% of the L
 03b    2ffca04   placement       -3.00      -28,884      ..      not read        ..     52.7% of the L
 04     8177fcf   global route    -2.585     -1,345       +0.087  139,945         ..     ..
+05     8177fcf   placement       -2.275     -706         ..      73,237          ..     52.9% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
-reports. The placed picture of run 03b is ``slss_place.png``. Run 04 was
-made on a placement from uncommitted settings close to commit 8177fcf.
+reports. The placed picture ``slss_place.png`` is that of run 05. Run 04 was
+made on a placement from uncommitted settings close to commit 8177fcf. Run
+05 is the placement stage of the CI script on a clean clone of commit
+8177fcf (1,200 s on 8 threads), which passed every CI step; its worst path
+runs from the peak detector's sequence flag to the subframe field of a
+detection (det_subframe[15]).
 
 2 Records
 =========

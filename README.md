@@ -8,32 +8,32 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Placed layout, run 03b](runs/slss_place.png)
+![Placed layout, run 05](runs/slss_place.png)
 
 The block is **not signed off**: the flow has reached global routing on the
-full design, and no whole sign-off run has been made. The table below gives the specification's
-targets against what has been measured, with the run that measured each
-(runs/README.rst lists the runs).
+full design, and no whole sign-off run has been made. The table below gives
+the specification's targets against what has been measured, with the run
+that measured each (runs/README.rst lists the runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (lag_cycles) | at most 20 | 17.00 | bench run `test=workload` |
 | Bench runs | all pass | 9 of 9 | CI function step (commit 8177fcf) |
-| Coverage, lines and branches | 90% each | 97.4%, 95.4% | runs/02 |
+| Coverage, lines and branches | 90% each | 97.4%, 95.4% | run 02 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench rework of commit 8177fcf |
-| Synthesized cells | at most 76,050 (1.5 x 50,700) | 109,205 | runs/03b |
-| LANES | 16 to 24, nearest 38,000 cells | 16 | runs/01 |
-| Placed setup WNS, slow corner | no worse than -0.65 ns | -3.00 ns | runs/03b |
-| Utilization over the L | 46% at the start | 46.0% set, 52.7% placed | runs/03b |
-| Receive capture, worst slack at both corners | 0 | setup 0.61 ns, hold 0.71 ns | runs/04 (flow's own timing) |
-| Per-lane skew spread | at most 0.4 ns | 0.006 ns | runs/04 |
-| RXCLK insertion, port to capture flops | at most 3 ns | 1.81 ns | runs/04 |
-| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | 2.60 to 6.33 ns | runs/04 |
-| Setup WNS after the clock tree, slow corner | 0 | -2.585 ns | runs/04 |
-| Global-route overflow | 0 | 139,945 | runs/04 |
+| Synthesized cells | at most 76,050 (1.5 x 50,700) | 109,205 | run 03b |
+| LANES | 16 to 24, nearest 38,000 cells | 16 | run 01 |
+| Placed setup WNS, slow corner | no worse than -0.65 ns | -2.275 ns | run 05 |
+| Utilization over the L | 46% at the start | 46.0% set, 52.9% placed | run 05 |
+| Receive capture, worst slack at both corners | 0 | setup 0.61 ns, hold 0.71 ns | run 04 (flow's own timing) |
+| Per-lane skew spread | at most 0.4 ns | 0.006 ns | run 04 |
+| RXCLK insertion, port to capture flops | at most 3 ns | 1.81 ns | run 04 |
+| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | 2.60 to 6.33 ns | run 04 |
+| Setup WNS after the clock tree, slow corner | 0 | -2.585 ns | run 04 |
+| Global-route overflow | 0 | 139,945 | run 04 |
 | Static IR drop | 3% per rail | not yet measured | |
 
-The size overrun stands in `signoff/pending`. Figures of runs/04 come from
+The size overrun stands in `signoff/pending`. Figures of run 04 come from
 the flow's own timing sessions, not from `signoff`. Closing setup, the
 CORE_CLK tree and congestion, then routing and a whole sign-off run, are the
 next work.
