@@ -24,6 +24,7 @@ PLACE_INPUTS     := $(SLSS)/global/slss_global.odb flow/config.tcl flow/place.tc
                     constraints/slss_func.sdc
 
 .PHONY: synth floorplan global_place place FORCE
+.DELETE_ON_ERROR:
 
 synth:        $(SLSS)/synth/slss_synth.v
 floorplan:    $(SLSS)/floorplan/slss_floorplan.odb

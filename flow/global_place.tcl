@@ -32,4 +32,8 @@ source flow/fanout_tree.tcl
 global_placement -timing_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 
+# The resizer inside the timing-driven placement parks a few buffers over
+# the notch. Legalizing here leaves a database that holds to the floorplan.
+detailed_placement
+
 write_db $out_dir/slss_global.odb

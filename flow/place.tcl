@@ -51,4 +51,14 @@ report_design_area
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -verbose -congestion_iterations $route_iterations -congestion_report_file $out_dir/slss_place_congestion.rpt
+
+# The router can stop on an overflowed edge counter (GRT-0229) during its
+# extra iterations, so a failed estimate is recorded and does not fail the
+# stage.
+set failed [catch {
+    global_route -allow_congestion -verbose -congestion_iterations $route_iterations \
+        -congestion_report_file $out_dir/slss_place_congestion.rpt
+} message]
+set summary [open $out_dir/slss_place_summary.txt a]
+puts $summary [format "%-20s %s" "route estimate" [expr {$failed ? "failed: $message" : "done"}]]
+close $summary

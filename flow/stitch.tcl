@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # Flops by clock edge
 # ----------------------------------------------------------------------------
 # Flops on an inverted clock branch shift on the falling edge of TEST_CLK,
-# so they lead the chains and no lockup latch is needed. The receive domains
+# so they start the chains and no lockup latch is needed. The receive domains
 # come next and CORE_CLK last, so a chain changes tree at most three times.
 set groups {
     CORE_CLK fall

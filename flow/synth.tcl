@@ -23,10 +23,26 @@ setattr -unset init
 hierarchy -check -top $design_top
 
 # ----------------------------------------------------------------------------
+# Hierarchy
+# ----------------------------------------------------------------------------
+# Modules two instance levels deep or less keep their boundaries, so cells
+# count by unit and equal registers of two lanes are never merged. Deeper
+# ones (adder trees, clock gates, synchronizers) are flattened into them, so
+# that tied-off inputs fold away: kept whole, they left 3,200 gates with
+# constant outputs. A uniquified name holds the instance path, in which
+# generate scopes (g_*) are no level.
+foreach module [split [tee -q -s result.string select -list-mod =*] "\n"] {
+    if {![regexp {^[^$]+\$[^.]+\.(.+)$} $module -> path]} continue
+    set levels [llength [lsearch -all -inline -not -glob [split $path .] {g_*}]]
+    if {$levels <= 2} {
+        setattr -mod -set keep_hierarchy 1 =[string map {[ ? ] ?} $module]
+    }
+}
+flatten
+
+# ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-# Every module keeps its boundary, so equal registers of two lanes are never
-# merged into one flop that serves both, and cells count by module.
 synth -top $design_top -booth -noabc -extra-map $adder_map
 opt_clean -purge
 
@@ -77,6 +93,7 @@ foreach module [split [tee -q -s result.string select -list-mod =*] "\n"] {
     }
 }
 
+setattr -mod -unset keep_hierarchy =*
 flatten
 set counts [dict create]
 foreach cell [split [string trim [tee -q -s result.string select -list $design_top/t:sky130_*]] "\n"] {

@@ -166,12 +166,15 @@ def check(odb_path, config_path, synth_report):
     start = area / l_area
     report.check("utilization start", abs(start - 0.46) <= TOLERANCE, f"{100 * start:.2f}% of the L ({area:.0f} of {l_area:.0f} um2)")
 
+    die_xs = sorted({x for x, _ in points})
+    die_ys = sorted({y for _, y in points})
+    die_notch = (die_xs[1], die_ys[1], die_xs[2], die_ys[2])
     placed = 0.0
     in_notch = []
     for inst in block.getInsts():
         box = box_of(inst.getBBox(), scale)
         placed += (box[2] - box[0]) * (box[3] - box[1])
-        if overlaps(box, notch):
+        if overlaps(box, die_notch):
             in_notch.append(inst.getName())
     report.check("utilization placed", True, f"{100 * placed / l_area:.2f}% of the L with scan, taps and repair")
     report.check("notch empty", not in_notch, f"{len(in_notch)} instances in the notch {in_notch[:3]}")
