@@ -48,8 +48,14 @@ check-floorplan: place
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+# Builds to GDS and the hand-off views, runs every sign-off check in both
+# modes at every corner, then the own checks on the final database. Both
+# run to the end, and the target fails if either fails.
+signoff: finish views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 8 || status=1; \
+	$(MAKE) -k checks UTIL_DB=$(BUILD)/slss/final/slss_final.odb || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run

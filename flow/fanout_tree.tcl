@@ -20,52 +20,66 @@ proc split_by_location {sinks size} {
                    [split_by_location [lrange $sorted $half end] $size]]
 }
 
-set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Nets
-# ----------------------------------------------------------------------------
-# Clock nets are left to the tree builder and tie nets carry no edge.
-set tree_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] <= $fanout_limit} continue
-    if {"CLOCK" in [lmap iterm [$net getITerms] {$iterm getSigType}]} continue
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getInst] getMaster] eq [[ord::get_db] findMaster $tie_cell]} continue
-    lappend tree_nets [$net getName]
+# Data nets above fanout_limit sinks. Clock nets are left to the tree
+# builder and tie nets carry no edge.
+proc high_fanout_nets {} {
+    global fanout_limit tie_cell
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] <= $fanout_limit} continue
+        if {"CLOCK" in [lmap iterm [$net getITerms] {$iterm getSigType}]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] getMaster] eq [[ord::get_db] findMaster $tie_cell]} continue
+        lappend nets [$net getName]
+    }
+    return $nets
 }
 
-# ----------------------------------------------------------------------------
-# Trees
-# ----------------------------------------------------------------------------
-foreach net_name $tree_nets {
-    set base [regsub -all {[^A-Za-z0-9]+} $net_name _]
-    set level 0
-    set buffers 0
-    while {1} {
-        set sinks {}
-        foreach iterm [[$block findNet $net_name] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lassign [[$iterm getInst] getLocation] x y
-            lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
-        }
-        if {[llength $sinks] <= $fanout_group} break
-        if {$level > 8} {
-            error "fanout tree for $net_name does not converge"
-        }
+# The buffers are made in the database directly. insert_buffer estimates the
+# parasitics of the whole remaining net again after each buffer once the
+# placer has estimated them, which took over 20 minutes on scan_en.
+proc build_fanout_trees {net_names} {
+    global fanout_group fanout_buffer
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $fanout_buffer]
+    foreach net_name $net_names {
+        set net [$block findNet $net_name]
+        set base [regsub -all {[^A-Za-z0-9]+} $net_name _]
+        set level 0
+        set buffers 0
+        while {1} {
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $iterm $x $y]
+            }
+            if {[llength $sinks] <= $fanout_group} break
+            if {$level > 8} {
+                error "fanout tree for $net_name does not converge"
+            }
 
-        set group_index 0
-        foreach group [split_by_location $sinks $fanout_group] {
-            set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-            insert_buffer -buffer_cell $fanout_buffer -net $net_name \
-                -load_pins [lmap sink $group {get_pins [lindex $sink 0]}] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${base}_tree${level}_$group_index -net_name ${base}_tree${level}_$group_index
-            incr group_index
+            set group_index 0
+            foreach group [split_by_location $sinks $fanout_group] {
+                set name ${base}_tree${level}_$group_index
+                set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+                set buffer [odb::dbInst_create $block $master $name]
+                set branch [odb::dbNet_create $block $name]
+                foreach sink $group {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $branch
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                incr group_index
+            }
+            incr buffers $group_index
+            incr level
         }
-        incr buffers $group_index
-        incr level
+        puts [format "fanout tree %-40s %3d levels %5d buffers" $net_name $level $buffers]
     }
-    puts [format "fanout tree %-40s %3d levels %5d buffers" $net_name $level $buffers]
 }

@@ -12,19 +12,18 @@ read_db $build_dir/floorplan/slss_floorplan.odb
 source flow/place_setup.tcl
 
 # ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-# The chains are ordered on the initial placement, so that the Nesterov
-# placement that follows sees the scan nets.
-global_placement -skip_nesterov_place
-source flow/stitch.tcl
-
-# ----------------------------------------------------------------------------
 # High-fanout nets
 # ----------------------------------------------------------------------------
-# The trees are built on the initial placement too, so that the resizer
-# inside the timing-driven placement finds them already balanced.
+# The resizer inside the timing-driven placement would buffer scan_en and
+# the reset as chains, so these nets are kept from it and get trees by
+# location once the cells have their places. Trees built on the initial
+# placement, which is a clump at the die's centre, ended up spread over the
+# L (scan_en leaf nets averaged 500 um, run 06).
 source flow/fanout_tree.tcl
+set tree_nets [high_fanout_nets]
+foreach net_name $tree_nets {
+    set_dont_touch [get_nets $net_name]
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -32,8 +31,20 @@ source flow/fanout_tree.tcl
 global_placement -timing_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 
+# ----------------------------------------------------------------------------
+# Trees and chains on the placed cells
+# ----------------------------------------------------------------------------
+# The chains are stitched only now, so that scan nets do not pull on the
+# placement. Stitched on the initial placement, they and the trees made up
+# 46% of the placed wire length (9.37 m against 5.07 m, run 06).
+foreach net_name $tree_nets {
+    unset_dont_touch [get_nets $net_name]
+}
+build_fanout_trees $tree_nets
+source flow/stitch.tcl
+
 # The resizer inside the timing-driven placement parks a few buffers over
-# the notch. Legalizing here leaves a database that holds to the floorplan.
+# the notch, and the new tree buffers stand at their groups' centres.
 detailed_placement
 
 write_db $out_dir/slss_global.odb

@@ -50,13 +50,23 @@ foreach inst [$block getInsts] {
 # A chain must not end on a synchronizer's first stage, so its last flop is
 # one whose D comes through logic. It is swapped with the nearest such flop
 # of the same group.
+# Buffers that the placement's repair put on a net are looked through.
 proc fed_through_logic {inst} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        return 0
+    while {1} {
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [$master getName]]} {
+            return [expr {![$master isSequential]}]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    set driver [$net getFirstOutput]
-    return [expr {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]}]
 }
 
 set total  [llength $ordered]

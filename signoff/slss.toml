@@ -14,13 +14,22 @@ sdc = ["constraints/slss_func.sdc"]
 name = "shift"
 sdc = ["constraints/slss_shift.sdc"]
 
+# The layout is made with run-time copies of the kit's LEFs that give each
+# input pin a gate area, so that the router protects it from antennas.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/slss/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/slss/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_ring/*/u_macro/addr0*", "u_ring/*/u_macro/addr1*", "u_ring/*/u_macro/wmask0*",
+        "u_manager/*/u_macro/addr0*", "u_manager/*/u_macro/addr1*", "u_manager/*/u_macro/wmask0*"]
+reason = "the SRAM views set a 0.04 ns transition limit on address and mask pins that no cell of the library meets; these pins are held to the SDC's max transition instead"
 
 # ----------------------------------------------------------------------------
 # Scan and test inputs
