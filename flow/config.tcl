@@ -65,7 +65,6 @@ set synth_dont_use [concat $dont_use_cells {
     sky130_fd_sc_hd__dlygate*
     sky130_fd_sc_hd__dlymetal*
 }]
-set abc_period_ps     13020
 set abc_driver        sky130_fd_sc_hd__buf_4
 set abc_load_ff       10
 set adder_map         $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

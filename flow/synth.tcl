@@ -66,8 +66,12 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 
+# One mapping pass only. Each further restructure and remap let shorter
+# cones slow down to the longest path of their module, which turned the
+# detector's 25-bit power sum into a 19.8 ns ripple of maj3 cells. Yosys
+# passes no -D target into a script file, so none is given.
 abc -script flow/abc_delay.script -liberty $slow_lib {*}$dont_use_args \
-    -constr $out_dir/abc.constr -D $abc_period_ps
+    -constr $out_dir/abc.constr
 
 setundef -zero
 splitnets

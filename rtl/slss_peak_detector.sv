@@ -347,6 +347,12 @@ module slss_peak_detector
   logic [1:0]                best_doppler;
   logic                      best_rising;
 
+  logic [1:0]                candidate_passed;
+  logic                      next_seq;
+  logic [POWER_W-1:0]        previous_power;
+  logic                      judge_ready;
+  logic                      judge_falling;
+
   logic                      judge_seq;
   logic                      rising;
   logic                      sequence_end;
@@ -357,20 +363,29 @@ module slss_peak_detector
   logic [1:0]                final_doppler;
   logic                      final_rising;
 
+  // Operands of the next hypothesis, taken a cycle ahead. Powers come every
+  // other cycle, so they are read in the gap before their hypothesis arrives
+  // and no power writes them in between.
+  assign next_seq = square_step[3];
+
+  always_ff @(posedge clk) begin
+    previous_power <= power_previous[square_step[3:1]];
+    judge_ready    <= candidate_valid[next_seq] && candidate_rising[next_seq] && candidate_passed[next_seq];
+    judged         <= candidate_valid[next_seq] && candidate_doppler[next_seq] == square_step[2:1];
+    judge_falling  <= candidate_falling[next_seq];
+  end
+
   assign judge_seq    = power_hypothesis[2];
-  assign rising       = power > power_previous[power_hypothesis];
+  assign rising       = power > previous_power;
   assign sequence_end = power_valid && power_hypothesis[1:0] == 2'd3;
-  assign judged       = candidate_valid[judge_seq] && candidate_doppler[judge_seq] == power_hypothesis[1:0];
 
   // Judge and best of sequence
   always_comb begin
-    falling = candidate_falling[judge_seq];
+    falling = judge_falling;
     if (judged) begin
-      falling = power_previous[power_hypothesis] >= power;
+      falling = previous_power >= power;
     end
-    hit = sequence_end && cfg.search_enable && candidate_valid[judge_seq]
-          && candidate_rising[judge_seq] && falling
-          && {candidate_power[judge_seq], 1'b0} >= (POWER_W + 1)'(judged_threshold);
+    hit = sequence_end && cfg.search_enable && judge_ready && falling;
 
     final_power   = best_power;
     final_doppler = best_doppler;
@@ -390,7 +405,7 @@ module slss_peak_detector
       best_doppler                     <= final_doppler;
       best_rising                      <= final_rising;
       if (judged) begin
-        candidate_falling[judge_seq] <= power_previous[power_hypothesis] >= power;
+        candidate_falling[judge_seq] <= previous_power >= power;
       end
       if (sequence_end) begin
         candidate_power[judge_seq]   <= final_power;
@@ -430,40 +445,51 @@ module slss_peak_detector
   logic [1:0][POWER_W:0]         candidate_margin;
   logic [1:0][POWER_W:0]         candidate_shortfall;
   logic [HITS-1:0]               table_match;
+  logic                          match_found;
+  logic [2:0]                    match_entry;
   logic                          paired;
   logic [2:0]                    pair_entry;
   logic [POWER_W:0]              pair_power;
 
-  // Margin of each sequence's candidate over its own threshold. The
-  // candidate holds from the previous lag and the threshold from the start
-  // of this scan, at least three cycles before the sequence is judged, so
-  // the registered margins are current when a hit is paired.
+  // Margin of each sequence's candidate over its own threshold, and whether
+  // the candidate passes it. The candidate holds from the previous lag and
+  // the threshold from the start of this scan, at least three cycles before
+  // the sequence is judged, so the registered values are current when a
+  // hit is formed and paired.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       candidate_margin[q]    <= (POWER_W + 1)'(candidate_power[q]) - (POWER_W + 1)'(judged_threshold);
       candidate_shortfall[q] <= (POWER_W + 1)'(judged_threshold) - (POWER_W + 1)'(candidate_power[q]);
+      candidate_passed[q]    <= {candidate_power[q], 1'b0} >= (POWER_W + 1)'(judged_threshold);
     end
   end
 
-  // Match a first symbol
+  // Match a first symbol, one cycle ahead of judging. No hit, ageing or
+  // new candidate falls in between, so the registered match is that of the
+  // judging cycle.
   always_comb begin
-    paired     = 1'b0;
-    pair_entry = '0;
+    match_found = 1'b0;
+    match_entry = '0;
     // Both symbols together must pass twice the threshold of one, which
     // keeps a noise peak that pairs with a weak first symbol from being
     // reported: the first symbol's margin must cover the second's shortfall.
     for (int j = 0; j < HITS; j++) begin
-      table_match[j] = table_valid[j] && table_seq[j] == judge_seq
+      table_match[j] = table_valid[j] && table_seq[j] == next_seq
                        && table_age[j] >= 8'(SYMBOL_SAMPLES - 1)
                        && table_age[j] <= 8'(SYMBOL_SAMPLES + 1)
-                       && $signed(table_margin[j]) >= $signed(candidate_shortfall[judge_seq]);
+                       && $signed(table_margin[j]) >= $signed(candidate_shortfall[next_seq]);
     end
     for (int j = HITS - 1; j >= 0; j--) begin
       if (table_match[j]) begin
-        paired     = 1'b1;
-        pair_entry = 3'(j);
+        match_found = 1'b1;
+        match_entry = 3'(j);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    paired     <= match_found;
+    pair_entry <= match_entry;
   end
 
   assign pair_power = (POWER_W + 1)'(table_power[pair_entry]) + (POWER_W + 1)'(candidate_power[judge_seq]);
