@@ -32,12 +32,24 @@ foreach {layer adjustment} $route_adjustment {
 }
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 
-# Overflow ends the stage here, with a database to look at, before repair
-# and detailed routing.
+# A few overflowed gcells are left to the detailed router. More than
+# overflow_limit end the stage here, with a database to look at, before
+# repair and detailed routing. The report holds one entry of four lines for
+# each overflowed gcell edge.
+set overflow_limit 500
+set congestion_report $out_dir/slss_grt_congestion.rpt
 pin_access
-if {[catch {global_route -verbose -congestion_report_file $out_dir/slss_grt_congestion.rpt} message]} {
+global_route -verbose -allow_congestion -congestion_report_file $congestion_report
+set overflowed 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set overflowed [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+puts "global route: $overflowed overflowed gcell edges"
+if {$overflowed > $overflow_limit} {
     write_db $out_dir/slss_global_route_failed.odb
-    error "global route failed: $message"
+    error "global route left $overflowed overflowed gcell edges, over $overflow_limit"
 }
 
 # ----------------------------------------------------------------------------
