@@ -76,24 +76,98 @@ proc drive {cell net insts name {location {}}} {
     return [sta::sta_to_db_inst $buffer]
 }
 
-# Splits insts into compact groups of at most size by halving along the
-# longer side at the median, and also halves a group wider than span um
-# while it holds more than floor insts.
-proc bisect {insts size {span 0} {floor 0}} {
-    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
-    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+# An item is a clock load pin with its place (um) and input capacitance
+# (pF), as {iterm x y cap}.
+set pin_caps {}
+
+proc item {iterm} {
+    global pin_caps
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $pin_caps $key]} {
+        dict set pin_caps $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [dict get $pin_caps $key]]
+}
+
+proc load_items {net} {
+    return [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {item $iterm} else continue
+    }]
+}
+
+proc middle {items} {
+    set count [llength $items]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]
+    return [list $x $y]
+}
+
+# Pin capacitance plus wire. The wire is the half perimeter for two pins and
+# grows with the square root of the pin count over an area, as a Steiner
+# tree does.
+proc group_load {items} {
+    global wire_cap
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set wide [expr {$span > 0 && max($width, $height) > [ord::microns_to_dbu $span] && [llength $insts] > $floor}]
-    if {[llength $insts] <= $size && !$wide} {
-        return [list $insts]
+    set length [expr {max($width + $height, sqrt([llength $items] * $width * $height))}]
+    return [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 3}]] + $wire_cap * $length}]
+}
+
+# Halves items at the median of the longer side until each group has at
+# most count items and a load of at most limit pF. A group of pair items or
+# fewer stays together whatever its load, so that a level of branches has
+# fewer items than the last.
+proc split_items {items count limit {pair 2} {anchor {}}} {
+    if {[llength $items] <= $pair || ([llength $items] <= $count && [group_load [concat $items $anchor]] <= $limit)} {
+        return [list $items]
     }
-    set keys [expr {$width >= $height ? $xs : $ys}]
-    set order [lsort -integer -indices $keys]
-    set half [expr {[llength $insts] / 2}]
-    set lower [lmap i [lrange $order 0 [expr {$half - 1}]] {lindex $insts $i}]
-    set upper [lmap i [lrange $order $half end] {lindex $insts $i}]
-    return [concat [bisect $lower $size $span $floor] [bisect $upper $size $span $floor]]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set order [lsort -real -indices [expr {$width >= $height ? $xs : $ys}]]
+    set half [expr {[llength $items] / 2}]
+    set lower [lmap i [lrange $order 0 [expr {$half - 1}]] {lindex $items $i}]
+    set upper [lmap i [lrange $order $half end] {lindex $items $i}]
+    return [concat [split_items $lower $count $limit $pair $anchor] [split_items $upper $count $limit $pair $anchor]]
+}
+
+# Moves the pins of items from net to a new buffer of cell, placed at their
+# middle unless a location is given, and returns the buffer's input item.
+proc buffer_items {cell net items name {location {}}} {
+    set block [ord::get_db_block]
+    if {$location eq ""} {
+        set location [middle $items]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach item $items {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
+    $buffer setPlacementStatus PLACED
+    return [item [$buffer findITerm A]]
+}
+
+proc buffer_level {cell net items count limit name} {
+    set level {}
+    set index 0
+    foreach group [split_items $items $count $limit] {
+        lappend level [buffer_items $cell $net $group ${name}_$index]
+        incr index
+    }
+    return $level
 }
 
 # Every clock gate below a clock net, nested gates included
@@ -122,7 +196,6 @@ proc gates_below {net} {
 set tap_cell         sky130_fd_sc_hd__clkbuf_16
 set tree_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set rx_tap_nets      {}
-set free_tap_nets    {}
 set gated_nets       {}
 
 # ============================================================================
@@ -229,51 +302,29 @@ foreach {prefix clock_port} {rxa rxclk_a rxb rxclk_b} {
 # ============================================================================
 # Core clock
 # ============================================================================
-# The mux sits at the clock pin. The free registers are spread over the
-# whole L, so they hang on a driver, levels of branches and one tap for each
-# region, with a small local tree below each tap. Every clock gate roots a
-# tree of its own.
+# One levelled tree from the mux at the clock pin. Registers and SRAM clock
+# pins are grouped into leaves, and the leaves into levels of branches by
+# halving at the median, until few enough groups remain for a spoke each
+# from a row beside the mux. A clock gate gets levels of its own, and joins
+# the root's levels where the branches have as many stages below them as
+# the gate, so that every register is the same number of stages from the
+# pin. Each stage's load is capped, because at the slow corner a slow edge
+# costs more than a further level.
 set core_mux_cell      sky130_fd_sc_hd__mux2_8
 set core_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 set core_mux_inset     4.0
 set test_mode_buffer   sky130_fd_sc_hd__buf_8
-set region_size        60
-set region_span        450.0
-set region_floor       20
-set branch_fanout      6
-set large_gate_size    500
-
-# Buffers the pins of insts on net through a driver and levels of branches
-# down to one tap for each region. A region holds at most region_size insts
-# and is split further while it is wider than region_span um, down to
-# region_floor insts, so that sparse parts get small local trees. The
-# joiners (small clock gates) hang beside the taps on the lowest branches.
-proc distribute {net insts name {joiners {}}} {
-    global tap_cell free_tap_nets branch_fanout region_size region_span region_floor
-    set driver_cell [drive $tap_cell $net [concat $insts $joiners] ${name}_drive]
-    set driver [output_net $driver_cell]
-    set level $joiners
-    set index 0
-    foreach group [bisect $insts $region_size $region_span $region_floor] {
-        set tap [drive $tap_cell $driver $group ${name}_tap_$index]
-        lappend level $tap
-        lappend free_tap_nets [output_net $tap]
-        incr index
-    }
-    puts "$name: [llength $insts] registers on [llength $level] taps and gates"
-    set depth 0
-    while {[llength $level] > $branch_fanout} {
-        set upper {}
-        set index 0
-        foreach group [bisect $level $branch_fanout] {
-            lappend upper [drive $tap_cell $driver $group ${name}_branch_${depth}_$index]
-            incr index
-        }
-        set level $upper
-        incr depth
-    }
-    place_inst -name [$driver_cell getName] -location [centre $level] -status PLACED
-}
+set leaf_cell          sky130_fd_sc_hd__clkbuf_8
+set branch_cell        sky130_fd_sc_hd__clkbuf_16
+set leaf_size          24
+set leaf_load          0.09
+set branch_fanout      12
+set branch_load        0.20
+set gate_load          0.05
+set gate_height        3
+set spoke_count        24
+set spoke_load         0.40
+set wire_cap           [lindex $layer_rc [expr {[lsearch $layer_rc $clock_layer] + 2}]]
 
 set core_mux  [clock_mux core_clk]
 set core_root [output_net $core_mux]
@@ -290,29 +341,14 @@ insert_buffer -buffer_cell $test_mode_buffer -net [get_nets test_mode] -buffer_n
     [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
     [expr {[ord::dbu_to_microns [$pin_box yMax]] + $core_mux_inset}]]
 
-# The SRAM clock pins come off the root while the trees are built and join
-# the register tree afterwards, so that they switch with the flops.
-set sram_clock_pins {}
-set core_flops {}
-set core_gates {}
-foreach iterm [$core_root getITerms] {
+set core_gates [lmap iterm [$core_root getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal]} {
-        continue
-    } elseif {[[$inst getMaster] isBlock]} {
-        lappend sram_clock_pins $iterm
-    } elseif {[$inst findITerm GCLK] ne "NULL"} {
-        lappend core_gates $inst
-    } else {
-        lappend core_flops $inst
-    }
-}
-foreach iterm $sram_clock_pins {
-    $iterm disconnect
-}
+    if {[$iterm isInputSignal] && [$inst findITerm GCLK] ne "NULL"} {set inst} else continue
+}]
 
-# Each gate sits among its own sinks and roots a tree of its own.
-foreach gate [concat $core_gates [gates_below_all $core_gates] $rx_gates] {
+# Gates below the core gates and the receive gates sit among their own sinks
+# and get a tree from the tree builder.
+foreach gate [concat [gates_below_all $core_gates] $rx_gates] {
     set sinks [lmap iterm [[output_net $gate] getITerms] {
         if {[$iterm isInputSignal]} {$iterm getInst} else continue
     }]
@@ -321,31 +357,162 @@ foreach gate [concat $core_gates [gates_below_all $core_gates] $rx_gates] {
     lappend gated_nets [output_net $gate]
 }
 
-# A small gate joins the lowest branches beside the taps, so that the gate
-# and its shallow tree take about the time of a tap and its local tree. The
-# gates with large arrays share a driver of their own on the mux, because
-# their trees are about as deep as the branches and taps that the free
-# registers pass.
-set small_gates {}
-set large_gates {}
-foreach gate $core_gates {
-    if {[llength [[output_net $gate] getITerms]] <= $large_gate_size} {
-        lappend small_gates $gate
-    } else {
-        lappend large_gates $gate
+# ----------------------------------------------------------------------------
+# Gated subtrees
+# ----------------------------------------------------------------------------
+# A gate drives its registers directly when they make one light leaf, and
+# levels of its own otherwise. Its height is the number of stages from its
+# clock pin to its registers. A gate whose registers are too many or too
+# spread for gate_height stages is cloned for each group at that height,
+# which keeps the ring and window gates as shallow as the free registers.
+# A clone takes the gate's enables and clock, so its registers see the same
+# gated clock.
+proc clone_gate {gate name} {
+    set block [ord::get_db_block]
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
     }
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    return $clone
 }
-distribute $core_root $core_flops core_free $small_gates
-if {[llength $large_gates]} {
-    drive $tap_cell $core_root $large_gates core_gate_drive
+
+set joiners {}
+set index 0
+foreach gate $core_gates {
+    replace_cell [$gate getName] $core_gate_cell
+    set net    [output_net $gate]
+    set items  [load_items $net]
+    set height 1
+    set count  $leaf_size
+    while {$height < $gate_height && [llength [split_items $items $count $gate_load]] > 1} {
+        if {$height == 1} {
+            set items [buffer_level $leaf_cell $net $items $leaf_size $leaf_load core_gate_${index}_leaf]
+        } else {
+            set items [buffer_level $branch_cell $net $items $branch_fanout $branch_load \
+                core_gate_${index}_branch_$height]
+        }
+        set count $branch_fanout
+        incr height
+    }
+    set clones 0
+    foreach group [split_items $items $count $gate_load 1] {
+        set clone $gate
+        if {$clones > 0} {
+            set clone [clone_gate $gate "[$gate getName]_$clones"]
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect [output_net $clone]
+            }
+        }
+        place_inst -name [$clone getName] -location [middle $group] -status PLACED
+        dict lappend joiners $height [item [$clone findITerm CLK]]
+        incr clones
+    }
+    incr index
 }
+
+# ----------------------------------------------------------------------------
+# Root levels
+# ----------------------------------------------------------------------------
+# The spokes' loads count the wire from the pin, so that a near group takes
+# more items than a far one and the spokes switch at about the same time.
+set spoke_place [list $mux_x [expr {$mux_y + 10.0}]]
+set items [lmap item [load_items $core_root] {
+    if {[[[lindex $item 0] getInst] findITerm GCLK] eq "NULL"} {set item} else continue
+}]
+set items  [buffer_level $leaf_cell $core_root $items $leaf_size $leaf_load core_leaf]
+set height 1
+while {1} {
+    if {[dict exists $joiners $height]} {
+        lappend items {*}[dict get $joiners $height]
+        dict unset joiners $height
+    }
+    set groups [split_items $items $branch_fanout $spoke_load 1 [list [list "" {*}$spoke_place 0.0]]]
+    puts "core_clk height $height: [llength $items] items in [llength $groups] groups"
+    if {[dict size $joiners] == 0 && [llength $groups] <= $spoke_count} {
+        break
+    }
+    set items [buffer_level $branch_cell $core_root $items $branch_fanout $branch_load core_branch_$height]
+    incr height
+}
+
+# The top groups are driven from a row of spokes beside the mux.
+set index 0
+foreach group $groups {
+    buffer_items $branch_cell $core_root $group core_spoke_$index $spoke_place
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Leaf delays
+# ----------------------------------------------------------------------------
+# The spokes and gates leave some leaves early. Each leaf whose registers
+# switch more than leaf_spread before the latest register, at the slow
+# corner with placement parasitics, gets the longest delay cell ahead of it
+# that neither makes it later than the latest nor overshoots by more than
+# delay_overshoot. Delays are for a light load at the slow corner, and scale
+# with the tree's cells to the fast corner.
+set leaf_spread        0.45
+set delay_overshoot    0.10
+set delay_cells {
+    sky130_fd_sc_hd__clkbuf_2          0.26
+    sky130_fd_sc_hd__clkdlybuf4s15_1   0.44
+    sky130_fd_sc_hd__clkdlybuf4s25_1   0.58
+    sky130_fd_sc_hd__clkdlybuf4s50_1   0.91
+}
+
+proc arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    return [sta::time_sta_ui [expr {[$path arrival] - [[$path start_path] arrival]}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+set leaf_arrivals {}
+foreach pin [all_registers -clock CORE_CLK -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaf_arrivals [[[$iterm getNet] getFirstOutput] getInst] [arrival $pin]
+}
+set latest 0.0
+dict for {leaf arrivals} $leaf_arrivals {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+}
+set index 0
+dict for {leaf arrivals} $leaf_arrivals {
+    set need  [expr {$latest - $leaf_spread - [tcl::mathfunc::min {*}$arrivals]}]
+    set room  [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
+    set chosen ""
+    foreach {cell delay} $delay_cells {
+        if {$delay <= $room && ($chosen eq "" || $delay <= $need + $delay_overshoot)} {
+            set chosen $cell
+        }
+    }
+    if {$need <= 0 || $chosen eq ""} {
+        continue
+    }
+    set input [$leaf findITerm A]
+    if {$input eq "NULL"} {
+        set input [$leaf findITerm CLK]
+    }
+    set location [lmap value [$leaf getLocation] {ord::dbu_to_microns $value}]
+    buffer_items $chosen [$input getNet] [list [item $input]] core_leaf_delay_$index $location
+    incr index
+}
+puts "core_clk: $index leaf delays, latest register [format %.3f $latest] ns"
+global_connect
 
 # ============================================================================
 # Local trees
 # ============================================================================
 # One run for each kind of tree, with its own clustering. The FIFO write
-# sides and the free-register taps drive sparse groups, the gates mostly
-# dense arrays whose leaves can take more flops each.
+# sides drive sparse groups, the gates below them mostly dense arrays whose
+# leaves can take more flops each.
 # The names go in as plain words, because the tree builder splits the
 # string at spaces and a Tcl list would brace the escaped bus names.
 proc build_trees {nets cluster_size cluster_diameter} {
@@ -363,40 +530,8 @@ build_trees $rx_tap_nets   16 50
 dict for {tap place} $rx_tap_places {
     place_inst -name [$tap getName] -location $place -status PLACED
 }
-build_trees $free_tap_nets 20 60
-build_trees $gated_nets    24 60
-
-# SRAM clock pins get a leaf buffer each beside the macro, fed from the net
-# that feeds the nearest free-register leaf.
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
-set leaf_drivers {}
-foreach flop $core_flops {
-    dict set leaf_drivers [[[[$flop findITerm CLK] getNet] getFirstOutput] getInst] 1
-}
-set index 0
-foreach iterm $sram_clock_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set nearest ""
-    set nearest_distance 0
-    foreach driver [dict keys $leaf_drivers] {
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $driver
-            set nearest_distance $distance
-        }
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
-    set leaf [odb::dbNet_create $block sram_clock_$index]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm X] connect $leaf
-    $iterm connect $leaf
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s/%s fed beside %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
-    incr index
+if {[llength $gated_nets]} {
+    build_trees $gated_nets 24 60
 }
 
 # The designed receive cells keep their size through repair.
