@@ -12,9 +12,10 @@ Runs
 =======
 
 Each run that decided something is listed below, with the stage it reached.
-Timing is at the slow corner (ss, 1.60 V, 100 C) in ``func``, with placement
-parasitics and ideal clocks up to run 03b and in run 05, and with the built clock trees in
-run 04. Hold is the worst of both corners. A dash means that the stage did not produce the figure.
+Timing is at the slow corner (ss, 1.60 V, 100 C) in ``func``, from the
+flow's own timing sessions. Placement runs use placement parasitics and ideal
+clocks, and runs 04 and 06 the built clock trees. Hold is the worst of both
+corners. Two dots mean that the stage did not produce the figure.
 
 =====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
 Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow        DRC    Area
@@ -25,11 +26,25 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 03b    2ffca04   placement       -3.00      -28,884      ..      not read        ..     52.7% of the L
 04     8177fcf   global route    -2.585     -1,345       +0.087  139,945         ..     ..
 05     8177fcf   placement       -2.275     -706         ..      73,237          ..     52.9% of the L
+06     174dcc2   clock tree      -2.336     -55.5        +0.088  aborted         ..     105,742 cells
+07     7cd3e3a   placement       -1.672     -430.7       ..      92              ..     4.83 m placed wire
+08     4425278   placement       -0.830     -5.0         ..      97              ..     101,312 cells, 52.3% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
+
+Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
+placement and clock-tree stage of commit 174dcc2, whose route estimate
+stopped with a router error. Run 07 is the same netlist placed with the
+fanout trees and scan chains built after global placement, and run 08 is
+the placement stage of the CI script on a clean clone of commit 4425278,
+which adds the single-pass ABC mapping and the detector's registered
+operands (1,000 s on 8 threads, all five CI steps passed). Its worst paths
+run from cmd_data[31] to the command decoder's request registers
+(-0.830 ns), so only the command port's cone misses the -0.65 ns target.
+The placed picture ``slss_place.png`` is that of run 08.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
-reports. The placed picture ``slss_place.png`` is that of run 05. Run 04 was
+reports. Run 04 was
 made on a placement from uncommitted settings close to commit 8177fcf. Run
 05 is the placement stage of the CI script on a clean clone of commit
 8177fcf (1,200 s on 8 threads), which passed every CI step; its worst path
