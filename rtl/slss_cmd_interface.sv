@@ -96,6 +96,7 @@ module slss_cmd_interface
   logic readable;
   logic peer_index_valid;
   logic header_good;
+  logic header_pause;
 
   always_comb begin
     writable         = argument >= REG_CONTROL && argument <= REG_SSS_REVISIT;
@@ -110,6 +111,8 @@ module slss_cmd_interface
       OP_PEER_CLEAR: header_good = length == 8'd0 && (peer_index_valid || argument == 16'hFFFF);
       default:       header_good = 1'b0;
     endcase
+    header_pause = header_good
+                   && (opcode == OP_READ || opcode == OP_PEER_READ || opcode == OP_PEER_CLEAR);
   end
 
   // ---------------------------------------------------------------------------
@@ -184,6 +187,26 @@ module slss_cmd_interface
     endcase
   end
 
+  // Ready decode
+  // cmd_data arrives late in the cycle, so the registered handshake outputs
+  // are decoded from the state and the header flags directly rather than
+  // through state_next.
+  logic ready_next;
+
+  always_comb begin
+    case (state)
+      HEADER:           ready_next = !(transfer && header_pause);
+      PEER_PAYLOAD:     ready_next = !(transfer && word_number == 3'd7);
+      READ_SELECT:      ready_next = 1'b0;
+      READ_RESPOND:     ready_next = rsp_ready;
+      PEER_COPY:        ready_next = 1'b0;
+      PEER_RESPOND:     ready_next = rsp_ready && word_number == 3'd7;
+      PEER_WRITE_WAIT:  ready_next = peer_wr_done;
+      PEER_CLEAR_WAIT:  ready_next = peer_clr_done;
+      default:          ready_next = 1'b1;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= HEADER;
@@ -196,14 +219,11 @@ module slss_cmd_interface
       word_number     <= '0;
     end else begin
       state           <= state_next;
-      cmd_ready       <= table_ready && !rsp_waiting && !(rsp_valid && rsp_ready)
-                         && (state_next == HEADER || state_next == DISCARD
-                             || state_next == REGISTER_PAYLOAD
-                             || state_next == PEER_PAYLOAD);
+      cmd_ready       <= table_ready && !rsp_waiting && !(rsp_valid && rsp_ready) && ready_next;
       cmd_error_valid <= state == HEADER && transfer && !header_good;
-      peer_rd_req     <= state == HEADER && state_next == PEER_COPY;
-      peer_wr_req     <= state == PEER_PAYLOAD && state_next == PEER_WRITE_WAIT;
-      peer_clr_req    <= state == HEADER && state_next == PEER_CLEAR_WAIT;
+      peer_rd_req     <= state == HEADER && transfer && header_good && opcode == OP_PEER_READ;
+      peer_wr_req     <= state == PEER_PAYLOAD && transfer && word_number == 3'd7;
+      peer_clr_req    <= state == HEADER && transfer && header_good && opcode == OP_PEER_CLEAR;
 
       if (state == HEADER && transfer) begin
         words_left <= length;

@@ -516,7 +516,7 @@ module slss_peak_detector
     end
   end
 
-  // Ages and new hits
+  // Ages
   always_ff @(posedge clk) begin
     if (scan_first) begin
       for (int j = 0; j < HITS; j++) begin
@@ -524,13 +524,49 @@ module slss_peak_detector
       end
     end
     if (hit && !paired) begin
-      table_seq[table_pointer]      <= judge_seq;
-      table_doppler[table_pointer]  <= candidate_doppler[judge_seq];
-      table_present[table_pointer]  <= judged_present;
-      table_age[table_pointer]      <= '0;
-      table_mantissa[table_pointer] <= lag_mantissa[{judge_seq, candidate_doppler[judge_seq]}];
-      table_power[table_pointer]    <= candidate_power[judge_seq];
-      table_margin[table_pointer]   <= candidate_margin[judge_seq];
+      table_age[table_pointer] <= '0;
+    end
+  end
+
+  // New entries
+  // The fields of a new entry are written one cycle after its hit, which
+  // keeps the hit out of the entry decode. The entry's age is zero in that
+  // cycle, so it cannot match, and the next hit is at least eight cycles away.
+  logic                 entry_write;
+  logic [2:0]           entry_slot;
+  logic                 entry_seq;
+  logic [1:0]           entry_doppler;
+  logic [1:0]           entry_present;
+  logic [23:0]          entry_mantissa;
+  logic [POWER_W-1:0]   entry_power;
+  logic [POWER_W:0]     entry_margin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_write <= 1'b0;
+    end else begin
+      entry_write <= hit && !paired;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_slot     <= table_pointer;
+    entry_seq      <= judge_seq;
+    entry_doppler  <= candidate_doppler[judge_seq];
+    entry_present  <= judged_present;
+    entry_mantissa <= lag_mantissa[{judge_seq, candidate_doppler[judge_seq]}];
+    entry_power    <= candidate_power[judge_seq];
+    entry_margin   <= candidate_margin[judge_seq];
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_write) begin
+      table_seq[entry_slot]      <= entry_seq;
+      table_doppler[entry_slot]  <= entry_doppler;
+      table_present[entry_slot]  <= entry_present;
+      table_mantissa[entry_slot] <= entry_mantissa;
+      table_power[entry_slot]    <= entry_power;
+      table_margin[entry_slot]   <= entry_margin;
     end
   end
 

@@ -234,12 +234,33 @@ module slss_report_interface
       drop_error[code] = error_event[code] && error_pending[code]
                          && !(pop_error && error_clear[code]);
     end
-    drop_count = 4'(drop_sync) + 4'(drop_sss) + 4'(drop_occasion) + 4'(drop_peer)
-                 + 4'(drop_detect);
-    for (int code = 1; code <= 7; code++) begin
-      drop_count = drop_count + 4'(drop_error[code]);
+  end
+
+  // Drop count for either outcome of the output handshake
+  // rpt_ready arrives late, so both counts are formed without it and it
+  // only selects between them.
+  logic [1:0][3:0] drop_total;
+
+  always_comb begin
+    for (int moving = 0; moving < 2; moving++) begin
+      drop_total[moving] = 4'(sync_report_valid && sync_held && !(moving != 0 && select_sync))
+                           + 4'(sss_done && sss_held && !(moving != 0 && select_sss))
+                           + 4'(occasion_report_valid && occasion_held
+                                && !(moving != 0 && select_occasion))
+                           + 4'(peer_report_valid && peer_count == 3'(QUEUE_DEPTH)
+                                && !(moving != 0 && select_peer))
+                           + 4'(push_detect && detect_count == 3'(QUEUE_DEPTH)
+                                && !(moving != 0 && select_detect));
+      for (int code = 1; code <= 7; code++) begin
+        drop_total[moving] = drop_total[moving]
+                             + 4'(error_event[code] && error_pending[code]
+                                  && !(moving != 0 && select_error && !lost_clear
+                                       && error_clear[code]));
+      end
     end
   end
+
+  assign drop_count = drop_total[output_free];
 
   // ---------------------------------------------------------------------------
   // Error merge and lost-report counters
@@ -248,7 +269,7 @@ module slss_report_interface
   logic [3:0]  drop_count_delayed;
   logic [16:0] lost_sum;
 
-  assign lost_sum     = 17'(pop_lost ? 16'h0 : lost_since_report) + 17'(drop_count_delayed);
+  assign lost_sum     = 17'(lost_since_report) + 17'(drop_count_delayed);
   assign lost_pending = lost_since_report != 16'h0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,7 +287,11 @@ module slss_report_interface
         end
       end
       drop_count_delayed <= drop_count;
-      lost_since_report  <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+      if (pop_lost) begin
+        lost_since_report <= 16'(drop_count_delayed);
+      end else begin
+        lost_since_report <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+      end
       report_lost        <= report_lost + 32'(drop_count_delayed);
     end
   end

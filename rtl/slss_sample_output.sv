@@ -47,6 +47,7 @@ module slss_sample_output
   localparam int PHASE_W     = 28;
   localparam int TRIG_W      = 8;
   localparam int PRODUCT_W   = SAMPLE_W + TRIG_W;
+  localparam int BOOTH_ROWS  = TRIG_W / 2;
   localparam int SUM_W       = PRODUCT_W + 1;
   localparam int TRIG_SHIFT  = 7;
   localparam int WORDS       = 2 * SSB_SAMPLES;
@@ -157,23 +158,34 @@ module slss_sample_output
     return (phase[7] ^ phase[6]) ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
   endfunction
 
-  // Radix-4 Booth product of a sample and a trigonometric value
-  function automatic logic signed [PRODUCT_W-1:0] booth_product(input logic signed [SAMPLE_W-1:0] sample,
-                                                                input logic signed [TRIG_W-1:0] trig);
-    logic [2:0]                   digit;
-    logic signed [SAMPLE_W+1:0]   partial;
-    logic signed [PRODUCT_W-1:0]  sum;
+  // Radix-4 Booth selects of a digit, {negate, double, single}
+  function automatic logic [2:0] booth_select(input logic [2:0] digit);
+    case (digit)
+      3'b001, 3'b010: return 3'b001;
+      3'b011:         return 3'b010;
+      3'b100:         return 3'b110;
+      3'b101, 3'b110: return 3'b101;
+      default:        return 3'b000;
+    endcase
+  endfunction
+
+  // Radix-4 Booth product of a sample and the selects of its digits
+  // A negative row is inverted and its one added at the row's weight, which
+  // keeps a carry chain out of each row.
+  function automatic logic [PRODUCT_W-1:0] booth_product(input logic signed [SAMPLE_W-1:0] sample,
+                                                         input logic [BOOTH_ROWS-1:0][2:0] selects);
+    logic [PRODUCT_W-1:0] partial;
+    logic [PRODUCT_W-1:0] sum;
     sum = '0;
-    for (int k = 0; k < TRIG_W / 2; k++) begin
-      digit = {trig[2 * k + 1], trig[2 * k], (k == 0) ? 1'b0 : trig[2 * k - 1]};
-      case (digit)
-        3'b001, 3'b010: partial = (SAMPLE_W + 2)'(sample);
-        3'b011:         partial = (SAMPLE_W + 2)'(sample) <<< 1;
-        3'b100:         partial = -((SAMPLE_W + 2)'(sample) <<< 1);
-        3'b101, 3'b110: partial = -(SAMPLE_W + 2)'(sample);
-        default:        partial = '0;
-      endcase
-      sum = sum + (PRODUCT_W'(partial) <<< (2 * k));
+    for (int k = 0; k < BOOTH_ROWS; k++) begin
+      partial = '0;
+      if (selects[k][1]) begin
+        partial = PRODUCT_W'(sample) << 1;
+      end else if (selects[k][0]) begin
+        partial = PRODUCT_W'(sample);
+      end
+      partial = partial ^ {PRODUCT_W{selects[k][2]}};
+      sum     = sum + (partial << (2 * k)) + (PRODUCT_W'(selects[k][2]) << (2 * k));
     end
     return sum;
   endfunction
@@ -414,7 +426,8 @@ module slss_sample_output
   logic                     rotate_last;
   logic                     rotate_zero;
   logic signed [SAMPLE_W-1:0] operand_sample;
-  logic signed [TRIG_W-1:0]   operand_trig;
+  logic signed [TRIG_W-1:0]   trig_selected;
+  logic [BOOTH_ROWS-1:0][2:0] operand_selects;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -435,14 +448,22 @@ module slss_sample_output
     end
   end
 
+  always_comb begin
+    case (rotate_term)
+      2'd0:    trig_selected = cosine_value;
+      2'd1:    trig_selected = sine_value;
+      2'd2:    trig_selected = cosine_value;
+      default: trig_selected = -sine_value;
+    endcase
+  end
+
+  // The trigonometric operand is registered as its Booth selects
   always_ff @(posedge clk) begin
     operand_sample <= (rotate_term == 2'd0 || rotate_term == 2'd3) ? output_read_data[31:16] : output_read_data[15:0];
-    case (rotate_term)
-      2'd0:    operand_trig <= cosine_value;
-      2'd1:    operand_trig <= sine_value;
-      2'd2:    operand_trig <= cosine_value;
-      default: operand_trig <= -sine_value;
-    endcase
+    for (int k = 0; k < BOOTH_ROWS; k++) begin
+      operand_selects[k] <= booth_select({trig_selected[2 * k + 1], trig_selected[2 * k],
+                                          (k == 0) ? 1'b0 : trig_selected[2 * k - 1]});
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -491,7 +512,7 @@ module slss_sample_output
   end
 
   always_ff @(posedge clk) begin
-    product <= booth_product(operand_sample, operand_trig);
+    product <= booth_product(operand_sample, operand_selects);
     if (stage_odd[1]) begin
       rotated_sum <= rotated_sum + product;
     end else begin
