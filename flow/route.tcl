@@ -32,14 +32,17 @@ foreach {layer adjustment} $route_adjustment {
 }
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 
-# A few overflowed gcells are left to the detailed router. More than
-# overflow_limit end the stage here, with a database to look at, before
-# repair and detailed routing. The report holds one entry of four lines for
-# each overflowed gcell edge.
-set overflow_limit 500
+# The router's extra iterations took 25 minutes for 50 rounds and still
+# left 248 overflowed gcell edges (run 09), at a usage of 35%. Fewer rounds
+# are run and scattered overflow is left to the detailed router. More than
+# overflow_limit edges end the stage here, with a database to look at,
+# before detailed routing. The report holds one entry for each edge.
+set overflow_limit 2000
+set route_congestion_iterations 15
 set congestion_report $out_dir/slss_grt_congestion.rpt
 pin_access
-global_route -verbose -allow_congestion -congestion_report_file $congestion_report
+global_route -verbose -allow_congestion -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $congestion_report
 set overflowed 0
 if {[file exists $congestion_report]} {
     set report [open $congestion_report]
@@ -55,22 +58,25 @@ if {$overflowed > $overflow_limit} {
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+# Each repeater that repair_design adds reroutes its net at once, and each
+# reroute checks every gcell edge of the die. On the full design that took
+# over 10 minutes without finishing the first of 128,942 nets, so repair at
+# this stage is off unless route_repair is set, and timing rests on the
+# repair after the clock tree.
+set route_repair   0
 set hold_margin    0.10
 set setup_margin   0.0
 estimate_parasitics -global_routing
 report_stage_summary $out_dir/slss_grt_summary_before.txt "global route, before repair"
 
-repair_design -max_utilization $max_utilization
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/slss_grt_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    -max_utilization $max_utilization
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/slss_grt_congestion_timing.rpt
+if {$route_repair} {
+    global_route -start_incremental
+    repair_design -max_utilization $max_utilization
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+        -max_utilization $max_utilization
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/slss_grt_congestion_repair.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Antennas on the guides
