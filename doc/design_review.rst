@@ -59,7 +59,7 @@ The findings are listed below.
        lost on antenna A then dropped A, because the off-phase flag that
        follows flushes up to two decimator outputs, so it is now three
        sample periods.
-     - bench run ``receive`` (RXCLK_B stopped for 1,300 samples, one
+     - bench run ``receive`` (RXCLK_B stopped for 1,876 samples, one
        ANT_DROPPED_B, A detects alone) and bench run ``detect`` (one input
        pair lost on A, no ANT_DROPPED; RXCLK_A stopped, one
        ANT_DROPPED_A within 10 samples).

@@ -50,6 +50,11 @@ module slss_tb;
   // of the 16,002 that 126 bins can give.
   localparam int  SSS_FLOOR        = 10000;
 
+  // A lone source on its own lag has early and late powers far below the
+  // prompt power, so its timing error stays well under the 8 sixteenths that
+  // the discriminator reaches when early or late comes near prompt.
+  localparam int  PEER_TIMING_LIMIT = 4;
+
   localparam int  MAX_SOURCES      = 40;
   localparam int  SSS_FILES        = 38;
 
@@ -395,6 +400,7 @@ module slss_tb;
   real    source_gain [MAX_SOURCES][2];
   real    source_phase [MAX_SOURCES][2];
   bit     source_sync_only [MAX_SOURCES];
+  int     source_sss [MAX_SOURCES];
 
   function automatic int add_source(input int id, input int spss_index, input int first_subframe,
                                     input int end_subframe, input real doppler_hz,
@@ -417,6 +423,7 @@ module slss_tb;
     source_phase[s][0]  = 0.0;
     source_phase[s][1]  = 0.9 + 0.37 * real'(s);
     source_sync_only[s] = sync_only;
+    source_sss[s]       = sss_slot[id];
     return s;
   endfunction
 
@@ -447,6 +454,9 @@ module slss_tb;
   // Both ports carry the same samples, and each subframe repeats the last,
   // noise included. Runs that compare one antenna with the other set it.
   bit repeat_stimulus = 1'b0;
+
+  // noise that repeats after this many input samples, 0 for free noise
+  longint noise_period = 0;
 
   function automatic int fixed_noise(input longint n, input int component);
     logic [31:0] hash;
@@ -486,8 +496,8 @@ module slss_tb;
         x_i = spss_i[source_sequence(s)][u];
         x_q = spss_q[source_sequence(s)][u];
       end else if (symbol == 3 || symbol == 4) begin
-        x_i = sss_i[sss_slot[source_id[s]]][u];
-        x_q = sss_q[sss_slot[source_id[s]]][u];
+        x_i = sss_i[source_sss[s]][u];
+        x_q = sss_q[source_sss[s]][u];
       end else if (symbol == 13 || source_sync_only[s]) begin
         continue;
       end else begin
@@ -504,6 +514,9 @@ module slss_tb;
     if (repeat_stimulus) begin
       value_i = int'(sum_i / 16.0) + fixed_noise(n, 0);
       value_q = int'(sum_q / 16.0) + fixed_noise(n, 1);
+    end else if (noise_period > 0) begin
+      value_i = int'(sum_i / 16.0) + fixed_noise(n % noise_period, 0);
+      value_q = int'(sum_q / 16.0) + fixed_noise(n % noise_period, 1);
     end else begin
       value_i = int'(sum_i / 16.0) + int'($urandom_range(6)) - 3;
       value_q = int'(sum_q / 16.0) + int'($urandom_range(6)) - 3;
@@ -1626,6 +1639,23 @@ module slss_tb;
     if (status[3:0] != expected) fail($sformatf("%s: STATUS %08h, expected bits 3:0 %b", label, status, expected));
   endtask
 
+  // One PEER report for the peer at the rollover, with the timing error of a
+  // lone source on its own lag
+  function automatic void check_peer_timing(input int index, input longint rollover);
+    int reports;
+    reports = 0;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] != RPT_PEER || int'(d[59:54]) != index || log_lag[r] < rollover) continue;
+      reports++;
+      if ($signed(d[43:32]) > PEER_TIMING_LIMIT || $signed(d[43:32]) < -PEER_TIMING_LIMIT) begin
+        fail($sformatf("peer %0d on its own lag: %s", index, report_text(d)));
+      end
+    end
+    if (reports != 1) fail($sformatf("%0d PEER reports for peer %0d after %s", reports, index, position_text(rollover)));
+  endfunction
+
   task automatic run_receive();
     logic [31:0] words [8];
     logic [63:0] d;
@@ -1639,10 +1669,11 @@ module slss_tb;
     watchdog_ms = 4.0;
     exact_hypothesis = 1'b0;
 
-    // The S-SSBs after index 1700 are seen by A alone in sf1 and by B alone
-    // in sf2, on identical samples. Every source is offset by the derotator
-    // step, which both antennas remove. The first two share a sequence and
-    // lie 105 samples apart, so each first S-PSS meets the other's second.
+    // The S-SSBs judged after index 1124 are seen by A alone in sf1, and
+    // those after index 1700 by B alone in sf2, on identical samples. Every
+    // source is offset by the derotator step, which both antennas remove. The
+    // first two share a sequence and lie 105 samples apart, so each first
+    // S-PSS meets the other's second.
     repeat_stimulus = 1'b1;
     s_pair[0] = add_source(336, 200, 1, 4, 4500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
     s_pair[1] = add_source(367, 305, 1, 4, -4500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
@@ -1650,22 +1681,24 @@ module slss_tb;
     s_single[0] = add_source(17, 1800, 1, 4, 1500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
     s_single[1] = add_source(400, 2350, 1, 4, -4500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
     s_single[2] = add_source(671, 2900, 1, 4, 4500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
-    reset_and_configure(CTL_BASE | CTL_DET_RPT, 1);
+    reset_and_configure(CTL_BASE | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_DEROT_FREQ_A, 32'(DEROT_STEP));
     write_register(REG_DEROT_FREQ_B, 32'(DEROT_STEP));
     derotation_hz = DEROT_HZ;
-    if (now_lag() >= lag_of(1, 0)) fail("derotator steps written after the first flag");
-    install_peer(3, 100, 2, 3000, 0);
+    install_peer(3, 100, 1, 1000 + CHAIN_DELAY, 0);
+    if (now_lag() >= lag_of(1, 0)) fail("derotator steps and peer written after the first flag");
     wait_until(1, 100);
     calibrate_timebase();
     snapshot_continuity(1'b0);
 
-    // RXCLK_B stops for 1300 samples: A goes on alone
-    wait_until(1, 1700);
+    // RXCLK_B stops for 1876 samples: A goes on alone. A's backlog after the
+    // drop is taken in lag slots that follow back to back, and the first
+    // S-PSS of peer 3 is judged in them.
+    wait_until(1, 1124);
     allow_error(ERR_ANT_DROPPED_B, 1'b1);
     rx_running[1] = 1'b0;
     stopped = now_lag();
-    wait_until(1, 1800);
+    wait_until(1, 1224);
     if (error_seen[ERR_ANT_DROPPED_B] != 1) begin
       fail($sformatf("%0d ANT_DROPPED_B errors within 100 samples of the RXCLK_B stop", error_seen[ERR_ANT_DROPPED_B]));
     end else if (error_lag[ERR_ANT_DROPPED_B] - stopped > 10) begin
@@ -1677,6 +1710,7 @@ module slss_tb;
     wait_until(2, 150);
     expect_status(4'b1111, "RXCLK_B back");
     snapshot_continuity(1'b1);
+    check_peer_timing(3, lag_of(2, 0));
     if (error_seen[ERR_ANT_DROPPED_B] != 1) fail($sformatf("%0d ANT_DROPPED_B errors for one stop", error_seen[ERR_ANT_DROPPED_B]));
     allow_error(ERR_ANT_DROPPED_B, 1'b0);
 
@@ -1691,7 +1725,7 @@ module slss_tb;
     for (int k = 0; k < 2; k++) begin
       check_detect(s_pair[0], k, 2'b11);
       check_detect(s_pair[1], k, 2'b11);
-      check_detect(s_early, k, 2'b11);
+      check_detect(s_early, k, k == 0 ? 2'b01 : 2'b11);
       foreach (s_single[j]) check_detect(s_single[j], k, k == 0 ? 2'b01 : 2'b10);
     end
     check_no_stray_detect(0);
@@ -1998,17 +2032,30 @@ module slss_tb;
   // only their sync symbols, 105 samples apart, in sf1 alone. SL ID 336 ranks
   // as a peer indirectly synchronized to GNSS, the others as any other peer.
   task automatic run_sync();
-    int seen [32];
-    int occasions;
-    int detections;
+    int          seen [32];
+    logic [43:0] measured [32];
+    int          occasions;
+    int          detections;
     watchdog_ms = 3.0;
+
+    // The Doppler shifts repeat every fourth peer, 420 samples on. With noise
+    // of that period, one S-SSS and one phase on antenna B for all, each peer
+    // from 5 to 29 meets the same signal as the peer four before it. The run
+    // resolves no ID, so the S-SSS need not match the installed one. Starting
+    // the train at +1.5 kHz gives the first S-PSS symbols of neighbouring
+    // peers, 105 lags apart, enough power together to pass the pair threshold,
+    // so a pairing of the two would show as an early DETECT.
+    noise_period = 4 * 105 * 8;
     for (int k = 0; k < 32; k++) begin
-      void'(add_source(336 + k, 200 + 105 * k, 1, 2, hypothesis_hz(k % 4), 0.45, 0.45, 1, 1'b1));
+      int s;
+      s = add_source(336 + k, 200 + 105 * k, 1, 2, hypothesis_hz((k + 2) % 4), 0.45, 0.45, 1, 1'b1);
+      source_phase[s][1] = 0.9;
+      source_sss[s] = sss_slot[336];
     end
     reset_and_configure(CTL_BASE | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_GNSS_TIMEOUT, 32'd1);
     write_register(REG_BS_TIMEOUT, 32'd1);
-    for (int k = 0; k < 32; k++) install_peer(2 * k, 336 + k, k % 4, 200 + 105 * k + CHAIN_DELAY, 0);
+    for (int k = 0; k < 32; k++) install_peer(2 * k, 336 + k, (k + 2) % 4, 200 + 105 * k + CHAIN_DELAY, 0);
     if (now_lag() >= lag_of(1, 0)) fail("peers installed after the first flag");
     wait_until(1, 100);
     calibrate_timebase();
@@ -2077,6 +2124,7 @@ module slss_tb;
           fail($sformatf("PEER report for no installed peer: %s", report_text(d)));
         end else begin
           seen[index / 2]++;
+          measured[index / 2] = d[43:0];
           if ($signed(d[43:32]) > 24 || $signed(d[43:32]) < -24) begin
             fail($sformatf("peer on its expected lag: %s", report_text(d)));
           end
@@ -2086,6 +2134,17 @@ module slss_tb;
     if (occasions != 1) fail($sformatf("%0d OCCASION reports for the occasion at sf1", occasions));
     foreach (seen[k]) begin
       if (seen[k] != 1) fail($sformatf("peer %0d (SL ID %0d): %0d PEER reports for the sf1 occasion", 2 * k, 336 + k, seen[k]));
+    end
+
+    // Peers that meet the same signal must report the same timing, frequency
+    // and power, whichever capture slot holds them.
+    for (int k = 9; k <= 29; k++) begin
+      if (seen[k] == 1 && seen[k - 4] == 1 && measured[k] != measured[k - 4]) begin
+        fail($sformatf("SL IDs %0d and %0d on the same signal: timing %0d and %0d, frequency %0d and %0d, power %0d and %0d",
+                       336 + k - 4, 336 + k, $signed(measured[k - 4][43:32]), $signed(measured[k][43:32]),
+                       $signed(measured[k - 4][31:16]), $signed(measured[k][31:16]),
+                       measured[k - 4][15:0], measured[k][15:0]));
+      end
     end
 
     // The first SYNC report comes at the first occasion, before any
