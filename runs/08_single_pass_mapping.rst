@@ -1,12 +1,12 @@
 ..
    ===========================================================================
    08_single_pass_mapping.rst
-   Run 08: single-pass mapping and the detector's operands
+   Runs 08 and 10: single-pass mapping and the shortened paths
    ===========================================================================
 
-##########################################################
-Run 08: Single-Pass Mapping and the Detector's Operands
-##########################################################
+############################################################
+Runs 08 and 10: Single-Pass Mapping and the Shortened Paths
+############################################################
 
 1 Cause
 =======
@@ -98,3 +98,65 @@ is the command port's cone, shown below from the stage's setup report.
                                       -12.756   data arrival time
    ---------------------------------------------------------------------------------
                                        -0.830   slack (VIOLATED)
+
+4 Run 10
+========
+
+Commit a1849b6 cut the command and report port cones to a few gates ahead
+of a register, moved the detector's table entry write a cycle after the
+hit, and registered the sample output's Booth digit selects. Run 10 is the
+placement stage of the CI script on a clean clone of that commit (1,030 s
+for synthesis to placement on 8 threads, all five CI steps passed).
+
+==============================  ===========  ===========
+Figure                          Run 08       Run 10
+==============================  ===========  ===========
+setup WNS, placed               -0.830 ns    -0.248 ns
+setup TNS, placed               -5.0 ns      -2.5 ns
+route estimate overflow         97           33
+synthesized cells               101,312      100,687
+utilization over the L          52.3%        52.2%
+==============================  ===========  ===========
+
+The placed design is within the -0.65 ns target. Its worst path enters at
+sync_bs_valid, whose port drives 0.2 pF unbuffered in the placed database,
+and ends on a reset scan flop with 0.72 ns of setup.
+
+.. code-block:: text
+
+   Startpoint: sync_bs_valid (input port clocked by CORE_CLK)
+   Endpoint: u_manager/u_reference/sync_report_valid$_DFF_PN0_
+             (rising edge-triggered flip-flop clocked by CORE_CLK)
+   Path Group: CORE_CLK
+   Path Type: max
+   
+   Fanout      Cap     Slew    Delay     Time   Description
+   ---------------------------------------------------------------------------------
+                      0.000    0.000    0.000   clock CORE_CLK (rise edge)
+                               0.000    0.000   clock network delay (ideal)
+                               7.000    7.000 ^ input external delay
+        3    0.200    0.866    0.716    7.716 ^ sync_bs_valid (in)
+        1    0.010    0.234    0.364    8.081 v u_manager/u_reference/_0691_/Y (sky130_fd_sc_hd__nand3_4)
+        1    0.016    0.529    0.482    8.563 ^ u_manager/u_reference/_0693_/Y (sky130_fd_sc_hd__nor4_4)
+        1    0.085    0.169    0.450    9.013 ^ u_manager/u_reference/place19406/X (sky130_fd_sc_hd__buf_12)
+        2    0.008    0.122    0.179    9.192 v u_manager/u_reference/_0694_/Y (sky130_fd_sc_hd__o21ai_2)
+        2    0.009    0.170    0.823   10.015 v u_manager/u_reference/_0698_/X (sky130_fd_sc_hd__mux2_1)
+        1    0.006    0.290    0.344   10.358 ^ u_manager/u_reference/_1213_/Y (sky130_fd_sc_hd__xnor2_1)
+        1    0.011    0.261    0.377   10.736 v u_manager/u_reference/_1214_/Y (sky130_fd_sc_hd__nand4b_2)
+        1    0.015    0.066    0.371   11.107 v u_manager/u_reference/place18302/X (sky130_fd_sc_hd__buf_4)
+        1    0.011    0.175    1.041   12.148 v u_manager/u_reference/_1216_/X (sky130_fd_sc_hd__or4_4)
+                      0.175    0.000   12.148 v u_manager/u_reference/sync_report_valid$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                       12.148   data arrival time
+   
+                      0.000   13.021   13.021   clock CORE_CLK (rise edge)
+                               0.000   13.021   clock network delay (ideal)
+                              -0.400   12.621   clock uncertainty
+                               0.000   12.621   clock reconvergence pessimism
+                                       12.621 ^ u_manager/u_reference/sync_report_valid$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                              -0.720   11.900   library setup time
+                                       11.900   data required time
+   ---------------------------------------------------------------------------------
+                                       11.900   data required time
+                                      -12.148   data arrival time
+   ---------------------------------------------------------------------------------
+                                       -0.248   slack (VIOLATED)
