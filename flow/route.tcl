@@ -78,14 +78,11 @@ if {$route_repair} {
     global_route -end_incremental -congestion_report_file $out_dir/slss_grt_congestion_repair.rpt
 }
 
-# ----------------------------------------------------------------------------
-# Antennas on the guides
-# ----------------------------------------------------------------------------
-# The SRAM views that the flow reads carry a gate area on every input pin, so
-# long nets into the macros are protected as well.
+# Antennas are repaired after detailed routing only. On the guides, each
+# round rerouted its 3,604 nets through the router's overflow rounds over
+# the whole die, and the first round had not finished after 12 minutes
+# (run 09).
 set diode_cell sky130_fd_sc_hd__diode_2
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Checkpoint and reports
@@ -93,7 +90,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 write_guides $out_dir/slss_route.guide
 write_db $out_dir/slss_global_route.odb
-report_stage_summary $out_dir/slss_grt_summary.txt "global route, after repair"
+report_stage_summary $out_dir/slss_grt_summary.txt "global route"
 report_capture_window $out_dir/slss_grt_capture.rpt
 foreach corner {slow fast} {
     report_clock_latency -scenes $corner > $out_dir/slss_grt_latency_$corner.rpt
