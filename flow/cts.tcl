@@ -140,13 +140,15 @@ proc split_items {items count limit {pair 2} {anchor {}}} {
 
 # Moves the pins of items from net to a new buffer of cell, placed at their
 # middle unless a location is given, and returns the buffer's input item.
+# The output net takes a suffix, because a net and an instance of one name
+# make the written Verilog unreadable.
 proc buffer_items {cell net items name {location {}}} {
     set block [ord::get_db_block]
     if {$location eq ""} {
         set location [middle $items]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     foreach item $items {
         set iterm [lindex $item 0]
@@ -375,7 +377,7 @@ proc clone_gate {gate name} {
             [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
     }
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     [$clone findITerm GCLK] connect $output
     return $clone

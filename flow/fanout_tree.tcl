@@ -37,7 +37,9 @@ proc high_fanout_nets {} {
 
 # The buffers are made in the database directly. insert_buffer estimates the
 # parasitics of the whole remaining net again after each buffer once the
-# placer has estimated them, which took over 20 minutes on scan_en.
+# placer has estimated them, which took over 20 minutes on scan_en. A
+# buffer and its output net never share a name, which the written Verilog
+# can't hold.
 proc build_fanout_trees {net_names} {
     global fanout_group fanout_buffer
     set block  [ord::get_db_block]
@@ -65,7 +67,7 @@ proc build_fanout_trees {net_names} {
                 set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
                 set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
                 set buffer [odb::dbInst_create $block $master $name]
-                set branch [odb::dbNet_create $block $name]
+                set branch [odb::dbNet_create $block ${name}_net]
                 foreach sink $group {
                     set iterm [lindex $sink 0]
                     $iterm disconnect
