@@ -293,17 +293,19 @@ synthesis. Their results are listed below.
 Check            Result                                        Status
 ===============  ============================================  ============
 ``bench``        all nine runs pass, ``lag_cycles`` 17.00      pass
-``coverage``     97.4% of lines, 95.4% of branches (bar 90%)   pass
-``mutants``      27 of 30 caught over all modules (bar 85%),   pass
-                 19 of 20 in control logic (bar 70%)
-``size``         109,205 cells against 76,050 (runs/README)    fail
+``coverage``     97.9% of lines, 95.8% of branches (bar 90%)   pass
+``mutants``      28 of 30 caught over all modules (bar 85%),   pass
+                 20 of 20 in control logic (bar 70%)
+``size``         100,687 cells against 76,050 (run 10)         fail
+``crossings``    not yet run on a netlist it could read        open
 other checks     not yet run                                   open
 ===============  ============================================  ============
 
-A passed bench run closes a row only as far as its checks reach. The
-coverage figures were measured before the ninth run (``testmode``) was
-added. The three mutants that survive are one bit of the sample output's
-phase step (its error stays under 5 degrees over an S-SSB), one addend bit
-of the capture table's power (the PEER power scaling has no exact value to
-compare against) and the reset of one FIFO synchronizer (probably
-equivalent, the proof timed out).
+A passed bench run closes a row only as far as its checks reach. Coverage
+is that of the CI run of commit 4425278 (run 08), and the mutant figures are
+those of the bench of commit f49fbda. The two mutants that survive are one
+bit of the sample output's phase step (under 7.3 Hz, inside the rounding of
+the detector's 6-bit frequency product, which the bench has no bit-exact
+model of) and the reset of FIFO A's running-flag synchronizer, which makes
+no difference at the ports because every register that reads the flag is
+held in reset with it (tb/test_plan.rst).

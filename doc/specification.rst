@@ -693,8 +693,9 @@ between core and die edges. Rows, pins, taps, the grid and the placer follow
 the polygon, so the notch gets no rows. The notch is also obstructed on every
 layer, so that the router and the abstract see it.
 
-**Not yet shown:** routing, the LEF abstract and the GDS with the polygonal
-die. The flow has reached placement only.
+**Not yet shown:** detailed routing, the LEF abstract and the GDS with the
+polygonal die. Global routing runs on it (run 09), and detailed routing was
+started on it but had not finished when this was written.
 
 10.2 Placement
 --------------
@@ -894,7 +895,9 @@ components, and the manager's copy buffer, queues and two ranking trackers.
 
 The sign-off limit on cells is 50,700, and the synthesized netlist may hold
 1.5 times that (76,050 cells). The count of runs/01 is 43% above that
-ceiling, so the size check fails (Design Review, R20). Area can only come
+ceiling, so the size check fails (Design Review, R20). With the single-pass
+mapping of commit e4004e1 the count fell to 101,312 cells (run 08), still
+33% over the ceiling. Area can only come
 back by reworking units, and the half-band stages and the derotators' sine
 tables are the largest candidates.
 
@@ -918,3 +921,19 @@ corrected samples, PSBCH subcarriers 0 and 1 fold onto subcarriers 128 and
 (subcarriers 2 to 128) do not fold onto each other. The sample rate and the
 ring depth are the requirement's, so the aliasing stays. The owner of the
 PSBCH demodulator must allow for it.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit a1849b6. The changes before it were those that
+the placed and routed timing called for (runs 06 to 08): the detector's
+judging, pairing and table write from registered operands, the command and
+report port cones, and the sample output's product. After the freeze an RTL
+change needs a reason from a report, a review finding or a failing test,
+and the reason is recorded with the change in its commit and in
+doc/design_review.rst.
+
+The frozen RTL has been placed (run 10, in CI) but not yet routed or signed
+off. The full pass of run 09 was built from commit 7cd3e3a, before the
+freeze.
+

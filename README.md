@@ -8,35 +8,39 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Placed layout, run 05](runs/slss_place.png)
+![Placed layout, run 10](runs/slss_place.png)
 
-The block is **not signed off**: the flow has reached global routing on the
-full design, and no whole sign-off run has been made. The table below gives
-the specification's targets against what has been measured, with the run
-that measured each (runs/README.rst lists the runs).
+The block is **not signed off**: no whole sign-off run has been made. The
+RTL is frozen at commit a1849b6 (doc/specification.rst, section 15). Its
+placement (run 10) is within the placed timing target. A full pass of the
+earlier commit 7cd3e3a (run 09) was taken through the clock trees and global
+routing into detailed routing, and did not reach GDS in this session. The
+table below gives the specification's targets against what has been
+measured, with the run that measured each (runs/README.rst lists the runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (lag_cycles) | at most 20 | 17.00 | bench run `test=workload` |
-| Bench runs | all pass | 9 of 9 | CI function step (commit 8177fcf) |
-| Coverage, lines and branches | 90% each | 97.4%, 95.4% | run 02 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench rework of commit 8177fcf |
-| Synthesized cells | at most 76,050 (1.5 x 50,700) | 109,205 | run 03b |
+| Throughput (lag_cycles) | at most 20 | 17.00 | bench run `test=workload`, run 10 |
+| Bench runs | all pass | 9 of 9 (15 of 15 items) | CI function step, run 10 |
+| Coverage, lines and branches | 90% each | 97.9%, 95.8% | CI function step, run 08 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | bench of commit f49fbda (see tb/test_plan.rst) |
+| Synthesized cells | at most 76,050 (1.5 x 50,700) | 100,687 | run 10 |
 | LANES | 16 to 24, nearest 38,000 cells | 16 | run 01 |
-| Placed setup WNS, slow corner | no worse than -0.65 ns | -2.275 ns | run 05 |
-| Utilization over the L | 46% at the start | 46.0% set, 52.9% placed | run 05 |
-| Receive capture, worst slack at both corners | 0 | setup 0.61 ns, hold 0.71 ns | run 04 (flow's own timing) |
-| Per-lane skew spread | at most 0.4 ns | 0.006 ns | run 04 |
-| RXCLK insertion, port to capture flops | at most 3 ns | 1.81 ns | run 04 |
-| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | 2.60 to 6.33 ns | run 04 |
-| Setup WNS after the clock tree, slow corner | 0 | -2.585 ns | run 04 |
-| Global-route overflow | 0 | 139,945 | run 04 |
+| Placed setup WNS, slow corner | no worse than -0.65 ns | -0.248 ns | run 10 |
+| Utilization over the L | 46% at the start | 46.0% set, 52.2% placed | run 10 |
+| Receive capture, worst slack at both corners | 0 | setup 0.61 ns, hold 0.71 ns | run 09 (flow's own timing, after the clock tree) |
+| Per-lane skew spread | at most 0.4 ns | 0.004 ns | run 09 |
+| RXCLK insertion, port to capture flops | at most 3 ns | 0.75 ns | run 09 |
+| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | 2.73 to 3.30 ns, skew 0.57 ns (placement parasitics) | clock-tree script of commit c5b7bbc on the placement of run 06 |
+| Setup WNS after the clock tree, slow corner | 0 | -1.763 ns | run 09 (RTL before the freeze) |
+| Global-route overflow | 0 | 276 (182 gcell edges) | run 09 |
 | Static IR drop | 3% per rail | not yet measured | |
 
-The size overrun stands in `signoff/pending`. Figures of run 04 come from
-the flow's own timing sessions, not from `signoff`. Closing setup, the
-CORE_CLK tree and congestion, then routing and a whole sign-off run, are the
-next work.
+The size overrun stands in `signoff/pending`. Figures of runs 06 to 10 come
+from the flow's own timing sessions, not from `signoff`. The CORE_CLK tree
+of commit c5b7bbc has not yet been run with routing. The next work is the
+full pass of the frozen RTL to GDS and the whole sign-off run
+(`make signoff`).
 
 ## Building and testing
 
@@ -51,13 +55,15 @@ The test command, which CI runs, is
     bash .ci/run
 
 It regenerates the model's tables and checks them against the committed
-ones, runs `signoff run signoff/slss.toml --only lock,design,bench,mutants`,
-takes the flow through placement (`make place`), runs
-`signoff run signoff/slss.toml --early` on the placed database and holds the
-floorplan and scan chains to their targets with `scripts/check_floorplan.py`.
-It takes about 50 minutes on 15 cores, well over the 20 minutes aimed at,
-because the full-size netlist needs 20 minutes to place and the mutant check
-repeats the nine bench runs about 50 times.
+ones, runs `signoff run signoff/slss.toml --only
+lock,design,bench,coverage,mutants,goals`, takes the flow through placement
+(`make place`), runs `signoff run signoff/slss.toml --early` on the placed
+database and holds the floorplan and scan chains to their targets with
+`scripts/check_floorplan.py`. It took 32 minutes on 15 cores (run 10), over
+the 20 minutes aimed at, because the full-size netlist needs 17 minutes from
+synthesis to placement and the mutant check repeats the nine bench runs
+about 50 times. The bench's nine runs take 48 to 53 s of tool time under
+load, over the 40 s aimed at.
 
 The project's own checks beyond CI (scan shift through every chain, a
 four-state reset simulation, the per-lane receive report, clock insertion
@@ -66,9 +72,12 @@ with the broken input that each was seen to fail on. Where `signoff` cannot
 serve an item, a pending row starting with `tool:` would say so; there is
 none at present.
 
-Other targets: `make synth`, `make floorplan`, `make place` (checkpoints under
-`build/slss/<stage>/`), `make tables` (reference model), `make signoff` (the
-whole sign-off).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make finish` and `make views` (checkpoints under
+`build/slss/<stage>/`, each stage rerun when the content of its inputs
+changes), `make tables` (reference model), and `make signoff`, which builds
+to GDS and the hand-off views, runs `signoff run signoff/slss.toml` in both
+modes at every corner and then the own checks (`make checks`).
 
 ## Layout of the repository
 
