@@ -293,7 +293,7 @@ synthesis. Their results are listed below.
 Check            Result                                        Status
 ===============  ============================================  ============
 ``bench``        all nine runs pass, ``lag_cycles`` 17.00      pass
-``coverage``     97.9% of lines, 95.8% of branches (bar 90%)   pass
+``coverage``     97.6% of lines, 95.5% of branches (bar 90%)   pass
 ``mutants``      28 of 30 caught over all modules (bar 85%),   pass
                  20 of 20 in control logic (bar 70%)
 ``size``         100,687 cells against 76,050 (run 10)         fail
@@ -301,9 +301,8 @@ Check            Result                                        Status
 other checks     not yet run                                   open
 ===============  ============================================  ============
 
-A passed bench run closes a row only as far as its checks reach. Coverage
-is that of the CI run of commit 4425278 (run 08), and the mutant figures are
-those of the bench of commit f49fbda. The two mutants that survive are one
+A passed bench run closes a row only as far as its checks reach. The
+figures are those of the CI run of commit ce4c478 (run 11). The two mutants that survive are one
 bit of the sample output's phase step (under 7.3 Hz, inside the rounding of
 the detector's 6-bit frequency product, which the bench has no bit-exact
 model of) and the reset of FIFO A's running-flag synchronizer, which makes

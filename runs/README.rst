@@ -29,7 +29,9 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 06     174dcc2   clock tree      -2.336     -55.5        +0.088  aborted         ..     105,742 cells
 07     7cd3e3a   placement       -1.672     -430.7       ..      92              ..     4.83 m placed wire
 08     4425278   placement       -0.830     -5.0         ..      97              ..     101,312 cells, 52.3% of the L
+09     7cd3e3a   detailed route  -2.028     -244.5       -0.054  276             ..     4.83 m placed wire
 10     a1849b6   placement       -0.248     -2.5         ..      33              ..     100,687 cells, 52.2% of the L
+11     ce4c478   placement       -0.248     -2.5         ..      33              ..     100,687 cells, 52.2% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -43,7 +45,13 @@ run from cmd_data[31] to the command decoder's request registers
 (-0.830 ns), so only the command port's cone misses the -0.65 ns target.
 Run 10 is the CI placement of commit a1849b6, the frozen RTL, with the
 command and report port cones shortened, and is within the -0.65 ns target.
-The placed picture ``slss_place.png`` is that of run 10.
+Run 11 is the whole CI script on a clean clone of commit ce4c478 (new bench
+checks, renamed tree nets), which passed all five steps in 41 minutes on a
+loaded machine and placed exactly as run 10. Run 09 is the first pass past
+global routing, made from commit 7cd3e3a with later route scripts. Its
+figures are those of global routing without repair, and it reached detailed
+routing (09_first_full_pass.rst). The placed picture ``slss_place.png`` is
+that of run 10.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage

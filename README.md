@@ -20,10 +20,10 @@ measured, with the run that measured each (runs/README.rst lists the runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (lag_cycles) | at most 20 | 17.00 | bench run `test=workload`, run 10 |
-| Bench runs | all pass | 9 of 9 (15 of 15 items) | CI function step, run 10 |
-| Coverage, lines and branches | 90% each | 97.9%, 95.8% | CI function step, run 08 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | bench of commit f49fbda (see tb/test_plan.rst) |
+| Throughput (lag_cycles) | at most 20 | 17.00 | bench run `test=workload`, run 11 |
+| Bench runs | all pass | 9 of 9 (15 of 15 items) | CI function step, run 11 |
+| Coverage, lines and branches | 90% each | 97.6%, 95.5% | CI function step, run 11 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI function step, run 11 |
 | Synthesized cells | at most 76,050 (1.5 x 50,700) | 100,687 | run 10 |
 | LANES | 16 to 24, nearest 38,000 cells | 16 | run 01 |
 | Placed setup WNS, slow corner | no worse than -0.65 ns | -0.248 ns | run 10 |
@@ -59,11 +59,11 @@ ones, runs `signoff run signoff/slss.toml --only
 lock,design,bench,coverage,mutants,goals`, takes the flow through placement
 (`make place`), runs `signoff run signoff/slss.toml --early` on the placed
 database and holds the floorplan and scan chains to their targets with
-`scripts/check_floorplan.py`. It took 32 minutes on 15 cores (run 10), over
-the 20 minutes aimed at, because the full-size netlist needs 17 minutes from
+`scripts/check_floorplan.py`. It took 32 minutes on 15 cores (run 10) and 41
+minutes beside other runs (run 11), over the 20 minutes aimed at, because the full-size netlist needs 17 minutes from
 synthesis to placement and the mutant check repeats the nine bench runs
-about 50 times. The bench's nine runs take 48 to 53 s of tool time under
-load, over the 40 s aimed at.
+about 50 times. The bench's nine runs took 58 s of tool time in run 11, on a
+loaded machine, over the 40 s aimed at.
 
 The project's own checks beyond CI (scan shift through every chain, a
 four-state reset simulation, the per-lane receive report, clock insertion
