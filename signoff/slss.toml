@@ -50,23 +50,37 @@ reason = "GNSS 1PPS is asynchronous to every clock; a two-flop synchronizer in t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_a.wr_gray", "u_fifo_b.wr_gray"]
-reason = "Gray-coded FIFO write pointer into CORE_CLK"
+from = ["u_fifo_a.wr_gray", "u_fifo_b.wr_gray", "u_fifo_a.wr_binary[3]", "u_fifo_b.wr_binary[3]"]
+reason = "Gray-coded FIFO write pointer into CORE_CLK; synthesis merges the Gray pointer's top bit with the binary count's top bit, which is equal, so that bit carries the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_a.rd_gray", "u_fifo_b.rd_gray"]
-reason = "Gray-coded FIFO read pointer into the receive domain"
+from = ["u_fifo_a.rd_gray", "u_fifo_b.rd_gray", "u_fifo_a.rd_binary[3]", "u_fifo_b.rd_binary[3]"]
+reason = "Gray-coded FIFO read pointer into the receive domain; its top bit carries the binary count's name, as for the write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_a.wr_rst_n", "u_fifo_b.wr_rst_n", "u_fifo_a.overflow", "u_fifo_b.overflow"]
-reason = "receive-side reset level and sticky overflow flag, both levels that CORE_CLK samples"
+from = ["u_fifo_a.u_wr_reset.stages[1]", "u_fifo_b.u_wr_reset.stages[1]", "u_fifo_a.overflow", "u_fifo_b.overflow"]
+reason = "receive-side reset level, the output of the write side's reset synchronizer, and the sticky overflow flag; both are levels that CORE_CLK samples through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo_a.storage*", "u_fifo_b.storage*"]
 reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stages", "u_fifo_a.u_wr_reset.stages", "u_fifo_b.u_wr_reset.stages"]
+reason = "asynchronous core reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rxa_rst_n", "rxb_rst_n"]
+to = ["u_fifo_a.u_wr_reset.stages", "u_fifo_b.u_wr_reset.stages"]
+reason = "asynchronous receive-port resets, each released through the two-flop synchronizer of its write side"
 
 # ----------------------------------------------------------------------------
 # Power workload
