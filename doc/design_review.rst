@@ -297,12 +297,19 @@ Check            Result                                        Status
 ``mutants``      28 of 30 caught over all modules (bar 85%),   pass
                  20 of 20 in control logic (bar 70%)
 ``size``         100,687 cells against 76,050 (run 10)         fail
-``crossings``    not yet run on a netlist it could read        open
+``crossings``    11 of 11 items on the placed netlist of       pass, placed
+                 run 11
+``structure``    6 of 6 items on the same netlist              pass, placed
+``equiv``        6 of 6 items, placed against synthesized      pass, placed
 other checks     not yet run                                   open
 ===============  ============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. The
-figures are those of the CI run of commit ce4c478 (run 11). The two mutants that survive are one
+figures are those of the CI run of commit ce4c478 (run 11). Crossings,
+structure and equivalence ran on that run's placed database through a
+scratch copy of the sign-off configuration that names it in place of the
+final database, so they are not yet the sign-off's verdict on the final
+netlist. The two mutants that survive are one
 bit of the sample output's phase step (under 7.3 Hz, inside the rounding of
 the detector's 6-bit frequency product, which the bench has no bit-exact
 model of) and the reset of FIFO A's running-flag synchronizer, which makes
