@@ -47,7 +47,10 @@ Run 10 is the CI placement of commit a1849b6, the frozen RTL, with the
 command and report port cones shortened, and is within the -0.65 ns target.
 Run 11 is the whole CI script on a clean clone of commit ce4c478 (new bench
 checks, renamed tree nets), which passed all five steps in 41 minutes on a
-loaded machine and placed exactly as run 10. Run 09 is the first pass past
+loaded machine and placed exactly as run 10. On its placed database the own
+checks gave ``SCAN PASS`` (8 chains of 2,953 to 2,954 flops, 5,972 shift
+cycles), ``XPROP PASS`` (13 control outputs known over 1,253 core cycles,
+on its synthesized netlist) and 52.16% utilization of the L. Run 09 is the first pass past
 global routing, made from commit 7cd3e3a with later route scripts. Its
 figures are those of global routing without repair, and it reached detailed
 routing (09_first_full_pass.rst). The placed picture ``slss_place.png`` is
