@@ -694,8 +694,8 @@ the polygon, so the notch gets no rows. The notch is also obstructed on every
 layer, so that the router and the abstract see it.
 
 **Not yet shown:** detailed routing, the LEF abstract and the GDS with the
-polygonal die. Global routing runs on it (run 09), and detailed routing was
-started on it but had not finished when this was written.
+polygonal die. Global routing runs on it (run 09). Detailed routing ran
+three iterations on it and was stopped with 23,308 violations.
 
 10.2 Placement
 --------------

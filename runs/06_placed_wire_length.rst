@@ -4,9 +4,9 @@
    Runs 06 and 07: wire length of the fanout trees and scan chains
    ===========================================================================
 
-##############################################################
+###############################################################
 Runs 06 and 07: Wire Length of the Fanout Trees and Scan Chains
-##############################################################
+###############################################################
 
 1 Run 06
 ========

@@ -1,12 +1,12 @@
 ..
    ===========================================================================
    09_first_full_pass.rst
-   Run 09: first pass past global routing
+   Run 09: first pass into detailed routing
    ===========================================================================
 
-#######################################
-Run 09: First Pass Past Global Routing
-#######################################
+#########################################
+Run 09: First Pass into Detailed Routing
+#########################################
 
 1 What was run
 ==============
@@ -92,3 +92,36 @@ The fanout-tree buffers of commit 7cd3e3a and their output nets share one
 name. Commit ce4c478 gives the nets a suffix, in the fanout trees and in
 the new CORE_CLK tree. The database of run 09 still has the shared names,
 so its netlist can't be read by sign-off.
+
+5 Detailed route
+================
+
+Detailed routing started from the global-route checkpoint, ran its own pin
+access (about 10 minutes) and three iterations, and was stopped there,
+because the count of violations had stopped falling.
+
+=========  ===========  ==========
+Iteration  Violations   Time (min)
+=========  ===========  ==========
+0          63,682       19.5
+1          25,251       17.9
+2          23,308       17.9
+=========  ===========  ==========
+
+The router used about 10 GB on 8 threads. A count of 23,000 after three iterations points
+to a structural cause rather than to leftover congestion. The likely cause
+is the same region that overflowed in global routing: the ring SRAM
+cluster, its 60 um channels, and the 70 um band between the cluster and
+the notch. The markers were not written, because the stage writes its
+violation report only at the end. No route, antenna, fill or GDS came out
+of this run.
+
+6 Next
+======
+
+* Widen the ring cluster's channels, or keep logic out of them with soft
+  blockages, until global routing ends with no overflow.
+* Then route the frozen RTL with the CORE_CLK tree of commit c5b7bbc, and
+  write the router's markers at an early iteration (-drc_report_iter_step)
+  to find where they lie.
+

@@ -17,22 +17,22 @@ flow's own timing sessions. Placement runs use placement parasitics and ideal
 clocks, and runs 04 and 06 the built clock trees. Hold is the worst of both
 corners. Two dots mean that the stage did not produce the figure.
 
-=====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
-Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow        DRC    Area
-=====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
-01     159c1b4   synthesis       ..         ..           ..      ..              ..     108,554 cells, 1.109 mm2
-02     03eb69a   function        ..         ..           ..      ..              ..     ..
-03a    03eb69a   placement       -3.84      -3,013       ..      about 106,000   ..     52.5% of the L
-03b    2ffca04   placement       -3.00      -28,884      ..      not read        ..     52.7% of the L
-04     8177fcf   global route    -2.585     -1,345       +0.087  139,945         ..     ..
-05     8177fcf   placement       -2.275     -706         ..      73,237          ..     52.9% of the L
-06     174dcc2   clock tree      -2.336     -55.5        +0.088  aborted         ..     105,742 cells
-07     7cd3e3a   placement       -1.672     -430.7       ..      92              ..     4.83 m placed wire
-08     4425278   placement       -0.830     -5.0         ..      97              ..     101,312 cells, 52.3% of the L
-09     7cd3e3a   detailed route  -2.028     -244.5       -0.054  276             ..     4.83 m placed wire
-10     a1849b6   placement       -0.248     -2.5         ..      33              ..     100,687 cells, 52.2% of the L
-11     ce4c478   placement       -0.248     -2.5         ..      33              ..     100,687 cells, 52.2% of the L
-=====  ========  ==============  =========  ===========  ======  ==============  =====  =============================
+=====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
+Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow        DRC     Area
+=====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
+01     159c1b4   synthesis       ..         ..           ..      ..              ..      108,554 cells, 1.109 mm2
+02     03eb69a   function        ..         ..           ..      ..              ..      ..
+03a    03eb69a   placement       -3.84      -3,013       ..      about 106,000   ..      52.5% of the L
+03b    2ffca04   placement       -3.00      -28,884      ..      not read        ..      52.7% of the L
+04     8177fcf   global route    -2.585     -1,345       +0.087  139,945         ..      ..
+05     8177fcf   placement       -2.275     -706         ..      73,237          ..      52.9% of the L
+06     174dcc2   clock tree      -2.336     -55.5        +0.088  aborted         ..      105,742 cells
+07     7cd3e3a   placement       -1.672     -430.7       ..      92              ..      4.83 m placed wire
+08     4425278   placement       -0.830     -5.0         ..      97              ..      101,312 cells, 52.3% of the L
+09     7cd3e3a   detailed route  -2.028     -244.5       -0.054  276             23,308  4.83 m placed wire
+10     a1849b6   placement       -0.248     -2.5         ..      33              ..      100,687 cells, 52.2% of the L
+11     ce4c478   placement       -0.248     -2.5         ..      33              ..      100,687 cells, 52.2% of the L
+=====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
 placement and clock-tree stage of commit 174dcc2, whose route estimate
@@ -52,8 +52,9 @@ checks gave ``SCAN PASS`` (8 chains of 2,953 to 2,954 flops, 5,972 shift
 cycles), ``XPROP PASS`` (13 control outputs known over 1,253 core cycles,
 on its synthesized netlist) and 52.16% utilization of the L. Run 09 is the first pass past
 global routing, made from commit 7cd3e3a with later route scripts. Its
-figures are those of global routing without repair, and it reached detailed
-routing (09_first_full_pass.rst). The placed picture ``slss_place.png`` is
+timing figures are those of global routing without repair. Detailed
+routing was stopped after three iterations with 23,308 router violations
+(09_first_full_pass.rst). The placed picture ``slss_place.png`` is
 that of run 10.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak

@@ -14,7 +14,8 @@ The block is **not signed off**: no whole sign-off run has been made. The
 RTL is frozen at commit a1849b6 (doc/specification.rst, section 15). Its
 placement (run 10) is within the placed timing target. A full pass of the
 earlier commit 7cd3e3a (run 09) was taken through the clock trees and global
-routing into detailed routing, and did not reach GDS in this session. The
+routing into detailed routing, which was stopped with 23,308 violations
+after three iterations, so no GDS exists yet. The
 table below gives the specification's targets against what has been
 measured, with the run that measured each (runs/README.rst lists the runs).
 
@@ -34,6 +35,7 @@ measured, with the run that measured each (runs/README.rst lists the runs).
 | CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | 2.73 to 3.30 ns, skew 0.57 ns (placement parasitics) | clock-tree script of commit c5b7bbc on the placement of run 06 |
 | Setup WNS after the clock tree, slow corner | 0 | -1.763 ns | run 09 (RTL before the freeze) |
 | Global-route overflow | 0 | 276 (182 gcell edges) | run 09 |
+| Detailed-route violations | 0 | 23,308 after 3 iterations, stopped | run 09 |
 | Static IR drop | 3% per rail | not yet measured | |
 
 The size overrun stands in `signoff/pending`. Figures of runs 06 to 10 come
