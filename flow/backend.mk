@@ -15,15 +15,18 @@ ANALYSIS     := flow/config.tcl flow/analysis.tcl flow/timing_reports.tcl
 
 CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_shift.tcl \
                  constraints/slss_func.sdc constraints/slss_shift.sdc $(SRAM_VIEWS)
-ROUTE_INPUTS  := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/route.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
+GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
+ROUTE_INPUTS  := $(SLSS)/grt/slss_global_route.odb flow/config.tcl flow/analysis.tcl flow/detail_route.tcl \
+                 constraints/slss_func.sdc $(SRAM_VIEWS)
 FINISH_INPUTS := $(SLSS)/route/slss_route.odb flow/config.tcl flow/finish.tcl
 VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb flow/config.tcl flow/views.tcl \
                  constraints/slss_func.sdc constraints/slss_shift.sdc
 
-.PHONY: cts route finish views
+.PHONY: cts global_route route finish views
 
-cts:    $(SLSS)/cts/slss_cts.odb
-route:  $(SLSS)/route/slss_route.odb
+cts:          $(SLSS)/cts/slss_cts.odb
+global_route: $(SLSS)/grt/slss_global_route.odb
+route:        $(SLSS)/route/slss_route.odb
 finish: $(SLSS)/final/slss_final.odb
 views:  $(HANDOFF)/views.done
 
@@ -31,6 +34,9 @@ views:  $(HANDOFF)/views.done
 # Content stamps
 # ----------------------------------------------------------------------------
 $(SLSS)/cts/inputs.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/grt/inputs.sha: $(GRT_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
 
 $(SLSS)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
@@ -45,16 +51,20 @@ $(HANDOFF)/inputs.sha: $(VIEWS_INPUTS) FORCE
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# ROUTE_GLOBAL_ONLY=1 stops the route stage after global routing and its
-# repair, so that timing and congestion are judged before detailed routing.
+# Global and detailed routing are stages of their own, so that timing and
+# congestion are judged on the guides (make global_route) before the
+# detailed router starts.
 # Shift mode gets its hold repair in a session of its own, because the port
 # delays of one mode can't be replaced by the other's in one session.
 $(SLSS)/cts/slss_cts.odb: $(SLSS)/cts/inputs.sha
 	$(call run_stage,cts,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts.tcl)
 	$(call run_stage,cts_shift,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_shift.tcl)
 
+$(SLSS)/grt/slss_global_route.odb: $(SLSS)/grt/inputs.sha
+	$(call run_stage,global_route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/global_route.tcl)
+
 $(SLSS)/route/slss_route.odb: $(SLSS)/route/inputs.sha
-	$(call run_stage,route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/route.tcl)
+	$(call run_stage,route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
 $(SLSS)/final/slss_final.odb: $(SLSS)/final/inputs.sha
 	$(call run_stage,finish,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/finish.tcl)

@@ -80,10 +80,20 @@ set notch_width       0.40
 set notch_height      0.45
 set core_margin       10.0
 
+# Run 09 overflowed global routing (182 gcell edges) in the 70 um band
+# between the upper ring pair and the notch, where port 0 of the ring and
+# the sample output meet, and at both mouths of the 66 um channel between
+# the ring pairs, through which the four port 1 read buses run west. Every
+# SRAM channel is 100 um wide now. The east arm's height left over by the
+# ring pairs and their channel is shared about equally between the bands
+# above and below the cluster, where port 0 of each pair faces: a gap of
+# 140 um at the top left 91 um at the bottom, which then held most of the
+# overflow of the placement estimate (run 12).
 set macro_keepout     40.0
-set macro_channel     60.0
+set macro_channel     100.0
 set macro_halo        4.0
-set ring_top_gap      70.0
+set pin_edge_halo     20.0
+set ring_top_gap      120.0
 set peer_notch_gap    200.0
 set rx_band           350.0
 set sram_y_pitch      6.9

@@ -184,16 +184,20 @@ foreach name [concat $ring_rams $peer_rams] {
 # ----------------------------------------------------------------------------
 # Blockages
 # ----------------------------------------------------------------------------
-# A hard halo keeps cells off the SRAM pins. The channels between SRAMs get
+# A hard halo keeps cells off the SRAM pins. The long edges carry each
+# port's data pins on met4, about one every 6.4 um, and get a deeper halo:
+# the placement estimates of runs 12 and 13 overflowed in the gcell rows
+# right at those pin rows, where logic packed against the halo took the
+# horizontal tracks that the pins escape on. The channels between SRAMs get
 # soft blockages, since logic packed there overflowed global routing at the
 # channel mouths.
 foreach name [concat $ring_rams $peer_rams] {
     set box [[$block findInst $name] getBBox]
     create_blockage -region [list \
         [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] \
-        [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}] \
+        [expr {[ord::dbu_to_microns [$box yMin]] - $pin_edge_halo}] \
         [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] \
-        [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]]
+        [expr {[ord::dbu_to_microns [$box yMax]] + $pin_edge_halo}]]
 }
 
 create_blockage -soft -region [list \
@@ -284,8 +288,10 @@ place_group $notch_horizontal_ports north $die_ny [expr {($die_nx + $die_x1) / 2
 # ============================================================================
 # Taps, scan flops and grid
 # ============================================================================
+# Rows are cut around each SRAM by its halos, so that no tap stands in a
+# halo.
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $pin_edge_halo
 
 source flow/scan.tcl
 source flow/pdn.tcl

@@ -14,6 +14,29 @@ source flow/place_setup.tcl
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Port buffers
+# Every switching port gets a buffer of its own beside its pin, as sign-off
+# asks. The receive lanes are left out: the clock-tree stage puts a delay
+# cell of the receive clock's family between each lane pin and its two
+# capture flops, which centres the capture window. Clock ports are left out
+# by the resizer, and test_mode, which is under case analysis, gets its
+# buffer in the clock-tree stage.
+set rx_lanes {}
+foreach prefix {rxa rxb} {
+    lappend rx_lanes [get_nets ${prefix}_frame]
+    for {set bit 0} {$bit < 12} {incr bit} {
+        lappend rx_lanes [get_nets "${prefix}_data\[$bit\]"]
+    }
+}
+set_dont_touch $rx_lanes
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+unset_dont_touch $rx_lanes
+foreach lane $rx_lanes {
+    if {[llength [get_pins -of_objects $lane]] != 2} {
+        error "receive lane [get_full_name $lane] was buffered; its pin must drive its two capture flops"
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

@@ -1,5 +1,8 @@
 include = "signoff/slss.limits.toml"
 design = "design.json"
+# The block has about 190,000 placed instances and six SRAMs on 5.6 mm2, so
+# every tool's time-out is stretched.
+patience = 4
 
 [files]
 synth = "build/slss/synth/slss_synth.v"

@@ -1,10 +1,10 @@
 # ============================================================================
-# route.tcl
-# Global route, repair, antennas and detailed route
+# global_route.tcl
+# Pin access, global route, antenna repair on the guides
 # ============================================================================
 
 source flow/config.tcl
-set out_dir $build_dir/route
+set out_dir $build_dir/grt
 file mkdir $out_dir
 set_thread_count $::env(FLOW_THREADS)
 
@@ -78,11 +78,22 @@ if {$route_repair} {
     global_route -end_incremental -congestion_report_file $out_dir/slss_grt_congestion_repair.rpt
 }
 
-# Antennas are repaired after detailed routing only. On the guides, each
-# round rerouted its 3,604 nets through the router's overflow rounds over
-# the whole die, and the first round had not finished after 12 minutes
-# (run 09).
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Diodes are put in on the guides, where each repaired net is rerouted by
+# the global router alone. With overflow left, each of those reroutes ran
+# the router's overflow rounds over the whole die, and the first round on
+# 3,604 nets had not finished after 12 minutes (run 09), so the repair is
+# then left to the detailed-route stage.
 set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_violations [check_antennas -report_file $out_dir/slss_grt_antenna_before.rpt]
+if {$overflowed == 0 && $antenna_violations > 0} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    detailed_placement
+    check_placement -verbose
+    check_antennas -report_file $out_dir/slss_grt_antenna.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint and reports
@@ -99,32 +110,4 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out_dir/slss_grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out_dir/slss_grt_hold.rpt
-report_design_area
-
-# A run can stop here, so that timing and congestion are judged first.
-if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
-    exit
-}
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-set route_args [list -output_drc $out_dir/slss_route_drc.rpt -output_maze $out_dir/slss_route_maze.log -verbose 1]
-detailed_route {*}$route_args
-
-# Diodes after routing take another round of the router each, so only a few
-# rounds are allowed.
-set antenna_rounds 0
-while {[check_antennas -report_file $out_dir/slss_route_antenna_$antenna_rounds.rpt] > 0 && $antenna_rounds < 3} {
-    repair_antennas $diode_cell -ratio_margin 30
-    detailed_placement
-    detailed_route {*}$route_args
-    incr antenna_rounds
-}
-
-# ----------------------------------------------------------------------------
-# Checkpoint
-# ----------------------------------------------------------------------------
-write_db $out_dir/slss_route.odb
-check_antennas -report_file $out_dir/slss_route_antenna.rpt
 report_design_area
