@@ -27,11 +27,34 @@ report_stage_summary $out_dir/slss_cts_shift_before.txt "clock trees, shift mode
 # Every domain clock is TEST_CLK here, so a chain that passes from a receive
 # tree to the core tree has a hold check across the two trees.
 set hold_margin 0.10
+
+# The resets and 1PPS enter through their port buffers and fan out to the
+# synchronizers and the reset bypass muxes. In shift mode they have removal
+# checks against TEST_CLK (0.77 ns short at u_core_reset_sync, run 12), and
+# the resizer put a 1.3 ns delay cell on the port net, which all their
+# functional paths share: the one to the receive FIFOs' reset bypass then
+# missed its one-period bound by 0.61 ns at global route. Each such
+# endpoint gets a delay cell of its own in front of it instead, so the
+# functional paths to other endpoints keep their length.
+set async_ports [get_ports {core_rst_n rxa_rst_n rxb_rst_n sync_pps}]
+set shift_hold_cell sky130_fd_sc_hd__dlygate4sd3_1
+set delayed 0
+foreach path_end [find_timing_paths -path_delay min -from $async_ports -slack_max $hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell $shift_hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name shift_hold_delay -net_name shift_hold_delay_net
+    incr delayed
+}
+puts "shift hold: $delayed endpoints of asynchronous inputs delayed at the endpoint"
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 
-write_db $out_dir/slss_cts.odb
+write_db $out_dir/slss_cts_shift.odb
 
 estimate_parasitics -placement
 report_stage_summary $out_dir/slss_cts_shift_summary.txt "clock trees, shift mode after hold repair"
