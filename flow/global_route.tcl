@@ -81,14 +81,17 @@ if {$route_repair} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# Diodes are put in on the guides, where each repaired net is rerouted by
-# the global router alone. With overflow left, each of those reroutes ran
-# the router's overflow rounds over the whole die, and the first round on
-# 3,604 nets had not finished after 12 minutes (run 09), so the repair is
-# then left to the detailed-route stage.
+# Diodes and jumpers are put in on the guides, where each repaired net is
+# rerouted by the global router alone. With overflow left, each of those
+# reroutes ran the router's overflow rounds over the whole die, and the
+# first round on 3,604 nets had not finished after 12 minutes (run 09), so
+# the repair is then left to the detailed-route stage. With one overflowed
+# gcell edge, five rounds took 1,818 violating nets to 15 in 334 s on 4
+# threads (run 12).
+set antenna_overflow_limit 10
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_violations [check_antennas -report_file $out_dir/slss_grt_antenna_before.rpt]
-if {$overflowed == 0 && $antenna_violations > 0} {
+if {$overflowed <= $antenna_overflow_limit && $antenna_violations > 0} {
     repair_antennas $diode_cell -iterations 5 -ratio_margin 30
     detailed_placement
     check_placement -verbose
