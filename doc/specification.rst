@@ -675,7 +675,22 @@ area left beside the macros  5.71 - 1.52                            4.19 mm²
 The cells fill about 26% of the area left beside the macros (1.109 / 4.19),
 which leaves room for the macro channels and keep-outs, the grid, the clock
 trees and repair. The floorplan script computes the outline in this way from
-the synthesized netlist. The planned figures and those of the first
+the synthesized netlist. For the frozen RTL (commit a1849b6), whose netlist
+has 1.026 mm² of cells (``outline.txt`` of the floorplan stage, run 14), the
+same steps give the outline of the block as built:
+
+===========================  =====================================  ================
+Quantity                     Arithmetic                             Result
+===========================  =====================================  ================
+area of the L                (1.026 + 1.520) mm² / 0.46             5.535 mm²
+core height H                sqrt(5.535 / 1.23) = 2,121.3 µm,       2,121.60 µm
+                             on the 2.72 µm row grid
+core width W                 1.5 x 2,121.3 µm, on the 0.46 µm       3,181.82 µm
+                             site grid
+notch                        0.40 W x 0.45 H, on the grids          1,272.82 x 954.72 µm
+die                          core plus 10.12 µm and 10.88 µm        3,202.06 x 2,143.36 µm
+                             margins on the site and row grids
+===========================  =====================================  ================ The planned figures and those of the first
 synthesis are compared below.
 
 =======================  ==================  ==================
@@ -694,8 +709,9 @@ the polygon, so the notch gets no rows. The notch is also obstructed on every
 layer, so that the router and the abstract see it.
 
 **Not yet shown:** detailed routing, the LEF abstract and the GDS with the
-polygonal die. Global routing runs on it (run 09). Detailed routing ran
-three iterations on it and was stopped with 23,308 violations.
+polygonal die. Global routing runs on it without overflow (run 16). Detailed
+routing of run 09 ran three iterations on it and was stopped with 23,308
+violations.
 
 10.2 Placement
 --------------
@@ -707,11 +723,14 @@ the macros from the measured outline.
   derotator in its upper half and port B's in its lower half. Each port's
   capture registers are within 50 µm of its pins.
 * The four ring macros form a 2 by 2 cluster in the south band against the
-  40 µm keep-out of the east edge. The cluster is 2 x 683.1 + 60 = 1,426 µm
-  wide, so its west edge lies about 1,767 µm from the west edge of the core
-  (3,233 - 40 - 1,426). Its top lies about 70 µm below the notch's horizontal
-  edge, so that the ring read registers and the sample output sit between
-  the ring and the smp pins.
+  40 µm keep-out of the east edge. The cluster is 2 x 683.1 + 100 = 1,466 µm
+  wide, so its west edge lies about 1,675 µm from the west edge of the core
+  (3,213 - 40 - 1,466 on the core). Its top lies about 133 µm below the
+  notch's horizontal edge (120 µm asked, then put on the SRAM grid), so that
+  the ring read registers and the sample output sit between the ring and the
+  smp pins, and the band under the lower pair is about 111 µm high. A 70 µm
+  band above the cluster (run 09) and a 91 µm band below it (run 12)
+  overflowed global routing at the pin rows (runs/12_clean_global_route.rst).
 * The sample window, the lanes and the peak detector fill the middle of the L
   between the west band and the ring cluster.
 * The S-SSS detector and its bin store lie north-west of the cluster, around
@@ -721,9 +740,13 @@ the macros from the measured outline.
   the band between them and the notch.
 * The command interface lies at the south edge west of the ring cluster.
 
-Macros keep channels of at least 60 µm between them, face the pins of their
+Macros keep channels of 100 µm between them, face the pins of their
 busier port towards the logic that uses them, and have their top edges 0.8 µm
-above a multiple of 6.9 µm. All four SRAM edges carry signal pins, so no macro
+above a multiple of 6.9 µm. Cells keep 20 µm from each macro's long edges,
+which carry the data pins on met4, and 4 µm from its short edges; the
+channels carry soft blockages. With 60 µm channels and 4 µm halos all
+round, the placer packed logic up to the pin rows and global routing
+overflowed there (run 09). All four SRAM edges carry signal pins, so no macro
 is flush with the core edge. Each keeps at least 40 µm to it, which also
 leaves rows wide enough for tap cells.
 

@@ -32,6 +32,11 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 09     7cd3e3a   detailed route  -2.028     -244.5       -0.054  276             23,308  4.83 m placed wire
 10     a1849b6   placement       -0.248     -2.5         ..      33              ..      100,687 cells, 52.2% of the L
 11     ce4c478   placement       -0.248     -2.5         ..      33              ..      100,687 cells, 52.2% of the L
+12     a1849b6   global route    -0.709     -4.9         -0.030  62              ..      172,012 instances
+13     a1849b6   placement       -0.026     -0.252       ..      144             ..      169,080 instances
+14     8cd3193   placement       -0.040     -0.175       ..      15              ..      167,390 instances
+15     8cd3193   placement       -0.053     -1.179       ..      18              ..      167,690 instances
+16     c51b56a   global route    -0.682     -29.95       -0.128  0               ..      177,143 instances
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -54,8 +59,14 @@ on its synthesized netlist) and 52.16% utilization of the L. Run 09 is the first
 global routing, made from commit 7cd3e3a with later route scripts. Its
 timing figures are those of global routing without repair. Detailed
 routing was stopped after three iterations with 23,308 router violations
-(09_first_full_pass.rst). The placed picture ``slss_place.png`` is
-that of run 10.
+(09_first_full_pass.rst). Runs 12 to 16 (``12_clean_global_route.rst``) widen the
+SRAM channels, keep cells 20 µm off the SRAMs' pin edges and move the
+shift-mode hold delay of the resets to their endpoints; run 12 went on to
+global routing in a separate work tree from uncommitted scripts between
+commits 94eba59 and 8cd3193, and run 16 is the flow of commit c51b56a from
+run 14's placement. Their timing figures are the flow's own, on placement
+parasitics for runs 13 to 15 and global-route parasitics for runs 12 and
+16. The placed picture ``slss_place.png`` is that of run 14.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -78,4 +89,8 @@ Record                                   Subject
 ``02_function_checks.rst``               bench failures and fixes, coverage, mutants
 ``03_first_placement.rst``               stalled repair, placed timing, congestion
 ``04_first_clock_tree.rst``              clock trees, repair after the tree, global route
+``06_placed_wire_length.rst``            fanout trees and scan chains after global placement
+``08_single_pass_mapping.rst``           ABC script, detector operands, port cones
+``09_first_full_pass.rst``               first pass into detailed routing, stopped
+``12_clean_global_route.rst``            SRAM channels and pin-edge halos, shift-mode hold
 =======================================  ======================================================
