@@ -690,8 +690,9 @@ core width W                 1.5 x 2,121.3 µm, on the 0.46 µm       3,181.82 �
 notch                        0.40 W x 0.45 H, on the grids          1,272.82 x 954.72 µm
 die                          core plus 10.12 µm and 10.88 µm        3,202.06 x 2,143.36 µm
                              margins on the site and row grids
-===========================  =====================================  ================ The planned figures and those of the first
-synthesis are compared below.
+===========================  =====================================  ================
+
+The planned figures and those of the first synthesis are compared below.
 
 =======================  ==================  ==================
 Quantity                 Planned             First synthesis
@@ -725,7 +726,7 @@ the macros from the measured outline.
 * The four ring macros form a 2 by 2 cluster in the south band against the
   40 µm keep-out of the east edge. The cluster is 2 x 683.1 + 100 = 1,466 µm
   wide, so its west edge lies about 1,675 µm from the west edge of the core
-  (3,213 - 40 - 1,466 on the core). Its top lies about 133 µm below the
+  (3,213 - 40 - 1,466 on the core). Its top lies about 121 µm below the
   notch's horizontal edge (120 µm asked, then put on the SRAM grid), so that
   the ring read registers and the sample output sit between the ring and the
   smp pins, and the band under the lower pair is about 111 µm high. A 70 µm

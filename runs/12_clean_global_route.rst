@@ -51,7 +51,7 @@ Run    Floorplan and flow                          Overflow  Setup WNS   Setup T
 Run 12 moved the hot spot rather than removing it: with the ring 140 µm
 below the notch, the band under the lower pair, whose port 0 faces south,
 was left 91 µm high and took 36 of the overflowed edges. Run 13 shared the
-east arm's height about equally between the two bands (133 µm above, 111 µm
+east arm's height about equally between the two bands (121 µm above, 111 µm
 below); the bottom band came clean, but the top band and the middle channel
 still overflowed, right at the pin rows. The placer packs logic up to the
 4 µm halo, and that logic's own wiring takes the horizontal tracks on which

@@ -36,7 +36,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 13     a1849b6   placement       -0.026     -0.252       ..      144             ..      169,080 instances
 14     8cd3193   placement       -0.040     -0.175       ..      15              ..      167,390 instances
 15     8cd3193   placement       -0.053     -1.179       ..      18              ..      167,690 instances
-16     c51b56a   global route    -0.682     -29.95       -0.128  0               ..      177,143 instances
+16     c51b56a   sign-off        -1.743     -47.53       -0.155  0               0       177,690 instances, 53.15% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -66,7 +66,11 @@ global routing in a separate work tree from uncommitted scripts between
 commits 94eba59 and 8cd3193, and run 16 is the flow of commit c51b56a from
 run 14's placement. Their timing figures are the flow's own, on placement
 parasitics for runs 13 to 15 and global-route parasitics for runs 12 and
-16. The placed picture ``slss_place.png`` is that of run 14.
+16 up to global routing. Run 16 went on to GDS and the first whole sign-off
+run (``16_signoff.rst``); its WNS, TNS and hold are sign-off's, at
+ss_100C_1v60 for setup and the worst corner (tt_025C_1v80) for hold, and
+DRC is the detailed router's count. The placed picture ``slss_place.png``
+is that of run 14, and ``slss_final.png`` the final layout of run 16.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -93,4 +97,5 @@ Record                                   Subject
 ``08_single_pass_mapping.rst``           ABC script, detector operands, port cones
 ``09_first_full_pass.rst``               first pass into detailed routing, stopped
 ``12_clean_global_route.rst``            SRAM channels and pin-edge halos, shift-mode hold
+``16_signoff.rst``                       first GDS, whole sign-off run, own checks routed
 =======================================  ======================================================

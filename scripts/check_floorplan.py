@@ -210,7 +210,7 @@ def check(odb_path, config_path, synth_report):
         ring_boxes = [box_of(inst.getBBox(), scale) for inst in ring]
         ring_top = max(box[3] for box in ring_boxes)
         ring_west = min(box[0] for box in ring_boxes)
-        report.check("ring below notch", 70.0 <= notch[1] - ring_top < 70.0 + 6.9, f"top {notch[1] - ring_top:.1f} um below the notch")
+        report.check("ring below notch", 120.0 <= notch[1] - ring_top < 120.0 + 6.9, f"top {notch[1] - ring_top:.1f} um below the notch")
         report.check("ring east", ring_west - core[0] >= 0.45 * core_width, f"west edge at {(ring_west - core[0]) / core_width:.3f} of the width")
         middle = (ring_top + min(box[1] for box in ring_boxes)) / 2
         for inst, box in zip(ring, ring_boxes):

@@ -74,6 +74,11 @@ if {$spef ne ""} {
     set rc [dict get {slow max fast min} $corner]
     define_process_corner -ext_model_index 0 $rc
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    # The extraction is written out and read back: left in the database only,
+    # it reached no timing, and run 16's routed reports came out with no wire
+    # load (CORE_CLK insertion 2.08 ns where sign-off found 3.39 ns).
+    write_spef $out_dir/extracted_$corner.spef
+    read_spef $out_dir/extracted_$corner.spef
     set parasitics "extracted with the kit's $rc rules"
 } else {
     foreach {layer resistance capacitance} $layer_rc {

@@ -8,41 +8,46 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Placed layout, run 10](runs/slss_place.png)
+![Final layout, run 16: cells coloured by unit, fill and top-level cells in yellow](runs/slss_final.png)
 
-The block is **not signed off**: no whole sign-off run has been made. The
-RTL is frozen at commit a1849b6 (doc/specification.rst, section 15). Its
-placement (run 10) is within the placed timing target. A full pass of the
-earlier commit 7cd3e3a (run 09) was taken through the clock trees and global
-routing into detailed routing, which was stopped with 23,308 violations
-after three iterations, so no GDS exists yet. The
-table below gives the specification's targets against what has been
-measured, with the run that measured each (runs/README.rst lists the runs).
+The block is **not signed off**. Run 16 (commit c51b56a, frozen RTL of
+commit a1849b6) is the first pass to GDS: global routing without overflow,
+detailed routing with no router violation and no antenna violation, fill
+and GDS, and a whole sign-off run (`signoff run signoff/slss.toml`, both
+modes, every corner). Its verdict and every miss are in
+`runs/16_signoff.rst` and `signoff/pending`. The table below gives the
+specification's targets against what has been measured, with the run that
+measured each (runs/README.rst lists the runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (lag_cycles) | at most 20 | 17.00 | bench run `test=workload`, run 11 |
-| Bench runs | all pass | 9 of 9 (15 of 15 items) | CI function step, run 11 |
-| Coverage, lines and branches | 90% each | 97.6%, 95.5% | CI function step, run 11 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI function step, run 11 |
-| Synthesized cells | at most 76,050 (1.5 x 50,700) | 100,687 | run 10 |
+| Bench runs | all pass | 15 of 15 items | sign-off `bench`, run 16 |
+| Coverage, lines and branches | 90% each | passed (3 of 3 items) | sign-off `coverage`, run 16 |
+| Synthesized cells | at most 76,050 (1.5 x 50,700) | **about 100,650** (printed 1.0065e+05), buffers and ties aside | sign-off `size`, run 16 |
 | LANES | 16 to 24, nearest 38,000 cells | 16 | run 01 |
-| Placed setup WNS, slow corner | no worse than -0.65 ns | -0.248 ns | run 10 |
-| Utilization over the L | 46% at the start | 46.0% set, 52.2% placed | run 10 |
-| Receive capture, worst slack at both corners | 0 | setup 0.61 ns, hold 0.71 ns | run 09 (flow's own timing, after the clock tree) |
-| Per-lane skew spread | at most 0.4 ns | 0.004 ns | run 09 |
-| RXCLK insertion, port to capture flops | at most 3 ns | 0.75 ns | run 09 |
-| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | 2.73 to 3.30 ns, skew 0.57 ns (placement parasitics) | clock-tree script of commit c5b7bbc on the placement of run 06 |
-| Setup WNS after the clock tree, slow corner | 0 | -1.763 ns | run 09 (RTL before the freeze) |
-| Global-route overflow | 0 | 276 (182 gcell edges) | run 09 |
-| Detailed-route violations | 0 | 23,308 after 3 iterations, stopped | run 09 |
-| Static IR drop | 3% per rail | not yet measured | |
+| Placed setup WNS, slow corner | no worse than -0.65 ns | -0.040 ns | run 14 |
+| Utilization over the L | 46% at the start | 46.0% set, 53.15% final (fill and decap aside) | own check, run 16 |
+| Global-route overflow | 0 | 0 | run 16 |
+| Detailed-route and antenna violations | 0 | 0 and 0 | run 16 |
+| Receive capture, worst margin at both corners | 0 | setup 0.604 ns, hold 0.654 ns (slow) | own check, run 16 (routed, extracted) |
+| Per-lane skew spread | at most 0.4 ns | 0.053 ns slow, 0.018 ns fast | own check, run 16 (routed, extracted) |
+| RXCLK insertion, port to capture flops | at most 3 ns | 0.816 to 0.850 ns slow | own check, run 16 (routed, extracted) |
+| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | **2.895 to 4.226 ns, skew 1.331 ns slow** (1.044 to 1.570 ns, 0.527 ns fast) | own check, run 16 (routed, extracted) |
+| Setup WNS, routed, slow corner | 0 | **-1.743 ns**, 201 endpoints, 47.53 ns in all | sign-off `slack`, run 16 |
+| Hold WNS, routed, both modes | 0 | **-0.079 ns ss, -0.155 ns tt, -0.098 ns ff** on 2 to 8 endpoints | sign-off `slack`, run 16 |
+| Slew and capacitance | Liberty's and the SDC's | **3,750 pins over 1 ns slew and 101 over capacitance at ss** | sign-off `electrical`, run 16 |
+| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | **330.5 ps on 659 pins; 0.866 ns on one register** | sign-off `clocks`, run 16 |
 
-The size overrun stands in `signoff/pending`. Figures of runs 06 to 10 come
-from the flow's own timing sessions, not from `signoff`. The CORE_CLK tree
-of commit c5b7bbc has not yet been run with routing. The next work is the
-full pass of the frozen RTL to GDS and the whole sign-off run
-(`make signoff`).
+Figures marked "own check" come from the project's scripts
+(`scripts/README.rst`); misses are in bold. The first run of the own lane and
+clock reports on the routed database read no wire parasitics (the
+extraction stayed in the database and reached no timing) and passed with
+figures that were too good; the scripts now write the extraction out and
+read it back, and the figures above are from that second run. A timing ECO
+on the routed database is scripted (`flow/eco.tcl`) but stops in the
+resizer (RSZ-0074) and is not yet part of the make flow, so no repair has
+run on extracted parasitics.
 
 ## Building and testing
 
@@ -75,7 +80,7 @@ serve an item, a pending row starting with `tool:` would say so; there is
 none at present.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make finish` and `make views` (checkpoints under
+`make global_route`, `make route`, `make finish` and `make views` (checkpoints under
 `build/slss/<stage>/`, each stage rerun when the content of its inputs
 changes), `make tables` (reference model), and `make signoff`, which builds
 to GDS and the hand-off views, runs `signoff run signoff/slss.toml` in both
