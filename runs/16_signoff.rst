@@ -52,10 +52,10 @@ yellow over the whole core is the fill and the other top-level cells.
 3 Sign-off verdict
 ==================
 
-``signoff run signoff/slss.toml --out build/signoff/full -j 8`` started at
-22:45 on the final database and GDS. The checks that had finished when this
-record was written (in the order they finished, with their times from the
-start of the run):
+``signoff run signoff/slss.toml --out build/signoff/full -j 8`` was
+started on the final database and GDS. The checks that had finished when
+this record was written, in the order they finished, with their times from
+the start of the run:
 
 =============  =======  ========================================  =========
 Check          Result   Items                                     Time (s)
@@ -85,14 +85,22 @@ exceptions     PASS     3 of 3                                    2,719
 constrained    PASS     19 of 19                                  2,725
 clocks         FAIL     11 of 16                                  2,727
 sdc            PASS     23 of 23                                  2,728
+ir             PASS     2 of 2 (static, ideal supplies on met5)   3,379
+routing        PASS     6 of 6                                    3,847
+lvs            PASS     11 of 11 (SRAMs as black boxes)           4,120
 =============  =======  ========================================  =========
 
-Still running when this record was written: rtl, routing (in tiles), ir,
-drc (the kit's KLayout deck on the 324 MB GDS) and lvs (Magic's
-extraction), and the project checks levels, goals, faults and record,
-which come last. electrical, slack and clocks were listed in
-``signoff/pending`` only after the run had started, so they print as FAIL
-here. No check was skipped or waived.
+**No verdict line yet.** When the session had to land (at 4,560 s), drc
+(the kit's KLayout deck, sky130A_mr.drc, on the 324 MB GDS) had reached
+line 543 of the deck's 912 after 45 minutes, single-threaded, and rtl was
+still running; levels, goals, faults and record had not printed. So the
+run has no SIGNOFF line, and drc and rtl have no figure from it. The
+deck's time on this die is itself a finding for the next session: it
+needs a run of its own, started as soon as the GDS exists.
+
+electrical, slack and clocks were listed in ``signoff/pending`` only after
+the run had started, so they print as FAIL here. No check was skipped or
+waived.
 
 4 Worst paths
 =============

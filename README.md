@@ -14,8 +14,12 @@ The block is **not signed off**. Run 16 (commit c51b56a, frozen RTL of
 commit a1849b6) is the first pass to GDS: global routing without overflow,
 detailed routing with no router violation and no antenna violation, fill
 and GDS, and a whole sign-off run (`signoff run signoff/slss.toml`, both
-modes, every corner). Its verdict and every miss are in
-`runs/16_signoff.rst` and `signoff/pending`. The table below gives the
+modes, every corner). That run had no verdict line when the session
+landed: 26 checks had finished (and two were N/A), the function, logic, layout, LVS, IR and
+constraint checks passing and slack, electrical and clocks failing, while
+the kit's DRC deck was still running (past line 543 of 912 after 45
+minutes) and the rtl check had not finished. Every miss is listed in
+`signoff/pending` and `runs/16_signoff.rst`. The table below gives the
 specification's targets against what has been measured, with the run that
 measured each (runs/README.rst lists the runs).
 
@@ -38,6 +42,9 @@ measured each (runs/README.rst lists the runs).
 | Hold WNS, routed, both modes | 0 | **-0.079 ns ss, -0.155 ns tt, -0.098 ns ff** on 2 to 8 endpoints | sign-off `slack`, run 16 |
 | Slew and capacitance | Liberty's and the SDC's | **3,750 pins over 1 ns slew and 101 over capacitance at ss** | sign-off `electrical`, run 16 |
 | Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | **330.5 ps on 659 pins; 0.866 ns on one register** | sign-off `clocks`, run 16 |
+| Static IR drop | 3% per rail | passed (2 of 2 items, ideal supplies on met5) | sign-off `ir`, run 16 |
+| LVS | every pin on its net | passed (11 of 11 items) | sign-off `lvs`, run 16 |
+| DRC, the kit's deck | no marker | **not finished** (line 543 of 912 after 45 minutes) | sign-off `drc`, run 16 |
 
 Figures marked "own check" come from the project's scripts
 (`scripts/README.rst`); misses are in bold. The first run of the own lane and
