@@ -34,6 +34,17 @@ name = ["u_ring/*/u_macro/addr0*", "u_ring/*/u_macro/addr1*", "u_ring/*/u_macro/
         "u_manager/*/u_macro/addr0*", "u_manager/*/u_macro/addr1*", "u_manager/*/u_macro/wmask0*"]
 reason = "the SRAM views set a 0.04 ns transition limit on address and mask pins that no cell of the library meets; these pins are held to the SDC's max transition instead"
 
+# The receive capture registers hang on shallow local trees of their own,
+# built so that each lane's data tracks its clock across corners
+# (specification section 10.4, receive capture). In shift mode one TEST_CLK
+# reaches them through those trees and the rest of the die through the deep
+# core tree, so they stand about 1.35 ns before the TEST_CLK mean at the slow
+# corner by design. Their capture window is judged lane by lane by the own
+# lane report (scripts/lane_report.tcl).
+[[timing.offset]]
+name = ["u_capture_a/capture_*", "u_capture_b/capture_*"]
+reason = "receive capture registers are clocked on shallow local trees for the DDR pin timing, apart from the core tree; their window is judged by the own lane report"
+
 # ----------------------------------------------------------------------------
 # Scan and test inputs
 # ----------------------------------------------------------------------------
