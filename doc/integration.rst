@@ -50,16 +50,18 @@ pin order    ``handoff/slss_top_pins.txt``           the pins of each edge in or
 ===========  ======================================  =====================================
 
 The views are written by ``flow/views.tcl`` and the GDS by
-``flow/finish.tcl``. None of them has been built yet, because the flow has
-reached placement only.
+``flow/finish.tcl`` (``make views``, ``make finish``). They were first built
+in run 16 (runs/16_signoff.rst), whose timing still misses, so they are not
+yet fit for the chip's own sign-off; runs/README.rst lists the later runs.
 
 3 Outline and notch
 ===================
 
-The core of the block is an L of 3,233 µm by 2,154 µm, derived from the
-first synthesis (runs/01) as the specification, section 10.1, shows. The die
-is about 10 µm larger on each side. Its north-east corner is notched,
-1,293 µm wide and 968 µm high, for the PSBCH demodulator. The rpt
+The core of the block is an L of 3,181.82 µm by 2,121.60 µm, derived from
+the frozen RTL's netlist as the specification, section 10.1, shows. The die
+is 3,202.06 µm by 2,143.36 µm, about 10 µm larger on each side. Its
+north-east corner is notched, 1,272.82 µm wide and 954.72 µm high in the
+core, for the PSBCH demodulator. The rpt
 and cov streams sit on the notch's vertical inner edge and the smp stream on
 its horizontal inner edge, each registered at the pins, so the demodulator
 should be placed against those edges.

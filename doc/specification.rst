@@ -957,7 +957,9 @@ change needs a reason from a report, a review finding or a failing test,
 and the reason is recorded with the change in its commit and in
 doc/design_review.rst.
 
-The frozen RTL has been placed (run 10, in CI) but not yet routed or signed
-off. The full pass of run 09 was built from commit 7cd3e3a, before the
+The frozen RTL was placed in run 10 (in CI) and taken to GDS and a whole
+sign-off run in run 16 and again, from a clean checkout, in run 17; it is
+not signed off (runs/README.rst). No RTL change has been made since the
+freeze. The full pass of run 09 was built from commit 7cd3e3a, before the
 freeze.
 

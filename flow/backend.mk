@@ -18,15 +18,21 @@ CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_
 GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
 ROUTE_INPUTS  := $(SLSS)/grt/slss_global_route.odb flow/config.tcl flow/analysis.tcl flow/detail_route.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-FINISH_INPUTS := $(SLSS)/route/slss_route.odb flow/config.tcl flow/finish.tcl
+ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/extraction.tcl \
+                 constraints/slss_func.sdc $(SRAM_VIEWS)
+ECO_ROUTE_INPUTS := $(SLSS)/eco/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/extraction.tcl \
+                 constraints/slss_func.sdc $(SRAM_VIEWS)
+FINISH_INPUTS := $(SLSS)/eco/slss_eco.odb flow/config.tcl flow/finish.tcl
 VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb flow/config.tcl flow/views.tcl \
                  constraints/slss_func.sdc constraints/slss_shift.sdc
 
-.PHONY: cts global_route route finish views
+.PHONY: cts global_route route eco_edit eco finish views
 
 cts:          $(SLSS)/cts/slss_cts.odb
 global_route: $(SLSS)/grt/slss_global_route.odb
 route:        $(SLSS)/route/slss_route.odb
+eco:          $(SLSS)/eco/slss_eco.odb
+eco_edit:     $(SLSS)/eco/slss_eco_edited.odb
 finish: $(SLSS)/final/slss_final.odb
 views:  $(HANDOFF)/views.done
 
@@ -40,6 +46,12 @@ $(SLSS)/grt/inputs.sha: $(GRT_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
 
 $(SLSS)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/eco/inputs.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/eco/route_inputs.sha: $(ECO_ROUTE_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
 
 $(SLSS)/final/inputs.sha: $(FINISH_INPUTS) FORCE
@@ -67,6 +79,18 @@ $(SLSS)/grt/slss_global_route.odb: $(SLSS)/grt/inputs.sha
 
 $(SLSS)/route/slss_route.odb: $(SLSS)/route/inputs.sha
 	$(call run_stage,route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/detail_route.tcl)
+
+# Timing, slew and capacitance are repaired once more on the extracted
+# parasitics of the routed block, and the edits are routed in place. The
+# extraction has a session of its own, because it rewrites the wires that
+# the router reads back, and the routing of the edits is a stage of its
+# own, so that it restarts from the edited database.
+$(SLSS)/eco/slss_eco_edited.odb: $(SLSS)/eco/inputs.sha
+	$(call run_stage,eco_extract,$(TOOL_ENV) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(SLSS)/eco/slss_eco.odb: $(SLSS)/eco/route_inputs.sha
+	$(call run_stage,eco_route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 
 $(SLSS)/final/slss_final.odb: $(SLSS)/final/inputs.sha
 	$(call run_stage,finish,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/finish.tcl)

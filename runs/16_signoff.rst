@@ -98,6 +98,26 @@ run has no SIGNOFF line, and drc and rtl have no figure from it. The
 deck's time on this die is itself a finding for the next session: it
 needs a run of its own, started as soon as the GDS exists.
 
+In the next session the deck was run alone on the same GDS and database
+(``signoff run signoff/slss.toml --only drc --out build/signoff/drc``, started
+at 00:43 and finished 4,870 s later, 81 minutes, of which about 17 went to
+exporting the layout). It failed on one rule:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4870 s
+           fail rule/npc.2: 18 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um'
+                at (236.98, 830.81) in slss_top, (1282.56, 961.26) in slss_top, (303.22, 1301.67) in slss_top and 15 more
+           note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+           note: density was not checked
+
+Each of the 18 markers lies where an and2_0 abuts, on its left, an o21ai_0,
+o21ai_1 or a21boi_0 (the cells found at each marker in the final database).
+Abutting every pair of the library's layouts and checking their merged
+nitride poly cut at 0.27 µm gives 13 left neighbours that break the rule
+beside an and2_0, and one (a21boi_0) beside conb_1, which the flow already
+pads. The repair is in run 18 (``18_eco.rst``).
+
 electrical, slack and clocks were listed in ``signoff/pending`` only after
 the run had started, so they print as FAIL here. No check was skipped or
 waived.

@@ -10,7 +10,8 @@ CHECKS      := $(BUILD)/checks
 STA_TIMEOUT ?= 1800
 
 # The latest stage on disk serves by default; the reports name it.
-LATEST_DB   := $(firstword $(wildcard $(BUILD)/slss/final/slss_final.odb $(BUILD)/slss/route/slss_route.odb \
+LATEST_DB   := $(firstword $(wildcard $(BUILD)/slss/final/slss_final.odb $(BUILD)/slss/eco/slss_eco.odb \
+                 $(BUILD)/slss/route/slss_route.odb \
                  $(BUILD)/slss/cts/slss_cts.odb $(BUILD)/slss/place/slss_place.odb) $(BUILD)/slss/final/slss_final.odb)
 
 SCAN_DESIGN   ?= $(LATEST_DB)
