@@ -22,8 +22,29 @@ source flow/extraction.tcl
 set block [ord::get_db_block]
 
 # The router can stop on a pin that it finds no access point for, on a net
-# that the edits did not touch (DRT-1231). Such a net loses its wire too,
+# that the edits did not touch (DRT-1231): in run 18 it stopped so on the
+# RESET_B pins of two sdfrtp_1 flops, on two nets of the reset tree, once
+# in its first iteration and once in its third. Every net that reaches an
+# asynchronous reset or set pin loses its wire beforehand and is routed
+# again whole. A net that stops the router all the same loses its wire too,
 # and the route starts again, at most access_rounds times.
+set reset_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+            dict set reset_nets [$net getName] $net
+            break
+        }
+    }
+}
+foreach net [dict values $reset_nets] {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [dict size $reset_nets] nets to reset and set pins routed again"
+
 set route_args [list -output_drc $out_dir/slss_eco_drc.rpt -verbose 1]
 set access_rounds 4
 for {set round 0} {1} {incr round} {
