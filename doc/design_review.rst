@@ -242,8 +242,11 @@ The findings are listed below.
      - The shift constraints keep test_mode at 1 and leave scan_en free, so
        that capture paths across domains are timed on TEST_CLK and repaired
        for hold.
-     - sign-off check ``slack`` in ``shift`` at the fast corner
-     - open
+     - sign-off check ``slack`` in ``shift`` at the fast corner: passed in
+       run 18 (sign-off of the timing checks on the ECO's final database,
+       worst hold +0.050 ns, setup +10.50 ns); in runs 16 and 17 the only
+       shift misses were scan hops inside one domain
+     - closed
    * - R18
      - A peer read-back that had read words 0 to 3 waited while the manager
        updated the entry, then returned the new words 4 to 7, mixing old

@@ -37,6 +37,8 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 14     8cd3193   placement       -0.040     -0.175       ..      15              ..      167,390 instances
 15     8cd3193   placement       -0.053     -1.179       ..      18              ..      167,690 instances
 16     c51b56a   sign-off        -1.743     -47.53       -0.155  0               0       177,690 instances, 53.15% of the L
+17     fec320f   sign-off        -1.743     -47.53       -0.155  0               0       177,690 instances, 53.15% of the L
+18     144e894   ECO, sign-off   -0.574     -4.28        +0.050  ..              0       178,414 instances, 53.37% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -70,7 +72,13 @@ parasitics for runs 13 to 15 and global-route parasitics for runs 12 and
 run (``16_signoff.rst``); its WNS, TNS and hold are sign-off's, at
 ss_100C_1v60 for setup and the worst corner (tt_025C_1v80) for hold, and
 DRC is the detailed router's count. The placed picture ``slss_place.png``
-is that of run 14, and ``slss_final.png`` the final layout of run 16.
+is that of run 14, and ``slss_final.png`` the final layout of run 18.
+Run 17 is ``make signoff`` in one go from a clean checkout of commit
+fec320f (``17_clean_signoff.rst``); it repeats run 16 exactly, with the
+same final DEF. Run 18 is the ECO stage (``18_eco.rst``) on run 16's routed
+database in the main work tree; its figures are sign-off's on the ECO's
+final database, from a sign-off run of the timing checks and the antenna
+check only.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage

@@ -8,53 +8,53 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Final layout, run 16: cells coloured by unit, fill and top-level cells in yellow](runs/slss_final.png)
+![Final layout, run 18: cells coloured by unit, fill and top-level cells in yellow](runs/slss_final.png)
 
-The block is **not signed off**. Run 16 (commit c51b56a, frozen RTL of
-commit a1849b6) is the first pass to GDS: global routing without overflow,
-detailed routing with no router violation and no antenna violation, fill
-and GDS, and a whole sign-off run (`signoff run signoff/slss.toml`, both
-modes, every corner). That run had no verdict line when the session
-landed: 26 checks had finished (and two were N/A), the function, logic, layout, LVS, IR and
-constraint checks passing and slack, electrical and clocks failing, while
-the kit's DRC deck was still running (past line 543 of 912 after 45
-minutes) and the rtl check had not finished. Every miss is listed in
-`signoff/pending` and `runs/16_signoff.rst`. The table below gives the
-specification's targets against what has been measured, with the run that
-measured each (runs/README.rst lists the runs).
+The block is **not signed off**. Run 17 is `make signoff` in one go from a
+clean checkout of commit fec320f (frozen RTL of commit a1849b6): synthesis to
+GDS, the hand-off views and a whole sign-off run in both modes at every
+corner, which ended with `SIGNOFF FAIL` (22 checks passed; rtl, drc and record failed; size, slack, clocks and electrical open, that is listed in `signoff/pending`). It repeats run 16 exactly (the final
+DEF is byte for byte the same). Its misses are setup and hold on the
+extracted wires, slew and capacitance, clock slew and port-register skew,
+18 spacing markers of the kit's DRC deck (npc.2), the RTL comparison
+(2,465 registers that it could not match or prove equal to the RTL, not yet
+analysed), the missing `runs/signoff.csv` of the record check, and the cell
+count; each stands in `signoff/pending` with its figure and in
+`runs/17_clean_signoff.rst`.
+
+Run 18 adds a scripted ECO stage on the routed database (`make eco`, commit
+144e894), measured on run 16's routed database: setup at the slow corner went from -1.743 ns on 201 endpoints to -0.574 ns on 29, hold now passes in both modes at every corner, slew misses at ss fell from 3,750 pins to 294 and capacitance misses from 101 to 20, the sign-off clock checks (clock-pin slew, port-register skew) now pass, and the routed edits have no router or antenna violation. The CORE_CLK tree's skew by the own report grew, and a whole sign-off run and the DRC deck on the ECO's GDS are still to come (`runs/18_eco.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (lag_cycles) | at most 20 | 17.00 | bench run `test=workload`, run 11 |
-| Bench runs | all pass | 15 of 15 items | sign-off `bench`, run 16 |
-| Coverage, lines and branches | 90% each | passed (3 of 3 items) | sign-off `coverage`, run 16 |
-| Synthesized cells | at most 76,050 (1.5 x 50,700) | **about 100,650** (printed 1.0065e+05), buffers and ties aside | sign-off `size`, run 16 |
+| Bench runs | all pass | 15 of 15 items | sign-off `bench`, run 17 |
+| Coverage, lines and branches | 90% each | passed (3 of 3 items) | sign-off `coverage`, run 17 |
+| Synthesized cells | at most 76,050 (1.5 x 50,700) | **about 100,650** (printed 1.0065e+05), buffers and ties aside | sign-off `size`, run 17 |
 | LANES | 16 to 24, nearest 38,000 cells | 16 | run 01 |
 | Placed setup WNS, slow corner | no worse than -0.65 ns | -0.040 ns | run 14 |
-| Utilization over the L | 46% at the start | 46.0% set, 53.15% final (fill and decap aside) | own check, run 16 |
-| Global-route overflow | 0 | 0 | run 16 |
-| Detailed-route and antenna violations | 0 | 0 and 0 | run 16 |
-| Receive capture, worst margin at both corners | 0 | setup 0.604 ns, hold 0.654 ns (slow) | own check, run 16 (routed, extracted) |
-| Per-lane skew spread | at most 0.4 ns | 0.053 ns slow, 0.018 ns fast | own check, run 16 (routed, extracted) |
-| RXCLK insertion, port to capture flops | at most 3 ns | 0.816 to 0.850 ns slow | own check, run 16 (routed, extracted) |
-| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | **2.895 to 4.226 ns, skew 1.331 ns slow** (1.044 to 1.570 ns, 0.527 ns fast) | own check, run 16 (routed, extracted) |
-| Setup WNS, routed, slow corner | 0 | **-1.743 ns**, 201 endpoints, 47.53 ns in all | sign-off `slack`, run 16 |
-| Hold WNS, routed, both modes | 0 | **-0.079 ns ss, -0.155 ns tt, -0.098 ns ff** on 2 to 8 endpoints | sign-off `slack`, run 16 |
-| Slew and capacitance | Liberty's and the SDC's | **3,750 pins over 1 ns slew and 101 over capacitance at ss** | sign-off `electrical`, run 16 |
-| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | **330.5 ps on 659 pins; 0.866 ns on one register** | sign-off `clocks`, run 16 |
-| Static IR drop | 3% per rail | passed (2 of 2 items, ideal supplies on met5) | sign-off `ir`, run 16 |
-| LVS | every pin on its net | passed (11 of 11 items) | sign-off `lvs`, run 16 |
-| DRC, the kit's deck | no marker | **not finished** (line 543 of 912 after 45 minutes) | sign-off `drc`, run 16 |
+| Utilization over the L | 46% at the start | 46.0% set, 53.37% final (fill and decap aside) | own check, run 18 |
+| Global-route overflow | 0 | 0 | runs 16 and 17 |
+| Detailed-route and antenna violations | 0 | 0 and 0 after routing; 0 and 0 (sign-off `antenna` passed) after the ECO | runs 17 and 18 |
+| Receive capture, worst margin at both corners | 0 | setup 0.583 ns, hold 0.696 ns (slow); 0.594 ns and 0.974 ns (fast) | own check, run 18 (routed, extracted) |
+| Per-lane skew spread | at most 0.4 ns | 0.055 ns slow, 0.018 ns fast | own check, run 18 (routed, extracted) |
+| RXCLK insertion, port to capture flops | at most 3 ns | 0.785 to 0.830 ns slow | own check, run 18 (routed, extracted) |
+| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | **2.893 to 4.721 ns, skew 1.828 ns slow** (1.044 to 1.763 ns, **skew 0.719 ns** fast); 1.331 ns slow before the ECO | own check, run 18 (routed, extracted) |
+| Setup WNS, routed, slow corner | 0 | **-1.743 ns** before the ECO (run 17); **-0.574 ns** on 29 endpoints, 4.28 ns in all, and recovery **-0.005 ns** on one after | sign-off `slack`, runs 17 and 18 |
+| Hold WNS, routed, both modes | 0 | **-0.079 ns ss, -0.155 ns tt, -0.098 ns ff** before the ECO; passes, worst +0.050 ns at ff after | sign-off `slack`, runs 17 and 18 |
+| Slew and capacitance | Liberty's and the SDC's | **3,750 pins over 1 ns slew and 101 over capacitance at ss** before the ECO; **294 pins over slew and 20 over capacitance at ss** after | sign-off `electrical`, runs 17 and 18 |
+| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | 330.5 ps on 659 pins and 0.866 ns on one register before the ECO (run 17); passed after it (10 of 11 items, the 11th asking to drop the pending row) | sign-off `clocks`, runs 17 and 18 |
+| Static IR drop | 3% per rail | passed (2 of 2 items, ideal supplies on met5) | sign-off `ir`, run 17 |
+| LVS | every pin on its net | passed (11 of 11 items, SRAMs as black boxes) | sign-off `lvs`, run 17 |
+| DRC, the kit's deck | no marker | **18 npc.2 markers** on run 16's GDS (81 minutes alone); the deck had not finished on run 18's GDS at landing after the ECO | sign-off `drc`, runs 16 and 18 |
 
 Figures marked "own check" come from the project's scripts
-(`scripts/README.rst`); misses are in bold. The first run of the own lane and
-clock reports on the routed database read no wire parasitics (the
-extraction stayed in the database and reached no timing) and passed with
-figures that were too good; the scripts now write the extraction out and
-read it back, and the figures above are from that second run. A timing ECO
-on the routed database is scripted (`flow/eco.tcl`) but stops in the
-resizer (RSZ-0074) and is not yet part of the make flow, so no repair has
-run on extracted parasitics.
+(`scripts/README.rst`); misses are in bold. The ECO stage (`flow/eco.tcl`,
+`flow/eco_route.tcl`) repairs on the routed wires' own extraction: it moves
+a port register that a distant leaf clocks late, sizes clock buffers for the
+routed wire load, runs `repair_design` and `repair_timing` with Steiner
+estimates for the nets that it edits, holds each and2_0 a site off its left
+neighbour (the deck's npc.2 markers), and routes the edits in place.
 
 ## Building and testing
 
@@ -87,7 +87,8 @@ serve an item, a pending row starting with `tool:` would say so; there is
 none at present.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make global_route`, `make route`, `make finish` and `make views` (checkpoints under
+`make global_route`, `make route`, `make eco_edit`, `make eco`, `make finish`
+and `make views` (checkpoints under
 `build/slss/<stage>/`, each stage rerun when the content of its inputs
 changes), `make tables` (reference model), and `make signoff`, which builds
 to GDS and the hand-off views, runs `signoff run signoff/slss.toml` in both
