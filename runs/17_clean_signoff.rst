@@ -147,8 +147,7 @@ the points are read one by one. The miss stands in ``signoff/pending``.
 4 Own checks
 ============
 
-``make -k checks`` ran after the sign-off run, inside ``make signoff``.
-When this record was written it had printed:
+``make -k checks`` ran after the sign-off run, inside ``make signoff``:
 
 .. code-block:: text
 
@@ -156,10 +155,9 @@ When this record was written it had printed:
    XPROP PASS  13 control outputs known over 1253 core cycles
    LANES PASS  slow: 52 capture flops, every margin positive, every spread within 0.4 ns
    LANES PASS  fast: 52 capture flops, every margin positive, every spread within 0.4 ns
+   CLOCKS FAIL  slow: CORE_CLK all registers insertion 4.226 ns over 3.5 ns; CORE_CLK all registers skew 1.331 ns over 0.7 ns
+   CLOCKS PASS  fast: receive insertion within 3.0 ns, CORE_CLK within 3.5 ns and 0.7 ns of skew
+   utilization 53.15 % of the L, fill and decap left out (start 46.00 %, +7.15 points)
 
-and the clock report and utilization were still running; on the same
-database in run 16 they gave CLOCKS FAIL at the slow corner (insertion
-4.226 ns, skew 1.331 ns) and 53.15% of the L. So ``make signoff`` had not
-returned its own status when the session landed; with rtl, drc and record
-failing in the sign-off run it can only fail.
-
+the same figures as run 16. ``make signoff`` then returned its failure
+(make's status 2), 19,601 s (5 h 27 min) after it started.
