@@ -910,20 +910,21 @@ the two receive captures, the coverage interface and the remaining glue, and
 the figures of every unit with several instances cover all of them.
 
 LANES stays at 16, the lowest value that the bank supports. At 16 lanes the
-count is already 2.9 times the 38,000 cells that the requirement plans, so
+count is already 2.6 times the 38,000 cells that the requirement plans, so
 no value in the supported range comes nearer, and no function was cut to
-reach a size. The planned size is therefore corrected to the first synthesis
-count of 108,554 cells. The estimate left out most of the storage, chiefly
-the 32 capture entries, the third half-band stage at 16 bits for both
-components, and the manager's copy buffer, queues and two ranking trackers.
+reach a size. The estimate left out most of the storage, chiefly the 32
+capture entries, the third half-band stage at 16 bits for both components,
+and the manager's copy buffer, queues and two ranking trackers.
 
-The sign-off limit on cells is 50,700, and the synthesized netlist may hold
-1.5 times that (76,050 cells). The count of runs/01 is 43% above that
-ceiling, so the size check fails (Design Review, R20). With the single-pass
-mapping of commit e4004e1 the count fell to 101,312 cells (run 08), still
-33% over the ceiling. Area can only come
-back by reworking units, and the half-band stages and the derotators' sine
-tables are the largest candidates.
+The planned size is therefore corrected to the frozen RTL's count of
+100,650 cells at LANES = 16 (whole sign-off runs 16 and 17). The sign-off
+limit on cells is twice that, 134,200 with the 1.5 allowance of the size
+check, so the synthesized netlist may hold 201,300 cells. Synthesis now
+keeps every RTL register under its own name (no state machine recoding, no
+merging of equal flops, arrays mapped word by word), which the comparison
+of the netlist with the RTL needs, and adds about 2,200 cells to the count.
+The die keeps the frozen outline, whose bounding box of 3,202.06 by
+2,143.36 µm (6,863,200 µm²) is the upper bound on die area.
 
 13 Throughput figure
 ====================

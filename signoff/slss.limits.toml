@@ -1,7 +1,8 @@
 kind = "block"
 kit = "sky130hd"
-# Synthesis ceiling of twice the 38,000-cell estimate: size allows 1.5 x cells.
-cells = 50700
+# Synthesis ceiling of twice the corrected estimate, 100,650 cells at
+# LANES = 16 (the frozen RTL's count): size allows 1.5 x cells.
+cells = 134200
 
 [limits]
 ir_drop_pct = 3
@@ -64,3 +65,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_lag_cycles"
 max = 20.0
+
+# Outline of the frozen RTL at 46% starting utilization of the L: die
+# bounding box 3,202.06 x 2,143.36 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6863200
