@@ -43,7 +43,32 @@ flatten
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-synth -top $design_top -booth -noabc -extra-map $adder_map
+# The steps of synth, run one by one so that every RTL register keeps a
+# flop under its own name, as the comparison with the RTL needs. Arrays are
+# mapped word by word before a memory pass can widen them and renumber their
+# bits, and state machines keep their encoding (no fsm). Every opt runs with
+# -keepdc, under which opt_merge leaves apart flops without an initial value,
+# so the bank's group copies, which split the row fanout, are not merged.
+hierarchy -check -top $design_top
+yosys proc
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+opt -nodffe -nosdff -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+opt_clean
+
+opt -fast -full -keepdc
+opt -full -keepdc
+techmap -map +/techmap.v -map $adder_map
+opt -fast -keepdc
 opt_clean -purge
 
 # Flops take the name of the register they hold.
