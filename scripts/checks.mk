@@ -1,9 +1,10 @@
 # ============================================================================
 # checks.mk
-# Scan, reset, clock, lane and utilization checks
+# Scan, reset, clock, lane, Liberty and utilization checks
 # ============================================================================
 
 OPENROAD    ?= openroad
+STA         ?= sta
 PYTHON      ?= python3
 BUILD       ?= build
 CHECKS      := $(BUILD)/checks
@@ -22,10 +23,11 @@ SPEF_slow     ?=
 SPEF_fast     ?=
 UTIL_DB       ?= $(BUILD)/slss/place/slss_place.odb
 UTIL_MAX      ?=
+VIEWS_DIR     ?= $(BUILD)/slss/handoff
 
-.PHONY: check-scan check-xprop check-lanes check-clocks check-utilization checks
+.PHONY: check-scan check-xprop check-lanes check-clocks check-liberty check-utilization checks
 
-checks: check-scan check-xprop check-lanes check-clocks check-utilization
+checks: check-scan check-xprop check-lanes check-clocks check-liberty check-utilization
 
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_DESIGN) --out $(CHECKS)/scan
@@ -40,16 +42,34 @@ check-xprop:
 sta_corner = DATABASE=$(CLOCK_DB) CORNER=$(2) SDC=$(CLOCK_SDC) SPEF=$(SPEF_$(2)) OUT_DIR=$(CHECKS)/$(1) \
              timeout $(STA_TIMEOUT) $(OPENROAD) -threads 4 -no_init -no_splash -exit scripts/$(1).tcl
 
+# The table of both corners is written even when a corner misses, and
+# fails on a corner that could not run.
 check-lanes:
+	@rm -f $(CHECKS)/lane_report/lanes*
 	@status=0; \
 	$(call sta_corner,lane_report,slow) || status=1; \
 	$(call sta_corner,lane_report,fast) || status=1; \
+	tclsh scripts/lane_table.tcl $(CHECKS)/lane_report || status=1; \
 	exit $$status
 
 check-clocks:
 	@status=0; \
 	$(call sta_corner,clock_report,slow) || status=1; \
 	$(call sta_corner,clock_report,fast) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Liberty views against the block, one session for each side and corner
+# ----------------------------------------------------------------------------
+liberty_side = VIEWS=$(VIEWS_DIR) CORNER=$(1) SIDE=$(2) OUT_DIR=$(CHECKS)/liberty_compare \
+               timeout $(STA_TIMEOUT) $(STA) -threads 4 -no_init -no_splash -exit scripts/liberty_compare.tcl
+
+check-liberty:
+	@rm -f $(CHECKS)/liberty_compare/*.csv $(CHECKS)/liberty_compare/*.txt
+	@status=0; \
+	for corner in slow typical fast; do \
+	    { $(call liberty_side,$$corner,block) && $(call liberty_side,$$corner,model); } || status=1; \
+	done; \
 	exit $$status
 
 check-utilization:
