@@ -30,9 +30,12 @@ foreach {layer resistance capacitance} $layer_rc {
         -resistance  [expr {$resistance * [lindex $fast_rc_scale 0]}] \
         -capacitance [expr {$capacitance * [lindex $fast_rc_scale 1]}]
 }
-foreach corner {slow fast} {
-    set_wire_rc -corner $corner -signal -layers {met2 met3}
-    set_wire_rc -corner $corner -clock -layer $clock_layer
+foreach corner {slow fast} scale [list {1.0 1.0} $fast_rc_scale] {
+    foreach kind {signal clock} values [list $signal_wire_rc $clock_wire_rc] {
+        set_wire_rc -corner $corner -$kind \
+            -resistance  [expr {[lindex $values 0] * [lindex $scale 0]}] \
+            -capacitance [expr {[lindex $values 1] * [lindex $scale 1]}]
+    }
 }
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 

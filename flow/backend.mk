@@ -7,7 +7,10 @@
 # flow.mk, which must be included first.
 
 # The detailed router's result depends on the thread count, so it is pinned.
-FLOW_THREADS ?= 8
+# Detailed routing runs with the machine mostly to itself and takes most of a
+# back-end run, so it has a count of its own.
+FLOW_THREADS  ?= 8
+ROUTE_THREADS ?= 12
 
 HANDOFF      := $(SLSS)/handoff
 TOOL_ENV     := env FLOW_THREADS=$(FLOW_THREADS)
@@ -22,7 +25,12 @@ ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/extr
                  constraints/slss_func.sdc $(SRAM_VIEWS)
 ECO_ROUTE_INPUTS := $(SLSS)/eco/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/extraction.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-FINISH_INPUTS := $(SLSS)/eco/slss_eco.odb flow/config.tcl flow/finish.tcl
+# The finished database is made straight from the routed one, or with
+# FINISH_FROM = eco from the ECO stage's. The ECO's edits were written for
+# run 16's tree and are left out until a routed run calls for them.
+FINISH_FROM   ?= route
+FINISH_DB     := $(if $(filter route,$(FINISH_FROM)),$(SLSS)/route/slss_route.odb,$(SLSS)/eco/slss_eco.odb)
+FINISH_INPUTS := $(FINISH_DB) flow/config.tcl flow/finish.tcl
 VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb flow/config.tcl flow/views.tcl \
                  constraints/slss_func.sdc constraints/slss_shift.sdc
 
@@ -33,7 +41,7 @@ global_route: $(SLSS)/grt/slss_global_route.odb
 route:        $(SLSS)/route/slss_route.odb
 eco:          $(SLSS)/eco/slss_eco.odb
 eco_edit:     $(SLSS)/eco/slss_eco_edited.odb
-finish: $(SLSS)/final/slss_final.odb
+finish: $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.png
 views:  $(HANDOFF)/views.done
 
 # ----------------------------------------------------------------------------
@@ -46,7 +54,7 @@ $(SLSS)/grt/inputs.sha: $(GRT_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
 
 $(SLSS)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS))
 
 $(SLSS)/eco/inputs.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
@@ -78,7 +86,7 @@ $(SLSS)/grt/slss_global_route.odb: $(SLSS)/grt/inputs.sha
 	$(call run_stage,global_route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/global_route.tcl)
 
 $(SLSS)/route/slss_route.odb: $(SLSS)/route/inputs.sha
-	$(call run_stage,route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/detail_route.tcl)
+	$(call run_stage,route,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
 # Timing, slew and capacitance are repaired once more on the extracted
 # parasitics of the routed block, and the edits are routed in place. The
@@ -93,13 +101,19 @@ $(SLSS)/eco/slss_eco.odb: $(SLSS)/eco/route_inputs.sha
 	$(call run_stage,eco_route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 
 $(SLSS)/final/slss_final.odb: $(SLSS)/final/inputs.sha
-	$(call run_stage,finish,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/finish.tcl)
+	$(call run_stage,finish,$(TOOL_ENV) FINISH_DB=$(FINISH_DB) $(OPENROAD) -no_init -exit flow/finish.tcl)
 
-# One session for the abstract and netlist, and one for each corner's
-# parasitics and timing model.
+$(SLSS)/final/slss_final.png: $(SLSS)/final/slss_final.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $< $@ --small $(SLSS)/final/slss_final_small.png --openroad $(OPENROAD)
+
+# One session for the abstract, netlist and pin order, one for each
+# corner's parasitics and timing model, and one for each mode's constraints,
+# which read the slow corner's parasitics.
 $(HANDOFF)/views.done: $(HANDOFF)/inputs.sha
 	$(call run_stage,abstract,$(TOOL_ENV) VIEW=abstract $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run_stage,slow,$(TOOL_ENV) VIEW=slow $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run_stage,typical,$(TOOL_ENV) VIEW=typical $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run_stage,fast,$(TOOL_ENV) VIEW=fast $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,func,$(TOOL_ENV) VIEW=func $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,shift,$(TOOL_ENV) VIEW=shift $(OPENROAD) -no_init -exit flow/views.tcl)
 	@touch $@

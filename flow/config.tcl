@@ -50,6 +50,7 @@ set dont_use_cells {
 }
 
 set tie_cell          sky130_fd_sc_hd__conb_1
+set npc_cell          sky130_fd_sc_hd__and2_0
 set tap_cell          sky130_fd_sc_hd__tapvpwrvgnd_1
 set site_name         unithd
 
@@ -73,8 +74,12 @@ set adder_map         $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # Floorplan
 # ----------------------------------------------------------------------------
 # The core is an L: a bounding box aspect_ratio times as wide as tall, less
-# the notch at its north-east corner.
+# the notch at its north-east corner. Its size is frozen at the outline that
+# the frozen RTL gave at utilization over the L (runs 16 and 17, die box
+# 3,202.06 by 2,143.36 um), since synthesis that keeps every register adds
+# 2.2% of cells and would otherwise grow the die past its bound (run 19).
 set utilization       0.46
+set core_size         {3181.82 2121.60}
 set aspect_ratio      1.5
 set notch_width       0.40
 set notch_height      0.45
@@ -142,6 +147,19 @@ set max_utilization   70
 # Global-route adjustments for the congestion estimate, met1 to met4.
 set route_adjustment  {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set route_iterations  10
+
+# Wire estimates for placement and repair (kohm/um, pF/um), the slow
+# corner's, fitted to the extraction of run 18's routed database. With the
+# layer values below them, the Steiner estimate had 0.71 of the extracted
+# wire capacitance on signal nets and 0.79 on clock nets, clock arrivals
+# came 0.25 ns early and endpoint slack 0.30 ns optimistic, so repair
+# closed on wires faster than the routed ones. The signal values put the
+# worst setup slack at -0.51 ns against -0.57 ns extracted, and the slack
+# of the 1,600 worst endpoints 0.10 ns low on average. The clock values put
+# the registers' clock arrivals 0.04 ns late on average.
+set signal_wire_rc    {0.0012   0.000193}
+set clock_wire_rc     {0.000116 0.000196}
+set clock_wire_cap    [lindex $clock_wire_rc 1]
 
 # Layer R (kohm/um) and C (pF/um) from the max calibre rules: minimum
 # width, one neighbour at pitch spacing, metal above and below.

@@ -19,6 +19,7 @@ free_scan_enable
 
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_cell -left 1
 estimate_parasitics -placement
 report_stage_summary $out_dir/slss_cts_final_before.txt "clock trees, functional mode after the shift hold repair"
 

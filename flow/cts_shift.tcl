@@ -18,6 +18,7 @@ read_sdc constraints/slss_shift.sdc
 
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_cell -left 1
 estimate_parasitics -placement
 report_stage_summary $out_dir/slss_cts_shift_before.txt "clock trees, shift mode before hold repair"
 

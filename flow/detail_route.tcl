@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc constraints/slss_func.sdc
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_cell -left 1
 
 # ============================================================================
 # Detailed route

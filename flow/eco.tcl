@@ -319,7 +319,6 @@ report_stage_summary $out_dir/slss_eco_estimate.txt "ECO edits, edited nets esti
 # one that abuts a cell there is left free to move, not only those beside
 # the cells above: a locked cell inside another's padding would stand as a
 # placement error.
-set npc_cell sky130_fd_sc_hd__and2_0
 set npc_left_cells [lmap cell {
     a2111oi_0 a21boi_0 a222oi_1 a311oi_1 a32oi_1 buf_1 clkbuf_1 decap_12
     lpflow_clkbufkapwr_1 lpflow_decapkapwr_12 o21ai_0 o21ai_1 sdfrbp_1

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_sdc constraints/slss_func.sdc
 free_scan_enable
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_cell -left 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 source flow/extraction.tcl

@@ -8,7 +8,7 @@ set out_dir $build_dir/final
 file mkdir $out_dir
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $build_dir/eco/slss_eco.odb
+read_db $::env(FINISH_DB)
 
 # ----------------------------------------------------------------------------
 # Filler cells and supplies

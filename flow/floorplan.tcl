@@ -29,8 +29,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Outline
 # ============================================================================
-# The core is sized from the synthesized cells and macros at the target
-# utilization over the L, not over its bounding box.
+# The core keeps its frozen size. The utilization over the L that the
+# synthesized cells and macros give is reported against the target.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -52,10 +52,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_height [expr {sqrt($l_area / ($aspect_ratio * (1.0 - $notch_width * $notch_height)))}]
-set core_width  [expr {$aspect_ratio * $core_height}]
+lassign $core_size core_width core_height
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+set sized_height [expr {sqrt($l_area / ($aspect_ratio * (1.0 - $notch_width * $notch_height)))}]
+puts [format "floorplan: frozen core %.2f x %.2f um; %.0f%% utilization of the L would give %.2f x %.2f um" \
+    $core_width $core_height [expr {100.0 * $utilization}] [expr {$aspect_ratio * $sized_height}] $sized_height]
 
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]

@@ -95,4 +95,4 @@ $(SLSS)/place/slss_place.odb: $(SLSS)/place/inputs.sha
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
 $(SLSS)/place/slss_place.png: $(SLSS)/place/slss_place.odb flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $(SLSS)/place/slss_place.def $@
+	$(PYTHON_EXE) flow/layout_image.py $(SLSS)/place/slss_place.odb $@ --openroad $(OPENROAD)

@@ -20,6 +20,7 @@ free_scan_enable
 
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_cell -left 1
 
 # ============================================================================
 # Global route
@@ -87,8 +88,9 @@ if {$route_repair} {
 # first round on 3,604 nets had not finished after 12 minutes (run 09), so
 # the repair is then left to the detailed-route stage. With one overflowed
 # gcell edge, five rounds took 1,818 violating nets to 15 in 334 s on 4
-# threads (run 12).
-set antenna_overflow_limit 10
+# threads (run 12). With 8 overflowed edges beside the SRAM read buffers,
+# the repair's reroute stopped the stage with GRT-0232 (run 19).
+set antenna_overflow_limit 0
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_violations [check_antennas -report_file $out_dir/slss_grt_antenna_before.rpt]
 if {$overflowed <= $antenna_overflow_limit && $antenna_violations > 0} {

@@ -37,6 +37,50 @@ foreach lane $rx_lanes {
     }
 }
 
+# SRAM read buffers
+# Each SRAM output drives one buffer just outside the macro edge by its pin,
+# because the read data has half a cycle and the macro drives at most
+# 27.6 fF at the slow corner (20 outputs were over it after run 18's ECO).
+set sram_output_buffer sky130_fd_sc_hd__buf_4
+set sram_output_offset 6.0
+set read_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x_min [ord::dbu_to_microns [$box xMin]]
+    set x_max [ord::dbu_to_microns [$box xMax]]
+    set y_min [ord::dbu_to_microns [$box yMin]]
+    set y_max [ord::dbu_to_microns [$box yMax]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        set edges [list [expr {$x - $x_min}] west [expr {$x_max - $x}] east \
+                        [expr {$y - $y_min}] south [expr {$y_max - $y}] north]
+        switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+            west  { set place [list [expr {$x_min - $sram_output_offset}] $y] }
+            east  { set place [list [expr {$x_max + $sram_output_offset}] $y] }
+            south { set place [list $x [expr {$y_min - $sram_output_offset}]] }
+            north { set place [list $x [expr {$y_max + $sram_output_offset}]] }
+        }
+        set loads [lmap load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            } else continue
+        }]
+        insert_buffer -buffer_cell $sram_output_buffer -net [get_nets [$net getName]] -load_pins $loads \
+            -location $place -buffer_name sram_read_buffer -net_name sram_read
+        incr read_buffers
+    }
+}
+puts "place: $read_buffers SRAM read buffers"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

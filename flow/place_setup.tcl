@@ -20,8 +20,8 @@ unset_case_analysis [get_ports scan_en]
 foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layer $clock_layer
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+set_wire_rc -clock  -resistance [lindex $clock_wire_rc 0]  -capacitance [lindex $clock_wire_rc 1]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 
 # ----------------------------------------------------------------------------
@@ -32,5 +32,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 # CORE_CLK), which held repair_design for over an hour instead of a minute.
 set_dont_use [concat $dont_use_cells $held_until_cts]
 
-# conb_1 next to some cells breaks npc.2, so it keeps a site clear each side.
+# conb_1 next to some cells breaks npc.2, so it keeps a site clear each
+# side. and2_0 keeps one clear on its left, where an o21ai_0, o21ai_1 or
+# a21boi_0 abutting it gave the 18 npc.2 markers of run 16.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_cell -left 1

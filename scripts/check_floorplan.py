@@ -19,6 +19,13 @@ SRAM_RING = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM_PEER = "sky130_sram_1kbyte_1rw1r_32x256_8"
 TOLERANCE = 0.005
 
+# The outline is frozen at 46% of the L for the frozen RTL's 100,650 cells
+# (die box 3,202.06 by 2,143.36 um), which the die-area goal of the sign-off
+# limits holds. Synthesis that keeps every RTL register adds 2.2% of cells,
+# so the starting utilization may lie up to one point above 46%.
+FROZEN_CORE = (3181.82, 2121.60)
+START_ABOVE = 0.010
+
 PIN_SIDES = [
     (r"rxclk_a|rxa_.*", "west upper"),
     (r"rxclk_b|rxb_.*", "west lower"),
@@ -164,7 +171,10 @@ def check(odb_path, config_path, synth_report):
     l_area = core_width * core_height - notch_width * notch_height
     area = synth_area(synth_report)
     start = area / l_area
-    report.check("utilization start", abs(start - 0.46) <= TOLERANCE, f"{100 * start:.2f}% of the L ({area:.0f} of {l_area:.0f} um2)")
+    report.check("outline frozen", abs(core_width - FROZEN_CORE[0]) <= 0.5 and abs(core_height - FROZEN_CORE[1]) <= 0.5,
+                 f"core {core_width:.2f} x {core_height:.2f} um (frozen {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f})")
+    report.check("utilization start", -TOLERANCE <= start - 0.46 <= START_ABOVE,
+                 f"{100 * start:.2f}% of the L ({area:.0f} of {l_area:.0f} um2), 46% to 47% on the frozen outline")
 
     die_xs = sorted({x for x, _ in points})
     die_ys = sorted({y for _, y in points})
