@@ -19,6 +19,7 @@ free_scan_enable
 
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_cell -left 1
 
 set block [ord::get_db_block]
 
@@ -119,23 +120,31 @@ proc group_load {items} {
     return [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 3}]] + $wire_cap * $length}]
 }
 
+proc span {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
 # Halves items at the median of the longer side until each group has at
-# most count items and a load of at most limit pF. A group of pair items or
-# fewer stays together whatever its load, so that a level of branches has
-# fewer items than the last.
-proc split_items {items count limit {pair 2} {anchor {}}} {
-    if {[llength $items] <= $pair || ([llength $items] <= $count && [group_load [concat $items $anchor]] <= $limit)} {
+# most count items, a load of at most limit pF and a half perimeter of at
+# most diameter um. A group of pair items or fewer stays together whatever
+# its load and size.
+proc split_items {items count limit {pair 2} {anchor {}} {diameter 1e9}} {
+    lassign [span $items] width height
+    if {[llength $items] <= $pair || ([llength $items] <= $count && $width + $height <= $diameter
+            && [group_load [concat $items $anchor]] <= $limit)} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set order [lsort -real -indices [expr {$width >= $height ? $xs : $ys}]]
     set half [expr {[llength $items] / 2}]
     set lower [lmap i [lrange $order 0 [expr {$half - 1}]] {lindex $items $i}]
     set upper [lmap i [lrange $order $half end] {lindex $items $i}]
-    return [concat [split_items $lower $count $limit $pair $anchor] [split_items $upper $count $limit $pair $anchor]]
+    return [concat [split_items $lower $count $limit $pair $anchor $diameter] \
+                   [split_items $upper $count $limit $pair $anchor $diameter]]
 }
 
 # Moves the pins of items from net to a new buffer of cell, placed at their
@@ -162,10 +171,10 @@ proc buffer_items {cell net items name {location {}}} {
     return [item [$buffer findITerm A]]
 }
 
-proc buffer_level {cell net items count limit name} {
+proc buffer_level {cell net items count limit name {diameter 1e9}} {
     set level {}
     set index 0
-    foreach group [split_items $items $count $limit] {
+    foreach group [split_items $items $count $limit 1 {} $diameter] {
         lappend level [buffer_items $cell $net $group ${name}_$index]
         incr index
     }
@@ -209,7 +218,7 @@ set gated_nets       {}
 # the capture window, and the offset scales with the corner. The FIFO write
 # side gets a tap and a tree.
 set rx_mux_cell        sky130_fd_sc_hd__mux2_4
-set rx_rise_buffer     sky130_fd_sc_hd__clkbuf_2
+set rx_rise_buffer     sky130_fd_sc_hd__clkbuf_4
 set rx_clock_inverter  sky130_fd_sc_hd__clkinv_2
 set rx_lane_delay      sky130_fd_sc_hd__clkbuf_1
 set rx_delay_x         14.0
@@ -304,14 +313,16 @@ foreach {prefix clock_port} {rxa rxclk_a rxb rxclk_b} {
 # ============================================================================
 # Core clock
 # ============================================================================
-# One levelled tree from the mux at the clock pin. Registers and SRAM clock
-# pins are grouped into leaves, and the leaves into levels of branches by
-# halving at the median, until few enough groups remain for a spoke each
-# from a row beside the mux. A clock gate gets levels of its own, and joins
-# the root's levels where the branches have as many stages below them as
-# the gate, so that every register is the same number of stages from the
-# pin. Each stage's load is capped, because at the slow corner a slow edge
-# costs more than a further level.
+# A designed tree from the mux at the clock pin. Registers are grouped into
+# leaves of bounded size and diameter, each SRAM clock pin gets a leaf of its
+# own beside the pin, and leaves are joined level by level into groups whose
+# diameter grows by diameter_growth a level, so that a branch only ever
+# joins near neighbours, until few enough groups remain for a spoke each
+# from a row beside the mux. A clock gate gets levels of its own, stands
+# among its own registers, and joins the root's levels where the branches
+# have as many stages below them as the gate. Arrivals are then balanced
+# top down with delay cells. Each clkbuf_16 stage costs 0.3 to 1.0 ns at
+# the slow corner with its load, so the levels are few and the loads capped.
 set core_mux_cell      sky130_fd_sc_hd__mux2_8
 set core_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 set core_mux_inset     4.0
@@ -320,13 +331,17 @@ set leaf_cell          sky130_fd_sc_hd__clkbuf_8
 set branch_cell        sky130_fd_sc_hd__clkbuf_16
 set leaf_size          24
 set leaf_load          0.09
+set leaf_diameter      100.0
 set branch_fanout      12
 set branch_load        0.20
-set gate_load          0.05
-set gate_height        3
+set diameter_growth    4.0
 set spoke_count        24
 set spoke_load         0.40
-set wire_cap           [lindex $layer_rc [expr {[lsearch $layer_rc $clock_layer] + 2}]]
+set gate_load          0.05
+set gate_height        3
+set gate_diameter      250.0
+set sram_clock_offset  8.0
+set wire_cap           $clock_wire_cap
 
 set core_mux  [clock_mux core_clk]
 set core_root [output_net $core_mux]
@@ -366,9 +381,8 @@ foreach gate [concat [gates_below_all $core_gates] $rx_gates] {
 # levels of its own otherwise. Its height is the number of stages from its
 # clock pin to its registers. A gate whose registers are too many or too
 # spread for gate_height stages is cloned for each group at that height,
-# which keeps the ring and window gates as shallow as the free registers.
-# A clone takes the gate's enables and clock, so its registers see the same
-# gated clock.
+# and each clone stands among its own group. A clone takes the gate's
+# enables and clock, so its registers see the same gated clock.
 proc clone_gate {gate name} {
     set block [ord::get_db_block]
     set clone [odb::dbInst_create $block [$gate getMaster] $name]
@@ -387,22 +401,24 @@ set joiners {}
 set index 0
 foreach gate $core_gates {
     replace_cell [$gate getName] $core_gate_cell
-    set net    [output_net $gate]
-    set items  [load_items $net]
-    set height 1
-    set count  $leaf_size
-    while {$height < $gate_height && [llength [split_items $items $count $gate_load]] > 1} {
+    set net      [output_net $gate]
+    set items    [load_items $net]
+    set height   1
+    set count    $leaf_size
+    set diameter $leaf_diameter
+    while {$height < $gate_height && [llength [split_items $items $count $gate_load 1 {} $gate_diameter]] > 1} {
         if {$height == 1} {
-            set items [buffer_level $leaf_cell $net $items $leaf_size $leaf_load core_gate_${index}_leaf]
+            set items [buffer_level $leaf_cell $net $items $leaf_size $leaf_load core_gate_${index}_leaf $leaf_diameter]
         } else {
             set items [buffer_level $branch_cell $net $items $branch_fanout $branch_load \
-                core_gate_${index}_branch_$height]
+                core_gate_${index}_branch_$height $diameter]
         }
         set count $branch_fanout
+        set diameter [expr {$diameter * $diameter_growth}]
         incr height
     }
     set clones 0
-    foreach group [split_items $items $count $gate_load 1] {
+    foreach group [split_items $items $count $gate_load 1 {} $gate_diameter] {
         set clone $gate
         if {$clones > 0} {
             set clone [clone_gate $gate "[$gate getName]_$clones"]
@@ -419,94 +435,72 @@ foreach gate $core_gates {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock leaves
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin has a leaf of its own, just outside the macro edge
+# nearest the pin, so that the large pin load sits on a short wire.
+set items {}
+set sram_leaves {}
+set index 0
+foreach item [load_items $core_root] {
+    set inst [[lindex $item 0] getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        continue
+    }
+    if {![[$inst getMaster] isBlock]} {
+        lappend items $item
+        continue
+    }
+    lassign $item iterm x y
+    set box [$inst getBBox]
+    set x_min [ord::dbu_to_microns [$box xMin]]
+    set x_max [ord::dbu_to_microns [$box xMax]]
+    set y_min [ord::dbu_to_microns [$box yMin]]
+    set y_max [ord::dbu_to_microns [$box yMax]]
+    set edges [list [expr {$x - $x_min}] west [expr {$x_max - $x}] east [expr {$y - $y_min}] south [expr {$y_max - $y}] north]
+    set nearest [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+    switch $nearest {
+        west  { set place [list [expr {$x_min - $sram_clock_offset}] $y] }
+        east  { set place [list [expr {$x_max + $sram_clock_offset}] $y] }
+        south { set place [list $x [expr {$y_min - $sram_clock_offset}]] }
+        north { set place [list $x [expr {$y_max + $sram_clock_offset}]] }
+    }
+    lappend sram_leaves [buffer_items $leaf_cell $core_root [list $item] core_sram_leaf_$index $place]
+    incr index
+}
+
+# ----------------------------------------------------------------------------
 # Root levels
 # ----------------------------------------------------------------------------
 # The spokes' loads count the wire from the pin, so that a near group takes
 # more items than a far one and the spokes switch at about the same time.
 set spoke_place [list $mux_x [expr {$mux_y + 10.0}]]
-set items [lmap item [load_items $core_root] {
-    if {[[[lindex $item 0] getInst] findITerm GCLK] eq "NULL"} {set item} else continue
-}]
-set items  [buffer_level $leaf_cell $core_root $items $leaf_size $leaf_load core_leaf]
-set height 1
+set items    [concat [buffer_level $leaf_cell $core_root $items $leaf_size $leaf_load core_leaf $leaf_diameter] $sram_leaves]
+set height   1
+set diameter [expr {$leaf_diameter * $diameter_growth}]
 while {1} {
     if {[dict exists $joiners $height]} {
         lappend items {*}[dict get $joiners $height]
         dict unset joiners $height
     }
     set groups [split_items $items $branch_fanout $spoke_load 1 [list [list "" {*}$spoke_place 0.0]]]
-    puts "core_clk height $height: [llength $items] items in [llength $groups] groups"
+    puts "core_clk height $height: [llength $items] items in [llength $groups] spoke groups"
     if {[dict size $joiners] == 0 && [llength $groups] <= $spoke_count} {
         break
     }
-    set items [buffer_level $branch_cell $core_root $items $branch_fanout $branch_load core_branch_$height]
+    set items [buffer_level $branch_cell $core_root $items $branch_fanout $branch_load core_branch_$height $diameter]
+    set diameter [expr {$diameter * $diameter_growth}]
     incr height
 }
 
-# The top groups are driven from a row of spokes beside the mux.
+# The top groups are driven from a row of spokes beside the mux, each over
+# the direct wire to its group. A repeater on that wire would add a stage
+# (0.35 ns or more at the slow corner) for less than it saves.
 set index 0
 foreach group $groups {
     buffer_items $branch_cell $core_root $group core_spoke_$index $spoke_place
     incr index
 }
-
-# ----------------------------------------------------------------------------
-# Leaf delays
-# ----------------------------------------------------------------------------
-# The spokes and gates leave some leaves early. Each leaf whose registers
-# switch more than leaf_spread before the latest register, at the slow
-# corner with placement parasitics, gets the longest delay cell ahead of it
-# that neither makes it later than the latest nor overshoots by more than
-# delay_overshoot. Delays are for a light load at the slow corner, and scale
-# with the tree's cells to the fast corner.
-set leaf_spread        0.45
-set delay_overshoot    0.10
-set delay_cells {
-    sky130_fd_sc_hd__clkbuf_2          0.26
-    sky130_fd_sc_hd__clkdlybuf4s15_1   0.44
-    sky130_fd_sc_hd__clkdlybuf4s25_1   0.58
-    sky130_fd_sc_hd__clkdlybuf4s50_1   0.91
-}
-
-proc arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    return [sta::time_sta_ui [expr {[$path arrival] - [[$path start_path] arrival]}]]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max
-set leaf_arrivals {}
-foreach pin [all_registers -clock CORE_CLK -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend leaf_arrivals [[[$iterm getNet] getFirstOutput] getInst] [arrival $pin]
-}
-set latest 0.0
-dict for {leaf arrivals} $leaf_arrivals {
-    set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
-}
-set index 0
-dict for {leaf arrivals} $leaf_arrivals {
-    set need  [expr {$latest - $leaf_spread - [tcl::mathfunc::min {*}$arrivals]}]
-    set room  [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
-    set chosen ""
-    foreach {cell delay} $delay_cells {
-        if {$delay <= $room && ($chosen eq "" || $delay <= $need + $delay_overshoot)} {
-            set chosen $cell
-        }
-    }
-    if {$need <= 0 || $chosen eq ""} {
-        continue
-    }
-    set input [$leaf findITerm A]
-    if {$input eq "NULL"} {
-        set input [$leaf findITerm CLK]
-    }
-    set location [lmap value [$leaf getLocation] {ord::dbu_to_microns $value}]
-    buffer_items $chosen [$input getNet] [list [item $input]] core_leaf_delay_$index $location
-    incr index
-}
-puts "core_clk: $index leaf delays, latest register [format %.3f $latest] ns"
 global_connect
 
 # ============================================================================
@@ -536,6 +530,162 @@ if {[llength $gated_nets]} {
     build_trees $gated_nets 24 60
 }
 
+# ============================================================================
+# Balance the core tree
+# ============================================================================
+# Top down from the mux, every subtree whose latest register switches more
+# than balance_tolerance before the latest register of the first pass gets
+# delay cells ahead of it for the difference. One timing snapshot serves a
+# whole pass, because a delay ahead of a subtree moves it as one. Delays
+# are as measured in run 19 at the slow corner on a light load, and the
+# later passes take up what the first missed. The target is the latest
+# register of the first pass, or of a later one if that is earlier, so
+# that an overshoot does not raise everything else. Delay cells of the
+# clock family track the buffers across corners.
+set balance_tolerance  0.08
+set balance_passes     3
+set delay_overshoot    0.05
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1   0.95
+    sky130_fd_sc_hd__clkdlybuf4s25_1   0.62
+    sky130_fd_sc_hd__clkdlybuf4s15_1   0.45
+    sky130_fd_sc_hd__clkbuf_1          0.32
+    sky130_fd_sc_hd__clkbuf_2          0.25
+}
+
+proc arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [sta::time_sta_ui [expr {[$path arrival] - [[$path start_path] arrival]}]]
+}
+
+proc latest_below {net} {
+    global sink_arrivals latest_memo
+    if {[dict exists $latest_memo $net]} {
+        return [dict get $latest_memo $net]
+    }
+    set latest ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set value [child_latest $iterm]
+        if {$value ne "" && ($latest eq "" || $value > $latest)} {
+            set latest $value
+        }
+    }
+    dict set latest_memo $net $latest
+    return $latest
+}
+
+proc child_latest {iterm} {
+    global sink_arrivals
+    if {[dict exists $sink_arrivals $iterm]} {
+        return [dict get $sink_arrivals $iterm]
+    }
+    set inst [$iterm getInst]
+    if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+|clkinv|sdlclkp|dlclkp|buf|inv|mux2)_} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set output [output_net $inst]
+    if {$output eq "" || $output eq "NULL"} {
+        return ""
+    }
+    return [latest_below $output]
+}
+
+proc delay_chain {net iterm amount name} {
+    global delay_cells delay_overshoot
+    set item [item $iterm]
+    set location [lrange $item 1 2]
+    set added 0
+    set total 0.0
+    while {1} {
+        set chosen ""
+        foreach {cell delay} $delay_cells {
+            if {$delay <= $amount + $delay_overshoot} {
+                set chosen $cell
+                set chosen_delay $delay
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            break
+        }
+        set item [buffer_items $chosen $net [list $item] ${name}_$added $location]
+        set amount [expr {$amount - $chosen_delay}]
+        set total  [expr {$total + $chosen_delay}]
+        incr added
+    }
+    return [list $added $total]
+}
+
+# Every register below net should switch at target. A child whose latest
+# register is early by more than balance_tolerance gets delay cells, and
+# its own children then aim at the target less the delay put in.
+proc balance_net {net target name} {
+    global balance_tolerance sink_arrivals latest_memo
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set value [child_latest $iterm]
+            if {$value ne ""} {
+                lappend children $iterm $value
+            }
+        }
+    }
+    set added 0
+    set index 0
+    foreach {iterm value} $children {
+        set inner $target
+        if {$target - $value > $balance_tolerance} {
+            set chain [delay_chain $net $iterm [expr {$target - $value}] ${name}_${index}_delay]
+            incr added [lindex $chain 0]
+            set inner [expr {$target - [lindex $chain 1]}]
+        }
+        set output [output_net [$iterm getInst]]
+        if {![dict exists $sink_arrivals $iterm] && $output ne "" && [dict exists $latest_memo $output]} {
+            incr added [balance_net $output $inner ${name}_$index]
+        }
+        incr index
+    }
+    return $added
+}
+
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set sink_arrivals {}
+    set latest_memo {}
+    set earliest ""
+    set latest ""
+    foreach pin [all_registers -clock CORE_CLK -clock_pins] {
+        set value [arrival $pin]
+        if {$value eq ""} {
+            continue
+        }
+        dict set sink_arrivals [sta::sta_to_db_pin $pin] $value
+        if {$earliest eq "" || $value < $earliest} { set earliest $value }
+        if {$latest eq "" || $value > $latest} { set latest $value }
+    }
+    if {$pass == 0 || $latest < $balance_target} {
+        set balance_target $latest
+    }
+    set added [balance_net $core_root $balance_target core_balance_$pass]
+    puts [format "core_clk balance pass %d: registers %.3f to %.3f ns before it, %d delay cells added" \
+        $pass $earliest $latest $added]
+}
+estimate_parasitics -placement
+report_worst_slack -max
+set arrivals [lmap pin [all_registers -clock CORE_CLK -clock_pins] {arrival $pin}]
+set arrivals [lsort -real [lsearch -all -inline -not -exact $arrivals ""]]
+puts [format "core_clk balanced: registers %.3f to %.3f ns at the slow corner, placement parasitics" \
+    [lindex $arrivals 0] [lindex $arrivals end]]
+global_connect
+
 # The designed receive cells keep their size through repair.
 foreach inst $rx_designed {
     $inst setDoNotTouch 1
@@ -563,7 +713,9 @@ report_stage_summary $out_dir/slss_cts_summary_tree.txt "clock trees, before rep
 # can't be replaced by the other's once they hang on a reference pin.
 set hold_margin    0.10
 set setup_margin   0.0
-repair_design -max_utilization $max_utilization
+# The margins leave room for the antenna diodes that global routing adds
+# to long nets (run 18's worst slew, 1.881 ns, was on a net with a diode).
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_utilization $max_utilization
 detailed_placement

@@ -84,10 +84,10 @@ if {$spef ne ""} {
     foreach {layer resistance capacitance} $layer_rc {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
-    set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layer $clock_layer
+    set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+    set_wire_rc -clock  -resistance [lindex $clock_wire_rc 0]  -capacitance [lindex $clock_wire_rc 1]
     estimate_parasitics -placement
-    set parasitics "estimated from placement with maximum layer RC"
+    set parasitics "estimated from placement with the flow's fitted wire RC"
 }
 
 # Timing is updated in full first. A search from one receive pin on a cold
