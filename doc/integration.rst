@@ -19,174 +19,395 @@ demodulator across the inner edges of its notch. The ports, registers and
 formats are given in the interface document, and the sizes and timing plan
 in the specification.
 
+The figures in these notes are those of run 18 (``runs/18_eco.rst``), the
+ECO on run 16's routed database, unless a section names another run. Run 18
+does not sign off: setup misses by 0.574 ns on 29 internal endpoints at the
+slow corner, and the CORE_CLK tree misses its insertion and skew targets
+(section 5). The views of section 2 are therefore fit for floorplanning and
+trial timing of the chip, not for its sign-off.
+
 2 Hand-off views
 ================
 
-The flow writes the hand-off views from the finished database, with one
-session for the abstract and the netlist and one for each corner. They are
-listed below with their files under ``build/slss/``.
+``make views`` writes the hand-off views from the final database in six
+OpenROAD sessions: one for the abstract, netlist and pin order, one for each
+corner's parasitics and timing model, and one for each mode's constraints.
+Each timing model has a session of its own, because with several corners
+loaded the fast model takes the slow clock-to-output delays. The views are
+listed below, with their files under ``build/slss/``.
 
-===========  ======================================  =====================================
-View         File                                    Content
-===========  ======================================  =====================================
-GDS          ``final/slss_final.gds``                the routed block with the SRAM macros
-                                                     merged
-LEF          ``handoff/slss_top.lef``                abstract of the bounding box, with
-                                                     the pins and with the notch and the
-                                                     occupied layers obstructed
-Liberty      ``handoff/slss_top_CORNER.lib``         timing model for each corner
-                                                     (ss_100C_1v60, tt_025C_1v80,
-                                                     ff_n40C_1v95), written from an SDC
-                                                     without driving cells
-netlist      ``handoff/slss_top.v``                  final gate-level Verilog, scan chains
-                                                     included, without physical-only cells
-SPEF         ``handoff/slss_top_CORNER.spef``        extracted parasitics (slow with
-                                                     maximum RC, typical, fast with
-                                                     minimum RC)
-SDC          ``handoff/slss_func.sdc``,              one file for each mode
-             ``handoff/slss_shift.sdc``
-pin order    ``handoff/slss_top_pins.txt``           the pins of each edge in order, with
-                                                     their layer
-===========  ======================================  =====================================
+===========  =====================================  =========================================
+View         File                                   Content
+===========  =====================================  =========================================
+GDS          ``final/slss_final.gds``               routed block with the SRAM macros merged,
+                                                    written by ``make finish``
+LEF          ``handoff/slss_top.lef``               abstract of the bounding box with the
+                                                    pins and obstructions of section 3
+Liberty      ``handoff/slss_top_CORNER.lib``        timing model of the ``func`` mode at
+                                                    ss_100C_1v60, tt_025C_1v80 and
+                                                    ff_n40C_1v95 (section 8)
+netlist      ``handoff/slss_top.v``                 final gate-level Verilog with the scan
+                                                    chains, without physical-only cells
+SPEF         ``handoff/slss_top_CORNER.spef``       parasitics extracted with the kit's
+                                                    maximum, nominal and minimum rules
+SDC          ``handoff/slss_top_func.sdc``,         constraints of each mode, written back by
+             ``handoff/slss_top_shift.sdc``         OpenSTA at ss_100C_1v60 (section 6)
+pin order    ``handoff/slss_top_pins.txt``          edge, order, layer and position of each
+                                                    signal pin (section 4)
+===========  =====================================  =========================================
 
-The views are written by ``flow/views.tcl`` and the GDS by
-``flow/finish.tcl`` (``make views``, ``make finish``). They were first built
-in run 16 (runs/16_signoff.rst), whose timing still misses, so they are not
-yet fit for the chip's own sign-off; runs/README.rst lists the later runs.
+The views that the top level reads as text (LEF, Liberty, SDC and pin
+order) are also committed in the repository's ``handoff/`` folder, together
+with the receive lane table of section 7. Every whole sign-off run compares
+the committed LEF, Liberty, SDC and pin order with the ones that
+``make views`` has just written, so a committed view that no longer matches
+the final database fails the run. The GDS, netlist and SPEF are delivered
+from the build folder only.
+
+The SDC files are not copies of ``constraints/``. OpenSTA reads each mode's
+source with the slow corner's parasitics and writes it back, so the loops,
+queries and mean-arrival references of the source are resolved to pin names
+and numbers that any timer reads without the sign-off command's helpers.
+CORE_CLK and TEST_CLK port delays then carry a ``-reference_pin`` on the
+register nearest the clock's mean arrival (section 6).
 
 3 Outline and notch
 ===================
 
-The core of the block is an L of 3,181.82 µm by 2,121.60 µm, derived from
-the frozen RTL's netlist as the specification, section 10.1, shows. The die
-is 3,202.06 µm by 2,143.36 µm, about 10 µm larger on each side. Its
-north-east corner is notched, 1,272.82 µm wide and 954.72 µm high in the
-core, for the PSBCH demodulator. The rpt
-and cov streams sit on the notch's vertical inner edge and the smp stream on
-its horizontal inner edge, each registered at the pins, so the demodulator
-should be placed against those edges.
+The die is an L drawn as a polygon in a bounding box of 3,202.06 µm by
+2,143.36 µm. Its north-east corner is notched for the PSBCH demodulator. The
+corners of the L are listed below in die coordinates.
 
-The floorplan gives OpenROAD the L as a polygonal die and core area, and the
-notch is also obstructed on every layer. The LEF abstract describes the
-bounding box with the notch obstructed, so the notch stays free for the
-demodulator at the top level.
+==========  ==================  ==================
+Corner      x (µm)              y (µm)
+==========  ==================  ==================
+1           0.00                0.00
+2           0.00                2,143.36
+3           1,929.24            2,143.36
+4           1,929.24            1,188.64
+5           3,202.06            1,188.64
+6           3,202.06            0.00
+==========  ==================  ==================
 
-**Not yet shown:** routing, the LEF abstract and the GDS with the polygonal
-die. The flow has reached placement only.
+The notch is therefore 1,272.82 µm wide and 954.72 µm high, and holds no
+part of the block. The core is the same L inset by 10.12 µm in x and
+10.88 µm in y (3,181.82 µm by 2,121.60 µm), as the specification, section
+10.1, derives.
 
-The block routes signals on met1 to met4 and its grid on met4 and met5, so
-the top must not route over it.
+LEF describes a macro by a rectangle, and the kit's technology LEF defines no
+overlap layer, so ``slss_top.lef`` gives the bounding box as the macro's
+size. Its obstructions are as follows.
 
-4 Clocks
-========
+==================================  ==========================================
+Layers                              Obstruction
+==================================  ==========================================
+nwell, pwell, li1, met1 to met4     the whole L, pins included
+met5                                the L between the supply straps, kept
+                                    1.6 µm (met5 spacing) from each strap
+all layers                          none in the notch
+==================================  ==========================================
 
-The clocks reach the block on its pins, with the insertion targets below.
-Measured insertion is taken from the sign-off run.
+The west and south pins are reached from outside the bounding box, and the
+notch pins from inside the notch, which is why the notch carries no
+obstruction. The chip's placer still sees the block as its bounding box.
+Placing the demodulator inside the notch therefore needs the chip's flow to
+accept that overlap with the block's bounding box, which the block's views
+cannot express in this kit.
 
-=========  ===========================  ================  =================
-Clock      Pin                          Target            Measured
-=========  ===========================  ================  =================
-CORE_CLK   core_clk (south edge)        at most 3.5 ns,   not yet measured
-                                        skew 0.7 ns
-RXCLK_A    rxclk_a (west, upper half)   at most 3 ns      not yet measured
-RXCLK_B    rxclk_b (west, lower half)   at most 3 ns      not yet measured
-TEST_CLK   test_clk (south edge)        none              not yet measured
-=========  ===========================  ================  =================
+Signals route inside the block on met1 to met4, and the chip must route no
+wire of its own over the L below met5. On met5 the chip may use the tracks
+between the block's straps only where the obstruction leaves them free,
+because the block carries met5 fill between its straps.
 
-The CORE_CLK target of 3.5 ns matches the demodulator's insertion. The top
-must deliver core_clk to the block and to the demodulator so that the clocks
-at their registers agree, because the notch budgets below count from the
-clock at the registers on both sides. No port of the block is on a divided
-clock.
-
-5 Port budgets
-==============
-
-The block is timed against the budgets below, counted from the mean clock
-arrival at its registers. Inputs are driven by sky130_fd_sc_hd__buf_4 and
-outputs loaded with 10 fF. A weaker driver or heavier load at the top must be
-timed again against the block's Liberty.
-
-=================================  ==================  ==============  ==============
-Ports                              Clock               Outside (ns)    Inside (ns)
-=================================  ==================  ==============  ==============
-cmd, sync_bs_frame, sync_bs_valid  CORE_CLK            7.0             6.0
-rpt, cov, smp                      CORE_CLK            5.2             7.8
-test ports in ``shift``            TEST_CLK            7.0             33.0
-rxa and rxb data and frame         RXCLK_A, RXCLK_B    see section 6   see section 6
-sync_pps, resets, test_mode        none                asynchronous    asynchronous
-=================================  ==================  ==============  ==============
-
-The inside figures are the clock period less the outside budget, before
-uncertainty. At the notch the demodulator gets the 5.2 ns that the block
-leaves outside, less the wire between the two blocks and the 0.40 ns of clock
-uncertainty.
-
-6 Receive ports
-===============
-
-The receive window is specified at the block's pins. Data and frame are valid
-from 1.2 ns before to 1.2 ns after each edge of rxclk_a or rxclk_b at those
-pins. The block captures I on the rising edge and Q on the falling edge with
-its clock designed to arrive about 0.6 ns after the data at the slow corner.
-Its estimated margins are 0.60 ns of setup and 0.46 ns of hold at the slow
-corner (specification, section 10.4).
-
-The top must carry each port's clock and its 13 lanes from the transceiver's
-pads to the block with equal delay, on the same layer and with the same
-buffering, so that the window arrives at the block's pins as the transceiver
-launched it. Any skew between clock and data added at the top comes straight
-off these margins. The measured margin and skew for each lane, edge and
-corner are not yet measured.
-
-7 Power
-=======
-
-The block's grid is met4 and met5 straps, and its supplies are fed at its
-met5 straps. Its sign-off limit is a static drop of at most 3% on each rail,
-with 5 mW in each of the six SRAMs (30 mW) and the logic power of the
-testbench's workload. Because the drops of the levels add, the chip grid from
-the pads to the block's met5 straps must keep its drop within the chip's
-limit less the block's 3%.
-
-The table below gives the figures that the top needs.
-
-==================================  =================
-Figure                              Value
-==================================  =================
-SRAM power (6 x 5 mW)               30 mW
-block power, workload               not yet measured
-static drop, each rail              not yet measured
-supply net names                    not yet measured
-==================================  =================
-
-8 Resets
-========
-
-core_rst_n, rxa_rst_n and rxb_rst_n are active low and asserted
-asynchronously, and each is released through a synchronizer in its
-domain. Each must stay low for at least 4 periods of each running clock that
-it reaches, which is 130.2 ns while the receive clocks run. The receive
-resets can be driven from the transceiver's link control, and each removes
-only its antenna from the search. The core reset stops all ports of the
-block. The effect of each reset alone is given in the interface document.
-
-9 Scan
+4 Pins
 ======
 
-The block has 8 scan chains, from scan_in[7:0] to scan_out[7:0]. test_clk
-(25 MHz), test_mode and scan_en come from the chip test controller. test_mode
-is held high for the whole test, which clocks all domains of the block from
-test_clk and takes all resets straight from their pins. scan_en selects shift
-(high) or capture (low). A capture pulse clocks all domains at once, and the
-paths between domains are timed and repaired for hold in the block's
-``shift`` constraints. In functional use test_mode and scan_en must be held
-low.
+Every signal pin is a 1 µm long rectangle on the die edge, on met3 on the
+upright edges and on met2 on the level ones. ``slss_top_pins.txt`` lists the
+207 signal pins edge by edge, numbered from the south end of an upright
+edge and from the west end of a level one. The table below summarizes the
+order.
 
-The chain lengths and the test_clk insertion come from the flow and are not
-yet measured.
+================  ====  =====  ==========  ===========================================================
+Edge              Pins  Layer  Pitch (µm)  Order
+================  ====  =====  ==========  ===========================================================
+west (x = 0)      30    met3   6.8         1 to 6 rxb_data[0] to [5], 7 rxclk_b, 8 to 13 rxb_data[6]
+                                           to [11], 14 rxb_frame, 15 rxb_rst_n (y = 494.02 to
+                                           589.22 µm), 16 to 21 rxa_data[0] to [5], 22 rxclk_a,
+                                           23 to 28 rxa_data[6] to [11], 29 rxa_frame, 30 rxa_rst_n
+                                           (y = 1,554.82 to 1,650.02 µm)
+south (y = 0)     58    met2   9.2         1 to 8 scan_in[7] to [0], 9 scan_en, 10 test_mode,
+                                           11 test_clk, 12 core_rst_n, 13 core_clk, 14 cmd_valid,
+                                           15 cmd_ready, 16 to 47 cmd_data[0] to [31],
+                                           48 sync_bs_valid, 49 sync_bs_frame, 50 sync_pps,
+                                           51 to 58 scan_out[0] to [7] (x = 760.61 to 1,285.01 µm)
+notch, upright    84    met3   6.8         1 to 64 rpt_data[0] to [63], 65 rpt_valid, 66 rpt_ready,
+(x = 1,929.24)                             67 cov_ready, 68 cov_valid, 69 to 84 cov_data[0] to [15]
+                                           (y = 1,384.14 to 1,948.54 µm)
+notch, level      35    met2   9.2         1 smp_ready, 2 smp_valid, 3 smp_last, 4 to 35 smp_data[31]
+(y = 1,188.64)                             to [0] (x = 2,409.25 to 2,722.05 µm)
+================  ====  =====  ==========  ===========================================================
 
-10 Notes for the demodulator's owner
+Each receive clock pin stands in the middle of its port's 13 data and frame
+pins, and each port's group lies in its own half of the west edge. The
+supply pins VDD and VSS are the block's met5 straps (section 9).
+
+5 Clocks
+========
+
+The clocks reach the block at its pins. The table below gives the insertion
+from the pin to the registers measured in run 18, from the own clock report
+(``scripts/clock_report.tcl``) for CORE_CLK and from the lane report
+(section 7) for the receive clocks, each with extracted parasitics and one
+corner in the session.
+
+===================================  ==================  ==================  ============
+Clock and registers                  ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
+===================================  ==================  ==================  ============
+CORE_CLK, flops                      2.893 to 4.367      1.044 to 1.610      at most 3.5
+CORE_CLK, SRAM clock pins            3.101 to 4.721      1.145 to 1.763      at most 3.5
+CORE_CLK, skew of all registers      **1.828**           **0.719**           0.7
+CORE_CLK, mean arrival               3.114               1.148               ..
+RXCLK_A, I capture (rise)            0.785 to 0.786      0.276 to 0.277      at most 3
+RXCLK_A, Q capture (fall)            0.816 to 0.817      0.292               at most 3
+RXCLK_B, I capture (rise)            0.806 to 0.807      0.282               at most 3
+RXCLK_B, Q capture (fall)            0.829 to 0.830      0.296               at most 3
+===================================  ==================  ==================  ============
+
+CORE_CLK misses its insertion target of 3.5 ns and its skew of 0.7 ns at the
+slow corner, so run 18 does not yet match the demodulator's clock. The tree
+is to be built again (``runs/18_eco.rst``, section 5). The mean arrival at
+typical is 1.733 ns. TEST_CLK has no insertion target. Its mean arrival at
+the registers was 3.303 ns at ss_100C_1v60 in the whole sign-off run 17.
+
+The Liberty models give the chip the clock tree delays below (rising edge
+at the pin, earliest and latest register), which include the receive FIFO
+write sides and every other register of each domain.
+
+=========  ==================  ==================  ==================
+Pin        ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
+=========  ==================  ==================  ==================
+core_clk   2.695 to 4.440      1.473 to 2.543      0.974 to 1.660
+rxclk_a    0.699 to 1.595      0.368 to 0.873      0.247 to 0.585
+rxclk_b    0.718 to 1.617      0.376 to 0.883      0.252 to 0.590
+=========  ==================  ==================  ==================
+
+No port of the block is on a divided clock. The notch budgets of section 6
+count from the clock at the registers on both sides, so the chip must
+deliver core_clk to the block and to the demodulator with matched insertion.
+
+6 Port budgets
+==============
+
+Inputs are driven by sky130_fd_sc_hd__buf_4 and outputs are loaded with
+10 fF in both modes. A weaker driver or a heavier load at the chip must be
+timed again against the block's Liberty. The budgets of the ``func`` mode
+are given below, as external delays. Those on CORE_CLK count from the mean
+clock arrival at the block's registers (section 5), so at the block's
+core_clk pin an input must arrive within the budget plus the mean arrival
+after the clock edge.
+
+=================================  ==========  ====================  ======================
+Ports                              Clock       Outside (ns)          Inside (ns)
+=================================  ==========  ====================  ======================
+cmd_data, cmd_valid,               CORE_CLK    7.0 max, 0.0 min      6.0
+sync_bs_frame, sync_bs_valid
+cmd_ready                          CORE_CLK    7.0 max, 0.0 min      6.0
+rpt_ready, cov_data, cov_valid,    CORE_CLK    5.2 max, 0.0 min      7.8
+smp_ready
+rpt_data, rpt_valid, cov_ready,    CORE_CLK    5.2 max, 0.0 min      7.8
+smp_data, smp_valid, smp_last
+rxa_data, rxa_frame                RXCLK_A     valid 1.2 ns either   section 7
+                                               side of each edge
+rxb_data, rxb_frame                RXCLK_B     as port A             section 7
+sync_pps, core_rst_n, rxa_rst_n,   none        asynchronous, wire    ..
+rxb_rst_n                                      held to 13.0208 ns
+test_clk, test_mode, scan_en,      CORE_CLK    7.0 max, 0.0 min      held or idle
+scan_in, scan_out
+=================================  ==========  ====================  ======================
+
+The inside figures are the period less the outside budget, before the
+0.40 ns of uncertainty. At the notch the demodulator gets the 5.2 ns that the
+block leaves outside, less the wire between the two blocks. The receive
+budgets are set against the launching edge at the pin (-max 15.076 ns,
+-min 1.2 ns, on both edges), so setup pairs opposite edges and hold pairs
+like edges.
+
+In the ``shift`` mode TEST_CLK (40 ns) clocks every register, test_mode is 1
+by case analysis and scan_en is free. Every input and output then has
+7.0 ns max and 0.0 ns min outside, counted from the mean TEST_CLK arrival,
+which leaves 33.0 ns inside.
+
+7 Receive ports
+===============
+
+Data and frame are valid from 1.2 ns before to 1.2 ns after each edge of
+rxclk_a or rxclk_b at the block's pins. The block captures I on the rising
+edge and Q on the falling edge, with its clock designed to arrive about
+0.6 ns after the data at the slow corner. The chip must carry each port's
+clock and its 13 lanes from the transceiver's pads to the block with equal
+delay, on the same layer and with the same buffering, because any skew
+between clock and data added at the chip comes straight off the margins
+below.
+
+The table that follows is generated by ``make check-lanes``
+(``scripts/lane_report.tcl`` at each corner, then
+``scripts/lane_table.tcl``) on run 18's final database, with the functional
+constraints (5% derate, 0.65 ns setup and 0.05 ns hold uncertainty) and the
+parasitics of the hand-off SPEF. Its CSV is ``handoff/slss_top_lanes.csv``.
+Every lane meets setup and hold at both corners, the spread of the
+data-minus-clock arrival is at most 0.055 ns against 0.4 ns, and the
+RXCLK insertion is at most 0.830 ns against 3 ns.
+
+.. include:: ../handoff/slss_top_lanes.rst
+
+8 Timing model
+==============
+
+The Liberty models are written by OpenSTA's ``write_timing_model`` from the
+functional constraints without their driving cells and port delays, one
+corner in each session. The writer times the block with every
+``set_timing_derate`` removed. A model written with the 5% derate, or with
+20% on both the delays and the timing checks, is identical to one written
+without any. The chip's derate covers the model's clock-to-output
+arcs, because they are delays, but not its setup and hold constraints,
+which are timing checks.
+
+``flow/views.tcl`` therefore times every setup and hold constraint of the
+model again in the same session, from the block's own paths and in the
+writer's terms (data delay from the pin, less the clock delay to the
+register, plus the register's check, worst over the registers). It does so
+once without the derates, where each of the 463 constraints must equal the
+value written to within 0.02 ps, and once with them, and the derated value
+then replaces the written one. The view fails if a constraint is a table,
+has no path or differs from the written value. The derate adds the amounts
+below to the constraints of run 18 (ns).
+
+=============  ================  ================
+Corner         Setup             Hold
+=============  ================  ================
+ss_100C_1v60   0.044 to 0.430    0.044 to 0.371
+tt_025C_1v80   0.023 to 0.219    0.023 to 0.189
+ff_n40C_1v95   0.015 to 0.141    0.015 to 0.122
+=============  ================  ================
+
+``scripts/liberty_compare.tcl`` (``make check-liberty``) reads each model
+back in OpenSTA inside a wrapper with the block's ports and times one port
+of each interface. It compares the slack with that of the block's own final
+netlist and SPEF at the same corner, under the same clocks, uncertainty,
+derates, drivers and loads. Both sessions give the port delays against the
+clock edge at the pin, and the CORE_CLK budgets are shifted by the mean
+arrival that the block session measures, so both time the same arrival. The
+figures of run 18 are below (slack in ns, difference as the Liberty's slack
+less the block's).
+
+======  ============  ==========  ==========  ======  ==========  ==========  ======
+Corner  Port          Setup,      Setup,      Diff.   Hold,       Hold,       Diff.
+                      block       Liberty             block       Liberty
+======  ============  ==========  ==========  ======  ==========  ==========  ======
+ss      rxa_data[6]   0.607       0.607       0.000   0.725       0.720       -0.005
+ss      rxb_data[6]   0.609       0.608       -0.001  0.736       0.731       -0.005
+ss      cmd_data[31]  0.367       0.372       +0.005  1.140       1.140       0.000
+ss      rpt_valid     5.981       5.972       -0.009  0.867       0.886       +0.019
+tt      rxa_data[6]   0.612       0.613       +0.001  0.885       0.883       -0.002
+tt      rxb_data[6]   0.612       0.613       +0.001  0.895       0.893       -0.002
+tt      cmd_data[31]  2.947       2.951       +0.004  0.591       0.590       -0.001
+tt      rpt_valid     6.657       6.648       -0.009  0.437       0.451       +0.014
+ff      rxa_data[6]   0.601       0.603       +0.002  0.982       0.982       0.000
+ff      rxb_data[6]   0.601       0.603       +0.002  0.986       0.985       -0.001
+ff      cmd_data[31]  3.972       3.976       +0.004  0.389       0.388       -0.001
+ff      rpt_valid     6.940       6.932       -0.008  0.250       0.261       +0.011
+======  ============  ==========  ==========  ======  ==========  ==========  ======
+
+Every input is within 0.005 ns of the block. An output's hold slack is up to
+0.019 ns better in the model, because OpenSTA writes one clock-to-output arc
+for each output, from the latest path, and the chip times hold on that arc
+too. ``check-liberty`` fails on any difference above 0.010 ns, except at an
+output's hold, where it allows 0.020 ns. The chip should keep the output
+hold differences above as margin.
+
+9 Power
+=======
+
+The block's grid is met1 rails under met4 and met5 straps, 1.6 µm wide, and
+its supplies are VDD and VSS. Only the met5 straps are pins of the abstract,
+78 of each net. The chip's grid joins the block on met5, over these straps.
+Their positions are given below in die coordinates.
+
+======  =========  =====================================  ==============================
+Layer   Direction  Centres                                Extent
+======  =========  =====================================  ==============================
+met5    level      VSS at y = 24.48 + 27.2 k µm,          x = 10.12 to 3,191.94 µm below
+                   VDD at y = 38.08 + 27.2 k µm           the notch, to 1,927.64 µm
+                                                          above it
+met4    upright    VSS at x = 23.69 + 27.14 k µm,         inside the L, broken over the
+                   VDD at x = 37.26 + 27.14 k µm          SRAMs, no pin
+======  =========  =====================================  ==============================
+
+The met5 pitch is 27.2 µm for each net, with an offset of 13.6 µm from the
+core's south edge (y = 10.88 µm) to the first VSS strap. The met4 straps have
+a pitch of 27.14 µm and an offset of 13.57 µm from the core's west edge
+(x = 10.12 µm). The chip's met5 straps over the block must lie on the
+block's straps with the same width, or stay off the L. The met5 straps pass
+over each SRAM and drop vias onto its met4 vccd1 and vssd1 rings.
+
+The specification limits the static drop to 3% on each rail with 5 mW in
+each SRAM. The whole sign-off run 17 measured 0.043% (0.781 mV) on VSS and
+0.042% (0.758 mV) on VDD with the testbench's workload at 173.0 mW, fed at
+every met5 strap. The block's drop adds to the chip's drop from its pads to
+those straps, so the two must share the limit that applies at the chip. The
+ECO of run 18 added buffers but no grid, and the drop was not measured
+again.
+
+10 Resets
+=========
+
+core_rst_n, rxa_rst_n and rxb_rst_n are active low and asserted
+asynchronously, and each is released through a two-stage synchronizer in
+each domain that it reaches. Each must stay low for at least 4 periods of
+each running clock that it reaches, which is 130.2 ns while the receive
+clocks run and 52.1 ns otherwise. The resets may be
+released in any order. A receive port is written only once both core_rst_n
+and its own reset are released, and its antenna returns to the search at the
+port's next start-of-subframe flag. The effect of each reset alone and the
+first cycle after each release are given in the interface document,
+section 2.2. With test_mode at 1 the synchronizers are bypassed and every
+reset comes straight from its pin.
+
+11 Scan
+=======
+
+The block has 8 scan chains, from scan_in[k] to scan_out[k]. test_clk
+(25 MHz), test_mode and scan_en come from the chip's test controller. With
+test_mode high, every domain is clocked by test_clk through its clock mux.
+scan_en high shifts the chains on rising edges of test_clk, and a test_clk
+pulse with scan_en low captures into all domains at once. The falling-edge
+receive capture registers stand at the heads of their chains, so no lockup
+latch is needed. In functional use test_mode and scan_en must be held low.
+
+The own scan check (``make check-scan``) traced 23,628 flops on the 8 chains
+of run 16's final database, 2,953 or 2,954 to a chain, and shifted a pattern
+through all of them in 5,972 cycles. Run 18's netlist holds the same 23,628
+scan flops, and its chains were not traced again.
+
+12 Estimates
+============
+
+The SRAM macros ship a typical view only (tt, 1.80 V, 25 C), which serves
+every corner with a 10% derate on its delays. The figures below rest on it
+and are estimates.
+
+* The setup and hold slack of every path into or out of an SRAM, the ring
+  read's half cycle among them (the specification, section 10.4).
+* The CORE_CLK insertion at the SRAM clock pins (section 5), whose load is
+  the typical pin capacitance at every corner.
+* The block's power and static drop (section 9), in which each SRAM counts
+  as the specification's 5 mW.
+
+The port timing of sections 6 to 8 and the receive clock insertion pass
+through no SRAM and do not rest on it.
+
+13 Notes for the demodulator's owner
 ====================================
 
 The samples are taken at 3.84 Msps, which passes 128 of the S-SSB's 132

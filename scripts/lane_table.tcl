@@ -1,0 +1,217 @@
+# ============================================================================
+# lane_table.tcl
+# Receive lane table of both corners, CSV and RST
+# ============================================================================
+
+proc fail {message} {
+    puts "LANE TABLE FAIL  $message"
+    exit 1
+}
+
+proc read_csv {path} {
+    if {![file exists $path]} {
+        fail "$path not found"
+    }
+    set source [open $path]
+    set lines [split [string trim [read $source]] \n]
+    close $source
+    set header [split [lindex $lines 0] ,]
+    set rows {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line ,]
+        if {[llength $fields] != [llength $header]} {
+            fail "$path: unparsed line '$line'"
+        }
+        set row {}
+        foreach name $header value $fields {
+            dict set row $name $value
+        }
+        lappend rows $row
+    }
+    return [list $header $rows]
+}
+
+# Simple RST table, one list of cells a row, the first row the header.
+proc rst_table {rows} {
+    set widths {}
+    foreach row $rows {
+        set column 0
+        foreach cell $row {
+            set width [string length $cell]
+            if {$column >= [llength $widths]} {
+                lappend widths $width
+            } elseif {$width > [lindex $widths $column]} {
+                lset widths $column $width
+            }
+            incr column
+        }
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $rule]
+    set first 1
+    foreach row $rows {
+        set cells {}
+        foreach cell $row width $widths {
+            lappend cells [format "%-${width}s" $cell]
+        }
+        lappend lines [string trimright [join $cells "  "]]
+        if {$first} {
+            lappend lines $rule
+            set first 0
+        }
+    }
+    lappend lines $rule
+    return [join $lines \n]
+}
+
+proc wrap {text} {
+    set lines {}
+    set line ""
+    foreach word [regexp -all -inline {\S+} $text] {
+        if {$line ne "" && [string length "$line $word"] > 79} {
+            lappend lines $line
+            set line $word
+        } else {
+            set line [string trim "$line $word"]
+        }
+    }
+    lappend lines $line
+    return [join $lines \n]
+}
+
+if {[llength $argv] != 1} {
+    fail "usage: tclsh scripts/lane_table.tcl REPORT_FOLDER"
+}
+set folder [lindex $argv 0]
+set corners {slow fast}
+set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
+set edge_names {rise "I, rise" fall "Q, fall"}
+
+# ============================================================================
+# Reports of each corner
+# ============================================================================
+set lane_rows {}
+set summary_rows {}
+set sources {}
+foreach corner $corners {
+    lassign [read_csv $folder/lanes_$corner.csv] lane_header rows
+    if {[llength $rows] != 52} {
+        fail "$folder/lanes_$corner.csv holds [llength $rows] capture registers, not 52"
+    }
+    lappend lane_rows {*}$rows
+    lassign [read_csv $folder/lanes_summary_$corner.csv] summary_header rows
+    if {[llength $rows] != 4} {
+        fail "$folder/lanes_summary_$corner.csv holds [llength $rows] port edges, not 4"
+    }
+    lappend summary_rows {*}$rows
+
+    set report $folder/lanes_$corner.txt
+    if {![file exists $report]} {
+        fail "$report not found"
+    }
+    set source [open $report]
+    set lines [split [read $source] \n]
+    close $source
+    if {![regexp {^Receive lanes of (\S+) at the} [lindex $lines 0] -> database]} {
+        fail "$report: unparsed line '[lindex $lines 0]'"
+    }
+    if {![regexp {^Constraints (\S+), parasitics (.+)$} [lindex $lines 1] -> sdc parasitics]} {
+        fail "$report: unparsed line '[lindex $lines 1]'"
+    }
+    if {![regexp {^LANES (PASS|FAIL)} [lindex $lines end-1] -> verdict]} {
+        fail "$report: no verdict line"
+    }
+    dict set sources $corner [list $database $sdc $parasitics $verdict]
+}
+if {[llength [lsort -unique [lmap {corner source} $sources {lindex $source 0}]]] != 1} {
+    fail "the corners were reported on different databases"
+}
+set database [lindex [dict get $sources slow] 0]
+
+# Lanes in port order: data bits upward, then the frame.
+proc lane_key {row} {
+    set lane [dict get $row lane]
+    if {[regexp {\[(\d+)\]} $lane -> bit]} {
+        set index [format %02d $bit]
+    } else {
+        set index 99
+    }
+    set corner_index [expr {[dict get $row corner] eq "slow" ? 0 : 1}]
+    set edge_index [expr {[dict get $row edge] eq "rise" ? 0 : 1}]
+    return "[dict get $row port] $index $edge_index $corner_index"
+}
+set lane_rows [lsort -command {apply {{a b} {string compare [lane_key $a] [lane_key $b]}}} $lane_rows]
+
+# ============================================================================
+# CSV
+# ============================================================================
+set sink [open $folder/lanes.csv w]
+puts $sink "# Generated by scripts/lane_table.tcl from the reports of scripts/lane_report.tcl on $database"
+puts $sink [join $lane_header ,]
+foreach row $lane_rows {
+    puts $sink [join [dict values $row] ,]
+}
+close $sink
+
+set sink [open $folder/lanes_summary.csv w]
+puts $sink [join $summary_header ,]
+foreach row $summary_rows {
+    puts $sink [join [dict values $row] ,]
+}
+close $sink
+
+# ============================================================================
+# RST
+# ============================================================================
+set summary_table [list [list Port Edge Corner Lanes "Setup (ns)" "Hold (ns)" "Spread, setup (ns)" \
+    "Spread, hold (ns)" "Insertion (ns)"]]
+foreach port {rxa rxb} {
+    foreach edge {rise fall} {
+        foreach corner $corners {
+            foreach row $summary_rows {
+                if {[dict get $row port] ne $port || [dict get $row edge] ne $edge || [dict get $row corner] ne $corner} continue
+                lappend summary_table [list $port [dict get $edge_names $edge] [dict get $corner_names $corner] \
+                    [dict get $row lanes] [dict get $row worst_setup_ns] [dict get $row worst_hold_ns] \
+                    [dict get $row spread_setup_ns] [dict get $row spread_hold_ns] \
+                    "[dict get $row insertion_min_ns] to [dict get $row insertion_max_ns]"]
+            }
+        }
+    }
+}
+
+set lane_table [list [list Lane Edge Corner "Setup (ns)" "Hold (ns)" "D-C, setup (ns)" "D-C, hold (ns)" \
+    "Insertion (ns)" "Capture register"]]
+foreach row $lane_rows {
+    lappend lane_table [list [dict get $row lane] [dict get $edge_names [dict get $row edge]] \
+        [dict get $corner_names [dict get $row corner]] \
+        [dict get $row setup_margin_ns] [dict get $row hold_margin_ns] \
+        [dict get $row data_clock_setup_ns] [dict get $row data_clock_hold_ns] \
+        [dict get $row clock_insertion_ns] [dict get $row capture_register]]
+}
+
+lassign [dict get $sources slow] database sdc slow_parasitics slow_verdict
+lassign [dict get $sources fast] database sdc fast_parasitics fast_verdict
+set sink [open $folder/lanes.rst w]
+puts $sink ".. Generated by scripts/lane_table.tcl from the reports of scripts/lane_report.tcl."
+puts $sink ""
+# The run that made the database, for the documents (RUN_LABEL="run 19,
+# commit 458cab3"), given on the command line.
+set label [expr {[info exists ::env(RUN_LABEL)] && $::env(RUN_LABEL) ne "" ? " ($::env(RUN_LABEL))" : ""}]
+puts $sink [wrap "The figures are those of ``$database``$label with the constraints of ``$sdc``.\
+    Parasitics were $slow_parasitics at ss_100C_1v60 and $fast_parasitics at ff_n40C_1v95.\
+    The lane report gave LANES $slow_verdict at the slow corner and LANES $fast_verdict at the fast corner."]
+puts $sink ""
+puts $sink [wrap "The table below gives, for each port, edge and corner, the worst margins, the spread\
+    of the data-minus-clock arrival over the 13 lanes (limit 0.4 ns) and the RXCLK insertion to the\
+    capture registers (limit 3.0 ns)."]
+puts $sink ""
+puts $sink [rst_table $summary_table]
+puts $sink ""
+puts $sink [wrap "The table below gives each lane, edge and corner. D-C is the data delay from the lane pin\
+    to D less the clock delay from the clock pin to CK, with late data and an early clock for setup,\
+    and early data and a late clock for hold."]
+puts $sink ""
+puts $sink [rst_table $lane_table]
+close $sink
+
+puts "LANE TABLE  [llength $lane_rows] rows from $database written to $folder/lanes.csv and $folder/lanes.rst"
