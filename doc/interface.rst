@@ -259,7 +259,16 @@ The derotator removes a frequency of step x 3.84 MHz / 2\ :sup:`24` (about
 0.229 Hz per unit). It takes the step at the antenna's next index 0 and
 restarts its phase there. A detection needs 2P >= T E on each S-PSS symbol
 and P1 + P2 >= T (E1 + E2) for the pair, and the specification, section
-4.4, gives the whole rule.
+4.4, gives the whole rule. WINDOW_SHIFT applies to each sample as it enters
+the window, so for 128 samples after a write the window holds samples of
+both shifts.
+
+Commands write only the read-write registers and the design changes only
+the read-only ones, so no register is written from both sides. A READ of a
+read-only register in the cycle in which it changes returns the value from
+before or after the change, which is free. A write of DEROT_FREQ_A or
+DEROT_FREQ_B in the cycle in which its antenna's index 0 arrives takes effect
+at that index or at the next one, which is also free.
 
 5.2 CONTROL and STATUS
 ----------------------
@@ -349,39 +358,105 @@ the live selection in the same layout. A PEER_READ gives eight PEER_DATA
 reports, words 0 to 7 in order, with no other report between them.
 
 PEER reports are sent only while CONTROL bit 6 is set. At each occasion
-rollover, one is sent for every tracked entry whose measurement was merged
-during the ending occasion, followed by the OCCASION report. A peer counts
+rollover, one is sent for every tracked entry whose word 5 holds the count
+of the ending occasion (section 10.1), followed by the OCCASION report. These
+are the entries whose measurement was merged during that occasion, and also
+an entry that the S-SSS detector created in it, which is reported with a
+zero timing error, frequency word and power, and an entry that PEER_WRITE
+wrote with that count, which is reported with its written fields. A peer counts
 as re-measured when its measurement was merged in the ending occasion, and
 as missed when it was loaded into the capture table but not merged, unless
 its capture was carried over the rollover (specification, section 6.3).
 
-6.2 Field scaling
------------------
+6.2 Measurement fields
+----------------------
 
-The scaling of the fields that the manager fills in is listed below. The same
-units apply to the peer entry (section 10.1).
+The fields that the peak detector, the capture table and the manager fill in
+are formed from the lane results by the exact arithmetic of this section.
+Every shift is arithmetic and rounds down unless a rounding is stated. The
+lane result c of a reference at lag L is the correlation of the 128 lane
+samples that start at L with that reference (Reference Model, section 6),
+13 bits for each of I and Q. The power of a hypothesis at a lag is
+P = \|c\|\ :sup:`2` summed over the antennas present at that lag (25 bits).
 
-=========================  ====================================================
-Quantity                   Unit
-=========================  ====================================================
-timing error               signed, 1/16 lag, positive when the late power
-                           exceeds the early power (the peer arrives later
-                           than predicted), at most 8 in magnitude, or 16 when
-                           a neighbour exceeds the prompt power
-frequency word             signed 21 bits, the phase step between the two
-                           S-PSS symbols (137 samples) with 2\ :sup:`20` = pi,
-                           so 1 LSB is 0.01337 Hz and full scale ±14.0 kHz
-frequency word in PEER     bits 20 to 5 of the 21-bit word, 2\ :sup:`15` = pi
-power                      prompt power of the capture table, P1 + P2 of the
-                           peer's hypothesis at its expected lag with each P
-                           divided by 1,024, stored with a 4-bit exponent and
-                           a 5-bit mantissa (steps of about 3%)
-=========================  ====================================================
+The four components of a hypothesis at a lag (I and Q of antenna A, then of
+antenna B, zero for an absent antenna) also give four 6-bit mantissas with
+one shared shift. With u the position of the highest one in the
+one's-complement magnitudes of the four (v for v >= 0, -v - 1 for v < 0), the
+shift is s = u - 4 when u >= 5 and 0 otherwise, and a component v becomes
+min(31, ((2v >> s) + 1) >> 1). The phase product of a first and a second lag
+uses the mantissas f of the first and g of the second, both of the same
+hypothesis, summed over both antennas:
 
-The timing error is floor(8 \|L - E\| / (2P - E - L)) with the sign of
-L - E, where E, P and L are the early, prompt and late powers normalized to
-6 bits. A power of exponent e and mantissa m is restored as
-({1, m} << e) >> 5.
+* re = g\ :sub:`I` f\ :sub:`I` + g\ :sub:`Q` f\ :sub:`Q`
+* im = g\ :sub:`Q` f\ :sub:`I` - g\ :sub:`I` f\ :sub:`Q`
+
+Both parts are exact in 14 bits. Its angle is the phase advance from the
+first lag to the second.
+
+A peer capture uses the hypothesis of the entry (word 0 bits 19 to 17) at the
+expected lag L of its first S-PSS symbol (word 1). Its result, which the entry
+keeps in compact form in word 7, is formed as listed below.
+
+=======================  ========================================================
+Quantity                 Definition
+=======================  ========================================================
+early, prompt, late      (P(L - 1) >> 10) + (P(L + 136) >> 10), likewise L and
+                         L + 137, and L + 1 and L + 138, 16 bits each
+E, Pr, La                early, prompt and late shifted right by max(0, u - 5),
+                         u the highest one of their OR, 6 bits each
+timing error             +16 or -16 when E or La exceeds Pr, with the sign of
+                         La - E (-16 when they are equal), otherwise
+                         min(8, floor(8 \|La - E\| / (2 Pr - E - La))) with the
+                         sign of La - E, and 0 when La = E (word 7 bits 30 to 25)
+power exponent e         position of the highest one of prompt, 0 for a prompt
+                         of 0 (word 7 bits 24 to 21)
+power mantissa m         the 5 bits of prompt below that one, truncated, with
+                         zeros below bit 0 (word 7 bits 20 to 16)
+phase vector             re and im of the phase product of L and L + 137, both
+                         shifted right by max(0, u - 6), u the highest one of
+                         the OR of their one's-complement magnitudes, 8 bits
+                         each (word 7 bits 15 to 8 and 7 to 0)
+angle                    16 bits with 2\ :sup:`15` = pi, from 10 CORDIC steps on
+                         the phase vector (below)
+=======================  ========================================================
+
+The angle starts from x = 4 re, y = 4 im and a = 0 of the phase vector, and
+when re < 0 from -x, -y and a = 2\ :sup:`15`. Step i (0 to 9) takes the
+values from before the step and forms x - (y >> i), y + (x >> i) and
+a - A\ :sub:`i` when y < 0, and x + (y >> i), y - (x >> i) and a + A\ :sub:`i`
+otherwise, with A\ :sub:`i` = round(2\ :sup:`15` atan(2\ :sup:`-i`) / pi).
+The angle is a modulo 2\ :sup:`16`.
+
+The manager merges a result into its entry as listed below. A merge is the
+first measurement when the filtered power (word 3 bits 15 to 0) is zero.
+
+======================  ==========================================================
+Field                   Merge
+======================  ==========================================================
+position (word 1)       the fraction (bits 31 to 28, signed sixteenths) adds the
+                        timing error. A sum of 8 or more moves the index one
+                        sample later and subtracts 16, and a sum below -8 moves
+                        it one sample earlier and adds 16.
+prompt power            ({1, m} << e) >> 5 (word 3 bits 31 to 16)
+filtered power          the prompt power on a first measurement, otherwise
+                        F + ((Pp - F) >> 2) of the filtered power F and the prompt
+                        power Pp (word 3 bits 15 to 0)
+frequency word          32 x angle, the angle taken as a signed 16-bit value, on
+                        a first measurement, otherwise
+                        W + (D >> 1) modulo 2\ :sup:`21`, where D is 32 x angle - W
+                        taken modulo 2\ :sup:`21` as a signed value (word 2, 21
+                        bits sign-extended to 32)
+Doppler hypothesis      0 for a frequency word below -224,461, 1 below 0, 2
+                        below 224,461, 3 otherwise (word 0 bits 18 to 17)
+======================  ==========================================================
+
+The frequency word is thus the phase step between the two S-PSS symbols with
+2\ :sup:`20` = pi, so 1 LSB is 0.01337 Hz and full scale is ±14.0 kHz. The
+PEER report carries its bits 20 to 5, 0.428 Hz an LSB, which on a first
+measurement equal the angle. The SYNC report carries the whole word. The
+prompt and filtered powers are in units of 1,024 of the lane power P, and
+the mantissa gives steps of about 3%.
 
 6.3 Error codes
 ---------------
@@ -441,8 +516,25 @@ complement. A transfer covers 1,920 samples starting 148 samples before the
 first S-PSS symbol's first sample, which is the start of S-SSB symbol 0 with
 its cyclic prefix. Each sample is sent as antenna A's word followed by
 antenna B's word, 3,840 words in all, and smp_last is high on the final
-word. A word of an antenna that was absent for that sample is zero. The
-samples are corrected by the frequency estimated for that S-SSB.
+word. A word of an antenna that was absent for that sample, or from the
+detection, is zero. The samples are corrected by the frequency estimated for
+that S-SSB.
+
+The correction is exact and follows from the detection that armed the S-SSS
+detector. Its phase product (section 6.2) is taken at the detection's
+hypothesis between its first lag and the lag of its second S-PSS symbol,
+which is the candidate of that symbol 136 to 138 lags later (specification,
+section 4.4). A step σ in units of 2\ :sup:`-28` turn a sample comes from
+14 CORDIC steps on x = re, y = im and σ = 0, or, when re < 0, on -x, -y and
+σ = 979,691 (half a turn over 137 samples) with the sign of im, positive
+for im = 0. Step i (0 to 13) is that of the angle in section 6.2 with the
+angles round(2\ :sup:`28` atan(2\ :sup:`-i`) / (2 pi x 137)). Sample k of
+the transfer (0 to 1,919) is turned back by the phase k σ modulo
+2\ :sup:`28`, whose top 8 bits p give c = round(127 cos(2 pi p / 256))
+and s = round(127 sin(2 pi p / 256)), the same for both antennas. A ring
+sample I, Q, which is the derotator's output, leaves as
+I' = sat16((I c + Q s + 64) >> 7) and Q' = sat16((Q c - I s + 64) >> 7),
+with shifts that round down as in section 6.2.
 
 A transfer starts when the S-SSS detector returns its result, about 93 µs
 after the end of the S-SSS symbol, and then follows the ring writer, so
@@ -539,23 +631,43 @@ Word  Bits     Field
 3     15:0     filtered power
 4     31:16    occasion count at the last S-SSS check
 4     15:8     priority level, 1 to 7, in the selected order (rollover)
-4     7:0      occasions since the last S-SSS check, saturating at 255
-               (rollover)
-5     15:0     occasion count of the last merged measurement, [31:16] zero
+4     7:0      occasions since the last S-SSS check, count less word 4
+               bits 31 to 16, saturating at 255 (rollover)
+5     15:0     occasion count of the last merged measurement, or of the
+               creation by the S-SSS detector, [31:16] zero
 6     15:0     occasion count of the last matched detection, [31:16] zero
 7     31:0     last capture result in compact form, [31] set until merged
 ====  =======  ================================================================
 
-The units of the frequency word and the powers are those of section 6.2. The
-compact capture result holds [30:25] the timing error, [24:21] the power
-exponent, [20:16] the power mantissa, and [15:8] and [7:0] the phase vector
-between the two S-PSS symbols, normalized to 8-bit I and Q.
+Section 6.2 gives the units of the frequency word and the powers, the
+fields of the compact capture result and the merge.
 
-The occasion count is a 16-bit counter in the manager, 0 after reset and
-incremented at every rollover. Only differences of counts are used, so an
-entry written by PEER_WRITE should carry in words 4 to 6 counts taken from a
-read-back of a live entry. An entry written with a word 6 that is
-PEER_TIMEOUT or more occasions old expires at the next rollover.
+The occasion count is a 16-bit counter in the manager. It is 0 after core
+reset and is incremented at the start of every rollover, and each rollover
+sends one OCCASION report, so once the OCCASION report of the latest
+rollover has arrived the count equals the number of OCCASION reports since
+core reset (REPORT_LOST aside). No command writes the count. PEER_WRITE sets
+only the counts that an entry keeps, which the manager compares with its own
+count modulo 2\ :sup:`16` at each rollover, with the incremented count n, as
+listed below.
+
+===============  ================================================================
+Entry field      Use at a rollover with count n
+===============  ================================================================
+word 4 [31:16]   The S-SSS check is due when n - word >= SSS_REVISIT and overdue
+                 when n - word >= 2 x SSS_REVISIT (specification, section 5.3).
+                 Bits 7 to 0 take n - word, saturated at 255.
+word 5 [15:0]    A PEER report is sent for the entry when n - word = 1.
+word 6 [15:0]    The entry expires when n - word > PEER_TIMEOUT, or at every
+                 rollover when PEER_TIMEOUT is 0. A capture result is merged
+                 only while the count less the word is 0 or 1.
+===============  ================================================================
+
+Bits 15 to 0 of word 4 are rewritten at every rollover, so a written value
+there has no effect. An entry written with word 4 [31:16] = c + 1 -
+SSS_REVISIT, while the count is c, is due for its S-SSS check at the next
+rollover. An entry written with a word 6 that is PEER_TIMEOUT or more
+occasions old expires at the next rollover.
 
 The scrub after core reset clears words 0 only. Words 1 to 7 of an unused
 entry read back whatever the SRAM holds. PEER_CLEAR writes word 0 as zero,

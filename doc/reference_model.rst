@@ -18,7 +18,7 @@ The model is run with one of three commands, listed in the table below.
 Command                                          Result
 ================================================ ============================================
 ``python3 model/slss_model.py tables``           ``rtl/slss_spss_table_pkg.sv``, ``rtl/slss_filter_pkg.sv``
-``python3 model/slss_model.py vectors``          waveform files in ``tests/cases/``
+``python3 model/slss_model.py vectors``          waveform files and ``chain_tables.hex`` in ``tests/cases/``
 ``python3 model/slss_model.py figures``          self-checks and the figures of section 10
 ================================================ ============================================
 
@@ -404,7 +404,12 @@ slss_peak_detector   ``slss_receiver.detect``           differs, see below
 ==================== ================================== ================================================
 
 In those runs the detector reported its result 7,151 cycles (93 µs) after it was armed, with
-the symbol already written. The sample window and the lanes have not been compared.
+the symbol already written. The sample window and the lanes are compared in the testbench's
+``sss`` run, through a model of the receive chain in the testbench that reads ``chain_tables.hex``
+(decimator taps and S-PSS sign references). They agree word for word at WINDOW_SHIFT 0. At the
+reset value of 8 the RTL truncates the 16-bit sample to 4 bits where section 3.4 of the
+specification and section 5 of this document round it, so the two differ, and the run keeps
+WINDOW_SHIFT at 0 until one of them changes.
 
 The peak detector is not finished. Its threshold comparison is that of section 7
 (2 B >= THRESHOLD x E, with E of the lag being judged), but the rest of its rule differs from

@@ -316,23 +316,38 @@ module slss_tb;
 
   logic [15:0] file_words [0:2047];
 
-  task automatic load_symbol(input string name, output int values_i [1024], output int values_q [1024]);
-    int  handle;
-    real power;
+  // Lines of a hex file that hold data, or -1 for a missing file. Counting
+  // them catches a short file, which $readmemh under a two-state simulator
+  // would pad without notice.
+  function automatic int data_lines(input string name);
+    int    handle;
+    int    count;
+    string line;
     handle = $fopen(name, "r");
-    if (handle == 0) begin
+    if (handle == 0) return -1;
+    count = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() > 1 && line.substr(0, 1) != "//") count++;
+    end
+    $fclose(handle);
+    return count;
+  endfunction
+
+  task automatic load_symbol(input string name, output int values_i [1024], output int values_q [1024]);
+    int  lines;
+    real power;
+    lines = data_lines(name);
+    if (lines < 0) begin
       fail($sformatf("stimulus file %s is missing", name));
       finish_run();
     end
-    $fclose(handle);
-    for (int k = 0; k < 2048; k++) file_words[k] = 'x;
+    if (lines != 1024) begin
+      fail($sformatf("stimulus file %s holds %0d samples, 1024 expected", name, lines));
+      finish_run();
+    end
     $readmemh(name, file_words);
     power = 0.0;
     for (int k = 0; k < 1024; k++) begin
-      if ($isunknown(file_words[2 * k]) || $isunknown(file_words[2 * k + 1])) begin
-        fail($sformatf("stimulus file %s holds fewer than 1024 samples", name));
-        finish_run();
-      end
       values_i[k] = int'($signed(file_words[2 * k]));
       values_q[k] = int'($signed(file_words[2 * k + 1]));
       power += real'(values_i[k]) ** 2 + real'(values_q[k]) ** 2;
@@ -365,6 +380,7 @@ module slss_tb;
     load_symbol("tests/cases/spss_n0.hex", spss_i[0], spss_q[0]);
     load_symbol("tests/cases/spss_n1.hex", spss_i[1], spss_q[1]);
     load_symbol("tests/cases/psbch.hex", psbch_i, psbch_q);
+    load_chain_tables();
 
     // slot layout: symbol 0 has an 88-sample prefix, the others 72
     for (int m = 0; m < SLOT_SAMPLES; m++) begin
@@ -547,6 +563,10 @@ module slss_tb;
     forever begin
       port_sample(antenna, n, value_i, value_q);
       sample_count[antenna] = n;
+      if (chain_record && n >= CHAIN_FLAG && n - CHAIN_FLAG < RECORD_SAMPLES) begin
+        port_value[antenna][0][n - CHAIN_FLAG] = value_i;
+        port_value[antenna][1][n - CHAIN_FLAG] = value_q;
+      end
       if (antenna == 0) begin
         rxa_data = 12'(value_i);
         rxa_frame = (n % SUBFRAME_SAMPLES) == 0;
@@ -804,20 +824,534 @@ module slss_tb;
     end
   endtask
 
-  // tracked peer entry with its expected first S-PSS sample
+  // Tracked peer entry with its expected first S-PSS sample and the occasion
+  // count of its last S-SSS check. Words 5 and 6 carry count 0.
   task automatic install_peer(input int index, input int id, input int doppler_hypothesis,
-                              input int expected_index, input int sss_age);
+                              input int expected_index, input int check_count);
     logic [31:0] words [8];
     words[0] = {1'b1, 1'b1, 10'(id), 1'(id / 336), 2'(doppler_hypothesis), 1'b0, 1'b0, 7'd0, 8'd0};
     words[1] = {4'd0, 16'd0, 12'(expected_index)};
     words[2] = '0;
     words[3] = '0;
-    words[4] = {16'd0, 8'd7, 8'(sss_age)};
+    words[4] = {16'(check_count), 8'd7, 8'd0};
     words[5] = '0;
     words[6] = '0;
     words[7] = '0;
     write_peer(index, words);
   endtask
+
+  // ==========================================================================
+  // Receive-chain model
+  // ==========================================================================
+
+  // The decimator, derotator and lane arithmetic of the reference model, run
+  // on the samples that the ports carried, give the ring contents, the lane
+  // results and from them every value that a detection or a peer capture
+  // derives. Taps and sign references come from the model's own tables.
+  localparam int     CHAIN_WORDS    = 169;
+  localparam int     CHAIN_TAPS     = 41;
+  localparam longint CHAIN_FLAG     = SUBFRAME_SAMPLES;
+  localparam int     RECORD_SAMPLES = 4 * SUBFRAME_SAMPLES;
+
+  int           chain_taps [CHAIN_TAPS];
+  logic [255:0] chain_reference [8];
+  int           nco_cosine [4096];
+  int           nco_sine [4096];
+  int           stream_cosine [65];
+  int           stream_arctangent [14];
+  int           angle_arctangent [10];
+
+  // Runs that set chain_record keep every pair from the first flag on, with
+  // the derotator steps and WINDOW_SHIFT that they write before that flag.
+  bit           chain_record = 1'b0;
+  int           chain_derot [2] = '{0, 0};
+  int           chain_shift = 8;
+  int           port_value [2][2][RECORD_SAMPLES];
+  int           ring_value [2][2][$];
+
+  task automatic load_chain_tables();
+    logic [15:0] words [0:CHAIN_WORDS-1];
+    int          lines;
+    lines = data_lines("tests/cases/chain_tables.hex");
+    if (lines < 0) begin
+      fail("table file tests/cases/chain_tables.hex is missing");
+      finish_run();
+    end
+    if (lines != CHAIN_WORDS) begin
+      fail($sformatf("tests/cases/chain_tables.hex holds %0d words, %0d expected", lines, CHAIN_WORDS));
+      finish_run();
+    end
+    $readmemh("tests/cases/chain_tables.hex", words);
+    for (int k = 0; k < CHAIN_TAPS; k++) chain_taps[k] = int'($signed(words[k]));
+    for (int r = 0; r < 8; r++) begin
+      for (int k = 0; k < 16; k++) chain_reference[r][16 * k +: 16] = words[CHAIN_TAPS + 16 * r + k];
+    end
+
+    // Every table value lies at least 1e-4 from a rounding tie, so $cos and
+    // $atan give the same integers as the generators.
+    for (int k = 0; k < 4096; k++) begin
+      nco_cosine[k] = int'(32767.0 * $cos(TWO_PI * real'(k) / 4096.0));
+      nco_sine[k] = int'(32767.0 * $sin(TWO_PI * real'(k) / 4096.0));
+    end
+    for (int r = 0; r <= 64; r++) stream_cosine[r] = int'(127.0 * $cos(TWO_PI * real'(r) / 256.0));
+    for (int i = 0; i < 14; i++) begin
+      stream_arctangent[i] = int'(268435456.0 / 137.0 * $atan(2.0 ** (-i)) / TWO_PI);
+    end
+    for (int i = 0; i < 10; i++) angle_arctangent[i] = int'(32768.0 * $atan(2.0 ** (-i)) / (TWO_PI / 2.0));
+  endtask
+
+  function automatic int clamp(input longint value, input int low, input int high);
+    if (value > high) return high;
+    if (value < low) return low;
+    return int'(value);
+  endfunction
+
+  // field of the given width read as a signed value
+  function automatic int signed_field(input longint value, input int width);
+    longint field;
+    field = value & ((longint'(1) << width) - 1);
+    return int'(field >= (longint'(1) << (width - 1)) ? field - (longint'(1) << width) : field);
+  endfunction
+
+  function automatic int leading_one(input int value);
+    int top;
+    top = 0;
+    for (int b = 0; b < 16; b++) if (value[b]) top = b;
+    return top;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ring contents
+  // --------------------------------------------------------------------------
+
+  // One half-band stage: output j has input 2j + phase as its newest sample
+  function automatic void half_band(input int values [$], output int result [$], input int first,
+                                    input int taps, input int shift, input int phase);
+    for (int j = 0; 2 * j + phase < values.size(); j++) begin
+      longint sum;
+      sum = 0;
+      for (int i = 0; i < taps; i++) begin
+        if (2 * j + phase - i >= 0) sum += longint'(chain_taps[first + i]) * longint'(values[2 * j + phase - i]);
+      end
+      result.push_back(clamp((sum + (longint'(1) << (shift - 1))) >>> shift, -32768, 32767));
+    end
+  endfunction
+
+  // Decimated sample d of the run leaves the chain when input 8d + 1 after
+  // the first flag arrives, and the derotator turns it by its index's phase.
+  function automatic void build_ring(input int samples);
+    for (int a = 0; a < 2; a++) begin
+      int values [2][$];
+      for (int c = 0; c < 2; c++) begin
+        for (int n = 0; n < 8 * samples && n < RECORD_SAMPLES; n++) values[c].push_back(port_value[a][c][n]);
+        half_band(values[c], values[c], 0, 7, 11, 1);
+        half_band(values[c], values[c], 7, 11, 15, 0);
+        half_band(values[c], values[c], 18, 23, 15, 0);
+      end
+      ring_value[a][0].delete();
+      ring_value[a][1].delete();
+      for (int d = 0; d < values[0].size(); d++) begin
+        longint phase;
+        int     address;
+        longint x_i;
+        longint x_q;
+        phase = (longint'(d % SUBFRAME_LAGS) * longint'(chain_derot[a])) & 64'hFFFFFF;
+        address = int'(phase >> 12);
+        x_i = values[0][d];
+        x_q = values[1][d];
+        ring_value[a][0].push_back(clamp((x_i * nco_cosine[address] + x_q * nco_sine[address] + 16384) >>> 15,
+                                         -32768, 32767));
+        ring_value[a][1].push_back(clamp((x_q * nco_cosine[address] - x_i * nco_sine[address] + 16384) >>> 15,
+                                         -32768, 32767));
+      end
+    end
+  endfunction
+
+  // ring sample of a bench lag, built on demand up to that lag
+  function automatic int ring_sample(input int antenna, input int component, input longint lag);
+    longint d;
+    d = lag - CHAIN_FLAG / 8;
+    if (d < 0 || d >= RECORD_SAMPLES / 8) return 0;
+    if (d >= ring_value[antenna][component].size()) build_ring(int'(d) + 2048);
+    return ring_value[antenna][component][d];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Lanes and mantissas
+  // --------------------------------------------------------------------------
+
+  function automatic int lane_sample(input int value);
+    if (chain_shift == 0) return clamp(value, -8, 7);
+    return clamp((value + (1 <<< (chain_shift - 1))) >>> chain_shift, -8, 7);
+  endfunction
+
+  // result of the lane of one antenna and reference at a lag (its oldest sample)
+  function automatic void lane_result(input int antenna, input int reference, input longint lag,
+                                      output int value_i, output int value_q);
+    value_i = 0;
+    value_q = 0;
+    for (int n = 0; n < 128; n++) begin
+      int x_i;
+      int x_q;
+      int r_i;
+      int r_q;
+      x_i = lane_sample(ring_sample(antenna, 0, lag + n));
+      x_q = lane_sample(ring_sample(antenna, 1, lag + n));
+      r_i = chain_reference[reference][2 * n + 1] ? -1 : 1;
+      r_q = chain_reference[reference][2 * n] ? -1 : 1;
+      value_i += x_i * r_i + x_q * r_q;
+      value_q += x_q * r_i - x_i * r_q;
+    end
+  endfunction
+
+  function automatic longint hypothesis_power(input int reference, input longint lag, input logic [1:0] present);
+    longint power;
+    power = 0;
+    for (int a = 0; a < 2; a++) begin
+      int value_i;
+      int value_q;
+      if (!present[a]) continue;
+      lane_result(a, reference, lag, value_i, value_q);
+      power += longint'(value_i) * value_i + longint'(value_q) * value_q;
+    end
+    return power;
+  endfunction
+
+  // {A I, A Q, B I, B Q} of one lag and reference share one shift, so that
+  // the largest fits 6 bits, and are rounded half up
+  function automatic void lane_mantissas(input int reference, input longint lag, input logic [1:0] present,
+                                         output int mantissa [4]);
+    int values [4];
+    int spread;
+    int shift;
+    for (int a = 0; a < 2; a++) begin
+      values[2 * a] = 0;
+      values[2 * a + 1] = 0;
+      if (present[a]) lane_result(a, reference, lag, values[2 * a], values[2 * a + 1]);
+    end
+    spread = 0;
+    foreach (values[k]) spread |= (values[k] < 0 ? -values[k] - 1 : values[k]) & 12'hFFF;
+    shift = 0;
+    for (int b = 5; b < 12; b++) if (spread[b]) shift = b - 4;
+    foreach (values[k]) mantissa[k] = clamp((((2 * values[k]) >>> shift) + 1) >>> 1, -32, 31);
+  endfunction
+
+  // sum over antennas of second times conjugate first, 14 bits
+  function automatic void phase_product(input int first [4], input int second [4], output int re, output int im);
+    re = 0;
+    im = 0;
+    for (int a = 0; a < 2; a++) begin
+      re += second[2 * a] * first[2 * a] + second[2 * a + 1] * first[2 * a + 1];
+      im += second[2 * a + 1] * first[2 * a] - second[2 * a] * first[2 * a + 1];
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stream correction
+  // --------------------------------------------------------------------------
+
+  // Phase step per sample in 2^-28 turn, by 14 CORDIC steps whose angles are
+  // already divided by 137
+  function automatic int stream_step(input int re, input int im);
+    int x;
+    int y;
+    int step;
+    x = re;
+    y = im;
+    step = 0;
+    if (re < 0) begin
+      x = -re;
+      y = -im;
+      step = (im < 0) ? -979691 : 979691;
+    end
+    for (int i = 0; i < 14; i++) begin
+      int shifted_x;
+      int shifted_y;
+      shifted_x = x >>> i;
+      shifted_y = y >>> i;
+      if (y < 0) begin
+        x = x - shifted_y;
+        y = y + shifted_x;
+        step = step - stream_arctangent[i];
+      end else begin
+        x = x + shifted_y;
+        y = y - shifted_x;
+        step = step + stream_arctangent[i];
+      end
+    end
+    return step;
+  endfunction
+
+  function automatic int stream_trig(input int phase);
+    int r;
+    r = phase[6] ? 64 - (phase & 63) : (phase & 63);
+    return (phase[7] ^ phase[6]) ? -stream_cosine[r] : stream_cosine[r];
+  endfunction
+
+  function automatic logic [31:0] corrected_word(input int x_i, input int x_q, input longint phase);
+    int index;
+    int c;
+    int s;
+    index = int'((phase >> 20) & 255);
+    c = stream_trig(index);
+    s = stream_trig((index - 64) & 255);
+    return {16'(clamp((longint'(x_i) * c + longint'(x_q) * s + 64) >>> 7, -32768, 32767)),
+            16'(clamp((longint'(x_q) * c - longint'(x_i) * s + 64) >>> 7, -32768, 32767))};
+  endfunction
+
+  // A completed stream is compared here rather than in the clocked monitor,
+  // which would otherwise build the model's queues at every edge.
+  logic [31:0] model_words [$];
+  event        stream_complete;
+
+  initial begin
+    forever begin
+      @(stream_complete);
+      check_stream_exact();
+    end
+  end
+
+  // The S-PSS pair that armed the stream is the DETECT at the position of the
+  // latest SSS report. Its second symbol is the first candidate 136 to 138
+  // lags later whose best hypothesis rises from the lag before and does not
+  // fall below the lag after.
+  function automatic void check_stream_exact();
+    logic [63:0] sss;
+    logic [63:0] detect;
+    longint      first;
+    longint      second;
+    int          seq;
+    int          doppler;
+    logic [1:0]  present;
+    int          first_mantissa [4];
+    int          second_mantissa [4];
+    int          re;
+    int          im;
+    int          step;
+    int          wrong;
+    int          first_wrong;
+    sss = '0;
+    detect = '0;
+    for (int r = 0; r < log_data.size(); r++) if (log_data[r][63:60] == RPT_SSS) sss = log_data[r];
+    if (sss == '0) begin
+      fail("sample stream without an SSS report before it");
+      return;
+    end
+    first = report_lag(sss);
+    for (int r = 0; r < log_data.size(); r++) begin
+      if (log_data[r][63:60] == RPT_DETECT && report_lag(log_data[r]) == first) detect = log_data[r];
+    end
+    if (detect == '0) begin
+      fail($sformatf("no DETECT at the position of %s", report_text(sss)));
+      return;
+    end
+    seq = int'(detect[59]);
+    doppler = int'(detect[58:57]);
+    present = detect[56:55];
+
+    second = -1;
+    for (longint lag = first + SYMBOL_LAGS - 1; lag <= first + SYMBOL_LAGS + 1 && second < 0; lag++) begin
+      longint best;
+      int     best_doppler;
+      best = -1;
+      best_doppler = 0;
+      for (int d = 0; d < 4; d++) begin
+        longint power;
+        power = hypothesis_power(4 * seq + d, lag, present);
+        if (power > best) begin
+          best = power;
+          best_doppler = d;
+        end
+      end
+      if (best > hypothesis_power(4 * seq + best_doppler, lag - 1, present)
+          && best >= hypothesis_power(4 * seq + best_doppler, lag + 1, present)) second = lag;
+    end
+    if (second < 0) begin
+      fail($sformatf("model finds no second S-PSS symbol for %s", report_text(detect)));
+      return;
+    end
+
+    lane_mantissas(4 * seq + doppler, first, present, first_mantissa);
+    lane_mantissas(4 * seq + doppler, second, present, second_mantissa);
+    phase_product(first_mantissa, second_mantissa, re, im);
+    step = stream_step(re, im);
+    note($sformatf("sample stream model: symbols at %s and +%0d, product (%0d, %0d), step %0d (%0.1f Hz)",
+                   position_text(first), second - first, re, im, step, real'(step) * 3.84e6 / 268435456.0));
+
+    wrong = 0;
+    first_wrong = -1;
+    for (int k = 0; k < SSB_LAGS; k++) begin
+      longint phase;
+      phase = (longint'(k) * longint'(step)) & 64'hFFFFFFF;
+      for (int a = 0; a < 2; a++) begin
+        logic [31:0] expected;
+        longint      lag;
+        lag = first - SSB_LEAD + k;
+        expected = present[a] ? corrected_word(ring_sample(a, 0, lag), ring_sample(a, 1, lag), phase) : 32'h0;
+        if (model_words[2 * k + a] != expected) begin
+          wrong++;
+          if (first_wrong < 0) begin
+            first_wrong = 2 * k + a;
+            fail($sformatf("sample stream word %0d (sample %0d, antenna %0d) is %08h, expected %08h at phase index %0d",
+                           2 * k + a, k, a, model_words[2 * k + a], expected, (phase >> 20) & 255));
+          end
+        end
+      end
+    end
+    if (wrong > 0) fail($sformatf("%0d of %0d sample stream words differ from the model", wrong, STREAM_WORDS));
+    else note("sample stream equals the model word for word");
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Peer measurement
+  // --------------------------------------------------------------------------
+
+  // Angle of an 8-bit phase vector in 2^-15 half-turn, by 10 CORDIC steps
+  function automatic int vector_angle(input int re, input int im);
+    int x;
+    int y;
+    int angle;
+    x = 4 * re;
+    y = 4 * im;
+    angle = 0;
+    if (re < 0) begin
+      x = -x;
+      y = -y;
+      angle = 32768;
+    end
+    for (int i = 0; i < 10; i++) begin
+      int shifted_x;
+      int shifted_y;
+      shifted_x = x >>> i;
+      shifted_y = y >>> i;
+      if (y < 0) begin
+        x = x - shifted_y;
+        y = y + shifted_x;
+        angle = angle - angle_arctangent[i];
+      end else begin
+        x = x + shifted_y;
+        y = y - shifted_x;
+        angle = angle + angle_arctangent[i];
+      end
+    end
+    return angle & 16'hFFFF;
+  endfunction
+
+  // Compact capture result (entry word 7 bits 30 to 0) of a peer whose
+  // expected first S-PSS sample is at a lag, from powers over 1,024 of its
+  // hypothesis at the lag and its neighbours, summed over both symbols.
+  function automatic logic [30:0] capture_result(input int reference, input longint lag, input logic [1:0] present);
+    int          power [3];
+    int          first_mantissa [4];
+    int          second_mantissa [4];
+    int          re;
+    int          im;
+    int          shift;
+    int          scaled [3];
+    int          exponent;
+    int          mantissa;
+    int          spread;
+    int          vector_re;
+    int          vector_im;
+    int          difference;
+    int          curvature;
+    int          magnitude;
+    int          timing;
+    for (int k = 0; k < 3; k++) begin
+      power[k] = int'(((hypothesis_power(reference, lag + k - 1, present) >> 10)
+                       + (hypothesis_power(reference, lag + SYMBOL_LAGS + k - 1, present) >> 10)) & 16'hFFFF);
+    end
+    lane_mantissas(reference, lag, present, first_mantissa);
+    lane_mantissas(reference, lag + SYMBOL_LAGS, present, second_mantissa);
+    phase_product(first_mantissa, second_mantissa, re, im);
+
+    // early, prompt and late to 6 bits, truncated
+    shift = leading_one(power[0] | power[1] | power[2]);
+    shift = shift > 5 ? shift - 5 : 0;
+    foreach (scaled[k]) scaled[k] = (power[k] >> shift) & 63;
+
+    // prompt power as exponent and the 5 bits below its leading one
+    exponent = leading_one(power[1]);
+    mantissa = ((power[1] << (15 - exponent)) >> 10) & 31;
+
+    // phase vector to 8 bits, rounding down
+    spread = ((re < 0 ? -re - 1 : re) | (im < 0 ? -im - 1 : im)) & 16'hFFFF;
+    shift = leading_one(spread);
+    shift = shift > 6 ? shift - 6 : 0;
+    vector_re = re >>> shift;
+    vector_im = im >>> shift;
+
+    // timing error in 1/16 lag, 16 when a neighbour exceeds the prompt power
+    difference = scaled[2] > scaled[0] ? scaled[2] - scaled[0] : scaled[0] - scaled[2];
+    curvature = (2 * scaled[1] - scaled[0] - scaled[2]) & 255;
+    magnitude = 0;
+    for (int factor = 1; factor <= 8; factor++) begin
+      if (difference != 0 && 8 * difference >= curvature * factor) magnitude = factor;
+    end
+    if (scaled[0] > scaled[1] || scaled[2] > scaled[1]) timing = scaled[2] > scaled[0] ? 16 : -16;
+    else timing = scaled[2] > scaled[0] ? magnitude : -magnitude;
+    return {6'(timing), 4'(exponent), 5'(mantissa), 8'(vector_re), 8'(vector_im)};
+  endfunction
+
+  // Tracked entry state that the bench follows through its merges
+  typedef struct {
+    int          entry;
+    int          id;
+    int          doppler;
+    int          index;
+    int          fraction;
+    int          frequency;
+    int          filtered;
+    int          power;
+    logic [30:0] result;
+  } peer_state_t;
+
+  function automatic int doppler_of(input int frequency);
+    if (frequency < -224461) return 0;
+    if (frequency < 0) return 1;
+    if (frequency < 224461) return 2;
+    return 3;
+  endfunction
+
+  // One merge of a capture of the peer in the occasion of a bench subframe
+  function automatic peer_state_t merge_capture(input peer_state_t peer, input int subframe);
+    logic [30:0] result;
+    int          timing;
+    int          power;
+    int          angle;
+    int          fraction;
+    result = capture_result(4 * (peer.id / 336) + peer.doppler, lag_of(subframe, peer.index), 2'b11);
+    timing = signed_field(result[30:25], 6);
+    power = (((32 + int'(result[20:16])) << result[24:21]) >> 5) & 16'hFFFF;
+    angle = signed_field(longint'(vector_angle(signed_field(result[15:8], 8), signed_field(result[7:0], 8))) << 5, 21);
+
+    fraction = peer.fraction + timing;
+    if (fraction >= 8) begin
+      fraction -= 16;
+      peer.index++;
+    end else if (fraction < -8) begin
+      fraction += 16;
+      peer.index--;
+    end
+    peer.fraction = fraction;
+
+    if (peer.filtered == 0) begin
+      peer.filtered = power;
+      peer.frequency = angle;
+    end else begin
+      peer.filtered = (peer.filtered + ((power - peer.filtered) >>> 2)) & 16'hFFFF;
+      peer.frequency = signed_field(peer.frequency + (signed_field(angle - peer.frequency, 21) >>> 1), 21);
+    end
+    peer.power = power;
+    peer.result = result;
+    peer.doppler = doppler_of(peer.frequency);
+    return peer;
+  endfunction
+
+  function automatic logic [59:0] expected_peer_report(input peer_state_t peer);
+    return {6'(peer.entry), 10'(peer.id), 12'(signed_field(peer.result[30:25], 6)),
+            16'(peer.frequency >>> 5), 16'(peer.filtered)};
+  endfunction
 
   // ==========================================================================
   // Sample stream
@@ -927,7 +1461,10 @@ module slss_tb;
     step = $atan2(second_q * first_i - second_i * first_q, second_i * first_i + second_q * first_q) * 360.0 / TWO_PI;
     note($sformatf("sample stream antenna %0d: S-PSS at %0d, correlation %0.3f and %0.3f, phase step %0.2f deg",
                    antenna, best_offset, first_metric, second_metric, step));
-    if (step > STEP_LIMIT || step < -STEP_LIMIT) begin
+    // A run that checks the stream word for word sets WINDOW_SHIFT to 0,
+    // which clips the lane samples and coarsens the estimate, so the limit
+    // does not apply there.
+    if (!chain_record && (step > STEP_LIMIT || step < -STEP_LIMIT)) begin
       fail($sformatf("sample stream antenna %0d: S-PSS phase step %0.2f deg after frequency correction", antenna, step));
     end
     if (second_metric < STREAM_FLOOR) begin
@@ -952,6 +1489,10 @@ module slss_tb;
           note("sample stream of 3840 words complete");
           check_stream_content(0);
           check_stream_content(1);
+          if (chain_record) begin
+            model_words = stream_words;
+            -> stream_complete;
+          end
         end else begin
           streams_aborted++;
           note($sformatf("sample stream ended after %0d words", stream_words.size()));
@@ -1566,14 +2107,35 @@ module slss_tb;
     int           s_second;
     int           s_peer;
     int           reads;
+    int           peer_reports;
+    int           created_reports;
+    peer_state_t  peer;
+    logic [255:0] last;
     watchdog_ms = 4.5;
-    s_first = add_source(100, 248, 1, 4, 1500.0, 1.0, 0.8, 1, 1'b1);
-    s_second = add_source(671, 848, 1, 4, -4500.0, 0.8, 1.0, 1, 1'b1);
-    s_peer = add_source(336, 1500, 1, 4, -1500.0, 1.0, 1.0, 1, 1'b1);
-    reset_and_configure(CTL_BASE | CTL_SSS | CTL_SAMPLES | CTL_DET_RPT, 1);
+    s_first = add_source(100, 248, 1, 4, 1500.0 + DEROT_HZ, 1.0, 0.8, 1, 1'b1);
+    s_second = add_source(671, 848, 1, 4, -4500.0 + DEROT_HZ, 0.8, 1.0, 1, 1'b1);
+    s_peer = add_source(336, 1500, 1, 4, -1500.0 + DEROT_HZ, 1.0, 1.0, 1, 1'b1);
+
+    // Peer 5 arrives half a sample after its expected lag, so that its
+    // captures report a timing error and move its position.
+    source_first[s_peer] += 4;
+    source_end[s_peer] += 4;
+
+    // The lanes take 4-bit samples straight from the ring (WINDOW_SHIFT 0),
+    // both derotators remove 2 kHz, and peer 5 is measured in sf1 and sf2, so
+    // the stream and the PEER reports can be compared with the chain model
+    // bit for bit.
+    chain_record = 1'b1;
+    chain_shift = 0;
+    chain_derot = '{DEROT_STEP, DEROT_STEP};
+    reset_and_configure(CTL_BASE | CTL_SSS | CTL_SAMPLES | CTL_PEER_RPT | CTL_DET_RPT, 1);
+    write_register(REG_WINDOW_SHIFT, 32'd0);
+    write_register(REG_DEROT_FREQ_A, 32'(DEROT_STEP));
+    write_register(REG_DEROT_FREQ_B, 32'(DEROT_STEP));
+    install_peer(5, 336, 1, 1500 + CHAIN_DELAY, 0);
+    if (now_lag() >= lag_of(1, 0)) fail("registers and peer written after the first flag");
     wait_until(1, 100);
     calibrate_timebase();
-    install_peer(5, 336, 1, 1500 + CHAIN_DELAY, 0);
     stream_control = 1'b1;
 
     // read-backs of a peer under re-measurement, with rpt_ready stalls
@@ -1617,6 +2179,50 @@ module slss_tb;
     check_sss(s_first, lag_of(4, 0));
     check_sss(s_second, lag_of(4, 0));
     check_no_other_sss(0);
+
+    // PEER reports of peer 5 at the rollovers of sf1 (its written fields), sf2
+    // and sf3, and its last read-back, against the model's captures and merges
+    peer = '{entry: 5, id: 336, doppler: 1, index: 1500 + CHAIN_DELAY, fraction: 0,
+             frequency: 0, filtered: 0, power: 0, result: '0};
+    peer_reports = 0;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      int          subframe;
+      d = log_data[r];
+      if (d[63:60] != RPT_PEER || int'(d[59:54]) != peer.entry) continue;
+      subframe = int'(log_lag[r] / SUBFRAME_LAGS) - 1;
+      if (subframe >= 1) peer = merge_capture(peer, subframe);
+      peer_reports++;
+      if (d[59:0] != expected_peer_report(peer)) begin
+        fail($sformatf("%s, expected %s", report_text(d), report_text({RPT_PEER, expected_peer_report(peer)})));
+      end
+    end
+    if (peer_reports != 3) fail($sformatf("%0d PEER reports for peer 5, three expected", peer_reports));
+
+    // The entry that the S-SSS detector creates for SL ID 671 in sf2 is
+    // reported once at the end of that occasion, with zero fields
+    created_reports = 0;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] != RPT_PEER || int'(d[53:44]) != 671) continue;
+      created_reports++;
+      if (d[43:0] != '0 || log_lag[r] < lag_of(3, 0) || log_lag[r] >= lag_of(3, 100)) begin
+        fail($sformatf("%s at %s, a created entry expected at the sf3 rollover with zero fields",
+                       report_text(d), position_text(log_lag[r])));
+      end
+    end
+    if (created_reports != 1) fail($sformatf("%0d PEER reports for SL ID 671, one expected", created_reports));
+    if (versions.size() > 0) begin
+      last = versions[versions.size() - 1];
+      if (last[32 * 6 +: 32] != {4'(peer.fraction), 16'd0, 12'(peer.index)} || last[32 * 5 +: 32] != 32'(peer.frequency)
+          || last[32 * 4 +: 32] != {16'(peer.power), 16'(peer.filtered)} || last[31:0] != {1'b0, peer.result}) begin
+        fail($sformatf("peer 5 words 1, 2, 3 and 7 read %08h %08h %08h %08h, expected %08h %08h %08h %08h",
+                       last[32 * 6 +: 32], last[32 * 5 +: 32], last[32 * 4 +: 32], last[31:0],
+                       {4'(peer.fraction), 16'd0, 12'(peer.index)}, 32'(peer.frequency),
+                       {16'(peer.power), 16'(peer.filtered)}, {1'b0, peer.result}));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2172,18 +2778,31 @@ module slss_tb;
   // ==========================================================================
 
   task automatic run_newpeers();
-    int     s_tracked;
-    int     s_new [2];
-    longint deadline;
+    logic [31:0] words [8];
+    int          s_tracked;
+    int          s_new [2];
+    int          occasions;
+    longint      deadline;
     watchdog_ms = 4.5;
     s_tracked = add_source(400, 150, 1, 6, -1500.0, 1.0, 1.0, 1, 1'b1);
     s_new[0] = add_source(17, 700, 1, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
     s_new[1] = add_source(342, 1250, 1, 6, 4500.0, 1.0, 1.0, 1, 1'b1);
     reset_and_configure(CTL_BASE | CTL_SSS | CTL_PEER_RPT | CTL_DET_RPT, 1);
-    write_register(REG_SSS_REVISIT, 32'd2);
-    wait_until(1, 40);
+    wait_until(1, 100);
     calibrate_timebase();
-    install_peer(20, 400, 1, 150 + CHAIN_DELAY, 0);
+
+    // The occasion count has counted the OCCASION reports since reset. With
+    // SSS_REVISIT at its reset value of 8, peer 20 written as last checked at
+    // count - 7 is 8 occasions old at the next rollover and due then.
+    while (count_reports(RPT_OCCASION, 0) < 1 && now_lag() < lag_of(1, 1000)) pause(100);
+    occasions = count_reports(RPT_OCCASION, 0);
+    install_peer(20, 400, 1, 150 + CHAIN_DELAY, occasions - 7);
+    while (count_reports(RPT_OCCASION, 0) < occasions + 1 && now_lag() < lag_of(2, 1000)) pause(100);
+    read_peer(20, words);
+    if (words[4][7:0] != 8'd8 || words[4][31:16] != 16'(occasions - 7)) begin
+      fail($sformatf("peer 20 word 4 %08h after the rollover, written as checked at count %0d of %0d",
+                     words[4], occasions - 7, occasions));
+    end
 
     // found in sf1, then one S-SSS target in each of sf2, sf3 and sf4
     deadline = lag_of(4, 2100);
