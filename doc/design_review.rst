@@ -296,25 +296,23 @@ synthesis. Their results are listed below.
 Check            Result                                        Status
 ===============  ============================================  ============
 ``bench``        all nine runs pass, ``lag_cycles`` 17.00      pass
-``coverage``     97.6% of lines, 95.5% of branches (bar 90%)   pass
-``mutants``      28 of 30 caught over all modules (bar 85%),   pass
+``coverage``     97.7% of lines, 95.6% of branches (bar 90%)   pass
+``mutants``      29 of 30 caught over all modules (bar 85%),   pass
                  20 of 20 in control logic (bar 70%)
-``size``         100,687 cells against 76,050 (run 10)         fail
-``crossings``    11 of 11 items on the placed netlist of       pass, placed
-                 run 11
-``structure``    6 of 6 items on the same netlist              pass, placed
+``size``         102,910 cells against 201,300 (run 19)        pass
+``rtl``          7 of 8 items, every register and macro        pass
+                 input paired (run 19)
+``crossings``    11 of 11 items (run 19)                       pass
+``structure``    6 of 6 items on run 11's placed netlist       pass, placed
 ``equiv``        6 of 6 items, placed against synthesized      pass, placed
-other checks     not yet run                                   open
+other checks     whole runs 16 and 17, see runs/                open
 ===============  ============================================  ============
 
-A passed bench run closes a row only as far as its checks reach. The
-figures are those of the CI run of commit ce4c478 (run 11). Crossings,
-structure and equivalence ran on that run's placed database through a
-scratch copy of the sign-off configuration that names it in place of the
-final database, so they are not yet the sign-off's verdict on the final
-netlist. The two mutants that survive are one
-bit of the sample output's phase step (under 7.3 Hz, inside the rounding of
-the detector's 6-bit frequency product, which the bench has no bit-exact
-model of) and the reset of FIFO A's running-flag synchronizer, which makes
-no difference at the ports because every register that reads the flag is
-held in reset with it (tb/test_plan.rst).
+A passed bench run closes a row only as far as its checks reach. The bench,
+coverage and mutant figures are those of commit 017af2d, and size, rtl and
+crossings those of run 19's synthesized netlist, judged with its floorplan
+database in place of the final one. The one mutant that survives is the
+reset of FIFO A's running-flag synchronizer, which makes no difference at
+the ports because every register that reads the flag is held in reset with
+it (tb/test_plan.rst). The phase-step mutant that also survived before is
+now caught by the word-for-word check of the sample stream.

@@ -39,6 +39,8 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 16     c51b56a   sign-off        -1.743     -47.53       -0.155  0               0       177,690 instances, 53.15% of the L
 17     fec320f   sign-off        -1.743     -47.53       -0.155  0               0       177,690 instances, 53.15% of the L
 18     144e894   ECO, sign-off   -0.574     -4.28        +0.050  ..              0       178,414 instances, 53.37% of the L
+19     458cab3   route, timing   -0.445     -5.67        +0.055  8               0       54.19% of the L (outline 1.1% over)
+20     2726794   global route    -0.109     -0.234       -0.021  2               ..      177,448 instances
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -72,13 +74,22 @@ parasitics for runs 13 to 15 and global-route parasitics for runs 12 and
 run (``16_signoff.rst``); its WNS, TNS and hold are sign-off's, at
 ss_100C_1v60 for setup and the worst corner (tt_025C_1v80) for hold, and
 DRC is the detailed router's count. The placed picture ``slss_place.png``
-is that of run 14, and ``slss_final.png`` the final layout of run 18.
+is that of run 14, and ``slss_final.png`` (with ``slss_final_small.png``)
+the final layout of run 19, drawn without fill by ``flow/layout_image.py``.
 Run 17 is ``make signoff`` in one go from a clean checkout of commit
 fec320f (``17_clean_signoff.rst``); it repeats run 16 exactly, with the
 same final DEF. Run 18 is the ECO stage (``18_eco.rst``) on run 16's routed
 database in the main work tree; its figures are sign-off's on the ECO's
 final database, from a sign-off run of the timing checks and the antenna
 check only.
+Run 19 (``19_rebuilt_back_end.rst``) rebuilds the back end from synthesis
+with commit 458cab3: every RTL register kept, fitted wire estimates, the
+rebuilt CORE_CLK tree, SRAM read buffers and the and2_0 spacing. Its
+outline was still sized from the synthesized area, 1.1% over the die-area
+bound. Run 20 (``20_clock_balance.rst``) is the clock-tree and
+global-route stages of commit 2726794 on run 19's placement, in a folder of
+its own on 3 threads, with the balancing aimed at one target; its figures
+are the flow's own with global-route parasitics.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -106,4 +117,8 @@ Record                                   Subject
 ``09_first_full_pass.rst``               first pass into detailed routing, stopped
 ``12_clean_global_route.rst``            SRAM channels and pin-edge halos, shift-mode hold
 ``16_signoff.rst``                       first GDS, whole sign-off run, own checks routed
+``17_clean_signoff.rst``                 make signoff from a clean checkout, verdict
+``18_eco.rst``                           ECO stage on the routed database
+``19_rebuilt_back_end.rst``              register names kept, fitted wires, rebuilt clock tree
+``20_clock_balance.rst``                 CORE_CLK balancing to one target
 =======================================  ======================================================

@@ -4,9 +4,13 @@ design = "design.json"
 # every tool's time-out is stretched.
 patience = 4
 
+# CI judges the goals on the placed database (-D layout=...).
+[vars]
+layout = "build/slss/final/slss_final.odb"
+
 [files]
 synth = "build/slss/synth/slss_synth.v"
-odb = "build/slss/final/slss_final.odb"
+odb = "$layout"
 gds = "build/slss/final/slss_final.gds"
 
 [[mode]]
@@ -64,13 +68,13 @@ reason = "GNSS 1PPS is asynchronous to every clock; a two-flop synchronizer in t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_a.wr_gray", "u_fifo_b.wr_gray", "u_fifo_a.wr_binary[3]", "u_fifo_b.wr_binary[3]"]
-reason = "Gray-coded FIFO write pointer into CORE_CLK; synthesis merges the Gray pointer's top bit with the binary count's top bit, which is equal, so that bit carries the binary name"
+from = ["u_fifo_a.wr_gray", "u_fifo_b.wr_gray"]
+reason = "Gray-coded FIFO write pointer into CORE_CLK"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_a.rd_gray", "u_fifo_b.rd_gray", "u_fifo_a.rd_binary[3]", "u_fifo_b.rd_binary[3]"]
-reason = "Gray-coded FIFO read pointer into the receive domain; its top bit carries the binary count's name, as for the write pointer"
+from = ["u_fifo_a.rd_gray", "u_fifo_b.rd_gray"]
+reason = "Gray-coded FIFO read pointer into the receive domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -103,3 +107,28 @@ reason = "asynchronous receive-port resets, each released through the two-flop s
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The views that the top level reads as text are committed in handoff/ and
+# must equal those that make views has just written from the final database.
+[[rebuilt]]
+committed = "handoff/slss_top.lef"
+built = "build/slss/handoff/slss_top.lef"
+
+[[rebuilt]]
+committed = "handoff/slss_top_*_*C_*.lib"
+built = "build/slss/handoff/slss_top_*_*C_*.lib"
+
+[[rebuilt]]
+committed = "handoff/slss_top_func.sdc"
+built = "build/slss/handoff/slss_top_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/slss_top_shift.sdc"
+built = "build/slss/handoff/slss_top_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/slss_top_pins.txt"
+built = "build/slss/handoff/slss_top_pins.txt"
