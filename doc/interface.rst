@@ -587,7 +587,10 @@ sync_bs_frame is a one-cycle strobe in CORE_CLK at each downlink frame
 boundary of the serving base station, qualified by the level sync_bs_valid.
 A strobe with sync_bs_valid high is time-stamped in BS_STAMP. The base
 station counts as present for BS_TIMEOUT milliseconds after each such strobe,
-and only while sync_bs_valid is high.
+and only while sync_bs_valid is high. The level passes a register at the
+port before it reaches the selection, so the selection follows a change of
+sync_bs_valid one core cycle later; the strobe's qualification and the stamp
+use the port directly.
 
 Each timeout counts whole milliseconds of 76,800 core cycles from the
 source's own last event, so a timeout of N keeps the source present for

@@ -428,7 +428,8 @@ any other peer                    ID 337 to 671
 
 GNSS is present for GNSS_TIMEOUT milliseconds after each rising edge of
 sync_pps. The base station is present for BS_TIMEOUT milliseconds after each
-sync_bs_frame strobe, and only while sync_bs_valid is high. Each source
+sync_bs_frame strobe, and only while sync_bs_valid is high (registered at
+the port, so one core cycle late in the selection). Each source
 counts its age in whole milliseconds of 76,800 core cycles from its own last
 event, so a timeout of N keeps it present for exactly N ms, and a timeout of
 0 keeps it absent. The ages do not use the timebase, so they run while the

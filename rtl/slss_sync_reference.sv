@@ -53,6 +53,7 @@ module slss_sync_reference
   logic [15:0] gnss_age;
   logic        bs_seen;
   logic [15:0] bs_age;
+  logic        bs_valid_port;
   logic        gnss_present;
   logic        bs_present;
 
@@ -73,6 +74,7 @@ module slss_sync_reference
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pps_previous <= 1'b0;
+      bs_valid_port <= 1'b0;
       gnss_prescaler <= '0;
       bs_prescaler   <= '0;
       gnss_seen    <= 1'b0;
@@ -83,6 +85,7 @@ module slss_sync_reference
       bs_stamp     <= '0;
     end else begin
       pps_previous <= pps_synced;
+      bs_valid_port <= sync_bs_valid;
       gnss_prescaler <= (pps_edge || gnss_tick) ? 17'd0 : gnss_prescaler + 17'd1;
       bs_prescaler   <= (bs_edge || bs_tick) ? 17'd0 : bs_prescaler + 17'd1;
 
@@ -105,9 +108,13 @@ module slss_sync_reference
   end
 
   // Each age counts whole milliseconds from its own last event, so a source
-  // stays present for exactly N ms.
+  // stays present for exactly N ms. The base station's qualifier enters the
+  // selection through a register at the port: the south edge's 7.0 ns input
+  // delay left the combinational path from sync_bs_valid through the
+  // selection to sync_report_valid 0.445 ns short at ss (run 19), and one
+  // core cycle on a source that lives for milliseconds changes no outcome.
   assign gnss_present = gnss_seen && gnss_age < cfg.gnss_timeout;
-  assign bs_present   = bs_seen && sync_bs_valid && bs_age < cfg.bs_timeout;
+  assign bs_present   = bs_seen && bs_valid_port && bs_age < cfg.bs_timeout;
 
   // ---------------------------------------------------------------------------
   // Selection
