@@ -654,6 +654,44 @@ proc balance_net {net target name} {
     return $added
 }
 
+# The stages from the clock mux to the latest register, with each driver's
+# output arrival, place and fanout, so that the log shows which stage sets
+# the insertion.
+proc trace_latest {arrivals label} {
+    set worst ""
+    set worst_value ""
+    dict for {iterm value} $arrivals {
+        if {$worst_value eq "" || $value > $worst_value} {
+            set worst $iterm
+            set worst_value $value
+        }
+    }
+    puts [format "core_clk latest register %s, %s: %.3f ns" \
+        "[[$worst getInst] getName]/[[$worst getMTerm] getName]" $label $worst_value]
+    set iterm $worst
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        lassign [$inst getLocation] x y
+        puts [format "  %-36s %-34s out %6.3f ns  at %7.1f %7.1f  fanout %d" [$inst getName] \
+            [[$inst getMaster] getName] [arrival [sta_pin $driver]] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {[llength [[$iterm getNet] getITerms]] - 1}]]
+        set next ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                set next $input
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set iterm $next
+    }
+}
+
 set_propagated_clock [all_clocks]
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
     estimate_parasitics -placement
@@ -671,6 +709,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         if {$earliest eq "" || $value < $earliest} { set earliest $value }
         if {$latest eq "" || $value > $latest} { set latest $value }
     }
+    trace_latest $sink_arrivals "pass $pass"
     if {$pass == 0 || $latest < $balance_target} {
         set balance_target $latest
     }
@@ -713,9 +752,12 @@ report_stage_summary $out_dir/slss_cts_summary_tree.txt "clock trees, before rep
 # can't be replaced by the other's once they hang on a reference pin.
 set hold_margin    0.10
 set setup_margin   0.0
-# The margins leave room for the antenna diodes that global routing adds
-# to long nets (run 18's worst slew, 1.881 ns, was on a net with a diode).
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+# The margins leave room for the antenna diodes and jumpers that global
+# routing adds to long nets and for the gap between estimate and extraction:
+# run 18's worst slew, 1.881 ns, was on a net with a diode, and run 19,
+# repaired with margins of 10%, left 1,112 slew misses over 1 ns and 8
+# capacitance misses (257.9 fF against 198.7 fF) at ss after routing.
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_utilization $max_utilization
 detailed_placement

@@ -82,22 +82,28 @@ if {$route_repair} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# Diodes and jumpers are put in on the guides, where each repaired net is
-# rerouted by the global router alone. With overflow left, each of those
-# reroutes ran the router's overflow rounds over the whole die, and the
-# first round on 3,604 nets had not finished after 12 minutes (run 09), so
-# the repair is then left to the detailed-route stage. With one overflowed
-# gcell edge, five rounds took 1,818 violating nets to 15 in 334 s on 4
-# threads (run 12). With 8 overflowed edges beside the SRAM read buffers,
-# the repair's reroute stopped the stage with GRT-0232 (run 19).
-set antenna_overflow_limit 0
+# Diodes and jumpers are put in on the guides, where repair_design can
+# still follow them and each repaired net is rerouted by the global router
+# alone. With one overflowed gcell edge, five rounds took 1,818 violating
+# nets to 15 in 334 s on 4 threads (run 12). With 8 overflowed edges beside
+# the SRAM read buffers, the repair's own reroute stopped the stage with
+# GRT-0232 (run 19): repair_antennas reroutes without the congestion
+# allowance of the global_route call unless it is given its own, so it is
+# given -allow_congestion here, and the few edges left go to the detailed
+# router as the main route's do. The repair is skipped only beyond
+# antenna_overflow_limit edges, where each reroute ran the overflow rounds
+# over the whole die (3,604 nets, unfinished after 12 minutes, run 09).
+set antenna_overflow_limit 50
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_violations [check_antennas -report_file $out_dir/slss_grt_antenna_before.rpt]
-if {$overflowed <= $antenna_overflow_limit && $antenna_violations > 0} {
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+if {$overflowed > $antenna_overflow_limit} {
+    puts "global route: antenna repair skipped, $overflowed overflowed gcell edges over $antenna_overflow_limit"
+} elseif {$antenna_violations > 0} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
     detailed_placement
     check_placement -verbose
-    check_antennas -report_file $out_dir/slss_grt_antenna.rpt
+    set antenna_violations [check_antennas -report_file $out_dir/slss_grt_antenna.rpt]
+    puts "global route: $antenna_violations antenna violations after repair"
 }
 
 # ----------------------------------------------------------------------------
