@@ -1,0 +1,176 @@
+..
+   ===========================================================================
+   21_registered_input_grt_antennas.rst
+   Run 21: registered base-station input, antenna repair at global route
+   ===========================================================================
+
+########################################################
+Run 21: Registered Input, Antenna Repair at Global Route
+########################################################
+
+1 What was run
+==============
+
+Run 21 is the back end of commit 7b328b8 from synthesis on, in the main
+work tree with an empty build folder (a new machine): ``make place``,
+``make global_route`` and ``make route``, each with ``FLOW_THREADS=8``
+(detailed routing on its own 12 threads), one after the other with no
+file changed between them. Beside the clock-tree stage, six variants of
+the CORE_CLK tree (A to F, section 3) were built on the same placed
+database in folders of their own, each stopped after its balancing, and
+a CI rehearsal ran on a clean clone of the same commit (section 7).
+
+It carries three fixes over run 19:
+
+* ``sync_bs_valid`` is registered at the port before the source
+  selection (commit a9c9b8f). Run 19's worst setup path, -0.445 ns at ss,
+  ran from that south input, after its 7.0 ns input delay, through the
+  selection to ``u_manager/u_reference/sync_report_valid``. The selection
+  now follows a change of the level one core cycle later; the strobe and
+  its stamp still use the port directly. The bench (15 of 15 runs),
+  coverage (3 of 3 items) and mutants (2 of 2 items, 29 of 30 caught, the
+  FIFO A running-flag survivor as before) passed again on the new RTL
+  (``signoff run signoff/slss.toml --only lock,design,bench,coverage,mutants
+  -j 6``, 942 s).
+* Antenna repair runs on the global routes with ``-allow_congestion``
+  (commit 7b328b8). In run 19 the repair's own reroute stopped with
+  GRT-0232 on 8 overflowed edges, so 995 nets went to the detailed
+  router's antenna rounds, whose diodes came after the last repair of slew
+  and capacitance.
+* The clock-tree stage repairs slew and capacitance with margins of 20%
+  (10% in run 19, which left 1,112 slew misses over 1 ns at ss after
+  routing).
+
+2 Synthesis to global route
+===========================
+
+The table below gives the stage figures, the flow's own at the slow
+corner in ``func``.
+
+=========================  ============  =============  ============  ============
+Stage                      Setup WNS     Setup TNS      Hold WNS      Time
+=========================  ============  =============  ============  ============
+synthesis                  ..            ..             ..            217 s
+floorplan                  ..            ..             ..            22 s
+global placement           ..            ..             ..            523 s
+placement (ideal clocks)   -0.139 ns     -2.720 ns      ..            286 s
+clock trees, after repair  -0.229 ns     -1.149 ns      +0.081 ns     893 s
+shift-mode hold repair     (shift)       ..             +0.100 ns     143 s
+final repair               -0.202 ns     -1.087 ns      +0.098 ns     725 s
+global route, antennas     -0.126 ns     -0.366 ns      +0.070 ns     1,125 s
+=========================  ============  =============  ============  ============
+
+Synthesis gave 102,853 cells and placement 171,414 instances. The start
+utilization of the L passed the floorplan check (46% to 47%), and the
+early sign-off on the placed database passed (``signoff run --early``,
+sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3).
+
+Global route left 3 overflowed gcell edges, each one track on a vertical
+edge of capacity 0 beside a ring SRAM (x = 2,925 to 2,960 µm). The antenna
+repair then ran on the guides for the first time since run 12:
+
+.. code-block:: text
+
+   global route: 3 overflowed gcell edges
+   [INFO ANT-0002] Found 1059 net violations.
+   [INFO GRT-0012] Found 1719 antenna violations.
+   [INFO ANT-0002] Found 7 net violations.
+   global route: 7 antenna violations after repair
+
+It added 10,604 diodes (186,638 instances after it). The worst setup paths
+at global route all run from ``cmd_data[11]`` into the command decoder
+(``u_cmd/peer_rd_req``, -0.126 ns; ``u_cmd/state[0]``, -0.100 ns):
+placement put ``u_cmd`` in the north-west arm beside the manager, about
+1,000 µm from its south pins, where the plan puts it at the south edge west
+of the ring cluster. Detailed routing was started with the 3 edges left,
+which the detailed router resolved in run 19 with 8.
+
+3 Clock tree
+============
+
+The own clock report (``make check-clocks``) on the clock-tree database,
+placement parasitics with the flow's fitted wire values:
+
+.. code-block:: text
+
+   CORE_CLK  all registers   23850      3.327      3.739    0.412      3.500      0.700
+   CLOCKS FAIL  slow: CORE_CLK all registers insertion 3.739 ns over 3.5 ns
+   CORE_CLK  all registers   23850      1.273      1.493    0.220      3.500      0.700
+   CLOCKS PASS  fast: receive insertion within 3.0 ns, CORE_CLK within 3.5 ns and 0.7 ns of skew
+
+The skew meets 0.7 ns at both corners; the insertion at the slow corner is
+0.239 ns over. The balancing had ended at 3.332 to 3.566 ns. The latest
+register after repair is ``u_ring/g_ring[3].port1_held[1]``, behind a
+clock gate whose subtree got two delay cells (a clkbuf_2 and a
+clkdlybuf4s15_1, 0.69 ns together) in the first two balancing passes and
+then came out 0.17 ns later than the balancing measured:
+
+.. code-block:: text
+
+   core_gate_4_leaf_0               clkbuf_8          out  3.739 ns at  2772.9   565.8 fanout 2
+   core_gate_4_branch_2_0           clkbuf_16         out  3.515 ns at  2772.9   563.0 fanout 1
+   u_ring/g_ring[3].u_port1_gate    sdlclkp_4         out  3.295 ns at  2773.3   560.3 fanout 1
+   core_balance_0_7_0_1_delay_0     clkdlybuf4s15_1   out  2.954 ns at  2778.4   565.8 fanout 1
+   core_balance_1_18_0_1_delay_0    clkbuf_2          out  2.584 ns at  2778.9   568.5 fanout 1
+   core_branch_3_25                 clkbuf_16         out  2.263 ns at  2705.7   560.3 fanout 4
+   core_spoke_16                    clkbuf_16         out  1.411 ns at   880.4    13.6 fanout 1
+   u_core_clock_mux/u_mux           mux2_8            out  0.572 ns at   869.9    10.9 fanout 24
+
+Without delay cells, the latest branch of the first pass sets the
+insertion: mux, spoke, three branch levels and a leaf, with the spoke's
+wire of about 2.2 mm from the south pin at x = 871 µm as the slowest stage
+(0.84 to 0.88 ns). Six variants of the tree were built on the same placed
+database and stopped after balancing (placement parasitics, slow corner):
+
+========  ==========================================  ===============  ================
+Variant   Change from the committed tree              First pass       Balanced
+========  ==========================================  ===============  ================
+A         none (the run's tree)                       2.714 to 3.781   3.332 to 3.566
+B         buf_8 leaves, buf_16 branches and spokes    2.827 to 3.899   3.621 to 3.972
+C         branch fanout 16 at 0.30 pF, 32 spokes      2.790 to 3.904   3.501 to 3.741
+          at 0.45 pF
+D         B and C together                            2.793 to 3.864   3.368 to 3.742
+E         clock gates at height 2 (3 in A)            2.520 to 3.571   3.283 to 3.531
+F         leaves of 32 at 0.12 pF, diameter growth 5  2.843 to 3.819   3.351 to 3.642
+========  ==========================================  ===============  ================
+
+None takes a level out of the tree: the levels are set by the diameter
+bound of each level, not by its fanout, and buf_16's larger input
+capacitance slows the stage ahead of it more than its drive gains. E is
+the best by 0.035 ns and was not worth restarting the clock-tree stage,
+which had by then passed its balancing. Each variant is 0.03 to 0.2 ns
+above 3.5 ns before repair adds its share, so the insertion cannot be met
+by the tree's parameters on this placement. What is left is the tree's
+root: a clock pin nearer the load centre of the L, or a trunk on met5,
+both of which change the floorplan.
+
+4 Detailed route
+================
+
+(to be filled from the run)
+
+5 Sign-off
+==========
+
+(to be filled from the run)
+
+6 Not done
+==========
+
+(to be filled)
+
+7 CI rehearsal
+==============
+
+``.ci/run`` on a clean clone of commit 7b328b8, with an empty HOME and
+only PATH, PDK_ROOT, PDK, FLOW_HOME, PYTHON_EXE, TERM and CI set, at nice
+10 beside run 21's clock-tree and global-route stages, passed all six
+steps in 1,386 s:
+
+.. code-block:: text
+
+   place      pass       1   1170
+   early      pass    1170   1386
+   floorplan  pass    1170   1184
+   goals      pass    1170   1374
+   6 passed, 0 failed in 1386 s
