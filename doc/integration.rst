@@ -19,12 +19,15 @@ demodulator across the inner edges of its notch. The ports, registers and
 formats are given in the interface document, and the sizes and timing plan
 in the specification.
 
-The figures in these notes are those of run 18 (``runs/18_eco.rst``), the
-ECO on run 16's routed database, unless a section names another run. Run 18
-does not sign off: setup misses by 0.574 ns on 29 internal endpoints at the
-slow corner, and the CORE_CLK tree misses its insertion and skew targets
-(section 5). The views of section 2 are therefore fit for floorplanning and
-trial timing of the chip, not for its sign-off.
+The figures in these notes are those of run 21
+(``runs/21_registered_input_grt_antennas.rst``, the back end of commit
+7b328b8, whose final database the committed views of ``handoff/`` were built
+from), unless a section names another run. Run 21 does not sign off: its
+whole sign-off run and its misses are given in the run record and in
+``signoff/pending``, and the CORE_CLK tree misses its insertion target at the
+slow corner as the own clock report measures it (section 5). The views of
+section 2 are therefore fit for floorplanning and trial timing of the chip,
+not for its sign-off.
 
 2 Hand-off views
 ================
@@ -156,40 +159,47 @@ supply pins VDD and VSS are the block's met5 straps (section 9).
 ========
 
 The clocks reach the block at its pins. The table below gives the insertion
-from the pin to the registers measured in run 18, from the own clock report
-(``scripts/clock_report.tcl``) for CORE_CLK and from the lane report
-(section 7) for the receive clocks, each with extracted parasitics and one
-corner in the session.
+from the pin to the registers measured in run 21, from the own clock report
+(``scripts/clock_report.tcl``, ``make check-clocks``) for CORE_CLK and from
+the lane report (section 7) for the receive clocks, each with the hand-off
+SPEF of its corner and one corner in the session. Both reports time the
+clocks under the functional constraints, so the late arrivals include the
+SDC's 5% late derate.
 
 ===================================  ==================  ==================  ============
 Clock and registers                  ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
 ===================================  ==================  ==================  ============
-CORE_CLK, flops                      2.893 to 4.367      1.044 to 1.610      at most 3.5
-CORE_CLK, SRAM clock pins            3.101 to 4.721      1.145 to 1.763      at most 3.5
-CORE_CLK, skew of all registers      **1.828**           **0.719**           0.7
-CORE_CLK, mean arrival               3.114               1.148               ..
-RXCLK_A, I capture (rise)            0.785 to 0.786      0.276 to 0.277      at most 3
-RXCLK_A, Q capture (fall)            0.816 to 0.817      0.292               at most 3
-RXCLK_B, I capture (rise)            0.806 to 0.807      0.282               at most 3
-RXCLK_B, Q capture (fall)            0.829 to 0.830      0.296               at most 3
+CORE_CLK, flops                      3.248 to **3.727**  1.164 to 1.365      at most 3.5
+CORE_CLK, SRAM clock pins            3.444 to **3.603**  1.243 to 1.326      at most 3.5
+CORE_CLK, skew of all registers      0.479               0.200               0.7
+RXCLK_A, I capture (rise)            0.775 to 0.776      0.273               at most 3
+RXCLK_A, Q capture (fall)            0.823 to 0.824      0.294               at most 3
+RXCLK_B, I capture (rise)            0.786 to 0.787      0.276               at most 3
+RXCLK_B, Q capture (fall)            0.828 to 0.829      0.295 to 0.296      at most 3
 ===================================  ==================  ==================  ============
 
-CORE_CLK misses its insertion target of 3.5 ns and its skew of 0.7 ns at the
-slow corner, so run 18 does not yet match the demodulator's clock. The tree
-is to be built again (``runs/18_eco.rst``, section 5). The mean arrival at
-typical is 1.733 ns. TEST_CLK has no insertion target. Its mean arrival at
-the registers was 3.303 ns at ss_100C_1v60 in the whole sign-off run 17.
+The skew meets its target at both corners. The insertion at the slow corner
+is 0.227 ns over 3.5 ns as measured with the derate. Without it, as the
+Liberty models below give the tree to the chip, the latest register is at
+3.493 ns. The own check judges the derated figure and fails, and the item
+stays open in ``signoff/pending`` (``core_clock_tree``) until the basis of
+the target is settled: the specification asks for the insertion to match the
+demodulator's, which the chip balances on the models' nominal figures. The
+mean arrival at the registers is 3.315 ns at ss_100C_1v60, 1.834 ns at
+tt_025C_1v80 and 1.210 ns at ff_n40C_1v95 (``make check-liberty``). TEST_CLK
+has no insertion target.
 
-The Liberty models give the chip the clock tree delays below (rising edge
-at the pin, earliest and latest register), which include the receive FIFO
-write sides and every other register of each domain.
+The Liberty models of run 21 give the chip the clock tree delays below
+(rising edge at the pin, earliest and latest register, for the smallest
+input transition of the model's table), which include the receive FIFO write
+sides and every other register of each domain.
 
 =========  ==================  ==================  ==================
 Pin        ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =========  ==================  ==================  ==================
-core_clk   2.695 to 4.440      1.473 to 2.543      0.974 to 1.660
-rxclk_a    0.699 to 1.595      0.368 to 0.873      0.247 to 0.585
-rxclk_b    0.718 to 1.617      0.376 to 0.883      0.252 to 0.590
+core_clk   3.035 to 3.493      1.662 to 1.948      1.090 to 1.280
+rxclk_a    0.690 to 1.710      0.364 to 0.929      0.244 to 0.618
+rxclk_b    0.701 to 1.720      0.369 to 0.937      0.247 to 0.622
 =========  ==================  ==================  ==================
 
 No port of the block is on a divided clock. The notch budgets of section 6
@@ -252,12 +262,13 @@ below.
 
 The table that follows is generated by ``make check-lanes``
 (``scripts/lane_report.tcl`` at each corner, then
-``scripts/lane_table.tcl``) on run 18's final database, with the functional
+``scripts/lane_table.tcl``) on run 21's final database, with the functional
 constraints (5% derate, 0.65 ns setup and 0.05 ns hold uncertainty) and the
 parasitics of the hand-off SPEF. Its CSV is ``handoff/slss_top_lanes.csv``.
-Every lane meets setup and hold at both corners, the spread of the
-data-minus-clock arrival is at most 0.055 ns against 0.4 ns, and the
-RXCLK insertion is at most 0.830 ns against 3 ns.
+Every lane meets setup and hold at both corners (worst setup margin
+0.572 ns and hold margin 0.700 ns, both at the slow corner), the spread of
+the data-minus-clock arrival is at most 0.033 ns against 0.4 ns, and the
+RXCLK insertion is at most 0.829 ns against 3 ns.
 
 .. include:: ../handoff/slss_top_lanes.rst
 
@@ -298,29 +309,29 @@ netlist and SPEF at the same corner, under the same clocks, uncertainty,
 derates, drivers and loads. Both sessions give the port delays against the
 clock edge at the pin, and the CORE_CLK budgets are shifted by the mean
 arrival that the block session measures, so both time the same arrival. The
-figures of run 18 are below (slack in ns, difference as the Liberty's slack
+figures of run 21 are below (slack in ns, difference as the Liberty's slack
 less the block's).
 
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 Corner  Port          Setup,      Setup,      Diff.   Hold,       Hold,       Diff.
                       block       Liberty             block       Liberty
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
-ss      rxa_data[6]   0.607       0.607       0.000   0.725       0.720       -0.005
-ss      rxb_data[6]   0.609       0.608       -0.001  0.736       0.731       -0.005
-ss      cmd_data[31]  0.367       0.372       +0.005  1.140       1.140       0.000
-ss      rpt_valid     5.981       5.972       -0.009  0.867       0.886       +0.019
-tt      rxa_data[6]   0.612       0.613       +0.001  0.885       0.883       -0.002
-tt      rxb_data[6]   0.612       0.613       +0.001  0.895       0.893       -0.002
-tt      cmd_data[31]  2.947       2.951       +0.004  0.591       0.590       -0.001
-tt      rpt_valid     6.657       6.648       -0.009  0.437       0.451       +0.014
-ff      rxa_data[6]   0.601       0.603       +0.002  0.982       0.982       0.000
-ff      rxb_data[6]   0.601       0.603       +0.002  0.986       0.985       -0.001
-ff      cmd_data[31]  3.972       3.976       +0.004  0.389       0.388       -0.001
-ff      rpt_valid     6.940       6.932       -0.008  0.250       0.261       +0.011
+ss      rxa_data[6]   0.593       0.592       -0.001  0.721       0.716       -0.005
+ss      rxb_data[6]   0.596       0.596       0.000   0.726       0.722       -0.004
+ss      cmd_data[31]  0.406       0.409       +0.003  1.066       1.067       +0.001
+ss      rpt_valid     5.484       5.476       -0.008  1.329       1.346       +0.017
+tt      rxa_data[6]   0.605       0.606       +0.001  0.883       0.881       -0.002
+tt      rxb_data[6]   0.607       0.608       +0.001  0.887       0.885       -0.002
+tt      cmd_data[31]  2.963       2.967       +0.004  0.543       0.537       -0.006
+tt      rpt_valid     6.409       6.401       -0.008  0.670       0.683       +0.013
+ff      rxa_data[6]   0.597       0.599       +0.002  0.982       0.981       -0.001
+ff      rxb_data[6]   0.598       0.600       +0.002  0.983       0.982       -0.001
+ff      cmd_data[31]  3.997       4.001       +0.004  0.313       0.311       -0.002
+ff      rpt_valid     6.773       6.765       -0.008  0.407       0.417       +0.010
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 
 Every input is within 0.005 ns of the block. An output's hold slack is up to
-0.019 ns better in the model, because OpenSTA writes one clock-to-output arc
+0.017 ns better in the model, because OpenSTA writes one clock-to-output arc
 for each output, from the latest path, and the chip times hold on that arc
 too. ``check-liberty`` fails on any difference above 0.010 ns, except at an
 output's hold, where it allows 0.020 ns. The chip should keep the output
@@ -385,10 +396,9 @@ pulse with scan_en low captures into all domains at once. The falling-edge
 receive capture registers stand at the heads of their chains, so no lockup
 latch is needed. In functional use test_mode and scan_en must be held low.
 
-The own scan check (``make check-scan``) traced 23,628 flops on the 8 chains
-of run 16's final database, 2,953 or 2,954 to a chain, and shifted a pattern
-through all of them in 5,972 cycles. Run 18's netlist holds the same 23,628
-scan flops, and its chains were not traced again.
+The own scan check (``make check-scan``) traced 24,344 flops on the 8 chains
+of run 21's final database and shifted a pattern through all of them in
+6,150 cycles (``SCAN PASS  8 chains, 6150 shift cycles``).
 
 12 Estimates
 ============

@@ -147,7 +147,33 @@ both of which change the floorplan.
 4 Detailed route
 ================
 
-(to be filled from the run)
+Detailed routing on 12 threads reached 0 violations (57,306 after the first
+iteration, then 22,844, 19,913, 2,231, 285, 114, 65, 18, 18, 0). The
+antenna check then found 119 nets (995 in run 19), the first repair round
+routed again to 0 violations and left 11 nets, and the second left none:
+
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 119 net violations.
+   [INFO ANT-0002] Found 11 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+
+The stage took 5,244 s (8,053 s in run 19), finishing 98 s and the views
+775 s. The picture of the final database is ``runs/slss_final.png``.
+
+The flow's own timing of the final database with the hand-off SPEF at the
+slow corner (one OpenSTA session, ``report_check_types -max_slew
+-max_capacitance -violators``) counted 2,574 pins over the 1 ns slew limit,
+2,350 of them antenna diodes. The worst are the ring SRAMs' read nets:
+each read buffer (buf_4 at the SRAM pin) or the buf_2 that placement put
+after it drives 500 to 640 µm of wire to a ``port0_held`` or
+``port1_held`` register, with 13 to 25 diodes on the net (2.34 ns at
+``u_ring/g_ring[2].port0_held[14]``, behind ``place32892``, a buf_2 with
+25 diodes on 603 µm). The diodes came from the five rounds of the antenna
+repair at global route, after the clock-tree stage's last repair of slew,
+and no repair sees those nets again before sign-off. The slew margin of
+20% at the clock-tree stage did not cover them.
 
 5 Sign-off
 ==========
