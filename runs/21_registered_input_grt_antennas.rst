@@ -178,12 +178,122 @@ and no repair sees those nets again before sign-off. The slew margin of
 5 Sign-off
 ==========
 
-(to be filled from the run)
+``make views FLOW_THREADS=8`` wrote the hand-off views from the final
+database, and they were copied to ``handoff/`` and committed (e6ba693)
+before the whole run, with the pending rows of the checks expected to pass
+(antenna, clocks, drc, record) removed. ``signoff run signoff/slss.toml
+--record --out build/signoff/full -j 8`` then ran every check in both modes
+at every corner in 5,495 s, beside the own checks and the ECO of run 22.
+The checks in the order they finished:
+
+=============  =======  ===============================================  =========
+Check          Result   Items                                            Time (s)
+=============  =======  ===============================================  =========
+lock           PASS     2 of 2                                           0
+frozen         N/A      the configuration freezes nothing                ..
+rebuilt        PASS     7 of 7                                           1
+design         PASS     14 of 14                                         8
+size           PASS     2 of 2; 102,847 cells                            54
+structure      PASS     6 of 6                                           112
+bench          PASS     15 of 15                                         594
+antenna        PASS     1 of 1                                           666
+equiv          PASS     6 of 6                                           668
+coverage       PASS     3 of 3; 97.66% lines, 95.60% branches            1,080
+crossings      PASS     11 of 11                                         1,128
+gatesim        PASS     18 of 18                                         1,593
+placement      PASS     4 of 4                                           1,836
+grid           PASS     7 of 7                                           2,009
+mutants        PASS     2 of 2; 29 of 30 and 20 of 20                    2,373
+power          PASS     5 of 5; 186.17 mW                                2,377
+macros         PASS     11 of 11                                         2,382
+parasitics     PASS     3 of 3                                           2,506
+electrical     OPEN     13 of 19                                         2,506
+slack          OPEN     47 of 48                                         2,515
+corners        PASS     12 of 12                                         2,516
+ir             PASS     2 of 2; 0.05% on each rail                       2,588
+rtl            PASS     7 of 7                                           2,720
+exceptions     PASS     3 of 3                                           3,034
+constrained    PASS     19 of 19                                         3,037
+clocks         FAIL     8 of 10                                          3,038
+sdc            PASS     23 of 23                                         3,038
+lvs            PASS     11 of 11 (SRAMs as black boxes)                  3,359
+routing        PASS     6 of 6                                           3,677
+drc            PASS     3 of 3; 236 rules, no marker                     5,495
+levels         N/A      no hardened block                                ..
+goals          PASS     2 of 2; lag 17 cycles, die 6,863,170 µm²         0
+faults         N/A      no [[fault]] is listed                           ..
+record         N/A      16 figures written to runs/signoff.csv           ..
+=============  =======  ===============================================  =========
+
+.. code-block:: text
+
+   SIGNOFF FAIL slss (not signed off): 27 passed; failed: clocks; open: slack, electrical;
+   not applicable: frozen, levels, faults, record
+
+The misses, each with its cause:
+
+* **slack**: setup in ``func`` at ss_100C_1v60, -0.117 ns on 8 of 49,036
+  endpoints, 0.347 ns in all, every one from ``cmd_data[11]`` into the
+  command decoder (``u_cmd/state[0]`` the worst). Placement put ``u_cmd``
+  in the north-west arm beside the manager (``runs/slss_final.png``), about
+  1,000 µm from its south pins, where the plan puts it at the south edge
+  west of the ring cluster, and the south edge's 7.0 ns input delay leaves
+  6.0 ns inside. Hold passes in both modes at every corner (worst +0.020 ns
+  at ff), and recovery too (worst +0.152 ns at ss, ``core_rst_n`` to
+  ``u_fifo_a/u_wr_reset``, which missed by 0.005 ns in run 18).
+* **electrical**: 2,565 pins over the 1 ns slew limit at ss and 468 at tt,
+  9 over capacitance at ss (worst ``place32892/X``, 309 fF against
+  198.7 fF), in both modes alike, the ring read nets of section 4.
+* **clocks**: one clock pin, ``u_fifo_a/overflow``, at 153.67 ps against
+  the 150 ps limit at tt, in both modes; its pending row had been removed
+  before the run, so the check failed rather than stood open, and the row
+  is now back. The port registers sit within 0.192 ns of their mean
+  arrival at ss (0.5 ns allowed) in ``func``, and within 0.736 ns of
+  1.2 ns in ``shift``.
+
+The npc.2 markers of runs 16 and 17 are gone: the kit's deck passed on this
+GDS, which was placed with a free site on the left of each and2_0. The
+``rtl`` check passed (7 of 7) on the netlist that keeps every RTL register.
+``runs/signoff.csv`` holds the 16 figures of this run.
+
+The own checks on the final database (``make -k checks``, with the
+hand-off SPEF for the lane and clock reports), beside the sign-off run:
+
+.. code-block:: text
+
+   SCAN PASS  8 chains, 6150 shift cycles
+   XPROP PASS  13 control outputs known over 1253 core cycles
+   LANES PASS  slow: 52 capture flops, every margin positive, every spread within 0.4 ns, insertion within 3.0 ns
+   LANES PASS  fast: 52 capture flops, every margin positive, every spread within 0.4 ns, insertion within 3.0 ns
+   CLOCKS FAIL  slow: CORE_CLK all registers insertion 3.727 ns over 3.5 ns
+   CLOCKS PASS  fast: receive insertion within 3.0 ns, CORE_CLK within 3.5 ns and 0.7 ns of skew
+   LIBERTY PASS  slow: no port slack of the Liberty is more than 0.010 ns better than the block's (0.020 ns at an output's hold)
+   LIBERTY PASS  typical: ...
+   LIBERTY PASS  fast: ...
+   utilization 54.87 % of the L, fill and decap left out (start 46.00 %, +8.87 points)
+
+The clock report times the tree under the functional SDC, so its late
+arrivals carry the 5% late derate: CORE_CLK 3.248 to 3.727 ns, skew
+0.479 ns at ss, and 1.164 to 1.365 ns, skew 0.200 ns at ff. The hand-off
+Liberty at ss, written without derates, gives 3.035 to 3.493 ns. The
+per-lane table (``handoff/slss_top_lanes.rst``) gives a worst setup margin
+of 0.572 ns and hold margin of 0.700 ns, a spread of at most 0.033 ns and
+an RXCLK insertion of 0.775 to 0.829 ns at the slow corner.
 
 6 Not done
 ==========
 
-(to be filled)
+* The command interface's placement (the setup miss) is not fixed: a
+  region or a guide that holds ``u_cmd`` at the south edge is the next
+  step, judged at placement.
+* The read nets' slew: repair of slew and capacitance after the antenna
+  repair at global route (with the global router following the edits),
+  or fewer diodes on a net, is the next step; run 22's ECO takes most of
+  them back (``runs/22_eco_of_run21.rst``).
+* The CORE_CLK insertion (section 3).
+* No release run: ``make signoff`` from a clean checkout was not made this
+  session, and ``signoff run --release`` was not run, since the block has
+  open items.
 
 7 CI rehearsal
 ==============

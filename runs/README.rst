@@ -41,6 +41,8 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 18     144e894   ECO, sign-off   -0.574     -4.28        +0.050  ..              0       178,414 instances, 53.37% of the L
 19     458cab3   route, timing   -0.445     -5.67        +0.055  8               0       54.19% of the L (outline 1.1% over)
 20     2726794   global route    -0.109     -0.234       -0.021  2               ..      177,448 instances
+21     7b328b8   sign-off        -0.117     -0.347       +0.020  3               0       187,656 instances, 54.87% of the L
+22     94812ee   ECO, timing     -0.179     -0.570       +0.012  ..              ..      188,071 instances
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -89,7 +91,18 @@ outline was still sized from the synthesized area, 1.1% over the die-area
 bound. Run 20 (``20_clock_balance.rst``) is the clock-tree and
 global-route stages of commit 2726794 on run 19's placement, in a folder of
 its own on 3 threads, with the balancing aimed at one target; its figures
-are the flow's own with global-route parasitics.
+are the flow's own with global-route parasitics. Run 21
+(``21_registered_input_grt_antennas.rst``) is the back end of commit
+7b328b8 from synthesis on a new machine's empty build folder, with
+``sync_bs_valid`` registered at the port and the antenna repair on the
+global routes, and a whole sign-off run with ``--record``; its figures are
+sign-off's, and its overflow the global route's.
+``runs/signoff.csv`` is generated: ``signoff run signoff/slss.toml
+--record`` wrote it in run 21, and the record check compares later runs'
+main figures with it. Run 22 (``22_eco_of_run21.rst``) is the unchanged ECO stage on run 21's
+routed database, judged by sign-off's timing group and antenna check with
+the layout variable set to the ECO database; its hold figure is sign-off's
+worst over both modes and every corner (shift, ff).
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage

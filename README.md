@@ -8,56 +8,63 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Layout of run 19, cells coloured by unit, without fill](runs/slss_final_small.png)
+![Layout of run 21, cells coloured by unit, without fill](runs/slss_final_small.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The last
-whole sign-off run is run 17 (`make signoff` from a clean checkout of commit
-fec320f, frozen RTL of commit a1849b6), which ended `SIGNOFF FAIL`. Run 18
-added a scripted ECO on run 16's routed database. Runs 19 and 20 rebuild
-the back end: synthesis now keeps every RTL register under its own name
-(the `rtl` check passes), wire estimates are fitted to run 18's extraction,
-the CORE_CLK tree is rebuilt with bounded leaves, a leaf for each SRAM
-clock pin and top-down balancing, each SRAM output drives a buffer at its
-pin, and and2_0 keeps a site free on its left (npc.2). Run 19 took that flow
-through detailed routing. Run 20 improved the balancing and was judged at
-global route, and the next full run starts from it on the frozen outline.
-Every miss stands in `signoff/pending` with its figure.
+The block is **not signed off**, and release 1.0 has not been made. The
+latest whole sign-off run is run 21 (`signoff run signoff/slss.toml
+--record -j 8` on the back end of commit 7b328b8, built from synthesis with
+an empty build folder, views of commit e6ba693), which ended
+`SIGNOFF FAIL` (27 checks passed; failed: clocks; open: slack, electrical; not applicable: frozen, levels, faults, record) and wrote `runs/signoff.csv`. Run 21 registers `sync_bs_valid` at the port (run 19's worst
+path), repairs antennas on the global routes, and keeps the rebuilt back end
+of runs 19 and 20 (every RTL register kept by synthesis, wire estimates
+fitted to an extraction, a designed CORE_CLK tree, a buffer at each SRAM
+output, and2_0 held a site off its left neighbour). What is open: setup
+misses by 0.117 ns on 8 endpoints of the command port, slew and capacitance
+on the ring SRAMs' read nets with antenna diodes, one clock pin 3.67 ps over
+the 150 ps slew limit at tt, and the CORE_CLK insertion at the slow corner
+as the own clock report measures it. Every miss stands in
+`signoff/pending` with its figure, cause and attempts. Run 22, the
+scripted ECO on run 21's routed database, judged by sign-off's timing
+group and antenna check, takes the slew misses from 2,565 to 474 pins at
+ss, clears capacitance and the clock-pin slew, and keeps hold and antennas
+clean, but the setup miss grows to -0.179 ns (`runs/22_eco_of_run21.rst`),
+so the hand-off views stay run 21's.
 
 The table below gives each target against its latest measured figure.
 Figures at the slow corner rest on the SRAMs' typical-only timing views,
-which serve every corner with a 10% derate, so the SRAM paths and clock
-pins in them are estimates.
+which serve every corner with a 10% derate, so the SRAM paths, the SRAM
+clock pins and the power and IR drop in them are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput (lag_cycles) | at most 20 | 17.00 | bench run `test=workload`, rehearsal of 9ceeac7 |
-| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15; 97.7% lines, 95.6% branches | sign-off `bench`, `coverage`, 017af2d |
-| Mutants | every mutant caught or argued | 29 of 30, one argued (FIFO A running-flag reset) | sign-off `mutants`, 017af2d |
-| Synthesized cells | at most 201,300 (1.5 x 134,200) | 102,910 | sign-off `size`, run 19, 458cab3 |
-| RTL against netlist | every register and macro input | passed (7 of 8 items, the eighth asking to drop its pending row) | sign-off `rtl`, run 19, 458cab3 |
-| Die area | at most 6,863,200 µm² | 6,863,167 µm² on the frozen outline; 6,937,644 µm² in run 19 (outline sized from the larger netlist) | sign-off `goals`, CI rehearsal of 9ceeac7; run 19 |
-| Utilization over the L | 46% at the start | 46.53% at the start on the frozen outline (every RTL register kept); 54.19% final in run 19 | own check, 9ceeac7; run 19 |
-| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | **3.378 to 3.756 ns, skew 0.378 ns slow**; 1.287 to 1.461 ns, skew 0.174 ns fast (clock-tree stage, placement parasitics) | own check, run 20, 2726794 |
-| Setup WNS, global route, slow corner | 0 | **-0.109 ns**, 0.234 ns in all | flow's own, run 20, 2726794 |
-| Global-route overflow | 0 | **2 gcell edges** (81 in all) | run 20, 2726794 |
-| Receive capture, worst margin at both corners | 0 | setup 0.583 ns, hold 0.696 ns (slow) | own check, run 18 (routed, extracted) |
-| Per-lane skew spread | at most 0.4 ns | 0.055 ns slow, 0.018 ns fast | own check, run 18 (routed, extracted) |
-| RXCLK insertion, port to capture flops | at most 3 ns | 0.824 to 0.846 ns slow, 0.294 to 0.307 ns fast | own check, run 19 (routed, extracted) |
-| Hand-off Liberty against the block | model no more than 10 ps better | passes at ss, tt and ff (output hold within 20 ps) | own check, run 18's database, 2a8862d |
-| Setup WNS, routed, slow corner | 0 | **-0.445 ns** on 27 of 49,054 endpoints, 5.67 ns in all | sign-off `slack`, run 19, 458cab3 |
-| Hold WNS, routed, both modes | 0 | passes at every corner, worst +0.055 ns (shift, tt) | sign-off `slack`, run 19, 458cab3 |
-| Slew and capacitance | Liberty's and the SDC's | **1,112 pins over slew and 8 over capacitance at ss**, 158 over slew at tt (antenna diodes after the last repair) | sign-off `electrical`, run 19, 458cab3 |
-| Antenna | no net over | **46 nets** | sign-off `antenna`, run 19, 458cab3 |
-| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | **26 receive capture pins at 217.3 ps** (rise branches on clkbuf_2); skew passes | sign-off `clocks`, run 19, 458cab3 |
-| CORE_CLK, routed and extracted | 3.5 ns, 0.7 ns | **3.434 to 4.453 ns, skew 1.019 ns slow**; skew 0.294 ns fast | own check, run 19, 458cab3 |
-| Static IR drop | 3% per rail | passed (2 of 2 items) | sign-off `ir`, run 17 |
-| LVS | every pin on its net | passed (11 of 11 items, SRAMs as black boxes) | sign-off `lvs`, run 17 |
-| DRC, the kit's deck | no marker | **18 npc.2 markers** on run 16's GDS; not run on run 19's, which has the and2_0 spacing | sign-off `drc`, run 16 |
+| Throughput (lag_cycles) | at most 20 | 17 | sign-off `bench` and `goals`, run 21, 7b328b8 |
+| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15; 97.66% lines, 95.60% branches | sign-off `bench`, `coverage`, run 21, 7b328b8 |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 20 of 20; one survivor argued (FIFO A running-flag reset) | sign-off `mutants`, run 21, 7b328b8 |
+| Gate-level simulation | synthesized and final netlists | 18 of 18 | sign-off `gatesim`, run 21, 7b328b8 |
+| Synthesized cells | at most 201,300 (1.5 x 134,200) | 102,847 | sign-off `size`, run 21, 7b328b8 |
+| RTL and netlists | proved or simulated equal | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off, run 21, 7b328b8 |
+| Die area | at most 6,863,200 µm² | 6,863,170 µm² on the frozen outline | sign-off `goals`, run 21, 7b328b8 |
+| Utilization over the L | 46% at the start | 46.00% at the start, 54.87% final | own check, run 21, 7b328b8 |
+| Setup, routed, every mode and corner | 0 | **-0.117 ns** at ss in `func`, 8 of 49,036 endpoints, 0.347 ns in all (cmd_data[11] into the command decoder) | sign-off `slack`, run 21, 7b328b8 |
+| Hold and recovery, every mode and corner | 0 | pass, worst hold +0.020 ns (ff), worst recovery +0.152 ns (ss) | sign-off `slack`, run 21, 7b328b8 |
+| Slew and capacitance | Liberty's and the SDC's | **2,565 pins over slew and 9 over capacitance at ss**, 468 over slew at tt (ring SRAM read nets with antenna diodes) | sign-off `electrical`, run 21, 7b328b8 |
+| Antenna | no net over | passes | sign-off `antenna`, run 21, 7b328b8 |
+| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | **1 pin at 153.67 ps** (u_fifo_a/overflow at tt); skew passes | sign-off `clocks`, run 21, 7b328b8 |
+| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | **3.248 to 3.727 ns** (with the 5% late derate), skew 0.479 ns slow; 1.164 to 1.365 ns, skew 0.200 ns fast; the Liberty model, without derates, 3.035 to 3.493 ns slow | own check, run 21, 7b328b8 |
+| Receive capture, worst margin at both corners | 0 | setup 0.572 ns, hold 0.700 ns (slow) | own check, run 21, 7b328b8 |
+| Per-lane skew spread | at most 0.4 ns | 0.033 ns slow, 0.012 ns fast | own check, run 21, 7b328b8 |
+| RXCLK insertion, port to capture flops | at most 3 ns | 0.775 to 0.829 ns slow, 0.273 to 0.296 ns fast | own check, run 21, 7b328b8 |
+| Hand-off Liberty against the block | model no more than 10 ps better | passes at ss, tt and ff (output hold within 20 ps: 17 ps) | own check, run 21, 7b328b8 |
+| Static IR drop | 3% per rail | 0.05% on each rail (0.921 mV VDD, 0.873 mV VSS) | sign-off `ir`, run 21, 7b328b8 |
+| LVS | every pin on its net | passes (11 of 11, SRAMs as black boxes) | sign-off `lvs`, run 21, 7b328b8 |
+| DRC, the kit's deck | no marker | passes (236 rules of the kit's KLayout deck, no npc.2 marker; SRAMs as black boxes, density not checked) | sign-off `drc`, run 21, 7b328b8 |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 chains, 24,344 flops, 6,150 shift cycles; 13 control outputs known | own checks, run 21, 7b328b8 |
+| CI time | 20 minutes | **23 minutes** (1,386 s, on a shared machine) | CI rehearsal of 7b328b8 |
 
 Figures marked "own check" come from the project's scripts
-(`scripts/README.rst`), and misses are in bold. Runs 19 and 20 are
-described in `runs/19_rebuilt_back_end.rst` and
-`runs/20_clock_balance.rst`, and every run in `runs/README.rst`.
+(`scripts/README.rst`), and misses are in bold. Run 21 is described in
+`runs/21_registered_input_grt_antennas.rst`, and every run in
+`runs/README.rst`.
 
 ## Building and testing
 
@@ -84,8 +91,9 @@ die area is measured by the placement check. The flow places on 8 threads
 (`place_threads` in `flow/config.tcl`), so the function checks get 6 cores
 and the lanes fit in the 15. Each step writes its own log to `build/ci/`,
 which is printed when the step ends, and any failed step fails the run.
-A rehearsal of this order from a clean clone took 24 minutes on a machine
-shared with other runs, against the 20 minutes aimed at (`ci_time` in
+A rehearsal of commit 7b328b8 from a clean clone with an empty HOME
+passed all six steps in 1,386 s (23 minutes) on a machine shared with a
+back-end run, against the 20 minutes aimed at (`ci_time` in
 `signoff/pending`).
 
 The project's own checks beyond CI (scan shift through every chain, a
