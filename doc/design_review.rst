@@ -75,8 +75,10 @@ The findings are listed below.
        have no reset, and falling-edge capture uses rising-edge scan flops on
        an inverted clock branch.
      - sign-off check ``slack`` on the receive ports at both corners, and the
-       margin and skew of each lane from ``scripts/lane_report.tcl``
-     - open
+       margin and skew of each lane from ``scripts/lane_report.tcl``: run 21
+       (whole sign-off; every receive capture path meets setup and hold, worst
+       lane margins 0.572 ns setup and 0.700 ns hold, spread 0.033 ns)
+     - closed
    * - R4
      - The duty-cycle term, applied as rise-to-fall uncertainty, landed on
        the Q-lane port check and gave 1.2 - 0.65 - 1.63 - 0.72 = -1.80 ns at
@@ -86,8 +88,9 @@ The findings are listed below.
        paths, on the clock pins of the capturing registers, and not to port
        paths.
      - sign-off checks ``sdc`` and ``slack`` on the receive ports in
-       ``func`` at both corners
-     - open
+       ``func`` at both corners: run 21 (``sdc`` 23 of 23, no receive port
+       path among the setup misses)
+     - closed
    * - R5
      - The lane's single-cycle path was about eleven levels (mux, XOR, six
        carry-save levels and a 17-bit adder), 12.83 ns against 12.62 ns at the
@@ -97,9 +100,9 @@ The findings are listed below.
      - Each lane registers its antenna row and reference taps, reduces in a
        pipelined carry-save stage and keeps only a 3:2 compressor and an
        adder in the accumulate loop. Slots overlap in the pipeline.
-     - placed-timing run at the slow corner, not yet recorded in ``runs/``,
-       and the sign-off check ``slack``
-     - open
+     - the sign-off check ``slack`` in run 21: no lane path misses at the
+       slow corner (the 8 setup misses are all on the command port)
+     - closed
    * - R6
      - The requirement accepts 14 and 15 lanes, which the plan rejects.
      - high
@@ -166,9 +169,10 @@ The findings are listed below.
      - The cell limit is 50,700, so the synthesis ceiling (1.5 x) is twice
        the estimate. sync_pps is listed as a crossing in the project's
        sign-off configuration, with a bounded delay.
-     - sign-off checks ``size`` (fails on runs/01, R20) and ``crossings``
-       (not yet run)
-     - open
+     - sign-off checks ``size`` and ``crossings`` in run 21: size passes at
+       102,847 cells against 201,300 (the locked ``cells`` is now 134,200,
+       R20), crossings 11 of 11 with sync_pps listed
+     - closed
    * - R12
      - All four SRAM edges carry signal pins, so a macro flush with the core
        edge loses a port's pins.
@@ -176,8 +180,9 @@ The findings are listed below.
      - No macro is flush with the core edge, and each keeps at least 40 µm to
        it.
      - ``scripts/check_floorplan.py`` on the placed block (keep-outs and
-       macro placement)
-     - open
+       macro placement): passes on run 21's placement and in the CI
+       rehearsal of commit 7b328b8
+     - closed
    * - R13
      - The S-SSB spans 132 subcarriers (3.96 MHz) but 3.84 Msps passes 128,
        so PSBCH subcarriers 0, 1, 130 and 131 fold onto 128, 129, 2 and 3.
@@ -230,8 +235,8 @@ The findings are listed below.
        FIFO reads and clears the read side synchronously. The minimum reset
        pulse width in the specification ensures that the level is seen.
      - bench run ``receive`` (each receive reset alone in mid-traffic,
-       passed) and the sign-off check ``crossings`` (not yet run)
-     - open
+       passed) and the sign-off check ``crossings`` (11 of 11 in run 21)
+     - closed
    * - R17
      - Scan capture across clock domains was not checked. In capture, one
        TEST_CLK pulse clocks a FIFO write pointer through the receive tree
@@ -283,8 +288,26 @@ The findings are listed below.
      - None yet. Mapping for area gave 106,280 cells, so the mapping is not
        the cause. The half-band stages and the derotators' sine tables are
        the largest candidates for rework.
-     - sign-off check ``size``, runs/01
-     - open
+     - sign-off check ``size``: passes in run 21 (102,847 cells against
+       1.5 x 134,200 = 201,300), since the locked limits correct the planned
+       size to the frozen RTL's 100,650 cells
+     - closed
+   * - R21
+     - After the freeze, run 19's worst setup path at the slow corner ran from
+       the south input sync_bs_valid, after its 7.0 ns input delay, through
+       the source selection to ``u_manager/u_reference/sync_report_valid``:
+       -0.445 ns in sign-off's timing of the routed block, about 5 ns of
+       logic inside the block.
+     - high
+     - sync_bs_valid passes a register at the port before it qualifies the
+       base station's presence in the selection (commit a9c9b8f), so the
+       selection follows a change of the level one core cycle later; the
+       strobe's qualification and its stamp still use the port. One cycle on
+       a source whose timeout counts milliseconds changes no outcome.
+     - bench run ``sync`` (every presence and selection case, passed on the
+       new RTL), coverage and mutants again, and the sign-off check
+       ``slack`` in run 21 (the path no longer among the misses)
+     - closed
 
 2 Verification status
 =====================
@@ -292,26 +315,26 @@ The findings are listed below.
 The rows above rest on the sign-off checks of function and on the first
 synthesis. Their results are listed below.
 
-===============  ============================================  ============
-Check            Result                                        Status
-===============  ============================================  ============
-``bench``        all nine runs pass, ``lag_cycles`` 17.00      pass
-``coverage``     97.7% of lines, 95.6% of branches (bar 90%)   pass
-``mutants``      29 of 30 caught over all modules (bar 85%),   pass
+===============  =============================================  ============
+Check            Result                                         Status
+===============  =============================================  ============
+``bench``        15 of 15 items, ``lag_cycles`` 17 (run 21)     pass
+``coverage``     97.66% of lines, 95.60% of branches (bar 90%)  pass
+``mutants``      29 of 30 caught over all modules (bar 85%),    pass
                  20 of 20 in control logic (bar 70%)
-``size``         102,910 cells against 201,300 (run 19)        pass
-``rtl``          7 of 8 items, every register and macro        pass
-                 input paired (run 19)
-``crossings``    11 of 11 items (run 19)                       pass
-``structure``    6 of 6 items on run 11's placed netlist       pass, placed
-``equiv``        6 of 6 items, placed against synthesized      pass, placed
-other checks     whole runs 16 and 17, see runs/                open
-===============  ============================================  ============
+``size``         102,847 cells against 201,300 (run 21)         pass
+``rtl``          7 of 7 items (run 21)                          pass
+``crossings``    11 of 11 items (run 21)                        pass
+``structure``    6 of 6 items (run 21)                          pass
+``equiv``        6 of 6 items, final against synthesized        pass
+``gatesim``      18 of 18 items (run 21)                        pass
+other checks     whole run 21, see runs/                        open: slack,
+                                                                electrical,
+                                                                clocks
+===============  =============================================  ============
 
-A passed bench run closes a row only as far as its checks reach. The bench,
-coverage and mutant figures are those of commit 017af2d, and size, rtl and
-crossings those of run 19's synthesized netlist, judged with its floorplan
-database in place of the final one. The one mutant that survives is the
+A passed bench run closes a row only as far as its checks reach. Every
+figure above is that of run 21's whole sign-off run (commit 7b328b8). The one mutant that survives is the
 reset of FIFO A's running-flag synchronizer, which makes no difference at
 the ports because every register that reads the flag is held in reset with
 it (tb/test_plan.rst). The phase-step mutant that also survived before is

@@ -710,10 +710,9 @@ between core and die edges. Rows, pins, taps, the grid and the placer follow
 the polygon, so the notch gets no rows. The notch is also obstructed on every
 layer, so that the router and the abstract see it.
 
-**Not yet shown:** detailed routing, the LEF abstract and the GDS with the
-polygonal die. Global routing runs on it without overflow (run 16). Detailed
-routing of run 09 ran three iterations on it and was stopped with 23,308
-violations.
+The polygonal die has been routed to 0 violations, written as GDS and as a
+LEF abstract with the notch obstructed, and passed the kit's DRC deck, LVS
+and sign-off's routing check in run 21.
 
 10.2 Placement
 --------------
@@ -960,8 +959,10 @@ and the reason is recorded with the change in its commit and in
 doc/design_review.rst.
 
 The frozen RTL was placed in run 10 (in CI) and taken to GDS and a whole
-sign-off run in run 16 and again, from a clean checkout, in run 17; it is
-not signed off (runs/README.rst). No RTL change has been made since the
-freeze. The full pass of run 09 was built from commit 7cd3e3a, before the
+sign-off run in run 16 and again, from a clean checkout, in run 17. One RTL
+change has been made since the freeze: sync_bs_valid is registered at the
+port (commit a9c9b8f, finding R21 of doc/design_review.rst, with run 19's
+timing report as its reason). The block with that change went through a
+whole sign-off run in run 21 and is not signed off (runs/README.rst). The full pass of run 09 was built from commit 7cd3e3a, before the
 freeze.
 

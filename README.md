@@ -38,7 +38,7 @@ clock pins and the power and IR drop in them are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput (lag_cycles) | at most 20 | 17 | sign-off `bench` and `goals`, run 21, 7b328b8 |
-| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15; 97.66% lines, 95.60% branches | sign-off `bench`, `coverage`, run 21, 7b328b8 |
+| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 items; 97.66% lines, 95.60% branches | sign-off `bench`, `coverage`, run 21, 7b328b8 |
 | Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 20 of 20; one survivor argued (FIFO A running-flag reset) | sign-off `mutants`, run 21, 7b328b8 |
 | Gate-level simulation | synthesized and final netlists | 18 of 18 | sign-off `gatesim`, run 21, 7b328b8 |
 | Synthesized cells | at most 201,300 (1.5 x 134,200) | 102,847 | sign-off `size`, run 21, 7b328b8 |
