@@ -241,6 +241,27 @@ The misses, each with its cause:
   6.0 ns inside. Hold passes in both modes at every corner (worst +0.020 ns
   at ff), and recovery too (worst +0.152 ns at ss, ``core_rst_n`` to
   ``u_fifo_a/u_wr_reset``, which missed by 0.005 ns in run 18).
+  The worst path, from sign-off's ``timing/func/ss_100C_1v60/setup.rpt``
+  (the input delay counts from the register nearest the mean clock arrival,
+  here at 3.485 ns):
+
+  .. code-block:: text
+
+                              7.0000   10.4845 v input external delay
+     1   19.3305    0.0758    0.0641   10.5486 v cmd_data[11] (in)
+     2  172.6947    0.1650    0.3232   10.8718 v u_cmd/wire6513/X (sky130_fd_sc_hd__buf_16)
+     2  135.3797    0.1283    0.3751   11.2469 v u_cmd/rebuffer39317/X (sky130_fd_sc_hd__buf_16)
+     2   10.3518    0.1739    1.2562   12.5031 v u_cmd/_2077_/X (sky130_fd_sc_hd__or4_4)
+     ...
+                    0.1141    0.0002   15.2694 v u_cmd/state[0]$_DFFE_PN0P_/D (sky130_fd_sc_hd__sdfrtp_1)
+                    0.1786    0.0019   16.2036 ^ u_cmd/state[0]$_DFFE_PN0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                             -0.4000   15.8036   clock uncertainty
+                             -0.6511   15.1525   library setup time
+                                        -0.1170   slack (VIOLATED)
+
+  The two buffers carry the pin's wire to the decoder (0.70 ns), and the
+  decoder's or4_4 takes 1.26 ns at ss; nine more levels follow.
+
 * **electrical**: 2,565 pins over the 1 ns slew limit at ss and 468 at tt,
   9 over capacitance at ss (worst ``place32892/X``, 309 fF against
   198.7 fF), in both modes alike, the ring read nets of section 4.
