@@ -119,51 +119,67 @@ proc insertion {pin} {
     return [ns [expr {[$path arrival] - [[$path start_path] arrival]}]]
 }
 
-# ----------------------------------------------------------------------------
-# Receive capture flops
-# ----------------------------------------------------------------------------
-set groups {}
-foreach {clock prefix} {RXCLK_A rxa RXCLK_B rxb} {
-    set pins {}
-    foreach port [get_ports [list ${prefix}_data* ${prefix}_frame]] {
-        foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 64 -endpoint_path_count 1] {
-            if {[get_name [$path_end target_clk]] ne $clock} continue
-            set flop [[$path_end pin] instance]
-            dict set pins [get_full_name $flop] [get_pins -of_objects $flop -filter "is_clock"]
+# The same registers are measured twice: with the SDC's timing derates,
+# as the block's own timing sees its late clock arrivals, and without them,
+# as the hand-off Liberty models publish the insertion to the chip. The
+# limits are judged on the second. The specification asks for the CORE_CLK
+# insertion to match the demodulator's, which the chip reads from the two
+# blocks' models, both written without derates; the chip's own derate then
+# applies to both trees alike. The derated figures are reported beside
+# them.
+proc measure {basis} {
+    global rx_insertion_limit core_insertion_limit core_skew_limit
+    set groups {}
+
+    # Receive capture flops
+    foreach {clock prefix} {RXCLK_A rxa RXCLK_B rxb} {
+        set pins {}
+        foreach port [get_ports [list ${prefix}_data* ${prefix}_frame]] {
+            foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 64 -endpoint_path_count 1] {
+                if {[get_name [$path_end target_clk]] ne $clock} continue
+                set flop [[$path_end pin] instance]
+                dict set pins [get_full_name $flop] [get_pins -of_objects $flop -filter "is_clock"]
+            }
+        }
+        if {[dict size $pins] == 0} {
+            fail "no capture flop found behind the $prefix pins"
+        }
+        set arrivals [lmap pin [dict values $pins] {insertion $pin}]
+        lappend groups [list $clock "capture flops" [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $rx_insertion_limit {}]
+    }
+
+    # CORE_CLK registers
+    set flops {}
+    set macros {}
+    foreach pin [all_registers -clock CORE_CLK -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend macros [insertion $pin]
+        } else {
+            lappend flops [insertion $pin]
         }
     }
-    if {[dict size $pins] == 0} {
-        fail "no capture flop found behind the $prefix pins"
+    if {[llength $flops] == 0} {
+        fail "no register is clocked by CORE_CLK"
     }
-    set arrivals [lmap pin [dict values $pins] {insertion $pin}]
-    lappend groups [list $clock "capture flops" [llength $arrivals] \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $rx_insertion_limit {}]
+    set all [concat $flops $macros]
+    lappend groups [list CORE_CLK "flops" [llength $flops] \
+        [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] {} {}]
+    if {[llength $macros]} {
+        lappend groups [list CORE_CLK "macros" [llength $macros] \
+            [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] {} {}]
+    }
+    lappend groups [list CORE_CLK "all registers" [llength $all] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $core_insertion_limit $core_skew_limit]
+    return [lmap group $groups {linsert $group 0 $basis}]
 }
 
-# ----------------------------------------------------------------------------
-# CORE_CLK registers
-# ----------------------------------------------------------------------------
-set flops {}
-set macros {}
-foreach pin [all_registers -clock CORE_CLK -edge_triggered -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        lappend macros [insertion $pin]
-    } else {
-        lappend flops [insertion $pin]
-    }
-}
-if {[llength $flops] == 0} {
-    fail "no register is clocked by CORE_CLK"
-}
-set all [concat $flops $macros]
-lappend groups [list CORE_CLK "flops" [llength $flops] \
-    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] {} {}]
-if {[llength $macros]} {
-    lappend groups [list CORE_CLK "macros" [llength $macros] \
-        [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] {} {}]
-}
-lappend groups [list CORE_CLK "all registers" [llength $all] \
-    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $core_insertion_limit $core_skew_limit]
+set groups [measure derated]
+unset_timing_derate
+# Updated in full again before the searches, as above.
+report_worst_slack -max
+report_worst_slack -min
+lappend groups {*}[measure nominal]
 
 # ============================================================================
 # Report
@@ -171,19 +187,23 @@ lappend groups [list CORE_CLK "all registers" [llength $all] \
 set failures {}
 set csv [open $out_dir/clocks_$corner.csv w]
 set text [open $out_dir/clocks_$corner.txt w]
-puts $csv "corner,clock,registers,count,min_insertion_ns,max_insertion_ns,skew_ns,insertion_limit_ns,skew_limit_ns"
+puts $csv "corner,basis,clock,registers,count,min_insertion_ns,max_insertion_ns,skew_ns,insertion_limit_ns,skew_limit_ns"
 
 foreach channel [list stdout $text] {
     puts $channel "Clock insertion of $database at the $corner corner"
     puts $channel "Constraints $sdc, parasitics $parasitics"
     puts $channel ""
-    puts $channel [format "%-9s %-14s %6s %10s %10s %8s %10s %10s" clock registers count "min ins" "max ins" skew "ins limit" "skew limit"]
+    puts $channel [format "%-8s %-9s %-14s %6s %10s %10s %8s %10s %10s" basis clock registers count "min ins" "max ins" skew "ins limit" "skew limit"]
 }
 foreach group $groups {
-    lassign $group clock registers count low high insertion_limit skew_limit
+    lassign $group basis clock registers count low high insertion_limit skew_limit
     set skew [expr {$high - $low}]
-    puts $csv [join [list $corner $clock [string map {" " _} $registers] $count \
+    puts $csv [join [list $corner $basis $clock [string map {" " _} $registers] $count \
         [format %.3f $low] [format %.3f $high] [format %.3f $skew] $insertion_limit $skew_limit] ,]
+    if {$basis ne "nominal"} {
+        set insertion_limit ""
+        set skew_limit ""
+    }
     set limits [lmap limit [list $insertion_limit $skew_limit] {
         if {$limit eq ""} {
             string cat "-"
@@ -191,7 +211,7 @@ foreach group $groups {
             format %.3f $limit
         }
     }]
-    set line [format "%-9s %-14s %6d %10.3f %10.3f %8.3f %10s %10s" $clock $registers $count $low $high $skew {*}$limits]
+    set line [format "%-8s %-9s %-14s %6d %10.3f %10.3f %8.3f %10s %10s" $basis $clock $registers $count $low $high $skew {*}$limits]
     foreach channel [list stdout $text] {
         puts $channel $line
     }
@@ -210,7 +230,7 @@ if {$tree_cells == 0} {
 if {[llength $failures]} {
     set result "CLOCKS FAIL  $corner: [join $failures {; }]"
 } else {
-    set result "CLOCKS PASS  $corner: receive insertion within $rx_insertion_limit ns, CORE_CLK within $core_insertion_limit ns and $core_skew_limit ns of skew"
+    set result "CLOCKS PASS  $corner: receive insertion within $rx_insertion_limit ns, CORE_CLK within $core_insertion_limit ns and $core_skew_limit ns of skew, without derates"
 }
 foreach channel [list stdout $text] {
     puts $channel ""
