@@ -16,9 +16,9 @@ HANDOFF      := $(SLSS)/handoff
 TOOL_ENV     := env FLOW_THREADS=$(FLOW_THREADS)
 ANALYSIS     := flow/config.tcl flow/analysis.tcl flow/timing_reports.tcl
 
-CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_shift.tcl flow/cts_final.tcl \
+CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_guard.tcl flow/cts_shift.tcl flow/cts_final.tcl \
                  constraints/slss_func.sdc constraints/slss_shift.sdc $(SRAM_VIEWS)
-GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
+GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl flow/global_route_size.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
 ROUTE_INPUTS  := $(SLSS)/grt/slss_global_route.odb flow/config.tcl flow/analysis.tcl flow/detail_route.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
 ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/extraction.tcl \
@@ -79,11 +79,13 @@ $(HANDOFF)/inputs.sha: $(VIEWS_INPUTS) FORCE
 # the functional repair runs once more after it.
 $(SLSS)/cts/slss_cts.odb: $(SLSS)/cts/inputs.sha
 	$(call run_stage,cts,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts.tcl)
+	$(call run_stage,cts_guard,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_guard.tcl)
 	$(call run_stage,cts_shift,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_shift.tcl)
 	$(call run_stage,cts_final,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_final.tcl)
 
 $(SLSS)/grt/slss_global_route.odb: $(SLSS)/grt/inputs.sha
 	$(call run_stage,global_route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/global_route.tcl)
+	$(call run_stage,global_route_size,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/global_route_size.tcl)
 
 $(SLSS)/route/slss_route.odb: $(SLSS)/route/inputs.sha
 	$(call run_stage,route,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/detail_route.tcl)

@@ -144,6 +144,13 @@ set clock_layer       met3
 set setup_margin      0.0
 set max_utilization   70
 
+# Longest wire that repair_design leaves unbuffered, in um. Run 21's slew
+# misses sat on nets of 500 to 640 um, each with 13 to 25 antenna diodes
+# that global routing added after the last repair; a net cut at this
+# length has a short enough wire for its driver to keep within the slew
+# limit and draws fewer diodes, since the antenna ratio grows with it.
+set max_wire_length   400
+
 # Global-route adjustments for the congestion estimate, met1 to met4.
 set route_adjustment  {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set route_iterations  10

@@ -338,7 +338,10 @@ set diameter_growth    4.0
 set spoke_count        24
 set spoke_load         0.40
 set gate_load          0.05
-set gate_height        3
+# Clock gates clone at the second branch level (the third in run 21):
+# of six variants built on run 21's placement, this one balanced lowest,
+# 3.283 to 3.531 ns against 3.332 to 3.566 ns at the slow corner.
+set gate_height        2
 set gate_diameter      250.0
 set sram_clock_offset  8.0
 set wire_cap           $clock_wire_cap
@@ -529,6 +532,53 @@ dict for {tap place} $rx_tap_places {
 if {[llength $gated_nets]} {
     build_trees $gated_nets 24 60
 }
+
+# Registers on branch nets
+# The tree builder now and then hangs a register on a net that also drives
+# the next level's buffers. Far from the driver, such a register sees the
+# branch's slow edge: u_fifo_a/overflow, 237 um from a clkbuf_8 that drove
+# eight leaf buffers, had 153.67 ps at tt against 150 ps (run 21). Each
+# register farther than stray_reach from the driver of such a net gets a
+# leaf buffer of its own beside it.
+set stray_reach 50.0
+set stray_cell  sky130_fd_sc_hd__clkbuf_4
+proc leaf_stray_registers {} {
+    global tree_buffers stray_reach stray_cell
+    set added 0
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} {
+            continue
+        }
+        set buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] in $tree_buffers} {
+                incr buffers
+            } elseif {[string match "*__*df*" [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            }
+        }
+        if {$buffers == 0} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found x y
+            if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $stray_reach} {
+                drive $stray_cell $net [list [$iterm getInst]] clock_stray_leaf_$added \
+                    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                incr added
+            }
+        }
+    }
+    puts "local trees: $added registers on branch nets given leaf buffers"
+}
+leaf_stray_registers
 
 # ============================================================================
 # Balance the core tree
@@ -757,7 +807,7 @@ set setup_margin   0.0
 # run 18's worst slew, 1.881 ns, was on a net with a diode, and run 19,
 # repaired with margins of 10%, left 1,112 slew misses over 1 ns and 8
 # capacitance misses (257.9 fF against 198.7 fF) at ss after routing.
-repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length -max_utilization $max_utilization
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_utilization $max_utilization
 detailed_placement

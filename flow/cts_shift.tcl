@@ -50,8 +50,33 @@ foreach path_end [find_timing_paths -path_delay min -from $async_ports -slack_ma
     incr delayed
 }
 puts "shift hold: $delayed endpoints of asynchronous inputs delayed at the endpoint"
+# The receive lanes are designed nets from pin to delay cell to capture
+# flops. Given a hold miss behind one, the resizer tried to buffer the pin's
+# net ahead of the untouchable delay cell and stopped with RSZ-3009 on
+# rxa_frame (run 23, first start); the lanes are therefore left out of the
+# repair, and their hold in this mode is read from the reports.
+set rx_lanes {}
+foreach prefix {rxa rxb} {
+    lappend rx_lanes [get_nets ${prefix}_frame]
+    for {set bit 0} {$bit < 12} {incr bit} {
+        lappend rx_lanes [get_nets "${prefix}_data\[$bit\]"]
+    }
+}
+set_dont_touch $rx_lanes
+
+# The functional setup paths within guard_slack (flow/cts_guard.tcl) are
+# left alone too, so that the hold buffers go onto the short branches.
+set source [open $out_dir/slss_cts_guarded_nets.txt]
+set guarded [lmap name [split [string trim [read $source]] \n] {get_nets -quiet $name}]
+close $source
+set guarded [lsearch -all -inline -not -exact $guarded ""]
+set_dont_touch $guarded
+puts "shift hold: [llength $guarded] functional setup nets kept from the repair"
+
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+unset_dont_touch $rx_lanes
+unset_dont_touch $guarded
 detailed_placement
 check_placement -verbose
 

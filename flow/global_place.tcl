@@ -28,8 +28,16 @@ foreach net_name $tree_nets {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+source flow/place_guides.tcl
+set held [anchor_unit_registers $cmd_unit $cmd_pins $cmd_free $cmd_band_offset]
+lappend held {*}[place_read_registers $pin_edge_halo $macro_halo]
+
 global_placement -timing_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
+
+foreach register $held {
+    $register setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Trees and chains on the placed cells

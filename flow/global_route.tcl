@@ -41,6 +41,10 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 set overflow_limit 2000
 set route_congestion_iterations 15
 set congestion_report $out_dir/slss_grt_congestion.rpt
+# The router writes the report only when an edge overflows, so one left by
+# an earlier run would be counted again: run 23's second pass routed with
+# no overflow and skipped the antenna repair on its predecessor's 109 edges.
+file delete -force $congestion_report
 pin_access
 global_route -verbose -allow_congestion -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $congestion_report
@@ -109,16 +113,12 @@ if {$overflowed > $antenna_overflow_limit} {
 # ----------------------------------------------------------------------------
 # Checkpoint and reports
 # ----------------------------------------------------------------------------
+# Setup is then repaired by sizing in a session of its own
+# (flow/global_route_size.tcl), which writes the stage's database.
 estimate_parasitics -global_routing
-write_guides $out_dir/slss_route.guide
-write_db $out_dir/slss_global_route.odb
-report_stage_summary $out_dir/slss_grt_summary.txt "global route"
-report_capture_window $out_dir/slss_grt_capture.rpt
+write_db $out_dir/slss_grt_antennas.odb
+report_stage_summary $out_dir/slss_grt_summary_antennas.txt "global route, antennas repaired"
 foreach corner {slow fast} {
     report_clock_latency -scenes $corner > $out_dir/slss_grt_latency_$corner.rpt
 }
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $out_dir/slss_grt_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $out_dir/slss_grt_hold.rpt
 report_design_area

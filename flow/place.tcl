@@ -28,14 +28,12 @@ foreach prefix {rxa rxb} {
         lappend rx_lanes [get_nets "${prefix}_data\[$bit\]"]
     }
 }
+# The lanes stay untouched through the repairs below too: with a wire
+# length bound, repair_design buffered a lane whose flops were still far
+# from its pin, and the clock-tree stage found a buffer where it looks for
+# the capture flops (run 23, first start).
 set_dont_touch $rx_lanes
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-unset_dont_touch $rx_lanes
-foreach lane $rx_lanes {
-    if {[llength [get_pins -of_objects $lane]] != 2} {
-        error "receive lane [get_full_name $lane] was buffered; its pin must drive its two capture flops"
-    }
-}
 
 # SRAM read buffers
 # Each SRAM output drives one buffer just outside the macro edge by its pin,
@@ -43,8 +41,11 @@ foreach lane $rx_lanes {
 # 27.6 fF at the slow corner (20 outputs were over it after run 18's ECO).
 set sram_output_buffer sky130_fd_sc_hd__buf_4
 set sram_output_offset 6.0
+set read_register_reach 60.0
 set read_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
+set beside 0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
@@ -74,16 +75,35 @@ foreach inst [[ord::get_db_block] getInsts] {
                 get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
             } else continue
         }]
+        # A read register that global placement held beside the pin is
+        # the one cell there already.
+        set load_iterms [lmap load [$net getITerms] {
+            if {[$load isInputSignal]} { set load } else continue
+        }]
+        if {[llength $load_iterms] == 1} {
+            lassign [[[lindex $load_iterms 0] getInst] getLocation] load_x load_y
+            set distance [expr {abs([ord::dbu_to_microns $load_x] - $x) + abs([ord::dbu_to_microns $load_y] - $y)}]
+            if {$distance <= $read_register_reach} {
+                incr beside
+                continue
+            }
+        }
         insert_buffer -buffer_cell $sram_output_buffer -net [get_nets [$net getName]] -load_pins $loads \
             -location $place -buffer_name sram_read_buffer -net_name sram_read
         incr read_buffers
     }
 }
-puts "place: $read_buffers SRAM read buffers"
+puts "place: $read_buffers SRAM read buffers, $beside outputs with their register beside the pin"
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+unset_dont_touch $rx_lanes
+foreach lane $rx_lanes {
+    if {[llength [get_pins -of_objects $lane]] != 2} {
+        error "receive lane [get_full_name $lane] was buffered; its pin must drive its two capture flops"
+    }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
