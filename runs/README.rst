@@ -43,6 +43,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 20     2726794   global route    -0.109     -0.234       -0.021  2               ..      177,448 instances
 21     7b328b8   sign-off        -0.117     -0.347       +0.020  3               0       187,656 instances, 54.87% of the L
 22     94812ee   ECO, timing     -0.179     -0.570       +0.012  ..              ..      188,071 instances
+23     857ceba   sign-off        -0.053     -0.153       -0.150  0               0       55.15% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -98,11 +99,18 @@ are the flow's own with global-route parasitics. Run 21
 global routes, and a whole sign-off run with ``--record``; its figures are
 sign-off's, and its overflow the global route's.
 ``runs/signoff.csv`` is generated: ``signoff run signoff/slss.toml
---record`` wrote it in run 21, and the record check compares later runs'
+--record`` wrote it in run 21 and again in run 23, and the record check compares later runs'
 main figures with it. Run 22 (``22_eco_of_run21.rst``) is the unchanged ECO stage on run 21's
 routed database, judged by sign-off's timing group and antenna check with
 the layout variable set to the ECO database; its hold figure is sign-off's
-worst over both modes and every corner (shift, ff).
+worst over both modes and every corner (shift, ff). Run 23
+(``23_placement_guides.rst``) is the back end of commit 857ceba from global
+placement, with the command decoder's state machine and the SRAM read
+registers held at their pins for global placement, repair bounded by wire
+length and a sizing repair on the global routes, and a whole sign-off run
+with ``--record``, which wrote ``runs/signoff.csv`` again; its hold figure
+is sign-off's worst hold or removal over both modes and every corner
+(removal in ``shift`` at ss).
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -134,4 +142,7 @@ Record                                   Subject
 ``18_eco.rst``                           ECO stage on the routed database
 ``19_rebuilt_back_end.rst``              register names kept, fitted wires, rebuilt clock tree
 ``20_clock_balance.rst``                 CORE_CLK balancing to one target
+``21_registered_input_grt_antennas.rst`` registered base-station input, antenna repair at global route
+``22_eco_of_run21.rst``                  the scripted ECO on run 21's routed database
+``23_placement_guides.rst``              registers held at their pins, wire length bounded, sizing at global route
 =======================================  ======================================================

@@ -8,27 +8,31 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Layout of run 21, cells coloured by unit, without fill](runs/slss_final_small.png)
+![Layout of run 23, cells coloured by unit, without fill](runs/slss_final_small.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest whole sign-off run is run 21 (`signoff run signoff/slss.toml
---record -j 8` on the back end of commit 7b328b8, built from synthesis with
-an empty build folder, views of commit e6ba693), which ended
-`SIGNOFF FAIL` (27 checks passed; failed: clocks; open: slack, electrical; not applicable: frozen, levels, faults, record) and wrote `runs/signoff.csv`. Run 21 registers `sync_bs_valid` at the port (run 19's worst
-path), repairs antennas on the global routes, and keeps the rebuilt back end
-of runs 19 and 20 (every RTL register kept by synthesis, wire estimates
-fitted to an extraction, a designed CORE_CLK tree, a buffer at each SRAM
-output, and2_0 held a site off its left neighbour). What is open: setup
-misses by 0.117 ns on 8 endpoints of the command port, slew and capacitance
-on the ring SRAMs' read nets with antenna diodes, one clock pin 3.67 ps over
-the 150 ps slew limit at tt, and the CORE_CLK insertion at the slow corner
-as the own clock report measures it. Every miss stands in
-`signoff/pending` with its figure, cause and attempts. Run 22, the
-scripted ECO on run 21's routed database, judged by sign-off's timing
-group and antenna check, takes the slew misses from 2,565 to 474 pins at
-ss, clears capacitance and the clock-pin slew, and keeps hold and antennas
-clean, but the setup miss grows to -0.179 ns (`runs/22_eco_of_run21.rst`),
-so the hand-off views stay run 21's.
+latest whole sign-off run is run 23 (`signoff run signoff/slss.toml
+--record -j 10` on the back end of commit 857ceba, views built from its
+final database), which ended `SIGNOFF OPEN` (27 checks passed; open: slack, clocks, electrical; not applicable: frozen, levels, faults, record) and wrote `runs/signoff.csv`. OPEN means that every failing item fell under a row of `signoff/pending`; those rows then still described run 21's misses under the same check names, and they now give run 23's. Run 23
+holds the command decoder's state machine at the south edge over its pins
+and each SRAM read register beside its SRAM pin during global placement,
+bounds every net to 400 µm in repair, and repairs setup by sizing on the
+global routes. Against run 21 it closes the command port's setup misses,
+takes the slew misses from 2,565 pins to 117 at ss and the antenna diodes
+from 10,604 to 3,881, and keeps DRC, LVS, antennas and IR clean; it opens
+hold and shift-mode removal misses, and its CORE_CLK tree is slower. What is
+open: setup misses by 0.053 ns on 4 endpoints inside the correlator bank's
+capture unit; hold misses by up to 0.106 ns on scan-in paths between the
+S-SSS read registers, behind one clone of their clock gate whose branch and
+leaf came out slower routed than estimated; removal in shift mode at
+FIFO A's write-side reset synchronizer (-0.150 ns); slew on 117 pins and
+capacitance on 4 at ss, and on one ring SRAM output; 26 receive capture
+clock pins at 153.31 ps against 150 ps at tt; and the CORE_CLK insertion
+and skew at the slow corner (3.987 ns and 0.927 ns without derates, against
+3.5 ns and 0.7 ns). Every miss stands in `signoff/pending` with its figure,
+cause and attempts. Run 21 (`runs/21_registered_input_grt_antennas.rst`)
+remains the record of the previous hand-off, with clean hold and a faster
+tree but 8 setup misses and 2,565 slew misses.
 
 The table below gives each target against its latest measured figure.
 Figures at the slow corner rest on the SRAMs' typical-only timing views,
@@ -37,34 +41,33 @@ clock pins and the power and IR drop in them are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput (lag_cycles) | at most 20 | 17 | sign-off `bench` and `goals`, run 21, 7b328b8 |
-| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 items; 97.66% lines, 95.60% branches | sign-off `bench`, `coverage`, run 21, 7b328b8 |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 20 of 20; one survivor argued (FIFO A running-flag reset) | sign-off `mutants`, run 21, 7b328b8 |
-| Gate-level simulation | synthesized and final netlists | 18 of 18 | sign-off `gatesim`, run 21, 7b328b8 |
-| Synthesized cells | at most 201,300 (1.5 x 134,200) | 102,847 | sign-off `size`, run 21, 7b328b8 |
-| RTL and netlists | proved or simulated equal | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off, run 21, 7b328b8 |
-| Die area | at most 6,863,200 µm² | 6,863,170 µm² on the frozen outline | sign-off `goals`, run 21, 7b328b8 |
-| Utilization over the L | 46% at the start | 46.00% at the start, 54.87% final | own check, run 21, 7b328b8 |
-| Setup, routed, every mode and corner | 0 | **-0.117 ns** at ss in `func`, 8 of 49,036 endpoints, 0.347 ns in all (cmd_data[11] into the command decoder) | sign-off `slack`, run 21, 7b328b8 |
-| Hold and recovery, every mode and corner | 0 | pass, worst hold +0.020 ns (ff), worst recovery +0.152 ns (ss) | sign-off `slack`, run 21, 7b328b8 |
-| Slew and capacitance | Liberty's and the SDC's | **2,565 pins over slew and 9 over capacitance at ss**, 468 over slew at tt (ring SRAM read nets with antenna diodes) | sign-off `electrical`, run 21, 7b328b8 |
-| Antenna | no net over | passes | sign-off `antenna`, run 21, 7b328b8 |
-| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | **1 pin at 153.67 ps** (u_fifo_a/overflow at tt); skew passes | sign-off `clocks`, run 21, 7b328b8 |
-| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | **3.248 to 3.727 ns** (with the 5% late derate), skew 0.479 ns slow; 1.164 to 1.365 ns, skew 0.200 ns fast; the Liberty model, without derates, 3.035 to 3.493 ns slow | own check, run 21, 7b328b8 |
-| Receive capture, worst margin at both corners | 0 | setup 0.572 ns, hold 0.700 ns (slow) | own check, run 21, 7b328b8 |
-| Per-lane skew spread | at most 0.4 ns | 0.033 ns slow, 0.012 ns fast | own check, run 21, 7b328b8 |
-| RXCLK insertion, port to capture flops | at most 3 ns | 0.775 to 0.829 ns slow, 0.273 to 0.296 ns fast | own check, run 21, 7b328b8 |
-| Hand-off Liberty against the block | model no more than 10 ps better | passes at ss, tt and ff (output hold within 20 ps: 17 ps) | own check, run 21, 7b328b8 |
-| Static IR drop | 3% per rail | 0.05% on each rail (0.921 mV VDD, 0.873 mV VSS) | sign-off `ir`, run 21, 7b328b8 |
-| LVS | every pin on its net | passes (11 of 11, SRAMs as black boxes) | sign-off `lvs`, run 21, 7b328b8 |
-| DRC, the kit's deck | no marker | passes (236 rules of the kit's KLayout deck, no npc.2 marker; SRAMs as black boxes, density not checked) | sign-off `drc`, run 21, 7b328b8 |
-| Scan shift, four-state reset | every chain, no unknown control output | 8 chains, 24,344 flops, 6,150 shift cycles; 13 control outputs known | own checks, run 21, 7b328b8 |
+| Throughput (lag_cycles) | at most 20 | 17 | sign-off `bench` and `goals`, run 23, 857ceba |
+| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 items; 97.66% lines, 95.60% branches | sign-off `bench`, `coverage`, run 23, 857ceba |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 20 of 20; one survivor argued (FIFO A running-flag reset) | sign-off `mutants`, run 23, 857ceba |
+| Gate-level simulation | synthesized and final netlists | 18 of 18 | sign-off `gatesim`, run 23, 857ceba |
+| Synthesized cells | at most 201,300 (1.5 x 134,200) | 102,847 | sign-off `size`, run 23, 857ceba |
+| RTL and netlists | proved or simulated equal | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off, run 23, 857ceba |
+| Die area | at most 6,863,200 µm² | 6,863,170 µm² on the frozen outline | sign-off `goals`, run 23, 857ceba |
+| Utilization over the L | 46% at the start | 46.00% at the start, 55.15% final | own check, run 23, 857ceba |
+| Setup, routed, every mode and corner | 0 | **-0.053 ns** at ss in `func`, 4 of 49,198 endpoints, 0.153 ns in all (inside the bank's capture unit) | sign-off `slack`, run 23, 857ceba |
+| Hold, recovery and removal, every mode and corner | 0 | **hold -0.106 ns** (func, tt; 4 endpoints, the S-SSS read registers' scan-in), **-0.070 ns** (shift, ff; 16 endpoints); **removal -0.150 ns** (shift, ss; FIFO A write-side reset); recovery passes | sign-off `slack`, run 23, 857ceba |
+| Slew and capacitance | Liberty's and the SDC's | **117 pins over slew and 4 over capacitance at ss**, 24 over slew at tt, one ring SRAM output at 45.6 fF against 27.6 fF at tt and ff | sign-off `electrical`, run 23, 857ceba |
+| Antenna | no net over | passes | sign-off `antenna`, run 23, 857ceba |
+| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | **26 pins at up to 153.31 ps** (receive port A capture flops at tt); skew passes | sign-off `clocks`, run 23, 857ceba |
+| CORE_CLK insertion and skew, without derates | 3.5 ns, 0.7 ns | **3.060 to 3.987 ns, skew 0.927 ns** slow; 1.110 to 1.424 ns, skew 0.315 ns fast (with the SDC's derate, 3.213 to 4.186 ns slow) | own check, run 23, 857ceba |
+| Receive capture, worst margin at both corners | 0 | setup 0.590 ns, hold 0.689 ns (slow) | own check, run 23, 857ceba |
+| Per-lane skew spread | at most 0.4 ns | 0.037 ns slow, 0.009 ns fast | own check, run 23, 857ceba |
+| RXCLK insertion, port to capture flops | at most 3 ns | 0.794 to 0.846 ns slow, 0.278 to 0.302 ns fast | own check, run 23, 857ceba |
+| Hand-off Liberty against the block | model no more than 10 ps better | passes at ss, tt and ff (output hold within 20 ps: 15 ps) | own check, run 23, 857ceba |
+| Static IR drop | 3% per rail | 0.046% on VDD (0.826 mV), 0.043% on VSS (0.780 mV) | sign-off `ir`, run 23, 857ceba |
+| LVS | every pin on its net | passes (11 of 11, SRAMs as black boxes) | sign-off `lvs`, run 23, 857ceba |
+| DRC, the kit's deck | no marker | passes (236 rules of the kit's KLayout deck, no marker; SRAMs as black boxes, density not checked) | sign-off `drc`, run 23, 857ceba |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 chains, 24,344 flops, 6,150 shift cycles; 13 control outputs known | own checks, run 23, 857ceba |
 | CI time | 20 minutes | **23 minutes** (1,386 s) and **29 minutes** (1,723 s), each on a shared machine | CI rehearsals of 7b328b8 and 0be4aa1 |
 
 Figures marked "own check" come from the project's scripts
-(`scripts/README.rst`), and misses are in bold. Run 21 is described in
-`runs/21_registered_input_grt_antennas.rst`, and every run in
-`runs/README.rst`.
+(`scripts/README.rst`), and misses are in bold. Run 23 is described in
+`runs/23_placement_guides.rst`, and every run in `runs/README.rst`.
 
 ## Building and testing
 
