@@ -275,7 +275,32 @@ The misses, each with its cause:
   ``[37]/SCD``). Their clock arrives through the gate clone whose branch and
   leaf came out slower routed than estimated (section 4), so the capture
   clock is late against the launching neighbour on another leaf, and the
-  hold repair had seen the estimate.
+  hold repair had seen the estimate. The worst path, from sign-off's
+  ``timing/func/tt_025C_1v80/hold.rpt`` (fanout, capacitance in fF, slew,
+  delay, time in ns):
+
+  .. code-block:: text
+
+     launch
+       1  430.0999  0.4338  0.3707  0.6427 ^ core_spoke_10/X (clkbuf_16)
+       4  180.8466  0.1960  0.4465  1.0892 ^ core_branch_3_20/X (clkbuf_16)
+       4   72.6465  0.0908  0.2074  1.2965 ^ core_branch_2_59/X (clkbuf_16)
+       3   21.7537  0.0805  0.1674  1.5784 ^ u_ring/u_sss_gate/u_gate_13/GCLK (sdlclkp_4)
+       4   13.1126  0.0409  0.1285  1.7069 ^ core_gate_2_leaf_37/X (clkbuf_8)
+       3   10.6837  0.1092  0.3338  2.0410 ^ u_ring/sss_read_data[59]/Q
+     capture
+       1  461.2441  0.4568  0.3941  0.6947 ^ core_spoke_9/X (clkbuf_16)
+       3  436.7279  0.4303  0.6359  1.3306 ^ core_branch_3_18/X (clkbuf_16)
+       9  156.6822  0.1724  0.5361  1.8667 ^ core_branch_2_54/X (clkbuf_16)
+       3   18.7905  0.0735  0.2197  2.0864 ^ u_ring/u_sss_gate/u_gate_12/GCLK (sdlclkp_4)
+       4   21.8980  0.0539  0.1528  2.2392 ^ core_gate_2_leaf_25/X (clkbuf_8)
+                                      0.0500  2.2901   clock uncertainty
+                                     -0.1146  2.1468   library hold time
+                                             -0.1057   slack (VIOLATED)
+
+  The scan chain joins registers of two gate clones, and the capture side's
+  third-level branch drives 437 fF of wire (0.64 ns at tt), 2.4 times the
+  launch side's.
 * **slack, removal**: -0.150 ns at ss, -0.122 ns at tt and -0.079 ns at ff
   in ``shift``, 2 endpoints, from ``rxa_rst_n`` to
   ``u_fifo_a/u_wr_reset/stages[1]``. The functional repair after the
