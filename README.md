@@ -63,7 +63,7 @@ clock pins and the power and IR drop in them are estimates.
 | LVS | every pin on its net | passes (11 of 11, SRAMs as black boxes) | sign-off `lvs`, run 23, 857ceba |
 | DRC, the kit's deck | no marker | passes (236 rules of the kit's KLayout deck, no marker; SRAMs as black boxes, density not checked) | sign-off `drc`, run 23, 857ceba |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 chains, 24,344 flops, 6,150 shift cycles; 13 control outputs known | own checks, run 23, 857ceba |
-| CI time | 20 minutes | **23 minutes** (1,386 s) and **29 minutes** (1,723 s), each on a shared machine | CI rehearsals of 7b328b8 and 0be4aa1 |
+| CI time | 20 minutes | **37 minutes** (2,212 s) | CI rehearsal of 857ceba |
 
 Figures marked "own check" come from the project's scripts
 (`scripts/README.rst`), and misses are in bold. Run 23 is described in
@@ -96,8 +96,9 @@ and the lanes fit in the 15. Each step writes its own log to `build/ci/`,
 which is printed when the step ends, and any failed step fails the run.
 Rehearsals from a clean clone with an empty HOME passed all six steps:
 commit 7b328b8 in 1,386 s (23 minutes) on a machine shared with a back-end
-run, and commit 0be4aa1 in 1,723 s (29 minutes) with two sign-off runs
-beside its first minutes, against the 20 minutes aimed at (`ci_time` in
+run, commit 0be4aa1 in 1,723 s (29 minutes) with two sign-off runs beside
+its first minutes, and commit 857ceba, whose placement stage repairs more,
+in 2,212 s (37 minutes), against the 20 minutes aimed at (`ci_time` in
 `signoff/pending`).
 
 The project's own checks beyond CI (scan shift through every chain, a
