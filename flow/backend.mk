@@ -25,10 +25,10 @@ ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/extr
                  constraints/slss_func.sdc $(SRAM_VIEWS)
 ECO_ROUTE_INPUTS := $(SLSS)/eco/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/extraction.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-# The finished database is made straight from the routed one, or with
-# FINISH_FROM = eco from the ECO stage's. The ECO's edits were written for
-# run 16's tree and are left out until a routed run calls for them.
-FINISH_FROM   ?= route
+# The finished database is made from the ECO stage's (flow/eco.tcl and
+# flow/eco_route.tcl on the routed database), or with FINISH_FROM = route
+# straight from the routed one. Run 24 made the ECO part of the flow.
+FINISH_FROM   ?= eco
 FINISH_DB     := $(if $(filter route,$(FINISH_FROM)),$(SLSS)/route/slss_route.odb,$(SLSS)/eco/slss_eco.odb)
 FINISH_INPUTS := $(FINISH_DB) flow/config.tcl flow/finish.tcl
 VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb flow/config.tcl flow/views.tcl \

@@ -17,8 +17,6 @@ read_db $build_dir/route/slss_route.odb
 source flow/analysis.tcl
 source flow/timing_reports.tcl
 set ::clock_tree_built 1
-read_sdc constraints/slss_func.sdc
-free_scan_enable
 
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -45,6 +43,15 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
 foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/slss_routed_$corner.spef
 }
+# The SDC refers the CORE_CLK port budgets to the register whose clock
+# arrives nearest the mean, chosen when it is read. Read before the
+# parasitics, as in the first pass of this stage on run 23, it chose a
+# register 0.387 ns later than sign-off's choice at ss, and every port path
+# here read 0.387 ns worse than in sign-off (core_rst_n to FIFO A's reset
+# synchronizer at -0.371 ns, where sign-off has +0.016 ns). It is read after
+# them, as sign-off does.
+read_sdc constraints/slss_func.sdc
+free_scan_enable
 report_stage_summary $out_dir/slss_eco_before.txt "routed, extracted, before the ECO"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out_dir/slss_eco_before_setup.rpt
@@ -168,19 +175,26 @@ puts "eco: [llength $rewired] port registers more than $port_spread ns from the 
 # Clock drivers
 # ============================================================================
 # The trees were sized on placement estimates, and routed wires are heavier.
-# A clock buffer whose sinks see more than clock_slew_limit at the slow
-# corner takes the next drive strength of its family. The limit stands for
-# sign-off's 150 ps at the typical corner: clock edges on the routed trees
-# of run 16 were 1.58 to 1.60 times slower at the slow corner, so 0.20 ns
-# there is about 125 ps at typical. A sink whose driver is already the
-# largest, at the end of a long branch, gets a buffer of its own beside it.
-set clock_slew_limit 0.200
+# A clock driver whose sinks see more than clock_slew_limit at the slow
+# corner takes the next drive strength of its family. Sign-off limits clock
+# pin slew to 150 ps at the typical corner. On run 23's routed receive
+# capture nets the typical slew was 0.63 of the slow one (0.127 of 0.203 ns
+# on port A's rise branch), so the limit reads 0.24 ns at the slow corner,
+# and 0.22 ns leaves 12 ps at typical. Run 22 upsized every driver over
+# 0.20 ns (89 of them, most of them gate leaves well inside the limit), and
+# the arrivals that moved cost the command port 0.06 ns of setup.
+set clock_slew_limit 0.220
 set clock_upsize {
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
+set clock_largest {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
 set sink_buffer sky130_fd_sc_hd__clkbuf_8
 set sink_buffer_count 4
 
@@ -211,18 +225,72 @@ proc clock_nets {} {
     return $nets
 }
 
+# Clock insertion of the CORE_CLK registers, with the SDC's derates as the
+# session has them, before and after the clock edits. Nets that the edits
+# change are estimated (see Data paths below), the rest keep their SPEF.
+proc core_insertion {} {
+    set arrivals {}
+    foreach pin [all_registers -clock CORE_CLK -edge_triggered -clock_pins] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path ne "NULL"} {
+            lappend arrivals [list [get_full_name $pin] \
+                [sta::time_sta_ui [expr {[$path arrival] - [[$path start_path] arrival]}]]]
+        }
+    }
+    set sorted [lsort -real -index 1 $arrivals]
+    set over [llength [lmap item $sorted {if {[lindex $item 1] > 3.5} {set item} else continue}]]
+    lassign [lindex $sorted 0] first_pin first
+    lassign [lindex $sorted end] last_pin last
+    return [format "%d registers, %.3f ns (%s) to %.3f ns (%s), %d over 3.5 ns" \
+        [llength $sorted] $first $first_pin $last $last_pin $over]
+}
+est::set_parasitics_src placement
+set insertion_before [core_insertion]
+puts "eco: CORE_CLK insertion at the slow corner before the clock edits: $insertion_before"
+
+# Receive capture clocks. Each port's capture flops hang on two drivers
+# beside them: a rise branch buffer for the I lanes and the designed clock
+# inverter for the Q lanes and the valid flag. Run 23's inverted nets read
+# 152 and 153 ps at the typical corner against sign-off's 150 ps, and the
+# rise branch of port A arrived 0.008 ns too late for the port hold in
+# shift mode at the fast corner. Both drivers of both ports take the next
+# size, so that each port's two edges move alike; the lane report judges
+# the margins that follow.
 set clock_resized {}
+foreach port {a b} {
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {![string match "u_capture_$port/*" [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"} {
+                dict set drivers [[[$iterm getNet] getFirstOutput] getInst] 1
+            }
+        }
+    }
+    foreach inst [dict keys $drivers] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $clock_upsize $master]} {
+            error "capture clock driver [$inst getName] is a $master, which has no next size here"
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [$inst getName] [dict get $clock_upsize $master]
+        $inst setDoNotTouch $kept
+        lappend clock_resized [format "%-40s %-28s %s" [$inst getName] $master "receive capture"]
+    }
+}
+
 foreach net [clock_nets] {
     set inst   [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
-    if {![dict exists $clock_upsize $master]} {
+    if {![dict exists $clock_upsize $master] || [string match "u_capture_*" [$inst getName]]
+        || [lsearch -glob $clock_resized "[$inst getName] *"] >= 0} {
         continue
     }
     set worst [tcl::mathfunc::max 0.0 {*}[dict values [sink_slews $net]]]
     if {$worst > $clock_slew_limit} {
-        # The receive capture cells are kept from repair, but their size
-        # follows the same edge limit. The clock then lands a little
-        # earlier on both captures of a lane, which the lane report judges.
         set kept [$inst isDoNotTouch]
         $inst setDoNotTouch 0
         replace_cell [$inst getName] [dict get $clock_upsize $master]
@@ -237,15 +305,21 @@ set index 0
 foreach net [clock_nets] {
     set inst [[$net getFirstOutput] getInst]
     if {[$inst isDoNotTouch] || [dict exists $clock_upsize [[$inst getMaster] getName]]
-        && [[$inst getMaster] getName] ne [lindex $clock_upsize end]} {
+        && [[$inst getMaster] getName] ni $clock_largest} {
         continue
     }
-    # Register, gate and macro clock pins only; a buffer input of the tree
-    # is left as it is. A net with more than sink_buffer_count sinks over
-    # the limit is too heavy for buffers at its sinks, and is listed.
+    # Register and macro clock pins only, which sign-off's clock-pin slew
+    # limit covers; a buffer input of the tree and a clock gate's input are
+    # left as they are. In the first pass of this stage on run 23, 37 gate
+    # inputs on branch nets took a clkbuf_8 each, which adds a stage in
+    # front of gates that are already among the latest. A net with more
+    # than sink_buffer_count sinks over the limit is too heavy for buffers
+    # at its sinks, and is listed.
     set over {}
     foreach {pin slew} [sink_slews $net] {
-        if {$slew > $clock_slew_limit && [lindex [split [get_full_name $pin] /] end] ne "A"} {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$slew > $clock_slew_limit && [lindex [split [get_full_name $pin] /] end] ne "A"
+            && ![string match "*dlclkp*" $cell]} {
             lappend over $pin $slew
         }
     }
@@ -265,6 +339,9 @@ foreach net [clock_nets] {
     }
 }
 
+set insertion_after [core_insertion]
+puts "eco: CORE_CLK insertion at the slow corner after the clock edits: $insertion_after"
+
 set out [open $out_dir/slss_eco_clock.txt w]
 puts $out "Clock buffers upsized"
 puts $out [format "%-40s %-28s %s" instance was "worst sink slew (ns, slow)"]
@@ -274,8 +351,73 @@ puts $out [format "%-40s %-28s %s" pin driver "slew (ns, slow)"]
 puts $out [join $sink_buffers \n]
 puts $out "\nNets left with sinks over the limit"
 puts $out [join $sinks_left \n]
+puts $out "\nCORE_CLK insertion at the slow corner, derated, edited nets estimated"
+puts $out "before the clock edits: $insertion_before"
+puts $out "after the clock edits:  $insertion_after"
 close $out
 puts "eco: [llength $clock_resized] clock buffers upsized, [llength $sink_buffers] sinks buffered"
+
+# ============================================================================
+# Receive reset leg of port A
+# ============================================================================
+# Each FIFO's write-side reset synchronizer is reset through an AND of
+# core_rst_n and its own port's reset. In shift mode its clock comes from
+# test_clk through the receive clock mux, 1.25 ns after the registers that
+# the port budgets refer to, and run 23 missed removal there from rxa_rst_n
+# by 0.150 ns at ss, 0.122 ns at tt and 0.079 ns at ff. The functional
+# recovery path through the same delay cell, from core_rst_n across the
+# die, had 0.016 ns left at ss, so the delay goes on the receive reset's own
+# leg, whose functional recovery had 1.016 ns left at ss in sign-off's
+# timing and about 0.45 ns in this session's. A dlygate4sd1_1 adds 0.39 ns
+# at ss and 0.13 ns at ff at this load (the kit's tables), which covers the
+# removal at every corner and leaves the recovery positive in both views;
+# a dlygate4sd3_1 (1.07 ns at ss) took this session's recovery to -0.63 ns
+# in a first pass. Port B's removal had 0.59 ns in shift mode and takes no
+# delay. The leg is followed from the port through its buffers to the first
+# other cell, and the delay cell goes in front of it.
+set reset_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+set reset_delays {}
+foreach {port fifo} {rxa_rst_n u_fifo_a} {
+    set net [[$block findBTerm $port] getNet]
+    set reset_leg_cells {}
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match "*__diode*" [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1
+            && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            lappend reset_leg_cells [[[lindex $loads 0] getInst] getName]
+            set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+            continue
+        }
+        break
+    }
+    set pins {}
+    foreach iterm $loads {
+        if {![string match "$fifo/*" [[$iterm getInst] getName]]} {
+            error "$port reaches [[$iterm getInst] getName] outside $fifo"
+        }
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set location [lmap value [[[lindex $loads 0] getInst] getLocation] {ord::dbu_to_microns $value}]
+    set delay [insert_buffer -buffer_cell $reset_delay_cell -net [get_nets [$net getName]] -load_pins $pins \
+        -location $location -buffer_name eco_reset_delay_$port -net_name eco_reset_delay_$port]
+    lappend reset_leg_cells [get_full_name $delay]
+    lappend reset_delays "$port: $reset_delay_cell before [join [lmap pin $pins {get_full_name $pin}] {, }]"
+}
+# The repairs below time only the functional mode, in which the reset legs
+# are recovery paths only. They keep off the leg's cells and off the shift-mode delay cells in front of the
+# reset pins, so that no repair shortens a removal path that only shift
+# mode times: in run 23 the functional recovery repair shortened the logic
+# shared with core_rst_n after such delay cells.
+set_dont_touch [concat [get_cells $reset_leg_cells] [get_cells shift_hold_delay*]]
+set out [open $out_dir/slss_eco_resets.txt w]
+puts $out [join $reset_delays \n]
+close $out
+puts "eco: [join $reset_delays {; }]"
 
 # ============================================================================
 # Data paths
@@ -292,9 +434,43 @@ proc design_is_routed {args} {
 }
 
 set hold_margin  0.10
-set setup_margin 0.05
+set setup_margin 0.03
+
+# The reset wires from core_rst_n across the die keep their routes. Such a
+# long net that an edit touches is estimated from its Steiner tree from
+# then on, and in the second pass of this stage on run 23 the estimate of
+# the net into FIFO A's reset AND, once rebuffered, read 0.19 ns slower than
+# its extraction: the recovery path there went from +0.016 ns to -0.172 ns,
+# and the repair spent its passes on it and left the capture unit's misses
+# as they were. The nets and buffers from the port up to the first other
+# cells, and those cells, are kept from the repairs: a pin swap on FIFO A's
+# reset AND stopped the third pass with ODB-0372 (disconnecting a pin of a
+# net kept from repair), and the setup repair here swaps no pins.
+set reset_tree {}
+set nets [list [[$block findBTerm core_rst_n] getNet]]
+while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend reset_tree [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend reset_tree [get_cells [$inst getName]]
+        if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+}
+set_dont_touch $reset_tree
+puts "eco: [llength $reset_tree] nets and cells of the core reset's wires kept from the repairs"
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# Buffer removal is left out: on run 23's routed database its first move
+# stopped the repair with GRT-0703 (no routing segment at the pin position)
+# in two passes of this stage.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap \
+    -max_utilization $max_utilization
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $max_utilization
 
 rename design_is_routed {}

@@ -13,8 +13,6 @@ read_db $out_dir/slss_eco_edited.odb
 source flow/analysis.tcl
 source flow/timing_reports.tcl
 set ::clock_tree_built 1
-read_sdc constraints/slss_func.sdc
-free_scan_enable
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_placement_padding -masters $npc_cell -left 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
@@ -85,6 +83,10 @@ extract_corners $out_dir eco
 foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/slss_eco_$corner.spef
 }
+# Read after the parasitics, as sign-off does, so that the port budgets
+# refer to the same register at the mean clock arrival (flow/eco.tcl).
+read_sdc constraints/slss_func.sdc
+free_scan_enable
 report_stage_summary $out_dir/slss_eco_summary.txt "routed, extracted, after the ECO"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out_dir/slss_eco_setup.rpt
