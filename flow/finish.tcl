@@ -23,6 +23,26 @@ set fill_cells {
 }
 filler_placement $fill_cells
 check_placement -verbose
+
+# The repairs keep some cells and nets untouched (receive lanes, shift-mode
+# delay cells, the core reset's wires), and the mark stays in the database.
+# global_connect passes over a cell so marked: on run 24's first finished
+# database the supply pins of 48 such cells were on no net, and sign-off's
+# grid check failed on their 192 pins. The finished database keeps no mark.
+set block [ord::get_db_block]
+set unmarked 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr unmarked
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+puts "finish: $unmarked cells no longer kept from repair, supplies connected"
 global_connect
 
 # ----------------------------------------------------------------------------
