@@ -21,26 +21,34 @@ CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_
 GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl flow/global_route_size.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
 ROUTE_INPUTS  := $(SLSS)/grt/slss_global_route.odb flow/config.tcl flow/analysis.tcl flow/detail_route.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/extraction.tcl \
+ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-ECO_ROUTE_INPUTS := $(SLSS)/eco/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/extraction.tcl \
+ECO_ROUTE_INPUTS := $(SLSS)/eco/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl \
+                 flow/extraction.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
+ECO2_INPUTS   := $(SLSS)/eco/slss_eco.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-# The finished database is made from the ECO stage's (flow/eco.tcl and
-# flow/eco_route.tcl on the routed database), or with FINISH_FROM = route
-# straight from the routed one. Run 24 made the ECO part of the flow.
-FINISH_FROM   ?= eco
-FINISH_DB     := $(if $(filter route,$(FINISH_FROM)),$(SLSS)/route/slss_route.odb,$(SLSS)/eco/slss_eco.odb)
+ECO2_ROUTE_INPUTS := $(SLSS)/eco2/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl \
+                 flow/extraction.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
+# The finished database is made from the second ECO round's (flow/eco.tcl
+# and flow/eco_route.tcl, first on the routed database, then on the first
+# round's result), or with FINISH_FROM = eco or route from the first
+# round's or the routed one. Run 24 made the first round part of the flow,
+# run 25 the second.
+FINISH_FROM   ?= eco2
+FINISH_DB     := $(SLSS)/$(FINISH_FROM)/$(if $(filter route,$(FINISH_FROM)),slss_route.odb,slss_eco.odb)
 FINISH_INPUTS := $(FINISH_DB) flow/config.tcl flow/finish.tcl
 VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb flow/config.tcl flow/views.tcl \
                  constraints/slss_func.sdc constraints/slss_shift.sdc
 
-.PHONY: cts global_route route eco_edit eco finish views
+.PHONY: cts global_route route eco_edit eco eco2_edit eco2 finish views
 
 cts:          $(SLSS)/cts/slss_cts.odb
 global_route: $(SLSS)/grt/slss_global_route.odb
 route:        $(SLSS)/route/slss_route.odb
 eco:          $(SLSS)/eco/slss_eco.odb
 eco_edit:     $(SLSS)/eco/slss_eco_edited.odb
+eco2:         $(SLSS)/eco2/slss_eco.odb
+eco2_edit:    $(SLSS)/eco2/slss_eco_edited.odb
 finish: $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.png
 views:  $(HANDOFF)/views.done
 
@@ -60,6 +68,12 @@ $(SLSS)/eco/inputs.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
 
 $(SLSS)/eco/route_inputs.sha: $(ECO_ROUTE_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/eco2/inputs.sha: $(ECO2_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/eco2/route_inputs.sha: $(ECO2_ROUTE_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
 
 $(SLSS)/final/inputs.sha: $(FINISH_INPUTS) FORCE
@@ -101,6 +115,13 @@ $(SLSS)/eco/slss_eco_edited.odb: $(SLSS)/eco/inputs.sha
 
 $(SLSS)/eco/slss_eco.odb: $(SLSS)/eco/route_inputs.sha
 	$(call run_stage,eco_route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/eco_route.tcl)
+
+$(SLSS)/eco2/slss_eco_edited.odb: $(SLSS)/eco2/inputs.sha
+	$(call run_stage,eco_extract,$(TOOL_ENV) ECO_ROUND=2 ECO_STEP=extract $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco,$(TOOL_ENV) ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(SLSS)/eco2/slss_eco.odb: $(SLSS)/eco2/route_inputs.sha
+	$(call run_stage,eco_route,$(TOOL_ENV) ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 
 $(SLSS)/final/slss_final.odb: $(SLSS)/final/inputs.sha
 	$(call run_stage,finish,$(TOOL_ENV) FINISH_DB=$(FINISH_DB) $(OPENROAD) -no_init -exit flow/finish.tcl)

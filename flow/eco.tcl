@@ -3,17 +3,24 @@
 # Timing and electrical ECO on the routed database, on extracted parasitics
 # ============================================================================
 # The edits end in slss_eco_edited.odb, with the guides of every changed
-# net; flow/eco_route.tcl routes them.
+# net; flow/eco_route.tcl routes them. The stage runs in two rounds
+# (ECO_ROUND 1 and 2, in build/slss/eco and build/slss/eco2): the first
+# works on the routed database, the second on the first one's routed and
+# extracted result, where the rerouted nets of the first round show their
+# real wires (run 24's first round left scan nets of 357 and 430 fF routed
+# around the ring SRAMs, whose HPWL is about 400 um, at 1.01 and 1.24 ns of
+# slew). Every edit below is judged on the parasitics of its own round, so
+# that the second round changes only what the first left over.
 
 source flow/config.tcl
-set out_dir $build_dir/eco
+source flow/eco_round.tcl
 file mkdir $out_dir
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
 # Read
 # ----------------------------------------------------------------------------
-read_db $build_dir/route/slss_route.odb
+read_db $eco_input
 source flow/analysis.tcl
 source flow/timing_reports.tcl
 set ::clock_tree_built 1
@@ -254,8 +261,10 @@ puts "eco: CORE_CLK insertion at the slow corner before the clock edits: $insert
 # 152 and 153 ps at the typical corner against sign-off's 150 ps, and the
 # rise branch of port A arrived 0.008 ns too late for the port hold in
 # shift mode at the fast corner. Both drivers of both ports take the next
-# size, so that each port's two edges move alike; the lane report judges
-# the margins that follow.
+# size above the one the clock-tree stage gives them (clkbuf_4 and
+# clkinv_2), so that each port's two edges move alike; the lane report
+# judges the margins that follow. A driver already above it keeps its size.
+set capture_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkinv_2}
 set clock_resized {}
 foreach port {a b} {
     set drivers {}
@@ -273,6 +282,9 @@ foreach port {a b} {
         set master [[$inst getMaster] getName]
         if {![dict exists $clock_upsize $master]} {
             error "capture clock driver [$inst getName] is a $master, which has no next size here"
+        }
+        if {$master ni $capture_sizes} {
+            continue
         }
         set kept [$inst isDoNotTouch]
         $inst setDoNotTouch 0
@@ -395,6 +407,10 @@ foreach {port fifo} {rxa_rst_n u_fifo_a} {
         }
         break
     }
+    if {[lsearch -glob $reset_leg_cells "*eco_reset_delay_$port*"] >= 0} {
+        lappend reset_delays "$port: the leg has its delay cell from the first round"
+        continue
+    }
     set pins {}
     foreach iterm $loads {
         if {![string match "$fifo/*" [[$iterm getInst] getName]]} {
@@ -436,6 +452,40 @@ proc design_is_routed {args} {
 set hold_margin  0.10
 set setup_margin 0.03
 
+# SRAM outputs. Each read register stands beside its SRAM pin, but run 23
+# and run 24's first round left two ring SRAM outputs above their 27.56 fF
+# limit on the routed wires (dout0[19] of ring 1 at 46.8 fF), which the
+# repair below did not take up. An SRAM output whose extracted load is over
+# its limit gets the read buffer of placement (flow/place.tcl) at its pin,
+# with every load behind it.
+set sram_output_buffer sky130_fd_sc_hd__buf_4
+set sram_buffered {}
+tee -variable cap_report {report_check_types -max_capacitance -violators}
+foreach line [split $cap_report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+    }
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $sram_output_buffer -net [get_nets [$net getName]] -load_pins $loads \
+        -location $location -buffer_name eco_sram_read_buffer -net_name eco_sram_read
+    lappend sram_buffered "$name: [llength $loads] loads behind a $sram_output_buffer"
+}
+puts "eco: [llength $sram_buffered] SRAM outputs over their capacitance limit buffered at the pin"
+
 # The reset wires from core_rst_n across the die keep their routes. Such a
 # long net that an edit touches is estimated from its Steiner tree from
 # then on, and in the second pass of this stage on run 23 the estimate of
@@ -443,9 +493,12 @@ set setup_margin 0.03
 # its extraction: the recovery path there went from +0.016 ns to -0.172 ns,
 # and the repair spent its passes on it and left the capture unit's misses
 # as they were. The nets and buffers from the port up to the first other
-# cells, and those cells, are kept from the repairs: a pin swap on FIFO A's
-# reset AND stopped the third pass with ODB-0372 (disconnecting a pin of a
-# net kept from repair), and the setup repair here swaps no pins.
+# cells, and those cells, are kept from the timing repairs: a pin swap on
+# FIFO A's reset AND stopped the third pass with ODB-0372 (disconnecting a
+# pin of a net kept from repair), and the setup repair here swaps no pins.
+# The mark is set after the slew repair, which must be free to buffer the
+# test_mode net in front of the core reset synchronizer's mux, and is
+# lifted for that repair where an earlier round left it.
 set reset_tree {}
 set nets [list [[$block findBTerm core_rst_n] getNet]]
 while {[llength $nets]} {
@@ -463,9 +516,19 @@ while {[llength $nets]} {
         }
     }
 }
-set_dont_touch $reset_tree
-puts "eco: [llength $reset_tree] nets and cells of the core reset's wires kept from the repairs"
+unset_dont_touch $reset_tree
+
+# test_mode is held at 0 in the functional mode, and the repair passes over
+# the nets that case analysis makes constant. Sign-off checks their slew
+# all the same: run 23's test_mode net, one buf_8 driving the four clock and
+# reset muxes of the receive domains up to 2,462 um away, had 1.64 ns at ss.
+# The case analysis is lifted for the length of this repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+set_case_analysis 0 [get_ports test_mode]
+set_dont_touch $reset_tree
+puts "eco: [llength $reset_tree] nets and cells of the core reset's wires kept from the timing repairs"
+
 # Buffer removal is left out: on run 23's routed database its first move
 # stopped the repair with GRT-0703 (no routing segment at the pin position)
 # in two passes of this stage.

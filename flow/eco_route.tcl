@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/config.tcl
-set out_dir $build_dir/eco
+source flow/eco_round.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # The edited database carries the incremental guides of the changed nets,
