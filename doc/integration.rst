@@ -19,15 +19,15 @@ demodulator across the inner edges of its notch. The ports, registers and
 formats are given in the interface document, and the sizes and timing plan
 in the specification.
 
-The figures in these notes are those of run 23
-(``runs/23_placement_guides.rst``, the back end of commit 857ceba, whose
-final database the committed views of ``handoff/`` were built from), unless
-a section names another run. Run 23 does not sign off: its whole sign-off
-run and its misses are given in the run record and in ``signoff/pending``.
-Among them are hold misses inside the block and the CORE_CLK tree's
-insertion and skew at the slow corner (section 5). The views of section 2
-are therefore fit for floorplanning and trial timing of the chip, not for
-its sign-off.
+The figures in these notes are those of run 25
+(``runs/25_second_eco_round.rst``: run 23's back end of commit 857ceba with
+the two ECO rounds of commits 8b16138 and 85368ca, whose final database the
+committed views of ``handoff/`` were built from), unless a section names
+another run. Run 25 does not sign off: its whole sign-off run and its
+misses are given in the run record and in ``signoff/pending``. Among them
+is the CORE_CLK tree's insertion and skew at the slow corner (section 5).
+The views of section 2 are therefore fit for floorplanning and trial timing
+of the chip, not for its sign-off.
 
 2 Hand-off views
 ================
@@ -159,7 +159,7 @@ supply pins VDD and VSS are the block's met5 straps (section 9).
 ========
 
 The clocks reach the block at its pins. The table below gives the insertion
-from the pin to the registers measured in run 23 by the own clock report
+from the pin to the registers measured in run 25 by the own clock report
 (``scripts/clock_report.tcl``, ``make check-clocks``), with the hand-off
 SPEF of its corner and one corner in the session. The report times the
 clocks under the functional constraints twice: with the SDC's 5% late
@@ -172,24 +172,26 @@ blocks' models, and the chip's own derate then applies to both trees alike.
 ===================================  ==================  ==================  ============
 Clock and registers, no derate       ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
 ===================================  ==================  ==================  ============
-CORE_CLK, flops                      3.060 to **3.987**  1.110 to 1.424      at most 3.5
-CORE_CLK, SRAM clock pins            3.166 to **3.868**  1.157 to 1.399      at most 3.5
-CORE_CLK, skew of all registers      **0.927**           0.315               0.7
-RXCLK_A, capture flops               0.756 to 0.805      0.265 to 0.288      at most 3
-RXCLK_B, capture flops               0.763 to 0.802      0.267 to 0.286      at most 3
+CORE_CLK, flops                      3.050 to **3.975**  1.111 to 1.424      at most 3.5
+CORE_CLK, SRAM clock pins            3.160 to **3.855**  1.158 to 1.398      at most 3.5
+CORE_CLK, skew of all registers      **0.925**           0.313               0.7
+RXCLK_A, capture flops               0.717 to 0.762      0.248 to 0.263      at most 3
+RXCLK_B, capture flops               0.724 to 0.761      0.251 to 0.263      at most 3
 ===================================  ==================  ==================  ============
 
-With the derate, CORE_CLK reaches its registers in 3.213 to 4.186 ns at the
-slow corner and 1.165 to 1.495 ns at the fast corner. The slow corner misses
-both targets: the latest registers are the S-SSS read registers behind one
-clone of their clock gate, whose branch and leaf are slower routed than the
-placement estimate gave (``runs/23_placement_guides.rst``, section 4), and
-the item stays open in ``signoff/pending`` (``core_clock_tree``). The fast
+With the derate, CORE_CLK reaches its registers in 3.203 to 4.173 ns at the
+slow corner and 1.167 to 1.496 ns at the fast corner. The slow corner misses
+both targets: the latest registers are the S-SSS read registers below the
+level-3 branch buffer ``core_branch_3_18`` at the far end of its trunk,
+whose stage is slow on a routed load that the placement estimate did not
+show (``runs/23_placement_guides.rst``, section 4, and
+``runs/24_eco_of_run23.rst``), and the item stays open in
+``signoff/pending`` (``core_clock_tree``). The fast
 corner meets both. The mean arrival at the registers, with the derate, is
-3.268 ns at ss_100C_1v60, 1.807 ns at tt_025C_1v80 and 1.191 ns at
+3.263 ns at ss_100C_1v60, 1.807 ns at tt_025C_1v80 and 1.193 ns at
 ff_n40C_1v95 (``make check-liberty``). TEST_CLK has no insertion target.
 
-The Liberty models of run 23 give the chip the clock tree delays below
+The Liberty models of run 25 give the chip the clock tree delays below
 (rising edge at the pin, earliest and latest register, for the smallest
 input transition of the model's table), which include the receive FIFO write
 sides and every other register of each domain.
@@ -197,9 +199,9 @@ sides and every other register of each domain.
 =========  ==================  ==================  ==================
 Pin        ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =========  ==================  ==================  ==================
-core_clk   3.000 to 3.929      1.653 to 2.191      1.090 to 1.405
-rxclk_a    0.705 to 1.809      0.370 to 0.984      0.248 to 0.653
-rxclk_b    0.714 to 1.770      0.375 to 0.962      0.251 to 0.641
+core_clk   2.991 to 3.917      1.651 to 2.185      1.092 to 1.405
+rxclk_a    0.671 to 1.709      0.351 to 0.935      0.234 to 0.627
+rxclk_b    0.680 to 1.756      0.356 to 0.957      0.237 to 0.636
 =========  ==================  ==================  ==================
 
 No port of the block is on a divided clock. The notch budgets of section 6
@@ -262,13 +264,15 @@ below.
 
 The table that follows is generated by ``make check-lanes``
 (``scripts/lane_report.tcl`` at each corner, then
-``scripts/lane_table.tcl``) on run 23's final database, with the functional
+``scripts/lane_table.tcl``) on run 25's final database, with the functional
 constraints (5% derate, 0.65 ns setup and 0.05 ns hold uncertainty) and the
 parasitics of the hand-off SPEF. Its CSV is ``handoff/slss_top_lanes.csv``.
 Every lane meets setup and hold at both corners (worst setup margin
-0.590 ns and hold margin 0.689 ns, both at the slow corner), the spread of
-the data-minus-clock arrival is at most 0.037 ns against 0.4 ns, and the
-RXCLK insertion is at most 0.846 ns against 3 ns.
+0.537 ns and hold margin 0.746 ns, both at the slow corner), the spread of
+the data-minus-clock arrival is at most 0.026 ns against 0.4 ns, and the
+RXCLK insertion is at most 0.800 ns against 3 ns. The ECO's larger capture
+clock drivers (run 24) moved the clock about 0.04 ns earlier than in run 23,
+whose worst margins were 0.590 ns of setup and 0.689 ns of hold.
 
 .. include:: ../handoff/slss_top_lanes.rst
 
@@ -292,15 +296,15 @@ once without the derates, where each of the 463 constraints must equal the
 value written to within 0.02 ps, and once with them, and the derated value
 then replaces the written one. The view fails if a constraint is a table,
 has no path or differs from the written value. The derate adds the amounts
-below to the constraints of run 23 (ns), as each view's session prints
+below to the constraints of run 25 (ns), as each view's session prints
 them (``views: derates add``).
 
 =============  ================  ================
 Corner         Setup (235)       Hold (228)
 =============  ================  ================
-ss_100C_1v60   0.044 to 0.445    0.044 to 0.362
-tt_025C_1v80   0.023 to 0.241    0.023 to 0.186
-ff_n40C_1v95   0.015 to 0.160    0.016 to 0.120
+ss_100C_1v60   0.042 to 0.446    0.042 to 0.362
+tt_025C_1v80   0.022 to 0.241    0.022 to 0.186
+ff_n40C_1v95   0.015 to 0.160    0.015 to 0.120
 =============  ================  ================
 
 ``scripts/liberty_compare.tcl`` (``make check-liberty``) reads each model
@@ -310,25 +314,25 @@ netlist and SPEF at the same corner, under the same clocks, uncertainty,
 derates, drivers and loads. Both sessions give the port delays against the
 clock edge at the pin, and the CORE_CLK budgets are shifted by the mean
 arrival that the block session measures, so both time the same arrival. The
-figures of run 23 are below (slack in ns, difference as the Liberty's slack
+figures of run 25 are below (slack in ns, difference as the Liberty's slack
 less the block's).
 
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 Corner  Port          Setup,      Setup,      Diff.   Hold,       Hold,       Diff.
                       block       Liberty             block       Liberty
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
-ss      rxa_data[6]   0.599       0.598       -0.001  0.711       0.707       -0.004
-ss      rxb_data[6]   0.610       0.610       0.000   0.710       0.705       -0.005
-ss      cmd_data[31]  0.290       0.285       -0.005  1.617       1.622       +0.005
-ss      rpt_valid     5.689       5.680       -0.009  1.151       1.166       +0.015
-tt      rxa_data[6]   0.608       0.609       +0.001  0.879       0.878       -0.001
-tt      rxb_data[6]   0.613       0.614       +0.001  0.878       0.877       -0.001
-tt      cmd_data[31]  2.903       2.901       -0.002  0.814       0.818       +0.004
-tt      rpt_valid     6.503       6.494       -0.009  0.586       0.598       +0.012
-ff      rxa_data[6]   0.598       0.600       +0.002  0.977       0.977       0.000
-ff      rxb_data[6]   0.601       0.603       +0.002  0.977       0.977       0.000
-ff      cmd_data[31]  3.973       3.973       0.000   0.498       0.499       +0.001
-ff      rpt_valid     6.828       6.819       -0.009  0.353       0.364       +0.011
+ss      rxa_data[6]   0.546       0.545       -0.001  0.772       0.767       -0.005
+ss      rxb_data[6]   0.554       0.554       0.000   0.769       0.764       -0.005
+ss      cmd_data[31]  0.292       0.287       -0.005  1.614       1.619       +0.005
+ss      rpt_valid     5.677       5.669       -0.008  1.161       1.178       +0.017
+tt      rxa_data[6]   0.578       0.579       +0.001  0.922       0.921       -0.001
+tt      rxb_data[6]   0.582       0.583       +0.001  0.921       0.919       -0.002
+tt      cmd_data[31]  2.902       2.900       -0.002  0.814       0.818       +0.004
+tt      rpt_valid     6.497       6.489       -0.008  0.592       0.603       +0.011
+ff      rxa_data[6]   0.582       0.584       +0.002  1.004       1.004       0.000
+ff      rxb_data[6]   0.584       0.587       +0.003  1.004       1.003       -0.001
+ff      cmd_data[31]  3.971       3.971       0.000   0.497       0.499       +0.002
+ff      rpt_valid     6.825       6.818       -0.007  0.356       0.366       +0.010
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 
 Every input is within 0.005 ns of the block. An output's hold slack is up to
@@ -398,7 +402,7 @@ receive capture registers stand at the heads of their chains, so no lockup
 latch is needed. In functional use test_mode and scan_en must be held low.
 
 The own scan check (``make check-scan``) traced 24,344 flops on the 8 chains
-of run 23's final database and shifted a pattern through all of them in
+of run 25's final database and shifted a pattern through all of them in
 6,150 cycles (``SCAN PASS  8 chains, 6150 shift cycles``).
 
 12 Estimates

@@ -963,7 +963,8 @@ sign-off run in run 16 and again, from a clean checkout, in run 17. One RTL
 change has been made since the freeze: sync_bs_valid is registered at the
 port (commit a9c9b8f, finding R21 of doc/design_review.rst, with run 19's
 timing report as its reason). The block with that change went through a
-whole sign-off run in run 21 and again, with a rebuilt back end, in run 23,
-and is not signed off (runs/README.rst). The full pass of run 09 was built from commit 7cd3e3a, before the
+whole sign-off run in run 21, again with a rebuilt back end in run 23, and
+again with two ECO rounds on run 23's routed database in run 25, and is not
+signed off (runs/README.rst). The full pass of run 09 was built from commit 7cd3e3a, before the
 freeze.
 

@@ -44,6 +44,8 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 21     7b328b8   sign-off        -0.117     -0.347       +0.020  3               0       187,656 instances, 54.87% of the L
 22     94812ee   ECO, timing     -0.179     -0.570       +0.012  ..              ..      188,071 instances
 23     857ceba   sign-off        -0.053     -0.153       -0.150  0               0       55.15% of the L
+24     8b16138   ECO, sign-off   +0.022     0            +0.007  ..              0       183,173 instances, 55.19% of the L
+25     85368ca   ECO2, sign-off  +0.034     0            +0.017  ..              0       183,184 instances, 55.20% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -110,7 +112,15 @@ registers held at their pins for global placement, repair bounded by wire
 length and a sizing repair on the global routes, and a whole sign-off run
 with ``--record``, which wrote ``runs/signoff.csv`` again; its hold figure
 is sign-off's worst hold or removal over both modes and every corner
-(removal in ``shift`` at ss).
+(removal in ``shift`` at ss). Run 24 (``24_eco_of_run23.rst``) is the
+ECO stage of commit 8b16138 on run 23's routed database, made part of the
+flow, with a sign-off run on its final database (commit aeec7a1) that was
+stopped during its DRC deck; its figures are sign-off's, its hold the
+worst over both modes and every corner (``shift`` at ff). Run 25
+(``25_second_eco_round.rst``) is the second ECO round of commit 85368ca
+on run 24's ECO database, in a second work tree with a copy of the main
+build folder, and a whole sign-off run with ``--record``, which wrote
+``runs/signoff.csv`` again; its figures are sign-off's.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -145,4 +155,6 @@ Record                                   Subject
 ``21_registered_input_grt_antennas.rst`` registered base-station input, antenna repair at global route
 ``22_eco_of_run21.rst``                  the scripted ECO on run 21's routed database
 ``23_placement_guides.rst``              registers held at their pins, wire length bounded, sizing at global route
+``24_eco_of_run23.rst``                  the ECO on run 23's routed database, made part of the flow
+``25_second_eco_round.rst``              a second ECO round on the first one's routed result
 =======================================  ======================================================

@@ -2,16 +2,16 @@ name,figure,value
 slss,bench_lag_cycles,17
 slss,bench_window_end_ns,1.55994e+06
 slss,bench_window_start_ns,13025
-slss,cell_area_um2,1.4686e+06
+slss,cell_area_um2,1.47125e+06
 slss,core_area_um2,6.75055e+06
 slss,die_area_um2,6.86317e+06
 slss,excepted_endpoints,190
 slss,exceptions,9
-slss,hold_slack_ns,-0.149641
+slss,hold_slack_ns,0.017406
 slss,max_delays_ns,13.0208
 slss,period_ns,13.0208
-slss,power_mw,187.619
-slss,setup_slack_ns,-0.052617
+slss,power_mw,187.678
+slss,setup_slack_ns,0.034328
 slss,synth_cells,102847
 slss,timed_endpoints,128639
-slss,wire_length_um,6.26008e+06
+slss,wire_length_um,6.25493e+06
