@@ -136,25 +136,25 @@ detection (det_subframe[15]).
 
 The records below give the cause and fix behind each run.
 
-=======================================  ======================================================
-Record                                   Subject
-=======================================  ======================================================
-``01_first_synthesis.rst``               cell count by unit, LANES, outline
-``02_function_checks.rst``               bench failures and fixes, coverage, mutants
-``03_first_placement.rst``               stalled repair, placed timing, congestion
-``04_first_clock_tree.rst``              clock trees, repair after the tree, global route
-``06_placed_wire_length.rst``            fanout trees and scan chains after global placement
-``08_single_pass_mapping.rst``           ABC script, detector operands, port cones
-``09_first_full_pass.rst``               first pass into detailed routing, stopped
-``12_clean_global_route.rst``            SRAM channels and pin-edge halos, shift-mode hold
-``16_signoff.rst``                       first GDS, whole sign-off run, own checks routed
-``17_clean_signoff.rst``                 make signoff from a clean checkout, verdict
-``18_eco.rst``                           ECO stage on the routed database
-``19_rebuilt_back_end.rst``              register names kept, fitted wires, rebuilt clock tree
-``20_clock_balance.rst``                 CORE_CLK balancing to one target
-``21_registered_input_grt_antennas.rst`` registered base-station input, antenna repair at global route
-``22_eco_of_run21.rst``                  the scripted ECO on run 21's routed database
-``23_placement_guides.rst``              registers held at their pins, wire length bounded, sizing at global route
-``24_eco_of_run23.rst``                  the ECO on run 23's routed database, made part of the flow
-``25_second_eco_round.rst``              a second ECO round on the first one's routed result
-=======================================  ======================================================
+=========================================  ======================================================
+Record                                     Subject
+=========================================  ======================================================
+``01_first_synthesis.rst``                 cell count by unit, LANES, outline
+``02_function_checks.rst``                 bench failures and fixes, coverage, mutants
+``03_first_placement.rst``                 stalled repair, placed timing, congestion
+``04_first_clock_tree.rst``                clock trees, repair after the tree, global route
+``06_placed_wire_length.rst``              fanout trees and scan chains after global placement
+``08_single_pass_mapping.rst``             ABC script, detector operands, port cones
+``09_first_full_pass.rst``                 first pass into detailed routing, stopped
+``12_clean_global_route.rst``              SRAM channels and pin-edge halos, shift-mode hold
+``16_signoff.rst``                         first GDS, whole sign-off run, own checks routed
+``17_clean_signoff.rst``                   make signoff from a clean checkout, verdict
+``18_eco.rst``                             ECO stage on the routed database
+``19_rebuilt_back_end.rst``                register names kept, fitted wires, rebuilt clock tree
+``20_clock_balance.rst``                   CORE_CLK balancing to one target
+``21_registered_input_grt_antennas.rst``   registered base-station input, antenna repair at global route
+``22_eco_of_run21.rst``                    the scripted ECO on run 21's routed database
+``23_placement_guides.rst``                registers held at their pins, wire length bounded, sizing at global route
+``24_eco_of_run23.rst``                    the ECO on run 23's routed database, made part of the flow
+``25_second_eco_round.rst``                a second ECO round on the first one's routed result
+=========================================  ======================================================
