@@ -62,7 +62,7 @@ proc centre {insts} {
 # at their centre unless a location is given, and returns the buffer.
 proc drive {cell net insts name {location {}}} {
     if {$location eq ""} {
-        set location [centre $insts]
+        set location [clear_of_macros [centre $insts]]
     }
     set pins {}
     foreach inst $insts {
@@ -147,14 +147,49 @@ proc split_items {items count limit {pair 2} {anchor {}} {diameter 1e9}} {
                    [split_items $upper $count $limit $pair $anchor $diameter]]
 }
 
+# A place that falls on a macro is moved just outside the macro's nearest
+# edge. In run 26's tree the middles of groups on both sides of a ring SRAM
+# fell on the SRAM, and legalization moved those buffers only after the
+# arrivals had been balanced at their planned places: core_branch_3_18,
+# planned at (2984, 291) on ring SRAM 3, stood 172 um east of it in the
+# strip beside the SRAM, and its branch was the latest of the routed tree.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+}
+set macro_moves 0
+proc clear_of_macros {location} {
+    global macro_boxes sram_clock_offset macro_moves
+    lassign $location x y
+    foreach box $macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} {
+            continue
+        }
+        set edges [list [expr {$x - $x_min}] west [expr {$x_max - $x}] east [expr {$y - $y_min}] south [expr {$y_max - $y}] north]
+        switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+            west  { set x [expr {$x_min - $sram_clock_offset}] }
+            east  { set x [expr {$x_max + $sram_clock_offset}] }
+            south { set y [expr {$y_min - $sram_clock_offset}] }
+            north { set y [expr {$y_max + $sram_clock_offset}] }
+        }
+        incr macro_moves
+    }
+    return [list $x $y]
+}
+
 # Moves the pins of items from net to a new buffer of cell, placed at their
-# middle unless a location is given, and returns the buffer's input item.
+# middle (clear of the macros) unless a location is given, and returns the
+# buffer's input item.
 # The output net takes a suffix, because a net and an instance of one name
 # make the written Verilog unreadable.
 proc buffer_items {cell net items name {location {}}} {
     set block [ord::get_db_block]
     if {$location eq ""} {
-        set location [middle $items]
+        set location [clear_of_macros [middle $items]]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set output [odb::dbNet_create $block ${name}_clock]
@@ -742,8 +777,13 @@ proc trace_latest {arrivals label} {
     }
 }
 
+# Each pass measures the tree at legal places: the buffers and delay cells
+# are legalized first, since a cell that legalization moves afterwards
+# takes its wire with it and the balance no longer holds.
+puts "core_clk tree: $macro_moves buffers placed clear of a macro"
 set_propagated_clock [all_clocks]
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    detailed_placement
     estimate_parasitics -placement
     report_worst_slack -max
     set sink_arrivals {}
@@ -767,6 +807,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     puts [format "core_clk balance pass %d: registers %.3f to %.3f ns before it, %d delay cells added" \
         $pass $earliest $latest $added]
 }
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 set arrivals [lmap pin [all_registers -clock CORE_CLK -clock_pins] {arrival $pin}]
