@@ -46,6 +46,8 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 23     857ceba   sign-off        -0.053     -0.153       -0.150  0               0       55.15% of the L
 24     8b16138   ECO, sign-off   +0.022     0            +0.007  ..              0       183,173 instances, 55.19% of the L
 25     85368ca   ECO2, sign-off  +0.034     0            +0.017  ..              0       183,184 instances, 55.20% of the L
+26     276140c   sign-off        +0.042     0            +0.004  0               0       183,189 instances, 55.19% of the L
+27     654eaed   route           -0.436     -8.384       ..      ..              0       CORE_CLK skew 0.549 ns routed
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -120,7 +122,13 @@ worst over both modes and every corner (``shift`` at ff). Run 25
 (``25_second_eco_round.rst``) is the second ECO round of commit 85368ca
 on run 24's ECO database, in a second work tree with a copy of the main
 build folder, and a whole sign-off run with ``--record``, which wrote
-``runs/signoff.csv`` again; its figures are sign-off's.
+``runs/signoff.csv`` again; its figures are sign-off's. Run 26
+(``26_clean_release_build.rst``) is ``make signoff`` from a clean clone of
+commit 276140c, and a run under the release bars on commit e35ef43, which
+adds its views; its figures are sign-off's. Run 27
+(``27_tree_balanced_legal.rst``) is the changed clock-tree stage of commit
+654eaed on a placement of 276140c, routed on 4 and 7 threads, with a probe
+session's timing before any ECO.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -157,4 +165,6 @@ Record                                     Subject
 ``23_placement_guides.rst``                registers held at their pins, wire length bounded, sizing at global route
 ``24_eco_of_run23.rst``                    the ECO on run 23's routed database, made part of the flow
 ``25_second_eco_round.rst``                a second ECO round on the first one's routed result
+``26_clean_release_build.rst``             make signoff from a clean clone, release bars
+``27_tree_balanced_legal.rst``             CORE_CLK tree balanced at legal places
 =========================================  ======================================================

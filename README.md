@@ -11,26 +11,26 @@ up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 ![Layout of run 25, cells coloured by unit, without fill](runs/slss_final_small.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest whole sign-off run is run 25 (`signoff run signoff/slss.toml
---record -j 10` on the final database of the second ECO round of commit
-85368ca, with the views built from it committed in 76fd9a8), which ended
-`SIGNOFF OPEN` (29 checks passed; open: electrical; not applicable: frozen, levels, faults, record) and wrote `runs/signoff.csv`. OPEN means that every
-failing item fell under a row of `signoff/pending`. Runs 24 and 25 add to
-the flow a scripted ECO in two rounds on run 23's routed database (commits
-8b16138 and 85368ca, `runs/24_eco_of_run23.rst` and
-`runs/25_second_eco_round.rst`). They close every timing miss of run 23:
-setup, hold, recovery and removal pass in both modes at every corner (worst
-setup +0.034 ns at ss in `func`, worst hold +0.017 ns in `shift` at ff), and
-every clock-pin slew and port-register skew passes. What is open: slew over
-the 1 ns limit on 6 pins at ss, on two scan nets near the ring SRAMs whose
-ECO routes carry 357 and 430 fF over about 400 µm (worst 1.241 ns); the
-CORE_CLK insertion and skew at the slow corner in the own clock report
-(3.975 ns and 0.925 ns without derates, against 3.5 ns and 0.7 ns), set by
-the level-3 branch buffers at the far ends of the tree's trunks; and the CI
-time (37 minutes against 20). Run 25's first ECO round is run 24's, made by
-commit 8b16138's scripts; a build from a clean checkout of 85368ca, which
-runs both of its rounds, has not been made. Every miss stands in
-`signoff/pending` with its figure, cause and attempts.
+latest whole sign-off run is run 26: `make signoff` from a clean clone of
+commit 276140c (`runs/26_clean_release_build.rst`), which ended
+`SIGNOFF FAIL` (29 passed; failed: rebuilt; open: electrical). Its
+`rebuilt` failure came from the committed views of run 25, which a clean
+build does not repeat; commit e35ef43 commits run 26's views, and the run
+under the release bars (`signoff run signoff/slss.toml --release`) on that
+commit over run 26's build ended `SIGNOFF FAIL slss (not signed off): 30
+passed; failed: electrical`. Every slack, clock, DRC, LVS, IR and function
+check passes (worst setup +0.042 ns at ss, worst hold +0.004 ns in `shift`
+at ff). What is open: slew over 1 ns on 19 pins at ss and 1 at tt, and one
+capacitance pin, on six nets in the strip between ring SRAM 3 and the core's
+east edge (worst 2.034 ns); the CORE_CLK insertion and skew in the own clock
+report (3.958 ns and 0.914 ns at ss, against 3.5 ns and 0.7 ns); and the CI
+time. Commit 654eaed changes the clock-tree stage after run 26 (run 27,
+`runs/27_tree_balanced_legal.rst`: routed skew 0.549 ns, insertion
+3.628 ns, not yet through the ECO rounds or a sign-off), so a build of the
+present head differs from run 26 and its views. The figures in the table
+below are run 25's unless a row names run 26; run 26's match them within the
+record check's 2% except where the rows above say otherwise. Every miss
+stands in `signoff/pending` with its figure, cause and attempts.
 
 The table below gives each target against its latest measured figure.
 Figures at the slow corner rest on the SRAMs' typical-only timing views,
