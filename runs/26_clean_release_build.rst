@@ -34,7 +34,7 @@ ECO round 1                1,622 s   before: setup -0.262 ns, hold at ff -0.073 
 ECO round 2                757 s     before: setup -0.001 ns; after: +0.042 ns
 finish, views              546 s
 sign-off                   2,274 s   SIGNOFF FAIL (below)
-own checks                 about 700 s
+own checks                 700 s     about, from the files' times
 =========================  ========  =============================================
 
 The placed database repeats run 23's figures; its DEF differs from a
