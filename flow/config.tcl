@@ -99,6 +99,13 @@ set macro_channel     100.0
 set macro_halo        4.0
 set pin_edge_halo     20.0
 set ring_top_gap      120.0
+# The ring cluster stands ring_east_gap from the core's east edge, not
+# macro_keepout. Port 1's address and select pins of ring SRAMs 1 and 3 face
+# east, and in the 40 um strip of runs 09 to 27 the scan, test_mode and read
+# nets that ran along it were routed round the SRAM (three to seven times
+# their half-perimeter in run 26) and broke the slew limit at ss. The strip
+# is as wide as the channel between the pairs, which routes clean.
+set ring_east_gap     100.0
 set peer_notch_gap    200.0
 set rx_band           350.0
 set sram_y_pitch      6.9

@@ -140,16 +140,22 @@ set peer_height [expr {double([$peer_master getHeight]) / $dbu}]
 # ----------------------------------------------------------------------------
 # Ring cluster
 # ----------------------------------------------------------------------------
-# A 2 by 2 cluster against the east keep-out, its top about ring_top_gap below
+# A 2 by 2 cluster ring_east_gap from the core's east edge, its top about ring_top_gap below
 # the notch. The upper pair is mirrored so that port 0 (writes and sample
 # output reads) faces the strip under the smp pins, and the lower pair keeps
 # port 0 on the south side. Both port 1 rows (S-SSS reads) face the middle
 # channel, which opens west towards the S-SSS detector.
 set ring_top     [sram_top [expr {$notch_y - $ring_top_gap}]]
 set ring_low_top [sram_top [expr {$ring_top - $ring_height - $macro_channel}]]
-set ring_west    [on_site [expr {$core_x1 - $macro_keepout - 2 * $ring_width - $macro_channel}]]
-if {$ring_west + 2 * $ring_width + $macro_channel > $core_x1 - $macro_keepout} {
+set ring_west    [on_site [expr {$core_x1 - $ring_east_gap - 2 * $ring_width - $macro_channel}]]
+if {$ring_west + 2 * $ring_width + $macro_channel > $core_x1 - $ring_east_gap} {
     set ring_west [expr {$ring_west - $site_width}]
+}
+# The pins keep their frozen places: the south group is centred as it was
+# planned against the cluster's west edge at the 40 um keep-out.
+set pin_plan_ring_west [on_site [expr {$core_x1 - $macro_keepout - 2 * $ring_width - $macro_channel}]]
+if {$pin_plan_ring_west + 2 * $ring_width + $macro_channel > $core_x1 - $macro_keepout} {
+    set pin_plan_ring_west [expr {$pin_plan_ring_west - $site_width}]
 }
 set ring_east    [on_site [expr {$ring_west + $ring_width + $macro_channel}]]
 set ring_bottom  [expr {$ring_low_top - $ring_height}]
@@ -275,7 +281,7 @@ foreach {port_prefix clock reset centre} [list \
 # ----------------------------------------------------------------------------
 set south_ports [concat [bus scan_in 7 0] {scan_en test_mode test_clk core_rst_n core_clk cmd_valid cmd_ready} \
     [bus cmd_data 0 31] {sync_bs_valid sync_bs_frame sync_pps} [bus scan_out 0 7]]
-set south_centre [expr {($core_x0 + $rx_band + $ring_west) / 2.0}]
+set south_centre [expr {($core_x0 + $rx_band + $pin_plan_ring_west) / 2.0}]
 place_group $south_ports south 0 $south_centre $south_pin_pitch
 
 # ----------------------------------------------------------------------------
