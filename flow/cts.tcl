@@ -370,7 +370,10 @@ set leaf_diameter      100.0
 set branch_fanout      12
 set branch_load        0.20
 set diameter_growth    4.0
-set spoke_count        24
+# Spokes drive the second branch level: up to 47 spoke groups of run 28's
+# placement, where a limit of 24 put a third branch level (and a stage)
+# below every spoke. The balanced tree came 0.07 ns earlier at placement.
+set spoke_count        48
 set spoke_load         0.40
 set gate_load          0.05
 # Clock gates clone at the second branch level (the third in run 21):
@@ -532,8 +535,10 @@ while {1} {
 }
 
 # The top groups are driven from a row of spokes beside the mux, each over
-# the direct wire to its group. A repeater on that wire would add a stage
-# (0.35 ns or more at the slow corner) for less than it saves.
+# the direct wire to its group. A repeater on that wire adds a stage for
+# less than it saves: with a clkbuf_16 at the middle of every spoke longer
+# than 1.5 mm, run 28's trial at placement balanced at 3.517 to 3.801 ns,
+# against 3.292 to 3.529 ns without.
 set index 0
 foreach group $groups {
     buffer_items $branch_cell $core_root $group core_spoke_$index $spoke_place
