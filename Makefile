@@ -5,6 +5,9 @@
 
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
+# Extra arguments of the whole sign-off run, such as --record after a change
+# that moves the recorded figures.
+SIGNOFF_ARGS ?=
 CONFIG   := signoff/slss.toml
 BUILD    := build
 
@@ -53,7 +56,7 @@ check-floorplan: place
 # run to the end, and the target fails if either fails.
 signoff: finish views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks UTIL_DB=$(BUILD)/slss/final/slss_final.odb || status=1; \
 	exit $$status
 

@@ -351,6 +351,77 @@ foreach net [clock_nets] {
     }
 }
 
+# Tree nets over the design's slew limit at a buffer input. A spoke of the
+# CORE_CLK tree drives its branch buffer over the whole distance from the
+# clock pin, and the longest of run 28 (core_spoke_41, 2.8 mm from the pin
+# to a second-level branch buffer at the north end of the west arm) read
+# 1.091 ns at that buffer's input at ss, over the 1 ns limit, with its
+# driver already the largest clock buffer. Such a net gets a repeater of
+# the driver's cell at repeater_fraction of the way from the driver to its
+# late inputs, which take the antenna diodes beside them along. The
+# repeater delays that branch, and the nearer it stands to the branch
+# buffer the less: on run 28's routed database, with the edited nets
+# estimated, a repeater at 0.6 of the way put the registers below 0.46 ns
+# later at ss (derated), and one at 0.8 put them 0.10 ns later, with 0.69 ns
+# of slew at its own input and 0.22 ns at the branch buffer's.
+set tree_slew_limit    0.95
+set repeater_fraction  0.8
+set tree_repeaters {}
+set index 0
+foreach net [clock_nets] {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ni $clock_largest} {
+        continue
+    }
+    set late {}
+    foreach {pin slew} [sink_slews $net] {
+        if {$slew > $tree_slew_limit && [lindex [split [get_full_name $pin] /] end] eq "A"} {
+            lappend late $pin $slew
+        }
+    }
+    if {[dict size $late] == 0} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    set insts {}
+    foreach pin [dict keys $late] {
+        set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$sink getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+        lappend insts $sink
+    }
+    set x [expr {$x / [dict size $late]}]
+    set y [expr {$y / [dict size $late]}]
+    lassign [$inst getLocation] driver_x driver_y
+    set location [list [ord::dbu_to_microns [expr {round($driver_x + $repeater_fraction * ($x - $driver_x))}]] \
+                       [ord::dbu_to_microns [expr {round($driver_y + $repeater_fraction * ($y - $driver_y))}]]]
+    set pins [dict keys $late]
+    foreach iterm [$net getITerms] {
+        set diode [$iterm getInst]
+        if {![string match "*__diode*" [[$diode getMaster] getName]]} {
+            continue
+        }
+        lassign [$diode getLocation] diode_x diode_y
+        foreach sink $insts {
+            lassign [$sink getLocation] sink_x sink_y
+            if {abs($diode_x - $sink_x) + abs($diode_y - $sink_y) < [ord::microns_to_dbu 50.0]} {
+                lappend pins [get_pins "[$diode getName]/[[$iterm getMTerm] getName]"]
+                break
+            }
+        }
+    }
+    set repeater [insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
+        -location $location -buffer_name eco_tree_repeater_$index -net_name eco_tree_repeater_$index]
+    [[[sta::sta_to_db_inst $repeater] findITerm X] getNet] setSigType CLOCK
+    lappend tree_repeaters [format "%-40s %-28s %.3f ns at %s, repeater at %.0f %.0f" [$net getName] $master \
+        [tcl::mathfunc::max {*}[dict values $late]] [join [lmap pin [dict keys $late] {get_full_name $pin}] {, }] {*}$location]
+    incr index
+}
+puts "eco: [llength $tree_repeaters] tree nets over $tree_slew_limit ns at a buffer input given a repeater"
+
 set insertion_after [core_insertion]
 puts "eco: CORE_CLK insertion at the slow corner after the clock edits: $insertion_after"
 
@@ -363,6 +434,8 @@ puts $out [format "%-40s %-28s %s" pin driver "slew (ns, slow)"]
 puts $out [join $sink_buffers \n]
 puts $out "\nNets left with sinks over the limit"
 puts $out [join $sinks_left \n]
+puts $out "\nTree nets given a repeater (slew at a buffer input over $tree_slew_limit ns, slow)"
+puts $out [join $tree_repeaters \n]
 puts $out "\nCORE_CLK insertion at the slow corner, derated, edited nets estimated"
 puts $out "before the clock edits: $insertion_before"
 puts $out "after the clock edits:  $insertion_after"
@@ -409,6 +482,18 @@ foreach {port fifo} {rxa_rst_n u_fifo_a} {
     }
     if {[lsearch -glob $reset_leg_cells "*eco_reset_delay_$port*"] >= 0} {
         lappend reset_delays "$port: the leg has its delay cell from the first round"
+        continue
+    }
+    # The shift-mode hold repair of the clock-tree stage may have put a
+    # delay cell on the leg already. In run 28 it put a dlygate4sd3_1 there
+    # (1.09 ns at ss, 0.35 ns at ff), which left the shift-mode removal
+    # 0.117 ns at ff, and this round's delay on top of it broke the
+    # functional recovery at ss by 0.062 ns.
+    set leg_delays [lmap name $reset_leg_cells {
+        if {[regexp {__(dlygate|dlymetal|clkdlybuf)} [[[$block findInst $name] getMaster] getName]]} {set name} else continue
+    }]
+    if {[llength $leg_delays] > 0} {
+        lappend reset_delays "$port: the leg has a delay cell from the clock-tree stage ([join $leg_delays {, }])"
         continue
     }
     set pins {}
