@@ -723,10 +723,12 @@ the macros from the measured outline.
 * A west band about 350 µm wide holds port A's capture, FIFO, decimator and
   derotator in its upper half and port B's in its lower half. Each port's
   capture registers are within 50 µm of its pins.
-* The four ring macros form a 2 by 2 cluster in the south band against the
-  40 µm keep-out of the east edge. The cluster is 2 x 683.1 + 100 = 1,466 µm
-  wide, so its west edge lies about 1,675 µm from the west edge of the core
-  (3,213 - 40 - 1,466 on the core). Its top lies about 121 µm below the
+* The four ring macros form a 2 by 2 cluster in the south band, 100 µm from
+  the east edge of the core (40 µm until run 27: the strip beside the
+  eastern pair, which faces port 1's address pins, carried nets routed round
+  the SRAM that broke the slew limit in run 26). The cluster is
+  2 x 683.1 + 100 = 1,466 µm wide, so its west edge lies about 1,615 µm from
+  the west edge of the core (3,182 - 100 - 1,466 on the core). Its top lies about 121 µm below the
   notch's horizontal edge (120 µm asked, then put on the SRAM grid), so that
   the ring read registers and the sample output sit between the ring and the
   smp pins, and the band under the lower pair is about 111 µm high. A 70 µm
@@ -964,7 +966,9 @@ change has been made since the freeze: sync_bs_valid is registered at the
 port (commit a9c9b8f, finding R21 of doc/design_review.rst, with run 19's
 timing report as its reason). The block with that change went through a
 whole sign-off run in run 21, again with a rebuilt back end in run 23, and
-again with two ECO rounds on run 23's routed database in run 25, and is not
-signed off (runs/README.rst). The full pass of run 09 was built from commit 7cd3e3a, before the
+again with two ECO rounds on run 23's routed database in run 25, and from
+a fresh clone with the ring cluster moved off the east edge in run 28,
+whose sign-off and release verdicts are given in runs/README.rst and the
+README. The full pass of run 09 was built from commit 7cd3e3a, before the
 freeze.
 

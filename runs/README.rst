@@ -48,6 +48,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 25     85368ca   ECO2, sign-off  +0.034     0            +0.017  ..              0       183,184 instances, 55.20% of the L
 26     276140c   sign-off        +0.042     0            +0.004  0               0       183,189 instances, 55.19% of the L
 27     654eaed   route           -0.436     -8.384       ..      ..              0       CORE_CLK skew 0.549 ns routed
+28     ba000bf   sign-off        +0.042     0            +0.019  1               0       182,817 instances, 55.2% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -81,8 +82,8 @@ parasitics for runs 13 to 15 and global-route parasitics for runs 12 and
 run (``16_signoff.rst``); its WNS, TNS and hold are sign-off's, at
 ss_100C_1v60 for setup and the worst corner (tt_025C_1v80) for hold, and
 DRC is the detailed router's count. The placed picture ``slss_place.png``
-is that of run 14, and ``slss_final.png`` (with ``slss_final_small.png``)
-the final layout of run 19, drawn without fill by ``flow/layout_image.py``.
+and the final layout ``slss_final.png`` (with ``slss_final_small.png``) are
+those of run 28, drawn without fill and decap by ``flow/layout_image.py``.
 Run 17 is ``make signoff`` in one go from a clean checkout of commit
 fec320f (``17_clean_signoff.rst``); it repeats run 16 exactly, with the
 same final DEF. Run 18 is the ECO stage (``18_eco.rst``) on run 16's routed
@@ -128,7 +129,15 @@ commit 276140c, and a run under the release bars on commit e35ef43, which
 adds its views; its figures are sign-off's. Run 27
 (``27_tree_balanced_legal.rst``) is the changed clock-tree stage of commit
 654eaed on a placement of 276140c, routed on 4 and 7 threads, with a probe
-session's timing before any ECO.
+session's timing before any ECO. Run 28 (``28_east_strip_and_spokes.rst``)
+is the back end from synthesis in a fresh clone, with the ring cluster
+100 µm from the east edge (commit a3f65d7), the CORE_CLK spokes on the
+second branch level (4c8a394) and the ECO's tree repeaters and reset-leg
+rule (e242f16); ``make signoff`` of commit 9ce262f with ``--record`` on
+that build, which wrote ``runs/signoff.csv`` again, and the release bars
+on commit ba000bf. Its figures are sign-off's, its hold the worst over both
+modes and every corner (``shift`` at ff), and its overflow the global
+route's; the utilization is the own check's.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -167,4 +176,5 @@ Record                                     Subject
 ``25_second_eco_round.rst``                a second ECO round on the first one's routed result
 ``26_clean_release_build.rst``             make signoff from a clean clone, release bars
 ``27_tree_balanced_legal.rst``             CORE_CLK tree balanced at legal places
+``28_east_strip_and_spokes.rst``           ring cluster off the east edge, spokes, release build
 =========================================  ======================================================
