@@ -363,6 +363,127 @@ foreach check {setup hold} {
         [tcl::mathfunc::min {*}$added] [tcl::mathfunc::max {*}$added] [llength $added] $check $corner_name]
 }
 
+# ----------------------------------------------------------------------------
+# Order of timing groups
+# ----------------------------------------------------------------------------
+# write_timing_model emits a pin's timing groups in an order that changes
+# from run to run on the same database. Each pin's groups are therefore
+# sorted by related pin, timing type, timing sense, condition and last their
+# whole text, and every other line keeps its place.
+proc sort_timing_groups {text} {
+    set result {}
+    set stack {}
+    set pin ""
+    set pin_count 0
+    set timing_level 0
+    set number 0
+    foreach line [split $text \n] {
+        incr number
+        set bare [regsub -all {/\*.*?\*/} [regsub -all {"[^"]*"} $line ""] ""]
+        if {[regexp {"|/\*|\*/} $bare]} {
+            error "views.tcl cannot parse Liberty line $number, \"$line\""
+        }
+        set opens [regexp {^\s*(\w+)\s*\([^()]*\)\s*\{\s*$} $bare -> group]
+        set closes [regexp {^\s*\}\s*$} $bare]
+        if {!$opens && !$closes && [regexp {[{}]} $bare]} {
+            error "views.tcl cannot parse Liberty line $number, \"$line\""
+        }
+        if {$opens} {
+            set parent [lindex $stack end]
+            lappend stack $group
+        } elseif {$closes} {
+            if {[llength $stack] == 0} {
+                error "unbalanced brace at Liberty line $number"
+            }
+            set stack [lrange $stack 0 end-1]
+        }
+
+        # Pin and timing groups
+        if {$opens && $group eq "pin"} {
+            if {$pin ne ""} {
+                error "pin group inside pin $pin at Liberty line $number"
+            }
+            if {![regexp {^\s*pin\s*\(\s*"?([^"()]+)"?\s*\)} $line -> pin]} {
+                error "views.tcl cannot parse the pin at Liberty line $number, \"$line\""
+            }
+            incr pin_count
+            set pin_level [llength $stack]
+            set pin_items [list [list line $line]]
+            set timings {}
+            continue
+        }
+        if {$opens && $group eq "timing"} {
+            if {$pin eq "" || $parent ne "pin"} {
+                error "timing group outside a pin group at Liberty line $number"
+            }
+            set timing_level [llength $stack]
+            set timing_lines [list $line]
+            set attributes [dict create related_pin "" timing_type "" timing_sense "" when ""]
+            set found {}
+            continue
+        }
+        if {$pin ne "" && !$opens && !$closes && [string trim $bare] ne ""
+            && ![regexp {^\s*\w+\s*:[^:;]*;\s*$} $bare]
+            && ![regexp {^\s*\w+\s*\([^()]*\)\s*;\s*$} $bare]} {
+            error "views.tcl cannot parse Liberty line $number in pin $pin, \"$line\""
+        }
+
+        # Lines of a timing group
+        if {$timing_level > 0} {
+            lappend timing_lines $line
+            if {$closes && [llength $stack] == $timing_level - 1} {
+                lappend timings [list {*}[dict values $attributes] [join $timing_lines \n]]
+                lappend pin_items slot
+                set timing_level 0
+            } elseif {!$opens && !$closes && [llength $stack] == $timing_level
+                      && [regexp {^\s*(\w+)\s*:} $line -> name] && [dict exists $attributes $name]} {
+                if {![regexp {^\s*\w+\s*:\s*("[^"]*"|[^";]*);\s*$} $line -> value]} {
+                    error "views.tcl cannot parse the $name of a timing group of pin $pin, \"$line\""
+                }
+                set value [string trim [string trim $value] \"]
+                if {$name in $found} {
+                    error "a timing group of pin $pin has two ${name}s"
+                }
+                lappend found $name
+                dict set attributes $name $value
+            }
+            continue
+        }
+
+        # Lines of a pin
+        if {$pin ne ""} {
+            lappend pin_items [list line $line]
+            if {$closes && [llength $stack] == $pin_level - 1} {
+                # lsort is stable, so the last pass sorts on the first key.
+                set order [lsort -index 4 $timings]
+                foreach index {3 2 1 0} {
+                    set order [lsort -index $index $order]
+                }
+                set next 0
+                foreach item $pin_items {
+                    if {$item eq "slot"} {
+                        lappend result {*}[split [lindex $order $next 4] \n]
+                        incr next
+                    } else {
+                        lappend result [lindex $item 1]
+                    }
+                }
+                set pin ""
+            }
+            continue
+        }
+        lappend result $line
+    }
+    if {[llength $stack] > 0} {
+        error "[llength $stack] Liberty groups not closed, innermost [lindex $stack end]"
+    }
+    if {$pin_count == 0} {
+        error "no pin group in the Liberty"
+    }
+    return [join $result \n]
+}
+set text [sort_timing_groups $text]
+
 set comment "Generated by flow/views.tcl from the functional mode at $corner_name, checks derated"
 set text [regsub {comment\s*:\s*"";} $text "comment                        : \"$comment\";"]
 set sink [open $out_dir/${design_top}_$corner_name.lib w]
