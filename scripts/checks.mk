@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Scan, reset, clock, lane, Liberty and utilization checks
+# Scan, reset, clock, lane, SRAM, Liberty and utilization checks
 # ============================================================================
 
 OPENROAD    ?= openroad
@@ -25,9 +25,9 @@ UTIL_DB       ?= $(BUILD)/slss/place/slss_place.odb
 UTIL_MAX      ?=
 VIEWS_DIR     ?= $(BUILD)/slss/handoff
 
-.PHONY: check-scan check-xprop check-lanes check-clocks check-liberty check-utilization checks
+.PHONY: check-scan check-xprop check-lanes check-clocks check-sram check-liberty check-utilization checks
 
-checks: check-scan check-xprop check-lanes check-clocks check-liberty check-utilization
+checks: check-scan check-xprop check-lanes check-clocks check-sram check-liberty check-utilization
 
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_DESIGN) --out $(CHECKS)/scan
@@ -56,6 +56,13 @@ check-clocks:
 	@status=0; \
 	$(call sta_corner,clock_report,slow) || status=1; \
 	$(call sta_corner,clock_report,fast) || status=1; \
+	exit $$status
+
+# Setup of the SRAM paths at the slow corner, hold at the fast corner.
+check-sram:
+	@status=0; \
+	$(call sta_corner,sram_margin,slow) || status=1; \
+	$(call sta_corner,sram_margin,fast) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
