@@ -51,7 +51,11 @@ set_max_transition 1.0 [current_design]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAMs have a typical view only, so their delays carry 10%.
+# The SRAMs have a typical view only, so their delays carry 10%. By the
+# kit's older 32x256 macro, whose views span several corners, 10% covers the
+# process corner but not the 1.60 V and 1.95 V supplies of the slow and fast
+# corners. scripts/sram_margin.tcl checks each SRAM group against 1.25 late
+# and 0.80 early.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
