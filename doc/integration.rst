@@ -421,6 +421,35 @@ and are estimates.
 The port timing of sections 6 to 8 and the receive clock insertion pass
 through no SRAM and do not rest on it.
 
+The 10% derate covers the process corner, going by the kit's older 32x256
+macro, whose views span several corners. Its clock-to-dout delay is 1.10 times
+typical at ss and 0.90 times at ff, and 1.06 times typical at 1.70 V. The
+10% does not cover the 1.60 V and 1.95 V supplies of the slow and fast
+corners. The own SRAM check (``make check-sram``) therefore re-times each
+SRAM group with its delay derate raised until the worst path fails, and holds
+it to 1.25 late at the slow corner and 0.80 early at the fast corner. The
+table below gives its figures on release 1.0's final database (run 28) with
+that run's extracted SPEF. They will be replaced by those of the release
+build.
+
+=====  =========  ======  ==========  =============  ================
+Group  Paths      Check   Slack (ns)  Fails at       Bar
+=====  =========  ======  ==========  =============  ================
+ring   launched   setup   4.892       above 10       1.25 late
+ring   captured   setup   6.777       above 10       1.25 late
+peer   launched   setup   2.103       6.881          1.25 late
+peer   captured   setup   9.480       above 10       1.25 late
+ring   launched   hold    6.609       none           0.80 early
+ring   captured   hold    0.218       none           0.80 early
+peer   launched   hold    6.653       none           0.80 early
+peer   captured   hold    0.102       none           0.80 early
+=====  =========  ======  ==========  =============  ================
+
+The slack is taken with the SDC's derates. Paths captured by an SRAM are
+searched with the factor on the SRAM's setup and hold checks as well, which
+the SDC's delay derate leaves alone. None means that the group still meets
+hold with the SRAM delays and checks at 0.
+
 13 Notes for the demodulator's owner
 ====================================
 
