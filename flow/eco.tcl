@@ -235,7 +235,12 @@ proc clock_nets {} {
 # Clock insertion of the CORE_CLK registers, with the SDC's derates as the
 # session has them, before and after the clock edits. Nets that the edits
 # change are estimated (see Data paths below), the rest keep their SPEF.
+# The arrivals are brought up to date first, because the vertex paths read
+# here are the search's stored state and an edit leaves them stale. After
+# run 28's tree repeaters they gave 1.544 ns for a register at 3.482 ns,
+# measured from the branch buffer's input instead of the clock port.
 proc core_insertion {} {
+    sta::find_timing
     set arrivals {}
     foreach pin [all_registers -clock CORE_CLK -edge_triggered -clock_pins] {
         set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
