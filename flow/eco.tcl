@@ -356,6 +356,147 @@ foreach net [clock_nets] {
     }
 }
 
+# Balance delay take-down
+# The clock-tree stage balanced the tree with chains of delay cells ahead
+# of its subtrees, and a repeater makes every register below it later. The
+# delay cells below each repeater are removed or given a shorter master
+# for up to what the repeater added to the latest register below it, as
+# long as no register below comes earlier than the tree's earliest before
+# the repeaters, so that the skew does not grow. A delay cell is known by
+# its master and by driving a single cell of the tree, whatever its name.
+# The removals are judged on the delays that this session measures, the
+# shorter masters on the delays at a light load at ss.
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1   0.95
+    sky130_fd_sc_hd__clkdlybuf4s25_1   0.62
+    sky130_fd_sc_hd__clkdlybuf4s15_1   0.45
+    sky130_fd_sc_hd__clkbuf_1          0.32
+    sky130_fd_sc_hd__clkbuf_2          0.25
+}
+set takedown_tolerance 0.01
+set takedown_cells {}
+set takedown_nets  {}
+set tree_takedowns {}
+
+proc tree_output {inst} {
+    if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+|clkinv|sdlclkp|dlclkp|buf|inv|mux2)_} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match "*__diode*" [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc registers_below {iterm arrivals} {
+    if {[dict exists $arrivals $iterm]} {
+        return [list $iterm]
+    }
+    set output [tree_output [$iterm getInst]]
+    if {$output eq ""} {
+        return {}
+    }
+    set registers {}
+    foreach load [tree_loads $output] {
+        lappend registers {*}[registers_below $load $arrivals]
+    }
+    return $registers
+}
+
+proc register_arrivals {} {
+    sta::find_timing
+    set arrivals [dict create]
+    foreach pin [all_registers -clock CORE_CLK -edge_triggered -clock_pins] {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            dict set arrivals [db_pin $pin] $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc latest_of {registers arrivals} {
+    return [tcl::mathfunc::max {*}[lmap iterm $registers {dict get $arrivals $iterm}]]
+}
+
+proc earliest_of {registers arrivals} {
+    return [tcl::mathfunc::min {*}[lmap iterm $registers {dict get $arrivals $iterm}]]
+}
+
+# Takes up to budget off every path from iterm down to its registers;
+# taken is what the cells above have taken already.
+proc take_down {iterm budget taken floor arrivals} {
+    global delay_cells takedown_tolerance takedown_cells takedown_nets
+    set registers [registers_below $iterm $arrivals]
+    if {[llength $registers] == 0 || [dict exists $arrivals $iterm]} {
+        return
+    }
+    set inst   [$iterm getInst]
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set output [tree_output $inst]
+    set room   [expr {min($budget, [earliest_of $registers $arrivals] - $taken - $floor)}]
+    set loads  [tree_loads $output]
+    if {![dict exists $delay_cells $master] || [llength $loads] != 1 || $room <= 0} {
+        foreach load $loads {
+            take_down $load $budget $taken $floor $arrivals
+        }
+        return
+    }
+
+    set delay [expr {[clock_arrival [get_pins $name/X]] - [clock_arrival [get_pins $name/A]]}]
+    if {$delay <= $room + $takedown_tolerance} {
+        set input_net [$iterm getNet]
+        set moved [$output getITerms]
+        foreach load $moved {
+            $load disconnect
+        }
+        foreach load $moved {
+            if {[$load getInst] ne $inst} {
+                $load connect $input_net
+            }
+        }
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        dict set takedown_nets [$input_net getName] 1
+        lappend takedown_cells [list $name $master removed $delay $registers]
+        take_down [lindex $loads 0] [expr {$budget - $delay}] [expr {$taken + $delay}] $floor $arrivals
+        return
+    }
+
+    set shorter ""
+    foreach {cell cell_delay} $delay_cells {
+        set saved [expr {[dict get $delay_cells $master] - $cell_delay}]
+        if {$saved > 0 && $saved <= $room + $takedown_tolerance} {
+            set shorter $cell
+            break
+        }
+    }
+    if {$shorter eq ""} {
+        take_down [lindex $loads 0] $budget $taken $floor $arrivals
+        return
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $shorter
+    $inst setDoNotTouch $kept
+    lappend takedown_cells [list $name $master $shorter $saved $registers]
+    take_down [lindex $loads 0] [expr {$budget - $saved}] [expr {$taken + $saved}] $floor $arrivals
+}
+
 # Tree nets over the design's slew limit at a buffer input. A spoke of the
 # CORE_CLK tree drives its branch buffer over the whole distance from the
 # clock pin, and the longest of run 28 (core_spoke_41, 2.8 mm from the pin
@@ -372,6 +513,7 @@ foreach net [clock_nets] {
 set tree_slew_limit    0.95
 set repeater_fraction  0.8
 set tree_repeaters {}
+set repeater_nets  {}
 set index 0
 foreach net [clock_nets] {
     set inst [[$net getFirstOutput] getInst]
@@ -418,14 +560,62 @@ foreach net [clock_nets] {
             }
         }
     }
+    if {![info exists tree_before]} {
+        set tree_before [register_arrivals]
+    }
     set repeater [insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
         -location $location -buffer_name eco_tree_repeater_$index -net_name eco_tree_repeater_$index]
-    [[[sta::sta_to_db_inst $repeater] findITerm X] getNet] setSigType CLOCK
+    set repeater_net [[[sta::sta_to_db_inst $repeater] findITerm X] getNet]
+    $repeater_net setSigType CLOCK
+    lappend repeater_nets $repeater_net
     lappend tree_repeaters [format "%-40s %-28s %.3f ns at %s, repeater at %.0f %.0f" [$net getName] $master \
         [tcl::mathfunc::max {*}[dict values $late]] [join [lmap pin [dict keys $late] {get_full_name $pin}] {, }] {*}$location]
     incr index
 }
 puts "eco: [llength $tree_repeaters] tree nets over $tree_slew_limit ns at a buffer input given a repeater"
+
+# Balance delay take-down below the repeaters
+if {[llength $repeater_nets] > 0} {
+    set tree_after [register_arrivals]
+    set floor [tcl::mathfunc::min {*}[dict values $tree_before]]
+    set taken_down {}
+    foreach net $repeater_nets {
+        set registers {}
+        foreach load [tree_loads $net] {
+            lappend registers {*}[registers_below $load $tree_after]
+        }
+        if {[llength $registers] == 0} {
+            continue
+        }
+        set added [expr {[latest_of $registers $tree_after] - [latest_of $registers $tree_before]}]
+        lappend taken_down [list [$net getName] $registers $added]
+        if {$added <= 0} {
+            continue
+        }
+        foreach load [tree_loads $net] {
+            take_down $load $added 0.0 $floor $tree_after
+        }
+    }
+    foreach name [dict keys $takedown_nets] {
+        set net [$block findNet $name]
+        est::estimate_parasitic_net [get_nets $name]
+        lappend rewired_nets $net
+    }
+    set tree_final [register_arrivals]
+    lappend tree_takedowns [format "%-40s %-34s %-34s %8s %9s %s" instance was now "planned" registers "latest below (ns)"]
+    foreach item $takedown_cells {
+        lassign $item name master action saved registers
+        lappend tree_takedowns [format "%-40s %-34s %-34s %8.3f %9d %.3f to %.3f" $name $master $action $saved \
+            [llength $registers] [latest_of $registers $tree_after] [latest_of $registers $tree_final]]
+    }
+    foreach item $taken_down {
+        lassign $item name registers added
+        lappend tree_takedowns [format "below %s: %d registers, latest %.3f ns before the repeater, %.3f after it, %.3f after the take-down, earliest %.3f after it (tree's earliest %.3f)" \
+            $name [llength $registers] [latest_of $registers $tree_before] [latest_of $registers $tree_after] \
+            [latest_of $registers $tree_final] [earliest_of $registers $tree_final] $floor]
+    }
+    puts "eco: balance delay take-down below the tree repeaters\n[join $tree_takedowns \n]"
+}
 
 set insertion_after [core_insertion]
 puts "eco: CORE_CLK insertion at the slow corner after the clock edits: $insertion_after"
@@ -441,6 +631,8 @@ puts $out "\nNets left with sinks over the limit"
 puts $out [join $sinks_left \n]
 puts $out "\nTree nets given a repeater (slew at a buffer input over $tree_slew_limit ns, slow)"
 puts $out [join $tree_repeaters \n]
+puts $out "\nBalance delay cells taken down below the tree repeaters"
+puts $out [join $tree_takedowns \n]
 puts $out "\nCORE_CLK insertion at the slow corner, derated, edited nets estimated"
 puts $out "before the clock edits: $insertion_before"
 puts $out "after the clock edits:  $insertion_after"
