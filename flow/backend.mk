@@ -42,14 +42,14 @@ VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb flow/config.tcl flow/views.tcl \
 
 .PHONY: cts global_route route eco_edit eco eco2_edit eco2 finish views
 
-cts:          $(SLSS)/cts/slss_cts.odb
+cts:          $(SLSS)/cts/slss_cts.odb $(SLSS)/cts/slss_cts_clock_tree.png
 global_route: $(SLSS)/grt/slss_global_route.odb
 route:        $(SLSS)/route/slss_route.odb
 eco:          $(SLSS)/eco/slss_eco.odb
 eco_edit:     $(SLSS)/eco/slss_eco_edited.odb
 eco2:         $(SLSS)/eco2/slss_eco.odb
 eco2_edit:    $(SLSS)/eco2/slss_eco_edited.odb
-finish: $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.png
+finish: $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.png $(SLSS)/final/slss_final_clock_tree.png
 views:  $(HANDOFF)/views.done
 
 # ----------------------------------------------------------------------------
@@ -97,6 +97,9 @@ $(SLSS)/cts/slss_cts.odb: $(SLSS)/cts/inputs.sha
 	$(call run_stage,cts_shift,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_shift.tcl)
 	$(call run_stage,cts_final,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_final.tcl)
 
+$(SLSS)/cts/slss_cts_clock_tree.png: $(SLSS)/cts/slss_cts.odb flow/clock_tree_image.py flow/layout_image.py
+	$(PYTHON_EXE) flow/clock_tree_image.py $< $@ --small $(SLSS)/cts/slss_cts_clock_tree_small.png --openroad $(OPENROAD)
+
 $(SLSS)/grt/slss_global_route.odb: $(SLSS)/grt/inputs.sha
 	$(call run_stage,global_route,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/global_route.tcl)
 	$(call run_stage,global_route_size,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/global_route_size.tcl)
@@ -128,6 +131,10 @@ $(SLSS)/final/slss_final.odb: $(SLSS)/final/inputs.sha
 
 $(SLSS)/final/slss_final.png: $(SLSS)/final/slss_final.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $< $@ --small $(SLSS)/final/slss_final_small.png --openroad $(OPENROAD)
+
+# Nets of the tree over 500 um are drawn along their routed wires.
+$(SLSS)/final/slss_final_clock_tree.png: $(SLSS)/final/slss_final.odb flow/clock_tree_image.py flow/layout_image.py
+	$(PYTHON_EXE) flow/clock_tree_image.py $< $@ --small $(SLSS)/final/slss_final_clock_tree_small.png --openroad $(OPENROAD)
 
 # One session for the abstract, netlist and pin order, one for each
 # corner's parasitics and timing model, and one for each mode's constraints,

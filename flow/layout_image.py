@@ -58,13 +58,15 @@ def kind_of(master):
     return "cell"
 
 
-def dump(database, json_path):
+def open_block(database):
     import odb
 
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
-    block = db.getChip().getBlock()
+    return db.getChip().getBlock()
 
+
+def layout_data(block):
     kinds = {}
     cells = collections.defaultdict(list)
     macros = []
@@ -83,21 +85,24 @@ def dump(database, json_path):
             cells[unit_of(inst.getName())].append(corners)
 
     die = [[point.getX(), point.getY()] for point in block.getDieAreaPolygon().getPoints()]
+    return {"design": block.getName(), "dbu": block.getDefUnits(), "die": die, "cells": cells, "macros": macros}
+
+
+def dump(database, json_path):
     with open(json_path, "w") as out:
-        json.dump({"design": block.getName(), "dbu": block.getDefUnits(), "die": die,
-                   "cells": cells, "macros": macros}, out)
+        json.dump(layout_data(open_block(database)), out)
 
 
 # ----------------------------------------------------------------------------
 # Picture (runs under the Python that has the klayout module)
 # ----------------------------------------------------------------------------
 
-def read_database(database, openroad):
+def read_database(database, openroad, script=__file__):
     if not os.path.isfile(database):
         sys.exit(f"no database {database}")
     with tempfile.TemporaryDirectory() as scratch:
         json_path = os.path.join(scratch, "layout.json")
-        command = [openroad, "-python", "-no_init", "-exit", os.path.abspath(__file__),
+        command = [openroad, "-python", "-no_init", "-exit", os.path.abspath(script),
                    "--dump", database, json_path]
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         if result.returncode != 0 or not os.path.exists(json_path):
@@ -228,16 +233,19 @@ class Picture:
             swatches[unit].insert(self.kdb.Box(x, y - half, x + 2 * half, y + half))
             self.text(ink, unit, x + 3.2 * half, y)
 
-    def render(self, png_path):
-        import klayout.lay as klay
-
-        kdb = self.kdb
+    def compose(self):
         units, groups, colours = group_units(self.data["cells"])
         self.plan_legend(units)
         self.layer(DIE_COLOUR, frame=INK, line=2).insert(self.die)
         self.draw_cells(units, groups, colours)
         self.draw_macros()
         self.draw_legend(units, colours)
+
+    def render(self, png_path):
+        import klayout.lay as klay
+
+        kdb = self.kdb
+        self.compose()
 
         view = klay.LayoutView()
         view.set_config("background-color", "#ffffff")
