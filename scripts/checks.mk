@@ -24,8 +24,10 @@ SPEF_fast     ?=
 UTIL_DB       ?= $(BUILD)/slss/place/slss_place.odb
 UTIL_MAX      ?=
 VIEWS_DIR     ?= $(BUILD)/slss/handoff
+CLOCK_NETS_DB   ?= $(LATEST_DB)
+CLOCK_NETS_SPEF ?= $(or $(SPEF_slow),$(VIEWS_DIR)/slss_top_ss_100C_1v60.spef)
 
-.PHONY: check-scan check-xprop check-lanes check-clocks check-sram check-liberty check-utilization checks
+.PHONY: check-scan check-xprop check-lanes check-clocks check-sram check-clock-nets check-liberty check-utilization checks
 
 checks: check-scan check-xprop check-lanes check-clocks check-sram check-liberty check-utilization
 
@@ -64,6 +66,12 @@ check-sram:
 	$(call sta_corner,sram_margin,slow) || status=1; \
 	$(call sta_corner,sram_margin,fast) || status=1; \
 	exit $$status
+
+# A report without a limit, so it is not part of checks. The SPEF must be
+# the extraction of the same database; the hand-off SPEF matches the final one.
+check-clock-nets:
+	DATABASE=$(CLOCK_NETS_DB) SPEF=$(CLOCK_NETS_SPEF) OUT_DIR=$(CHECKS)/clock_nets \
+	    timeout $(STA_TIMEOUT) $(OPENROAD) -threads 3 -no_init -no_splash -exit scripts/clock_nets.tcl
 
 # ----------------------------------------------------------------------------
 # Liberty views against the block, one session for each side and corner
