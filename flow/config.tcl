@@ -169,10 +169,13 @@ set route_iterations  10
 # came 0.25 ns early and endpoint slack 0.30 ns optimistic, so repair
 # closed on wires faster than the routed ones. The signal values put the
 # worst setup slack at -0.51 ns against -0.57 ns extracted, and the slack
-# of the 1,600 worst endpoints 0.10 ns low on average. The clock values put
-# the registers' clock arrivals 0.04 ns late on average.
+# of the 1,600 worst endpoints 0.10 ns low on average. The clock resistance
+# is fitted to run 28's extraction of its 273 routed spoke and branch nets,
+# mostly on met3 and met4: 0.32 and 0.27 ohm a micron on those layers and
+# 0.58 on average with the vias, where the estimate had taken 0.116, so its
+# 2.8 mm spoke had 1,148 ohm against 330 estimated.
 set signal_wire_rc    {0.0012   0.000193}
-set clock_wire_rc     {0.000116 0.000196}
+set clock_wire_rc     {0.00035  0.000196}
 set clock_wire_cap    [lindex $clock_wire_rc 1]
 
 # Layer R (kohm/um) and C (pF/um) from the max calibre rules: minimum

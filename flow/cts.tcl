@@ -352,10 +352,11 @@ foreach {prefix clock_port} {rxa rxclk_a rxb rxclk_b} {
 # leaves of bounded size and diameter, each SRAM clock pin gets a leaf of its
 # own beside the pin, and leaves are joined level by level into groups whose
 # diameter grows by diameter_growth a level, so that a branch only ever
-# joins near neighbours, until few enough groups remain for a spoke each
-# from a row beside the mux. A clock gate gets levels of its own, stands
-# among its own registers, and joins the root's levels where the branches
-# have as many stages below them as the gate. Arrivals are then balanced
+# joins near neighbours, until each region of the L has few enough groups
+# for a spoke each from its hub, which a trunk from the mux feeds. A clock
+# gate gets levels of its own, stands among its own registers, and joins the
+# root's levels where the branches have as many stages below them as the
+# gate. Arrivals are then balanced
 # top down with delay cells. Each clkbuf_16 stage costs 0.3 to 1.0 ns at
 # the slow corner with its load, so the levels are few and the loads capped.
 set core_mux_cell      sky130_fd_sc_hd__mux2_8
@@ -370,11 +371,18 @@ set leaf_diameter      100.0
 set branch_fanout      12
 set branch_load        0.20
 set diameter_growth    4.0
-# Spokes drive the second branch level: up to 47 spoke groups of run 28's
-# placement, where a limit of 24 put a third branch level (and a stage)
-# below every spoke. The balanced tree came 0.07 ns earlier at placement.
-set spoke_count        48
-set spoke_load         0.40
+# The top of the tree is a few trunks from the mux, one to the hub of each
+# region of the L, and spokes from each hub to the branch groups of its
+# region. Run 28's star of 47 spokes from one row beside the mux loaded the
+# mux with every spoke (0.612 ns) and reached 2.8 mm in one wire, whose slew
+# at ss (1.091 ns) needed a repeater after routing. On the same placement,
+# eight regions with up to 16 spokes a hub drive the first branch level and
+# balanced at 3.261 to 3.491 ns (derated, placement estimate). Four regions
+# with 12 spokes kept a second branch level below the spokes (3.524 to 3.768
+# ns), and sixteen regions loaded the mux with 16 trunks (3.344 to 3.590 ns).
+set trunk_count        8
+set spokes_per_hub     16
+set spoke_load         0.30
 set gate_load          0.05
 # Clock gates clone at the second branch level (the third in run 21):
 # of six variants built on run 21's placement, this one balanced lowest,
@@ -513,9 +521,72 @@ foreach item [load_items $core_root] {
 # ----------------------------------------------------------------------------
 # Root levels
 # ----------------------------------------------------------------------------
-# The spokes' loads count the wire from the pin, so that a near group takes
-# more items than a far one and the spokes switch at about the same time.
-set spoke_place [list $mux_x [expr {$mux_y + 10.0}]]
+# Repeater pitch. A clkbuf_16 at ss driving repeater_pitch of clock wire
+# (0.35 ohm and 0.196 fF a micron, as extracted on run 28's routed tree)
+# and a 0.05 pF end load reaches about 0.53 ns of slew at the far end,
+# about half of the 1 ns limit, which leaves room for detours and diodes.
+# Run 28's 2.8 mm spoke came to 1.091 ns. No tree net above the branch
+# levels is longer than this pitch.
+set repeater_pitch     1500.0
+
+# The core is an L. A place in its notch moves to the nearer inner edge.
+set die [$block getDieArea]
+set outline [[$block getDieAreaPolygon] getPoints]
+for {set point 0} {$point < [$outline size]} {incr point} {
+    set x [[$outline get $point] getX]
+    set y [[$outline get $point] getY]
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+        set notch_x [expr {[ord::dbu_to_microns $x] - $core_margin}]
+        set notch_y [expr {[ord::dbu_to_microns $y] - $core_margin}]
+    }
+}
+if {![info exists notch_x]} {
+    error "the die of $design_top has no notch"
+}
+
+proc inside_l {location} {
+    global notch_x notch_y
+    lassign $location x y
+    if {$x > $notch_x && $y > $notch_y} {
+        if {$x - $notch_x < $y - $notch_y} {
+            set x [expr {$notch_x - 10.0}]
+        } else {
+            set y [expr {$notch_y - 10.0}]
+        }
+    }
+    return [clear_of_macros [list $x $y]]
+}
+
+# The hub of a region stands where its farthest item is nearest, the
+# middle of the items' extent in x + y and x - y.
+proc hub_of {items} {
+    set sums  [lmap item $items {expr {[lindex $item 1] + [lindex $item 2]}}]
+    set diffs [lmap item $items {expr {[lindex $item 1] - [lindex $item 2]}}]
+    set sum  [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+    set diff [expr {([tcl::mathfunc::min {*}$diffs] + [tcl::mathfunc::max {*}$diffs]) / 2.0}]
+    return [inside_l [list [expr {($sum + $diff) / 2.0}] [expr {($sum - $diff) / 2.0}]]]
+}
+
+proc reach {place items} {
+    lassign $place x y
+    return [tcl::mathfunc::max {*}[lmap item $items {
+        expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}
+    }]]
+}
+
+# Items are split into trunk_count regions of equal count, and each
+# region's items into spoke groups whose load counts the wire from the hub.
+proc plan_regions {items} {
+    global trunk_count branch_fanout spoke_load
+    set plan {}
+    set size [expr {int(ceil([llength $items] / double($trunk_count)))}]
+    foreach region [split_items $items $size 1e9 1] {
+        set hub [hub_of $region]
+        lappend plan [list $hub [split_items $region $branch_fanout $spoke_load 1 [list [list "" {*}$hub 0.0]]]]
+    }
+    return $plan
+}
+
 set items    [concat [buffer_level $leaf_cell $core_root $items $leaf_size $leaf_load core_leaf $leaf_diameter] $sram_leaves]
 set height   1
 set diameter [expr {$leaf_diameter * $diameter_growth}]
@@ -524,9 +595,10 @@ while {1} {
         lappend items {*}[dict get $joiners $height]
         dict unset joiners $height
     }
-    set groups [split_items $items $branch_fanout $spoke_load 1 [list [list "" {*}$spoke_place 0.0]]]
-    puts "core_clk height $height: [llength $items] items in [llength $groups] spoke groups"
-    if {[dict size $joiners] == 0 && [llength $groups] <= $spoke_count} {
+    set plan [plan_regions $items]
+    set most [tcl::mathfunc::max {*}[lmap region $plan {llength [lindex $region 1]}]]
+    puts "core_clk height $height: [llength $items] items, at most $most spoke groups a hub"
+    if {[dict size $joiners] == 0 && $most <= $spokes_per_hub} {
         break
     }
     set items [buffer_level $branch_cell $core_root $items $branch_fanout $branch_load core_branch_$height $diameter]
@@ -534,15 +606,43 @@ while {1} {
     incr height
 }
 
-# The top groups are driven from a row of spokes beside the mux, each over
-# the direct wire to its group. A repeater on that wire adds a stage for
-# less than it saves: with a clkbuf_16 at the middle of every spoke longer
-# than 1.5 mm, run 28's trial at placement balanced at 3.517 to 3.801 ns,
-# against 3.292 to 3.529 ns without.
-set index 0
-foreach group $groups {
-    buffer_items $branch_cell $core_root $group core_spoke_$index $spoke_place
-    incr index
+# Spokes and trunks
+# Each trunk leaves a row beside the mux, runs north and then east or west
+# to its hub, with a repeater at every repeater_pitch or less, evenly
+# spaced. The last stage drives the hub's spokes, which stand beside it.
+set trunk_place [list $mux_x [expr {$mux_y + 10.0}]]
+set region_index 0
+foreach region $plan {
+    lassign $region hub groups
+    set spokes {}
+    set index 0
+    foreach group $groups {
+        lappend spokes [buffer_items $branch_cell $core_root $group core_spoke_${region_index}_$index $hub]
+        incr index
+    }
+    lassign $trunk_place start_x start_y
+    lassign $hub hub_x hub_y
+    set rise [expr {abs($hub_y - $start_y)}]
+    set run  [expr {abs($hub_x - $start_x)}]
+    set length [expr {$rise + $run}]
+    set stages [expr {max(1, int(ceil($length / $repeater_pitch)))}]
+    set loads $spokes
+    for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+        set along [expr {$length * $stage / $stages}]
+        if {$along <= $rise} {
+            set place [list $start_x [expr {$start_y + ($hub_y >= $start_y ? $along : -$along)}]]
+        } else {
+            set place [list [expr {$start_x + ($hub_x >= $start_x ? 1 : -1) * ($along - $rise)}] $hub_y]
+        }
+        if {$stage > 0} {
+            set place [inside_l $place]
+        }
+        set loads [list [buffer_items $branch_cell $core_root $loads core_trunk_${region_index}_$stage $place]]
+    }
+    puts [format "core_clk region %d: hub at %.0f %.0f, %d spokes reaching %.0f um, trunk %.0f um in %d stages" \
+        $region_index $hub_x $hub_y [llength $groups] \
+        [tcl::mathfunc::max {*}[lmap group $groups {reach $hub $group}]] $length $stages]
+    incr region_index
 }
 global_connect
 
@@ -819,6 +919,14 @@ set arrivals [lmap pin [all_registers -clock CORE_CLK -clock_pins] {arrival $pin
 set arrivals [lsort -real [lsearch -all -inline -not -exact $arrivals ""]]
 puts [format "core_clk balanced: registers %.3f to %.3f ns at the slow corner, placement parasitics" \
     [lindex $arrivals 0] [lindex $arrivals end]]
+
+# Aim for the latest register
+# The routed and extracted tree of runs 27 and 28 read up to 0.19 ns later
+# than this stage's estimate without derates, so the estimate aims 0.19 ns
+# under the 3.5 ns target, with the SDC's late derate of 1.05 on top.
+set core_insertion_aim [expr {(3.5 - 0.19) * 1.05}]
+puts [format "core_clk aim: latest register %.3f ns against %.3f ns, %s" [lindex $arrivals end] \
+    $core_insertion_aim [expr {[lindex $arrivals end] <= $core_insertion_aim ? "met" : "missed"}]]
 global_connect
 
 # The designed receive cells keep their size through repair.
