@@ -318,24 +318,28 @@ synthesis. Their results are listed below.
 ===============  =============================================  ============
 Check            Result                                         Status
 ===============  =============================================  ============
-``bench``        15 of 15 items, ``lag_cycles`` 17 (run 21)     pass
+``bench``        15 of 15 items, ``lag_cycles`` 17              pass
 ``coverage``     97.66% of lines, 95.60% of branches (bar 90%)  pass
 ``mutants``      29 of 30 caught over all modules (bar 85%),    pass
                  20 of 20 in control logic (bar 70%)
-``size``         102,847 cells against 201,300 (run 21)         pass
-``rtl``          7 of 7 items (run 21)                          pass
-``crossings``    11 of 11 items (run 21)                        pass
-``structure``    6 of 6 items (run 21)                          pass
+``size``         102,847 cells against 201,300                  pass
+``rtl``          7 of 7 items                                   pass
+``crossings``    11 of 11 items                                 pass
+``structure``    6 of 6 items                                   pass
 ``equiv``        6 of 6 items, final against synthesized        pass
-``gatesim``      18 of 18 items (run 21)                        pass
-other checks     whole run 21, see runs/                        open: slack,
-                                                                electrical,
-                                                                clocks
+``gatesim``      18 of 18 items                                 pass
+other checks     slack, electrical, clocks, DRC, LVS, IR and    pass
+                 the rest, in both modes at every corner
+own checks       scan, reset, lanes, clocks, SRAM margin,       pass
+                 Liberty, utilization, at both corners
 ===============  =============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. Every
-figure above is that of run 21's whole sign-off run (commit 7b328b8). The one mutant that survives is the
-reset of FIFO A's running-flag synchronizer, which makes no difference at
-the ports because every register that reads the flag is held in reset with
+figure above is that of run 29, the release 1.1 build (``make signoff`` of
+a fresh clone of commit 83271c7, then the release bars on commit 6317235,
+``runs/29_trunk_tree_release_1_1.rst``). The rows above that cite run 21
+were closed on its checks, and run 29 passed the same checks again. The
+one mutant that survives is the reset of FIFO A's running-flag
+synchronizer, which makes no difference at the ports because every register that reads the flag is held in reset with
 it (tb/test_plan.rst). The phase-step mutant that also survived before is
 now caught by the word-for-word check of the sample stream.

@@ -19,15 +19,13 @@ demodulator across the inner edges of its notch. The ports, registers and
 formats are given in the interface document, and the sizes and timing plan
 in the specification.
 
-The figures in these notes are those of run 28
-(``runs/28_east_strip_and_spokes.rst``: the back end of commits a3f65d7 to
-e242f16 from synthesis in a fresh clone, whose final database the
-committed views of ``handoff/`` were built from, signed by ``make signoff``
-of commit 9ce262f), unless a section names another run. Every sign-off
-check passed on that build except the pending row that it left stale, and
-the run under the release bars gives the verdict stated in the README. The
-own clock report misses one target: the CORE_CLK insertion at the slow
-corner (section 5), which stays open in ``signoff/pending``.
+The figures in these notes are those of run 29
+(``runs/29_trunk_tree_release_1_1.rst``: ``make signoff`` of a fresh clone
+of commit 83271c7 with an empty build folder, whose final database the
+committed views of ``handoff/`` were built from), unless a section names
+another run. The run under the release bars on that build gives the
+verdict stated in the README, and every own check passed at both
+corners.
 
 2 Hand-off views
 ================
@@ -159,40 +157,37 @@ supply pins VDD and VSS are the block's met5 straps (section 9).
 ========
 
 The clocks reach the block at its pins. The table below gives the insertion
-from the pin to the registers measured in run 28 by the own clock report
-(``scripts/clock_report.tcl``, ``make check-clocks``), with the script's
-own extraction at its corner and one corner in the session. The report times the
-clocks under the functional constraints twice: with the SDC's 5% late
-derate, as the block's own timing sees its late arrivals, and without it,
-as the Liberty models give the insertion to the chip. The targets are
-judged without the derate, since the specification asks for the CORE_CLK
-insertion to match the demodulator's, which the chip reads from both
-blocks' models, and the chip's own derate then applies to both trees alike.
+from the pin to the registers measured in run 29, the release 1.1 build, by
+the own clock report (``scripts/clock_report.tcl``, ``make check-clocks``),
+with the script's own extraction at its corner and one corner in the
+session. The report times the clocks under the functional constraints twice:
+with the SDC's 5% late derate, as the block's own timing sees its late
+arrivals, and without it, as the Liberty models give the insertion to the
+chip. The targets are judged without the derate, since the specification
+asks for the CORE_CLK insertion to match the demodulator's, which the chip
+reads from both blocks' models, and the chip's own derate then applies to
+both trees alike.
 
 ===================================  ==================  ==================  ============
 Clock and registers, no derate       ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
 ===================================  ==================  ==================  ============
-CORE_CLK, flops                      3.030 to **3.609**  1.075 to 1.325      at most 3.5
-CORE_CLK, SRAM clock pins            3.022 to 3.294      1.097 to 1.189      at most 3.5
-CORE_CLK, skew of all registers      0.587               0.250               0.7
-RXCLK_A, capture flops               0.720 to 0.759      0.249 to 0.262      at most 3
-RXCLK_B, capture flops               0.712 to 0.742      0.247 to 0.256      at most 3
+CORE_CLK, flops                      3.000 to 3.416      1.053 to 1.255      at most 3.5
+CORE_CLK, SRAM clock pins            3.060 to 3.329      1.118 to 1.198      at most 3.5
+CORE_CLK, skew of all registers      0.416               0.202               0.7
+RXCLK_A, capture flops               0.716 to 0.759      0.248 to 0.262      at most 3
+RXCLK_B, capture flops               0.709 to 0.740      0.246 to 0.255      at most 3
 ===================================  ==================  ==================  ============
 
-With the derate, CORE_CLK reaches its registers in 3.174 to 3.790 ns at the
-slow corner and 1.129 to 1.392 ns at the fast corner. The slow corner misses
-the insertion target on 367 registers, by up to 0.109 ns: they hang below
-``core_branch_2_72``, whose spoke from the clock pin is the tree's longest
-(2.8 mm) and took a repeater in the ECO to meet the 1 ns slew limit, and
-whose branch keeps balance delay cells placed when it was early. The same
-tree read 3.011 to 3.449 ns routed before the ECO rounds. The item stays
-open in ``signoff/pending`` (``core_clock_tree``). The skew meets its
-target at both corners, and the fast corner meets both. The mean arrival at
-the registers, with the derate, is 3.229 ns at ss_100C_1v60, 1.782 ns at
-tt_025C_1v80 and 1.172 ns at ff_n40C_1v95 (``make check-liberty``).
+With the derate, CORE_CLK reaches its registers in 3.150 to 3.587 ns at the
+slow corner and 1.106 to 1.317 ns at the fast corner, and the receive
+capture flops in 0.745 to 0.797 ns at the slow corner, which is the figure
+that the per-lane table gives. Every target is met at both corners. The
+tree is described in the specification, section 10.5. The mean arrival at
+the registers, with the derate, is 3.159 ns at ss_100C_1v60, 1.748 ns at
+tt_025C_1v80 and 1.154 ns at ff_n40C_1v95 (``make check-liberty``).
 TEST_CLK has no insertion target.
 
-The Liberty models of run 28 give the chip the clock tree delays below
+The Liberty models of run 29 give the chip the clock tree delays below
 (rising edge at the pin, earliest and latest register, for the smallest
 input transition of the model's table), which include the receive FIFO write
 sides and every other register of each domain.
@@ -200,9 +195,9 @@ sides and every other register of each domain.
 =========  ==================  ==================  ==================
 Pin        ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =========  ==================  ==================  ==================
-core_clk   2.964 to 3.552      1.619 to 1.978      1.055 to 1.306
-rxclk_a    0.677 to 1.664      0.354 to 0.910      0.236 to 0.610
-rxclk_b    0.668 to 1.648      0.349 to 0.899      0.233 to 0.602
+core_clk   2.939 to 3.358      1.582 to 1.864      1.033 to 1.235
+rxclk_a    0.673 to 1.668      0.352 to 0.914      0.235 to 0.612
+rxclk_b    0.666 to 1.648      0.348 to 0.900      0.232 to 0.602
 =========  ==================  ==================  ==================
 
 No port of the block is on a divided clock. The notch budgets of section 6
@@ -265,11 +260,11 @@ below.
 
 The table that follows is generated by ``make check-lanes``
 (``scripts/lane_report.tcl`` at each corner, then
-``scripts/lane_table.tcl``) on run 28's final database, with the functional
+``scripts/lane_table.tcl``) on run 29's final database, with the functional
 constraints (5% derate, 0.65 ns setup and 0.05 ns hold uncertainty) and the
 script's own extraction at each corner. Its CSV is
 ``handoff/slss_top_lanes.csv``. Every lane meets setup and hold at both
-corners (worst setup margin 0.531 ns and hold margin 0.742 ns, both at the
+corners (worst setup margin 0.525 ns and hold margin 0.748 ns, both at the
 slow corner), the spread of the data-minus-clock arrival is at most
 0.037 ns against 0.4 ns, and the RXCLK insertion is at most 0.797 ns
 against 3 ns.
@@ -296,15 +291,15 @@ once without the derates, where each of the 463 constraints must equal the
 value written to within 0.02 ps, and once with them, and the derated value
 then replaces the written one. The view fails if a constraint is a table,
 has no path or differs from the written value. The derate adds the amounts
-below to the constraints of run 28 (ns), as each view's session prints
+below to the constraints of run 29 (ns), as each view's session prints
 them (``views: derates add``).
 
 =============  ================  ================
 Corner         Setup (235)       Hold (228)
 =============  ================  ================
-ss_100C_1v60   0.042 to 0.438    0.042 to 0.387
-tt_025C_1v80   0.022 to 0.241    0.022 to 0.198
-ff_n40C_1v95   0.015 to 0.157    0.015 to 0.127
+ss_100C_1v60   0.042 to 0.438    0.042 to 0.270
+tt_025C_1v80   0.022 to 0.238    0.022 to 0.149
+ff_n40C_1v95   0.015 to 0.154    0.015 to 0.099
 =============  ================  ================
 
 ``scripts/liberty_compare.tcl`` (``make check-liberty``) reads each model
@@ -314,29 +309,29 @@ netlist and SPEF at the same corner, under the same clocks, uncertainty,
 derates, drivers and loads. Both sessions give the port delays against the
 clock edge at the pin, and the CORE_CLK budgets are shifted by the mean
 arrival that the block session measures, so both time the same arrival. The
-figures of run 28 are below (slack in ns, difference as the Liberty's slack
+figures of run 29 are below (slack in ns, difference as the Liberty's slack
 less the block's).
 
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 Corner  Port          Setup,      Setup,      Diff.   Hold,       Hold,       Diff.
                       block       Liberty             block       Liberty
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
-ss      rxa_data[6]   0.576       0.575       -0.001  0.742       0.737       -0.005
-ss      rxb_data[6]   0.540       0.540       0.000   0.799       0.794       -0.005
-ss      cmd_data[31]  0.239       0.234       -0.005  0.866       0.875       +0.009
-ss      rpt_valid     5.075       5.058       -0.017  1.720       1.728       +0.008
-tt      rxa_data[6]   0.593       0.594       +0.001  0.906       0.904       -0.002
-tt      rxb_data[6]   0.575       0.576       +0.001  0.937       0.935       -0.002
-tt      cmd_data[31]  2.926       2.924       -0.002  0.414       0.419       +0.005
-tt      rpt_valid     6.188       6.176       -0.012  0.830       0.837       +0.007
-ff      rxa_data[6]   0.590       0.593       +0.003  0.996       0.995       -0.001
-ff      rxb_data[6]   0.580       0.582       +0.002  1.013       1.012       -0.001
-ff      cmd_data[31]  3.998       3.999       +0.001  0.228       0.230       +0.002
-ff      rpt_valid     6.644       6.633       -0.011  0.503       0.511       +0.008
+ss      rxa_data[6]   0.566       0.566       0.000   0.748       0.743       -0.005
+ss      rxb_data[6]   0.537       0.536       -0.001  0.800       0.795       -0.005
+ss      cmd_data[31]  0.375       0.370       -0.005  0.712       0.721       +0.009
+ss      rpt_valid     4.975       4.958       -0.017  1.830       1.840       +0.010
+tt      rxa_data[6]   0.587       0.589       +0.002  0.910       0.908       -0.002
+tt      rxb_data[6]   0.573       0.574       +0.001  0.937       0.936       -0.001
+tt      cmd_data[31]  3.000       2.999       -0.001  0.325       0.328       +0.003
+tt      rpt_valid     6.139       6.126       -0.013  0.884       0.893       +0.009
+ff      rxa_data[6]   0.588       0.590       +0.002  0.998       0.997       -0.001
+ff      rxb_data[6]   0.579       0.581       +0.002  1.013       1.012       -0.001
+ff      cmd_data[31]  4.042       4.043       +0.001  0.175       0.177       +0.002
+ff      rpt_valid     6.612       6.601       -0.011  0.539       0.546       +0.007
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 
 Every input's setup is within 0.005 ns of the block and its hold within
-0.009 ns. An output's hold slack is up to 0.008 ns better in the model, because OpenSTA writes one clock-to-output arc
+0.009 ns. An output's hold slack is up to 0.010 ns better in the model, because OpenSTA writes one clock-to-output arc
 for each output, from the latest path, and the chip times hold on that arc
 too. ``check-liberty`` fails on any difference above 0.010 ns, except at an
 output's hold, where it allows 0.020 ns. The chip should keep the output
@@ -368,8 +363,8 @@ block's straps with the same width, or stay off the L. The met5 straps pass
 over each SRAM and drop vias onto its met4 vccd1 and vssd1 rings.
 
 The specification limits the static drop to 3% on each rail with 5 mW in
-each SRAM. The whole sign-off run of run 28 measured 0.062% (1.12 mV) on
-VDD and 0.053% (0.95 mV) on VSS with the testbench's workload at 189.5 mW
+each SRAM. The whole sign-off run of run 29 measured 0.042% (0.76 mV) on
+VDD and 0.043% (0.78 mV) on VSS with the testbench's workload at 186.8 mW
 (typical corner), fed at every met5 strap. The block's drop adds to the
 chip's drop from its pads to those straps, so the two must share the limit
 that applies at the chip.
@@ -401,7 +396,7 @@ receive capture registers stand at the heads of their chains, so no lockup
 latch is needed. In functional use test_mode and scan_en must be held low.
 
 The own scan check (``make check-scan``) traced 24,344 flops on the 8 chains
-of run 28's final database and shifted a pattern through all of them in
+of run 29's final database and shifted a pattern through all of them in
 6,150 cycles (``SCAN PASS  8 chains, 6150 shift cycles``).
 
 12 Estimates
@@ -428,21 +423,20 @@ typical at ss and 0.90 times at ff, and 1.06 times typical at 1.70 V. The
 corners. The own SRAM check (``make check-sram``) therefore re-times each
 SRAM group with its delay derate raised until the worst path fails, and holds
 it to 1.25 late at the slow corner and 0.80 early at the fast corner. The
-table below gives its figures on release 1.0's final database (run 28) with
-that run's extracted SPEF. They will be replaced by those of the release
-build.
+table below gives its figures on run 29's final database with the
+check's own extraction at each corner.
 
 =====  =========  ======  ==========  =============  ================
 Group  Paths      Check   Slack (ns)  Fails at       Bar
 =====  =========  ======  ==========  =============  ================
-ring   launched   setup   4.892       above 10       1.25 late
-ring   captured   setup   6.777       above 10       1.25 late
-peer   launched   setup   2.103       6.881          1.25 late
-peer   captured   setup   9.480       above 10       1.25 late
-ring   launched   hold    6.609       none           0.80 early
-ring   captured   hold    0.218       none           0.80 early
-peer   launched   hold    6.653       none           0.80 early
-peer   captured   hold    0.102       none           0.80 early
+ring   launched   setup   4.780       above 10       1.25 late
+ring   captured   setup   7.133       above 10       1.25 late
+peer   launched   setup   1.843       6.146          1.25 late
+peer   captured   setup   9.449       above 10       1.25 late
+ring   launched   hold    6.707       none           0.80 early
+ring   captured   hold    0.177       none           0.80 early
+peer   launched   hold    6.632       none           0.80 early
+peer   captured   hold    0.161       none           0.80 early
 =====  =========  ======  ==========  =============  ================
 
 The slack is taken with the SDC's derates. Paths captured by an SRAM are

@@ -863,6 +863,44 @@ Even if the slow-corner clock-to-output were three times the typical figure
 3 ns. CORE_CLK insertion is at most 3.5 ns, to match the demodulator, with a
 skew of 0.7 ns.
 
+10.5 Core clock tree
+--------------------
+
+CORE_CLK enters on the south edge at x = 871 µm and passes the clock mux
+beside the pin. Its registers fill the L, up to about 2.8 mm of Manhattan
+distance from the pin. The tree is built by ``flow/cts.tcl`` from the
+bottom up and is then balanced from the top down with delay cells.
+
+==================  ======================================================
+Level               Structure
+==================  ======================================================
+leaf                clkbuf_8, at most 24 registers, 0.09 pF and 100 µm
+first branch        clkbuf_16, at most 12 leaves or clock gates, 0.20 pF,
+                    400 µm across
+spoke               clkbuf_16 beside its region's hub, at most 0.30 pF of
+                    branch inputs and wire counted from the hub
+trunk               clkbuf_16 beside the mux, then repeaters at an even
+                    pitch of at most 1,500 µm to the hub
+==================  ======================================================
+
+The branch inputs are split into eight regions of equal count, and each
+region's hub stands at the point that minimizes the distance to its
+farthest item. Each trunk runs north from the mux and then east or west to
+its hub, and the mux drives only the eight trunks. A hub drives up to 16
+spokes. The SRAM clock pins have leaves of their own beside the pins, and
+a clock gate stands among its own registers with levels of its own.
+
+The repeater pitch follows from the 1 ns slew limit at the slow corner. The
+flow estimates clock wire at 0.35 Ω and 0.196 fF a micron, fitted to the
+extraction of run 28's routed spokes, which ran mostly on met3 and met4 at
+0.25 to 0.40 Ω a micron. A clkbuf_16 driving 1,500 µm of such wire and a
+0.05 pF end load has about 0.48 ns of slew at its output and about 0.53 ns
+at the far end, which leaves half the limit for detours and antenna diodes.
+A single 2.8 mm net would reach about 1.09 ns, as run 28's longest spoke
+did. Global routing holds clock nets to met3 and met4. At this pitch the
+wire's resistance adds only about 0.05 ns to the slew that the driver's load
+gives, so a wider wire rule would gain little and is not used.
+
 11 Test
 =======
 

@@ -49,6 +49,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 26     276140c   sign-off        +0.042     0            +0.004  0               0       183,189 instances, 55.19% of the L
 27     654eaed   route           -0.436     -8.384       ..      ..              0       CORE_CLK skew 0.549 ns routed
 28     ba000bf   sign-off        +0.042     0            +0.019  1               0       182,817 instances, 55.2% of the L
+29     83271c7   sign-off        +0.055     0            +0.008  0               0       182,437 instances, 55.06% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -83,7 +84,9 @@ run (``16_signoff.rst``); its WNS, TNS and hold are sign-off's, at
 ss_100C_1v60 for setup and the worst corner (tt_025C_1v80) for hold, and
 DRC is the detailed router's count. The placed picture ``slss_place.png``
 and the final layout ``slss_final.png`` (with ``slss_final_small.png``) are
-those of run 28, drawn without fill and decap by ``flow/layout_image.py``.
+those of run 29 (the placement is byte-identical to run 28's, whose
+placed picture stands), drawn without fill and decap by
+``flow/layout_image.py``.
 Run 17 is ``make signoff`` in one go from a clean checkout of commit
 fec320f (``17_clean_signoff.rst``); it repeats run 16 exactly, with the
 same final DEF. Run 18 is the ECO stage (``18_eco.rst``) on run 16's routed
@@ -138,6 +141,14 @@ that build, which wrote ``runs/signoff.csv`` again, and the release bars
 on commit ba000bf. Its figures are sign-off's, its hold the worst over both
 modes and every corner (``shift`` at ff), and its overflow the global
 route's; the utilization is the own check's.
+Run 29 (``29_trunk_tree_release_1_1.rst``) is four trials of the CORE_CLK
+tree's top on run 28's placement at the clock-tree stage, one of them on
+to global route, and then the release build: ``make signoff`` with
+``--record`` of a fresh clone of commit 83271c7 with an empty build
+folder, and the release bars on commit 6317235, which adds that build's
+views and ``runs/signoff.csv`` and changes no input of any stage. Its
+figures are sign-off's, its hold the worst over both modes and every
+corner (``shift`` at ff), and its overflow the global route's.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -177,4 +188,5 @@ Record                                     Subject
 ``26_clean_release_build.rst``             make signoff from a clean clone, release bars
 ``27_tree_balanced_legal.rst``             CORE_CLK tree balanced at legal places
 ``28_east_strip_and_spokes.rst``           ring cluster off the east edge, spokes, release build
+``29_trunk_tree_release_1_1.rst``          CORE_CLK trunks to regional hubs, release 1.1 build
 =========================================  ======================================================

@@ -8,62 +8,104 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Layout of run 28, cells coloured by unit, without fill](runs/slss_final_small.png)
+![Layout of run 29, cells coloured by unit, without fill](runs/slss_final_small.png)
 
-**Release 1.0 is signed off**: `signoff run signoff/slss.toml --release`
-on commit ba000bf, over the build of run 28, ended `SIGNOFF PASS slss: 31
-passed; not applicable: frozen, levels, faults` (`runs/28_east_strip_and_spokes.rst`,
-section 6). Run 28 built the back end from synthesis in a fresh clone with
-an empty build folder (commits a3f65d7 to e242f16, no stage rerun between
-them, each later commit changing only the inputs of later stages), and
-`make signoff` of commit 9ce262f, which adds that build's views, passed
-every check but one stale pending row, which ba000bf removes. Every
-slack, electrical, clock, DRC, LVS, IR and function check passes in both
-modes at every corner (worst setup +0.042 ns at ss, worst hold +0.019 ns in
-`shift` at ff). Not met: the CORE_CLK insertion of the own clock report at
-the slow corner, 3.609 ns against 3.5 ns on 367 registers below the
-tree's longest spoke (skew 0.587 ns passes), and the CI time, 21 minutes
-against 20; both stand in `signoff/pending` with their cause and attempts.
-The release build was not repeated from a clean checkout of ba000bf itself;
-run 26 showed that placement at 8 threads is not exactly repeatable
-(a few cells' orientation), so a rebuild may differ from the committed
-views within that.
+**Release 1.1 is signed off**: `signoff run signoff/slss.toml --release`
+on commit 6317235, over the build of run 29, ended `SIGNOFF PASS slss: 31 passed; not applicable: frozen, levels,
+faults`
+(`runs/29_trunk_tree_release_1_1.rst`, section 5). Run 29 is one
+`make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 83271c7
+with an empty build folder, from synthesis to the own checks, at the
+pinned thread counts. It ended `SIGNOFF FAIL` on `rebuilt` alone, because
+the committed views were still release 1.0's. Its rebuilt views and
+`runs/signoff.csv` were then committed (commits 9d5fc7f onwards change no
+input of any stage: views, records, documents and the CI script), and the
+release run read the same build with no stage rerun. Every slack,
+electrical, clock, DRC, LVS, IR and function check passes in both modes at
+every corner (worst setup +0.055 ns at ss, worst hold +0.008 ns in `shift`
+at ff). The own checks pass at both corners, CORE_CLK insertion included:
+3.000 to 3.416 ns at ss without derates, skew 0.416 ns. Not met: the CI
+time, 21 minutes against 20 (`ci_time` in `signoff/pending`).
 
-The table below gives each target against its measured figure. Figures at
-the slow corner rest on the SRAMs' typical-only timing views, which serve
-every corner with a 10% derate, so the SRAM paths, the SRAM clock pins and
-the power and IR drop in them are estimates.
+Release 1.1 changes, since release 1.0:
+
+* The CORE_CLK tree's top is a structure for the L (specification, section
+  10.5). The mux drives eight trunks, each to the hub of one region of the
+  registers with clkbuf_16 repeaters at an even pitch of at most 1,500 µm,
+  and each hub drives up to 16 spokes. Release 1.0's star of 47 spokes
+  from one row beside the mux had loaded the mux with every spoke and
+  reached 2.8 mm in one wire, whose slew needed a repeater after routing,
+  and its latest register came to 3.609 ns. The clock wire estimate now
+  takes the resistance of the extracted clock nets (0.35 Ω a micron, was
+  0.116), and no tree net is longer than 1,570 µm routed.
+* The hand-off Liberty is written with each pin's timing groups in a
+  canonical order, so a clean build gives byte-identical views.
+* The ECO's insertion line reads up-to-date arrivals, and a repeater that
+  the ECO puts on a tree net takes the balance delay cells below it down
+  by what it adds. Run 29's ECO put no repeater on the tree.
+* The SRAM derate's basis is stated, and `make check-sram` holds each SRAM
+  group's margin to 1.25 late and 0.80 early.
+* A picture of the CORE_CLK tree is built with the clock-tree and finish
+  stages (`runs/slss_final_clock_tree.png`).
+
+Release 1.0 (commit ba000bf) was signed off over run 28's build, which was
+made in a clone at commit a3f65d7 and moved forward to e242f16, each commit
+changing only the inputs of later stages. A clean build of its last
+commit, 747f27a, does not reproduce that sign-off. Its `make signoff`
+from a fresh clone ended `SIGNOFF FAIL` on `rebuilt` alone, because the tt
+and ff Liberty views differed from the committed ones in the order of a
+pin's timing groups, and every other check gave run 28's figures. So the
+placement and routing did repeat, and what did not was the Liberty
+writer's order. The earlier statement that placement at 8 threads is not
+exactly repeatable is not what that rebuild showed. Run 26 once saw two
+placements of one commit differ in five cells' orientation, but the
+placements of release 1.0's build, of run 29's trials and of run 29's
+release build are byte-identical.
+
+The table below gives each target against the release run's figure.
+Figures at the slow corner rest on the SRAMs' typical-only timing views,
+which serve every corner with a 10% derate, so the SRAM paths, the SRAM
+clock pins and the power and IR drop in them are estimates. Insertion
+figures are given without derates, as the hand-off Liberty gives them to
+the chip.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput (lag_cycles) | at most 20 | 17 | sign-off `bench` and `goals`, run 28, 9ce262f |
-| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 items; 97.66% lines, 95.60% branches | sign-off `bench`, `coverage`, run 28, 9ce262f |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 20 of 20; one survivor argued (FIFO A running-flag reset) | sign-off `mutants`, run 28, 9ce262f |
-| Gate-level simulation | synthesized and final netlists | 18 of 18 | sign-off `gatesim`, run 28, 9ce262f |
-| Synthesized cells | at most 201,300 (1.5 x 134,200) | 102,847 | sign-off `size`, run 28, 9ce262f |
-| RTL and netlists | proved or simulated equal | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off, run 28, 9ce262f |
-| Die area | at most 6,863,200 µm² | 6,863,167 µm² on the frozen outline | sign-off `goals`, run 28, 9ce262f |
-| Utilization over the L | 46% at the start | 46.00% at the start, 55.13% final | own check, run 28, 9ce262f |
-| Setup, routed, every mode and corner | 0 | passes; worst +0.042 ns at ss in `func` (cmd_data[30] to the command decoder) | sign-off `slack`, run 28, 9ce262f |
-| Hold, recovery and removal, every mode and corner | 0 | passes; worst hold +0.019 ns in `shift` at ff (receive port A's lanes), +0.100 ns in `func` at ff; worst recovery +0.066 ns (`func`, ss), removal +0.109 ns (`shift`, ff) | sign-off `slack`, run 28, 9ce262f |
-| Slew and capacitance | Liberty's and the SDC's | passes in both modes at every corner (worst slew 0.873 ns at ss, at a ring SRAM address pin) | sign-off `electrical`, run 28, 9ce262f |
-| Antenna | no net over | passes | sign-off `antenna`, run 28, 9ce262f |
-| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | passes (10 of 10 items) | sign-off `clocks`, run 28, 9ce262f |
-| CORE_CLK insertion and skew, without derates | 3.5 ns, 0.7 ns | **3.022 to 3.609 ns**, skew 0.587 ns slow (367 registers over 3.5 ns); 1.075 to 1.325 ns, skew 0.250 ns fast (with the SDC's derate, 3.174 to 3.790 ns slow) | own check, run 28, 9ce262f |
-| Receive capture, worst margin at both corners | 0 | setup 0.531 ns, hold 0.742 ns (slow) | own check, run 28, 9ce262f |
-| Per-lane skew spread | at most 0.4 ns | 0.037 ns slow, 0.013 ns fast | own check, run 28, 9ce262f |
-| RXCLK insertion, port to capture flops | at most 3 ns | 0.747 to 0.797 ns slow, 0.259 to 0.275 ns fast | own check, run 28, 9ce262f |
-| Hand-off Liberty against the block | model no more than 10 ps better | passes at ss, tt and ff (output hold within 20 ps: 9 ps) | own check, run 28, 9ce262f |
-| Power, workload at tt | estimate | 189.49 mW (clock 45.68 mW, SRAMs 52.95 mW) | sign-off `power`, run 28, 9ce262f |
-| Static IR drop | 3% per rail | 0.062% on VDD (1.12 mV), 0.053% on VSS (0.95 mV) | sign-off `ir`, run 28, 9ce262f |
-| LVS | every pin on its net | passes (11 of 11, SRAMs as black boxes) | sign-off `lvs`, run 28, 9ce262f |
-| DRC, the kit's deck | no marker | passes (236 rules of the kit's KLayout deck, no marker; SRAMs as black boxes, density not checked) | sign-off `drc`, run 28, 9ce262f |
-| Scan shift, four-state reset | every chain, no unknown control output | 8 chains, 24,344 flops, 6,150 shift cycles; 13 control outputs known | own checks, run 28, 9ce262f |
+| Throughput (lag_cycles) | at most 20 | 17 | sign-off `bench` and `goals`, run 29, 83271c7 |
+| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 items; 97.66% lines, 95.60% branches | sign-off `bench`, `coverage`, run 29, 83271c7 |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 20 of 20; one survivor argued (FIFO A running-flag reset) | sign-off `mutants`, run 29, 83271c7 |
+| Gate-level simulation | synthesized and final netlists | 18 of 18 | sign-off `gatesim`, run 29, 83271c7 |
+| Synthesized cells | at most 201,300 (1.5 x 134,200) | 102,847 | sign-off `size`, run 29, 83271c7 |
+| RTL and netlists | proved or simulated equal | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off, run 29, 83271c7 |
+| Die area | at most 6,863,200 µm² | 6,863,167 µm² on the frozen outline | sign-off `goals`, run 29, 83271c7 |
+| Utilization over the L | 46% at the start | 46.00% at the start, 55.06% final | own check, run 29, 83271c7 |
+| Setup, routed, every mode and corner | 0 | passes; worst +0.055 ns at ss in `func` (inside the S-SSS detector's sample shift) | sign-off `slack`, run 29, 83271c7 |
+| Hold, recovery and removal, every mode and corner | 0 | passes; worst hold +0.008 ns in `shift` at ff (rxa_data[6] to its capture flop), +0.100 ns in `func` at ff; worst recovery +0.286 ns (`func`, ss), removal +0.153 ns (`shift`, ff) | sign-off `slack`, run 29, 83271c7 |
+| Slew and capacitance | Liberty's and the SDC's | passes in both modes at every corner (worst slew 0.884 ns at ss, at a ring SRAM address pin) | sign-off `electrical`, run 29, 83271c7 |
+| Antenna | no net over | passes | sign-off `antenna`, run 29, 83271c7 |
+| Clock-pin slew, port-register skew | 150 ps at tt; 0.5 ns of the mean | passes (10 of 10 items; 139 ps, 0.152 ns) | sign-off `clocks`, run 29, 83271c7 |
+| CORE_CLK insertion and skew | 3.5 ns, 0.7 ns | 3.000 to 3.416 ns, skew 0.416 ns slow; 1.053 to 1.255 ns, skew 0.202 ns fast (with the SDC's derate, 3.150 to 3.587 ns slow) | own check, run 29, 83271c7 |
+| Receive capture, worst margin at both corners | 0 | setup 0.525 ns, hold 0.748 ns (slow) | own check, run 29, 83271c7 |
+| Per-lane skew spread | at most 0.4 ns | 0.037 ns slow, 0.012 ns fast | own check, run 29, 83271c7 |
+| RXCLK insertion, port to capture flops | at most 3 ns | 0.709 to 0.759 ns slow, 0.246 to 0.262 ns fast (with the SDC's derate, as the lane report gives it, 0.745 to 0.797 ns slow) | own check, run 29, 83271c7 |
+| SRAM paths over the SRAM derate | 1.25 late, 0.80 early | passes; least the peer reads, which fail at a late derate of 6.15 | own check, run 29, 83271c7 |
+| Hand-off Liberty against the block | model no more than 10 ps better | passes at ss, tt and ff (output hold within 20 ps: 10 ps) | own check, run 29, 83271c7 |
+| Power, workload at tt | estimate | 186.82 mW (clock 43.03 mW, SRAMs 52.95 mW) | sign-off `power`, run 29, 83271c7 |
+| Static IR drop | 3% per rail | 0.042% on VDD (0.76 mV), 0.043% on VSS (0.78 mV) | sign-off `ir`, run 29, 83271c7 |
+| LVS | every pin on its net | passes (11 of 11, SRAMs as black boxes) | sign-off `lvs`, run 29, 83271c7 |
+| DRC, the kit's deck | no marker | passes (236 rules of the kit's KLayout deck, no marker; SRAMs as black boxes, density not checked) | sign-off `drc`, run 29, 83271c7 |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 chains, 24,344 flops, 6,150 shift cycles; 13 control outputs known | own checks, run 29, 83271c7 |
 | CI time | 20 minutes | **21 minutes** (1,257 s) | CI of the landing of 31cf3c3 |
 
 Figures marked "own check" come from the project's scripts
-(`scripts/README.rst`), and misses are in bold. Run 28 is described in
-`runs/28_east_strip_and_spokes.rst`, and every run in `runs/README.rst`.
+(`scripts/README.rst`), and misses are in bold. Run 29 is described in
+`runs/29_trunk_tree_release_1_1.rst`, and every run in `runs/README.rst`.
+
+What stays open is listed in `signoff/pending` and in the run record,
+section 7: the CI time, four tree nets that the global route took partly
+onto met1 and met2 although clock nets are held to met3 and met4, and the
+ECO's incremental route, which did not hold a repeated tree net of run 28
+to those layers either.
 
 ## Building and testing
 
@@ -78,7 +120,9 @@ The test command, which CI runs, is
     bash .ci/run
 
 It regenerates the model's tables and checks them against the committed
-ones, and then runs the function checks beside the flow. One lane runs
+ones, passes the Liberty order case (`tests/cases/timing_order.tcl`)
+through the views' sorting, and then runs the function checks beside the
+flow. One lane runs
 `signoff run signoff/slss.toml --only lock,design,bench,coverage,mutants
 -j 6`. The other takes the flow through placement (`make place`), and then
 runs three steps side by side on the placed database: `signoff run
@@ -90,7 +134,8 @@ die area is measured by the placement check. The flow places on 8 threads
 (`place_threads` in `flow/config.tcl`), so the function checks get 6 cores
 and the lanes fit in the 15. Each step writes its own log to `build/ci/`,
 which is printed when the step ends, and any failed step fails the run.
-Rehearsals from a clean clone with an empty HOME passed all six steps:
+Rehearsals from a clean clone with an empty HOME passed all six steps of
+that time:
 commit 7b328b8 in 1,386 s (23 minutes) on a machine shared with a back-end
 run, commit 0be4aa1 in 1,723 s (29 minutes) with two sign-off runs beside
 its first minutes, and commit 857ceba, whose placement stage repairs more,
@@ -100,8 +145,11 @@ against the 20 minutes aimed at (`ci_time` in `signoff/pending`).
 
 The project's own checks beyond CI (scan shift through every chain, a
 four-state reset simulation, the per-lane receive report, clock insertion
-and skew, utilization over the L) are described in `scripts/README.rst`,
-with the broken input that each was seen to fail on. Where `signoff` cannot
+and skew, the SRAM paths' margin over the SRAM derate, the Liberty models
+read back against the block, utilization over the L) are described in
+`scripts/README.rst`, with the broken input that each was seen to fail on.
+`make check-clock-nets` reports the CORE_CLK tree's long nets, their
+layers and their estimated against extracted delay, with no bar. Where `signoff` cannot
 serve an item, a pending row starting with `tool:` would say so; there is
 none at present.
 
@@ -114,7 +162,10 @@ first round's or the routed one) and `make views` (checkpoints under
 `build/slss/<stage>/`, each stage rerun when the content of its inputs
 changes), `make tables` (reference model), and `make signoff`, which builds
 to GDS and the hand-off views, runs `signoff run signoff/slss.toml` in both
-modes at every corner and then the own checks (`make checks`).
+modes at every corner and then the own checks (`make checks`). A release is
+one `make signoff SIGNOFF_ARGS=--record` of a fresh clone with an empty
+build folder, then, once its views and `runs/signoff.csv` are committed,
+`signoff run signoff/slss.toml --release` over the same build.
 
 ## Layout of the repository
 
