@@ -141,7 +141,11 @@ run, commit 0be4aa1 in 1,723 s (29 minutes) with two sign-off runs beside
 its first minutes, and commit 857ceba, whose placement stage repairs more,
 in 2,212 s (37 minutes), all on a slower machine. CI itself, on the landing
 of commit 31cf3c3 on the present machine, passed in 1,257 s (21 minutes),
-against the 20 minutes aimed at (`ci_time` in `signoff/pending`).
+against the 20 minutes aimed at (`ci_time` in `signoff/pending`). A
+rehearsal of commit e998d1f from a clean clone with an empty HOME, on an
+otherwise idle machine, passed all seven steps of the present script in
+682 s. The flow to placement is unchanged since, so the row stays until
+CI's own time shows the target met.
 
 The project's own checks beyond CI (scan shift through every chain, a
 four-state reset simulation, the per-lane receive report, clock insertion
