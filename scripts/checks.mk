@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Scan, reset, clock, lane, SRAM, Liberty and utilization checks
+# Scan, reset, clock, lane, SRAM, Liberty, spare and utilization checks
 # ============================================================================
 
 OPENROAD    ?= openroad
@@ -26,10 +26,12 @@ UTIL_MAX      ?=
 VIEWS_DIR     ?= $(BUILD)/slss/handoff
 CLOCK_NETS_DB   ?= $(LATEST_DB)
 CLOCK_NETS_SPEF ?= $(or $(SPEF_slow),$(VIEWS_DIR)/slss_top_ss_100C_1v60.spef)
+SPARE_DB      ?= $(BUILD)/slss/final/slss_final.odb
+SPARE_NETLIST ?= $(VIEWS_DIR)/slss_top.v
 
-.PHONY: check-scan check-xprop check-lanes check-clocks check-sram check-clock-nets check-liberty check-utilization checks
+.PHONY: check-scan check-xprop check-lanes check-clocks check-sram check-clock-nets check-liberty check-spares check-utilization checks
 
-checks: check-scan check-xprop check-lanes check-clocks check-sram check-liberty check-utilization
+checks: check-scan check-xprop check-lanes check-clocks check-sram check-liberty check-spares check-utilization
 
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_DESIGN) --out $(CHECKS)/scan
@@ -86,6 +88,13 @@ check-liberty:
 	    { $(call liberty_side,$$corner,block) && $(call liberty_side,$$corner,model); } || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Spare cells of the final database against the hand-off netlist
+# ----------------------------------------------------------------------------
+check-spares:
+	DATABASE=$(SPARE_DB) NETLIST=$(SPARE_NETLIST) OUT_DIR=$(CHECKS)/spares \
+	    timeout $(STA_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit scripts/spare_check.tcl
 
 check-utilization:
 	$(OPENROAD) -python -exit scripts/utilization_l.py $(UTIL_DB) $(if $(UTIL_MAX),--max $(UTIL_MAX))
