@@ -281,12 +281,27 @@ def check(odb_path, config_path, synth_report):
     # ------------------------------------------------------------------------
     # Scan chains
     # ------------------------------------------------------------------------
-    flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None}
-    plain = [inst.getName() for inst in block.getInsts() if re.search(r"__df[a-z]+_\d+$", inst.getMaster().getName())]
-    report.check("scan flops only", not plain, f"{len(flops)} scan flops, {len(plain)} plain flops {plain[:3]}")
+    # Spare flops carry the spare_ prefix and stand on no chain. A spare flop
+    # with an output on a net is a functional flop under the prefix.
+    spare_flops = {}
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and (inst.findITerm("SCD") is not None
+                                                    or re.search(r"__e?df[a-z]+_\d+$", inst.getMaster().getName())):
+            spare_flops[inst.getName()] = inst
+    functional = sorted(name for name, inst in spare_flops.items()
+                        if any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms()))
+    flops = {inst.getName() for inst in block.getInsts()
+             if inst.findITerm("SCD") is not None and inst.getName() not in spare_flops}
+    plain = [inst.getName() for inst in block.getInsts()
+             if re.search(r"__df[a-z]+_\d+$", inst.getMaster().getName()) and inst.getName() not in spare_flops]
+    report.check("scan flops only", not plain,
+                 f"{len(flops)} scan flops, {len(spare_flops)} spare flops apart, {len(plain)} plain flops {plain[:3]}")
+    report.check("spare flops idle", not functional,
+                 f"{len(functional)} of {len(spare_flops)} spare flops with an output on a net {functional[:3]}")
 
     chains = {}
     seen = set()
+    chained = []
     broken = []
     for index in range(64):
         scan_in = block.findBTerm(f"scan_in[{index}]")
@@ -299,6 +314,11 @@ def check(odb_path, config_path, synth_report):
             loads, ports = fanout_through_buffers(net)
             outputs = [port.getName() for port in ports if port.getName().startswith("scan_out")]
             steps = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD"]
+            # A spare beside a functional flop is recorded and left behind.
+            spares = [iterm for iterm in steps if iterm.getInst().getName() in spare_flops]
+            chained += [f"{iterm.getInst().getName()} on scan_in[{index}] after {length} flops" for iterm in spares]
+            if len(spares) < len(steps):
+                steps = [iterm for iterm in steps if iterm not in spares]
             if outputs and not steps:
                 end = outputs[0]
                 break
@@ -314,11 +334,13 @@ def check(odb_path, config_path, synth_report):
     complete = all(end == f"scan_out[{index}]" for index, (length, end) in chains.items())
     report.check("scan chain count", len(chains) == 8 and complete and not broken,
                  f"{len(chains)} chains {[end for _, end in chains.values()]} {broken[:2]}")
-    report.check("scan chain cover", seen == flops, f"{len(seen)} of {len(flops)} scan flops on a chain")
+    covered = seen - set(spare_flops)
+    report.check("scan chain cover", covered == flops, f"{len(covered)} of {len(flops)} scan flops on a chain")
+    report.check("spare flops off chains", not chained, f"{len(chained)} spare flops on a chain {chained[:3]}")
     report.check("scan chain balance", lengths and max(lengths) - min(lengths) <= 1, f"lengths {min(lengths or [0])} to {max(lengths or [0])}")
     enables = [inst.getName() for inst in block.getInsts()
-               if inst.findITerm("SCE") is not None and (inst.findITerm("SCE").getNet() is None
-                                                        or driver_port(inst.findITerm("SCE").getNet()) != ["scan_en"])]
+               if inst.findITerm("SCE") is not None and inst.getName() not in spare_flops
+               and (inst.findITerm("SCE").getNet() is None or driver_port(inst.findITerm("SCE").getNet()) != ["scan_en"])]
     report.check("scan enable", not enables, f"{len(enables)} SCE pins not on scan_en {enables[:3]}")
 
     # ------------------------------------------------------------------------

@@ -343,8 +343,11 @@ def trace_chains(netlist, cells, chains):
         if source not in ("0", "1", "x"):
             aliases.join(target, source)
 
+    # Spare flops carry the spare_ prefix and stand on no chain. One with an
+    # output on a net is a functional flop under the prefix.
     loads = {}
     flops = {}
+    spares = {}
     for cell_name, inst, pins in netlist.instances:
         cell = cells.get(cell_name)
         if cell is None:
@@ -352,8 +355,12 @@ def trace_chains(netlist, cells, chains):
         for pin, bits in pins.items():
             if pin in cell.inputs and len(bits) == 1 and bits[0] not in ("0", "1", "x"):
                 loads.setdefault(aliases.find(bits[0]), []).append((inst, cell, pin, pins))
-        if cell.is_scan_flop():
+        if cell.sequential and inst.startswith("spare_"):
+            spares[inst] = (cell, pins)
+        elif cell.is_scan_flop():
             flops[inst] = (cell, pins)
+    functional = sorted(inst for inst, (cell, pins) in spares.items() if any(pins.get(pin) for pin in cell.outputs))
+    chained = []
 
     scan_out = {}
     for index in range(chains):
@@ -378,6 +385,8 @@ def trace_chains(netlist, cells, chains):
                         pending.append((aliases.find(pins[output][0]), inverted ^ (kind == "inverter")))
                 elif pin == "SCD" and inst in flops:
                     stops.append(("flop", inst, inverted))
+                elif pin == "SCD" and inst in spares:
+                    stops.append(("spare", inst, inverted))
         return stops
 
     traced = []
@@ -388,6 +397,12 @@ def trace_chains(netlist, cells, chains):
         inverted = False
         while True:
             stops = next_stops(net, inverted)
+            # A spare beside a functional flop is recorded and left behind.
+            for stop in stops:
+                if stop[0] == "spare":
+                    chained.append(f"{stop[1]} on chain {index} after {len(members)} flops")
+            if any(stop[0] != "spare" for stop in stops):
+                stops = [stop for stop in stops if stop[0] != "spare"]
             if not stops:
                 where = members[-1] if members else f"scan_in[{index}]"
                 raise CheckError(f"chain {index} ends after {len(members)} flops at {where}: no scan flop or scan_out follows")
@@ -403,7 +418,7 @@ def trace_chains(netlist, cells, chains):
                 raise CheckError(f"flop {stop} sits on chains {on_chain[stop]} and {index}")
             on_chain[stop] = index
             members.append(stop)
-            cell, pins = flops[stop]
+            cell, pins = flops[stop] if stop in flops else spares[stop]
             outputs = [pin for pin in cell.outputs if pins.get(pin)]
             if len(outputs) != 1:
                 raise CheckError(f"flop {stop} drives {len(outputs)} outputs; chain {index} is ambiguous")
@@ -411,10 +426,17 @@ def trace_chains(netlist, cells, chains):
             net = pins[outputs[0]][0]
         traced.append((members, inverted))
 
+    problems = []
+    if functional:
+        problems.append(f"{len(functional)} spare flops with an output on a net, first {functional[0]}")
+    if chained:
+        problems.append(f"{len(chained)} spare flops on a chain, first {chained[0]}")
     missing = [inst for inst in flops if inst not in on_chain]
     if missing:
-        raise CheckError(f"{len(missing)} scan flops on no chain, first {missing[0]}")
-    return traced
+        problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+    if problems:
+        raise CheckError("; ".join(problems))
+    return traced, len(spares)
 
 
 # ============================================================================
@@ -580,10 +602,11 @@ def main():
             raise CheckError(f"scan_in has {abs(width[0] - width[1]) + 1} bits, expected {args.chains} chains")
 
         # Chains
-        traced = trace_chains(netlist, cells, args.chains)
+        traced, spare_count = trace_chains(netlist, cells, args.chains)
         longest = max(len(members) for members, _ in traced)
         print(f"netlist   {netlist_path}")
         print(f"flops     {sum(len(members) for members, _ in traced)} on {args.chains} chains")
+        print(f"spares    {spare_count} spare flops on no chain, left out")
 
         # Models
         models_v = os.path.join(args.out, "cell_models.v")
