@@ -121,8 +121,9 @@ The test command, which CI runs, is
 
 It regenerates the model's tables and checks them against the committed
 ones, passes the Liberty order case (`tests/cases/timing_order.tcl`)
-through the views' sorting, and then runs the function checks beside the
-flow. One lane runs
+through the views' sorting, runs the spare check on its small layouts
+(`tests/cases/spare_cases.tcl`), and then runs the function checks beside
+the flow. One lane runs
 `signoff run signoff/slss.toml --only lock,design,bench,coverage,mutants
 -j 6`. The other takes the flow through placement (`make place`), and then
 runs three steps side by side on the placed database: `signoff run
@@ -150,7 +151,8 @@ CI's own time shows the target met.
 The project's own checks beyond CI (scan shift through every chain, a
 four-state reset simulation, the per-lane receive report, clock insertion
 and skew, the SRAM paths' margin over the SRAM derate, the Liberty models
-read back against the block, utilization over the L) are described in
+read back against the block, the spare cell groups of the final database,
+utilization over the L) are described in
 `scripts/README.rst`, with the broken input that each was seen to fail on.
 `make check-clock-nets` reports the CORE_CLK tree's long nets, their
 layers and their estimated against extracted delay, with no bar. Where `signoff` cannot
