@@ -169,11 +169,12 @@ foreach group [lsort [dict keys $groups]] {
         }
     }
 
-    # Tie net reaches its own group only
+    # Tie net reaches its own group only. Antenna diodes that the router
+    # adds to it are allowed.
     if {$tie_net ne "NULL"} {
         foreach iterm [$tie_net getITerms] {
             set inst [$iterm getInst]
-            if {![string match spare_${group}_* [$inst getName]]} {
+            if {![string match spare_${group}_* [$inst getName]] && ![regexp {__diode_} [[$inst getMaster] getName]]} {
                 miss "[$inst getName]: pin [[$iterm getMTerm] getName] is on $tie_net_name of another group"
             }
         }
