@@ -18,7 +18,7 @@ ANALYSIS     := flow/config.tcl flow/analysis.tcl flow/timing_reports.tcl
 
 CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_guard.tcl flow/cts_shift.tcl flow/cts_final.tcl \
                  constraints/slss_func.sdc constraints/slss_shift.sdc $(SRAM_VIEWS)
-GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl flow/global_route_size.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
+GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl flow/global_route_size.tcl flow/clock_layers.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
 ROUTE_INPUTS  := $(SLSS)/grt/slss_global_route.odb flow/config.tcl flow/analysis.tcl flow/detail_route.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
 ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl \

@@ -111,6 +111,12 @@ if {$overflowed > $antenna_overflow_limit} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock layers
+# ----------------------------------------------------------------------------
+source flow/clock_layers.tcl
+hold_clock_layers $out_dir/slss_grt_clock_layers.rpt
+
+# ----------------------------------------------------------------------------
 # Checkpoint and reports
 # ----------------------------------------------------------------------------
 # Setup is then repaired by sizing in a session of its own

@@ -42,6 +42,8 @@ repair_timing -setup -setup_margin $size_margin -skip_buffering -skip_buffer_rem
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/slss_grt_size_congestion.rpt
+source flow/clock_layers.tcl
+hold_clock_layers $out_dir/slss_grt_size_clock_layers.rpt
 
 # Sizing can shorten hold paths and move diodes' neighbours: both are
 # reported here and left to the detailed router's antenna rounds and the
