@@ -21,13 +21,13 @@ CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_
 GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl flow/global_route_size.tcl flow/clock_layers.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
 ROUTE_INPUTS  := $(SLSS)/grt/slss_global_route.odb flow/config.tcl flow/analysis.tcl flow/detail_route.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl \
+ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl flow/clock_layers.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-ECO_ROUTE_INPUTS := $(SLSS)/eco/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl \
+ECO_ROUTE_INPUTS := $(SLSS)/eco/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl flow/clock_layers.tcl \
                  flow/extraction.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
-ECO2_INPUTS   := $(SLSS)/eco/slss_eco.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl \
+ECO2_INPUTS   := $(SLSS)/eco/slss_eco.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl flow/clock_layers.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-ECO2_ROUTE_INPUTS := $(SLSS)/eco2/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl \
+ECO2_ROUTE_INPUTS := $(SLSS)/eco2/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl flow/clock_layers.tcl \
                  flow/extraction.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
 # The finished database is made from the second ECO round's (flow/eco.tcl
 # and flow/eco_route.tcl, first on the routed database, then on the first

@@ -912,5 +912,7 @@ foreach net [dict values $touched] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] instances added,\
     $edited added, resized or moved, [dict size $touched] nets of theirs rerouted"
 global_route -end_incremental -congestion_report_file $out_dir/slss_eco_congestion.rpt
+source flow/clock_layers.tcl
+hold_clock_layers $out_dir/slss_eco_clock_layers.rpt
 
 write_db $out_dir/slss_eco_edited.odb

@@ -18,6 +18,7 @@ set_placement_padding -masters $npc_cell -left 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 source flow/extraction.tcl
+source flow/clock_layers.tcl
 set block [ord::get_db_block]
 
 # The router can stop on a pin that it finds no access point for, on a net
@@ -69,6 +70,7 @@ set antenna_rounds 0
 while {[check_antennas -report_file $out_dir/slss_eco_antenna_$antenna_rounds.rpt] > 0 && $antenna_rounds < 2} {
     repair_antennas $diode_cell -ratio_margin 30
     detailed_placement
+    hold_clock_layers $out_dir/slss_eco_clock_layers_$antenna_rounds.rpt
     detailed_route {*}$route_args
     incr antenna_rounds
 }
