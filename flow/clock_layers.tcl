@@ -122,7 +122,7 @@ proc raise_guides {net} {
 
 proc hold_clock_layers {report} {
     set sink [open $report w]
-    puts $sink [format "%-44s %8s %8s %8s %8s" net met1 met2 met3 met4]
+    puts $sink [format "%-8s%-44s %8s %8s %8s %8s" guides net met1 met2 met3 met4]
     set misses [clock_layer_misses]
     puts "clock layers: [llength $misses] tree nets with guides below the clock layers raised"
     foreach net $misses {
