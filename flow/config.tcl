@@ -135,6 +135,42 @@ set tap_distance      14
 set scan_chains       8
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups stand on a grid of spare_pitch, with every second row shifted by
+# half a pitch and rows spare_pitch / 2 apart. No place is then farther
+# than spare_pitch / 2 from a group in Manhattan distance. Where the units
+# of spare_dense_units hold at least spare_dense_share of the cells around
+# a point of the square grid of spare_dense_pitch, that point gets a group
+# too. A placed cell still farther than spare_reach from every group gets a
+# group of its own beside it. Both grids share the group indices, so
+# spare_pitch is twice spare_dense_pitch.
+set spare_pitch        240.0
+set spare_dense_pitch  120.0
+set spare_dense_units  {u_cmd u_manager u_report u_sss}
+set spare_dense_share  0.5
+set spare_reach        150.0
+
+# Cells of a group, by function. Flops are the block's own scan flop with
+# a reset. Diodes serve reroutes that break an antenna rule.
+set spare_mix {
+    inv     sky130_fd_sc_hd__inv_2      2
+    nand2   sky130_fd_sc_hd__nand2_1    2
+    nor2    sky130_fd_sc_hd__nor2_1     2
+    and2    sky130_fd_sc_hd__and2_1     1
+    or2     sky130_fd_sc_hd__or2_1      1
+    nand3   sky130_fd_sc_hd__nand3_1    1
+    nor3    sky130_fd_sc_hd__nor3_1     1
+    a21oi   sky130_fd_sc_hd__a21oi_1    2
+    o21ai   sky130_fd_sc_hd__o21ai_1    2
+    mux2    sky130_fd_sc_hd__mux2_1     1
+    xor2    sky130_fd_sc_hd__xor2_1     1
+    buf8    sky130_fd_sc_hd__buf_8      1
+    dff     sky130_fd_sc_hd__sdfrtp_1   1
+    diode   sky130_fd_sc_hd__diode_2    2
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Placement threads are fixed so that runs repeat.

@@ -32,6 +32,24 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
+# Spares
+# The finished database keeps no mark, so every round marks the spare
+# logic, diodes, ties and tie nets again before any repair. Spare flops
+# stay free, because a marked flop stops the tree builder (ODB-0370).
+set spares_marked 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spares_marked
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+puts "eco: $spares_marked spare cells kept from repair"
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------

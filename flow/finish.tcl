@@ -25,10 +25,12 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # The repairs keep some cells and nets untouched (receive lanes, shift-mode
-# delay cells, the core reset's wires), and the mark stays in the database.
+# delay cells, the core reset's wires, the spare cells and their tie nets),
+# and the mark stays in the database.
 # global_connect passes over a cell so marked: on run 24's first finished
 # database the supply pins of 48 such cells were on no net, and sign-off's
-# grid check failed on their 192 pins. The finished database keeps no mark.
+# grid check failed on their 192 pins. The finished database keeps no mark,
+# so an ECO on it marks the spares again by their prefix (flow/eco.tcl).
 set block [ord::get_db_block]
 set unmarked 0
 foreach inst [$block getInsts] {

@@ -21,13 +21,18 @@ set groups {
 }
 set band_height [expr {6 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
+# Spare flops stand on no chain. They are made after stitching, so none
+# should be found here; the prefix is skipped all the same, since a spare
+# flop's clock is tied and would stop the check below.
 set ordered {}
 set grouped {}
+set spares_left 0
 foreach {clock edge} $groups {
     set keyed {}
     foreach register [all_registers -${edge}_clock $clock -edge_triggered] {
         set inst [sta::sta_to_db_inst $register]
-        if {[$inst findITerm SCD] eq "NULL" || [dict exists $grouped [$inst getName]]} continue
+        if {[$inst findITerm SCD] eq "NULL" || [dict exists $grouped [$inst getName]]
+            || [string match spare_* [$inst getName]]} continue
         dict set grouped [$inst getName] 1
         lassign [$inst getLocation] x y
         set band [expr {$y / $band_height}]
@@ -39,10 +44,14 @@ foreach {clock edge} $groups {
 }
 
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $grouped [$inst getName]]} {
-        error "scan flop [$inst getName] has no functional clock"
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $grouped [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares_left
+        continue
     }
+    error "scan flop [$inst getName] has no functional clock"
 }
+puts "stitch: $spares_left spare flops left off the chains"
 
 # ----------------------------------------------------------------------------
 # Chains
