@@ -14,8 +14,10 @@ if {abs($spare_pitch - 2.0 * $spare_dense_pitch) > 1e-6} {
 # Free places
 # ----------------------------------------------------------------------------
 # A group needs rows all round its point and no blockage near it, which
-# keeps it off the SRAMs, their halos, the channels between them and the
-# notch. The box is about the spread of a legalized group.
+# keeps it off the SRAMs, their halos and the notch. Grid points also keep
+# out of the soft-blocked channels between the SRAMs, but a group for the
+# read registers that stand there may go in. The box is about the spread of
+# a legalized group.
 set spare_box_x [ord::microns_to_dbu 20.0]
 set spare_box_y [ord::microns_to_dbu 8.0]
 
@@ -30,11 +32,17 @@ foreach row [$block getRows] {
     }
 }
 
-set keep_out {}
+set keep_out  {}
+set soft_keep {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$blockage isSoft]} {
+        lappend soft_keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
+set grid_keep_out [concat $keep_out $soft_keep]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
@@ -57,7 +65,7 @@ proc in_rows {x y} {
 }
 
 proc spare_place_free {x y} {
-    global spare_box_x spare_box_y keep_out
+    global spare_box_x spare_box_y active_keep_out
     set x_min [expr {$x - $spare_box_x}]
     set x_max [expr {$x + $spare_box_x}]
     set y_min [expr {$y - $spare_box_y}]
@@ -67,7 +75,7 @@ proc spare_place_free {x y} {
             return 0
         }
     }
-    foreach box $keep_out {
+    foreach box $active_keep_out {
         lassign $box box_x_min box_y_min box_x_max box_y_max
         if {$x_max > $box_x_min && $x_min < $box_x_max && $y_max > $box_y_min && $y_min < $box_y_max} {
             return 0
@@ -143,6 +151,7 @@ foreach inst $clients {
 # ----------------------------------------------------------------------------
 # A point on a blockage or off the rows moves to the nearest free place
 # within half a dense pitch, and is dropped if there is none.
+set active_keep_out $grid_keep_out
 set groups [dict create]
 set moved 0
 set dropped 0
@@ -221,6 +230,7 @@ proc spare_distances {cells groups} {
 # under a free index next to its own square. Legalization moves cells and
 # groups by a few microns, so the cover aims 10 um short of the reach.
 set cover_reach [ord::microns_to_dbu [expr {$spare_reach - 10.0}]]
+set active_keep_out $keep_out
 set uncovered [lmap entry [spare_distances $clients $groups] {
     if {[lindex $entry 1] > $cover_reach} {lindex $entry 0} else continue
 }]
