@@ -36,9 +36,10 @@ ECO2_ROUTE_INPUTS := $(SLSS)/eco2/slss_eco_edited.odb $(ANALYSIS) flow/eco_route
 # run 25 the second.
 FINISH_FROM   ?= eco2
 FINISH_DB     := $(SLSS)/$(FINISH_FROM)/$(if $(filter route,$(FINISH_FROM)),slss_route.odb,slss_eco.odb)
-FINISH_INPUTS := $(FINISH_DB) flow/config.tcl flow/finish.tcl
-VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb flow/config.tcl flow/views.tcl \
-                 constraints/slss_func.sdc constraints/slss_shift.sdc
+FINISH_INPUTS := $(FINISH_DB) flow/config.tcl flow/finish.tcl flow/gds_timestamps.py
+# The manifest hashes the GDS, so the views stage takes it as an input.
+VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.gds flow/config.tcl flow/views.tcl \
+                 flow/manifest.py constraints/slss_func.sdc constraints/slss_shift.sdc
 
 .PHONY: cts global_route route eco_edit eco eco2_edit eco2 finish views
 
@@ -49,7 +50,7 @@ eco:          $(SLSS)/eco/slss_eco.odb
 eco_edit:     $(SLSS)/eco/slss_eco_edited.odb
 eco2:         $(SLSS)/eco2/slss_eco.odb
 eco2_edit:    $(SLSS)/eco2/slss_eco_edited.odb
-finish: $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.png $(SLSS)/final/slss_final_clock_tree.png
+finish: $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.gds $(SLSS)/final/slss_final.png $(SLSS)/final/slss_final_clock_tree.png
 views:  $(HANDOFF)/views.done
 
 # ----------------------------------------------------------------------------
@@ -129,6 +130,10 @@ $(SLSS)/eco2/slss_eco.odb: $(SLSS)/eco2/route_inputs.sha
 $(SLSS)/final/slss_final.odb: $(SLSS)/final/inputs.sha
 	$(call run_stage,finish,$(TOOL_ENV) FINISH_DB=$(FINISH_DB) $(OPENROAD) -no_init -exit flow/finish.tcl)
 
+# finish.tcl writes the GDS after the database.
+$(SLSS)/final/slss_final.gds: $(SLSS)/final/slss_final.odb
+	@test -f $@
+
 $(SLSS)/final/slss_final.png: $(SLSS)/final/slss_final.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $< $@ --small $(SLSS)/final/slss_final_small.png --openroad $(OPENROAD)
 
@@ -138,7 +143,7 @@ $(SLSS)/final/slss_final_clock_tree.png: $(SLSS)/final/slss_final.odb flow/clock
 
 # One session for the abstract, netlist and pin order, one for each
 # corner's parasitics and timing model, and one for each mode's constraints,
-# which read the slow corner's parasitics.
+# which read the slow corner's parasitics. The manifest comes last.
 $(HANDOFF)/views.done: $(HANDOFF)/inputs.sha
 	$(call run_stage,abstract,$(TOOL_ENV) VIEW=abstract $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run_stage,slow,$(TOOL_ENV) VIEW=slow $(OPENROAD) -no_init -exit flow/views.tcl)
@@ -146,4 +151,5 @@ $(HANDOFF)/views.done: $(HANDOFF)/inputs.sha
 	$(call run_stage,fast,$(TOOL_ENV) VIEW=fast $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run_stage,func,$(TOOL_ENV) VIEW=func $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run_stage,shift,$(TOOL_ENV) VIEW=shift $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(PYTHON) flow/manifest.py $(SLSS) $(HANDOFF)/slss_top_manifest.txt
 	@touch $@

@@ -120,6 +120,14 @@ exec klayout -zz \
     -rd in_files=[join [concat [list $cell_gds] $sram_gds]] \
     -rd seal_file= \
     -rd layer_map= \
-    -rd out_file=[file normalize $out_dir/slss_final.gds] \
+    -rd out_file=[file normalize $out_dir/slss_final_stamped.gds] \
     -rd tech_file=[file normalize $out_dir/slss_final.lyt] \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# The streamer dates the library and every structure, so the GDS is saved
+# again without the dates, to repeat byte for byte.
+exec klayout -zz \
+    -rd in_file=[file normalize $out_dir/slss_final_stamped.gds] \
+    -rd out_file=[file normalize $out_dir/slss_final.gds] \
+    -r flow/gds_timestamps.py >@ stdout 2>@ stderr
+file delete $out_dir/slss_final_stamped.gds

@@ -236,8 +236,31 @@ foreach sram_lib $sram_libs {
 
 define_process_corner -ext_model_index 0 $rc
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-write_spef $out_dir/${design_top}_$corner_name.spef
-read_spef $out_dir/${design_top}_$corner_name.spef
+set spef $out_dir/${design_top}_$corner_name.spef
+write_spef $spef.dated
+
+# The writer puts the time of writing in the header. The *DATE line is set
+# to the epoch, so that the SPEF of one database repeats byte for byte.
+set source [open $spef.dated]
+set sink [open $spef w]
+fconfigure $source -translation binary
+fconfigure $sink -translation binary
+set dated 0
+for {set number 0} {$number < 20 && [gets $source line] >= 0} {incr number} {
+    if {[string match {\*DATE *} $line]} {
+        set line {*DATE "Thu Jan  1 00:00:00 1970"}
+        set dated 1
+    }
+    puts $sink $line
+    if {$dated} {
+        break
+    }
+}
+fcopy $source $sink
+close $source
+close $sink
+file delete $spef.dated
+read_spef $spef
 
 # The model is written from the functional SDC less its driving cells and
 # port delays. The clock port's driver would be counted into every arc, and
