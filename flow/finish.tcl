@@ -11,18 +11,143 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $::env(FINISH_DB)
 
 # ----------------------------------------------------------------------------
-# Filler cells and supplies
+# Decoupling and filler cells
 # ----------------------------------------------------------------------------
-# Plain fillers only. Decap cells placed after routing can break spacing to
-# the wires.
+# Decap cells go into the sites left free after the second ECO round, so
+# the rounds keep those sites for their own cells. The router draws no wire
+# on li1 (on a trial's routed database, the only li1 of signal nets was the
+# landing of each of the 468,157 mcon vias on a cell's pin), and a decap's
+# met1 is only its supply rails, so decaps placed after routing meet no
+# signal wire.
+#
+# An and2_0 breaks npc.2 (nitride poly cut spacing) beside a decap of any
+# width on its right and a decap_12 on its left, as a conb_1 does beside
+# some cells. The placement padding that keeps sites free next to them holds
+# only for logic, so each free site that abuts an and2_0 or a conb_1 gets a
+# fill_1 before the decaps go in. With that fill_1 on the left side only,
+# the kit's deck gave 117 npc.2 markers on a trial of the placed database,
+# each between an and2_0 and the decap on its right.
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set fill_1 [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend hard_blockages [$blockage getBBox]
+    }
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set taken "[$box xMin] [$box yMin] left" 1
+    dict set taken "[$box xMax] [$box yMin] right" 1
+}
+
+set guards 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni [list $npc_cell $tie_cell]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    foreach side {left right} {
+        if {$side eq "left"} {
+            set x [expr {[$box xMin] - $site_width}]
+            set neighbour "[$box xMin] $y right"
+        } else {
+            set x [$box xMax]
+            set neighbour "[$box xMax] $y left"
+        }
+        if {[dict exists $taken $neighbour] || [dict exists $taken "$x $y guard"]} {
+            continue
+        }
+        set orient ""
+        if {![dict exists $row_spans $y]} {
+            continue
+        }
+        foreach span [dict get $row_spans $y] {
+            lassign $span low high row_orient
+            if {$x >= $low && $x + $site_width <= $high} {
+                set orient $row_orient
+            }
+        }
+        if {$orient eq ""} {
+            continue
+        }
+        set blocked 0
+        foreach blockage $hard_blockages {
+            if {$x < [$blockage xMax] && $x + $site_width > [$blockage xMin]
+                && $y < [$blockage yMax] && $y + $row_height > [$blockage yMin]} {
+                set blocked 1
+            }
+        }
+        if {$blocked} {
+            continue
+        }
+        set guard [odb::dbInst_create $block $fill_1 npc_fill_$guards]
+        $guard setOrient $orient
+        $guard setLocation $x $y
+        $guard setPlacementStatus PLACED
+        dict set taken "$x $y guard" 1
+        incr guards
+    }
+}
+
+# The filler fills each gap greedily from the widest master, and fill_2 and
+# fill_1 finish what the decaps leave.
+set decap_cells {
+    sky130_fd_sc_hd__decap_12
+    sky130_fd_sc_hd__decap_8
+    sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3
+}
 set fill_cells {
-    sky130_fd_sc_hd__fill_8
-    sky130_fd_sc_hd__fill_4
     sky130_fd_sc_hd__fill_2
     sky130_fd_sc_hd__fill_1
 }
-filler_placement $fill_cells
+filler_placement [concat $decap_cells $fill_cells]
 check_placement -verbose
+
+# Decap count and share
+set decap_count [dict create]
+set decap_sites 0
+set fill_sites 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set sites [expr {[$master getWidth] / $site_width}]
+    if {$name in $decap_cells} {
+        dict incr decap_count $name
+        incr decap_sites $sites
+    } elseif {$name in $fill_cells} {
+        incr fill_sites $sites
+    }
+}
+set free_sites [expr {$decap_sites + $fill_sites}]
+if {$decap_sites == 0} {
+    error "no decap cell was placed"
+}
+puts "finish: $guards sites beside $npc_cell and $tie_cell cells kept for plain fill"
+foreach name $decap_cells {
+    if {![dict exists $decap_count $name]} {
+        dict set decap_count $name 0
+    }
+    puts [format "finish: %-26s %8d" $name [dict get $decap_count $name]]
+}
+puts [format "finish: %d decap cells, %.1f um2 in %d sites, %.1f%% of the %d free sites" \
+    [tcl::mathop::+ {*}[dict values $decap_count]] \
+    [expr {$decap_sites * [ord::dbu_to_microns $site_width] * [ord::dbu_to_microns $row_height]}] \
+    $decap_sites [expr {100.0 * $decap_sites / $free_sites}] $free_sites]
 
 # The repairs keep some cells and nets untouched (receive lanes, shift-mode
 # delay cells, the core reset's wires), and the mark stays in the database.
