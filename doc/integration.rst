@@ -41,7 +41,8 @@ listed below, with their files under ``build/slss/``.
 View         File                                   Content
 ===========  =====================================  =========================================
 GDS          ``final/slss_final.gds``               routed block with the SRAM macros merged,
-                                                    written by ``make finish``
+                                                    decap and filler cells, written by
+                                                    ``make finish``
 LEF          ``handoff/slss_top.lef``               abstract of the bounding box with the
                                                     pins and obstructions of section 3
 Liberty      ``handoff/slss_top_CORNER.lib``        timing model of the ``func`` mode at
@@ -63,7 +64,11 @@ with the receive lane table of section 7. Every whole sign-off run compares
 the committed LEF, Liberty, SDC and pin order with the ones that
 ``make views`` has just written, so a committed view that no longer matches
 the final database fails the run. The GDS, netlist and SPEF are delivered
-from the build folder only.
+from the build folder only, and ``make views`` lists each of them with its
+size in bytes and SHA-256 in ``handoff/slss_top_manifest.txt``, which is
+committed and compared in the same way. The GDS is saved without
+timestamps and each SPEF's ``*DATE`` line reads the epoch, so a rebuild of
+the same commit gives the same bytes.
 
 The SDC files are not copies of ``constraints/``. OpenSTA reads each mode's
 source with the slow corner's parasitics and writes it back, so the loops,
