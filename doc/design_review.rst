@@ -308,6 +308,63 @@ The findings are listed below.
        new RTL), coverage and mutants again, and the sign-off check
        ``slack`` in run 21 (the path no longer among the misses)
      - closed
+   * - R22
+     - Spare flops are sdfrtp cells like the chains' own. A stitcher or a
+       scan check that takes every scan flop for a chain member would stitch
+       them into the chains or fail the chain cover on them, and a
+       functional flop given the spare prefix would drop out of the chains
+       unseen.
+     - high
+     - The stitcher leaves out the prefix ``spare_`` and prints the count.
+       The floorplan check and the scan shift simulation count spare flops
+       apart, and fail on a spare flop that drives a net or that a chain
+       reaches.
+     - cases ``floorplan_spares.tcl``, ``bad_spare_chain_netlist.v`` and
+       ``bad_spare_functional_netlist.v`` (tests/cases/README.rst), and
+       ``make check-scan`` on run 30's final database
+     - RUN30_STATUS
+   * - R23
+     - Decap cells placed after routing could break npc.2 beside an and2_0
+       or a conb_1, and decaps placed earlier would take the sites that the
+       ECO rounds need for their buffers.
+     - medium
+     - Decaps go in at the finish stage, after the second ECO round. Every
+       free site that abuts an and2_0 or a conb_1 first gets a fill_1.
+     - the kit's front-end rules on a trial of the placed database (117
+       npc.2 markers with a fill_1 on one side only, none with both), and
+       sign-off's ``drc`` on run 30's GDS
+     - RUN30_STATUS
+   * - R24
+     - A delivered file that differs from build to build (the GDS's
+       library and structure dates, the SPEF's ``*DATE`` line) would make
+       the manifest differ, and ``rebuilt`` compares it exactly.
+     - medium
+     - The GDS is saved without timestamps and each SPEF's ``*DATE`` is set
+       to the epoch before they are hashed. A file that still cannot repeat
+       would be named in the manifest without size or hash.
+     - two finish and views runs on one database giving equal manifests,
+       and ``rebuilt`` under ``--release`` over run 30
+     - RUN30_STATUS
+   * - R25
+     - A pending row with a sign-off check's key would fail the release
+       run, since ``--release`` allows nothing open.
+     - medium
+     - Only rows of the project's own targets, with keys without a colon
+       (``ci_time``), stand at release, and every sign-off check must pass.
+     - ``signoff run --release`` over run 30
+     - RUN30_STATUS
+   * - R26
+     - Spares marked to keep them from repair before their supplies are
+       connected would keep unconnected supply pins, because
+       ``global_connect`` passes over a marked cell (run 24 had 192 such
+       pins).
+     - high
+     - The spares' supplies are connected as soon as they are made, before
+       they are marked. The finish stage clears every mark before its
+       ``global_connect``.
+     - sign-off's ``grid`` check on run 30 (every supply pin on a supply
+       net)
+     - RUN30_STATUS
 
 2 Verification status
 =====================

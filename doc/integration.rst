@@ -464,3 +464,29 @@ smp_valid can be low between words. The demodulator must start accepting
 words within about 24 µs of the first smp_valid, or the transfer aborts with
 ERROR RING_OVERRUN_SMP (interface document, section 7). The SSS report of the
 same result carries the transfer's sidelink ID and position.
+
+14 Spare cells and metal-only changes
+=====================================
+
+The block carries SPARE_GROUPS groups of spare cells for function changes
+made after the base layers (SPARE_CELLS cells, SPARE_AREA µm², SPARE_SHARE
+of the standard-cell area, run 30). Every placed cell has a group within
+150 µm. Their mix, grid and ties are given in the specification, section
+10.6. Each group is named by its grid index, and its cells by function
+(``spare_07_03_nand2_0``, ``spare_07_03_dff``), so the chip's owner can
+find the nearest group to a cell by name and place. ``make check-spares``
+lists every group with its cells and its place.
+
+A metal-only change may alter mcon and the layers above it, and must leave
+li1 and below, every cell and its place unchanged (specification, section
+10.8). Such a change is made as an ECO on the released database. It marks
+the spares again by their prefix before any repair, cuts the chosen spare's
+inputs from its tie net at their mcons, connects them, and reroutes only the
+nets that it touches. A spare flop is clocked from the nearest CORE_CLK leaf
+net, which moves that leaf's arrival by a few picoseconds. The change is
+then judged by the sign-off's frozen check with ``base_layers`` kept and
+the layers above as its ``layers``, against the released database as the
+start. No such change has been made, so the procedure has not been run.
+
+Each group has two antenna diodes. A reroute that breaks an antenna rule
+takes one of them, since a new diode would be a base-layer change.

@@ -897,9 +897,118 @@ extraction of run 28's routed spokes, which ran mostly on met3 and met4 at
 0.05 pF end load has about 0.48 ns of slew at its output and about 0.53 ns
 at the far end, which leaves half the limit for detours and antenna diodes.
 A single 2.8 mm net would reach about 1.09 ns, as run 28's longest spoke
-did. Global routing holds clock nets to met3 and met4. At this pitch the
-wire's resistance adds only about 0.05 ns to the slew that the driver's load
-gives, so a wider wire rule would gain little and is not used.
+did. At this pitch the wire's resistance adds only about 0.05 ns to the
+slew that the driver's load gives, so a wider wire rule would gain little
+and is not used.
+
+Every tree net that feeds only tree cells and has over 100 µm of global
+route is held to met3 and met4, at global route and again after each ECO
+round's incremental route. The router honours the clock layers in its first
+pass, but its overflow rounds lay segments of such nets two layers lower on
+the same gcells, and an incremental reroute does not take them up again
+(``core_trunk_0_0`` went from 338 µm of met3 and 380 µm of met4 to 338 µm
+of met1 and 373 µm of met2 on run 29's placement). The flow therefore moves
+each met1 or met2 guide segment of such a net to the layer of the same
+direction two above, with a via stack at each end, and the stage fails if
+one is left. Leaf nets into register clock pins stay on the signal layers.
+
+10.6 Spare cells
+----------------
+
+Spare cells let a function change after the base layers are made be done
+in metal. They stand in groups of 21 cells, one tie cell and 20 spares,
+chosen from the functions that the frozen netlist uses most and that small
+fixes need. The flop is the block's own scan flop with an asynchronous
+reset.
+
+The cells of one group are listed below.
+
+==============  ===========================  =====  ==========
+Function        Cell (sky130_fd_sc_hd\_\_)   Count  Area (µm²)
+==============  ===========================  =====  ==========
+inverter        inv_2                        2      3.75
+NAND2           nand2_1                      2      3.75
+NOR2            nor2_1                       2      3.75
+AND2            and2_1                       1      6.26
+OR2             or2_1                        1      6.26
+NAND3           nand3_1                      1      5.00
+NOR3            nor3_1                       1      5.00
+AOI21           a21oi_1                      2      5.00
+OAI21           o21ai_1                      2      5.00
+mux             mux2_1                       1      11.26
+XOR2            xor2_1                       1      8.76
+buffer          buf_8                        1      15.01
+flop            sdfrtp_1                     1      31.28
+antenna diode   diode_2                      2      2.50
+tie             conb_1                       1      3.75
+group                                        21     140.1
+==============  ===========================  =====  ==========
+
+The groups are made in the global placement stage, after the scan chains
+are stitched, and are legalized with the design by its detailed placement.
+They stand on a staggered grid of 240 µm along the rows, with rows of
+groups 120 µm apart and every second one shifted by half a pitch, so no
+place is farther than 120 µm from a grid point. Where the command
+interface, the sync-source manager, the report interface and the S-SSS
+detector hold at least half the cells of a 120 µm square, its centre gets
+a group too, since control logic is where function changes land. Points on
+an SRAM, its halo, a soft-blocked channel or the notch move to the nearest
+free place within 60 µm or are dropped. A placed cell that is still over
+140 µm from every group then gets a group of its own beside it, in the
+channels between the SRAMs too, where the ring read registers stand.
+
+Every placed cell must have a group within 150 µm (Manhattan distance from
+the cell's origin to the group's tie cell). A drive-1 spare reaches the
+1 ns slew limit at the slow corner at about 0.07 pF, which is about 350 µm
+of signal wire at 0.193 fF a micron with a few pin loads. A patch that runs
+150 µm to a spare and 150 µm back stays within it.
+
+Each group's conb_1 drives every logic input of its spares from LO,
+through a net of its own (``spare_<column>_<row>_lo``). Its HI output, every
+spare output and the diodes' pins are on no net. The spare flop's CLK, D,
+SCD, SCE and RESET_B are all on LO, so it is held in reset with Q at 0 in
+both modes and is on no scan chain and no clock tree. A later ECO that uses
+a flop connects CLK to the nearest CORE_CLK leaf net in metal. That adds
+one sink of about 2.3 fF and some tens of microns of wire to a leaf that
+drives at most 24 registers and 0.09 pF, so the leaf's arrival moves by a
+few picoseconds and the skew budget is unchanged. The ECO then re-times
+that leaf's registers.
+
+The spares' supplies are connected before they are kept from repair. The
+logic spares, the diodes, the tie cells and the tie nets are then marked
+so that no repair, buffer removal or resizing touches them, and each ECO
+round marks them again by the prefix ``spare_`` before its repairs. The
+flops are left unmarked, because a marked flop stops the tree builder
+(ODB-0370). With no net on Q and a marked tie net, no repair reaches them.
+The finish stage clears every mark before it connects the supplies. Spare
+cells appear in the final netlist, the LVS and the GDS. They are not
+functional cells and are counted apart by the scan checks and the spare
+check (section 11).
+
+10.7 Decoupling and filler cells
+--------------------------------
+
+The free sites left after the second ECO round get the kit's decap cells
+(decap_12, 8, 6, 4 and 3), then fill_2 and fill_1. The ECO rounds run
+before, so their cells keep the free sites. The router draws no signal wire
+on li1 beyond the landing of each mcon on a pin, and a decap's met1 is only
+its supply rails, so a decap placed after routing meets no wire. An and2_0
+breaks npc.2 beside a decap, as a conb_1 does beside some cells, so every
+free site that abuts an and2_0 or a conb_1 gets a fill_1 before the decaps
+go in.
+
+10.8 Metal-only changes
+-----------------------
+
+A metal-only change may alter mcon and every layer above it (met1, via,
+met2, via2, met3, via3, met4, via4 and met5). The wells, diffusion, poly,
+licon and li1 stay as they are, and so does every cell and its place, fill
+and decaps included. In the terms of sign-off's frozen check, such a change
+keeps ``base_layers``, and its ``layers`` are those above. The split lies
+below mcon because every cell pin of sky130_fd_sc_hd is on li1 and the
+router draws no li1 wire, so a spare's output is reached by a new mcon on
+its pin and a tie connection is cut by removing the mcon and met1 at the
+spare's input. Neither needs a change to li1.
 
 11 Test
 =======
@@ -919,7 +1028,12 @@ through the core tree (up to 3.5 ns). The shift constraints hold test_mode
 at 1 and leave scan_en free, so that these capture paths are timed on
 TEST_CLK and repaired for hold with the shift paths.
 
-The chain lengths are set by the flow and are not yet measured.
+Spare flops stand on no chain. The stitcher leaves out every cell named
+``spare_``, and the floorplan check and the scan shift simulation count the
+spare flops apart. Both fail on a flop that carries the prefix but drives a
+net, and on a spare that a chain reaches.
+
+CHAIN_LENGTHS
 
 12 Size
 =======
