@@ -22,7 +22,7 @@ foreach name {DATABASE NETLIST OUT_DIR} {
 set database $::env(DATABASE)
 set netlist  $::env(NETLIST)
 set out_dir  $::env(OUT_DIR)
-set config   [expr {[info exists ::env(CONFIG)] && $::env(CONFIG) ne "" ? $::env(CONFIG) : "flow/config.tcl"}]
+set config   [expr {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne "" ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 
 foreach file [list $database $netlist $config] {
     if {![file exists $file]} {

@@ -8,11 +8,11 @@
 # Each case is built in memory over the kit's LEFs and written as a database
 # and a netlist, then scripts/spare_check.tcl runs on it in its own session.
 # The good case must pass and every broken one must fail on its own cell.
-# CONFIG names the settings file that gives spare_reach, flow/config.tcl by
-# default.
+# FLOW_CONFIG names the settings file that gives spare_reach,
+# flow/config.tcl by default.
 
 source flow/config.tcl
-set config  [expr {[info exists ::env(CONFIG)] && $::env(CONFIG) ne "" ? $::env(CONFIG) : "flow/config.tcl"}]
+set config  [expr {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne "" ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 set out_dir build/checks/spare_cases
 
 read_lef $tech_lef
@@ -151,7 +151,7 @@ foreach {fault expected} $cases {
     }
     set status [catch {
         exec env DATABASE=$out_dir/$fault/slss_final.odb NETLIST=$out_dir/$fault/slss_top.v \
-            OUT_DIR=$out_dir/$fault CONFIG=$case_config \
+            OUT_DIR=$out_dir/$fault FLOW_CONFIG=$case_config \
             openroad -no_init -no_splash -exit scripts/spare_check.tcl 2>@1
     } output]
     set seen [lsearch -all -inline [split $output \n] "SPARES *"]
