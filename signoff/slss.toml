@@ -132,3 +132,9 @@ built = "build/slss/handoff/slss_top_shift.sdc"
 [[rebuilt]]
 committed = "handoff/slss_top_pins.txt"
 built = "build/slss/handoff/slss_top_pins.txt"
+
+# The GDS, netlist and SPEF are delivered from the build folder, and the
+# manifest holds each one's size and SHA-256.
+[[rebuilt]]
+committed = "handoff/slss_top_manifest.txt"
+built = "build/slss/handoff/slss_top_manifest.txt"
