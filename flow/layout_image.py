@@ -22,6 +22,7 @@ SKIPPED_MASTERS = re.compile(r"__(fill|decap|tapvpwrvgnd|diode)")
 # Units below this many cells are drawn with the top-level cells
 SMALL_UNIT = 10
 TOP_LEVEL = "top level, other"
+SPARES = "spare cell groups"
 
 PALETTE = [
     0x4477AA, 0xEE6677, 0x228833, 0xCCBB44, 0x66CCEE, 0xAA3377, 0xFF8800,
@@ -43,6 +44,8 @@ FONTS = [(1000, 2, 10.7, 14), (800, 1, 9.4, 12), (0, 0, 7.7, 11)]
 # ----------------------------------------------------------------------------
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return SPARES
     if "/" not in name:
         return ""
     return re.sub(r"\\?\[\d+\\?\]", "", name.split("/")[0])
@@ -118,13 +121,16 @@ def group_units(cells):
     for unit, boxes in cells.items():
         groups[unit if unit and len(boxes) >= SMALL_UNIT else TOP_LEVEL].extend(boxes)
     area = {unit: sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) for unit, boxes in groups.items()}
-    units = sorted((unit for unit in groups if unit != TOP_LEVEL), key=lambda unit: -area[unit])
+    units = sorted((unit for unit in groups if unit not in (TOP_LEVEL, SPARES)), key=lambda unit: -area[unit])
     if len(units) > len(PALETTE):
         sys.exit(f"{len(units)} units but only {len(PALETTE)} colours")
     colours = {unit: PALETTE[index] for index, unit in enumerate(units)}
     if TOP_LEVEL in groups:
         units.append(TOP_LEVEL)
         colours[TOP_LEVEL] = TOP_LEVEL_COLOUR
+    if SPARES in groups:
+        units.append(SPARES)
+        colours[SPARES] = INK
     return units, groups, colours
 
 
@@ -165,11 +171,17 @@ class Picture:
         text.valign = self.kdb.Text.VAlignCenter
         shapes.insert(text)
 
+    # Spare cells are drawn last and at least 3 pixels wide, or a group
+    # would vanish among the logic at this scale.
     def draw_cells(self, units, groups, colours):
-        for unit in sorted(units, key=lambda unit: unit != TOP_LEVEL):
+        for unit in sorted(units, key=lambda unit: (unit != TOP_LEVEL, unit == SPARES)):
             shapes = self.layer(colours[unit])
             for x0, y0, x1, y1 in groups[unit]:
-                shapes.insert(self.kdb.Box(x0, y0, x1, y1))
+                box = self.kdb.Box(x0, y0, x1, y1)
+                if unit == SPARES:
+                    grow = max(0, int(1.5 * self.pixel) - min(box.width(), box.height()) // 2)
+                    box = box.enlarged(grow, grow)
+                shapes.insert(box)
 
     def draw_macros(self):
         shapes = self.layer(MACRO_COLOUR, frame=INK, line=2)
