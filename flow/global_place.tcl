@@ -1,6 +1,6 @@
 # ============================================================================
 # global_place.tcl
-# Timing-driven global placement, scan chains, fanout trees, spares
+# Scan stitching, fanout trees and timing-driven global placement
 # ============================================================================
 
 source flow/config.tcl
@@ -50,12 +50,9 @@ foreach net_name $tree_nets {
 }
 build_fanout_trees $tree_nets
 source flow/stitch.tcl
-source flow/spares.tcl
 
 # The resizer inside the timing-driven placement parks a few buffers over
-# the notch, the new tree buffers stand at their groups' centres, and each
-# spare group stands on one point.
+# the notch, and the new tree buffers stand at their groups' centres.
 detailed_placement
-report_spares
 
 write_db $out_dir/slss_global.odb

@@ -95,6 +95,14 @@ foreach inst [$block getInsts] {
 }
 puts "place: $read_buffers SRAM read buffers, $beside outputs with their register beside the pin"
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The groups are made once the port and SRAM read buffers stand, so that
+# their cover counts those buffers too (run 30 made them in global
+# placement and left 84 read buffers beside the peer SRAMs out of reach).
+source flow/spares.tcl
+
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
@@ -104,9 +112,11 @@ foreach lane $rx_lanes {
         error "receive lane [get_full_name $lane] was buffered; its pin must drive its two capture flops"
     }
 }
+cover_repairs
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares
 
 write_db $out_dir/slss_place.odb
 write_def $out_dir/slss_place.def

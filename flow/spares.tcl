@@ -229,102 +229,136 @@ proc spare_distances {cells groups} {
 # Each pass gives the farthest such cell a group at the nearest free place,
 # under a free index next to its own square. Legalization moves cells and
 # groups by a few microns, so the cover aims 10 um short of the reach.
-set cover_reach [ord::microns_to_dbu [expr {$spare_reach - 10.0}]]
-set active_keep_out $keep_out
-set uncovered [lmap entry [spare_distances $clients $groups] {
-    if {[lindex $entry 1] > $cover_reach} {lindex $entry 0} else continue
-}]
-set added 0
-set stranded 0
-while {[llength $uncovered]} {
-    set farthest [lindex [lsort -integer -decreasing -index 1 [spare_distances $uncovered $groups]] 0]
-    set inst [lindex $farthest 0]
-    set uncovered [lsearch -all -inline -not -exact $uncovered $inst]
-    lassign [$inst getLocation] x y
-    set place [nearest_free $x $y $cover_reach]
-    set column [expr {($x - $x0) / $pitch}]
-    set row    [expr {($y - $y0) / $pitch}]
-    set key ""
-    foreach {dc dr} {0 0 1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
-        set candidate [list [expr {$column + $dc}] [expr {$row + $dr}]]
-        if {![dict exists $groups $candidate] && [lindex $candidate 0] >= 0 && [lindex $candidate 1] >= 0} {
-            set key $candidate
-            break
-        }
-    }
-    if {[llength $place] == 0 || $key eq ""} {
-        incr stranded
-        continue
-    }
-    dict set groups $key $place
-    incr added
-    set uncovered [lmap entry [spare_distances $uncovered $groups] {
+proc cover_groups {clients groups} {
+    global spare_reach active_keep_out keep_out x0 y0 pitch
+    set cover_reach [ord::microns_to_dbu [expr {$spare_reach - 10.0}]]
+    set active_keep_out $keep_out
+    set uncovered [lmap entry [spare_distances $clients $groups] {
         if {[lindex $entry 1] > $cover_reach} {lindex $entry 0} else continue
     }]
+    set added 0
+    set stranded 0
+    while {[llength $uncovered]} {
+        set farthest [lindex [lsort -integer -decreasing -index 1 [spare_distances $uncovered $groups]] 0]
+        set inst [lindex $farthest 0]
+        set uncovered [lsearch -all -inline -not -exact $uncovered $inst]
+        lassign [$inst getLocation] x y
+        set place [nearest_free $x $y $cover_reach]
+        set column [expr {($x - $x0) / $pitch}]
+        set row    [expr {($y - $y0) / $pitch}]
+        set key ""
+        foreach {dc dr} {0 0 1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1 2 0 -2 0 0 2 0 -2} {
+            set candidate [list [expr {$column + $dc}] [expr {$row + $dr}]]
+            if {![dict exists $groups $candidate] && [lindex $candidate 0] >= 0 && [lindex $candidate 1] >= 0} {
+                set key $candidate
+                break
+            }
+        }
+        if {[llength $place] == 0 || $key eq ""} {
+            incr stranded
+            continue
+        }
+        dict set groups $key $place
+        incr added
+        set uncovered [lmap entry [spare_distances $uncovered $groups] {
+            if {[lindex $entry 1] > $cover_reach} {lindex $entry 0} else continue
+        }]
+    }
+    puts "spares: $added groups added for cells out of reach, $stranded cells with no free place within reach"
+    return $groups
 }
-puts "spares: $added groups added for cells out of reach, $stranded cells with no free place within reach"
 
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 # The tie cell's LO holds every logic input of its group, the flop's clock,
 # reset and scan pins included, so the flop stays in reset in both modes.
-# Outputs, HI and the diodes' pins stay on no net.
-set tie_master [$db findMaster $tie_cell]
+# Outputs, HI and the diodes' pins stay on no net. Supplies are connected
+# before the cells are marked, because global_connect passes over a cell
+# kept from repair. The flops stay unmarked: a marked flop stops the tree
+# builder (ODB-0370), and with no net on Q and the tie net marked no repair
+# reaches them.
 set spare_cells {}
 set spare_ties  {}
-dict for {key place} $groups {
-    lassign $key column row
-    set prefix [format "spare_%02d_%02d" $column $row]
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-    set tie_net [odb::dbNet_create $block ${prefix}_lo]
-    [$tie findITerm LO] connect $tie_net
-    $tie setLocation {*}$place
-    $tie setPlacementStatus PLACED
-    lappend spare_ties [list $tie $tie_net $key $place]
-    lappend spare_cells $tie
-    foreach {function master_name count} $spare_mix {
-        set master [$db findMaster $master_name]
-        if {$master eq "NULL"} {
-            error "spare master $master_name is not in the library"
-        }
-        for {set index 0} {$index < $count} {incr index} {
-            set name ${prefix}_$function
-            if {$count > 1} {
-                append name [expr {[string is digit [string index $function end]] ? "_" : ""}] $index
+
+proc make_groups {groups} {
+    global spare_cells spare_ties spare_mix tie_cell
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set tie_master [$db findMaster $tie_cell]
+    set made {}
+    dict for {key place} $groups {
+        lassign $key column row
+        set prefix [format "spare_%02d_%02d" $column $row]
+        set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+        set tie_net [odb::dbNet_create $block ${prefix}_lo]
+        [$tie findITerm LO] connect $tie_net
+        $tie setLocation {*}$place
+        $tie setPlacementStatus PLACED
+        lappend spare_ties [list $tie $tie_net $key $place]
+        lappend made $tie
+        foreach {function master_name count} $spare_mix {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "spare master $master_name is not in the library"
             }
-            set inst [odb::dbInst_create $block $master $name]
-            $inst setLocation {*}$place
-            $inst setPlacementStatus PLACED
-            lappend spare_cells $inst
-            if {[$master getType] eq "CORE_ANTENNACELL"} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
-                    $iterm connect $tie_net
+            for {set index 0} {$index < $count} {incr index} {
+                set name ${prefix}_$function
+                if {$count > 1} {
+                    append name [expr {[string is digit [string index $function end]] ? "_" : ""}] $index
+                }
+                set inst [odb::dbInst_create $block $master $name]
+                $inst setLocation {*}$place
+                $inst setPlacementStatus PLACED
+                lappend made $inst
+                if {[$master getType] eq "CORE_ANTENNACELL"} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+                        $iterm connect $tie_net
+                    }
                 }
             }
         }
     }
+
+    global_connect
+    set marked 0
+    foreach inst $made {
+        if {![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+            incr marked
+        }
+    }
+    foreach entry $spare_ties {
+        [lindex $entry 1] setDoNotTouch 1
+    }
+    lappend spare_cells {*}$made
+    puts "spares: [llength $made] cells in [dict size $groups] groups made, $marked kept from repair"
 }
 
-# Supplies first, because global_connect passes over a cell kept from
-# repair. The flops stay unmarked: a marked flop stops the tree builder
-# (ODB-0370), and with no net on Q and the tie net marked no repair reaches
-# them.
-global_connect
-set marked 0
-foreach inst $spare_cells {
-    if {![[$inst getMaster] isSequential]} {
-        $inst setDoNotTouch 1
-        incr marked
+set groups [cover_groups $clients $groups]
+make_groups $groups
+
+# Repairs after the groups are made add buffers along long wires, so cells
+# that then stand out of reach get groups of their own before legalization.
+proc cover_repairs {} {
+    global spare_ties
+    set groups [dict create]
+    foreach entry $spare_ties {
+        lassign $entry tie net key place
+        dict set groups $key [$tie getLocation]
     }
+    set covered [cover_groups [spare_clients] $groups]
+    set added [dict create]
+    dict for {key place} $covered {
+        if {![dict exists $groups $key]} {
+            dict set added $key $place
+        }
+    }
+    make_groups $added
 }
-foreach entry $spare_ties {
-    [lindex $entry 1] setDoNotTouch 1
-}
-puts "spares: [llength $spare_cells] cells in [dict size $groups] groups, $marked kept from repair"
 
 # ----------------------------------------------------------------------------
 # Report
