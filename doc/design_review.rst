@@ -321,8 +321,9 @@ The findings are listed below.
        reaches.
      - cases ``floorplan_spares.tcl``, ``bad_spare_chain_netlist.v`` and
        ``bad_spare_functional_netlist.v`` (tests/cases/README.rst), and
-       ``make check-scan`` on run 30's final database
-     - RUN30_STATUS
+       ``make check-scan`` on run 30's final database (8 chains of 3,043
+       flops, 232 spare flops on no chain)
+     - closed
    * - R23
      - Decap cells placed after routing could break npc.2 beside an and2_0
        or a conb_1, and decaps placed earlier would take the sites that the
@@ -333,7 +334,7 @@ The findings are listed below.
      - the kit's front-end rules on a trial of the placed database (117
        npc.2 markers with a fill_1 on one side only, none with both), and
        sign-off's ``drc`` on run 30's GDS
-     - RUN30_STATUS
+     - closed
    * - R24
      - A delivered file that differs from build to build (the GDS's
        library and structure dates, the SPEF's ``*DATE`` line) would make
@@ -342,17 +343,19 @@ The findings are listed below.
      - The GDS is saved without timestamps and each SPEF's ``*DATE`` is set
        to the epoch before they are hashed. A file that still cannot repeat
        would be named in the manifest without size or hash.
-     - two finish and views runs on one database giving equal manifests,
-       and ``rebuilt`` under ``--release`` over run 30
-     - RUN30_STATUS
+     - two finish and views runs on one database giving equal manifests
+       (run 30, section 3); ``rebuilt`` under ``--release`` not yet run,
+       since run 30 failed ``slack``
+     - open
    * - R25
      - A pending row with a sign-off check's key would fail the release
        run, since ``--release`` allows nothing open.
      - medium
      - Only rows of the project's own targets, with keys without a colon
        (``ci_time``), stand at release, and every sign-off check must pass.
-     - ``signoff run --release`` over run 30
-     - RUN30_STATUS
+     - ``signoff run --release`` over the next release build; not run on
+       run 30, which failed ``slack``
+     - open
    * - R26
      - Spares marked to keep them from repair before their supplies are
        connected would keep unconnected supply pins, because
@@ -364,7 +367,30 @@ The findings are listed below.
        ``global_connect``.
      - sign-off's ``grid`` check on run 30 (every supply pin on a supply
        net)
-     - RUN30_STATUS
+     - closed
+   * - R27
+     - Spare groups made before the placement stage's SRAM read buffers
+       and repairs leave those cells out of reach. Run 30's final database
+       had 84 read buffers beside the peer SRAMs beyond 150 µm of every
+       group.
+     - medium
+     - The groups are made in the placement stage after the read buffers,
+       and a second cover pass after repair gives groups to the buffers
+       that the repairs add (run 30, section 7).
+     - ``make check-spares`` on the next release build; the placed trial
+       on run 30's global placement has no cell beyond 150 µm
+     - open
+   * - R28
+     - The hold of port A's lanes in ``shift`` at the fast corner has only
+       a few picoseconds, because TEST_CLK's port budget counts from the
+       CORE_CLK tree's arrival and the lanes are built for the functional
+       capture window. A small move of the tree breaks it: run 30 missed
+       by 0.005 ns on rxa_data[6], where release 1.1 had +0.008 ns.
+     - medium
+     - None yet. Taking the capture clock drivers one size further up made
+       it worse (-0.025 ns).
+     - sign-off check ``slack`` (``hold/shift/ff_n40C_1v95``)
+     - open
 
 2 Verification status
 =====================
@@ -400,3 +426,10 @@ one mutant that survives is the reset of FIFO A's running-flag
 synchronizer, which makes no difference at the ports because every register that reads the flag is held in reset with
 it (tb/test_plan.rst). The phase-step mutant that also survived before is
 now caught by the word-for-word check of the sample stream.
+
+Run 30, the first build with spare cells and decaps (``make signoff`` of a
+fresh clone of commit cb33ad7), passed every check above again except
+``slack``, which missed the hold of four port A lanes in ``shift`` at ff by
+up to 0.005 ns (R28), and the own spare check, which left 84 SRAM read
+buffers out of reach (R27). Release 1.1 therefore stays the signed-off
+release (``runs/30_spares_decaps_release_1_2.rst``).

@@ -342,6 +342,11 @@ too. ``check-liberty`` fails on any difference above 0.010 ns, except at an
 output's hold, where it allows 0.020 ns. The chip should keep the output
 hold differences above as margin.
 
+The model's ``area`` is the sum of the block's cell areas as the writer
+counts them, and the decap cells count into it. It reads 5,182,935 µm² in
+run 30's views against 2,982,780.5 µm² in release 1.1's, with the same
+outline, so the chip should take the block's size from the LEF.
+
 9 Power
 =======
 
@@ -468,10 +473,13 @@ same result carries the transfer's sidelink ID and position.
 14 Spare cells and metal-only changes
 =====================================
 
-The block carries SPARE_GROUPS groups of spare cells for function changes
-made after the base layers (SPARE_CELLS cells, SPARE_AREA µm², SPARE_SHARE
-of the standard-cell area, run 30). Every placed cell has a group within
-150 µm. Their mix, grid and ties are given in the specification, section
+The block carries groups of spare cells for function changes made after
+the base layers. Run 30's block, whose views are committed, has 232 groups
+(4,872 cells, 32,511 µm², 2.41% of the standard-cell area), and every
+placed cell but 84 SRAM read buffers beside the peer SRAMs has a group
+within 150 µm. The flow now makes the groups later in placement, which
+covers those buffers too. Release 1.1, the signed-off release, has no
+spare cells. Their mix, grid and ties are given in the specification, section
 10.6. Each group is named by its grid index, and its cells by function
 (``spare_07_03_nand2_0``, ``spare_07_03_dff``), so the chip's owner can
 find the nearest group to a cell by name and place. ``make check-spares``

@@ -944,9 +944,9 @@ tie             conb_1                       1      3.75
 group                                        21     140.1
 ==============  ===========================  =====  ==========
 
-The groups are made in the global placement stage, after the scan chains
-are stitched, and are legalized with the design by its detailed placement.
-They stand on a staggered grid of 240 µm along the rows, with rows of
+The groups are made in the placement stage, after the scan chains are
+stitched and the port and SRAM read buffers are in, and are legalized with
+the design by its detailed placement. They stand on a staggered grid of 240 µm along the rows, with rows of
 groups 120 µm apart and every second one shifted by half a pitch, so no
 place is farther than 120 µm from a grid point. Where the command
 interface, the sync-source manager, the report interface and the S-SSS
@@ -955,7 +955,18 @@ a group too, since control logic is where function changes land. Points on
 an SRAM, its halo, a soft-blocked channel or the notch move to the nearest
 free place within 60 µm or are dropped. A placed cell that is still over
 140 µm from every group then gets a group of its own beside it, in the
-channels between the SRAMs too, where the ring read registers stand.
+channels between the SRAMs too, where the ring read registers stand. The
+placement's repairs then add buffers along long wires, and a second pass
+gives those that stand out of reach groups of their own before
+legalization.
+
+On run 30's global placement this gives 298 groups (222 before the
+repairs and 76 after them), 6,258 cells and 41,760 µm², which is 3.00% of
+the standard-cell area, and the farthest placed cell is 146.7 µm from a
+group. That is above the 2% aimed at, because the second pass places
+groups one by one beside the repair buffers in the SRAM channels and along
+the die edges. Run 30 itself made the groups in global placement (232
+groups, 2.41%), before the read buffers, and left 84 of them out of reach.
 
 Every placed cell must have a group within 150 µm (Manhattan distance from
 the cell's origin to the group's tie cell). A drive-1 spare reaches the
@@ -1033,7 +1044,8 @@ Spare flops stand on no chain. The stitcher leaves out every cell named
 spare flops apart. Both fail on a flop that carries the prefix but drives a
 net, and on a spare that a chain reaches.
 
-CHAIN_LENGTHS
+The 8 chains hold 3,043 flops each, 24,344 in all, and a pattern shifts
+through them in 6,150 test clock cycles (run 30's scan check).
 
 12 Size
 =======

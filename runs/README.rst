@@ -50,6 +50,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 27     654eaed   route           -0.436     -8.384       ..      ..              0       CORE_CLK skew 0.549 ns routed
 28     ba000bf   sign-off        +0.042     0            +0.019  1               0       182,817 instances, 55.2% of the L
 29     83271c7   sign-off        +0.055     0            +0.008  0               0       182,437 instances, 55.06% of the L
+30     cb33ad7   sign-off        +0.030     0            -0.005  2               0       187,380 instances, 55.66% of the L
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -149,6 +150,12 @@ folder, and the release bars on commit 6317235, which adds that build's
 views and ``runs/signoff.csv`` and changes no input of any stage. Its
 figures are sign-off's, its hold the worst over both modes and every
 corner (``shift`` at ff), and its overflow the global route's.
+Run 30 (``30_spares_decaps_release_1_2.rst``) is ``make signoff`` with
+``--record`` of a fresh clone of commit cb33ad7 (spare cells, decaps, clock
+layers, hand-off manifest) with an empty build folder. It failed sign-off's
+``slack`` on the hold of four port A lanes in ``shift`` at ff and the own
+spare check, so the release bars were not run. Its instance count is the
+second ECO round's, before fill and decaps.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -189,4 +196,5 @@ Record                                     Subject
 ``27_tree_balanced_legal.rst``             CORE_CLK tree balanced at legal places
 ``28_east_strip_and_spokes.rst``           ring cluster off the east edge, spokes, release build
 ``29_trunk_tree_release_1_1.rst``          CORE_CLK trunks to regional hubs, release 1.1 build
+``30_spares_decaps_release_1_2.rst``       spare cells, decaps, clock layers, release 1.2 build (failed)
 =========================================  ======================================================

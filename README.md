@@ -101,11 +101,68 @@ Figures marked "own check" come from the project's scripts
 (`scripts/README.rst`), and misses are in bold. Run 29 is described in
 `runs/29_trunk_tree_release_1_1.rst`, and every run in `runs/README.rst`.
 
-What stays open is listed in `signoff/pending` and in the run record,
-section 7: the CI time, four tree nets that the global route took partly
-onto met1 and met2 although clock nets are held to met3 and met4, and the
-ECO's incremental route, which did not hold a repeated tree net of run 28
-to those layers either.
+What stayed open at release 1.1 is listed in its run record, section 7:
+the CI time, four tree nets that the global route took partly onto met1
+and met2 although clock nets are held to met3 and met4, and the ECO's
+incremental route, which did not hold a repeated tree net of run 28 to
+those layers either.
+
+## Release 1.2 in progress
+
+The main branch carries the work towards release 1.2, which is not signed
+off. It adds spare cells for metal-only changes, decap cells, clock tree
+nets held to met3 and met4, and a hand-off whose GDS, netlist and SPEF
+repeat to the byte (`runs/30_spares_decaps_release_1_2.rst`). None of it
+changes the function, and the RTL is unchanged.
+
+* **Spare cells.** Groups of 21 cells (inverters, NAND2, NOR2, AND2, OR2,
+  NAND3, NOR3, AOI21, OAI21, a mux, XOR2, a buf_8, an sdfrtp_1 flop, two
+  antenna diodes and a conb_1 tie) on a staggered grid of 240 by 120 µm
+  with a 120 µm grid over the control units, and more beside cells out of
+  reach. Run 30 has 232 groups, 4,872 cells and 32,511 µm² (2.41% of the
+  standard-cell area). Every placed cell is to have a group within 150 µm,
+  which run 30 missed at 84 SRAM read buffers (below). Inputs are tied to their group's tie cell,
+  outputs are on no net, and the flop is held in reset on no chain and no
+  clock (specification, section 10.6; integration notes, section 14).
+* **Decaps.** 195,161 decap cells (2.17 mm², 95.3% of the free sites) after
+  the second ECO round, with plain fill in the 1,864 sites beside and2_0 and
+  conb_1 cells, where a decap breaks npc.2. The kit's deck passes on the
+  GDS (specification, section 10.7).
+* **Clock layers.** Tree nets over 100 µm are held to met3 and met4 at
+  global route and after each ECO round's incremental route. The router's
+  overflow rounds had put segments of 17 such nets on met1 and met2.
+* **Hand-off.** `make views` writes `handoff/slss_top_manifest.txt` with
+  the size and SHA-256 of the GDS, netlist and SPEF, written without
+  timestamps, and sign-off's `rebuilt` compares it.
+
+Run 30 is one `make signoff SIGNOFF_ARGS=--record` of a fresh clone of
+commit cb33ad7 with an empty build folder and an empty HOME. It ended
+`SIGNOFF FAIL slss (not signed off): 28 passed; failed: slack, rebuilt`.
+`rebuilt` failed because the committed views were still release 1.1's.
+**`slack` failed on four hold paths in `shift` at ff**, from rxa_data[6],
+[8], [5] and [1] to their capture flops, the worst -0.005 ns (release
+1.1: +0.008 ns on rxa_data[6]). Every other check passed: setup +0.030 ns
+at ss, hold +0.101 ns in `func` at ff, 186.9 mW, IR 0.04% on each rail,
+DRC and LVS clean, and the own checks (scan, four-state reset, lanes,
+clocks, SRAM margin, Liberty, utilization) at both corners. CORE_CLK
+came to 2.974 to 3.418 ns (skew 0.444 ns) at ss and 1.065 to 1.249 ns at ff
+without derates. **The own spare check failed** on 84 SRAM read buffers
+beside the peer SRAMs, which the placement stage adds after the groups
+were made in global placement and which stand beyond 150 µm of every
+group. The committed views, manifest, lane table and `runs/signoff.csv`
+are now run 30's.
+
+The lane hold miss is a margin of a few picoseconds that the new tree
+moved. A trial that took the capture clock drivers one size further up
+made it worse (-0.025 ns) and was not kept, so a founded fix is still to
+be found. For the spare cover, the flow now makes the groups in the
+placement stage after the read buffers, with a second pass after repair:
+on run 30's global placement that gives 298 groups, 3.00% of the
+standard-cell area, and no cell beyond 150 µm. It has not been taken past
+placement, so the committed views no longer match what this commit builds
+(`rebuilt` in `signoff/pending`). A new release build is needed, so
+release 1.2 is not made in this state, and **release 1.1 (commit 83271c7, run 29) remains
+the signed-off release**.
 
 ## Building and testing
 
@@ -122,7 +179,8 @@ The test command, which CI runs, is
 It regenerates the model's tables and checks them against the committed
 ones, passes the Liberty order case (`tests/cases/timing_order.tcl`)
 through the views' sorting, runs the spare check on its small layouts
-(`tests/cases/spare_cases.tcl`), and then runs the function checks beside
+(`tests/cases/spare_cases.tcl`) and the clock layer hold on its own
+(`tests/cases/clock_layers_case.tcl`), and then runs the function checks beside
 the flow. One lane runs
 `signoff run signoff/slss.toml --only lock,design,bench,coverage,mutants
 -j 6`. The other takes the flow through placement (`make place`), and then
@@ -145,8 +203,9 @@ of commit 31cf3c3 on the present machine, passed in 1,257 s (21 minutes),
 against the 20 minutes aimed at (`ci_time` in `signoff/pending`). A
 rehearsal of commit e998d1f from a clean clone with an empty HOME, on an
 otherwise idle machine, passed all seven steps of the present script in
-682 s. The flow to placement is unchanged since, so the row stays until
-CI's own time shows the target met.
+682 s, and one of commit a79244b, whose placement stage makes the spare
+groups, passed all nine steps of the present script in 600 s. The row
+stays until CI's own time shows the target met.
 
 The project's own checks beyond CI (scan shift through every chain, a
 four-state reset simulation, the per-lane receive report, clock insertion
