@@ -46,13 +46,9 @@ proc insertion {pin} {
 }
 
 # The same registers are measured twice: with the SDC's timing derates,
-# as the block's own timing sees its late clock arrivals, and without them,
-# as the hand-off Liberty models publish the insertion to the chip. The
-# limits are judged on the second. The specification asks for the CORE_CLK
-# insertion to match the demodulator's, which the chip reads from the two
-# blocks' models, both written without derates; the chip's own derate then
-# applies to both trees alike. The derated figures are reported beside
-# them.
+# the basis on which the specification states its targets and on which the
+# limits are judged, and without them, as the hand-off Liberty models
+# publish the insertion to the chip.
 proc measure {basis} {
     global rx_insertion_limit core_insertion_limit core_skew_limit
     set groups {}
@@ -126,7 +122,7 @@ foreach group $groups {
     set skew [expr {$high - $low}]
     puts $csv [join [list $corner $basis $clock [string map {" " _} $registers] $count \
         [format %.3f $low] [format %.3f $high] [format %.3f $skew] $insertion_limit $skew_limit] ,]
-    if {$basis ne "nominal"} {
+    if {$basis ne "derated"} {
         set insertion_limit ""
         set skew_limit ""
     }
@@ -156,7 +152,7 @@ if {$tree_cells == 0} {
 if {[llength $failures]} {
     set result "CLOCKS FAIL  $corner: [join $failures {; }]"
 } else {
-    set result "CLOCKS PASS  $corner: receive insertion within $rx_insertion_limit ns, CORE_CLK within $core_insertion_limit ns and $core_skew_limit ns of skew, without derates"
+    set result "CLOCKS PASS  $corner: receive insertion within $rx_insertion_limit ns, CORE_CLK within $core_insertion_limit ns and $core_skew_limit ns of skew, with the SDC's derates"
 }
 foreach channel [list stdout $text] {
     puts $channel ""
