@@ -570,9 +570,9 @@ a failed CRC, a nonzero upper byte or an index of an empty entry is taken and
 ignored.
 
 cov_ready is low while core_rst_n is asserted and in the cycle after each
-word is taken. A word with a passed CRC is held until the manager has applied
-it to its entry, which happens after the scrub and after any manager job or
-read-back copy ahead of it. One further word can be taken meanwhile, and
+word whose bits 15 to 8 are zero is taken. A word with a passed CRC is held
+until the manager has applied it to its entry, which happens after the scrub
+and after any manager job or read-back copy ahead of it. One further word can be taken meanwhile, and
 cov_ready then stays low until the held word has been applied.
 
 9 Sync inputs
