@@ -464,7 +464,9 @@ ranks the peers, loads the capture table, sends the PEER and OCCASION
 reports and fetches the next S-SSS target.
 
 Up to 32 tracked entries are loaded each occasion, oldest measurement first.
-A load carries the absolute position of the peer's first S-PSS symbol. The
+The age of a measurement is the incremented occasion count less the entry's
+word 5 (interface document, section 10.1), and every age of 7 or more counts
+as 7. Entries of equal age are loaded in entry order. A load carries the absolute position of the peer's first S-PSS symbol. The
 capture table turns a position into a 16-bit lag count, which reaches only
 about 8.5 subframes ahead of the newest sample, so positions in subframes 0
 to 7 of the period are loaded at the rollover, and each later subframe's
