@@ -376,11 +376,12 @@ last check, where D is the number of overdue peers ahead of it.
 A result for an untracked candidate makes it tracked under the resolved ID.
 If that ID is already tracked in another entry, that entry takes the new
 position and the candidate is deleted. When a check of a tracked peer returns
-another ID, the manager creates a candidate with the new ID and marks the old
-entry, which becomes due again at once. If its next check also returns
-another ID, the old entry is removed, and if it returns the stored ID, the
-mark is cleared. A second vehicle that arrives within 2 lags on the same
-sequence therefore cannot take the place of a tracked peer unseen.
+another ID, the manager creates a tracked entry with the new ID in the first
+free entry (section 6.3) and marks the old entry, which becomes due again at
+once. If its next check also returns another ID, the old entry is removed,
+and if it returns the stored ID, the mark is cleared. A second vehicle that
+arrives within 2 lags on the same sequence therefore cannot take the place of
+a tracked peer unseen.
 
 6 Sync-source manager
 =====================
@@ -480,8 +481,9 @@ same sequence whose position lies within 2 samples of the detection, across
 subframe and period edges. Up to 4 matching entries record the occasion of
 the match, and a matching untracked candidate also takes the detection's
 position. A detection that matches nothing creates an untracked candidate in
-the first free entry. Untracked candidates age and expire like tracked
-entries but are not loaded into the capture table.
+the first free entry in the order 0, 32, 1, 33, and so on to 31, 63.
+Untracked candidates age and expire like tracked entries but are not loaded
+into the capture table.
 
 An entry expires at the rollover at which the number of whole occasions
 since its last matched detection reaches PEER_TIMEOUT. With PEER_TIMEOUT of
