@@ -364,7 +364,7 @@ below.
 
 1. The overdue tracked peer that has waited longest.
 2. The next untracked candidate after the last one served, taken in turn
-   through the table.
+   through the table in entry order, starting after entry 0 after core reset.
 3. The due tracked peer that has waited longest.
 
 The detector is armed at the first detection of the target's sequence and
