@@ -248,7 +248,8 @@ Address  Name          Access  Reset        Fields
 0x14     SYNC_STATE    RO      0            [27:0] as SYNC report bits 59 to 32
 0x15     REPORT_LOST   RO      0            reports dropped since reset
 0x16     TIMEBASE      RO      0            [27:12] subframe, [11:0] index of the window's
-                                            newest sample
+                                            newest sample (subframe 0 is the first after
+                                            core reset)
 0x17     PPS_STAMP     RO      0            [27:12] subframe, [11:0] index at the last
                                             sync_pps rising edge
 0x18     BS_STAMP      RO      0            [27:12] subframe, [11:0] index at the last

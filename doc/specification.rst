@@ -132,7 +132,8 @@ Each antenna has an elastic buffer of 4 decimated samples ahead of the
 window. The window accepts an index when the head of every enabled antenna's
 buffer holds it. Each accepted index advances the timebase, which consists of
 a 16-bit ring write position (``lag_count``), a 16-bit subframe count and the
-12-bit index.
+12-bit index. The first subframe after core reset has count 0, and the first
+index accepted after core reset is written at ring position 0.
 
 The rules below keep the search running when the two antennas disagree.
 
