@@ -449,7 +449,7 @@ takes effect at once and does not withdraw the ranked peer (bench run
 ``sync``). GNSS and base-station presence are followed in every cycle. A
 PEER_WRITE of a ranked peer, or any write that leaves it untracked
 (PEER_CLEAR, or removal after a second ID mismatch), withdraws it from the
-ranking until the next rollover.
+ranking until the next rollover, and no peer is selected until then.
 
 The manager sends a SYNC report, and updates SYNC_STATE, whenever the kind,
 level or peer index of the selected source changes. The fields are given in
