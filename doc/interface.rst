@@ -711,6 +711,10 @@ memory, entry or port.
    * - PEER_WRITE or PEER_CLEAR and a manager update of the same entry
      - They are applied one after the other, each as a whole. The order is
        free.
+   * - PEER_WRITE of an entry whose capture is already loaded
+     - The capture still writes its result to word 7. It is merged only when
+       the entry's word 0 then has bits 31 and 14 set and its word 6 holds the
+       current or the previous occasion count.
    * - Coverage word and a manager write or read-back copy of the same entry
      - The word is held and applied after them. A further word waits with
        cov_ready low (section 8).
