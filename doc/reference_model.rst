@@ -94,6 +94,18 @@ Stage   Taps    Rates (Msps)   Out shift Phase   Stopband
 3       23      7.68 to 3.84   15        0       -37.0 dB from 2.30 MHz
 ======= ======= ============== ========= ======= ================================
 
+The taps coef[0] to coef[taps - 1] of each stage are listed below. They are the model's
+``slss_filters.stage_coefficients`` and the arrays of ``rtl/slss_filter_pkg.sv``.
+
+======= ==========================================================================
+Stage   Taps
+======= ==========================================================================
+1       -1129, 0, 9321, 16384, 9321, 0, -1129
+2       385, 0, -2031, 0, 9838, 16384, 9838, 0, -2031, 0, 385
+3       -147, 0, 379, 0, -791, 0, 1531, 0, -3119, 0, 10339, 16384, 10339, 0, -3119, 0,
+        1531, 0, -791, 0, 379, 0, -147
+======= ==========================================================================
+
 Each stage computes, for each component and each kept sample, the full-precision sum
 acc = sum coef[i] x x[newest - i], i = 0 to taps - 1, and outputs
 y = sat16((acc + 2^(shift-1)) >>> shift), which is rounding half up followed by a clamp to
