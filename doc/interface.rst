@@ -203,8 +203,13 @@ cmd_ready is low in the following cases, and no word is taken then.
   cycles in which it is held on rpt_data. It rises within two cycles after
   the response (for PEER_READ, the eighth PEER_DATA report) is accepted on
   the report stream. Responses are therefore never dropped.
-* A PEER_WRITE or PEER_CLEAR waits for the manager, which may be updating or
-  copying that entry.
+* A PEER_WRITE or PEER_CLEAR waits for the manager, which serves it after an
+  occasion rollover, detection matches, capture results, S-SSS results and
+  coverage words that are pending. With only a rollover ahead of it,
+  cmd_ready is low for at most 1,306 cycles after the last word of a
+  PEER_WRITE, 1,299 after the header of a PEER_CLEAR of one entry and 1,355
+  after that of a PEER_CLEAR of all entries. Each other job ahead of it adds
+  its own length.
 
 WRITE packets and the payload of a malformed packet are taken without a
 pause.
