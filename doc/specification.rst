@@ -468,14 +468,21 @@ reports and fetches the next S-SSS target.
 Up to 32 tracked entries are loaded each occasion, oldest measurement first.
 The age of a measurement is the incremented occasion count less the entry's
 word 5 (interface document, section 10.1), and every age of 7 or more counts
-as 7. Entries of equal age are loaded in entry order. A load carries the absolute position of the peer's first S-PSS symbol. The
-capture table turns a position into a 16-bit lag count, which reaches only
-about 8.5 subframes ahead of the newest sample, so positions in subframes 0
-to 7 of the period are loaded at the rollover, and each later subframe's
-scan loads those up to 7 subframes ahead. A peer whose position lies in the
-last 384 samples of the period may still be under capture at the next
-rollover. It keeps its capture slot, is not reloaded in that occasion and is
-not counted as missed.
+as 7. Entries of equal age are loaded in entry order. A load carries the
+absolute position of the peer's first S-PSS symbol. The capture table turns
+a position into a 16-bit lag count, which reaches only about 8.5 subframes
+ahead of the newest sample, so positions in subframes 0 to 7 of the period
+are loaded at the rollover, and each later subframe's scan loads those up to
+7 subframes ahead. A peer whose position lies in the last 384 samples of the
+period is carried over the next rollover when its capture is still pending
+as the rollover begins, because the result has not arrived or was not
+merged (section 6.4). It keeps its capture slot, is not reloaded in that
+occasion and is not counted as missed. With the manager otherwise idle,
+every index from 3,575 of the period's last subframe is carried, or from
+3,577 for a period of 9 to 65,535 subframes, whose rollover first waits for
+the subframe's load scan. The index just below either bound lies within a
+cycle of the rollover's start and may go either way, and other manager work
+at the rollover moves the bound later.
 
 Every detection is compared with all 64 entries. It matches an entry of the
 same sequence whose position lies within 2 samples of the detection, across
