@@ -203,8 +203,13 @@ cmd_ready is low in the following cases, and no word is taken then.
   cycles in which it is held on rpt_data. It rises within two cycles after
   the response (for PEER_READ, the eighth PEER_DATA report) is accepted on
   the report stream. Responses are therefore never dropped.
-* A PEER_WRITE or PEER_CLEAR waits for the manager, which may be updating or
-  copying that entry.
+* A PEER_WRITE or PEER_CLEAR waits for the manager, which serves it after an
+  occasion rollover, detection matches, capture results, S-SSS results and
+  coverage words that are pending. With only a rollover ahead of it,
+  cmd_ready is low for at most 1,306 cycles after the last word of a
+  PEER_WRITE, 1,299 after the header of a PEER_CLEAR of one entry and 1,355
+  after that of a PEER_CLEAR of all entries. Each other job ahead of it adds
+  its own length.
 
 WRITE packets and the payload of a malformed packet are taken without a
 pause.
@@ -248,7 +253,8 @@ Address  Name          Access  Reset        Fields
 0x14     SYNC_STATE    RO      0            [27:0] as SYNC report bits 59 to 32
 0x15     REPORT_LOST   RO      0            reports dropped since reset
 0x16     TIMEBASE      RO      0            [27:12] subframe, [11:0] index of the window's
-                                            newest sample
+                                            newest sample (subframe 0 is the first after
+                                            core reset)
 0x17     PPS_STAMP     RO      0            [27:12] subframe, [11:0] index at the last
                                             sync_pps rising edge
 0x18     BS_STAMP      RO      0            [27:12] subframe, [11:0] index at the last
@@ -570,9 +576,9 @@ a failed CRC, a nonzero upper byte or an index of an empty entry is taken and
 ignored.
 
 cov_ready is low while core_rst_n is asserted and in the cycle after each
-word is taken. A word with a passed CRC is held until the manager has applied
-it to its entry, which happens after the scrub and after any manager job or
-read-back copy ahead of it. One further word can be taken meanwhile, and
+word whose bits 15 to 8 are zero is taken. A word with a passed CRC is held
+until the manager has applied it to its entry, which happens after the scrub
+and after any manager job or read-back copy ahead of it. One further word can be taken meanwhile, and
 cov_ready then stays low until the held word has been applied.
 
 9 Sync inputs
@@ -710,6 +716,10 @@ memory, entry or port.
    * - PEER_WRITE or PEER_CLEAR and a manager update of the same entry
      - They are applied one after the other, each as a whole. The order is
        free.
+   * - PEER_WRITE of an entry whose capture is already loaded
+     - The capture still writes its result to word 7. It is merged only when
+       the entry's word 0 then has bits 31 and 14 set and its word 6 holds the
+       current or the previous occasion count.
    * - Coverage word and a manager write or read-back copy of the same entry
      - The word is held and applied after them. A further word waits with
        cov_ready low (section 8).

@@ -132,7 +132,8 @@ Each antenna has an elastic buffer of 4 decimated samples ahead of the
 window. The window accepts an index when the head of every enabled antenna's
 buffer holds it. Each accepted index advances the timebase, which consists of
 a 16-bit ring write position (``lag_count``), a 16-bit subframe count and the
-12-bit index.
+12-bit index. The first subframe after core reset has count 0, and the first
+index accepted after core reset is written at ring position 0.
 
 The rules below keep the search running when the two antennas disagree.
 
@@ -364,7 +365,7 @@ below.
 
 1. The overdue tracked peer that has waited longest.
 2. The next untracked candidate after the last one served, taken in turn
-   through the table.
+   through the table in entry order, starting after entry 0 after core reset.
 3. The due tracked peer that has waited longest.
 
 The detector is armed at the first detection of the target's sequence and
@@ -376,11 +377,12 @@ last check, where D is the number of overdue peers ahead of it.
 A result for an untracked candidate makes it tracked under the resolved ID.
 If that ID is already tracked in another entry, that entry takes the new
 position and the candidate is deleted. When a check of a tracked peer returns
-another ID, the manager creates a candidate with the new ID and marks the old
-entry, which becomes due again at once. If its next check also returns
-another ID, the old entry is removed, and if it returns the stored ID, the
-mark is cleared. A second vehicle that arrives within 2 lags on the same
-sequence therefore cannot take the place of a tracked peer unseen.
+another ID, the manager creates a tracked entry with the new ID in the first
+free entry (section 6.3) and marks the old entry, which becomes due again at
+once. If its next check also returns another ID, the old entry is removed,
+and if it returns the stored ID, the mark is cleared. A second vehicle that
+arrives within 2 lags on the same sequence therefore cannot take the place of
+a tracked peer unseen.
 
 6 Sync-source manager
 =====================
@@ -447,7 +449,7 @@ takes effect at once and does not withdraw the ranked peer (bench run
 ``sync``). GNSS and base-station presence are followed in every cycle. A
 PEER_WRITE of a ranked peer, or any write that leaves it untracked
 (PEER_CLEAR, or removal after a second ID mismatch), withdraws it from the
-ranking until the next rollover.
+ranking until the next rollover, and no peer is selected until then.
 
 The manager sends a SYNC report, and updates SYNC_STATE, whenever the kind,
 level or peer index of the selected source changes. The fields are given in
@@ -464,22 +466,32 @@ ranks the peers, loads the capture table, sends the PEER and OCCASION
 reports and fetches the next S-SSS target.
 
 Up to 32 tracked entries are loaded each occasion, oldest measurement first.
-A load carries the absolute position of the peer's first S-PSS symbol. The
-capture table turns a position into a 16-bit lag count, which reaches only
-about 8.5 subframes ahead of the newest sample, so positions in subframes 0
-to 7 of the period are loaded at the rollover, and each later subframe's
-scan loads those up to 7 subframes ahead. A peer whose position lies in the
-last 384 samples of the period may still be under capture at the next
-rollover. It keeps its capture slot, is not reloaded in that occasion and is
-not counted as missed.
+The age of a measurement is the incremented occasion count less the entry's
+word 5 (interface document, section 10.1), and every age of 7 or more counts
+as 7. Entries of equal age are loaded in entry order. A load carries the
+absolute position of the peer's first S-PSS symbol. The capture table turns
+a position into a 16-bit lag count, which reaches only about 8.5 subframes
+ahead of the newest sample, so positions in subframes 0 to 7 of the period
+are loaded at the rollover, and each later subframe's scan loads those up to
+7 subframes ahead. A peer whose position lies in the last 384 samples of the
+period is carried over the next rollover when its capture is still pending
+as the rollover begins, because the result has not arrived or was not
+merged (section 6.4). It keeps its capture slot, is not reloaded in that
+occasion and is not counted as missed. With the manager otherwise idle,
+every index from 3,575 of the period's last subframe is carried, or from
+3,577 for a period of 9 to 65,535 subframes, whose rollover first waits for
+the subframe's load scan. The index just below either bound lies within a
+cycle of the rollover's start and may go either way, and other manager work
+at the rollover moves the bound later.
 
 Every detection is compared with all 64 entries. It matches an entry of the
 same sequence whose position lies within 2 samples of the detection, across
 subframe and period edges. Up to 4 matching entries record the occasion of
 the match, and a matching untracked candidate also takes the detection's
 position. A detection that matches nothing creates an untracked candidate in
-the first free entry. Untracked candidates age and expire like tracked
-entries but are not loaded into the capture table.
+the first free entry in the order 0, 32, 1, 33, and so on to 31, 63.
+Untracked candidates age and expire like tracked entries but are not loaded
+into the capture table.
 
 An entry expires at the rollover at which the number of whole occasions
 since its last matched detection reaches PEER_TIMEOUT. With PEER_TIMEOUT of
