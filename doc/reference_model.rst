@@ -275,26 +275,25 @@ against the same statistic in floating point (``slss_sss.detect_id_exact``).
 9. Sync-source ranking and tracking
 ===================================
 
-Sources are ranked as in 3GPP TS 38.331, section 5.8.6 (sidelink synchronisation reference).
+Sources are ranked as in 3GPP TS 38.331, section 5.8.6.2 (sidelink synchronisation reference).
 A peer is classified by its SL ID and its inCoverage flag from the PSBCH, and a peer whose
 flag is not known yet is ranked as out of coverage. The levels (1 is preferred) are given in
 the table below for both priority modes.
 
-============================================ =========== ==================
-Source                                       GNSS mode   Base-station mode
-============================================ =========== ==================
-GNSS                                         1           4
-Peer with SL ID 0, in coverage               2           5
-Peer with SL ID 0 out of coverage, or 337    3           6
-Base station                                 4           1
-Peer with SL ID 1 to 335, in coverage        5           2
-Peer with SL ID 338 to 671, out of coverage  6           3
-Any other peer                               7           7
-============================================ =========== ==================
+======================================================= =========== ==================
+Source                                                  GNSS mode   Base-station mode
+======================================================= =========== ==================
+GNSS                                                    1           4
+Peer with SL ID 0, in coverage                          2           5
+Peer with SL ID 0 or 337, out of coverage               3           6
+Base station                                            4           1
+Peer with SL ID 1 to 335, in coverage                   5           2
+Peer with SL ID 1 to 335, out of coverage               6           3
+Any other peer (SL ID 336, 337 in coverage, 338 to 671) 7           7
+======================================================= =========== ==================
 
-Independent sources also use IDs 338 to 671, so they share level 6 (GNSS mode) with peers
-that are indirectly synchronized to a base station. The lowest level wins. At the same level
-a peer replaces the current reference only with more than twice its power.
+The lowest level wins. At the same level a peer replaces the current reference only with
+more than twice its power.
 
 The timing of a tracked peer is measured from the powers at the expected lag and its two
 neighbours (early, prompt and late), each summed over both S-PSS symbols and both antennas.

@@ -390,7 +390,7 @@ sequence therefore cannot take the place of a tracked peer unseen.
 
 The manager ranks the sources by the sidelink synchronization reference
 selection rules of 3GPP TS 38.331 (NR; Radio Resource Control (RRC) protocol
-specification), section 5.8.6. CONTROL bit 5 selects the GNSS-based or the
+specification), section 5.8.6.2. CONTROL bit 5 selects the GNSS-based or the
 base-station-based order. The levels are listed below, 1 being the highest.
 
 =====  =====================================  =====================================
@@ -417,10 +417,11 @@ CRC has arrived for the peer and carried it.
 Peer class                        Sidelink ID and inCoverage flag
 ================================  ==========================================
 directly synchronized to GNSS     ID 0 with inCoverage set
-indirectly synchronized to GNSS   ID 0 with inCoverage clear, or ID 336
+indirectly synchronized to GNSS   ID 0 or 337 with inCoverage clear
 synchronized to a base station    ID 1 to 335 (directly with inCoverage set,
                                   indirectly with it clear)
-any other peer                    ID 337 to 671
+any other peer                    ID 336, ID 337 with inCoverage set, and
+                                  ID 338 to 671
 ================================  ==========================================
 
 6.2 Selection

@@ -319,10 +319,12 @@ def ranking_table():
         ("base station", sync.KIND_BASE_STATION, None, False),
         ("peer ID 0, in coverage", sync.KIND_PEER, 0, True),
         ("peer ID 0, out of coverage", sync.KIND_PEER, 0, False),
-        ("peer ID 337", sync.KIND_PEER, 337, False),
+        ("peer ID 337, out of coverage", sync.KIND_PEER, 337, False),
+        ("peer ID 337, in coverage", sync.KIND_PEER, 337, True),
+        ("peer ID 336", sync.KIND_PEER, 336, False),
         ("peer ID 17, in coverage", sync.KIND_PEER, 17, True),
-        ("peer ID 400, out of coverage", sync.KIND_PEER, 400, False),
         ("peer ID 17, out of coverage", sync.KIND_PEER, 17, False),
+        ("peer ID 400, out of coverage", sync.KIND_PEER, 400, False),
     )
     print(f"  {'source':<30} {'GNSS mode':>9} {'BS mode':>8}")
     for name, kind, sl_id, coverage in cases:

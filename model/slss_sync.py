@@ -29,17 +29,13 @@ def peer_class(sl_id, in_coverage):
     """Return 'gnss_direct', 'gnss_indirect', 'bs_direct', 'bs_indirect' or 'other'.
 
     A peer whose coverage flag is not yet known is ranked as out of coverage.
-    IDs 338 to 671 are also used by independent sources, which cannot be told
-    apart from peers indirectly synchronized to a base station.
     """
     if sl_id == 0:
         return "gnss_direct" if in_coverage else "gnss_indirect"
-    if sl_id == 337:
+    if sl_id == 337 and not in_coverage:
         return "gnss_indirect"
-    if 1 <= sl_id <= 335 and in_coverage:
-        return "bs_direct"
-    if 338 <= sl_id <= 671 and not in_coverage:
-        return "bs_indirect"
+    if 1 <= sl_id <= 335:
+        return "bs_direct" if in_coverage else "bs_indirect"
     return "other"
 
 

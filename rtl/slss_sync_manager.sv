@@ -114,7 +114,8 @@ module slss_sync_manager
   // Helpers
   // ---------------------------------------------------------------------------
   // Levels follow the sidelink synchronisation reference selection of 3GPP TS 38.331,
-  // section 5.8.6. An ID of 336 is taken as indirectly synchronized to GNSS in either order.
+  // section 5.8.6.2. ID 337 out of coverage joins ID 0 out of coverage, and ID 336 is
+  // any other peer.
   function automatic logic [2:0] priority_level(input logic [9:0] id,
                                                 input logic       in_coverage,
                                                 input logic       base_station_mode);
@@ -122,7 +123,7 @@ module slss_sync_manager
     logic gnss_indirect;
     logic network;
     gnss_direct   = id == 10'd0 && in_coverage;
-    gnss_indirect = (id == 10'd0 && !in_coverage) || id == 10'd336;
+    gnss_indirect = (id == 10'd0 || id == 10'd337) && !in_coverage;
     network       = id != 10'd0 && id < 10'd336;
     if (base_station_mode) begin
       if (network) begin
