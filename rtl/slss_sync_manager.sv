@@ -1226,11 +1226,8 @@ module slss_sync_manager
     case (job_type)
       JOB_MERGE: begin
         if (compute_step == 3'd1) begin
-          angle_start = merge_accepted;
-          if (!merge_accepted) begin
-            compute_done   = 1'b1;
-            compute_writes = 8'b1000_0000;
-          end
+          angle_start  = merge_accepted;
+          compute_done = !merge_accepted;
         end else if (compute_step == 3'd7) begin
           compute_done   = 1'b1;
           compute_writes = 8'b1010_1111;
