@@ -434,10 +434,12 @@ first measurement when the filtered power (word 3 bits 15 to 0) is zero.
 ======================  ==========================================================
 Field                   Merge
 ======================  ==========================================================
-position (word 1)       the fraction (bits 31 to 28, signed sixteenths) adds the
-                        timing error. A sum of 8 or more moves the index one
-                        sample later and subtracts 16, and a sum below -8 moves
-                        it one sample earlier and adds 16.
+position (word 1)       the fraction (bits 31 to 28, signed sixteenths) is set to
+                        the timing error e, which the capture measures from the
+                        integer index. For e of 8 or more the index moves one
+                        sample later and the fraction is e - 16, and for e
+                        below -8 the index moves one sample earlier and the
+                        fraction is e + 16.
 prompt power            ({1, m} << e) >> 5 (word 3 bits 31 to 16)
 filtered power          the prompt power on a first measurement, otherwise
                         F + ((Pp - F) >> 2) of the filtered power F and the prompt

@@ -496,9 +496,12 @@ for it and was matched by a detection in the current or the previous
 occasion, so a capture of a peer that has left does not move the entry. A
 merge updates the entry as follows.
 
-* The position moves by the full timing error, which is derived from the
-  early, prompt and late powers in sixteenths of a lag and clipped to half a
-  lag (one lag when a neighbour exceeds the prompt power).
+* The capture is taken at the integer index of the position, and the
+  position becomes that index plus the timing error. The error is derived
+  from the early, prompt and late powers in sixteenths of a lag and clipped
+  to half a lag (one lag when a neighbour exceeds the prompt power). An
+  error of 8 or more moves the index one lag later, and one below -8 moves
+  it one lag earlier, so the fraction stays within -8 to +7 sixteenths.
 * The frequency word takes the measured phase step between the two S-PSS
   symbols on the first measurement, and otherwise moves halfway to it. The
   Doppler hypothesis for the next capture follows from it, with boundaries
@@ -506,9 +509,10 @@ merge updates the entry as follows.
 * The filtered power takes the measured prompt power on the first
   measurement, and otherwise moves a quarter of the way to it.
 
-Because the timing discriminator truncates, a residual error below 1/16 lag
-is not corrected. The interface document gives the scaling of each field in
-section 6.2 and the peer entry in section 10.1.
+Because the timing discriminator truncates, the position of a peer that
+stands still settles within 1/16 lag of it, on the side of the integer
+index. The interface document gives the scaling of each field in section
+6.2 and the peer entry in section 10.1.
 
 7 Memories
 ==========

@@ -1172,7 +1172,6 @@ module slss_sync_manager
   logic [15:0] result_power;
   logic        merge_accepted;
   logic        merge_seen;
-  logic [5:0]  fraction_sum;
   logic        move_later;
   logic        move_earlier;
   logic        subframe_carry;
@@ -1187,7 +1186,6 @@ module slss_sync_manager
     power_expanded  = 21'({1'b1, word[7][20:16]}) << word[7][24:21];
     result_power    = power_expanded[20:5];
     merge_accepted  = word[0][VALID] && word[0][PENDING] && word[7][31] && merge_seen;
-    fraction_sum    = 6'(signed'(word[1][31:28])) + 6'(signed'(result_timing));
 
     main_tracked      = word[0][VALID] && word[0][TRACKED];
     main_age          = main_seen == 16'd0 ? 16'd0 : main_seen - 16'd1;
@@ -1302,16 +1300,17 @@ module slss_sync_manager
             3'd0: begin
               merge_seen <= word[6][15:0] == occasion_count || word[6][15:0] == occasion_previous;
             end
+            // The capture was taken at the integer index, so the error replaces the fraction
             3'd1: begin
               word[7][31]    <= 1'b0;
-              move_later     <= $signed(fraction_sum) >= 6'sd8;
-              move_earlier   <= $signed(fraction_sum) < -6'sd8;
-              if ($signed(fraction_sum) >= 6'sd8) begin
-                word[1][31:28] <= 4'(fraction_sum - 6'd16);
-              end else if ($signed(fraction_sum) < -6'sd8) begin
-                word[1][31:28] <= 4'(fraction_sum + 6'd16);
+              move_later     <= $signed(result_timing) >= 6'sd8;
+              move_earlier   <= $signed(result_timing) < -6'sd8;
+              if ($signed(result_timing) >= 6'sd8) begin
+                word[1][31:28] <= 4'(result_timing - 6'd16);
+              end else if ($signed(result_timing) < -6'sd8) begin
+                word[1][31:28] <= 4'(result_timing + 6'd16);
               end else begin
-                word[1][31:28] <= fraction_sum[3:0];
+                word[1][31:28] <= result_timing[3:0];
               end
             end
             3'd2: begin
