@@ -373,6 +373,15 @@ and the detector is idle. New peaks are therefore served one per occasion,
 and a tracked peer is checked within 2 x SSS_REVISIT + D occasions of its
 last check, where D is the number of overdue peers ahead of it.
 
+A detection is compared with the target by its position within the period,
+as in the match of section 6.3. An S-SSB in the last samples of the period
+completes its detection after the next rollover has begun, and it still
+arms the detector for the target at its position. The target of an
+occasion can be armed from its fetch at the rollover until the next
+rollover has fetched another target or found none, so a detection that
+completes during a rollover, ahead of the fetch, is compared with the
+previous target.
+
 A result for an untracked candidate makes it tracked under the resolved ID.
 If that ID is already tracked in another entry, that entry takes the new
 position and the candidate is deleted. When a check of a tracked peer returns

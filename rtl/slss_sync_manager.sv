@@ -485,10 +485,14 @@ module slss_sync_manager
   logic [9:0]  target_id;
   logic        target_seq;
   logic [15:0] target_subframe;
+  logic [15:0] target_before;
+  logic [15:0] target_after;
   logic [11:0] target_index;
-  logic [15:0] target_absolute;
-  logic [15:0] target_preceding;
-  logic [15:0] target_following;
+  logic [15:0] previous_start;
+  logic [15:0] target_same      [2];
+  logic [15:0] target_preceding [2];
+  logic [15:0] target_following [2];
+  logic        target_settled;
   logic        target_armed;
   logic [5:0]  target_fetch_entry;
   logic        target_fetch_recheck;
@@ -504,14 +508,18 @@ module slss_sync_manager
   logic [1:0]  arm_offset;
   logic        arm_same;
   logic        arm_later;
+  logic        arm_earlier;
 
-  assign arm_same   = det_subframe == target_absolute;
-  assign arm_later  = det_subframe == target_following;
-  assign arm_now    = det_valid && target_valid && !target_armed && !arm_waiting && !sss_busy
-                      && cfg.sss_enable && det_seq == target_seq
-                      && near_position(det_index, arm_same, arm_later,
-                                       det_subframe == target_preceding, target_index);
-  assign arm_offset = arm_same ? 2'b00 : arm_later ? 2'b01 : 2'b11;
+  // A detection is compared by its position within the period. It may come from the
+  // period before start_subframe, as an S-SSB at the period end completes after the
+  // rollover, so the target's subframes are given in both periods.
+  assign arm_same    = det_subframe == target_same[0] || det_subframe == target_same[1];
+  assign arm_later   = det_subframe == target_following[0] || det_subframe == target_following[1];
+  assign arm_earlier = det_subframe == target_preceding[0] || det_subframe == target_preceding[1];
+  assign arm_now     = det_valid && target_valid && target_settled && !target_armed
+                       && !arm_waiting && !sss_busy && cfg.sss_enable && det_seq == target_seq
+                       && near_position(det_index, arm_same, arm_later, arm_earlier, target_index);
+  assign arm_offset  = arm_same ? 2'b00 : arm_later ? 2'b01 : 2'b11;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1601,6 +1609,7 @@ module slss_sync_manager
       occasion_count        <= '0;
       occasion_previous     <= 16'hFFFF;
       start_subframe        <= '0;
+      previous_start        <= '0;
       ending_subframe       <= '0;
       roll_entry            <= '0;
       reserved              <= '0;
@@ -1669,6 +1678,7 @@ module slss_sync_manager
             occasion_previous <= occasion_count;
             ending_subframe <= start_subframe;
             start_subframe  <= next_start_subframe;
+            previous_start  <= next_start_subframe - cfg.occasion_period;
             reserved        <= '0;
             reserved_count  <= '0;
             for (int bucket = 0; bucket < 8; bucket++) begin
@@ -1900,6 +1910,16 @@ module slss_sync_manager
     end
   end
 
+  // The target's subframes are summed a cycle after the fetch, so a detection in that
+  // cycle is not compared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_settled <= 1'b0;
+    end else begin
+      target_settled <= !(engine == ENGINE_COMPUTE && job_type == JOB_TARGET);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (engine == ENGINE_COMPUTE && job_type == JOB_TARGET) begin
       target_recheck  <= job_flag;
@@ -1907,11 +1927,18 @@ module slss_sync_manager
       target_id       <= word[0][29:20];
       target_seq      <= word[0][SEQUENCE];
       target_subframe <= word[1][27:12];
+      target_before   <= word[1][27:12] == 16'd0 ? period_last : word[1][27:12] - 16'd1;
+      target_after    <= word[1][27:12] == period_last ? 16'd0 : word[1][27:12] + 16'd1;
       target_index    <= word[1][11:0];
-      target_absolute <= start_subframe + word[1][27:12];
     end
-    target_preceding <= target_absolute - 16'd1;
-    target_following <= target_absolute + 16'd1;
+
+    // Target subframes in this period and the one before
+    target_same[0]      <= start_subframe + target_subframe;
+    target_same[1]      <= previous_start + target_subframe;
+    target_preceding[0] <= start_subframe + target_before;
+    target_preceding[1] <= previous_start + target_before;
+    target_following[0] <= start_subframe + target_after;
+    target_following[1] <= previous_start + target_after;
   end
 
   // ---------------------------------------------------------------------------
