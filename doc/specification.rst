@@ -374,6 +374,15 @@ and the detector is idle. New peaks are therefore served one per occasion,
 and a tracked peer is checked within 2 x SSS_REVISIT + D occasions of its
 last check, where D is the number of overdue peers ahead of it.
 
+A detection is compared with the target by its position within the period,
+as in the match of section 6.3. An S-SSB in the last samples of the period
+completes its detection after the next rollover has begun, and it still
+arms the detector for the target at its position. The target of an
+occasion can be armed from its fetch at the rollover until the next
+rollover has fetched another target or found none, so a detection that
+completes during a rollover, ahead of the fetch, is compared with the
+previous target.
+
 A result for an untracked candidate makes it tracked under the resolved ID.
 If that ID is already tracked in another entry, that entry takes the new
 position and the candidate is deleted. When a check of a tracked peer returns
@@ -392,7 +401,7 @@ a tracked peer unseen.
 
 The manager ranks the sources by the sidelink synchronization reference
 selection rules of 3GPP TS 38.331 (NR; Radio Resource Control (RRC) protocol
-specification), section 5.8.6. CONTROL bit 5 selects the GNSS-based or the
+specification), section 5.8.6.2. CONTROL bit 5 selects the GNSS-based or the
 base-station-based order. The levels are listed below, 1 being the highest.
 
 =====  =====================================  =====================================
@@ -419,10 +428,11 @@ CRC has arrived for the peer and carried it.
 Peer class                        Sidelink ID and inCoverage flag
 ================================  ==========================================
 directly synchronized to GNSS     ID 0 with inCoverage set
-indirectly synchronized to GNSS   ID 0 with inCoverage clear, or ID 336
+indirectly synchronized to GNSS   ID 0 or 337 with inCoverage clear
 synchronized to a base station    ID 1 to 335 (directly with inCoverage set,
                                   indirectly with it clear)
-any other peer                    ID 337 to 671
+any other peer                    ID 336, ID 337 with inCoverage set, and
+                                  ID 338 to 671
 ================================  ==========================================
 
 6.2 Selection
@@ -507,9 +517,12 @@ for it and was matched by a detection in the current or the previous
 occasion, so a capture of a peer that has left does not move the entry. A
 merge updates the entry as follows.
 
-* The position moves by the full timing error, which is derived from the
-  early, prompt and late powers in sixteenths of a lag and clipped to half a
-  lag (one lag when a neighbour exceeds the prompt power).
+* The capture is taken at the integer index of the position, and the
+  position becomes that index plus the timing error. The error is derived
+  from the early, prompt and late powers in sixteenths of a lag and clipped
+  to half a lag (one lag when a neighbour exceeds the prompt power). An
+  error of 8 or more moves the index one lag later, and one below -8 moves
+  it one lag earlier, so the fraction stays within -8 to +7 sixteenths.
 * The frequency word takes the measured phase step between the two S-PSS
   symbols on the first measurement, and otherwise moves halfway to it. The
   Doppler hypothesis for the next capture follows from it, with boundaries
@@ -517,9 +530,10 @@ merge updates the entry as follows.
 * The filtered power takes the measured prompt power on the first
   measurement, and otherwise moves a quarter of the way to it.
 
-Because the timing discriminator truncates, a residual error below 1/16 lag
-is not corrected. The interface document gives the scaling of each field in
-section 6.2 and the peer entry in section 10.1.
+Because the timing discriminator truncates, the position of a peer that
+stands still settles within 1/16 lag of it, on the side of the integer
+index. The interface document gives the scaling of each field in section
+6.2 and the peer entry in section 10.1.
 
 7 Memories
 ==========
