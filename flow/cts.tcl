@@ -380,8 +380,13 @@ set diameter_growth    4.0
 # balanced at 3.261 to 3.491 ns (derated, placement estimate). Four regions
 # with 12 spokes kept a second branch level below the spokes (3.524 to 3.768
 # ns), and sixteen regions loaded the mux with 16 trunks (3.344 to 3.590 ns).
+# A hub drives up to 20 spokes. With 16, one region of run 31's placement,
+# whose spare groups are made in the placement stage, had 17 spoke groups,
+# and the whole tree took a second branch level (3.604 to 3.842 ns, against
+# 3.241 to 3.541 ns with 20). Twenty clkbuf_16 inputs load the trunk's last
+# stage with 0.15 pF, 0.03 pF more than sixteen.
 set trunk_count        8
-set spokes_per_hub     16
+set spokes_per_hub     20
 set spoke_load         0.30
 set gate_load          0.05
 # Clock gates clone at the second branch level (the third in run 21):
