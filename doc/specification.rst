@@ -1065,6 +1065,14 @@ through the core tree (up to 3.5 ns). The shift constraints hold test_mode
 at 1 and leave scan_en free, so that these capture paths are timed on
 TEST_CLK and repaired for hold with the shift paths.
 
+The tester's budget for the receive lane pins counts from the core tree's
+mean arrival, while TEST_CLK reaches the capture flops through the receive
+muxes. test_clk therefore reaches the two receive muxes through two
+clkbuf_16 repeaters on the clock layers, placed by the clock-tree stage
+beside the port buffer and halfway to the port A mux, in place of the
+signal buffers that the placement's repair puts on the 2.4 mm wire. The
+repeaters and their nets are kept from repair, like the lane cells.
+
 Spare flops stand on no chain. The stitcher leaves out every cell named
 ``spare_``, and the floorplan check and the scan shift simulation count the
 spare flops apart. Both fail on a flop that carries the prefix but drives a

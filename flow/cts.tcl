@@ -345,6 +345,74 @@ foreach {prefix clock_port} {rxa rxclk_a rxb rxclk_b} {
     lappend rx_gates {*}[gates_below [lindex $rx_tap_nets end]]
 }
 
+# ----------------------------------------------------------------------------
+# Test clock to the receive muxes
+# ----------------------------------------------------------------------------
+# In shift mode TEST_CLK reaches the capture flops through the receive muxes,
+# while the tester's budget for the lane pins counts from the core tree's
+# mean arrival. The placement's repair buffered test_clk along the south and
+# west edges in signal buffers, eight of them to the port A mux 2.4 mm away
+# (1.32 ns at ff on run 31's placement, against a core tree mean of 1.28 ns),
+# and the lane hold missed in shift mode. Two clkbuf_16 repeaters on the
+# clock layers take their place, one beside the port buffer and one halfway
+# to the farther mux, and are kept from repair like the lanes. On run 31's
+# placement the worst lane hold in shift mode at ff went from -0.132 to
+# +0.376 ns (placement estimate), with the functional lane margins unchanged.
+set test_clock_cell sky130_fd_sc_hd__clkbuf_16
+set test_port_buffer [[lindex [[[$block findBTerm test_clk] getNet] getITerms] 0] getInst]
+set test_root [output_net $test_port_buffer]
+set test_wire_buffers {}
+set test_mux_pins {}
+set pending [list $test_root]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+            lappend test_wire_buffers $inst
+            lappend pending [output_net $inst]
+        } elseif {[string match "u_rx?_clock_mux/*" [$inst getName]]} {
+            lappend test_mux_pins $iterm
+        } elseif {$net ne $test_root} {
+            error "test_clk buffer net [$net getName] drives [$inst getName]"
+        }
+    }
+}
+if {[llength $test_mux_pins] != 2} {
+    error "test_clk reaches [llength $test_mux_pins] receive muxes, not 2"
+}
+foreach iterm $test_mux_pins {
+    $iterm disconnect
+    $iterm connect $test_root
+}
+foreach inst $test_wire_buffers {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+lassign [lmap value [$test_port_buffer getLocation] {ord::dbu_to_microns $value}] start_x start_y
+set far_y  [tcl::mathfunc::max {*}[lmap iterm $test_mux_pins {lindex [item $iterm] 2}]]
+set edge_x [expr {$rx_mux_x + 16.0}]
+set half   [expr {($start_x - $edge_x + $far_y - $start_y) / 2.0}]
+if {$half <= $start_x - $edge_x} {
+    set place [list [expr {$start_x - $half}] [expr {$start_y + 14.0}]]
+} else {
+    set place [list $edge_x [expr {$start_y + $half - ($start_x - $edge_x)}]]
+}
+set repeater [buffer_items $test_clock_cell $test_root [lmap iterm $test_mux_pins {item $iterm}] \
+    test_clock_repeater [clear_of_macros $place]]
+buffer_items $test_clock_cell $test_root [list $repeater] test_clock_driver \
+    [list $start_x [expr {$start_y + 14.0}]]
+foreach name {test_clock_repeater test_clock_driver} {
+    lappend rx_designed [$block findInst $name]
+    [$block findNet ${name}_clock] setDoNotTouch 1
+}
+puts [format "test clock: %d wire buffers replaced, repeater at %.0f %.0f" \
+    [llength $test_wire_buffers] {*}[clear_of_macros $place]]
+
 # ============================================================================
 # Core clock
 # ============================================================================
