@@ -95,7 +95,10 @@
       "+test=sync",
       "+test=newpeers",
       "+test=replace",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=periodend",
+      "+test=pairing",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -417,6 +417,7 @@ module slss_tb;
   real    source_phase [MAX_SOURCES][2];
   bit     source_sync_only [MAX_SOURCES];
   int     source_sss [MAX_SOURCES];
+  real    source_lead [MAX_SOURCES];
 
   function automatic int add_source(input int id, input int spss_index, input int first_subframe,
                                     input int end_subframe, input real doppler_hz,
@@ -440,6 +441,7 @@ module slss_tb;
     source_phase[s][1]  = 0.9 + 0.37 * real'(s);
     source_sync_only[s] = sync_only;
     source_sss[s]       = sss_slot[id];
+    source_lead[s]      = 0.0;
     return s;
   endfunction
 
@@ -473,6 +475,10 @@ module slss_tb;
 
   // noise that repeats after this many input samples, 0 for free noise
   longint noise_period = 0;
+
+  // DC on both ports, {I, Q} in port LSB, with the noise off
+  bit     quiet_ports = 1'b0;
+  int     port_offset [2] = '{0, 0};
 
   function automatic int fixed_noise(input longint n, input int component);
     logic [31:0] hash;
@@ -514,6 +520,9 @@ module slss_tb;
       end else if (symbol == 3 || symbol == 4) begin
         x_i = sss_i[source_sss[s]][u];
         x_q = sss_q[source_sss[s]][u];
+      end else if (symbol == 0 && source_lead[s] > 0.0) begin
+        x_i = psbch_i[u] + int'(source_lead[s] * real'(spss_i[source_sequence(s)][u]));
+        x_q = psbch_q[u] + int'(source_lead[s] * real'(spss_q[source_sequence(s)][u]));
       end else if (symbol == 13 || source_sync_only[s]) begin
         continue;
       end else begin
@@ -527,7 +536,10 @@ module slss_tb;
     end
 
     // 16-bit file scale to the 12-bit port, plus a little noise
-    if (repeat_stimulus) begin
+    if (quiet_ports) begin
+      value_i = int'(sum_i / 16.0) + port_offset[0];
+      value_q = int'(sum_q / 16.0) + port_offset[1];
+    end else if (repeat_stimulus) begin
       value_i = int'(sum_i / 16.0) + fixed_noise(n, 0);
       value_q = int'(sum_q / 16.0) + fixed_noise(n, 1);
     end else if (noise_period > 0) begin
@@ -1325,7 +1337,8 @@ module slss_tb;
     power = (((32 + int'(result[20:16])) << result[24:21]) >> 5) & 16'hFFFF;
     angle = signed_field(longint'(vector_angle(signed_field(result[15:8], 8), signed_field(result[7:0], 8))) << 5, 21);
 
-    fraction = peer.fraction + timing;
+    // the capture is taken at the integer index, so the error replaces the fraction
+    fraction = timing;
     if (fraction >= 8) begin
       fraction -= 16;
       peer.index++;
@@ -1843,6 +1856,46 @@ module slss_tb;
     end
   endfunction
 
+  // Word 1 of a peer that stands still, as read after each merge. Its
+  // integer index never returns to a value that it has left, and from the
+  // given read on the index plus the signed sixteenths stays within 1/16 lag
+  // of one value.
+  function automatic void check_settled(input int entry, input logic [31:0] positions [$], input int settled);
+    int trail [$];
+    int low;
+    int high;
+    foreach (positions[k]) begin
+      int index;
+      index = int'(positions[k][11:0]);
+      if (trail.size() > 0 && trail[trail.size() - 1] != index) begin
+        foreach (trail[j]) begin
+          if (trail[j] == index) begin
+            fail($sformatf("peer %0d standing still: index steps back to %0d, word 1 reads %08h",
+                           entry, index, positions[k]));
+            break;
+          end
+        end
+      end
+      if (trail.size() == 0 || trail[trail.size() - 1] != index) trail.push_back(index);
+    end
+    low = 1 << 30;
+    high = -(1 << 30);
+    for (int k = settled; k < positions.size(); k++) begin
+      int place;
+      place = 16 * int'(positions[k][11:0]) + signed_field(longint'(positions[k][31:28]), 4);
+      if (place < low) low = place;
+      if (place > high) high = place;
+    end
+    for (int k = 0; k < positions.size(); k++) begin
+      note($sformatf("peer %0d word 1 read %0d: %08h, position %0.4f", entry, k, positions[k],
+                     real'(positions[k][11:0]) + real'(signed_field(longint'(positions[k][31:28]), 4)) / 16.0));
+    end
+    if (high - low > 2) begin
+      fail($sformatf("peer %0d standing still: position spans %0d sixteenths over %0d merges",
+                     entry, high - low, positions.size() - settled));
+    end
+  endfunction
+
   function automatic int count_reports(input logic [3:0] kind, input int first_entry);
     int count;
     count = 0;
@@ -2111,6 +2164,7 @@ module slss_tb;
     int           created_reports;
     peer_state_t  peer;
     logic [255:0] last;
+    logic [31:0]  positions [$];
     watchdog_ms = 4.5;
     s_first = add_source(100, 248, 1, 4, 1500.0 + DEROT_HZ, 1.0, 0.8, 1, 1'b1);
     s_second = add_source(671, 848, 1, 4, -4500.0 + DEROT_HZ, 0.8, 1.0, 1, 1'b1);
@@ -2173,6 +2227,14 @@ module slss_tb;
     end
     note($sformatf("%0d read-backs of peer 5 saw %0d versions, %0d of them stable", reads, versions.size(), stable));
     if (stable < 3) fail($sformatf("peer 5 showed %0d stable versions in three occasions", stable));
+
+    // peer 5 stands still half a sample late: written word 1, then one per merge
+    foreach (versions[v]) begin
+      logic [31:0] word;
+      word = versions[v][32 * 6 +: 32];
+      if (positions.size() == 0 || positions[positions.size() - 1] != word) positions.push_back(word);
+    end
+    check_settled(5, positions, 1);
 
     while (!stream_control_done && now_lag() < lag_of(4, 500)) pause(100);
     if (!stream_control_done) fail("sample stream sequence did not finish");
@@ -2783,8 +2845,13 @@ module slss_tb;
     int          s_new [2];
     int          occasions;
     longint      deadline;
+    logic [31:0] positions [$];
     watchdog_ms = 4.5;
     s_tracked = add_source(400, 150, 1, 6, -1500.0, 1.0, 1.0, 1, 1'b1);
+
+    // The tracked peer stands still 3 input samples (0.375 lag) after its lag.
+    source_first[s_tracked] += 3;
+    source_end[s_tracked] += 3;
     s_new[0] = add_source(17, 700, 1, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
     s_new[1] = add_source(342, 1250, 1, 6, 4500.0, 1.0, 1.0, 1, 1'b1);
     reset_and_configure(CTL_BASE | CTL_SSS | CTL_PEER_RPT | CTL_DET_RPT, 1);
@@ -2804,7 +2871,16 @@ module slss_tb;
                      words[4], occasions - 7, occasions));
     end
 
-    // found in sf1, then one S-SSS target in each of sf2, sf3 and sf4
+    // Peer 20 is captured and merged in sf2, sf3 and sf4, and word 1 is read
+    // after each merge. New peaks are found in sf1, then one S-SSS target is
+    // served in each of sf2, sf3 and sf4.
+    positions.push_back(words[1]);
+    for (int subframe = 2; subframe <= 4; subframe++) begin
+      wait_until(subframe, 900);
+      read_peer(20, words);
+      positions.push_back(words[1]);
+    end
+    check_settled(20, positions, 1);
     deadline = lag_of(4, 2100);
     while (now_lag() < deadline &&
            (find_sss(s_tracked, deadline) < 0 || find_sss(s_new[0], deadline) < 0 || find_sss(s_new[1], deadline) < 0)) begin
@@ -2873,6 +2949,252 @@ module slss_tb;
       if (d[63:60] == RPT_PEER && int'(d[53:44]) == 17) peer_reports++;
     end
     if (peer_reports == 0) fail("no PEER report for SL ID 17");
+  endtask
+
+  // ==========================================================================
+  // Run: periodend
+  // ==========================================================================
+
+  // SL ID 17 lies at index 3698 of every subframe, so its second S-PSS ends
+  // in the next subframe and its detection arrives after the rollover. It is
+  // written as a tracked peer ten occasions past its last check, overdue at
+  // every rollover until it is checked. SL ID 400 at index 669 matches no
+  // entry and waits behind it.
+  task automatic run_periodend();
+    logic [31:0] words [8];
+    longint      deadline;
+    int          s_edge;
+    int          s_new;
+    int          streamed;
+    int          peer_reports;
+    watchdog_ms = 3.5;
+    s_edge = add_source(17, 3698 - CHAIN_DELAY, 1, 4, -1500.0, 1.0, 0.8, 1, 1'b1);
+    s_new = add_source(400, 669 - CHAIN_DELAY, 1, 4, 1500.0, 0.8, 1.0, 1, 1'b1);
+    reset_and_configure(CTL_BASE | CTL_SSS | CTL_SAMPLES | CTL_PEER_RPT | CTL_DET_RPT, 1);
+    write_register(REG_SSS_REVISIT, 32'd2);
+    write_register(REG_PEER_TIMEOUT, 32'd255);
+    install_peer(12, 17, 1, 3698, -10);
+    if (now_lag() >= lag_of(1, 0)) fail("registers and peer written after the first flag");
+    wait_until(1, 100);
+    calibrate_timebase();
+
+    // the S-SSB of sf1.3698 completes in the occasion of sf2
+    deadline = lag_of(3, 2000);
+    while (now_lag() < deadline && (find_sss(s_edge, deadline) < 0 || find_sss(s_new, deadline) < 0)) pause(3000);
+
+    check_detect(s_edge, 0, 2'b11);
+    check_detect(s_edge, 1, 2'b11);
+    check_detect(s_new, 0, 2'b11);
+    check_detect(s_new, 1, 2'b11);
+    check_sss(s_edge, lag_of(3, 0));
+    check_sss(s_new, deadline);
+    check_no_other_sss(0);
+
+    // sample stream of the overdue peer's S-SSB, across the subframe edge
+    if (streams_aborted != 0) fail($sformatf("%0d sample streams aborted with smp_ready high", streams_aborted));
+    streamed = 0;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] != RPT_SSS || int'(d[59:50]) != 17) continue;
+      foreach (stream_ends[e]) begin
+        if (stream_ends[e] > log_lag[r] && stream_ends[e] <= report_lag(d) + SSB_LAGS) streamed++;
+      end
+    end
+    if (streamed == 0) fail("no complete sample stream for SL ID 17 at the period end");
+
+    // tracking of the overdue peer
+    peer_reports = 0;
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] != RPT_PEER || int'(d[59:54]) != 12) continue;
+      peer_reports++;
+      if (int'(d[53:44]) != 17 || $signed(d[43:32]) > PEER_TIMING_LIMIT || $signed(d[43:32]) < -PEER_TIMING_LIMIT) begin
+        fail($sformatf("peer 12 on its own lag: %s", report_text(d)));
+      end
+    end
+    if (peer_reports == 0) fail("no PEER report for peer 12 at the period end");
+    read_peer(12, words);
+    if (!words[0][31] || !words[0][30] || int'(words[0][29:20]) != 17
+        || int'(words[1][11:0]) < 3698 - TOLERANCE || int'(words[1][11:0]) > 3698 + TOLERANCE) begin
+      fail($sformatf("peer 12 reads %08h %08h, SL ID 17 tracked at index 3698 expected", words[0], words[1]));
+    end
+    if (words[4][31:16] == 16'hFFF6) fail($sformatf("peer 12 word 4 %08h, never checked", words[4]));
+  endtask
+
+  // ==========================================================================
+  // Run: pairing
+  // ==========================================================================
+
+  // Symbol 0 of each S-SSB carries the PSBCH and a copy of the S-PSS at half
+  // its amplitude, so the lag one symbol before the first S-PSS is always a
+  // candidate of the same sequence. Only symbols 0 to 4 are sent. The first
+  // two S-SSBs are searched on both antennas at THRESHOLD 16 and 18, the
+  // others on antenna A alone at THRESHOLD 24. A newly enabled antenna waits
+  // for the next flag, so antenna B is dropped rather than added.
+  task automatic run_pairing();
+    int sources [4];
+    int ids [4];
+    int places [4];
+    watchdog_ms = 1.5;
+    ids = '{100, 400, 671, 17};
+    places = '{300, 1100, 2000, 2800};
+    foreach (sources[k]) begin
+      sources[k] = add_source(ids[k], places[k], 1, 2, hypothesis_hz((k + 2) % 4), 1.0, 1.0, 1, 1'b1);
+      source_lead[sources[k]] = 0.5;
+    end
+    reset_and_configure(CTL_BASE | CTL_DET_RPT, 1);
+    write_register(REG_THRESHOLD, 32'd16);
+    wait_until(1, 100);
+    calibrate_timebase();
+
+    wait_until(1, 800);
+    write_register(REG_THRESHOLD, 32'd18);
+    wait_until(1, 1750);
+    write_register(REG_CONTROL, CTL_SEARCH | CTL_ANT_A | CTL_DET_RPT);
+    write_register(REG_THRESHOLD, 32'd24);
+    wait_until(1, 3150);
+
+    foreach (sources[k]) begin
+      longint early;
+      check_detect(sources[k], 0, k < 2 ? 2'b11 : 2'b01);
+      early = expected_lag(sources[k], 0) - SYMBOL_LAGS;
+      for (int r = 0; r < log_data.size(); r++) begin
+        logic [63:0] d;
+        d = log_data[r];
+        if (d[63:60] != RPT_DETECT) continue;
+        if (report_lag(d) >= early - TOLERANCE && report_lag(d) <= early + TOLERANCE) begin
+          fail($sformatf("SL ID %0d at %s paired one symbol early: %s",
+                         ids[k], position_text(expected_lag(sources[k], 0)), report_text(d)));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: window
+  // ==========================================================================
+
+  // DC on both ports puts bit 6 of every derotated sample at WINDOW_SHIFT 7,
+  // where rounding and truncation differ. Peers 4 and 9 are written at count
+  // 0 with no detection after it, so the capture of sf1 merges and that of
+  // sf2 does not. Peers 20 to 22 carry the IDs next to the class boundary.
+  task automatic run_window();
+    logic [31:0] first_words [2][8];
+    logic [31:0] last_words [2][8];
+    logic [31:0] words [8];
+    peer_state_t peers [2];
+    int          levels [2][3];
+    int          expected_levels [2][3];
+    int          sample;
+    watchdog_ms = 2.0;
+    quiet_ports = 1'b1;
+    port_offset = '{13, 5};
+    chain_record = 1'b1;
+    chain_shift = 7;
+    peers[0] = '{entry: 4, id: 100, doppler: 1, index: 300, fraction: 0,
+                 frequency: 0, filtered: 0, power: 0, result: '0};
+    peers[1] = '{entry: 9, id: 400, doppler: 2, index: 700, fraction: 0,
+                 frequency: 0, filtered: 0, power: 0, result: '0};
+    reset_and_configure(CTL_ANT_A | CTL_ANT_B | CTL_PEER_RPT, 1);
+    write_register(REG_WINDOW_SHIFT, 32'd7);
+    write_register(REG_PEER_TIMEOUT, 32'd255);
+    write_register(REG_SSS_REVISIT, 32'd255);
+    foreach (peers[p]) install_peer(peers[p].entry, peers[p].id, peers[p].doppler, peers[p].index, 0);
+    install_peer(20, 337, 2, 1500, 0);
+    install_peer(21, 337, 2, 1800, 0);
+    install_peer(22, 336, 2, 2100, 0);
+    send_coverage({8'h00, 1'b1, 1'b1, 6'd21});
+    if (now_lag() >= lag_of(1, 0)) fail("registers and peers written after the first flag");
+    wait_until(1, 100);
+    calibrate_timebase();
+
+    // levels in the GNSS-based order after the sf1 rollover, then in the
+    // base-station-based order after the sf2 rollover
+    expected_levels = '{'{3, 7, 7}, '{6, 7, 7}};
+    while (count_reports(RPT_OCCASION, 0) < 1 && now_lag() < lag_of(1, 1000)) pause(100);
+    for (int k = 0; k < 3; k++) begin
+      read_peer(20 + k, words);
+      levels[0][k] = int'(words[4][15:8]);
+    end
+    write_register(REG_CONTROL, CTL_ANT_A | CTL_ANT_B | CTL_PEER_RPT | CTL_BS_FIRST);
+
+    wait_until(1, 1100);
+    foreach (peers[p]) read_peer(peers[p].entry, first_words[p]);
+    while (count_reports(RPT_OCCASION, 0) < 2 && now_lag() < lag_of(2, 1000)) pause(100);
+    for (int k = 0; k < 3; k++) begin
+      read_peer(20 + k, words);
+      levels[1][k] = int'(words[4][15:8]);
+    end
+    wait_until(2, 1100);
+    foreach (peers[p]) read_peer(peers[p].entry, last_words[p]);
+
+    for (int order = 0; order < 2; order++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (levels[order][k] != expected_levels[order][k]) begin
+          fail($sformatf("SL ID %0d%s in the %s order: level %0d, expected %0d", k == 2 ? 336 : 337,
+                         k == 1 ? " in coverage" : (k == 0 ? " out of coverage" : ""),
+                         order == 0 ? "GNSS-based" : "base-station-based", levels[order][k],
+                         expected_levels[order][k]));
+        end
+      end
+    end
+
+    // the stimulus sets bit 6 of the derotated samples
+    for (int a = 0; a < 2; a++) begin
+      for (int c = 0; c < 2; c++) begin
+        sample = ring_sample(a, c, lag_of(1, 600));
+        if (((sample >>> 6) & 1) == 0) fail($sformatf("derotated sample %0d of antenna %0d has bit 6 clear", sample, a));
+      end
+    end
+    note($sformatf("derotated samples %0d and %0d, lane samples %0d and %0d", ring_sample(0, 0, lag_of(1, 600)),
+                   ring_sample(0, 1, lag_of(1, 600)), lane_sample(ring_sample(0, 0, lag_of(1, 600))),
+                   lane_sample(ring_sample(0, 1, lag_of(1, 600)))));
+
+    // the sf1 capture merges, the sf2 capture is kept in word 7 unmerged
+    foreach (peers[p]) begin
+      peer_state_t merged;
+      logic [30:0] kept;
+      logic [31:0] expected [8];
+      merged = merge_capture(peers[p], 1);
+      kept = capture_result(4 * (merged.id / 336) + merged.doppler, lag_of(2, merged.index), 2'b11);
+      expected[1] = {4'(merged.fraction), 16'd0, 12'(merged.index)};
+      expected[2] = 32'(merged.frequency);
+      expected[3] = {16'(merged.power), 16'(merged.filtered)};
+      expected[7] = {1'b0, merged.result};
+      foreach (expected[w]) begin
+        if (w == 0 || (w > 3 && w < 7)) continue;
+        if (first_words[p][w] != expected[w]) begin
+          fail($sformatf("peer %0d word %0d after the sf1 merge reads %08h, expected %08h",
+                         merged.entry, w, first_words[p][w], expected[w]));
+        end
+      end
+      expected[7] = {1'b1, kept};
+      foreach (expected[w]) begin
+        if (w == 0 || (w > 3 && w < 7)) continue;
+        if (last_words[p][w] != expected[w]) begin
+          fail($sformatf("peer %0d word %0d after the unmerged sf2 capture reads %08h, expected %08h",
+                         merged.entry, w, last_words[p][w], expected[w]));
+        end
+      end
+      // written fields at the sf1 rollover, the merge at the sf2 rollover
+      for (int r = 0; r < log_data.size(); r++) begin
+        logic [63:0] d;
+        logic [59:0] report;
+        d = log_data[r];
+        if (d[63:60] != RPT_PEER || int'(d[59:54]) != merged.entry) continue;
+        if (log_lag[r] >= lag_of(1, 0) && log_lag[r] < lag_of(1, 300)) begin
+          report = expected_peer_report(peers[p]);
+        end else if (log_lag[r] >= lag_of(2, 0) && log_lag[r] < lag_of(2, 300)) begin
+          report = expected_peer_report(merged);
+        end else begin
+          fail($sformatf("%s at %s, none expected there", report_text(d), position_text(log_lag[r])));
+          continue;
+        end
+        if (d[59:0] != report) fail($sformatf("%s, expected %s", report_text(d), report_text({RPT_PEER, report})));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2954,6 +3276,9 @@ module slss_tb;
       "newpeers":     run_newpeers();
       "replace":      run_replace();
       "testmode":     run_testmode();
+      "periodend":    run_periodend();
+      "pairing":      run_pairing();
+      "window":       run_window();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
