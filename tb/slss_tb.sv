@@ -2655,8 +2655,8 @@ module slss_tb;
       fail($sformatf("%s: no SYNC report yet", label));
     end else if (int'(log_data[latest][59:57]) != level || int'(log_data[latest][56:55]) != kind) begin
       fail($sformatf("%s: latest report is %s", label, report_text(log_data[latest])));
-    end else if (kind == 3 && int'(log_data[latest][54:49]) != 0) begin
-      fail($sformatf("%s: peer %0d selected, expected peer 0 (SL ID 336)", label, log_data[latest][54:49]));
+    end else if (kind == 3 && int'(log_data[latest][54:49]) != 2) begin
+      fail($sformatf("%s: peer %0d selected, expected peer 2 (SL ID 337)", label, log_data[latest][54:49]));
     end else begin
       note($sformatf("%s: level %0d kind %0d", label, level, kind));
     end
@@ -2697,8 +2697,9 @@ module slss_tb;
 
   // The 32 peers (SL IDs 336 to 367, all S-PSS sequence 1) are installed
   // before the first flag, so the first occasion holds them all. They send
-  // only their sync symbols, 105 samples apart, in sf1 alone. SL ID 336 ranks
-  // as a peer indirectly synchronized to GNSS, the others as any other peer.
+  // only their sync symbols, 105 samples apart, in sf1 alone. SL ID 337 out
+  // of coverage ranks as a peer indirectly synchronized to GNSS, the others
+  // as any other peer.
   task automatic run_sync();
     int          seen [32];
     logic [43:0] measured [32];
@@ -2816,13 +2817,13 @@ module slss_tb;
     end
 
     // The first SYNC report comes at the first occasion, before any
-    // measurement, with the installed position and frequency of peer 0.
+    // measurement, with the installed position and frequency of peer 2.
     for (int r = 0; r < log_data.size(); r++) begin
       logic [63:0] d;
       d = log_data[r];
       if (d[63:60] != RPT_SYNC) continue;
-      if (d[59:21] != {3'd3, 2'd3, 6'd0, 16'd0, 12'd207} || d[20:0] != 21'd0) begin
-        fail($sformatf("first SYNC report %s, expected peer 0 at its installed position 207", report_text(d)));
+      if (d[59:21] != {3'd3, 2'd3, 6'd2, 16'd0, 12'd312} || d[20:0] != 21'd0) begin
+        fail($sformatf("first SYNC report %s, expected peer 2 at its installed position 312", report_text(d)));
       end
       break;
     end
