@@ -406,10 +406,8 @@ slss_peak_detector   ``slss_receiver.detect``           differs, see below
 In those runs the detector reported its result 7,151 cycles (93 µs) after it was armed, with
 the symbol already written. The sample window and the lanes are compared in the testbench's
 ``sss`` run, through a model of the receive chain in the testbench that reads ``chain_tables.hex``
-(decimator taps and S-PSS sign references). They agree word for word at WINDOW_SHIFT 0. At the
-reset value of 8 the RTL truncates the 16-bit sample to 4 bits where section 3.4 of the
-specification and section 5 of this document round it, so the two differ, and the run keeps
-WINDOW_SHIFT at 0 until one of them changes.
+(decimator taps and S-PSS sign references). Both reduce each sample with the rounded shift of
+section 5, and the run compares them word for word at WINDOW_SHIFT 0.
 
 The peak detector is not finished. Its threshold comparison is that of section 7
 (2 B >= THRESHOLD x E, with E of the lag being judged), but the rest of its rule differs from

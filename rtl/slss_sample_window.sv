@@ -68,17 +68,29 @@ module slss_sample_window
     return (gap > 13'sd0 && gap < HALF_RANGE) || gap < -HALF_RANGE;
   endfunction
 
-  // Arithmetic shift, then saturate to 4 bits
+  // Rounded shift, then saturate to 4 bits. The sample is doubled and shifted,
+  // so the rounding adds 1 to a value already saturated to 6 bits rather than
+  // 2^(s-1) to the full 16-bit sample.
   function automatic logic [3:0] reduce_sample(input logic [15:0] value, input logic [3:0] shift);
-    logic signed [15:0] shifted;
-    shifted = $signed(value) >>> shift;
-    if (shifted > 16'sd7) begin
+    logic signed [16:0] doubled;
+    logic signed [5:0]  limited;
+    logic signed [6:0]  rounded;
+    doubled = $signed({value, 1'b0}) >>> shift;
+    if (doubled > 17'sd31) begin
+      limited = 6'sd31;
+    end else if (doubled < -17'sd32) begin
+      limited = -6'sd32;
+    end else begin
+      limited = doubled[5:0];
+    end
+    rounded = ($signed({limited[5], limited}) + 7'sd1) >>> 1;
+    if (rounded > 7'sd7) begin
       return 4'd7;
     end
-    if (shifted < -16'sd8) begin
+    if (rounded < -7'sd8) begin
       return 4'b1000;
     end
-    return shifted[3:0];
+    return rounded[3:0];
   endfunction
 
   // I^2 + Q^2 of a 4-bit sample
