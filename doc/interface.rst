@@ -227,7 +227,8 @@ Address  Name          Access  Reset        Fields
 0x02     OCCASION      RW      0x000000A0   [15:0] S-SSB occasion period in subframes
                                             (0 stands for 65,536), [31:16] offset in
                                             subframes
-0x03     THRESHOLD     RW      0x00000020   [7:0] detection threshold T
+0x03     THRESHOLD     RW      0x00000020   [7:0] detection threshold T, at least 24
+                                            with one antenna and 16 with both
                                             (specification, section 4.4)
 0x04     WINDOW_SHIFT  RW      0x00000008   [3:0] rounded right shift from 16-bit samples
                                             to the lanes' 4-bit samples, saturating
@@ -259,7 +260,9 @@ The derotator removes a frequency of step x 3.84 MHz / 2\ :sup:`24` (about
 0.229 Hz per unit). It takes the step at the antenna's next index 0 and
 restarts its phase there. A detection needs 2P >= T E on each S-PSS symbol
 and P1 + P2 >= T (E1 + E2) for the pair, and the specification, section
-4.4, gives the whole rule. WINDOW_SHIFT applies to each sample as it enters
+4.4, gives the whole rule. The peak detector holds 8 candidates for 138 lags
+each, and below the THRESHOLD minimum noise candidates fill it for much of the
+time, so a weak S-SSB can be lost and pairs of noise peaks are reported. WINDOW_SHIFT applies to each sample as it enters
 the window, so for 128 samples after a write the window holds samples of
 both shifts.
 
@@ -536,12 +539,12 @@ sample I, Q, which is the derotator's output, leaves as
 I' = sat16((I c + Q s + 64) >> 7) and Q' = sat16((Q c - I s + 64) >> 7),
 with shifts that round down as in section 6.2.
 
-A transfer starts when the S-SSS detector returns its result, about 93 µs
+A transfer starts when the S-SSS detector returns its result, about 95 µs
 after the end of the S-SSS symbol, and then follows the ring writer, so
 smp_valid can be low between words while the next sample has not been
-written. At its start the transfer is about 24 µs ahead of the overrun bound
+written. At its start the transfer is about 22 µs ahead of the overrun bound
 of section 10.2 (specification, section 8). The demodulator must therefore
-start accepting words within about 24 µs of the first smp_valid, and a
+start accepting words within about 22 µs of the first smp_valid, and a
 transfer with smp_ready held high is not aborted. If smp_ready stays low
 until the stream falls behind the writer by the overrun bound, the transfer
 is aborted. After the words already read, one word of zero data is sent with

@@ -215,7 +215,10 @@ P2 = P(s,d,L+137) and E2 = E(L+137). A detection is reported when both of these 
 - 2 P2 >= THRESHOLD x E2
 - P1 + P2 >= THRESHOLD x (E1 + E2)
 
-The reported metric is P1 + P2 (26 bits). The frequency product is the sum over antennas of
+A symbol is reported in one pair at most. Where the second symbol of one detection is the
+first symbol of another, the detection with the larger metric is kept, and the earlier one on
+equal metrics. A PSBCH peak one symbol before an S-SSB can pair with its first S-PSS symbol,
+and that detection is dropped for the S-SSB's own. The reported metric is P1 + P2 (26 bits). The frequency product is the sum over antennas of
 c2 conj(c1) for lane (s, antenna, d), shifted right by 9 (arithmetic) and saturated to 16 bits
 per component. Its angle divided by 2 pi x 137 / 3.84 MHz is the frequency offset, without
 ambiguity within +-14 kHz. Detections of one lag are reported with sequence 0 first.
@@ -409,29 +412,30 @@ the symbol already written. The sample window and the lanes are compared in the 
 (decimator taps and S-PSS sign references). Both reduce each sample with the rounded shift of
 section 5, and the run compares them word for word at WINDOW_SHIFT 0.
 
-The peak detector is not finished. Its threshold comparison is that of section 7
-(2 B >= THRESHOLD x E, with E of the lag being judged), but the rest of its rule differs from
-the model in the points given in the table below.
+The peak detector applies the threshold of section 7 to each symbol and the pair condition
+P1 + P2 >= THRESHOLD x (E1 + E2), and reports P1 + P2 (26 bits) as its metric. It keeps a
+symbol in one pair at most, the one with the larger metric, as ``slss_receiver.detect`` does
+(Specification, section 4.4). The rest of its rule differs from the model in the points given
+in the table below.
 
 ==================== ========================================= ==========================================
-Item                 Model (section 7)                         slss_peak_detector as it stands
+Item                 Model (section 7)                         slss_peak_detector
 ==================== ========================================= ==========================================
 Local maximum        B(s,L) against B(s,L-1) and B(s,L+1),     the best hypothesis of lag L against the
                      the best hypothesis of each lag           same hypothesis at L-1 and L+1
 Second symbol        P(s,D,L+137) of the first symbol's        a candidate of its own, with its own best
                      hypothesis, exactly 137 lags later        hypothesis, 136 to 138 lags later
-Pair condition       P1 + P2 >= THRESHOLD x (E1 + E2)          none
-Metric               P1 + P2, 26 bits                          B of the second symbol, 25 bits
-Pending candidates   4 for each sequence, a new one dropped    8 for both sequences, the oldest
-                     when the queue is full                    overwritten
+Pending candidates   4 for each sequence, a new one dropped    8 for both sequences, each held 138 lags,
+                     when the queue is full                    the entry with the least margin replaced
+Report               at the second symbol                      138 lags after the second symbol
 Frequency product    sat16((sum of c2 conj(c1)) >>> 9)         6-bit mantissas with one shift for each
                                                                lag and hypothesis, 14-bit sum
 First lag            a missing neighbour counts as -1          no candidate at the first lag after reset
 ==================== ========================================= ==========================================
 
-Without the pair condition a pair passes when each symbol reaches half the threshold, which
-is half the model's requirement on the sum. The detection and false-alarm figures of
-section 10 therefore do not hold for the RTL as it stands.
+The local maximum and the second symbol's own hypothesis admit somewhat more candidates and
+pairs than the model, so the detection and false-alarm figures of section 10 are an estimate
+for the RTL.
 
 12. Limitations
 ===============

@@ -268,18 +268,61 @@ where T is THRESHOLD (reset value 0x20).
 * B is not below the power of hypothesis d at the next lag.
 
 A candidate pairs with an earlier candidate of the same sequence 136 to 138
-lags before it, since the two S-PSS symbols are 137 samples apart. The pair
-is reported when P1 + P2 >= T (E1 + E2), where index 1 belongs to the first
-symbol and index 2 to the second. The detection carries the first symbol's
-position, lag and Doppler hypothesis, and its metric is P1 + P2. The
-condition on each symbol keeps a single strong S-PSS symbol from passing with
-a noise peak as its partner.
+lags before it, since the two S-PSS symbols are 137 samples apart, when
+P1 + P2 >= T (E1 + E2). Index 1 belongs to the first symbol and index 2 to
+the second. If two earlier candidates qualify, the one with the larger P1 is
+taken. The detection carries the first symbol's position, lag and Doppler
+hypothesis, and its metric is P1 + P2.
 
-Up to 8 unpaired candidates of both sequences are held, a new one replaces
-the oldest, and a candidate too old to pair is dropped. The first lag after
-reset forms no candidate. The frequency product of a detection is the sum
-over the present antennas of c2 conj(c1) for the detected hypothesis, formed
-from 6-bit mantissas that share one shift per lag and hypothesis.
+Every candidate stays available as a first symbol, whether or not it has
+paired as a second symbol, and it is the first symbol of one pair at most. A
+symbol is reported in one pair at most, the one with the larger metric, by
+the rules below.
+
+* A pair is reported 138 lags after its second symbol, the last lag at which
+  that symbol can be the first symbol of another pair.
+* A pair is dropped when its second symbol becomes the first symbol of a pair
+  with a larger metric.
+* A pair is not formed when its first symbol already holds, as second
+  symbol, a pair with an equal or larger metric.
+
+The condition on each symbol keeps a strong S-PSS symbol from pairing with a
+lag that does not reach half the threshold by itself. A noise or PSBCH peak
+that does reach it can pair with the first S-PSS symbol, 137 lags before it,
+but the second S-PSS symbol then forms the pair of the S-SSB with the larger
+metric, so only that pair is reported. The DETECT report comes when the
+writer is about 408 samples past the first S-PSS sample, 134 samples later
+than a report at the second symbol would.
+
+The detector holds 8 candidates of both sequences, each for at most 138 lags.
+A new candidate takes a free entry, or else the entry with the least margin
+P - T E, so the strongest first symbols and pairs are kept. A pair held by a
+replaced entry is lost. The first lag after reset forms no candidate. The
+frequency product of a detection is the sum over the present antennas of
+c2 conj(c1) for the first symbol's hypothesis, formed from 6-bit mantissas
+that share one shift per lag and hypothesis.
+
+THRESHOLD must be at least 24 with one antenna and at least 16 with both
+antennas, because noise candidates must leave the table room for the
+S-SSBs. The mean number of entries that noise candidates hold is given in
+the table below, for noise through the reference model's window, lanes and
+candidate rule over 200,000 lags. The RTL's local maximum admits somewhat
+more candidates (Reference Model, section 11).
+
+=========  ==================  ====================
+THRESHOLD  One antenna         Both antennas
+=========  ==================  ====================
+12         29                  12
+16         13                  2.4
+20         5.0                 0.4
+24         1.9                 0.06
+32         0.25                0
+=========  ==================  ====================
+
+Below these values the table is full for much of the time, so an S-SSB whose
+symbols are weaker than the noise candidates around them can be lost and
+pairs of noise candidates are reported. A strong S-SSB is still detected,
+since its symbols have the largest margins.
 
 The reference model pairs with the first symbol's hypothesis exactly 137 lags
 later and uses 16-bit frequency products (Reference Model, sections 7 and
@@ -296,14 +339,16 @@ The detector reads the first S-SSS symbol of both antennas from the ring,
 starting 274 samples after the first S-PSS sample. The ring delivers two
 consecutive samples of each antenna a cycle from an even ring position, so
 the window starts at the even position at or before first + 274. The
-detector starts once the writer has written the last sample of that window,
-about first + 401. Its figures are given below.
+detector starts once it is armed and the writer has written the last sample
+of that window (about first + 401). It is armed at the DETECT of its target,
+when the writer is about first + 408 (section 4.4), so it starts then. Its
+figures are given below.
 
 ================================================  ============================
 Item                                              Value
 ================================================  ============================
 DFT (64 bin pairs x 64 sample pairs)              4,096 cycles (53 µs)
-result after the end of the S-SSS symbol          about 7,150 cycles (93 µs)
+result after the detector's start                 about 7,150 cycles (93 µs)
 differential bin store (126 x 8 bits)             1,008 bits
 ================================================  ============================
 
@@ -581,18 +626,18 @@ Quantity                                           Samples
 =================================================  ===================
 first sample of the S-SSB                          first - 148
 last writer position at which it can be read       first + 851
-writer position at the detector's start            first + 401
+writer position at the detector's start            about first + 408
 detector's result after its start                  about 357 (93 µs)
-writer position at the stream's start              about first + 758
-margin to the bound at the stream's start          about 92 (24 µs)
+writer position at the stream's start              about first + 765
+margin to the bound at the stream's start          about 86 (22 µs)
 =================================================  ===================
 
-The detector's result must therefore arrive within 450 samples (117 µs) of
-its start, and it arrives after about 357. The stream reads faster than the
+The detector's result must therefore arrive within about 443 samples
+(115 µs) of its start, and it arrives after about 357. The stream reads faster than the
 writer advances (one sample every 20 cycles), so the margin is kept while
 smp_ready stays high. If smp_ready stays low, the stream stops after three
 words and the writer closes the margin, so the demodulator must start
-accepting within about 24 µs of the first smp_valid, or the transfer aborts.
+accepting within about 22 µs of the first smp_valid, or the transfer aborts.
 
 9 Resets
 ========

@@ -177,10 +177,30 @@ def detect(results, energy, present, threshold=DEFAULT_THRESHOLD, first_lag=0):
             queue.append(lag)
         for first in queue:
             detections += pair(first, seq, doppler, best, power, energy, threshold, results, present, lags)
+    detections = one_pair_per_symbol(detections)
     detections.sort(key=lambda record: (record["lag"], record["seq"]))
     for record in detections:
         record["lag"] += first_lag
     return detections, dropped
+
+
+def one_pair_per_symbol(detections):
+    """A symbol is reported in one pair at most, the one with the larger metric.
+
+    A pair whose second symbol is the first symbol of a pair with a larger
+    metric is dropped, and on equal metrics the earlier pair is kept, as in
+    the RTL (Specification, section 4.4).
+    """
+    kept = {}
+    for record in sorted(detections, key=lambda r: (r["seq"], r["lag"])):
+        key = (record["seq"], record["lag"] - SYMBOL_SPACING)
+        earlier = kept.get(key)
+        if earlier is not None:
+            if record["metric"] <= earlier["metric"]:
+                continue
+            del kept[key]
+        kept[(record["seq"], record["lag"])] = record
+    return list(kept.values())
 
 
 def pair(first, seq, doppler, best, power, energy, threshold, results, present, lags):

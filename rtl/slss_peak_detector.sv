@@ -429,10 +429,19 @@ module slss_peak_detector
   // Pairing table
   // --------------------------------------------------------------------------
 
-  // A hit at lag L-1 pairs with an earlier hit of its sequence 136 to 138 lags
-  // before. Each entry counts its age in lags, and entries too old to pair
-  // are dropped, so the table holds only hits that can still pair.
-  logic [HITS-1:0]               table_valid;
+  // Every hit is entered as a possible first symbol. A hit that finds an open
+  // entry of its sequence 136 to 138 lags before it, passing the pair
+  // condition, also holds that pair in its own entry. The pair is reported
+  // when the entry reaches age 138, the last lag at which it can still be
+  // the first symbol of another pair, unless it has become the first symbol
+  // of a stronger pair by then. A pair is not formed when its first symbol
+  // already holds a stronger pair, so a symbol is reported in one pair at most.
+  localparam int FIRST_AGE = SYMBOL_SAMPLES - 1;
+  localparam int LAST_AGE  = SYMBOL_SAMPLES + 1;
+  localparam int SPAN_BASE = SYMBOL_SAMPLES - 1 + LAST_AGE;
+
+  logic [HITS-1:0]               table_open;
+  logic [HITS-1:0]               table_pending;
   logic [HITS-1:0]               table_seq;
   logic [HITS-1:0][1:0]          table_doppler;
   logic [HITS-1:0][1:0]          table_present;
@@ -440,22 +449,23 @@ module slss_peak_detector
   logic [HITS-1:0][23:0]         table_mantissa;
   logic [HITS-1:0][POWER_W-1:0]  table_power;
   logic [HITS-1:0][POWER_W:0]    table_margin;
-  logic [2:0]                    table_pointer;
+  logic [HITS-1:0][1:0]          table_gap;
+  logic [HITS-1:0][1:0]          table_first_doppler;
+  logic [HITS-1:0][1:0]          table_first_present;
+  logic [HITS-1:0][POWER_W-1:0]  table_first_power;
+  logic [HITS-1:0][13:0]         table_step_re;
+  logic [HITS-1:0][13:0]         table_step_im;
 
   logic [1:0][POWER_W:0]         candidate_margin;
   logic [1:0][POWER_W:0]         candidate_shortfall;
-  logic [HITS-1:0]               table_match;
-  logic                          match_found;
-  logic [2:0]                    match_entry;
-  logic                          paired;
-  logic [2:0]                    pair_entry;
-  logic [POWER_W:0]              pair_power;
+  logic                          step_done;
+  logic [13:0]                   step_re;
+  logic [13:0]                   step_im;
 
   // Margin of each sequence's candidate over its own threshold, and whether
   // the candidate passes it. The candidate holds from the previous lag and
   // the threshold from the start of this scan, at least three cycles before
-  // the sequence is judged, so the registered values are current when a
-  // hit is formed and paired.
+  // the sequence is judged.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       candidate_margin[q]    <= (POWER_W + 1)'(candidate_power[q]) - (POWER_W + 1)'(judged_threshold);
@@ -464,74 +474,253 @@ module slss_peak_detector
     end
   end
 
-  // Match a first symbol, one cycle ahead of judging. No hit, ageing or
-  // new candidate falls in between, so the registered match is that of the
-  // judging cycle.
-  always_comb begin
-    match_found = 1'b0;
-    match_entry = '0;
-    // Both symbols together must pass twice the threshold of one, which
-    // keeps a noise peak that pairs with a weak first symbol from being
-    // reported: the first symbol's margin must cover the second's shortfall.
-    for (int j = 0; j < HITS; j++) begin
-      table_match[j] = table_valid[j] && table_seq[j] == next_seq
-                       && table_age[j] >= 8'(SYMBOL_SAMPLES - 1)
-                       && table_age[j] <= 8'(SYMBOL_SAMPLES + 1)
-                       && $signed(table_margin[j]) >= $signed(candidate_shortfall[next_seq]);
+  // Ages advance in the cycle after the lag's last judging, so the table
+  // holds still from then until the next hit, at least six cycles, and the
+  // pipelines below have settled when a sequence is judged.
+  logic age_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_step <= 1'b0;
+    end else begin
+      age_step <= scan_last;
     end
-    for (int j = HITS - 1; j >= 0; j--) begin
-      if (table_match[j]) begin
-        match_found = 1'b1;
-        match_entry = 3'(j);
+  end
+
+  // --------------------------------------------------------------------------
+  // First symbol and report selection
+  // --------------------------------------------------------------------------
+
+  // The sequence judged next, from the lag's last judging to the judging of
+  // sequence 0 and from there to the lag's end. Stage 1 reads the table for
+  // it three cycles before its judging.
+  logic prepare_seq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_seq <= 1'b0;
+    end else if (sequence_end) begin
+      prepare_seq <= !judge_seq;
+    end
+  end
+
+  // Stage 1: entries of the sequence at ages 136, 137 and 138, and the entry
+  // that reaches the end of its life with a pair. Local maxima are at least
+  // two lags apart, so each of these is one-hot.
+  logic [2:0][HITS-1:0]          near_hot;
+  logic [HITS-1:0]               retire_hot;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < HITS; j++) begin
+      for (int k = 0; k < 3; k++) begin
+        near_hot[k][j] <= table_open[j] && table_seq[j] == prepare_seq
+                          && table_age[j] == 8'(FIRST_AGE + k);
+      end
+      retire_hot[j] <= table_pending[j] && table_seq[j] == prepare_seq
+                       && table_age[j] == 8'(LAST_AGE);
+    end
+  end
+
+  // Stage 2: fields of each age's entry, by AND-OR selection
+  logic [2:0]                    near_found;
+  logic [2:0][2:0]               near_entry;
+  logic [1:0][POWER_W-1:0]       near_power;
+  logic [2:0][POWER_W:0]         near_margin;
+  logic [2:0][POWER_W-1:0]       near_first_power;
+  logic [2:0]                    near_pending;
+  logic                          retire_found;
+  logic [2:0]                    retire_entry;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      logic [2:0]          entry;
+      logic [POWER_W-1:0]  power_value;
+      logic [POWER_W:0]    margin_value;
+      logic [POWER_W-1:0]  first_value;
+      logic                pending_value;
+      entry         = '0;
+      power_value   = '0;
+      margin_value  = '0;
+      first_value   = '0;
+      pending_value = 1'b0;
+      for (int j = 0; j < HITS; j++) begin
+        if (near_hot[k][j]) begin
+          entry         = entry | 3'(j);
+          power_value   = power_value | table_power[j];
+          margin_value  = margin_value | table_margin[j];
+          first_value   = first_value | table_first_power[j];
+          pending_value = pending_value | table_pending[j];
+        end
+      end
+      near_found[k]       <= |near_hot[k];
+      near_entry[k]       <= entry;
+      if (k != 1) begin
+        near_power[k/2] <= power_value;
+      end
+      near_margin[k]      <= margin_value;
+      near_first_power[k] <= first_value;
+      near_pending[k]     <= pending_value;
+    end
+    begin
+      logic [2:0] entry;
+      entry = '0;
+      for (int j = 0; j < HITS; j++) begin
+        if (retire_hot[j]) begin
+          entry = entry | 3'(j);
+        end
+      end
+      retire_found <= |retire_hot;
+      retire_entry <= entry;
+    end
+  end
+
+  // Stage 3, the cycle before the sequence is judged: the pair condition
+  // P1 + P2 >= T (E1 + E2), taken as the first symbol's margin covering the
+  // second's shortfall, the strongest first symbol that meets it, and
+  // whether the new pair beats the one that first symbol already holds.
+  logic [2:0]                    pass_age;
+  logic [2:0]                    beats_age;
+  logic                          outer_first;
+  logic                          paired;
+  logic [2:0]                    pair_entry;
+  logic                          pair_pending;
+  logic                          pair_stronger;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      pass_age[k]  = near_found[k]
+                     && $signed(near_margin[k]) >= $signed(candidate_shortfall[next_seq]);
+      beats_age[k] = candidate_power[next_seq] > near_first_power[k];
+    end
+    outer_first = !pass_age[2] || near_power[0] >= near_power[1];
+  end
+
+  always_ff @(posedge clk) begin
+    paired <= |pass_age;
+    if (pass_age[1]) begin
+      pair_entry    <= near_entry[1];
+      pair_pending  <= near_pending[1];
+      pair_stronger <= beats_age[1];
+    end else if (pass_age[0] && outer_first) begin
+      pair_entry    <= near_entry[0];
+      pair_pending  <= near_pending[0];
+      pair_stronger <= beats_age[0];
+    end else begin
+      pair_entry    <= near_entry[2];
+      pair_pending  <= near_pending[2];
+      pair_stronger <= beats_age[2];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Victim selection
+  // --------------------------------------------------------------------------
+
+  // A new hit takes a free entry, or else the entry with the least margin,
+  // so the strongest first symbols and pairs survive a burst of weak hits.
+  // Three registered compare levels settle within four cycles of a change.
+  localparam int KEY_W = POWER_W + 2;
+
+  logic [HITS-1:0][KEY_W-1:0]    victim_key;
+  logic [3:0][KEY_W-1:0]         level1_key;
+  logic [3:0][2:0]               level1_entry;
+  logic [1:0][KEY_W-1:0]         level2_key;
+  logic [1:0][2:0]               level2_entry;
+  logic [2:0]                    victim_entry;
+
+  // Free entries have key zero, so an unwritten margin never reaches the
+  // compares.
+  always_comb begin
+    for (int j = 0; j < HITS; j++) begin
+      logic [POWER_W:0] margin_value;
+      margin_value  = table_margin[j];
+      victim_key[j] = '0;
+      if (table_open[j] || table_pending[j]) begin
+        victim_key[j] = {1'b1, !margin_value[POWER_W], margin_value[POWER_W-1:0]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    paired     <= match_found;
-    pair_entry <= match_entry;
+    for (int m = 0; m < 4; m++) begin
+      if (victim_key[2*m+1] < victim_key[2*m]) begin
+        level1_key[m]   <= victim_key[2*m+1];
+        level1_entry[m] <= 3'(2*m+1);
+      end else begin
+        level1_key[m]   <= victim_key[2*m];
+        level1_entry[m] <= 3'(2*m);
+      end
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (level1_key[2*m+1] < level1_key[2*m]) begin
+        level2_key[m]   <= level1_key[2*m+1];
+        level2_entry[m] <= level1_entry[2*m+1];
+      end else begin
+        level2_key[m]   <= level1_key[2*m];
+        level2_entry[m] <= level1_entry[2*m];
+      end
+    end
+    victim_entry <= (level2_key[1] < level2_key[0]) ? level2_entry[1] : level2_entry[0];
   end
 
-  assign pair_power = (POWER_W + 1)'(table_power[pair_entry]) + (POWER_W + 1)'(candidate_power[judge_seq]);
+  // --------------------------------------------------------------------------
+  // Table update
+  // --------------------------------------------------------------------------
 
-  // Valid bits and write pointer
+  logic        form_pair;
+  logic        retiring;
+  logic [2:0]  retire_slot;
+  logic        report;
+
+  assign form_pair   = hit && paired && (!pair_pending || pair_stronger);
+  assign retiring    = sequence_end && retire_found;
+  assign retire_slot = retire_entry;
+  assign report      = retiring && cfg.search_enable && !(form_pair && pair_entry == retire_slot);
+
+  // Open and pending bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_valid   <= '0;
-      table_pointer <= '0;
+      table_open    <= '0;
+      table_pending <= '0;
     end else begin
-      if (scan_first) begin
+      if (age_step) begin
         for (int j = 0; j < HITS; j++) begin
-          if (table_age[j] >= 8'(SYMBOL_SAMPLES + 1)) begin
-            table_valid[j] <= 1'b0;
+          if (table_age[j] >= 8'(LAST_AGE)) begin
+            table_open[j]    <= 1'b0;
+            table_pending[j] <= 1'b0;
           end
         end
       end
-      if (hit && paired) begin
-        table_valid[pair_entry] <= 1'b0;
-      end else if (hit) begin
-        table_valid[table_pointer] <= 1'b1;
-        table_pointer              <= table_pointer + 3'd1;
+      if (retiring) begin
+        table_pending[retire_slot] <= 1'b0;
+      end
+      if (form_pair) begin
+        table_open[pair_entry]    <= 1'b0;
+        table_pending[pair_entry] <= 1'b0;
+      end
+      if (hit) begin
+        table_open[victim_entry]    <= 1'b1;
+        table_pending[victim_entry] <= form_pair;
       end
     end
   end
 
   // Ages
   always_ff @(posedge clk) begin
-    if (scan_first) begin
+    if (age_step) begin
       for (int j = 0; j < HITS; j++) begin
         table_age[j] <= table_age[j] + 8'd1;
       end
     end
-    if (hit && !paired) begin
-      table_age[table_pointer] <= '0;
+    if (hit) begin
+      table_age[victim_entry] <= '0;
     end
   end
 
   // New entries
   // The fields of a new entry are written one cycle after its hit, which
-  // keeps the hit out of the entry decode. The entry's age is zero in that
-  // cycle, so it cannot match, and the next hit is at least eight cycles away.
+  // keeps the hit out of the entry decode. The first symbol's fields are
+  // taken at the hit, before the new entry can overwrite them.
   logic                 entry_write;
   logic [2:0]           entry_slot;
   logic                 entry_seq;
@@ -540,86 +729,67 @@ module slss_peak_detector
   logic [23:0]          entry_mantissa;
   logic [POWER_W-1:0]   entry_power;
   logic [POWER_W:0]     entry_margin;
+  logic [1:0]           entry_gap;
+  logic [1:0]           entry_first_doppler;
+  logic [1:0]           entry_first_present;
+  logic [POWER_W-1:0]   entry_first_power;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_write <= 1'b0;
     end else begin
-      entry_write <= hit && !paired;
+      entry_write <= hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_slot     <= table_pointer;
-    entry_seq      <= judge_seq;
-    entry_doppler  <= candidate_doppler[judge_seq];
-    entry_present  <= judged_present;
-    entry_mantissa <= lag_mantissa[{judge_seq, candidate_doppler[judge_seq]}];
-    entry_power    <= candidate_power[judge_seq];
-    entry_margin   <= candidate_margin[judge_seq];
+    if (hit) begin
+      logic [7:0] age;
+      age                 = table_age[pair_entry];
+      entry_slot          <= victim_entry;
+      entry_seq           <= judge_seq;
+      entry_doppler       <= candidate_doppler[judge_seq];
+      entry_present       <= judged_present;
+      entry_mantissa      <= lag_mantissa[{judge_seq, candidate_doppler[judge_seq]}];
+      entry_power         <= candidate_power[judge_seq];
+      entry_margin        <= candidate_margin[judge_seq];
+      entry_gap           <= 2'(age - 8'(FIRST_AGE));
+      entry_first_doppler <= table_doppler[pair_entry];
+      entry_first_present <= table_present[pair_entry];
+      entry_first_power   <= table_power[pair_entry];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (entry_write) begin
-      table_seq[entry_slot]      <= entry_seq;
-      table_doppler[entry_slot]  <= entry_doppler;
-      table_present[entry_slot]  <= entry_present;
-      table_mantissa[entry_slot] <= entry_mantissa;
-      table_power[entry_slot]    <= entry_power;
-      table_margin[entry_slot]   <= entry_margin;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Detection
-  // --------------------------------------------------------------------------
-
-  // The two sequences are judged eight cycles apart and the phase step takes
-  // six, so a pair starts it at once and its tags go straight to the outputs.
-  // The metric is the combined power of both symbols.
-  logic        step_done;
-  logic [13:0] step_re;
-  logic [13:0] step_im;
-  logic        pair_found;
-
-  assign pair_found = hit && paired;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      det_valid <= 1'b0;
-    end else begin
-      det_valid <= step_done;
-    end
-  end
-
-  // Detection fields, first symbol's position
-  always_ff @(posedge clk) begin
-    if (pair_found) begin
-      logic [7:0] age;
-      age         = table_age[pair_entry];
-      det_seq     <= judge_seq;
-      det_doppler <= table_doppler[pair_entry];
-      det_present <= table_present[pair_entry];
-      det_lag     <= judged_lag - 16'(age);
-      det_metric  <= 27'(pair_power);
-      if (judged_index >= 12'(age)) begin
-        det_index    <= judged_index - 12'(age);
-        det_subframe <= judged_subframe;
-      end else begin
-        det_index    <= judged_index + 12'(SUBFRAME_SAMPLES) - 12'(age);
-        det_subframe <= judged_subframe - 16'd1;
-      end
+      table_seq[entry_slot]           <= entry_seq;
+      table_doppler[entry_slot]       <= entry_doppler;
+      table_present[entry_slot]       <= entry_present;
+      table_mantissa[entry_slot]      <= entry_mantissa;
+      table_power[entry_slot]         <= entry_power;
+      table_margin[entry_slot]        <= entry_margin;
+      table_gap[entry_slot]           <= entry_gap;
+      table_first_doppler[entry_slot] <= entry_first_doppler;
+      table_first_present[entry_slot] <= entry_first_present;
+      table_first_power[entry_slot]   <= entry_first_power;
     end
     if (step_done) begin
-      det_freq_re <= 16'($signed(step_re));
-      det_freq_im <= 16'($signed(step_im));
+      table_step_re[entry_slot] <= step_re;
+      table_step_im[entry_slot] <= step_im;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Phase step
+  // --------------------------------------------------------------------------
+
+  // The two sequences are judged eight cycles apart and the step takes six,
+  // so a new pair starts it at once and its result is kept in the entry of
+  // the second symbol until the pair is reported.
   slss_phase_step u_step (
     .clk     (clk),
     .rst_n   (rst_n),
-    .start   (pair_found),
+    .start   (form_pair),
     .first   (table_mantissa[pair_entry]),
     .second  (lag_mantissa[{judge_seq, table_doppler[pair_entry]}]),
     .busy    (),
@@ -627,5 +797,76 @@ module slss_peak_detector
     .step_re (step_re),
     .step_im (step_im)
   );
+
+  // --------------------------------------------------------------------------
+  // Detection
+  // --------------------------------------------------------------------------
+
+  // The fields of a reported pair are read in the cycle after its last
+  // judging, before a new entry can overwrite them, and the position and
+  // metric are formed in the cycle after that. The first symbol lies
+  // 274 + gap lags before the judged lag, 138 of them after the second.
+  logic                 report_valid;
+  logic                 report_ready;
+  logic                 report_seq;
+  logic [1:0]           report_doppler;
+  logic [1:0]           report_present;
+  logic [11:0]          report_span;
+  logic [POWER_W-1:0]   report_first_power;
+  logic [POWER_W-1:0]   report_second_power;
+  logic [13:0]          report_step_re;
+  logic [13:0]          report_step_im;
+  logic [2:0]           report_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      report_ready <= 1'b0;
+      det_valid    <= 1'b0;
+    end else begin
+      report_valid <= report;
+      report_ready <= report_valid;
+      det_valid    <= report_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report) begin
+      report_slot <= retire_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_valid) begin
+      report_seq          <= table_seq[report_slot];
+      report_doppler      <= table_first_doppler[report_slot];
+      report_present      <= table_first_present[report_slot];
+      report_span         <= 12'(SPAN_BASE) + 12'(table_gap[report_slot]);
+      report_first_power  <= table_first_power[report_slot];
+      report_second_power <= table_power[report_slot];
+      report_step_re      <= table_step_re[report_slot];
+      report_step_im      <= table_step_im[report_slot];
+    end
+  end
+
+  // Detection fields, first symbol's position
+  always_ff @(posedge clk) begin
+    if (report_ready) begin
+      det_seq     <= report_seq;
+      det_doppler <= report_doppler;
+      det_present <= report_present;
+      det_lag     <= judged_lag - 16'(report_span);
+      det_metric  <= 27'(report_first_power) + 27'(report_second_power);
+      det_freq_re <= 16'($signed(report_step_re));
+      det_freq_im <= 16'($signed(report_step_im));
+      if (judged_index >= report_span) begin
+        det_index    <= judged_index - report_span;
+        det_subframe <= judged_subframe;
+      end else begin
+        det_index    <= judged_index + 12'(SUBFRAME_SAMPLES) - report_span;
+        det_subframe <= judged_subframe - 16'd1;
+      end
+    end
+  end
 
 endmodule
