@@ -50,3 +50,23 @@ proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
 }
+
+# ----------------------------------------------------------------------------
+# Antenna repair
+# ----------------------------------------------------------------------------
+# The test clock nets of the clock-tree stage are kept from repair, and a
+# diode can't join a marked net (ODB-0373), so their mark is lifted while
+# the diodes go in.
+proc repair_antennas_designed {args} {
+    set designed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] && [string match test_clock_* [$net getName]]} {
+            $net setDoNotTouch 0
+            lappend designed $net
+        }
+    }
+    repair_antennas {*}$args
+    foreach net $designed {
+        $net setDoNotTouch 1
+    }
+}

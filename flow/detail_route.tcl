@@ -38,7 +38,7 @@ write_db $out_dir/slss_route_first.odb
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_rounds 0
 while {[check_antennas -report_file $out_dir/slss_route_antenna_$antenna_rounds.rpt] > 0 && $antenna_rounds < 2} {
-    repair_antennas $diode_cell -ratio_margin 30
+    repair_antennas_designed $diode_cell -ratio_margin 30
     detailed_placement
     detailed_route {*}$route_args
     incr antenna_rounds

@@ -68,7 +68,7 @@ unset route_log
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_rounds 0
 while {[check_antennas -report_file $out_dir/slss_eco_antenna_$antenna_rounds.rpt] > 0 && $antenna_rounds < 2} {
-    repair_antennas $diode_cell -ratio_margin 30
+    repair_antennas_designed $diode_cell -ratio_margin 30
     detailed_placement
     hold_clock_layers $out_dir/slss_eco_clock_layers_$antenna_rounds.rpt
     detailed_route {*}$route_args

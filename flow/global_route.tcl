@@ -103,7 +103,7 @@ set antenna_violations [check_antennas -report_file $out_dir/slss_grt_antenna_be
 if {$overflowed > $antenna_overflow_limit} {
     puts "global route: antenna repair skipped, $overflowed overflowed gcell edges over $antenna_overflow_limit"
 } elseif {$antenna_violations > 0} {
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+    repair_antennas_designed $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
     detailed_placement
     check_placement -verbose
     set antenna_violations [check_antennas -report_file $out_dir/slss_grt_antenna.rpt]
