@@ -51,6 +51,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 28     ba000bf   sign-off        +0.042     0            +0.019  1               0       182,817 instances, 55.2% of the L
 29     83271c7   sign-off        +0.055     0            +0.008  0               0       182,437 instances, 55.06% of the L
 30     cb33ad7   sign-off        +0.030     0            -0.005  2               0       187,380 instances, 55.66% of the L
+31     54ecb0a   global route    -0.094     -0.094       +0.088  0               ..      184,862 instances
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -156,6 +157,11 @@ layers, hand-off manifest) with an empty build folder. It failed sign-off's
 ``slack`` on the hold of four port A lanes in ``shift`` at ff and the own
 spare check, so the release bars were not run. Its instance count is the
 second ECO round's, before fill and decaps.
+Run 31 (``31_tree_levels_test_clock.rst``) is trials of the tree stage and
+the test clock on one build of commit 54ecb0a with an empty build folder,
+one of them on to global route. Its WNS, TNS, hold and instances are the
+tree stage's after repair (placement estimate), its overflow the global
+route's.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -197,4 +203,5 @@ Record                                     Subject
 ``28_east_strip_and_spokes.rst``           ring cluster off the east edge, spokes, release build
 ``29_trunk_tree_release_1_1.rst``          CORE_CLK trunks to regional hubs, release 1.1 build
 ``30_spares_decaps_release_1_2.rst``       spare cells, decaps, clock layers, release 1.2 build (failed)
+``31_tree_levels_test_clock.rst``          tree levels, derated insertion, designed test clock trials
 =========================================  ======================================================
