@@ -2076,25 +2076,26 @@ module slss_tb;
     rx_skip[0] = 1;
 
     found = 0;
-    while (found < 8 && now_lag() < lag_of(2, 700)) begin
-      pause(2000);
+    while (found < 8 && now_lag() < lag_of(2, 620)) begin
+      pause(500);
       found = 0;
       for (int r = 0; r < log_data.size(); r++) begin
         if (log_data[r][63:60] == RPT_DETECT) found++;
       end
     end
-    wait_until(2, 300);
+    // the last S-SSB, at sf2.153, is reported about 408 samples on
+    wait_until(2, 620);
     expect_status(4'b1111, "after a pair lost on A");
     snapshot_continuity(1'b1);
     foreach (sources[k]) check_detect(sources[k], 0, 2'b11);
     check_no_stray_detect(0);
 
     // RXCLK_A stops: B goes on alone
-    wait_until(2, 500);
+    wait_until(2, 640);
     allow_error(ERR_ANT_DROPPED_A, 1'b1);
     rx_running[0] = 1'b0;
     stopped = now_lag();
-    wait_until(2, 580);
+    wait_until(2, 720);
     if (error_seen[ERR_ANT_DROPPED_A] != 1) begin
       fail($sformatf("%0d ANT_DROPPED_A errors within 80 samples of the RXCLK_A stop", error_seen[ERR_ANT_DROPPED_A]));
     end else if (error_lag[ERR_ANT_DROPPED_A] - stopped > 10) begin
@@ -2389,7 +2390,8 @@ module slss_tb;
     wait_until(2, 1700);
     expect_status(4'b1010, "in rxa_rst_n");
 
-    wait_until(2, 3300);
+    // SL ID 671 at sf2.2907 is reported about 408 samples on
+    wait_until(2, 3400);
     for (int k = 0; k < 2; k++) begin
       check_detect(s_pair[0], k, 2'b11);
       check_detect(s_pair[1], k, 2'b11);
@@ -2637,7 +2639,7 @@ module slss_tb;
   // Run: sync
   // ==========================================================================
 
-  task automatic expect_sync(input int level, input int kind, input string label);
+  task automatic expect_sync(input int level, input int kind, input string label, input int peer = 2);
     logic [31:0] state;
     int          latest;
     read_register(REG_SYNC_STATE, state);
@@ -2655,8 +2657,9 @@ module slss_tb;
       fail($sformatf("%s: no SYNC report yet", label));
     end else if (int'(log_data[latest][59:57]) != level || int'(log_data[latest][56:55]) != kind) begin
       fail($sformatf("%s: latest report is %s", label, report_text(log_data[latest])));
-    end else if (kind == 3 && int'(log_data[latest][54:49]) != 2) begin
-      fail($sformatf("%s: peer %0d selected, expected peer 2 (SL ID 337)", label, log_data[latest][54:49]));
+    end else if (kind == 3 && int'(log_data[latest][54:49]) != peer) begin
+      fail($sformatf("%s: peer %0d selected, expected peer %0d (SL ID %0d)", label, log_data[latest][54:49],
+                     peer, 336 + peer / 2));
     end else begin
       note($sformatf("%s: level %0d kind %0d", label, level, kind));
     end
@@ -2705,7 +2708,7 @@ module slss_tb;
     logic [43:0] measured [32];
     int          occasions;
     int          detections;
-    watchdog_ms = 3.0;
+    watchdog_ms = 3.5;
 
     // The Doppler shifts repeat every fourth peer, 420 samples on. With noise
     // of that period, one S-SSS and one phase on antenna B for all, each peer
@@ -2772,8 +2775,24 @@ module slss_tb;
     wait_until(2, 1800);
     expect_sync(6, 3, "base station first, peers alone");
 
-    // sf2 passes without the peers
+    // Peer 62 (SL ID 367) at index 3462 is detected at about sf2.30, after
+    // the rollover, so its match counts in the occasion of sf2 and it stays
+    // through the occasion of sf3. The others expire at the sf3 rollover.
     wait_until(3, 100);
+    expect_sync(7, 3, "peers of sf1 expired, peer 62 detected in sf2", 62);
+    for (int k = 0; k < 32; k++) begin
+      logic [31:0] words [8];
+      read_peer(2 * k, words);
+      if (words[0][31] != (k == 31)) begin
+        fail($sformatf("peer %0d (SL ID %0d) at sf3 reads word 0 %08h, %s", 2 * k, 336 + k, words[0],
+                       k == 31 ? "detected in sf2 and still valid expected" : "expired expected"));
+      end
+      if (k == 31 && words[6][15:0] != 16'(count_reports(RPT_OCCASION, 0) - 1)) begin
+        fail($sformatf("peer 62 word 6 %08h, its match expected in the occasion of sf2 (count %0d)",
+                       words[6], count_reports(RPT_OCCASION, 0) - 1));
+      end
+    end
+    wait_until(4, 100);
     expect_sync(0, 0, "peers expired");
 
     occasions = 0;
@@ -3055,7 +3074,7 @@ module slss_tb;
     wait_until(1, 1750);
     write_register(REG_CONTROL, CTL_SEARCH | CTL_ANT_A | CTL_DET_RPT);
     write_register(REG_THRESHOLD, 32'd24);
-    wait_until(1, 3150);
+    wait_until(1, 3300);
 
     foreach (sources[k]) begin
       longint early;
