@@ -2904,7 +2904,7 @@ module slss_tb;
     deadline = lag_of(4, 2100);
     while (now_lag() < deadline &&
            (find_sss(s_tracked, deadline) < 0 || find_sss(s_new[0], deadline) < 0 || find_sss(s_new[1], deadline) < 0)) begin
-      pause(3000);
+      pause(600);
     end
     check_sss(s_new[0], deadline);
     check_sss(s_new[1], deadline);
@@ -2920,25 +2920,25 @@ module slss_tb;
     logic [31:0] words [8];
     longint      identified;
     longint      deadline;
-    int          s_old;
     int          s_new;
     int          replaced;
     int          peer_reports;
     watchdog_ms = 5.0;
-    s_old = add_source(0, 150, 1, 2, 1500.0, 1.0, 1.0, 1, 1'b1);
-    s_new = add_source(17, 151, 2, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
+    s_new = add_source(17, 151, 1, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
     reset_and_configure(CTL_BASE | CTL_SSS | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_SSS_REVISIT, 32'd1);
+    install_peer(9, 0, 2, 150 + CHAIN_DELAY, 0);
+    if (now_lag() >= lag_of(1, 0)) fail("registers and peer written after the first flag");
     wait_until(1, 40);
     calibrate_timebase();
-    install_peer(9, 0, 2, 150 + CHAIN_DELAY, 0);
 
-    // SL ID 17 takes over one lag later on the same sequence from sf2, and the
-    // old entry goes once a second check finds another ID
-    deadline = lag_of(4, 1000);
+    // Tracked SL ID 0 is due at the first rollover, and SL ID 17 sends one lag
+    // later on the same sequence. The old entry goes once a second check
+    // finds another ID.
+    deadline = lag_of(3, 1000);
     words[0] = 32'h8000_0000;
     while (now_lag() < deadline && words[0][31] && words[0][29:20] == 10'd0) begin
-      pause(3000);
+      pause(600);
       read_peer(9, words);
     end
     identified = find_sss(s_new, deadline);
@@ -3000,7 +3000,7 @@ module slss_tb;
 
     // the S-SSB of sf1.3698 completes in the occasion of sf2
     deadline = lag_of(3, 2000);
-    while (now_lag() < deadline && (find_sss(s_edge, deadline) < 0 || find_sss(s_new, deadline) < 0)) pause(3000);
+    while (now_lag() < deadline && (find_sss(s_edge, deadline) < 0 || find_sss(s_new, deadline) < 0)) pause(600);
 
     check_detect(s_edge, 0, 2'b11);
     check_detect(s_edge, 1, 2'b11);
