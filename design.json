@@ -85,7 +85,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 43,
     "plusargs": [
       "+test=workload",
       "+test=detect",
