@@ -2783,9 +2783,11 @@ module slss_tb;
     for (int k = 0; k < 32; k++) begin
       logic [31:0] words [8];
       read_peer(2 * k, words);
-      if (words[0][31] != (k == 31)) begin
-        fail($sformatf("peer %0d (SL ID %0d) at sf3 reads word 0 %08h, %s", 2 * k, 336 + k, words[0],
-                       k == 31 ? "detected in sf2 and still valid expected" : "expired expected"));
+      if (k == 31 && !words[0][31]) begin
+        fail($sformatf("peer 62 (SL ID 367) at sf3 reads word 0 %08h, detected in sf2 and still valid expected",
+                       words[0]));
+      end else if (k != 31 && words[0][31]) begin
+        fail($sformatf("peer %0d (SL ID %0d) at sf3 reads word 0 %08h, expired expected", 2 * k, 336 + k, words[0]));
       end
       if (k == 31 && words[6][15:0] != 16'(count_reports(RPT_OCCASION, 0) - 1)) begin
         fail($sformatf("peer 62 word 6 %08h, its match expected in the occasion of sf2 (count %0d)",
