@@ -391,6 +391,54 @@ The findings are listed below.
        it worse (-0.025 ns).
      - sign-off check ``slack`` (``hold/shift/ff_n40C_1v95``)
      - open
+   * - R29
+     - A detection is matched to the S-SSS target by its subframe. An S-SSB
+       in the last samples of the period completes its detection after the
+       rollover has fetched the next target, so it would carry the previous
+       period's subframe and never arm the detector, and such a tracked
+       peer would turn overdue and block every other target.
+     - high
+     - The target is compared by its position within the period, in the
+       current period and the one before (specification, section 5.3).
+     - bench run ``periodend`` (an overdue tracked peer at index 3,698 and
+       a new peer at 669), which failed on the RTL before the change
+     - closed
+   * - R30
+     - A lag one symbol before an S-SSB that passes the symbol condition
+       could take the first S-PSS symbol as its partner, so the S-SSB
+       would be reported 137 samples early and its own pair lost, and at a
+       low THRESHOLD the candidates between the two symbols could evict the
+       first one.
+     - high
+     - Every candidate stays a possible first symbol, a pair is reported
+       138 lags after its second symbol unless that symbol forms a
+       stronger pair, and a new candidate replaces the one with the least
+       margin. The lowest THRESHOLD is stated (specification, section 4.4).
+     - bench run ``pairing`` (an S-PSS copy at half amplitude in symbol 0,
+       THRESHOLD 16, 18 and 24), which failed on the RTL before the change
+     - closed
+   * - R31
+     - A merge that adds the timing error to the fraction, while the
+       capture is taken at the integer index, integrates the error, so the
+       position of a peer that stands still never settles.
+     - high
+     - The merge sets the fraction to the error measured from the integer
+       index (interface document, section 6.2).
+     - the settling check of bench run ``sss`` (a peer 0.5 lag late), which
+       failed on the RTL before the change; the same check in run
+       ``newpeers`` (0.375 lag) passed on it too, so it does not catch the
+       fault alone
+     - closed
+   * - R32
+     - Smaller rule breaks at the ports: a truncating window shift, bit 31
+       of word 7 cleared for a capture that is not merged, and the classes
+       of SL IDs 336 and 337 swapped against 3GPP TS 38.331, section
+       5.8.6.2.
+     - medium
+     - The window rounds, an unmerged result keeps bit 31, and ID 337 out
+       of coverage joins ID 0 out of coverage.
+     - bench run ``window``, which failed on the RTL before the change
+     - closed
 
 2 Verification status
 =====================
