@@ -957,7 +957,8 @@ trunk               clkbuf_16 beside the mux, then repeaters at an even
 The branch inputs are split into eight regions of equal count, and each
 region's hub stands at the point that minimizes the distance to its
 farthest item. Each trunk runs north from the mux and then east or west to
-its hub, and the mux drives only the eight trunks. A hub drives up to 16
+its hub, and the mux drives only the eight trunks. A hub drives up to 20
+spokes, so that every region is served by one branch level below its
 spokes. The SRAM clock pins have leaves of their own beside the pins, and
 a clock gate stands among its own registers with levels of its own.
 
