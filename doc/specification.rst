@@ -717,7 +717,9 @@ asserted is lost. The capture registers of the receive ports have no reset.
 The outline is an L, 1.5 times as wide as tall, with a notch of 40% of the
 width and 45% of the height at the north-east corner for the PSBCH
 demodulator. The core area of the L follows from 46% utilization, counting
-cells and macros.
+cells and macros, of the frozen RTL. The outline is frozen with it, so the
+repaired RTL, whose peak detector holds pairs in its candidate table,
+starts at 47.44% of the L (run 32's synthesis, 2,626,189 µm²).
 
 The macro area is taken from the LEF sizes.
 
