@@ -407,6 +407,9 @@ module slss_tb;
 
   // A source sends one S-SSB slot every period. Positions are given as the
   // decimated index of its first S-PSS sample without the chain delay.
+  // A split source sends its first S-PSS on antenna A twice, the second copy
+  // 2 samples later at source_split amplitude, and its second S-PSS 1 sample
+  // late. Antenna B carries the PSBCH in both S-PSS symbols.
   int     source_count = 0;
   int     source_id [MAX_SOURCES];
   longint source_first [MAX_SOURCES];
@@ -418,6 +421,7 @@ module slss_tb;
   bit     source_sync_only [MAX_SOURCES];
   int     source_sss [MAX_SOURCES];
   real    source_lead [MAX_SOURCES];
+  real    source_split [MAX_SOURCES];
 
   function automatic int add_source(input int id, input int spss_index, input int first_subframe,
                                     input int end_subframe, input real doppler_hz,
@@ -442,6 +446,7 @@ module slss_tb;
     source_sync_only[s] = sync_only;
     source_sss[s]       = sss_slot[id];
     source_lead[s]      = 0.0;
+    source_split[s]     = 0.0;
     return s;
   endfunction
 
@@ -514,7 +519,18 @@ module slss_tb;
       m = int'(offset);
       symbol = symbol_of[m];
       u = useful_of[m];
-      if (symbol == 1 || symbol == 2) begin
+      if (source_split[s] > 0.0 && side == 1 && (symbol == 1 || symbol == 2)) begin
+        x_i = psbch_i[u];
+        x_q = psbch_q[u];
+      end else if (source_split[s] > 0.0 && symbol == 1) begin
+        x_i = spss_i[source_sequence(s)][u]
+              + int'(source_split[s] * real'(spss_i[source_sequence(s)][(u + 1008) % 1024]));
+        x_q = spss_q[source_sequence(s)][u]
+              + int'(source_split[s] * real'(spss_q[source_sequence(s)][(u + 1008) % 1024]));
+      end else if (source_split[s] > 0.0 && symbol == 2) begin
+        x_i = spss_i[source_sequence(s)][(u + 1016) % 1024];
+        x_q = spss_q[source_sequence(s)][(u + 1016) % 1024];
+      end else if (symbol == 1 || symbol == 2) begin
         x_i = spss_i[source_sequence(s)][u];
         x_q = spss_q[source_sequence(s)][u];
       end else if (symbol == 3 || symbol == 4) begin
@@ -1029,6 +1045,19 @@ module slss_tb;
     return power;
   endfunction
 
+  // E of the present antennas at a lag
+  function automatic longint window_energy(input logic [1:0] present, input longint lag);
+    longint energy;
+    energy = 0;
+    for (int n = 0; n < 512; n++) begin
+      int x;
+      if (!present[n / 256]) continue;
+      x = lane_sample(ring_sample(n / 256, n % 2, lag + (n % 256) / 2));
+      energy += x * x;
+    end
+    return energy;
+  endfunction
+
   // {A I, A Q, B I, B Q} of one lag and reference share one shift, so that
   // the largest fits 6 bits, and are rounded half up
   function automatic void lane_mantissas(input int reference, input longint lag, input logic [1:0] present,
@@ -1123,6 +1152,32 @@ module slss_tb;
     end
   end
 
+  // Powers of a sequence's hypotheses at a lag, their largest (B) and its
+  // hypothesis d, and whether B rises from the previous lag and does not fall
+  // below the next on hypothesis d.
+  //
+  // The simulator inlines every function and unrolls every loop of constant
+  // length, so the chain model is called once, in a loop whose bounds depend
+  // on the lag. Each call site or unrolled pass would add a copy of it.
+  function automatic void view_lag(input int seq, input longint lag, input logic [1:0] present,
+                                   output longint power [4], output longint best, output int doppler,
+                                   output bit peak);
+    longint around [3][4];
+    for (longint step = 4 * lag - 4; step < 4 * lag + 8; step++) begin
+      around[step / 4 - lag + 1][step % 4] = hypothesis_power(4 * seq + int'(step % 4), step / 4, present);
+    end
+    power = around[1];
+    best = -1;
+    doppler = 0;
+    for (int d = 0; d < 4; d++) begin
+      if (power[d] > best) begin
+        best = power[d];
+        doppler = d;
+      end
+    end
+    peak = best > around[0][doppler] && best >= around[2][doppler];
+  endfunction
+
   // The S-PSS pair that armed the stream is the DETECT at the position of the
   // latest SSS report. Its second symbol is the first candidate 136 to 138
   // lags later whose best hypothesis rises from the lag before and does not
@@ -1163,20 +1218,12 @@ module slss_tb;
 
     second = -1;
     for (longint lag = first + SYMBOL_LAGS - 1; lag <= first + SYMBOL_LAGS + 1 && second < 0; lag++) begin
+      longint power [4];
       longint best;
       int     best_doppler;
-      best = -1;
-      best_doppler = 0;
-      for (int d = 0; d < 4; d++) begin
-        longint power;
-        power = hypothesis_power(4 * seq + d, lag, present);
-        if (power > best) begin
-          best = power;
-          best_doppler = d;
-        end
-      end
-      if (best > hypothesis_power(4 * seq + best_doppler, lag - 1, present)
-          && best >= hypothesis_power(4 * seq + best_doppler, lag + 1, present)) second = lag;
+      bit     peak;
+      view_lag(seq, lag, present, power, best, best_doppler, peak);
+      if (peak) second = lag;
     end
     if (second < 0) begin
       fail($sformatf("model finds no second S-PSS symbol for %s", report_text(detect)));
@@ -1779,6 +1826,52 @@ module slss_tb;
       end
     end
     return found;
+  endfunction
+
+  // The chain model gives the metric exactly: P1 of the reported hypothesis at
+  // the reported lag, which must be the sequence's B there, plus B of a local
+  // peak 136 to 138 lags later. The DETECT names the first symbol's antennas,
+  // so the second symbol's are given.
+  function automatic void check_detect_metric(input logic [63:0] d, input logic [1:0] second_present);
+    longint     first;
+    longint     first_power;
+    longint     lags [$];
+    longint     expected [$];
+    int         seq;
+    logic [1:0] present;
+    first = report_lag(d);
+    seq = int'(d[59]);
+    present = d[56:55];
+    first_power = 0;
+    lags = '{first, first + SYMBOL_LAGS - 1, first + SYMBOL_LAGS, first + SYMBOL_LAGS + 1};
+    foreach (lags[k]) begin
+      longint lag;
+      longint power [4];
+      longint best;
+      int     doppler;
+      bit     peak;
+      lag = lags[k];
+      view_lag(seq, lag, k == 0 ? present : second_present, power, best, doppler, peak);
+      if (k == 0) begin
+        first_power = power[d[58:57]];
+        if (best > first_power) begin
+          fail($sformatf("%s: model gives hypothesis %0d more power than the reported one", report_text(d), doppler));
+        end
+      end else if (peak) begin
+        expected.push_back(first_power + best);
+        if (d[26:0] == 27'(first_power + best)) begin
+          note($sformatf("DETECT metric %0d = P1 %0d + P2 %0d, second symbol at +%0d",
+                         d[26:0], first_power, best, lag - first));
+          return;
+        end
+      end
+    end
+    if (expected.size() == 0) begin
+      fail($sformatf("model finds no second S-PSS symbol for %s", report_text(d)));
+    end else begin
+      fail($sformatf("%s: metric differs from P1 + P2 of the model, %0d with P1 %0d",
+                     report_text(d), expected[0], first_power));
+    end
   endfunction
 
   // Every DETECT after the given log entry belongs to a source slot, and no
@@ -3049,23 +3142,74 @@ module slss_tb;
   // Run: pairing
   // ==========================================================================
 
+  // The split S-SSB of the pairing run must reach the detector as intended,
+  // so the chain model confirms the case first. Its first S-PSS gives
+  // candidates at the two copies, the earlier with both antennas and the
+  // larger B, the later with antenna A alone. Only the later one meets the
+  // pair condition with the second symbol 136 lags after it, because the
+  // PSBCH on antenna B adds energy to the earlier one and little power.
+  function automatic void check_split_case(input longint first, input int seq, input int threshold);
+    longint     lags [$];
+    logic [1:0] present [$];
+    longint     best [4];
+    longint     energy [4];
+    bit         peak [4];
+    lags = '{first, first + 2, first + 2 + SYMBOL_LAGS - 1, first + 1};
+    present = '{2'b11, 2'b01, 2'b01, 2'b01};
+    foreach (lags[k]) begin
+      longint power [4];
+      int     doppler;
+      view_lag(seq, lags[k], present[k], power, best[k], doppler, peak[k]);
+      energy[k] = window_energy(present[k], lags[k]);
+      if (k < 3 && (!peak[k] || 2 * best[k] < threshold * energy[k])) begin
+        fail($sformatf("split S-SSB: model has no candidate at %s (P %0d, E %0d)",
+                       position_text(lags[k]), best[k], energy[k]));
+      end
+    end
+    note($sformatf("split S-SSB model: P %0d %0d %0d, E %0d %0d %0d, pair sums %0d and %0d against %0d and %0d",
+                   best[0], best[1], best[2], energy[0], energy[1], energy[2],
+                   best[0] + best[2], best[1] + best[2],
+                   threshold * (energy[0] + energy[2]), threshold * (energy[1] + energy[2])));
+    if (peak[3]) fail("split S-SSB: model has a candidate between the two copies");
+    if (best[0] <= best[1]) fail("split S-SSB: model gives the later copy the larger P1");
+    if (best[0] + best[2] >= threshold * (energy[0] + energy[2])) begin
+      fail("split S-SSB: model pairs the earlier copy");
+    end
+    if (best[1] + best[2] < threshold * (energy[1] + energy[2])) begin
+      fail("split S-SSB: model does not pair the later copy");
+    end
+  endfunction
+
   // Symbol 0 of each S-SSB carries the PSBCH and a copy of the S-PSS at half
   // its amplitude, so the lag one symbol before the first S-PSS is always a
   // candidate of the same sequence. Only symbols 0 to 4 are sent. The first
   // two S-SSBs are searched on both antennas at THRESHOLD 16 and 18, the
-  // others on antenna A alone at THRESHOLD 24. A newly enabled antenna waits
-  // for the next flag, so antenna B is dropped rather than added.
+  // last two on antenna A alone at THRESHOLD 24. A newly enabled antenna
+  // waits for the next flag, so antenna B is dropped rather than added.
+  //
+  // Between them a split S-SSB (SL ID 0) is searched at SPLIT_THRESHOLD.
+  // RXCLK_B stops one sample after the window of its first copy is full, so
+  // that antenna B is present for that copy and dropped for the second one.
+  localparam int SPLIT_THRESHOLD = 106;
+
   task automatic run_pairing();
-    int sources [4];
-    int ids [4];
-    int places [4];
+    int          sources [4];
+    int          ids [4];
+    int          places [4];
+    int          split;
+    longint      first;
+    logic [63:0] d;
     watchdog_ms = 1.5;
     ids = '{100, 400, 671, 17};
-    places = '{300, 1100, 2000, 2800};
+    places = '{300, 1000, 2400, 3100};
     foreach (sources[k]) begin
       sources[k] = add_source(ids[k], places[k], 1, 2, hypothesis_hz((k + 2) % 4), 1.0, 1.0, 1, 1'b1);
       source_lead[sources[k]] = 0.5;
     end
+    split = add_source(0, 1700, 1, 2, 1500.0, 0.75, 1.0, 1, 1'b1);
+    source_split[split] = 0.8;
+    first = expected_lag(split, 0);
+    chain_record = 1'b1;
     reset_and_configure(CTL_BASE | CTL_DET_RPT, 1);
     write_register(REG_THRESHOLD, 32'd16);
     wait_until(1, 100);
@@ -3073,17 +3217,27 @@ module slss_tb;
 
     wait_until(1, 800);
     write_register(REG_THRESHOLD, 32'd18);
-    wait_until(1, 1750);
+    wait_until(1, 1450);
+    write_register(REG_THRESHOLD, 32'(SPLIT_THRESHOLD));
+
+    // B's last pair is input 8 (first + 128) of the subframe, which completes
+    // index first + 127, the end of the first copy's window
+    allow_error(ERR_ANT_DROPPED_B, 1'b1);
+    wait_until(1, int'(first % SUBFRAME_LAGS) + 128);
+    #(RX_PERIOD);
+    rx_running[1] = 1'b0;
+
+    wait_until(1, 2245);
     write_register(REG_CONTROL, CTL_SEARCH | CTL_ANT_A | CTL_DET_RPT);
     write_register(REG_THRESHOLD, 32'd24);
-    wait_until(1, 3300);
+    rx_running[1] = 1'b1;
+    wait_until(1, 3600);
 
     foreach (sources[k]) begin
       longint early;
       check_detect(sources[k], 0, k < 2 ? 2'b11 : 2'b01);
       early = expected_lag(sources[k], 0) - SYMBOL_LAGS;
       for (int r = 0; r < log_data.size(); r++) begin
-        logic [63:0] d;
         d = log_data[r];
         if (d[63:60] != RPT_DETECT) continue;
         if (report_lag(d) >= early - TOLERANCE && report_lag(d) <= early + TOLERANCE) begin
@@ -3091,7 +3245,28 @@ module slss_tb;
                          ids[k], position_text(expected_lag(sources[k], 0)), report_text(d)));
         end
       end
+      d = slot_detect(sources[k], 0);
+      if (d != '0) check_detect_metric(d, d[56:55]);
     end
+
+    // The split S-SSB's DETECT must carry the later copy, the only one that
+    // pairs, although the earlier copy has the larger P1.
+    if (error_seen[ERR_ANT_DROPPED_B] != 1) begin
+      fail($sformatf("%0d ANT_DROPPED_B for the stop of RXCLK_B, one expected", error_seen[ERR_ANT_DROPPED_B]));
+    end
+    check_split_case(first, source_sequence(split), SPLIT_THRESHOLD);
+
+    // The earlier copy leaves the later one its best power on a neighbouring
+    // hypothesis, which the metric check confirms from the model.
+    exact_hypothesis = 1'b0;
+    check_detect(split, 0, 2'b01);
+    exact_hypothesis = 1'b1;
+    d = slot_detect(split, 0);
+    if (d != '0 && report_lag(d) != first + 2) begin
+      fail($sformatf("split S-SSB at %s: DETECT carries %s, the copy at %s expected",
+                     position_text(first), position_text(report_lag(d)), position_text(first + 2)));
+    end
+    if (d != '0) check_detect_metric(d, 2'b01);
   endtask
 
   // ==========================================================================
