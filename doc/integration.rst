@@ -166,12 +166,9 @@ from the pin to the registers measured in run 29, the release 1.1 build, by
 the own clock report (``scripts/clock_report.tcl``, ``make check-clocks``),
 with the script's own extraction at its corner and one corner in the
 session. The report times the clocks under the functional constraints twice:
-with the SDC's 5% late derate, as the block's own timing sees its late
-arrivals, and without it, as the Liberty models give the insertion to the
-chip. The targets are judged without the derate, since the specification
-asks for the CORE_CLK insertion to match the demodulator's, which the chip
-reads from both blocks' models, and the chip's own derate then applies to
-both trees alike.
+with the SDC's 5% late derate, the basis on which the specification states
+its targets and on which they are judged, and without it, as the Liberty
+models give the insertion to the chip.
 
 ===================================  ==================  ==================  ============
 Clock and registers, no derate       ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
@@ -183,10 +180,14 @@ RXCLK_A, capture flops               0.716 to 0.759      0.248 to 0.262      at 
 RXCLK_B, capture flops               0.709 to 0.740      0.246 to 0.255      at most 3
 ===================================  ==================  ==================  ============
 
-With the derate, CORE_CLK reaches its registers in 3.150 to 3.587 ns at the
-slow corner and 1.106 to 1.317 ns at the fast corner, and the receive
+With the derate, run 29's CORE_CLK reaches its registers in 3.150 to
+3.587 ns at the slow corner, over the 3.5 ns target, and 1.106 to 1.317 ns
+at the fast corner, and the receive
 capture flops in 0.745 to 0.797 ns at the slow corner, which is the figure
-that the per-lane table gives. Every target is met at both corners. The
+that the per-lane table gives. Run 32, the layout of the repaired RTL,
+reaches the CORE_CLK registers in 3.180 to 3.704 ns at ss with the derate
+(3.028 to 3.528 ns without it), over the 3.5 ns target, which is listed
+in ``signoff/pending``. The
 tree is described in the specification, section 10.5. The mean arrival at
 the registers, with the derate, is 3.159 ns at ss_100C_1v60, 1.748 ns at
 tt_025C_1v80 and 1.154 ns at ff_n40C_1v95 (``make check-liberty``).

@@ -52,6 +52,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 29     83271c7   sign-off        +0.055     0            +0.008  0               0       182,437 instances, 55.06% of the L
 30     cb33ad7   sign-off        +0.030     0            -0.005  2               0       187,380 instances, 55.66% of the L
 31     54ecb0a   global route    -0.094     -0.094       +0.088  0               ..      184,862 instances
+32     77d3a63   sign-off        -0.259     -0.718       +0.100  0               0       196,307 instances
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -204,4 +205,5 @@ Record                                     Subject
 ``29_trunk_tree_release_1_1.rst``          CORE_CLK trunks to regional hubs, release 1.1 build
 ``30_spares_decaps_release_1_2.rst``       spare cells, decaps, clock layers, release 1.2 build (failed)
 ``31_tree_levels_test_clock.rst``          tree levels, derated insertion, designed test clock trials
+``32_rtl_repairs_layout.rst``              layout of the repaired RTL, make signoff (failed)
 =========================================  ======================================================
