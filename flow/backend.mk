@@ -21,27 +21,33 @@ CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_
 GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl flow/global_route_size.tcl flow/clock_layers.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
 ROUTE_INPUTS  := $(SLSS)/grt/slss_global_route.odb flow/config.tcl flow/analysis.tcl flow/detail_route.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
-ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl flow/clock_layers.tcl \
+ECO_INPUTS    := $(SLSS)/route/slss_route.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/spare_groups.tcl flow/extraction.tcl flow/clock_layers.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
 ECO_ROUTE_INPUTS := $(SLSS)/eco/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl flow/clock_layers.tcl \
                  flow/extraction.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
-ECO2_INPUTS   := $(SLSS)/eco/slss_eco.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/extraction.tcl flow/clock_layers.tcl \
+ECO2_INPUTS   := $(SLSS)/eco/slss_eco.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/spare_groups.tcl flow/extraction.tcl flow/clock_layers.tcl \
                  constraints/slss_func.sdc $(SRAM_VIEWS)
 ECO2_ROUTE_INPUTS := $(SLSS)/eco2/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl flow/clock_layers.tcl \
                  flow/extraction.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
-# The finished database is made from the second ECO round's (flow/eco.tcl
-# and flow/eco_route.tcl, first on the routed database, then on the first
-# round's result), or with FINISH_FROM = eco or route from the first
-# round's or the routed one. Run 24 made the first round part of the flow,
-# run 25 the second.
-FINISH_FROM   ?= eco2
+ECO3_INPUTS   := $(SLSS)/eco2/slss_eco.odb $(ANALYSIS) flow/eco.tcl flow/eco_round.tcl flow/spare_groups.tcl flow/extraction.tcl flow/clock_layers.tcl \
+                 constraints/slss_func.sdc $(SRAM_VIEWS)
+ECO3_ROUTE_INPUTS := $(SLSS)/eco3/slss_eco_edited.odb $(ANALYSIS) flow/eco_route.tcl flow/eco_round.tcl flow/clock_layers.tcl \
+                 flow/extraction.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
+# The finished database is made from the third ECO round's (flow/eco.tcl
+# and flow/eco_route.tcl, first on the routed database, then on each
+# round's result), or with FINISH_FROM = eco2, eco or route from an earlier
+# one. Run 24 made the first round part of the flow, run 25 the second and
+# run 33 the third: in run 32 the second round's routed edits left setup
+# at -0.259 ns where its estimate had -0.118 ns, and a net at 1.289 ns of
+# slew that no round saw extracted.
+FINISH_FROM   ?= eco3
 FINISH_DB     := $(SLSS)/$(FINISH_FROM)/$(if $(filter route,$(FINISH_FROM)),slss_route.odb,slss_eco.odb)
 FINISH_INPUTS := $(FINISH_DB) flow/config.tcl flow/finish.tcl flow/gds_timestamps.py
 # The manifest hashes the GDS, so the views stage takes it as an input.
 VIEWS_INPUTS  := $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.gds flow/config.tcl flow/views.tcl \
                  flow/manifest.py constraints/slss_func.sdc constraints/slss_shift.sdc
 
-.PHONY: cts global_route route eco_edit eco eco2_edit eco2 finish views
+.PHONY: cts global_route route eco_edit eco eco2_edit eco2 eco3_edit eco3 finish views
 
 cts:          $(SLSS)/cts/slss_cts.odb $(SLSS)/cts/slss_cts_clock_tree.png
 global_route: $(SLSS)/grt/slss_global_route.odb
@@ -50,6 +56,8 @@ eco:          $(SLSS)/eco/slss_eco.odb
 eco_edit:     $(SLSS)/eco/slss_eco_edited.odb
 eco2:         $(SLSS)/eco2/slss_eco.odb
 eco2_edit:    $(SLSS)/eco2/slss_eco_edited.odb
+eco3:         $(SLSS)/eco3/slss_eco.odb
+eco3_edit:    $(SLSS)/eco3/slss_eco_edited.odb
 finish: $(SLSS)/final/slss_final.odb $(SLSS)/final/slss_final.gds $(SLSS)/final/slss_final.png $(SLSS)/final/slss_final_clock_tree.png
 views:  $(HANDOFF)/views.done
 
@@ -75,6 +83,12 @@ $(SLSS)/eco2/inputs.sha: $(ECO2_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
 
 $(SLSS)/eco2/route_inputs.sha: $(ECO2_ROUTE_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/eco3/inputs.sha: $(ECO3_INPUTS) FORCE
+	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+
+$(SLSS)/eco3/route_inputs.sha: $(ECO3_ROUTE_INPUTS) FORCE
 	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
 
 $(SLSS)/final/inputs.sha: $(FINISH_INPUTS) FORCE
@@ -126,6 +140,13 @@ $(SLSS)/eco2/slss_eco_edited.odb: $(SLSS)/eco2/inputs.sha
 
 $(SLSS)/eco2/slss_eco.odb: $(SLSS)/eco2/route_inputs.sha
 	$(call run_stage,eco_route,$(TOOL_ENV) ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco_route.tcl)
+
+$(SLSS)/eco3/slss_eco_edited.odb: $(SLSS)/eco3/inputs.sha
+	$(call run_stage,eco_extract,$(TOOL_ENV) ECO_ROUND=3 ECO_STEP=extract $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco,$(TOOL_ENV) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(SLSS)/eco3/slss_eco.odb: $(SLSS)/eco3/route_inputs.sha
+	$(call run_stage,eco_route,$(TOOL_ENV) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 
 $(SLSS)/final/slss_final.odb: $(SLSS)/final/inputs.sha
 	$(call run_stage,finish,$(TOOL_ENV) FINISH_DB=$(FINISH_DB) $(OPENROAD) -no_init -exit flow/finish.tcl)

@@ -3,14 +3,14 @@
 # Timing and electrical ECO on the routed database, on extracted parasitics
 # ============================================================================
 # The edits end in slss_eco_edited.odb, with the guides of every changed
-# net; flow/eco_route.tcl routes them. The stage runs in two rounds
-# (ECO_ROUND 1 and 2, in build/slss/eco and build/slss/eco2): the first
-# works on the routed database, the second on the first one's routed and
+# net; flow/eco_route.tcl routes them. The stage runs in three rounds
+# (ECO_ROUND 1 to 3, in build/slss/eco, eco2 and eco3): the first works on
+# the routed database, each later one on the one before's routed and
 # extracted result, where the rerouted nets of the first round show their
 # real wires (run 24's first round left scan nets of 357 and 430 fF routed
 # around the ring SRAMs, whose HPWL is about 400 um, at 1.01 and 1.24 ns of
 # slew). Every edit below is judged on the parasitics of its own round, so
-# that the second round changes only what the first left over.
+# that each round changes only what the one before left over.
 
 source flow/config.tcl
 source flow/eco_round.tcl
@@ -724,6 +724,40 @@ foreach {port fifo} {rxa_rst_n u_fifo_a} {
     lappend reset_leg_cells [get_full_name $delay]
     lappend reset_delays "$port: $reset_delay_cell before [join [lmap pin $pins {get_full_name $pin}] {, }]"
 }
+# The clock-tree stage's shift-mode hold repair (flow/cts_shift.tcl) gives
+# every endpoint of an asynchronous input with less than 0.1 ns of removal
+# on placement estimates a dlygate4sd3_1 in front of it. At FIFO A's write
+# reset synchronizer that cell stands behind the AND, so it lies on the
+# functional recovery path from core_rst_n as well: in run 32 it added
+# 1.11 ns at ss there and the recovery missed by 0.124 ns, while the shift
+# removal from rxa_rst_n kept 0.514 ns at ff with it and the leg's own
+# delay cell above. Once the leg has its own delay, which the functional
+# core_rst_n path does not pass, such a cell takes a buf_2 (about 0.3 ns
+# less at ff, 0.9 ns less at ss), so that the removal is carried by the leg
+# alone. Its name stays, and with it the mark below.
+set shared_delay_buffer sky130_fd_sc_hd__buf_2
+set shared_delays {}
+if {[lsearch -glob $reset_leg_cells "*eco_reset_delay_rxa_rst_n*"] >= 0
+    || [lsearch -glob $reset_delays "rxa_rst_n: the leg has a delay cell*"] >= 0} {
+    foreach inst [$block getInsts] {
+        if {![string match shift_hold_delay* [$inst getName]]
+            || ![string match "*__dlygate*" [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pins [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]} else continue
+        }]
+        if {[llength $pins] == 0 || [llength [lsearch -all -inline -not -glob $pins "u_fifo_a/u_wr_reset/*/RESET_B"]]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        replace_cell [$inst getName] $shared_delay_buffer
+        lappend shared_delays [format "%-32s %-32s %s" [$inst getName] $master [join $pins {, }]]
+    }
+}
+puts "eco: [llength $shared_delays] shift-mode delay cells behind FIFO A's reset AND given a $shared_delay_buffer"
+lappend reset_delays {*}[lmap line $shared_delays {string cat "shared: " $line " -> " $shared_delay_buffer}]
+
 # The repairs below time only the functional mode, in which the reset legs
 # are recovery paths only. They keep off the leg's cells and off the shift-mode delay cells in front of the
 # reset pins, so that no repair shortens a removal path that only shift
@@ -749,8 +783,13 @@ proc design_is_routed {args} {
     return 0
 }
 
+# The setup margin covers the estimate of the edited nets, which read
+# faster than their routed wires: in run 32 the second round's estimate
+# left -0.118 ns (the reset path that the repair may not touch) with the
+# capture unit's classify paths above it, and the routed edits read
+# -0.259 ns on those paths.
 set hold_margin  0.10
-set setup_margin 0.03
+set setup_margin 0.15
 
 # SRAM outputs. Each read register stands beside its SRAM pin, but run 23
 # and run 24's first round left two ring SRAM outputs above their 27.56 fF
@@ -785,6 +824,95 @@ foreach line [split $cap_report \n] {
     lappend sram_buffered "$name: [llength $loads] loads behind a $sram_output_buffer"
 }
 puts "eco: [llength $sram_buffered] SRAM outputs over their capacitance limit buffered at the pin"
+
+# Slew on extracted wires. The slew repair below judges every net that it
+# visits on its Steiner estimate, so a net whose routed wire is slower
+# than that estimate is never taken up: run 32 kept u_bank/u_capture/_5965_
+# at 1.02 ns through both rounds, and its second round's routed edits left
+# the net of _4786_ at 1.289 ns. A standard cell that drives a pin over its
+# slew limit on this round's extracted parasitics takes the next drive
+# strength of its function that is at least twice its own, or a buffer
+# when it has none; a cell kept from repair is listed. Macro pins, whose
+# limits sign-off lists of its own, are left.
+proc drive_strengths {master_name} {
+    if {![regexp {^(.*_)(\d+)$} $master_name -> base strength]} {
+        return {}
+    }
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp "^[string map {. \\.} $base](\\d+)\$" [$master getName] -> other] && $other >= 2 * $strength} {
+                lappend found [list $other [$master getName]]
+            }
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+set slew_buffer sky130_fd_sc_hd__buf_8
+set slew_upsized {}
+set slew_left {}
+tee -variable slew_report {report_check_types -max_slew -violators}
+set slew_drivers [dict create]
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name limit slew]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] isBlock]} {
+        continue
+    }
+    if {![dict exists $slew_drivers [$driver getName]] || [dict get $slew_drivers [$driver getName]] < $slew} {
+        dict set slew_drivers [$driver getName] $slew
+    }
+}
+dict for {name slew} $slew_drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set stronger [lsearch -all -inline -not -regexp [drive_strengths $master] \
+        [join [lmap pattern $dont_use_cells {string map {* .*} $pattern}] |]]
+    if {[$inst isDoNotTouch]} {
+        lappend slew_left [format "%-40s %-32s %.3f" $name $master $slew]
+        continue
+    }
+    # A cell of the strongest drive of its function (run 32's _5965_, an
+    # o21ai_4) drives a buf_8 beside it, which takes every load.
+    if {[llength $stronger] == 0} {
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output [$iterm getNet]
+            }
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell $slew_buffer -net [get_nets [$output getName]] -load_pins $loads \
+            -location $location -buffer_name eco_slew_buffer -net_name eco_slew
+        lappend slew_upsized [format "%-40s %-32s %-32s %.3f" $name $master "$slew_buffer after it" $slew]
+        continue
+    }
+    replace_cell $name [lindex $stronger 0]
+    lappend slew_upsized [format "%-40s %-32s %-32s %.3f" $name $master [lindex $stronger 0] $slew]
+}
+set out [open $out_dir/slss_eco_slew.txt w]
+puts $out "Drivers of pins over their slew limit on the extracted wires (ns, slow)"
+puts $out [join $slew_upsized \n]
+puts $out "\nLeft: kept from repair"
+puts $out [join $slew_left \n]
+close $out
+puts "eco: [llength $slew_upsized] drivers of pins over their slew limit upsized, [llength $slew_left] left"
 
 # The reset wires from core_rst_n across the die keep their routes. Such a
 # long net that an edit touches is estimated from its Steiner tree from
@@ -838,6 +966,16 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_u
 
 rename design_is_routed {}
 rename design_is_routed_db design_is_routed
+
+# Spare cover. The repairs add repeaters along long wires, some of them
+# farther than spare_reach from every group: run 32's rounds left two,
+# wire41906 and wire42167. Such cells get groups of their own here, as in
+# placement (flow/spare_groups.tcl), and legalization below places them.
+source flow/spare_groups.tcl
+spare_groups_from_db
+set spare_groups_before [llength $spare_ties]
+cover_repairs
+puts "eco: [expr {[llength $spare_ties] - $spare_groups_before}] spare groups added for cells out of reach"
 report_stage_summary $out_dir/slss_eco_estimate.txt "ECO edits, edited nets estimated"
 
 # ============================================================================

@@ -20,7 +20,7 @@ SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.tcl flow/synth.tcl flow
 FLOORPLAN_INPUTS := $(SLSS)/synth/slss_synth.v flow/config.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_VIEWS)
 GLOBAL_INPUTS    := $(SLSS)/floorplan/slss_floorplan.odb flow/config.tcl flow/global_place.tcl flow/place_setup.tcl \
                     flow/stitch.tcl flow/fanout_tree.tcl flow/place_guides.tcl constraints/slss_func.sdc
-PLACE_INPUTS     := $(SLSS)/global/slss_global.odb flow/config.tcl flow/place.tcl flow/place_setup.tcl flow/spares.tcl \
+PLACE_INPUTS     := $(SLSS)/global/slss_global.odb flow/config.tcl flow/place.tcl flow/place_setup.tcl flow/spares.tcl flow/spare_groups.tcl \
                     constraints/slss_func.sdc
 
 .PHONY: synth floorplan global_place place FORCE
