@@ -274,7 +274,12 @@ proc core_insertion {} {
     return [format "%d registers, %.3f ns (%s) to %.3f ns (%s), %d over 3.5 ns" \
         [llength $sorted] $first $first_pin $last $last_pin $over]
 }
-est::set_parasitics_src placement
+# The last round sizes cells only, and every net keeps its extracted
+# parasitics with the new pin loads (see Data paths below).
+set sizing_round [expr {$eco_round == 3}]
+if {!$sizing_round} {
+    est::set_parasitics_src placement
+}
 set insertion_before [core_insertion]
 puts "eco: CORE_CLK insertion at the slow corner before the clock edits: $insertion_before"
 
@@ -777,10 +782,12 @@ puts "eco: [join $reset_delays {; }]"
 # nets on a routed design, and its rebuffering stopped there on a net whose
 # route reached one of its two pins (RSZ-0074). The check that selects that
 # source is therefore answered 'not routed' for the length of the repair.
-est::set_parasitics_src placement
-rename design_is_routed design_is_routed_db
-proc design_is_routed {args} {
-    return 0
+if {!$sizing_round} {
+    est::set_parasitics_src placement
+    rename design_is_routed design_is_routed_db
+    proc design_is_routed {args} {
+        return 0
+    }
 }
 
 # The setup margin covers the estimate of the edited nets, which read
@@ -951,21 +958,32 @@ unset_dont_touch $reset_tree
 # all the same: run 23's test_mode net, one buf_8 driving the four clock and
 # reset muxes of the receive domains up to 2,462 um away, had 1.64 ns at ss.
 # The case analysis is lifted for the length of this repair.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
-set_case_analysis 0 [get_ports test_mode]
+if {!$sizing_round} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+    set_case_analysis 0 [get_ports test_mode]
+}
 set_dont_touch $reset_tree
 puts "eco: [llength $reset_tree] nets and cells of the core reset's wires kept from the timing repairs"
 
 # Buffer removal is left out: on run 23's routed database its first move
 # stopped the repair with GRT-0703 (no routing segment at the pin position)
 # in two passes of this stage.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap \
-    -max_utilization $max_utilization
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $max_utilization
-
-rename design_is_routed {}
-rename design_is_routed_db design_is_routed
+# The third round only sizes up, judged on the extracted wires. Each
+# earlier round's routed edits read slower than their estimate (run 33:
+# +0.023 ns estimated in the third round, -0.182 ns routed, on the capture
+# unit's classify paths), while sizing three cells on run 33's extracted
+# wires, in a session that kept every net's parasitics, read +0.025 ns.
+if {$sizing_round} {
+    repair_timing -setup -sequence sizeup -setup_margin 0.05 -skip_buffer_removal -skip_pin_swap \
+        -max_utilization $max_utilization
+} else {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap \
+        -max_utilization $max_utilization
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $max_utilization
+    rename design_is_routed {}
+    rename design_is_routed_db design_is_routed
+}
 
 # Spare cover. The repairs add repeaters along long wires, some of them
 # farther than spare_reach from every group: run 32's rounds left two,
