@@ -184,13 +184,14 @@ With the derate, run 29's CORE_CLK reaches its registers in 3.150 to
 3.587 ns at the slow corner, over the 3.5 ns target, and 1.106 to 1.317 ns
 at the fast corner, and the receive
 capture flops in 0.745 to 0.797 ns at the slow corner, which is the figure
-that the per-lane table gives. Run 32, the layout of the repaired RTL,
-reaches the CORE_CLK registers in 3.180 to 3.704 ns at ss with the derate
-(3.028 to 3.528 ns without it), over the 3.5 ns target, which is listed
+that the per-lane table gives. Run 33, the layout of the repaired RTL,
+reaches the CORE_CLK registers in 3.180 to 3.706 ns at ss with the derate
+(3.029 to 3.529 ns without it), over the 3.5 ns target, which is listed
 in ``signoff/pending``. The
-tree is described in the specification, section 10.5. The mean arrival at
-the registers, with the derate, is 3.159 ns at ss_100C_1v60, 1.748 ns at
-tt_025C_1v80 and 1.154 ns at ff_n40C_1v95 (``make check-liberty``).
+tree is described in the specification, section 10.5. In run 33 the mean
+arrival at the registers, with the derate, is 3.221 ns at ss_100C_1v60,
+1.783 ns at tt_025C_1v80 and 1.176 ns at ff_n40C_1v95 (``make
+check-liberty``).
 TEST_CLK has no insertion target.
 
 The Liberty models of run 29 give the chip the clock tree delays below

@@ -53,6 +53,8 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 30     cb33ad7   sign-off        +0.030     0            -0.005  2               0       187,380 instances, 55.66% of the L
 31     54ecb0a   global route    -0.094     -0.094       +0.088  0               ..      184,862 instances
 32     77d3a63   sign-off        -0.259     -0.718       +0.100  0               0       196,307 instances
+33     fd09942   sign-off        -0.182     -0.420       +0.100  0               0       196,328 instances
+34     a56887d   ECO3, sign-off  +0.024     0            +0.100  ..              ..      196,327 instances
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -163,6 +165,15 @@ the test clock on one build of commit 54ecb0a with an empty build folder,
 one of them on to global route. Its WNS, TNS, hold and instances are the
 tree stage's after repair (placement estimate), its overflow the global
 route's.
+Run 32 (``32_rtl_repairs_layout.rst``) is ``make signoff`` with
+``--record`` of a fresh clone of commit 77d3a63 (the repaired RTL) with an
+empty build folder. Run 33 (``33_eco_rounds_layout.rst``) is the same for
+commit fd09942 (three ECO rounds), whose placement and routed database are
+byte-identical to run 32's. Their figures are sign-off's, their hold the
+worst over both modes and every corner. Run 34 is the sizing round of
+commit a56887d on a copy of run 33's build from the second ECO round,
+finished and given views, with sign-off's ``slack`` and ``electrical``
+groups only. Its instances are the third round's, before fill and decaps.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -206,4 +217,5 @@ Record                                     Subject
 ``30_spares_decaps_release_1_2.rst``       spare cells, decaps, clock layers, release 1.2 build (failed)
 ``31_tree_levels_test_clock.rst``          tree levels, derated insertion, designed test clock trials
 ``32_rtl_repairs_layout.rst``              layout of the repaired RTL, make signoff (failed)
+``33_eco_rounds_layout.rst``               three ECO rounds, make signoff (failed), sizing round
 =========================================  ======================================================

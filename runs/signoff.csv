@@ -2,16 +2,16 @@ name,figure,value
 slss,bench_lag_cycles,17
 slss,bench_window_end_ns,1.55994e+06
 slss,bench_window_start_ns,13025
-slss,cell_area_um2,1.597e+06
+slss,cell_area_um2,1.59729e+06
 slss,core_area_um2,6.75055e+06
 slss,die_area_um2,6.86317e+06
 slss,excepted_endpoints,210
 slss,exceptions,9
-slss,hold_slack_ns,0.099999
+slss,hold_slack_ns,0.099837
 slss,max_delays_ns,13.0208
 slss,period_ns,13.0208
-slss,power_mw,192.526
-slss,setup_slack_ns,-0.259385
+slss,power_mw,192.529
+slss,setup_slack_ns,-0.18226
 slss,synth_cells,107476
 slss,timed_endpoints,134622
-slss,wire_length_um,6.69161e+06
+slss,wire_length_um,6.69154e+06

@@ -8,7 +8,7 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Layout of run 32, cells coloured by unit, without fill](runs/slss_run32_final_small.png)
+![Layout of run 33, cells coloured by unit, without fill](runs/slss_run33_final_small.png)
 
 ## Status
 
@@ -25,39 +25,42 @@ IDs 336 and 337 had each other's class), each with a bench check that failed
 before the repair, together with the release 1.2 work (spare cells, decaps,
 clock nets held to met3 and met4, a manifest of the hand-off files), a tree
 whose hubs drive up to 20 spokes, and a designed test clock to the receive
-muxes. The clock check now judges insertion and skew with the derate. No ECO
+muxes. The clock check judges insertion and skew with the derate. No ECO
 script or patch is involved: the repairs were laid out anew.
 
-Run 32 is one `make signoff SIGNOFF_ARGS=--record` of a fresh clone of
-commit 77d3a63 (the repaired RTL and flow) with an empty build folder and an
-empty HOME (`runs/32_rtl_repairs_layout.rst`). It ended `SIGNOFF FAIL slss:
-23 passed; failed: bench, coverage, mutants, gatesim, slack, electrical;
-open: rebuilt`. Bench, coverage, mutants and gatesim failed because that
-commit's testbench still had waits set for the old DETECT delay; the
-testbench of later commits passes all twelve runs on the same RTL
-(coverage 97.9% lines, 95.6% branches; mutants 29 of 30 and 20 of 20), and
-gatesim was not run again. **Setup misses by 0.259 ns and recovery by
-0.124 ns at ss, seven pins exceed the 1 ns slew limit, and CORE_CLK reaches
-its registers in up to 3.704 ns with the derate.** The shift-mode lane hold
-of release 1.2's build now passes (+0.100 ns worst hold at ff). The misses
-are listed in `signoff/pending`, and the next build is their work.
+Run 33 is one `make signoff SIGNOFF_ARGS=--record` of a fresh clone of
+commit fd09942 with an empty build folder and an empty HOME
+(`runs/33_eco_rounds_layout.rst`). It ended `SIGNOFF FAIL slss: 27 passed;
+failed: slack; open: electrical, rebuilt`. Bench (twelve runs), coverage,
+mutants, gatesim, DRC, LVS, IR and power pass. **Setup misses by 0.182 ns
+at ss in the capture server, nine pins reach 1.013 ns against the 1 ns slew
+limit, and CORE_CLK reaches its registers in up to 3.706 ns with the
+derate.** Recovery now passes (+0.828 ns), and so does the spare cover.
 
-| Target | Limit | Measured, run 32 | Source |
+The head, commit a56887d, makes the ECO's third round a sizing round judged
+on the extracted wires. On a copy of run 33's build from the second round
+(run 34), sign-off's `slack` and `electrical` groups read setup +0.024 ns,
+hold +0.100 ns and no slew miss. That is not a build from a fresh clone,
+so the misses of run 33 stay listed in `signoff/pending` until such a build
+of the head signs off. The committed views, manifest and lane table are run
+33's.
+
+| Target | Limit | Measured, run 33 | Source |
 |---|---|---|---|
 | Throughput (lag_cycles) | at most 20 | 17 | sign-off `bench` |
 | Synthesized cells | at most 201,300 | 107,476 | sign-off `size` |
 | Starting utilization of the L | 46% | **47.44%** on the frozen outline | floorplan check |
-| Setup, every mode and corner | 0 | **-0.259 ns** at ss in `func` | sign-off `slack` |
+| Setup, every mode and corner | 0 | **-0.182 ns** at ss in `func` (run 34: +0.024 ns) | sign-off `slack` |
 | Hold, every mode and corner | 0 | +0.100 ns (`func` and `shift` at ff) | sign-off `slack` |
-| Recovery | 0 | **-0.124 ns** at ss (core_rst_n to FIFO A's reset synchronizer) | sign-off `slack` |
-| Slew | 1 ns | **1.289 ns** at 7 pins in u_bank/u_capture | sign-off `electrical` |
-| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **3.180 to 3.704 ns**, skew 0.525 ns (3.028 to 3.528 ns without the derate) | own clock check |
+| Recovery | 0 | +0.828 ns at ss (core_rst_n to FIFO A's reset synchronizer) | sign-off `slack` |
+| Slew | 1 ns | **1.013 ns** at 9 pins in u_bank/u_capture (run 34: none over) | sign-off `electrical` |
+| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **3.180 to 3.706 ns**, skew 0.526 ns (3.029 to 3.529 ns without the derate) | own clock check |
 | RXCLK insertion, derated at ss | 3 ns | 0.746 to 0.795 ns | own clock check |
-| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.518 ns, hold 0.761 ns, spread at most 0.034 ns | own lane check |
+| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
 | Power, workload at tt | estimate | 192.5 mW | sign-off `power` |
 | Static IR drop | 3% | 0.043% | sign-off `ir` |
 | DRC, LVS, antenna, grid, routing | clean | pass | sign-off |
-| Spare cover | 150 µm | **2 cells** beyond (ECO repeaters) | own spare check |
+| Spare cover | 150 µm | every cell within 150 µm (farthest 139.6 µm), 301 groups | own spare check |
 | CI time | 20 minutes | **21 minutes** or more | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
@@ -119,10 +122,11 @@ none at present.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make eco_edit` and `make eco` (the
-first ECO round, on the routed database), `make eco2_edit` and `make eco2`
-(the second round, on the first one's result), `make finish` (from the
-second round's database, or with `FINISH_FROM=eco` or `route` from the
-first round's or the routed one) and `make views` (checkpoints under
+first ECO round, on the routed database), `make eco2_edit`, `make eco2`,
+`make eco3_edit` and `make eco3` (the second and third rounds, each on the
+one before's result), `make finish` (from the third round's database, or
+with `FINISH_FROM=eco2`, `eco` or `route` from an earlier one) and
+`make views` (checkpoints under
 `build/slss/<stage>/`, each stage rerun when the content of its inputs
 changes), `make tables` (reference model), and `make signoff`, which builds
 to GDS and the hand-off views, runs `signoff run signoff/slss.toml` in both
