@@ -37,7 +37,7 @@ at ss in the capture server, nine pins reach 1.013 ns against the 1 ns slew
 limit, and CORE_CLK reaches its registers in up to 3.706 ns with the
 derate.** Recovery now passes (+0.828 ns), and so does the spare cover.
 
-The head, commit a56887d, makes the ECO's third round a sizing round judged
+Commit a56887d, which the head contains, makes the third ECO round a sizing round judged
 on the extracted wires. On a copy of run 33's build from the second round
 (run 34), sign-off's `slack` and `electrical` groups read setup +0.024 ns,
 hold +0.100 ns and no slew miss. That is not a build from a fresh clone,
