@@ -352,7 +352,7 @@ The findings are listed below.
        run, since ``--release`` allows nothing open.
      - medium
      - Only rows of the project's own targets, with keys without a colon
-       (``ci_time``), stand at release, and every sign-off check must pass.
+       (``core_clock_tree``), stand at release, and every sign-off check must pass.
      - ``signoff run --release`` over the next release build; not run on
        run 30, which failed ``slack``
      - open

@@ -61,7 +61,7 @@ of the head signs off. The committed views, manifest and lane table are run
 | Static IR drop | 3% | 0.043% | sign-off `ir` |
 | DRC, LVS, antenna, grid, routing | clean | pass | sign-off |
 | Spare cover | 150 µm | every cell within 150 µm (farthest 139.6 µm), 301 groups | own spare check |
-| CI time | 20 minutes | **21 minutes** or more | CI |
+| CI time | 20 minutes | 826 s at the landing of commit 05f4a2b | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
 estimates on the SRAM paths. Misses are in bold.
@@ -102,12 +102,10 @@ run, commit 0be4aa1 in 1,723 s (29 minutes) with two sign-off runs beside
 its first minutes, and commit 857ceba, whose placement stage repairs more,
 in 2,212 s (37 minutes), all on a slower machine. CI itself, on the landing
 of commit 31cf3c3 on the present machine, passed in 1,257 s (21 minutes),
-against the 20 minutes aimed at (`ci_time` in `signoff/pending`). A
-rehearsal of commit e998d1f from a clean clone with an empty HOME, on an
-otherwise idle machine, passed all seven steps of the present script in
-682 s, and one of commit a79244b, whose placement stage makes the spare
-groups, passed all nine steps of the present script in 600 s. The row
-stays until CI's own time shows the target met.
+against the 20 minutes aimed at. On the landing of commit 05f4a2b (twelve
+bench runs, the repaired RTL, nine steps) CI passed in 826 s, within the
+target, and a rehearsal of commit 8481197 from a clean clone with an empty
+HOME passed all nine steps in 818 s.
 
 The project's own checks beyond CI (scan shift through every chain, a
 four-state reset simulation, the per-lane receive report, clock insertion
