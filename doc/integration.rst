@@ -19,13 +19,13 @@ demodulator across the inner edges of its notch. The ports, registers and
 formats are given in the interface document, and the sizes and timing plan
 in the specification.
 
-The figures in these notes are those of run 29
-(``runs/29_trunk_tree_release_1_1.rst``: ``make signoff`` of a fresh clone
-of commit 83271c7 with an empty build folder, whose final database the
-committed views of ``handoff/`` were built from), unless a section names
-another run. The run under the release bars on that build gives the
-verdict stated in the README, and every own check passed at both
-corners.
+The figures in these notes are those of run 35 (``@@RUN35_RECORD@@``).
+It is ``make signoff`` of a fresh clone of commit 0517470 with an empty
+build folder, which lays out the repaired RTL with three ECO rounds, the
+third of them a sizing round. The committed views of ``handoff/`` were
+built from its final database. The verdict of run 35 is stated in the
+README. Every own check passes except the clock check, which fails at the
+slow corner on the CORE_CLK insertion (section 5).
 
 2 Hand-off views
 ================
@@ -161,50 +161,53 @@ supply pins VDD and VSS are the block's met5 straps (section 9).
 5 Clocks
 ========
 
-The clocks reach the block at its pins. The table below gives the insertion
-from the pin to the registers measured in run 29, the release 1.1 build, by
-the own clock report (``scripts/clock_report.tcl``, ``make check-clocks``),
-with the script's own extraction at its corner and one corner in the
-session. The report times the clocks under the functional constraints twice:
-with the SDC's 5% late derate, the basis on which the specification states
-its targets and on which they are judged, and without it, as the Liberty
-models give the insertion to the chip.
+The clocks reach the block at its pins. The own clock report
+(``scripts/clock_report.tcl``, ``make check-clocks``) measures the
+insertion from the pin to the registers with the script's own extraction
+at its corner and one corner in the session. It times the clocks under the
+functional constraints twice: with the SDC's 5% late derate, the basis on
+which the specification states its targets and on which they are judged,
+and without it, as the Liberty models give the insertion to the chip. The
+table below gives the derated figures of run 35.
 
 ===================================  ==================  ==================  ============
-Clock and registers, no derate       ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
+Clock and registers, derated         ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
 ===================================  ==================  ==================  ============
-CORE_CLK, flops                      3.000 to 3.416      1.053 to 1.255      at most 3.5
-CORE_CLK, SRAM clock pins            3.060 to 3.329      1.118 to 1.198      at most 3.5
-CORE_CLK, skew of all registers      0.416               0.202               0.7
-RXCLK_A, capture flops               0.716 to 0.759      0.248 to 0.262      at most 3
-RXCLK_B, capture flops               0.709 to 0.740      0.246 to 0.255      at most 3
+CORE_CLK, flops                      3.180 to 3.706      1.145 to 1.355      at most 3.5
+CORE_CLK, SRAM clock pins            3.272 to 3.547      1.195 to 1.293      at most 3.5
+CORE_CLK, skew of all registers      0.526               0.211               0.7
+RXCLK_A, capture flops               0.750 to 0.795      0.260 to 0.274      at most 3
+RXCLK_B, capture flops               0.746 to 0.787      0.258 to 0.272      at most 3
 ===================================  ==================  ==================  ============
 
-With the derate, run 29's CORE_CLK reaches its registers in 3.150 to
-3.587 ns at the slow corner, over the 3.5 ns target, and 1.106 to 1.317 ns
-at the fast corner, and the receive
-capture flops in 0.745 to 0.797 ns at the slow corner, which is the figure
-that the per-lane table gives. Run 33, the layout of the repaired RTL,
-reaches the CORE_CLK registers in 3.180 to 3.706 ns at ss with the derate
-(3.029 to 3.529 ns without it), over the 3.5 ns target, which is listed
-in ``signoff/pending``. The
-tree is described in the specification, section 10.5. In run 33 the mean
-arrival at the registers, with the derate, is 3.221 ns at ss_100C_1v60,
+CORE_CLK misses its 3.5 ns target at the slow corner. With the derate its
+latest flop is reached 3.706 ns and its latest SRAM clock pin 3.547 ns
+after the pin, and the miss is listed in ``signoff/pending`` as
+``core_clock_tree``. Its skew and its fast-corner insertion meet their
+targets, and so do both receive clocks, whose slow-corner insertion is the
+figure that the per-lane table of section 7 gives.
+Without the derate CORE_CLK reaches its flops in 3.029 to 3.529 ns and the
+SRAM clock pins in 3.116 to 3.378 ns at the slow corner (skew 0.501 ns),
+and in 1.090 to 1.291 ns and 1.138 to 1.231 ns at the fast corner (skew
+0.201 ns). The receive capture flops are then reached in 0.710 to 0.757 ns
+at the slow corner and 0.246 to 0.261 ns at the fast corner. The tree is
+described in the specification, section 10.5. The mean arrival at the
+CORE_CLK registers, with the derate, is 3.221 ns at ss_100C_1v60,
 1.783 ns at tt_025C_1v80 and 1.176 ns at ff_n40C_1v95 (``make
-check-liberty``).
-TEST_CLK has no insertion target.
+check-liberty``). TEST_CLK has no insertion target.
 
-The Liberty models of run 29 give the chip the clock tree delays below
-(rising edge at the pin, earliest and latest register, for the smallest
-input transition of the model's table), which include the receive FIFO write
-sides and every other register of each domain.
+The Liberty models give the chip the clock tree delays below, which include
+the receive FIFO write sides and every other register of each domain. Each
+range is the rising delay of the pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs to the registers clocked on the rising edge at
+the pin, which the models give as scalars.
 
 =========  ==================  ==================  ==================
 Pin        ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =========  ==================  ==================  ==================
-core_clk   2.939 to 3.358      1.582 to 1.864      1.033 to 1.235
-rxclk_a    0.673 to 1.668      0.352 to 0.914      0.235 to 0.612
-rxclk_b    0.666 to 1.648      0.348 to 0.900      0.232 to 0.602
+core_clk   2.968 to 3.471      1.629 to 1.933      1.070 to 1.271
+rxclk_a    0.671 to 1.670      0.350 to 0.914      0.234 to 0.613
+rxclk_b    0.666 to 1.586      0.348 to 0.867      0.233 to 0.581
 =========  ==================  ==================  ==================
 
 No port of the block is on a divided clock. The notch budgets of section 6
@@ -267,13 +270,13 @@ below.
 
 The table that follows is generated by ``make check-lanes``
 (``scripts/lane_report.tcl`` at each corner, then
-``scripts/lane_table.tcl``) on run 29's final database, with the functional
+``scripts/lane_table.tcl``) on run 35's final database, with the functional
 constraints (5% derate, 0.65 ns setup and 0.05 ns hold uncertainty) and the
 script's own extraction at each corner. Its CSV is
 ``handoff/slss_top_lanes.csv``. Every lane meets setup and hold at both
-corners (worst setup margin 0.525 ns and hold margin 0.748 ns, both at the
+corners (worst setup margin 0.518 ns and hold margin 0.760 ns, both at the
 slow corner), the spread of the data-minus-clock arrival is at most
-0.037 ns against 0.4 ns, and the RXCLK insertion is at most 0.797 ns
+0.035 ns against 0.4 ns, and the RXCLK insertion is at most 0.795 ns
 against 3 ns.
 
 .. include:: ../handoff/slss_top_lanes.rst
@@ -298,15 +301,15 @@ once without the derates, where each of the 463 constraints must equal the
 value written to within 0.02 ps, and once with them, and the derated value
 then replaces the written one. The view fails if a constraint is a table,
 has no path or differs from the written value. The derate adds the amounts
-below to the constraints of run 29 (ns), as each view's session prints
+below to the constraints of run 35 (ns), as each view's session prints
 them (``views: derates add``).
 
 =============  ================  ================
 Corner         Setup (235)       Hold (228)
 =============  ================  ================
-ss_100C_1v60   0.042 to 0.438    0.042 to 0.270
-tt_025C_1v80   0.022 to 0.238    0.022 to 0.149
-ff_n40C_1v95   0.015 to 0.154    0.015 to 0.099
+ss_100C_1v60   0.042 to 0.451    0.042 to 0.303
+tt_025C_1v80   0.022 to 0.239    0.022 to 0.168
+ff_n40C_1v95   0.015 to 0.155    0.015 to 0.111
 =============  ================  ================
 
 ``scripts/liberty_compare.tcl`` (``make check-liberty``) reads each model
@@ -316,38 +319,39 @@ netlist and SPEF at the same corner, under the same clocks, uncertainty,
 derates, drivers and loads. Both sessions give the port delays against the
 clock edge at the pin, and the CORE_CLK budgets are shifted by the mean
 arrival that the block session measures, so both time the same arrival. The
-figures of run 29 are below (slack in ns, difference as the Liberty's slack
+figures of run 35 are below (slack in ns, difference as the Liberty's slack
 less the block's).
 
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 Corner  Port          Setup,      Setup,      Diff.   Hold,       Hold,       Diff.
                       block       Liberty             block       Liberty
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
-ss      rxa_data[6]   0.566       0.566       0.000   0.748       0.743       -0.005
-ss      rxb_data[6]   0.537       0.536       -0.001  0.800       0.795       -0.005
-ss      cmd_data[31]  0.375       0.370       -0.005  0.712       0.721       +0.009
-ss      rpt_valid     4.975       4.958       -0.017  1.830       1.840       +0.010
-tt      rxa_data[6]   0.587       0.589       +0.002  0.910       0.908       -0.002
-tt      rxb_data[6]   0.573       0.574       +0.001  0.937       0.936       -0.001
-tt      cmd_data[31]  3.000       2.999       -0.001  0.325       0.328       +0.003
-tt      rpt_valid     6.139       6.126       -0.013  0.884       0.893       +0.009
-ff      rxa_data[6]   0.588       0.590       +0.002  0.998       0.997       -0.001
-ff      rxb_data[6]   0.579       0.581       +0.002  1.013       1.012       -0.001
-ff      cmd_data[31]  4.042       4.043       +0.001  0.175       0.177       +0.002
-ff      rpt_valid     6.612       6.601       -0.011  0.539       0.546       +0.007
+ss      rxa_data[6]   0.533       0.532       -0.001  0.792       0.787       -0.005
+ss      rxb_data[6]   0.544       0.544       0.000   0.780       0.774       -0.006
+ss      cmd_data[31]  0.260       0.256       -0.004  0.770       0.776       +0.006
+ss      rpt_valid     4.616       4.600       -0.016  2.147       2.157       +0.010
+tt      rxa_data[6]   0.571       0.573       +0.002  0.933       0.931       -0.002
+tt      rxb_data[6]   0.576       0.577       +0.001  0.927       0.926       -0.001
+tt      cmd_data[31]  2.874       2.872       -0.002  0.368       0.372       +0.004
+tt      rpt_valid     5.938       5.925       -0.013  1.098       1.105       +0.007
+ff      rxa_data[6]   0.578       0.581       +0.003  1.010       1.009       -0.001
+ff      rxb_data[6]   0.581       0.583       +0.002  1.007       1.007       0.000
+ff      cmd_data[31]  3.923       3.923       0.000   0.207       0.210       +0.003
+ff      rpt_valid     6.479       6.472       -0.007  0.687       0.697       +0.010
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 
-Every input's setup is within 0.005 ns of the block and its hold within
-0.009 ns. An output's hold slack is up to 0.010 ns better in the model, because OpenSTA writes one clock-to-output arc
-for each output, from the latest path, and the chip times hold on that arc
-too. ``check-liberty`` fails on any difference above 0.010 ns, except at an
-output's hold, where it allows 0.020 ns. The chip should keep the output
-hold differences above as margin.
+Every input's setup is within 0.004 ns of the block and its hold within
+0.006 ns. An output's hold slack is up to 0.010 ns better in the model,
+because OpenSTA writes one clock-to-output arc for each output, from the
+latest path, and the chip times hold on that arc too. ``check-liberty``
+fails on any difference above 0.010 ns, except at an output's hold, where
+it allows 0.020 ns. The chip should keep the output hold differences above
+as margin.
 
 The model's ``area`` is the sum of the block's cell areas as the writer
-counts them, and the decap cells count into it. It reads 5,182,935 µm² in
-run 30's views against 2,982,780.5 µm² in release 1.1's, with the same
-outline, so the chip should take the block's size from the LEF.
+counts them, and the decap cells count into it. It reads 5,178,433 µm² at
+every corner, which is not the block's footprint, so the chip should take
+the block's size from the LEF.
 
 9 Power
 =======
@@ -375,11 +379,11 @@ block's straps with the same width, or stay off the L. The met5 straps pass
 over each SRAM and drop vias onto its met4 vccd1 and vssd1 rings.
 
 The specification limits the static drop to 3% on each rail with 5 mW in
-each SRAM. The whole sign-off run of run 29 measured 0.042% (0.76 mV) on
-VDD and 0.043% (0.78 mV) on VSS with the testbench's workload at 186.8 mW
-(typical corner), fed at every met5 strap. The block's drop adds to the
-chip's drop from its pads to those straps, so the two must share the limit
-that applies at the chip.
+each SRAM. The sign-off of run 35 measured @@IR_VDD_PCT@@%
+(@@IR_VDD_MV@@ mV) on VDD and @@IR_VSS_PCT@@% (@@IR_VSS_MV@@ mV) on VSS
+with the testbench's workload at @@POWER_MW@@ mW (typical corner), fed at
+every met5 strap. The block's drop adds to the chip's drop from its pads
+to those straps, so the two must share the limit that applies at the chip.
 
 10 Resets
 =========
@@ -407,9 +411,10 @@ pulse with scan_en low captures into all domains at once. The falling-edge
 receive capture registers stand at the heads of their chains, so no lockup
 latch is needed. In functional use test_mode and scan_en must be held low.
 
-The own scan check (``make check-scan``) traced 24,344 flops on the 8 chains
-of run 29's final database and shifted a pattern through all of them in
-6,150 cycles (``SCAN PASS  8 chains, 6150 shift cycles``).
+The own scan check (``make check-scan``) traced 25,490 flops on the 8 chains
+of run 35's final database, 3,186 or 3,187 on each, and shifted a pattern
+through all of them in 6,438 cycles (``SCAN PASS  8 chains, 6438 shift
+cycles``). The 301 spare flops of section 14 are on no chain.
 
 12 Estimates
 ============
@@ -435,20 +440,20 @@ typical at ss and 0.90 times at ff, and 1.06 times typical at 1.70 V. The
 corners. The own SRAM check (``make check-sram``) therefore re-times each
 SRAM group with its delay derate raised until the worst path fails, and holds
 it to 1.25 late at the slow corner and 0.80 early at the fast corner. The
-table below gives its figures on run 29's final database with the
+table below gives its figures on run 35's final database with the
 check's own extraction at each corner.
 
 =====  =========  ======  ==========  =============  ================
 Group  Paths      Check   Slack (ns)  Fails at       Bar
 =====  =========  ======  ==========  =============  ================
-ring   launched   setup   4.780       above 10       1.25 late
-ring   captured   setup   7.133       above 10       1.25 late
-peer   launched   setup   1.843       6.146          1.25 late
-peer   captured   setup   9.449       above 10       1.25 late
-ring   launched   hold    6.707       none           0.80 early
-ring   captured   hold    0.177       none           0.80 early
-peer   launched   hold    6.632       none           0.80 early
-peer   captured   hold    0.161       none           0.80 early
+ring   launched   setup   4.860       above 10       1.25 late
+ring   captured   setup   6.219       above 10       1.25 late
+peer   launched   setup   2.014       6.590          1.25 late
+peer   captured   setup   9.077       above 10       1.25 late
+ring   launched   hold    6.777       none           0.80 early
+ring   captured   hold    0.294       none           0.80 early
+peer   launched   hold    6.641       none           0.80 early
+peer   captured   hold    0.157       none           0.80 early
 =====  =========  ======  ==========  =============  ================
 
 The slack is taken with the SDC's derates. Paths captured by an SRAM are
@@ -475,13 +480,11 @@ same result carries the transfer's sidelink ID and position.
 14 Spare cells and metal-only changes
 =====================================
 
-The block carries groups of spare cells for function changes made after
-the base layers. Run 30's block, whose views are committed, has 232 groups
-(4,872 cells, 32,511 µm², 2.41% of the standard-cell area), and every
-placed cell but 84 SRAM read buffers beside the peer SRAMs has a group
-within 150 µm. The flow now makes the groups later in placement, which
-covers those buffers too. Release 1.1, the signed-off release, has no
-spare cells. Their mix, grid and ties are given in the specification, section
+The block carries 301 groups of spare cells for function changes made
+after the base layers (6,321 cells, @@SPARE_AREA_UM2@@ µm²,
+@@SPARE_AREA_PCT@@% of the standard-cell area). Every placed standard cell
+has a group's tie cell within 139.64 µm, inside the specification's
+150 µm. Their mix, grid and ties are given in the specification, section
 10.6. Each group is named by its grid index, and its cells by function
 (``spare_07_03_nand2_0``, ``spare_07_03_dff``), so the chip's owner can
 find the nearest group to a cell by name and place. ``make check-spares``
