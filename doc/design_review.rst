@@ -343,19 +343,18 @@ The findings are listed below.
      - The GDS is saved without timestamps and each SPEF's ``*DATE`` is set
        to the epoch before they are hashed. A file that still cannot repeat
        would be named in the manifest without size or hash.
-     - two finish and views runs on one database giving equal manifests
-       (run 30, section 3); ``rebuilt`` under ``--release`` not yet run,
-       since run 30 failed ``slack``
-     - open
+     - ``rebuilt`` under ``--release`` in run 35, whose committed views
+       and manifest came from another build of the same stage inputs
+     - closed
    * - R25
      - A pending row with a sign-off check's key would fail the release
        run, since ``--release`` allows nothing open.
      - medium
      - Only rows of the project's own targets, with keys without a colon
        (``core_clock_tree``), stand at release, and every sign-off check must pass.
-     - ``signoff run --release`` over the next release build; not run on
-       run 30, which failed ``slack``
-     - open
+     - run 35, ``make signoff`` with ``--release`` of a fresh clone,
+       with ``core_clock_tree`` and ``utilization_start`` listed
+     - closed
    * - R26
      - Spares marked to keep them from repair before their supplies are
        connected would keep unconnected supply pins, because
@@ -374,12 +373,12 @@ The findings are listed below.
        had 84 read buffers beside the peer SRAMs beyond 150 µm of every
        group.
      - medium
-     - The groups are made in the placement stage after the read buffers,
-       and a second cover pass after repair gives groups to the buffers
-       that the repairs add (run 30, section 7).
-     - ``make check-spares`` on the next release build; the placed trial
-       on run 30's global placement has no cell beyond 150 µm
-     - open
+     - The groups are made in the placement stage after the read buffers.
+       A cover pass after the placement repair and after each ECO round
+       gives groups to the cells that the repairs add.
+     - ``make check-spares`` on run 35's final database (301 groups, no
+       cell beyond 139.6 µm)
+     - closed
    * - R28
      - The hold of port A's lanes in ``shift`` at the fast corner has only
        a few picoseconds, because TEST_CLK's port budget counts from the
@@ -387,10 +386,12 @@ The findings are listed below.
        capture window. A small move of the tree breaks it: run 30 missed
        by 0.005 ns on rxa_data[6], where release 1.1 had +0.008 ns.
      - medium
-     - None yet. Taking the capture clock drivers one size further up made
-       it worse (-0.025 ns).
-     - sign-off check ``slack`` (``hold/shift/ff_n40C_1v95``)
-     - open
+     - TEST_CLK reaches both receive muxes through two clkbuf_16
+       repeaters on the clock layers, kept from repair, in place of the
+       signal buffers that placement had put on its wire.
+     - sign-off check ``slack`` (``hold/shift/ff_n40C_1v95``) in run 35,
+       +0.100 ns
+     - closed
    * - R29
      - A detection is matched to the S-SSS target by its subframe. An S-SSB
        in the last samples of the period completes its detection after the
@@ -449,35 +450,29 @@ synthesis. Their results are listed below.
 ===============  =============================================  ============
 Check            Result                                         Status
 ===============  =============================================  ============
-``bench``        15 of 15 items, ``lag_cycles`` 17              pass
-``coverage``     97.66% of lines, 95.60% of branches (bar 90%)  pass
+``bench``        18 of 18 items, ``lag_cycles`` 17              pass
+``coverage``     97.94% of lines, 95.64% of branches (bar 90%)  pass
 ``mutants``      29 of 30 caught over all modules (bar 85%),    pass
                  20 of 20 in control logic (bar 70%)
-``size``         102,847 cells against 201,300                  pass
+``size``         107,476 cells against 201,300                  pass
 ``rtl``          7 of 7 items                                   pass
 ``crossings``    11 of 11 items                                 pass
 ``structure``    6 of 6 items                                   pass
 ``equiv``        6 of 6 items, final against synthesized        pass
-``gatesim``      18 of 18 items                                 pass
+``gatesim``      24 of 24 items                                 pass
 other checks     slack, electrical, clocks, DRC, LVS, IR and    pass
                  the rest, in both modes at every corner
-own checks       scan, reset, lanes, clocks, SRAM margin,       pass
-                 Liberty, utilization, at both corners
+own checks       scan, reset, lanes, SRAM margin, Liberty,      pass
+                 spares, at both corners
+own clock check  CORE_CLK 3.706 ns derated at ss (3.5 ns)       fail
 ===============  =============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. Every
-figure above is that of run 29, the release 1.1 build (``make signoff`` of
-a fresh clone of commit 83271c7, then the release bars on commit 6317235,
-``runs/29_trunk_tree_release_1_1.rst``). The rows above that cite run 21
-were closed on its checks, and run 29 passed the same checks again. The
-one mutant that survives is the reset of FIFO A's running-flag
-synchronizer, which makes no difference at the ports because every register that reads the flag is held in reset with
-it (tb/test_plan.rst). The phase-step mutant that also survived before is
-now caught by the word-for-word check of the sample stream.
-
-Run 30, the first build with spare cells and decaps (``make signoff`` of a
-fresh clone of commit cb33ad7), passed every check above again except
-``slack``, which missed the hold of four port A lanes in ``shift`` at ff by
-up to 0.005 ns (R28), and the own spare check, which left 84 SRAM read
-buffers out of reach (R27). Release 1.1 therefore stays the signed-off
-release (``runs/30_spares_decaps_release_1_2.rst``).
+figure above is that of run 35, the release 1.2 build (``make signoff``
+with the release bars of a fresh clone of commit 0517470,
+``runs/35_release_1_2.rst``). The rows above that cite earlier runs were
+closed on their checks, and run 35 passed the same checks again. The one
+mutant that survives is the reset of FIFO A's running-flag synchronizer,
+which makes no difference at the ports because every register that reads
+the flag is held in reset with it (tb/test_plan.rst). The CORE_CLK
+insertion miss is listed in ``signoff/pending`` as ``core_clock_tree``.

@@ -19,11 +19,11 @@ demodulator across the inner edges of its notch. The ports, registers and
 formats are given in the interface document, and the sizes and timing plan
 in the specification.
 
-The figures in these notes are those of run 35 (``@@RUN35_RECORD@@``).
+The figures in these notes are those of run 35 (``runs/35_release_1_2.rst``).
 It is ``make signoff`` of a fresh clone of commit 0517470 with an empty
 build folder, which lays out the repaired RTL with three ECO rounds, the
-third of them a sizing round. The committed views of ``handoff/`` were
-built from its final database. The verdict of run 35 is stated in the
+third of them a sizing round. The committed views of ``handoff/`` equal
+the ones that it built from its final database. The verdict of run 35 is stated in the
 README. Every own check passes except the clock check, which fails at the
 slow corner on the CORE_CLK insertion (section 5).
 
@@ -379,10 +379,9 @@ block's straps with the same width, or stay off the L. The met5 straps pass
 over each SRAM and drop vias onto its met4 vccd1 and vssd1 rings.
 
 The specification limits the static drop to 3% on each rail with 5 mW in
-each SRAM. The sign-off of run 35 measured @@IR_VDD_PCT@@%
-(@@IR_VDD_MV@@ mV) on VDD and @@IR_VSS_PCT@@% (@@IR_VSS_MV@@ mV) on VSS
-with the testbench's workload at @@POWER_MW@@ mW (typical corner), fed at
-every met5 strap. The block's drop adds to the chip's drop from its pads
+each SRAM. The sign-off of run 35 measured 0.042% (0.76 mV) on VDD and
+0.043% (0.78 mV) on VSS with the testbench's workload at 192.5 mW (typical
+corner), fed at every met5 strap. The block's drop adds to the chip's drop from its pads
 to those straps, so the two must share the limit that applies at the chip.
 
 10 Resets
@@ -481,8 +480,8 @@ same result carries the transfer's sidelink ID and position.
 =====================================
 
 The block carries 301 groups of spare cells for function changes made
-after the base layers (6,321 cells, @@SPARE_AREA_UM2@@ µm²,
-@@SPARE_AREA_PCT@@% of the standard-cell area). Every placed standard cell
+after the base layers (6,321 cells, 42,180 µm²,
+2.64% of the standard-cell area without fill, decap and tap cells). Every placed standard cell
 has a group's tie cell within 139.64 µm, inside the specification's
 150 µm. Their mix, grid and ties are given in the specification, section
 10.6. Each group is named by its grid index, and its cells by function

@@ -55,6 +55,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 32     77d3a63   sign-off        -0.259     -0.718       +0.100  0               0       196,307 instances
 33     fd09942   sign-off        -0.182     -0.420       +0.100  0               0       196,328 instances
 34     a56887d   ECO3, sign-off  +0.024     0            +0.100  ..              ..      196,327 instances
+35     0517470   sign-off        +0.024     0            +0.100  0               0       196,327 instances
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -174,6 +175,12 @@ worst over both modes and every corner. Run 34 is the sizing round of
 commit a56887d on a copy of run 33's build from the second ECO round,
 finished and given views, with sign-off's ``slack`` and ``electrical``
 groups only. Its instances are the third round's, before fill and decaps.
+Run 35 (``35_release_1_2.rst``) is ``make signoff`` with ``--release``
+of a fresh clone of commit 0517470 (the sizing round and run 34's views)
+with an empty build folder, release 1.2. A second sign-off run with
+``--record`` on a copy of that build wrote ``runs/signoff.csv``. Its
+figures are sign-off's, its hold the worst over both modes and every
+corner, and its instances the third round's.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -218,4 +225,5 @@ Record                                     Subject
 ``31_tree_levels_test_clock.rst``          tree levels, derated insertion, designed test clock trials
 ``32_rtl_repairs_layout.rst``              layout of the repaired RTL, make signoff (failed)
 ``33_eco_rounds_layout.rst``               three ECO rounds, make signoff (failed), sizing round
+``35_release_1_2.rst``                     sizing round's release build, release 1.2
 =========================================  ======================================================

@@ -7,11 +7,11 @@ slss,core_area_um2,6.75055e+06
 slss,die_area_um2,6.86317e+06
 slss,excepted_endpoints,210
 slss,exceptions,9
-slss,hold_slack_ns,0.099837
+slss,hold_slack_ns,0.100013
 slss,max_delays_ns,13.0208
 slss,period_ns,13.0208
-slss,power_mw,192.529
-slss,setup_slack_ns,-0.18226
+slss,power_mw,192.528
+slss,setup_slack_ns,0.024336
 slss,synth_cells,107476
 slss,timed_endpoints,134622
-slss,wire_length_um,6.69154e+06
+slss,wire_length_um,6.69126e+06
