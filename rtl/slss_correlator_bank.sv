@@ -45,10 +45,16 @@ module slss_correlator_bank #(
   output logic [1:0]                    det_present,
   output logic [15:0]                   det_subframe,
   output logic [11:0]                   det_index,
-  output logic [15:0]                   det_lag,
   output logic [26:0]                   det_metric,
-  output logic [15:0]                   det_freq_re,
-  output logic [15:0]                   det_freq_im,
+  output logic                          pair_valid,
+  output logic                          pair_seq,
+  output logic [1:0]                    pair_doppler,
+  output logic [1:0]                    pair_present,
+  output logic [15:0]                   pair_subframe,
+  output logic [11:0]                   pair_index,
+  output logic [15:0]                   pair_lag,
+  output logic [15:0]                   pair_freq_re,
+  output logic [15:0]                   pair_freq_im,
 
   input  logic                          cap_clear,
   input  logic                          cap_load_valid,
@@ -276,6 +282,7 @@ module slss_correlator_bank #(
   slss_peak_detector u_detector (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cfg           (cfg),
     .res_valid     (res_valid),
     .res_lag       (res_lag),
@@ -295,10 +302,16 @@ module slss_correlator_bank #(
     .det_present   (det_present),
     .det_subframe  (det_subframe),
     .det_index     (det_index),
-    .det_lag       (det_lag),
     .det_metric    (det_metric),
-    .det_freq_re   (det_freq_re),
-    .det_freq_im   (det_freq_im)
+    .pair_valid    (pair_valid),
+    .pair_seq      (pair_seq),
+    .pair_doppler  (pair_doppler),
+    .pair_present  (pair_present),
+    .pair_subframe (pair_subframe),
+    .pair_index    (pair_index),
+    .pair_lag      (pair_lag),
+    .pair_freq_re  (pair_freq_re),
+    .pair_freq_im  (pair_freq_im)
   );
 
   slss_peer_capture #(.LANE_COUNT(LANES)) u_capture (

@@ -8,6 +8,7 @@ module slss_peak_detector
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  config_t                         cfg,
 
   input  logic                            res_valid,
@@ -30,10 +31,17 @@ module slss_peak_detector
   output logic [1:0]                      det_present,
   output logic [15:0]                     det_subframe,
   output logic [11:0]                     det_index,
-  output logic [15:0]                     det_lag,
   output logic [26:0]                     det_metric,
-  output logic [15:0]                     det_freq_re,
-  output logic [15:0]                     det_freq_im
+
+  output logic                            pair_valid,
+  output logic                            pair_seq,
+  output logic [1:0]                      pair_doppler,
+  output logic [1:0]                      pair_present,
+  output logic [15:0]                     pair_subframe,
+  output logic [11:0]                     pair_index,
+  output logic [15:0]                     pair_lag,
+  output logic [15:0]                     pair_freq_re,
+  output logic [15:0]                     pair_freq_im
 );
 
   localparam int HITS      = 8;
@@ -111,17 +119,24 @@ module slss_peak_detector
   logic        previous_seen;
 
   // Current and previous lag tags
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      current_lag       <= res_lag;
-      current_subframe  <= res_subframe;
-      current_index     <= res_index;
-      current_present   <= res_present;
-      previous_lag      <= current_lag;
-      previous_subframe <= current_subframe;
-      previous_index    <= current_index;
-      previous_present  <= current_present;
-    end
+  logic tag_clock;
+
+  slss_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
+    current_lag       <= res_lag;
+    current_subframe  <= res_subframe;
+    current_index     <= res_index;
+    current_present   <= res_present;
+    previous_lag      <= current_lag;
+    previous_subframe <= current_subframe;
+    previous_index    <= current_index;
+    previous_present  <= current_present;
   end
 
   // Lags seen since reset
@@ -298,29 +313,60 @@ module slss_peak_detector
   assign scan_first = power_valid && power_hypothesis == 3'd0;
   assign scan_last  = power_valid && power_hypothesis == 3'd7;
 
-  // Judged tags and lag store
-  always_ff @(posedge clk) begin
-    if (scan_first) begin
-      judged_lag       <= previous_lag;
-      judged_subframe  <= previous_subframe;
-      judged_index     <= previous_index;
-      judged_present   <= previous_present;
-      judged_threshold <= threshold_previous;
-      scanned_lag      <= current_lag;
+  // Judged tags
+  logic judged_clock;
+
+  slss_clock_gate u_judged_gate (
+    .clk         (clk),
+    .enable      (scan_first),
+    .test_enable (scan_en),
+    .gated_clk   (judged_clock)
+  );
+
+  always_ff @(posedge judged_clock) begin
+    judged_lag       <= previous_lag;
+    judged_subframe  <= previous_subframe;
+    judged_index     <= previous_index;
+    judged_present   <= previous_present;
+    judged_threshold <= threshold_previous;
+    scanned_lag      <= current_lag;
+  end
+
+  // Mantissas of the lag in progress
+  for (genvar h = 0; h < 8; h++) begin : g_mantissa
+    logic mantissa_clock;
+
+    slss_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (mantissa_valid && mantissa_hypothesis == 3'(h)),
+      .test_enable (scan_en),
+      .gated_clk   (mantissa_clock)
+    );
+
+    always_ff @(posedge mantissa_clock) begin
+      mantissa_current[h] <= mantissa;
     end
-    if (mantissa_valid) begin
-      mantissa_current[mantissa_hypothesis] <= mantissa;
+  end
+
+  // Lag store
+  logic store_clock;
+
+  slss_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (scan_last),
+    .test_enable (scan_en),
+    .gated_clk   (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    lag_number   <= scanned_lag;
+    lag_mantissa <= mantissa_current;
+    for (int h = 0; h < 7; h++) begin
+      logic [POWER_W-1:0] previous;
+      previous     = power_previous[h];
+      lag_power[h] <= {1'b0, previous[POWER_W-1:10]};
     end
-    if (scan_last) begin
-      lag_number   <= scanned_lag;
-      lag_mantissa <= mantissa_current;
-      for (int h = 0; h < 7; h++) begin
-        logic [POWER_W-1:0] previous;
-        previous     = power_previous[h];
-        lag_power[h] <= {1'b0, previous[POWER_W-1:10]};
-      end
-      lag_power[7] <= {1'b0, power[POWER_W-1:10]};
-    end
+    lag_power[7] <= {1'b0, power[POWER_W-1:10]};
   end
 
   // Capture table pass start
@@ -397,21 +443,55 @@ module slss_peak_detector
     end
   end
 
-  // Lag history and candidates
-  always_ff @(posedge clk) begin
-    if (power_valid) begin
-      power_previous[power_hypothesis] <= power;
-      best_power                       <= final_power;
-      best_doppler                     <= final_doppler;
-      best_rising                      <= final_rising;
-      if (judged) begin
-        candidate_falling[judge_seq] <= previous_power >= power;
-      end
-      if (sequence_end) begin
-        candidate_power[judge_seq]   <= final_power;
-        candidate_doppler[judge_seq] <= final_doppler;
-        candidate_rising[judge_seq]  <= final_rising;
-      end
+  // Lag history
+  for (genvar h = 0; h < 8; h++) begin : g_history
+    logic history_clock;
+
+    slss_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (power_valid && power_hypothesis == 3'(h)),
+      .test_enable (scan_en),
+      .gated_clk   (history_clock)
+    );
+
+    always_ff @(posedge history_clock) begin
+      power_previous[h] <= power;
+    end
+  end
+
+  // Best of sequence and candidates
+  logic best_clock;
+
+  slss_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (power_valid),
+    .test_enable (scan_en),
+    .gated_clk   (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
+    best_power    <= final_power;
+    best_doppler  <= final_doppler;
+    best_rising   <= final_rising;
+    if (judged) begin
+      candidate_falling[judge_seq] <= previous_power >= power;
+    end
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : g_candidate
+    logic candidate_clock;
+
+    slss_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sequence_end && judge_seq == 1'(q)),
+      .test_enable (scan_en),
+      .gated_clk   (candidate_clock)
+    );
+
+    always_ff @(posedge candidate_clock) begin
+      candidate_power[q]   <= final_power;
+      candidate_doppler[q] <= final_doppler;
+      candidate_rising[q]  <= final_rising;
     end
   end
 
@@ -438,7 +518,6 @@ module slss_peak_detector
   // already holds a stronger pair, so a symbol is reported in one pair at most.
   localparam int FIRST_AGE = SYMBOL_SAMPLES - 1;
   localparam int LAST_AGE  = SYMBOL_SAMPLES + 1;
-  localparam int SPAN_BASE = SYMBOL_SAMPLES - 1 + LAST_AGE;
 
   logic [HITS-1:0]               table_open;
   logic [HITS-1:0]               table_pending;
@@ -449,15 +528,15 @@ module slss_peak_detector
   logic [HITS-1:0][23:0]         table_mantissa;
   logic [HITS-1:0][POWER_W-1:0]  table_power;
   logic [HITS-1:0][POWER_W:0]    table_margin;
-  logic [HITS-1:0][1:0]          table_gap;
   logic [HITS-1:0][1:0]          table_first_doppler;
   logic [HITS-1:0][1:0]          table_first_present;
   logic [HITS-1:0][POWER_W-1:0]  table_first_power;
-  logic [HITS-1:0][13:0]         table_step_re;
-  logic [HITS-1:0][13:0]         table_step_im;
+  logic [HITS-1:0][15:0]         table_subframe;
+  logic [HITS-1:0][11:0]         table_index;
+  logic [HITS-1:0][15:0]         table_first_subframe;
+  logic [HITS-1:0][11:0]         table_first_index;
 
   logic [1:0][POWER_W:0]         candidate_margin;
-  logic [1:0][POWER_W:0]         candidate_shortfall;
   logic                          step_done;
   logic [13:0]                   step_re;
   logic [13:0]                   step_im;
@@ -469,7 +548,6 @@ module slss_peak_detector
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       candidate_margin[q]    <= (POWER_W + 1)'(candidate_power[q]) - (POWER_W + 1)'(judged_threshold);
-      candidate_shortfall[q] <= (POWER_W + 1)'(judged_threshold) - (POWER_W + 1)'(candidate_power[q]);
       candidate_passed[q]    <= {candidate_power[q], 1'b0} >= (POWER_W + 1)'(judged_threshold);
     end
   end
@@ -504,9 +582,10 @@ module slss_peak_detector
     end
   end
 
-  // Stage 1: entries of the sequence at ages 136, 137 and 138, and the entry
-  // that reaches the end of its life with a pair. Local maxima are at least
-  // two lags apart, so each of these is one-hot.
+  // Stage 1, two cycles before the sequence is judged: entries of the
+  // sequence at ages 136, 137 and 138, and the entry that reaches the end of
+  // its life with a pair. Local maxima are at least two lags apart, so each
+  // of these is one-hot.
   logic [2:0][HITS-1:0]          near_hot;
   logic [HITS-1:0]               retire_hot;
 
@@ -521,94 +600,95 @@ module slss_peak_detector
     end
   end
 
-  // Stage 2: fields of each age's entry, by AND-OR selection
+  // Stage 2, the cycle before the sequence is judged: fields of each age's
+  // entry by AND-OR selection, the pair condition P1 + P2 >= T (E1 + E2),
+  // taken as the first symbol's margin covering the second's shortfall, the
+  // strongest first symbol that meets it, and whether the new pair beats the
+  // one that first symbol already holds. The entry that retires is taken
+  // here as well.
   logic [2:0]                    near_found;
-  logic [2:0][2:0]               near_entry;
-  logic [1:0][POWER_W-1:0]       near_power;
+  logic [2:0][POWER_W-1:0]       near_power;
   logic [2:0][POWER_W:0]         near_margin;
   logic [2:0][POWER_W-1:0]       near_first_power;
   logic [2:0]                    near_pending;
-  logic                          retire_found;
-  logic [2:0]                    retire_entry;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      logic [2:0]          entry;
-      logic [POWER_W-1:0]  power_value;
-      logic [POWER_W:0]    margin_value;
-      logic [POWER_W-1:0]  first_value;
-      logic                pending_value;
-      entry         = '0;
-      power_value   = '0;
-      margin_value  = '0;
-      first_value   = '0;
-      pending_value = 1'b0;
-      for (int j = 0; j < HITS; j++) begin
-        if (near_hot[k][j]) begin
-          entry         = entry | 3'(j);
-          power_value   = power_value | table_power[j];
-          margin_value  = margin_value | table_margin[j];
-          first_value   = first_value | table_first_power[j];
-          pending_value = pending_value | table_pending[j];
-        end
-      end
-      near_found[k]       <= |near_hot[k];
-      near_entry[k]       <= entry;
-      if (k != 1) begin
-        near_power[k/2] <= power_value;
-      end
-      near_margin[k]      <= margin_value;
-      near_first_power[k] <= first_value;
-      near_pending[k]     <= pending_value;
-    end
-    begin
-      logic [2:0] entry;
-      entry = '0;
-      for (int j = 0; j < HITS; j++) begin
-        if (retire_hot[j]) begin
-          entry = entry | 3'(j);
-        end
-      end
-      retire_found <= |retire_hot;
-      retire_entry <= entry;
-    end
-  end
-
-  // Stage 3, the cycle before the sequence is judged: the pair condition
-  // P1 + P2 >= T (E1 + E2), taken as the first symbol's margin covering the
-  // second's shortfall, the strongest first symbol that meets it, and
-  // whether the new pair beats the one that first symbol already holds.
   logic [2:0]                    pass_age;
   logic [2:0]                    beats_age;
   logic                          outer_first;
   logic                          paired;
-  logic [2:0]                    pair_entry;
+  logic [HITS-1:0]               pair_hot;
   logic                          pair_pending;
   logic                          pair_stronger;
+  logic                          retire_found;
+  logic [HITS-1:0]               retire_select;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
+      near_found[k]       = |near_hot[k];
+      near_power[k]       = '0;
+      near_margin[k]      = '0;
+      near_first_power[k] = '0;
+      near_pending[k]     = 1'b0;
+      for (int j = 0; j < HITS; j++) begin
+        if (near_hot[k][j]) begin
+          near_power[k]       = near_power[k] | table_power[j];
+          near_margin[k]      = near_margin[k] | table_margin[j];
+          near_first_power[k] = near_first_power[k] | table_first_power[j];
+          near_pending[k]     = near_pending[k] | table_pending[j];
+        end
+      end
       pass_age[k]  = near_found[k]
-                     && $signed(near_margin[k]) >= $signed(candidate_shortfall[next_seq]);
+                     && $signed(near_margin[k]) + $signed(candidate_margin[next_seq]) >= 0;
       beats_age[k] = candidate_power[next_seq] > near_first_power[k];
     end
-    outer_first = !pass_age[2] || near_power[0] >= near_power[1];
+    outer_first = !pass_age[2] || near_power[0] >= near_power[2];
   end
 
   always_ff @(posedge clk) begin
-    paired <= |pass_age;
+    paired        <= |pass_age;
+    retire_found  <= |retire_hot;
+    retire_select <= retire_hot;
     if (pass_age[1]) begin
-      pair_entry    <= near_entry[1];
+      pair_hot      <= near_hot[1];
       pair_pending  <= near_pending[1];
       pair_stronger <= beats_age[1];
     end else if (pass_age[0] && outer_first) begin
-      pair_entry    <= near_entry[0];
+      pair_hot      <= near_hot[0];
       pair_pending  <= near_pending[0];
       pair_stronger <= beats_age[0];
     end else begin
-      pair_entry    <= near_entry[2];
+      pair_hot      <= near_hot[2];
       pair_pending  <= near_pending[2];
       pair_stronger <= beats_age[2];
+    end
+  end
+
+  // First symbol's fields at the hit
+  logic [1:0]          first_doppler;
+  logic [1:0]          first_present;
+  logic [POWER_W-1:0]  first_power;
+  logic [15:0]         first_subframe;
+  logic [11:0]         first_index;
+  logic [7:0]          first_age;
+  logic [23:0]         first_mantissa;
+
+  always_comb begin
+    first_doppler  = '0;
+    first_present  = '0;
+    first_power    = '0;
+    first_subframe = '0;
+    first_index    = '0;
+    first_age      = '0;
+    first_mantissa = '0;
+    for (int j = 0; j < HITS; j++) begin
+      if (pair_hot[j]) begin
+        first_doppler  = first_doppler | table_doppler[j];
+        first_present  = first_present | table_present[j];
+        first_power    = first_power | table_power[j];
+        first_subframe = first_subframe | table_subframe[j];
+        first_index    = first_index | table_index[j];
+        first_age      = first_age | table_age[j];
+        first_mantissa = first_mantissa | table_mantissa[j];
+      end
     end
   end
 
@@ -618,7 +698,7 @@ module slss_peak_detector
 
   // A new hit takes a free entry, or else the entry with the least margin,
   // so the strongest first symbols and pairs survive a burst of weak hits.
-  // Three registered compare levels settle within four cycles of a change.
+  // Two registered compare stages settle within three cycles of a change.
   localparam int KEY_W = POWER_W + 2;
 
   logic [HITS-1:0][KEY_W-1:0]    victim_key;
@@ -641,16 +721,19 @@ module slss_peak_detector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int m = 0; m < 4; m++) begin
       if (victim_key[2*m+1] < victim_key[2*m]) begin
-        level1_key[m]   <= victim_key[2*m+1];
-        level1_entry[m] <= 3'(2*m+1);
+        level1_key[m]   = victim_key[2*m+1];
+        level1_entry[m] = 3'(2*m+1);
       end else begin
-        level1_key[m]   <= victim_key[2*m];
-        level1_entry[m] <= 3'(2*m);
+        level1_key[m]   = victim_key[2*m];
+        level1_entry[m] = 3'(2*m);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (level1_key[2*m+1] < level1_key[2*m]) begin
         level2_key[m]   <= level1_key[2*m+1];
@@ -669,13 +752,11 @@ module slss_peak_detector
 
   logic        form_pair;
   logic        retiring;
-  logic [2:0]  retire_slot;
   logic        report;
 
-  assign form_pair   = hit && paired && (!pair_pending || pair_stronger);
-  assign retiring    = sequence_end && retire_found;
-  assign retire_slot = retire_entry;
-  assign report      = retiring && cfg.search_enable && !(form_pair && pair_entry == retire_slot);
+  assign form_pair = hit && paired && (!pair_pending || pair_stronger);
+  assign retiring  = sequence_end && retire_found;
+  assign report    = retiring && cfg.search_enable && !(form_pair && |(pair_hot & retire_select));
 
   // Open and pending bits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -691,12 +772,14 @@ module slss_peak_detector
           end
         end
       end
-      if (retiring) begin
-        table_pending[retire_slot] <= 1'b0;
-      end
-      if (form_pair) begin
-        table_open[pair_entry]    <= 1'b0;
-        table_pending[pair_entry] <= 1'b0;
+      for (int j = 0; j < HITS; j++) begin
+        if (retiring && retire_select[j]) begin
+          table_pending[j] <= 1'b0;
+        end
+        if (form_pair && pair_hot[j]) begin
+          table_open[j]    <= 1'b0;
+          table_pending[j] <= 1'b0;
+        end
       end
       if (hit) begin
         table_open[victim_entry]    <= 1'b1;
@@ -718,65 +801,66 @@ module slss_peak_detector
   end
 
   // New entries
-  // The fields of a new entry are written one cycle after its hit, which
-  // keeps the hit out of the entry decode. The first symbol's fields are
-  // taken at the hit, before the new entry can overwrite them.
-  logic                 entry_write;
-  logic [2:0]           entry_slot;
-  logic                 entry_seq;
-  logic [1:0]           entry_doppler;
-  logic [1:0]           entry_present;
-  logic [23:0]          entry_mantissa;
-  logic [POWER_W-1:0]   entry_power;
-  logic [POWER_W:0]     entry_margin;
-  logic [1:0]           entry_gap;
-  logic [1:0]           entry_first_doppler;
-  logic [1:0]           entry_first_present;
-  logic [POWER_W-1:0]   entry_first_power;
+  // A hit writes its entry at once and keeps, with the pair it forms, the
+  // first symbol's fields, since the new entry may replace that symbol's.
+  // Each entry holds its own position and its first symbol's, because lag
+  // counts and positions part where an index is skipped or no antenna is
+  // present.
+  logic [7:0]  hit_age;
+  logic [1:0]  hit_gap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_write <= 1'b0;
-    end else begin
-      entry_write <= hit;
+  assign hit_age = first_age;
+  assign hit_gap = 2'(hit_age - 8'(FIRST_AGE));
+
+  for (genvar j = 0; j < HITS; j++) begin : g_entry
+    logic entry_clock;
+
+    slss_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hit && victim_entry == 3'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      table_seq[j]            <= judge_seq;
+      table_doppler[j]        <= candidate_doppler[judge_seq];
+      table_present[j]        <= judged_present;
+      table_mantissa[j]       <= lag_mantissa[{judge_seq, candidate_doppler[judge_seq]}];
+      table_power[j]          <= candidate_power[judge_seq];
+      table_margin[j]         <= candidate_margin[judge_seq];
+      table_subframe[j]       <= judged_subframe;
+      table_index[j]          <= judged_index;
+      table_first_doppler[j]  <= first_doppler;
+      table_first_present[j]  <= first_present;
+      table_first_power[j]    <= first_power;
+      table_first_subframe[j] <= first_subframe;
+      table_first_index[j]    <= first_index;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hit) begin
-      logic [7:0] age;
-      age                 = table_age[pair_entry];
-      entry_slot          <= victim_entry;
-      entry_seq           <= judge_seq;
-      entry_doppler       <= candidate_doppler[judge_seq];
-      entry_present       <= judged_present;
-      entry_mantissa      <= lag_mantissa[{judge_seq, candidate_doppler[judge_seq]}];
-      entry_power         <= candidate_power[judge_seq];
-      entry_margin        <= candidate_margin[judge_seq];
-      entry_gap           <= 2'(age - 8'(FIRST_AGE));
-      entry_first_doppler <= table_doppler[pair_entry];
-      entry_first_present <= table_present[pair_entry];
-      entry_first_power   <= table_power[pair_entry];
-    end
-  end
+  // New pair
+  // Its fields are held until the next pair forms, and its phase step is
+  // done six cycles after the hit.
+  logic                 pair_clock;
+  logic [15:0]          pair_second_lag;
+  logic [1:0]           pair_gap;
 
-  always_ff @(posedge clk) begin
-    if (entry_write) begin
-      table_seq[entry_slot]           <= entry_seq;
-      table_doppler[entry_slot]       <= entry_doppler;
-      table_present[entry_slot]       <= entry_present;
-      table_mantissa[entry_slot]      <= entry_mantissa;
-      table_power[entry_slot]         <= entry_power;
-      table_margin[entry_slot]        <= entry_margin;
-      table_gap[entry_slot]           <= entry_gap;
-      table_first_doppler[entry_slot] <= entry_first_doppler;
-      table_first_present[entry_slot] <= entry_first_present;
-      table_first_power[entry_slot]   <= entry_first_power;
-    end
-    if (step_done) begin
-      table_step_re[entry_slot] <= step_re;
-      table_step_im[entry_slot] <= step_im;
-    end
+  slss_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (form_pair),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair_seq        <= judge_seq;
+    pair_doppler    <= first_doppler;
+    pair_present    <= first_present;
+    pair_subframe   <= first_subframe;
+    pair_index      <= first_index;
+    pair_second_lag <= judged_lag;
+    pair_gap        <= hit_gap;
   end
 
   // --------------------------------------------------------------------------
@@ -790,8 +874,8 @@ module slss_peak_detector
     .clk     (clk),
     .rst_n   (rst_n),
     .start   (form_pair),
-    .first   (table_mantissa[pair_entry]),
-    .second  (lag_mantissa[{judge_seq, table_doppler[pair_entry]}]),
+    .first   (first_mantissa),
+    .second  (lag_mantissa[{judge_seq, first_doppler}]),
     .busy    (),
     .done    (step_done),
     .step_re (step_re),
@@ -799,24 +883,28 @@ module slss_peak_detector
   );
 
   // --------------------------------------------------------------------------
+  // Pair
+  // --------------------------------------------------------------------------
+
+  // A new pair is announced when its phase step is done, so that the S-SSS
+  // check of a target can start when its window is written, well before the
+  // pair is reported.
+  assign pair_valid   = step_done;
+  assign pair_lag     = pair_second_lag - 16'(FIRST_AGE) - 16'(pair_gap);
+  assign pair_freq_re = 16'($signed(step_re));
+  assign pair_freq_im = 16'($signed(step_im));
+
+  // --------------------------------------------------------------------------
   // Detection
   // --------------------------------------------------------------------------
 
   // The fields of a reported pair are read in the cycle after its last
-  // judging, before a new entry can overwrite them, and the position and
-  // metric are formed in the cycle after that. The first symbol lies
-  // 274 + gap lags before the judged lag, 138 of them after the second.
+  // judging, before a new entry can overwrite them, and det_valid follows a
+  // cycle later.
   logic                 report_valid;
   logic                 report_ready;
-  logic                 report_seq;
-  logic [1:0]           report_doppler;
-  logic [1:0]           report_present;
-  logic [11:0]          report_span;
-  logic [POWER_W-1:0]   report_first_power;
-  logic [POWER_W-1:0]   report_second_power;
-  logic [13:0]          report_step_re;
-  logic [13:0]          report_step_im;
-  logic [2:0]           report_slot;
+  logic [HITS-1:0]      report_hot;
+  logic                 detection_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -832,41 +920,50 @@ module slss_peak_detector
 
   always_ff @(posedge clk) begin
     if (report) begin
-      report_slot <= retire_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (report_valid) begin
-      report_seq          <= table_seq[report_slot];
-      report_doppler      <= table_first_doppler[report_slot];
-      report_present      <= table_first_present[report_slot];
-      report_span         <= 12'(SPAN_BASE) + 12'(table_gap[report_slot]);
-      report_first_power  <= table_first_power[report_slot];
-      report_second_power <= table_power[report_slot];
-      report_step_re      <= table_step_re[report_slot];
-      report_step_im      <= table_step_im[report_slot];
+      report_hot <= retire_select;
     end
   end
 
   // Detection fields, first symbol's position
-  always_ff @(posedge clk) begin
-    if (report_ready) begin
-      det_seq     <= report_seq;
-      det_doppler <= report_doppler;
-      det_present <= report_present;
-      det_lag     <= judged_lag - 16'(report_span);
-      det_metric  <= 27'(report_first_power) + 27'(report_second_power);
-      det_freq_re <= 16'($signed(report_step_re));
-      det_freq_im <= 16'($signed(report_step_im));
-      if (judged_index >= report_span) begin
-        det_index    <= judged_index - report_span;
-        det_subframe <= judged_subframe;
-      end else begin
-        det_index    <= judged_index + 12'(SUBFRAME_SAMPLES) - report_span;
-        det_subframe <= judged_subframe - 16'd1;
+  slss_clock_gate u_detection_gate (
+    .clk         (clk),
+    .enable      (report_valid),
+    .test_enable (scan_en),
+    .gated_clk   (detection_clock)
+  );
+
+  always_ff @(posedge detection_clock) begin
+    logic               seq;
+    logic [1:0]         doppler;
+    logic [1:0]         present;
+    logic [15:0]        subframe;
+    logic [11:0]        index;
+    logic [POWER_W-1:0] first;
+    logic [POWER_W-1:0] second;
+    seq      = 1'b0;
+    doppler  = '0;
+    present  = '0;
+    subframe = '0;
+    index    = '0;
+    first    = '0;
+    second   = '0;
+    for (int j = 0; j < HITS; j++) begin
+      if (report_hot[j]) begin
+        seq      = seq | table_seq[j];
+        doppler  = doppler | table_first_doppler[j];
+        present  = present | table_first_present[j];
+        subframe = subframe | table_first_subframe[j];
+        index    = index | table_first_index[j];
+        first    = first | table_first_power[j];
+        second   = second | table_power[j];
       end
     end
+    det_seq      <= seq;
+    det_doppler  <= doppler;
+    det_present  <= present;
+    det_subframe <= subframe;
+    det_index    <= index;
+    det_metric   <= 27'(first) + 27'(second);
   end
 
 endmodule

@@ -23,9 +23,15 @@ module slss_sync_manager
   input  logic [1:0]   det_doppler,
   input  logic [15:0]  det_subframe,
   input  logic [11:0]  det_index,
-  input  logic [15:0]  det_lag,
-  input  logic [15:0]  det_freq_re,
-  input  logic [15:0]  det_freq_im,
+
+  input  logic         pair_valid,
+  input  logic         pair_seq,
+  input  logic [1:0]   pair_doppler,
+  input  logic [15:0]  pair_subframe,
+  input  logic [11:0]  pair_index,
+  input  logic [15:0]  pair_lag,
+  input  logic [15:0]  pair_freq_re,
+  input  logic [15:0]  pair_freq_im,
 
   output logic         cap_clear,
   output logic         cap_load_valid,
@@ -510,15 +516,17 @@ module slss_sync_manager
   logic        arm_later;
   logic        arm_earlier;
 
-  // A detection is compared by its position within the period. It may come from the
-  // period before start_subframe, as an S-SSB at the period end completes after the
-  // rollover, so the target's subframes are given in both periods.
-  assign arm_same    = det_subframe == target_same[0] || det_subframe == target_same[1];
-  assign arm_later   = det_subframe == target_following[0] || det_subframe == target_following[1];
-  assign arm_earlier = det_subframe == target_preceding[0] || det_subframe == target_preceding[1];
-  assign arm_now     = det_valid && target_valid && target_settled && !target_armed
-                       && !arm_waiting && !sss_busy && cfg.sss_enable && det_seq == target_seq
-                       && near_position(det_index, arm_same, arm_later, arm_earlier, target_index);
+  // The detector is armed when a pair forms, so that it starts as soon as its
+  // window is written rather than at the pair's report. A pair is compared by its
+  // position within the period. It may come from the period before start_subframe,
+  // as an S-SSB at the period end completes after the rollover, so the target's
+  // subframes are given in both periods.
+  assign arm_same    = pair_subframe == target_same[0] || pair_subframe == target_same[1];
+  assign arm_later   = pair_subframe == target_following[0] || pair_subframe == target_following[1];
+  assign arm_earlier = pair_subframe == target_preceding[0] || pair_subframe == target_preceding[1];
+  assign arm_now     = pair_valid && target_valid && target_settled && !target_armed
+                       && !arm_waiting && !sss_busy && cfg.sss_enable && pair_seq == target_seq
+                       && near_position(pair_index, arm_same, arm_later, arm_earlier, target_index);
   assign arm_offset  = arm_same ? 2'b00 : arm_later ? 2'b01 : 2'b11;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -535,22 +543,22 @@ module slss_sync_manager
     end
   end
 
-  // Every detection is copied while the detector is free, so the deep arming decision
+  // Every pair is copied while the detector is free, so the deep arming decision
   // drives only the pulse and the two state bits
   always_ff @(posedge clk) begin
-    if (det_valid && !arm_waiting) begin
-      sss_arm_lag      <= det_lag;
-      sss_arm_subframe <= det_subframe;
-      sss_arm_index    <= det_index;
-      sss_arm_seq      <= det_seq;
-      sss_arm_freq_re  <= det_freq_re;
-      sss_arm_freq_im  <= det_freq_im;
+    if (pair_valid && !arm_waiting) begin
+      sss_arm_lag      <= pair_lag;
+      sss_arm_subframe <= pair_subframe;
+      sss_arm_index    <= pair_index;
+      sss_arm_seq      <= pair_seq;
+      sss_arm_freq_re  <= pair_freq_re;
+      sss_arm_freq_im  <= pair_freq_im;
       arm_recheck      <= target_recheck;
       arm_entry        <= target_entry;
       arm_id           <= target_id;
       arm_subframe     <= target_subframe;
       arm_step         <= arm_offset;
-      arm_doppler      <= det_doppler;
+      arm_doppler      <= pair_doppler;
     end
   end
 

@@ -254,10 +254,17 @@ module slss_top
   logic [1:0]  det_present;
   logic [15:0] det_subframe;
   logic [11:0] det_index;
-  logic [15:0] det_lag;
   logic [26:0] det_metric;
-  logic [15:0] det_freq_re;
-  logic [15:0] det_freq_im;
+
+  logic        pair_valid;
+  logic        pair_seq;
+  logic [1:0]  pair_doppler;
+  logic [1:0]  pair_present;
+  logic [15:0] pair_subframe;
+  logic [11:0] pair_index;
+  logic [15:0] pair_lag;
+  logic [15:0] pair_freq_re;
+  logic [15:0] pair_freq_im;
 
   logic        cap_clear;
   logic        cap_load_valid;
@@ -310,10 +317,16 @@ module slss_top
     .det_present       (det_present),
     .det_subframe      (det_subframe),
     .det_index         (det_index),
-    .det_lag           (det_lag),
     .det_metric        (det_metric),
-    .det_freq_re       (det_freq_re),
-    .det_freq_im       (det_freq_im),
+    .pair_valid        (pair_valid),
+    .pair_seq          (pair_seq),
+    .pair_doppler      (pair_doppler),
+    .pair_present      (pair_present),
+    .pair_subframe     (pair_subframe),
+    .pair_index        (pair_index),
+    .pair_lag          (pair_lag),
+    .pair_freq_re      (pair_freq_re),
+    .pair_freq_im      (pair_freq_im),
     .cap_clear         (cap_clear),
     .cap_load_valid    (cap_load_valid),
     .cap_load_slot     (cap_load_slot),
@@ -364,7 +377,7 @@ module slss_top
   logic [15:0] sss_subframe;
   logic [11:0] sss_index;
   logic        sss_overrun;
-  logic [1:0]  last_det_present;
+  logic [1:0]  last_pair_present;
 
   logic smp_overrun;
   logic smp_busy;
@@ -420,12 +433,12 @@ module slss_top
     .sss_read_data    (sss_read_data)
   );
 
-  // Antennas present at the detection that armed the S-SSS detector
+  // Antennas present at the pair that armed the S-SSS detector
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_det_present <= 2'b00;
-    end else if (det_valid) begin
-      last_det_present <= det_present;
+      last_pair_present <= 2'b00;
+    end else if (pair_valid) begin
+      last_pair_present <= pair_present;
     end
   end
 
@@ -436,7 +449,7 @@ module slss_top
     .sss_arm_valid       (sss_arm_valid),
     .sss_arm_freq_re     (sss_arm_freq_re),
     .sss_arm_freq_im     (sss_arm_freq_im),
-    .sss_arm_present     (last_det_present),
+    .sss_arm_present     (last_pair_present),
     .sss_busy            (sss_busy),
     .sss_done            (sss_done),
     .sss_lag             (sss_lag),
@@ -517,9 +530,14 @@ module slss_top
     .det_doppler            (det_doppler),
     .det_subframe           (det_subframe),
     .det_index              (det_index),
-    .det_lag                (det_lag),
-    .det_freq_re            (det_freq_re),
-    .det_freq_im            (det_freq_im),
+    .pair_valid             (pair_valid),
+    .pair_seq               (pair_seq),
+    .pair_doppler           (pair_doppler),
+    .pair_subframe          (pair_subframe),
+    .pair_index             (pair_index),
+    .pair_lag               (pair_lag),
+    .pair_freq_re           (pair_freq_re),
+    .pair_freq_im           (pair_freq_im),
     .cap_clear              (cap_clear),
     .cap_load_valid         (cap_load_valid),
     .cap_load_slot          (cap_load_slot),
