@@ -22,11 +22,9 @@ TOLERANCE = 0.005
 # The outline is frozen at 46% of the L for the frozen RTL's 100,650 cells
 # (die box 3,202.06 by 2,143.36 um), which the die-area goal of the sign-off
 # limits holds. Synthesis that keeps every RTL register adds 2.2% of cells,
-# and the repaired peak detector's pairing table 45,923 um2, so the starting
-# utilization may lie up to 1.5 points above 46%. The miss of the 46% target
-# is listed in signoff/pending.
+# so the starting utilization may lie up to one point above 46%.
 FROZEN_CORE = (3181.82, 2121.60)
-START_ABOVE = 0.015
+START_ABOVE = 0.010
 
 PIN_SIDES = [
     (r"rxclk_a|rxa_.*", "west upper"),
