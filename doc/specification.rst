@@ -576,8 +576,16 @@ merge updates the entry as follows.
   measurement, and otherwise moves a quarter of the way to it.
 
 Because the timing discriminator truncates, the position of a peer that
-stands still settles within 1/16 lag of it, on the side of the integer
-index. The interface document gives the scaling of each field in section
+stands still settles between the peer and the sample nearest to it, up to
+0.35 lag from the peer, and the integer index, which is the SYNC timing
+reference, settles on that sample. The bound is computed from the
+discriminator of the interface document, section 6.2, for a noiseless S-PSS
+peak (close to sinc squared in lags, Reference Model, section 9) and a
+prompt of 32 or more. The timing error is then 0 for offsets up to 0.35 lag.
+A peer within 0.01 lag of halfway between two samples can settle on either
+of them. With one S-SSB in every subframe at 25 dB SNR, the measured
+positions of peers 0.375 and 0.5 lag after a sample settled at most 0.31 lag
+from them. The interface document gives the scaling of each field in section
 6.2 and the peer entry in section 10.1.
 
 7 Memories
@@ -1199,22 +1207,35 @@ PSBCH demodulator must allow for it.
 =============
 
 The RTL is frozen at commit a1849b6. The changes before it were those that
-the placed and routed timing called for (runs 06 to 08): the detector's
-judging, pairing and table write from registered operands, the command and
-report port cones, and the sample output's product. After the freeze an RTL
-change needs a reason from a report, a review finding or a failing test,
-and the reason is recorded with the change in its commit and in
-doc/design_review.rst.
+the placed and routed timing called for: the detector's judging, pairing
+and table write from registered operands, the command and report port
+cones, and the sample output's product. After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, and the
+reason is recorded with the change in its commit and in the Design Review.
 
-The frozen RTL was placed in run 10 (in CI) and taken to GDS and a whole
-sign-off run in run 16 and again, from a clean checkout, in run 17. One RTL
-change has been made since the freeze: sync_bs_valid is registered at the
-port (commit a9c9b8f, finding R21 of doc/design_review.rst, with run 19's
-timing report as its reason). The block with that change went through a
-whole sign-off run in run 21, again with a rebuilt back end in run 23, and
-again with two ECO rounds on run 23's routed database in run 25, and from
-a fresh clone with the ring cluster moved off the east edge in run 28,
-whose sign-off and release verdicts are given in runs/README.rst and the
-README. The full pass of run 09 was built from commit 7cd3e3a, before the
-freeze.
+The RTL changes made since the freeze are listed below, each with the
+finding of the Design Review, section 1, that gives its reason.
 
+=======  ===================  ================================================
+Finding  Unit                 Change
+=======  ===================  ================================================
+R21      slss_sync_reference  sync_bs_valid is registered at the port before
+                              it qualifies the base station's presence in the
+                              selection.
+R29      slss_sync_manager    A detection arms the S-SSS target when its
+                              position within the period matches, in the
+                              current period or the one before.
+R30      slss_peak_detector   Every candidate stays a possible first symbol, a
+                              pair is reported 138 lags after its second
+                              symbol, and a new candidate takes a free entry
+                              or else the one with the least margin.
+R31      slss_sync_manager    A merge sets the position fraction to the timing
+                              error measured from the integer index.
+R32      slss_sample_window   Each lane sample is rounded to 4 bits, not
+                              truncated.
+R32      slss_sync_manager    A capture result that is not merged keeps word 7
+                              bit 31 set.
+R32      slss_sync_manager    SL ID 337 out of coverage takes the class of SL
+                              ID 0 out of coverage, and SL ID 336 that of the
+                              other peers.
+=======  ===================  ================================================
