@@ -583,9 +583,7 @@ discriminator of the interface document, section 6.2, for a noiseless S-PSS
 peak (close to sinc squared in lags, Reference Model, section 9) and a
 prompt of 32 or more. The timing error is then 0 for offsets up to 0.35 lag.
 A peer within 0.01 lag of halfway between two samples can settle on either
-of them. With one S-SSB in every subframe at 25 dB SNR, the measured
-positions of peers 0.375 and 0.5 lag after a sample settled at most 0.31 lag
-from them. The interface document gives the scaling of each field in section
+of them. The interface document gives the scaling of each field in section
 6.2 and the peer entry in section 10.1.
 
 7 Memories
