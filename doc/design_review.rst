@@ -440,6 +440,50 @@ The findings are listed below.
        of coverage joins ID 0 out of coverage.
      - bench run ``window``, which failed on the RTL before the change
      - closed
+   * - R33
+     - A pair is reported 138 lags after its second symbol, and its
+       position was formed from the tag of the lag judged at the report
+       less 275 + gap lags. Where both antennas leave while a pair is
+       pending, no lag is made until they return at a later subframe flag,
+       so the S-SSB is reported with its own subframe and an index near
+       the end of it, and an untracked candidate is made where nothing
+       lies. A skipped index moves the position by one in the same way.
+     - high
+     - Each table entry keeps the subframe and index of its own lag and,
+       for a pair, those of its first symbol, and the detection reports
+       the first symbol's (specification, section 4.4).
+     - bench run ``leave`` (both antennas leave by receive resets and by
+       CONTROL while a pair is pending), which failed on the RTL before
+       the change
+     - open
+   * - R34
+     - The S-SSS detector was armed at the DETECT, which now comes 138
+       lags after the second S-PSS symbol, with the writer near first +
+       408, after the detector's window has been written. The detector
+       started about 96 cycles later than its window allows, and the
+       demodulator's allowance after the first smp_valid shrank by as
+       much.
+     - medium
+     - The peak detector announces a pair when it forms, and the manager
+       arms the detector from that, so it starts once its window is
+       written (specification, section 5.1).
+     - bench run ``ssstime`` (the SSS report against the time at which
+       the window is written), which failed on the RTL before the change
+     - open
+   * - R35
+     - The pairing table of R30 added 45,923 µm² of synthesized area, so
+       the starting utilization of the frozen outline rose to 47.44%,
+       above the floorplan check's band of 46% to 47%.
+     - medium
+     - The table's fields, the lag store and history, the candidates and
+       the detection registers are written through clock gates rather
+       than enable multiplexers, a hit writes its entry at once, the
+       table is read by one-hot selects, and the pair condition and
+       victim search keep fewer pipeline registers. The detection's lag
+       and frequency product, which only the S-SSS arming used, are no
+       longer kept with each pair.
+     - synthesis and the floorplan check of CI
+     - open
 
 2 Verification status
 =====================

@@ -468,11 +468,11 @@ subcarriers. PSBCH subcarriers 0 and 1 fold onto subcarriers 128 and 129,
 and subcarriers 130 and 131 fold onto 2 and 3. The demodulator must allow for
 this aliasing.
 
-Each S-SSS result starts a transfer of its S-SSB, about 95 µs after the end
+Each S-SSS result starts a transfer of its S-SSB, about 93 µs after the end
 of the S-SSS symbol. Each streamed sample is sent as antenna A's word
 followed by antenna B's word, and the stream follows the ring writer, so
 smp_valid can be low between words. The demodulator must start accepting
-words within about 22 µs of the first smp_valid, or the transfer aborts with
+words within about 24 µs of the first smp_valid, or the transfer aborts with
 ERROR RING_OVERRUN_SMP (interface document, section 7). The SSS report of the
 same result carries the transfer's sidelink ID and position.
 

@@ -528,11 +528,11 @@ first S-PSS symbol's first sample, which is the start of S-SSB symbol 0 with
 its cyclic prefix. Each sample is sent as antenna A's word followed by
 antenna B's word, 3,840 words in all, and smp_last is high on the final
 word. A word of an antenna that was absent for that sample, or from the
-detection, is zero. The samples are corrected by the frequency estimated for
+pair that armed the S-SSS detector, is zero. The samples are corrected by the frequency estimated for
 that S-SSB.
 
-The correction is exact and follows from the detection that armed the S-SSS
-detector. Its phase product (section 6.2) is taken at the detection's
+The correction is exact and follows from the pair that armed the S-SSS
+detector. Its phase product (section 6.2) is taken at the pair's
 hypothesis between its first lag and the lag of its second S-PSS symbol,
 which is the candidate of that symbol 136 to 138 lags later (specification,
 section 4.4). A step σ in units of 2\ :sup:`-28` turn a sample comes from
@@ -547,12 +547,12 @@ sample I, Q, which is the derotator's output, leaves as
 I' = sat16((I c + Q s + 64) >> 7) and Q' = sat16((Q c - I s + 64) >> 7),
 with shifts that round down as in section 6.2.
 
-A transfer starts when the S-SSS detector returns its result, about 95 µs
+A transfer starts when the S-SSS detector returns its result, about 93 µs
 after the end of the S-SSS symbol, and then follows the ring writer, so
 smp_valid can be low between words while the next sample has not been
-written. At its start the transfer is about 22 µs ahead of the overrun bound
+written. At its start the transfer is about 24 µs ahead of the overrun bound
 of section 10.2 (specification, section 8). The demodulator must therefore
-start accepting words within about 22 µs of the first smp_valid, and a
+start accepting words within about 24 µs of the first smp_valid, and a
 transfer with smp_ready held high is not aborted. If smp_ready stays low
 until the stream falls behind the writer by the overrun bound, the transfer
 is aborted. After the words already read, one word of zero data is sent with

@@ -272,8 +272,11 @@ A candidate pairs with an earlier candidate of the same sequence 136 to 138
 lags before it, since the two S-PSS symbols are 137 samples apart, when
 P1 + P2 >= T (E1 + E2). Index 1 belongs to the first symbol and index 2 to
 the second. If two earlier candidates qualify, the one with the larger P1 is
-taken. The detection carries the first symbol's position, lag and Doppler
-hypothesis, and its metric is P1 + P2.
+taken. The detection carries the first symbol's position and Doppler
+hypothesis, and its metric is P1 + P2. The position is the subframe and
+index with which the first symbol's lag was accepted, kept with the pair,
+so it stays right where the lags between the first symbol and the report
+cross a skipped index or a time with no antenna present.
 
 Every candidate stays available as a first symbol, whether or not it has
 paired as a second symbol, and it is the first symbol of one pair at most. A
@@ -293,13 +296,15 @@ that does reach it can pair with the first S-PSS symbol, 137 lags before it,
 but the second S-PSS symbol then forms the pair of the S-SSB with the larger
 metric, so only that pair is reported. The DETECT report comes when the
 writer is about 408 samples past the first S-PSS sample, 134 samples later
-than a report at the second symbol would.
+than a report at the second symbol would. A new pair is announced to the
+S-SSS arming (section 5.1) when it forms, with the writer about 266 samples
+past the first S-PSS sample, whether or not it is reported later.
 
 The detector holds 8 candidates of both sequences, each for at most 138 lags.
 A new candidate takes a free entry, or else the entry with the least margin
 P - T E, so the strongest first symbols and pairs are kept. A pair held by a
 replaced entry is lost. The first lag after reset forms no candidate. The
-frequency product of a detection is the sum over the present antennas of
+frequency product of a pair is the sum over the present antennas of
 c2 conj(c1) for the first symbol's hypothesis, formed from 6-bit mantissas
 that share one shift per lag and hypothesis.
 
@@ -340,10 +345,9 @@ The detector reads the first S-SSS symbol of both antennas from the ring,
 starting 274 samples after the first S-PSS sample. The ring delivers two
 consecutive samples of each antenna a cycle from an even ring position, so
 the window starts at the even position at or before first + 274. The
-detector starts once it is armed and the writer has written the last sample
-of that window (about first + 401). It is armed at the DETECT of its target,
-when the writer is about first + 408 (section 4.4), so it starts then. Its
-figures are given below.
+detector is armed when the pair of its target forms, with the writer about
+first + 266 (section 4.4), and starts once the writer has written the last
+sample of that window (about first + 401). Its figures are given below.
 
 ================================================  ============================
 Item                                              Value
@@ -413,20 +417,20 @@ below.
    through the table in entry order, starting after entry 0 after core reset.
 3. The due tracked peer that has waited longest.
 
-The detector is armed at the first detection of the target's sequence and
-position in the occasion, while S-SSS detection is enabled (CONTROL bit 3)
-and the detector is idle. New peaks are therefore served one per occasion,
-and a tracked peer is checked within 2 x SSS_REVISIT + D occasions of its
-last check, where D is the number of overdue peers ahead of it.
+The detector is armed at the first pair of the target's sequence and
+position that forms in the occasion (section 4.4), while S-SSS detection is
+enabled (CONTROL bit 3) and the detector is idle. New peaks are therefore
+served one per occasion, and a tracked peer is checked within 2 x
+SSS_REVISIT + D occasions of its last check, where D is the number of
+overdue peers ahead of it.
 
-A detection is compared with the target by its position within the period,
-as in the match of section 6.3. An S-SSB in the last samples of the period
-completes its detection after the next rollover has begun, and it still
-arms the detector for the target at its position. The target of an
-occasion can be armed from its fetch at the rollover until the next
-rollover has fetched another target or found none, so a detection that
-completes during a rollover, ahead of the fetch, is compared with the
-previous target.
+A pair is compared with the target by its position within the period, as
+in the match of section 6.3. An S-SSB in the last samples of the period
+forms its pair after the next rollover has begun, and it still arms the
+detector for the target at its position. The target of an occasion can be
+armed from its fetch at the rollover until the next rollover has fetched
+another target or found none, so a pair that forms during a rollover,
+ahead of the fetch, is compared with the previous target.
 
 A result for an untracked candidate makes it tracked under the resolved ID.
 If that ID is already tracked in another entry, that entry takes the new
@@ -658,18 +662,18 @@ Quantity                                           Samples
 =================================================  ===================
 first sample of the S-SSB                          first - 148
 last writer position at which it can be read       first + 851
-writer position at the detector's start            about first + 408
+writer position at the detector's start            first + 401
 detector's result after its start                  about 357 (93 µs)
-writer position at the stream's start              about first + 765
-margin to the bound at the stream's start          about 86 (22 µs)
+writer position at the stream's start              about first + 758
+margin to the bound at the stream's start          about 92 (24 µs)
 =================================================  ===================
 
-The detector's result must therefore arrive within about 443 samples
-(115 µs) of its start, and it arrives after about 357. The stream reads faster than the
+The detector's result must therefore arrive within 450 samples (117 µs) of
+its start, and it arrives after about 357. The stream reads faster than the
 writer advances (one sample every 20 cycles), so the margin is kept while
 smp_ready stays high. If smp_ready stays low, the stream stops after three
 words and the writer closes the margin, so the demodulator must start
-accepting within about 22 µs of the first smp_valid, or the transfer aborts.
+accepting within about 24 µs of the first smp_valid, or the transfer aborts.
 
 9 Resets
 ========
@@ -1220,9 +1224,9 @@ Finding  Unit                 Change
 R21      slss_sync_reference  sync_bs_valid is registered at the port before
                               it qualifies the base station's presence in the
                               selection.
-R29      slss_sync_manager    A detection arms the S-SSS target when its
-                              position within the period matches, in the
-                              current period or the one before.
+R29      slss_sync_manager    A pair arms the S-SSS target when its position
+                              within the period matches, in the current
+                              period or the one before.
 R30      slss_peak_detector   Every candidate stays a possible first symbol, a
                               pair is reported 138 lags after its second
                               symbol, and a new candidate takes a free entry
@@ -1236,4 +1240,13 @@ R32      slss_sync_manager    A capture result that is not merged keeps word 7
 R32      slss_sync_manager    SL ID 337 out of coverage takes the class of SL
                               ID 0 out of coverage, and SL ID 336 that of the
                               other peers.
+R33      slss_peak_detector   Each table entry keeps its own subframe and
+                              index and, for a pair, its first symbol's,
+                              which the detection reports.
+R34      slss_peak_detector   A new pair is announced when its phase step is
+                              done, and the manager arms the S-SSS detector
+                              from it rather than from the DETECT.
+R35      slss_peak_detector   The pairing table, lag store and detection
+                              registers are written through clock gates and
+                              read by one-hot selects.
 =======  ===================  ================================================

@@ -174,7 +174,8 @@ def check(odb_path, config_path, synth_report):
     report.check("outline frozen", abs(core_width - FROZEN_CORE[0]) <= 0.5 and abs(core_height - FROZEN_CORE[1]) <= 0.5,
                  f"core {core_width:.2f} x {core_height:.2f} um (frozen {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f})")
     report.check("utilization start", -TOLERANCE <= start - 0.46 <= START_ABOVE,
-                 f"{100 * start:.2f}% of the L ({area:.0f} of {l_area:.0f} um2), 46% to 47.5% on the frozen outline")
+                 f"{100 * start:.2f}% of the L ({area:.0f} of {l_area:.0f} um2), "
+                 f"{100 * (0.46 - TOLERANCE):.1f}% to {100 * (0.46 + START_ABOVE):.1f}% on the frozen outline")
 
     die_xs = sorted({x for x, _ in points})
     die_ys = sorted({y for _, y in points})
