@@ -453,14 +453,21 @@ set diameter_growth    4.0
 # and the whole tree took a second branch level (3.604 to 3.842 ns, against
 # 3.241 to 3.541 ns with 20). Twenty clkbuf_16 inputs load the trunk's last
 # stage with 0.15 pF, 0.03 pF more than sixteen.
+# A region wider than region_span (half perimeter) is halved across its
+# longer side. On run 35's placement the eight regions of equal count spanned
+# 782 to 1,953 um in the west and 2,680 and 2,776 um in the east arm, whose
+# spokes of up to 1,332 um (0.83 ns) set the latest register.
 set trunk_count        8
+set region_span        2000.0
 set spokes_per_hub     20
 set spoke_load         0.30
 set gate_load          0.05
-# Clock gates clone at the second branch level (the third in run 21):
-# of six variants built on run 21's placement, this one balanced lowest,
-# 3.283 to 3.531 ns against 3.332 to 3.566 ns at the slow corner.
-set gate_height        2
+# Clock gates clone at the leaf level, each clone driving its registers.
+# The peak detector's table gates have registers spread over the bank, and
+# on run 36's placement cloning them at the second branch level gave 298
+# clones, 798 items at that level and a third branch level (3.807 ns
+# derated, against 3.525 ns here).
+set gate_height        1
 set gate_diameter      250.0
 set sram_clock_offset  8.0
 set wire_cap           $clock_wire_cap
@@ -647,15 +654,40 @@ proc reach {place items} {
     }]]
 }
 
-# Items are split into trunk_count regions of equal count, and each
-# region's items into spoke groups whose load counts the wire from the hub.
+# Halves items at the middle of the longer side of their extent until no
+# part is wider than span, as a half perimeter in um.
+proc split_span {items span} {
+    lassign [span $items] width height
+    if {[llength $items] <= 1 || $width + $height <= $span} {
+        return [list $items]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set values [lmap item $items {lindex $item $index}]
+    set cut [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    set lower {}
+    set upper {}
+    foreach item $items {
+        if {[lindex $item $index] < $cut} {
+            lappend lower $item
+        } else {
+            lappend upper $item
+        }
+    }
+    return [concat [split_span $lower $span] [split_span $upper $span]]
+}
+
+# Items are split into trunk_count regions of equal count, each region into
+# parts no wider than region_span, and each part's items into spoke groups
+# whose load counts the wire from the hub.
 proc plan_regions {items} {
-    global trunk_count branch_fanout spoke_load
+    global trunk_count branch_fanout spoke_load region_span
     set plan {}
     set size [expr {int(ceil([llength $items] / double($trunk_count)))}]
     foreach region [split_items $items $size 1e9 1] {
-        set hub [hub_of $region]
-        lappend plan [list $hub [split_items $region $branch_fanout $spoke_load 1 [list [list "" {*}$hub 0.0]]]]
+        foreach part [split_span $region $region_span] {
+            set hub [hub_of $part]
+            lappend plan [list $hub [split_items $part $branch_fanout $spoke_load 1 [list [list "" {*}$hub 0.0]]]]
+        }
     }
     return $plan
 }
@@ -684,6 +716,7 @@ while {1} {
 # to its hub, with a repeater at every repeater_pitch or less, evenly
 # spaced. The last stage drives the hub's spokes, which stand beside it.
 set trunk_place [list $mux_x [expr {$mux_y + 10.0}]]
+set trunk_inputs {}
 set region_index 0
 foreach region $plan {
     lassign $region hub groups
@@ -712,11 +745,35 @@ foreach region $plan {
         }
         set loads [list [buffer_items $branch_cell $core_root $loads core_trunk_${region_index}_$stage $place]]
     }
+    lappend trunk_inputs [list $hub_x [lindex $loads 0 0]]
     puts [format "core_clk region %d: hub at %.0f %.0f, %d spokes reaching %.0f um, trunk %.0f um in %d stages" \
         $region_index $hub_x $hub_y [llength $groups] \
         [tcl::mathfunc::max {*}[lmap group $groups {reach $hub $group}]] $length $stages]
     incr region_index
 }
+
+# Second mux
+# A copy of the mux beside it drives the trunks to the eastern half of the
+# hubs. The mux took 0.46 ns with eight trunks and 0.50 ns with ten, and
+# its slow edge slowed every first trunk stage as well.
+set east_mux [odb::dbInst_create $block [$core_mux getMaster] "[$core_mux getName]_east"]
+foreach iterm [$core_mux getITerms] {
+    if {[$iterm isInputSignal]} {
+        [$east_mux findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+}
+set east_root [odb::dbNet_create $block core_clock_east]
+$east_root setSigType CLOCK
+[$east_mux findITerm X] connect $east_root
+$east_mux setLocation [ord::microns_to_dbu [expr {$mux_x + 8.0}]] [ord::microns_to_dbu $mux_y]
+$east_mux setPlacementStatus PLACED
+set trunk_inputs [lsort -real -index 0 $trunk_inputs]
+foreach entry [lrange $trunk_inputs [expr {[llength $trunk_inputs] / 2}] end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $east_root
+}
+set core_roots [list $core_root $east_root]
 global_connect
 
 # ============================================================================
@@ -805,9 +862,15 @@ leaf_stray_registers
 # register of the first pass, or of a later one if that is earlier, so
 # that an overshoot does not raise everything else. Delay cells of the
 # clock family track the buffers across corners.
+# A delay cell never passes the target, and delayed subtrees aim
+# balance_margin under the latest register. In run 35 a leaf's clkbuf_2
+# passed the target by 0.02 ns and set the insertion, and after routing the
+# delayed subtrees under the peer SRAMs read 0.15 to 0.24 ns later than this
+# estimate, where the east arm's latest registers read at most 0.05 ns later.
 set balance_tolerance  0.08
 set balance_passes     3
-set delay_overshoot    0.05
+set delay_overshoot    0.0
+set balance_margin     0.12
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1   0.95
     sky130_fd_sc_hd__clkdlybuf4s25_1   0.62
@@ -978,10 +1041,13 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         if {$latest eq "" || $value > $latest} { set latest $value }
     }
     trace_latest $sink_arrivals "pass $pass"
-    if {$pass == 0 || $latest < $balance_target} {
-        set balance_target $latest
+    if {$pass == 0 || $latest - $balance_margin < $balance_target} {
+        set balance_target [expr {$latest - $balance_margin}]
     }
-    set added [balance_net $core_root $balance_target core_balance_$pass]
+    set added 0
+    foreach root $core_roots side {west east} {
+        incr added [balance_net $root $balance_target core_balance_${pass}_$side]
+    }
     puts [format "core_clk balance pass %d: registers %.3f to %.3f ns before it, %d delay cells added" \
         $pass $earliest $latest $added]
 }
