@@ -950,9 +950,10 @@ skew of 0.7 ns.
 --------------------
 
 CORE_CLK enters on the south edge at x = 871 µm and passes the clock mux
-beside the pin. Its registers fill the L, up to about 2.8 mm of Manhattan
-distance from the pin. The tree is built by ``flow/cts.tcl`` from the
-bottom up and is then balanced from the top down with delay cells.
+beside the pin, which has a copy of its own beside it. Its registers fill
+the L, up to about 3.3 mm of Manhattan distance from the pin. The tree is
+built by ``flow/cts.tcl`` from the bottom up and is then balanced from the
+top down with delay cells.
 
 ==================  ======================================================
 Level               Structure
@@ -966,13 +967,30 @@ trunk               clkbuf_16 beside the mux, then repeaters at an even
                     pitch of at most 1,500 µm to the hub
 ==================  ======================================================
 
-The branch inputs are split into eight regions of equal count, and each
-region's hub stands at the point that minimizes the distance to its
-farthest item. Each trunk runs north from the mux and then east or west to
-its hub, and the mux drives only the eight trunks. A hub drives up to 20
-spokes, so that every region is served by one branch level below its
-spokes. The SRAM clock pins have leaves of their own beside the pins, and
-a clock gate stands among its own registers with levels of its own.
+The branch inputs are split into eight regions of equal count, and a region
+wider than 2,000 µm (half perimeter) is halved across its longer side. The
+two eastern regions, where registers are sparse, spanned up to 2,776 µm
+with spokes of 1.3 mm, and as four regions their spokes reach at most
+950 µm. Each region's hub stands at the point that minimizes the distance
+to its farthest item. Each trunk runs north from the mux and then east or
+west to its hub. The mux drives the trunks to the western half of the
+hubs, its copy those to the eastern half, and neither drives anything
+else. A hub drives up to 20 spokes, so that every region is served by one
+branch level below its spokes. The SRAM clock pins have leaves of their own
+beside the pins. A clock gate is cloned for each group of at most 24 of its
+registers within 0.05 pF and 250 µm, and each clone stands among its group
+and drives it directly, in place of a leaf.
+
+The balance delays every subtree that is early by more than 0.08 ns, to
+0.12 ns under the latest register of the undelayed tree, and a delay cell
+never passes that aim. In run 35's routed tree the delayed subtrees in the
+dense capture and detector area under the peer SRAMs read up to 0.24 ns
+later than the placement estimate, against at most 0.05 ns for the latest
+registers of the east arm, so the aim keeps them from setting the
+insertion. On run
+35's placement the clock-tree stage reaches the registers in 3.061 to
+3.439 ns at ss with the derate (placement estimate), a skew of 0.378 ns
+against the limit of 0.7 ns.
 
 The repeater pitch follows from the 1 ns slew limit at the slow corner. The
 flow estimates clock wire at 0.35 Ω and 0.196 fF a micron, fitted to the
