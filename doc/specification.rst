@@ -987,10 +987,9 @@ never passes that aim. In run 35's routed tree the delayed subtrees in the
 dense capture and detector area under the peer SRAMs read up to 0.24 ns
 later than the placement estimate, against at most 0.05 ns for the latest
 registers of the east arm, so the aim keeps them from setting the
-insertion. On run
-35's placement the clock-tree stage reaches the registers in 3.061 to
-3.439 ns at ss with the derate (placement estimate), a skew of 0.378 ns
-against the limit of 0.7 ns.
+insertion. On run 36's placement the clock-tree stage reaches the registers
+in 3.036 to 3.428 ns at ss with the derate (placement estimate), a skew of
+0.392 ns against the limit of 0.7 ns.
 
 The repeater pitch follows from the 1 ns slew limit at the slow corner. The
 flow estimates clock wire at 0.35 Ω and 0.196 fF a micron, fitted to the
