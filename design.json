@@ -85,7 +85,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 43,
+    "seconds": 69,
     "plusargs": [
       "+test=workload",
       "+test=detect",
@@ -98,7 +98,9 @@
       "+test=testmode",
       "+test=periodend",
       "+test=pairing",
-      "+test=window"
+      "+test=window",
+      "+test=leave",
+      "+test=ssstime"
     ]
   },
   "spec": "doc/specification.rst",

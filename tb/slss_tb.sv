@@ -705,6 +705,7 @@ module slss_tb;
   logic [63:0] response_queue [$];
   logic [63:0] log_data [$];
   longint      log_lag [$];
+  real         log_time [$];
   bit          error_allowed [256];
   int          error_seen [256];
   longint      error_lag [256];
@@ -769,6 +770,7 @@ module slss_tb;
 
     log_data.push_back(d);
     log_lag.push_back(now_lag());
+    log_time.push_back($realtime);
     note(report_text(d));
 
     if (kind == RPT_ERROR) begin
@@ -3395,6 +3397,221 @@ module slss_tb;
   endtask
 
   // ==========================================================================
+  // Run: leave
+  // ==========================================================================
+
+  task automatic expect_timebase(input string label);
+    longint lag;
+    longint bench_lag;
+    read_timebase(lag, bench_lag);
+    if (bench_lag - lag < timebase_latency - 2 || bench_lag - lag > timebase_latency + 2) begin
+      fail($sformatf("%s: TIMEBASE reads %s at input %s", label, position_text(lag), position_text(bench_lag)));
+    end
+  endtask
+
+  task automatic expect_absent(input string label);
+    logic [31:0] status;
+    read_register(REG_STATUS, status);
+    if (status[1:0] != 2'b00) fail($sformatf("%s: STATUS %08h, neither antenna expected", label, status));
+  endtask
+
+  // Both antennas leave while a pair waits for its report, through both
+  // receive resets in sf2 and through CONTROL in sf3, and return at the next
+  // flag. In sf1 both ports lose one input pair, so that index 3839 never
+  // comes and the S-SSB at index 3500 is reported across the skipped index.
+  // A neighbouring hypothesis passes, since it loses only about 3% of the
+  // power and a lost pair shifts the samples by 1/8. The S-PSS lies 26 to
+  // 30 dB above the noise, at 700 to 1,024 RMS after the derotator, so
+  // WINDOW_SHIFT is 8.
+  task automatic run_leave();
+    int          s_reset;
+    int          s_skip;
+    int          s_control;
+    longint      first;
+    logic [63:0] d;
+    watchdog_ms = 5.0;
+    exact_hypothesis = 1'b0;
+    s_reset = add_source(17, 440, 1, 3, 1500.0, 1.0, 0.7);
+    s_skip = add_source(100, 3493, 1, 2, -1500.0, 0.8, 1.0, 1, 1'b1);
+    s_control = add_source(400, 1396, 3, 5, 4500.0, 0.7, 1.0);
+    reset_and_configure(CTL_BASE | CTL_DET_RPT, 1);
+    write_register(REG_THRESHOLD, 32'd32);
+    write_register(REG_WINDOW_SHIFT, 32'd8);
+    wait_until(1, 100);
+    calibrate_timebase();
+
+    // one input pair lost on both ports
+    wait_until(1, 2400);
+    rx_skip = '{1, 1};
+    wait_until(2, 150);
+    expect_timebase("after the skipped index");
+
+    // both receive resets once the window holds first + 352
+    first = expected_lag(s_reset, 1) % SUBFRAME_LAGS;
+    wait_until(2, int'(first + 352 + timebase_latency));
+    allow_error(ERR_ANT_DROPPED_A, 1'b1);
+    allow_error(ERR_ANT_DROPPED_B, 1'b1);
+    rxa_rst_n = 1'b0;
+    #(RX_QUARTER);
+    rxb_rst_n = 1'b0;
+    #400.0;
+    rxa_rst_n = 1'b1;
+    #(RX_QUARTER);
+    rxb_rst_n = 1'b1;
+    wait_until(2, int'(first + 600));
+    expect_absent("after both receive resets");
+    wait_until(3, 150);
+    expect_status(4'b1111, "back after both receive resets");
+    expect_timebase("back after both receive resets");
+    allow_error(ERR_ANT_DROPPED_A, 1'b0);
+    allow_error(ERR_ANT_DROPPED_B, 1'b0);
+
+    // both antennas disabled once the window holds first + 371
+    first = expected_lag(s_control, 0) % SUBFRAME_LAGS;
+    wait_until(3, int'(first + 371 + timebase_latency));
+    write_register(REG_CONTROL, CTL_SEARCH | CTL_DET_RPT);
+    expect_absent("CONTROL 0x81");
+    wait_cycles(300);
+    write_register(REG_CONTROL, CTL_BASE | CTL_DET_RPT);
+    wait_until(4, 150);
+    expect_status(4'b1111, "back after CONTROL 0x81");
+    expect_timebase("back after CONTROL 0x81");
+
+    // the S-SSB at sf4.1403 is reported about 408 samples on
+    wait_until(4, 2000);
+    check_detect(s_reset, 0, 2'b11);
+    check_detect(s_reset, 1, 2'b11);
+    check_detect(s_skip, 0, 2'b11);
+    check_detect(s_control, 0, 2'b11);
+    check_detect(s_control, 1, 2'b11);
+    check_no_stray_detect(0);
+
+    // A clean source on the decimated grid peaks on its own lag, so the
+    // pair across the skipped index must carry that lag exactly.
+    d = slot_detect(s_skip, 0);
+    if (d != '0 && report_lag(d) != expected_lag(s_skip, 0)) begin
+      fail($sformatf("SL ID %0d at %s, reported across a skipped index: DETECT carries %s",
+                     source_id[s_skip], position_text(expected_lag(s_skip, 0)), position_text(report_lag(d))));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: ssstime
+  // ==========================================================================
+
+  // The detector starts when the writer passes first + 401, the end of the
+  // S-SSS symbol, and has its result about 7,150 cycles (93 us) later
+  // (specification, section 5.1). The bound adds 40 cycles for the report
+  // path and the variation of the start, far less than the 140 cycles
+  // (7 samples) to a start at the DETECT, about first + 408.
+  localparam int SSS_REPORT_BOUND = 7190;
+
+  // read pipeline depth of the sample output (specification, section 7.2)
+  localparam int READ_DEPTH = 4;
+
+  bit  word_timing = 1'b0;
+  real word_times [$];
+
+  always @(posedge core_clk) begin
+    if (word_timing && core_rst_n && smp_valid && smp_ready) word_times.push_back($realtime);
+  end
+
+  // input pair that completes a decimated index at the ports
+  function automatic real lag_time(input longint lag);
+    return sample_time(8 * lag + 1);
+  endfunction
+
+  // Four S-SSBs, one a subframe, each written before the first flag as an
+  // untracked candidate in entries 1 to 4, which the manager serves in entry
+  // order, one an occasion. The S-PSS lies 19 to 24 dB above the noise, at
+  // 300 to 500 RMS after the derotator, so WINDOW_SHIFT is 7.
+  task automatic run_ssstime();
+    int          sources [4];
+    int          ids [4];
+    int          places [4];
+    real         dopplers [4];
+    real         gains [4][2];
+    longint      firsts [$];
+    real         reported [$];
+    real         latency;
+    int          served;
+    watchdog_ms = 4.2;
+    ids = '{17, 400, 100, 671};
+    places = '{331, 798, 1277, 1590};
+    dopplers = '{1500.0, -1500.0, 4500.0, -4500.0};
+    gains = '{'{0.5, 0.3}, '{0.3, 0.5}, '{0.4, 0.4}, '{0.45, 0.35}};
+    foreach (sources[k]) begin
+      sources[k] = add_source(ids[k], places[k] - CHAIN_DELAY, k + 1, k + 2, dopplers[k], gains[k][0], gains[k][1]);
+    end
+    reset_and_configure(CTL_BASE | CTL_SSS | CTL_SAMPLES | CTL_PEER_RPT | CTL_DET_RPT, 1);
+    write_register(REG_SSS_REVISIT, 32'd255);
+    write_register(REG_PEER_TIMEOUT, 32'd255);
+    write_register(REG_WINDOW_SHIFT, 32'd7);
+    foreach (sources[k]) begin
+      logic [31:0] words [8];
+      foreach (words[w]) words[w] = '0;
+      words[0] = {1'b1, 1'b0, 10'd0, 1'(source_sequence(sources[k])), 2'(hypothesis_of(dopplers[k])), 17'd0};
+      words[1] = {20'd0, 12'(places[k])};
+      write_peer(k + 1, words);
+    end
+    if (now_lag() >= lag_of(1, 0)) fail("registers and candidates written after the first flag");
+    word_timing = 1'b1;
+    wait_until(1, 100);
+    calibrate_timebase();
+    wait_until(4, places[3] + 1000);
+
+    foreach (sources[k]) begin
+      check_detect(sources[k], 0, 2'b11);
+      if (find_sss(sources[k], lag_of(k + 2, 0)) < 0) begin
+        fail($sformatf("no SSS report for SL ID %0d at %s in its own subframe",
+                       ids[k], position_text(expected_lag(sources[k], 0))));
+      end
+    end
+    check_no_other_sss(0);
+    if (streams_aborted != 0) fail($sformatf("%0d sample streams aborted with smp_ready high", streams_aborted));
+
+    // transfers in the order of the SSS reports, each from its own position
+    for (int r = 0; r < log_data.size(); r++) begin
+      if (log_data[r][63:60] != RPT_SSS) continue;
+      firsts.push_back(report_lag(log_data[r]));
+      reported.push_back(log_time[r]);
+    end
+    served = firsts.size();
+    if (served != 4 || word_times.size() < 3 * STREAM_WORDS + 1) begin
+      fail($sformatf("%0d SSS reports and %0d stream words, four reports and four transfers expected",
+                     served, word_times.size()));
+      if (served * STREAM_WORDS > word_times.size()) served = word_times.size() / STREAM_WORDS;
+    end
+
+    // The stream catches up with the writer and then waits for each sample,
+    // so its earliest word after the sample's input gives the front end's
+    // latency plus the read pipeline.
+    latency = 1.0e9;
+    for (int w = 0; w < word_times.size() && w / STREAM_WORDS < firsts.size(); w += 2) begin
+      real delay;
+      delay = word_times[w] - lag_time(firsts[w / STREAM_WORDS] - SSB_LEAD + (w % STREAM_WORDS) / 2);
+      if (delay < latency) latency = delay;
+    end
+    latency -= real'(READ_DEPTH) * core_period;
+    note($sformatf("ring write %0.1f cycles after the input pair that completes the sample", latency / core_period));
+
+    for (int t = 0; t < served; t++) begin
+      real    passed;
+      int     report_cycles;
+      int     start_cycles;
+      passed = lag_time(firsts[t] + 401) + latency;
+      report_cycles = int'((reported[t] - passed) / core_period);
+      start_cycles = int'((word_times[t * STREAM_WORDS] - passed) / core_period);
+      note($sformatf("S-SSB at %s: SSS report %0d cycles and transfer start %0d cycles after the writer passed first + 401",
+                     position_text(firsts[t]), report_cycles, start_cycles));
+      if (report_cycles > SSS_REPORT_BOUND) begin
+        fail($sformatf("S-SSB at %s: SSS report %0d cycles after the writer passed first + 401, at most %0d expected",
+                       position_text(firsts[t]), report_cycles, SSS_REPORT_BOUND));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Run: testmode
   // ==========================================================================
 
@@ -3452,7 +3669,7 @@ module slss_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    if (test_name == "sync") start_sample = SUBFRAME_SAMPLES - 2000;
+    if (test_name == "sync" || test_name == "ssstime") start_sample = SUBFRAME_SAMPLES - 2000;
     foreach (error_allowed[code]) begin
       error_allowed[code] = 1'b0;
       error_seen[code] = 0;
@@ -3476,6 +3693,8 @@ module slss_tb;
       "periodend":    run_periodend();
       "pairing":      run_pairing();
       "window":       run_window();
+      "leave":        run_leave();
+      "ssstime":      run_ssstime();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
