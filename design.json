@@ -91,11 +91,9 @@
       "+test=detect",
       "+test=sss",
       "+test=receive",
-      "+test=commands",
       "+test=sync",
       "+test=newpeers",
       "+test=replace",
-      "+test=testmode",
       "+test=periodend",
       "+test=pairing",
       "+test=window",

@@ -188,10 +188,12 @@ module slss_tb;
   // Run state
   // ==========================================================================
 
+  string  run_name = "workload";
   string  test_name = "workload";
   real    core_period = 13.0208;
   real    rx_skew = 4.3;
   real    watchdog_ms = 8.0;
+  real    watchdog_start = 0.0;
   int     failures = 0;
 
   // samples driven before the first start-of-subframe flag
@@ -226,7 +228,7 @@ module slss_tb;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL [%s] %0d checks failed", test_name, failures);
+      $display("BENCH FAIL [%s] %0d checks failed", run_name, failures);
     end
     $finish;
   endtask
@@ -257,7 +259,7 @@ module slss_tb;
   // ==========================================================================
 
   // The detect run clocks the core 2% slow, inside the two cycles of slot
-  // slack, so that lag slots start on varying cycles. The test-mode run
+  // slack, so that lag slots start on varying cycles. The testmode part
   // clocks every domain from test_clk, which follows core_clk at the test
   // period so that the port monitors keep one clock.
   bit clock_hold = 1'b0;
@@ -273,10 +275,6 @@ module slss_tb;
       core_period = SLOW_PERIOD;
       $display("core period %0.4f ns for the detect run", core_period);
     end
-    if (name == "testmode") begin
-      core_period = TEST_PERIOD;
-      test_clocking = 1'b1;
-    end
     forever begin
       #(core_period / 2.0);
       if (!clock_hold || core_clk) core_clk = ~core_clk;
@@ -285,18 +283,24 @@ module slss_tb;
 
   initial begin
     #0.1;
-    if (test_clocking) begin
-      forever begin
-        @(core_clk);
-        test_clk = core_clk;
-      end
+    wait (test_clocking);
+    forever begin
+      @(core_clk);
+      test_clk = core_clk;
     end
   end
 
+  // A part that follows a run restarts the watchdog with its own budget, so
+  // the deadline is looked at again at least every 0.1 ms.
   initial begin
+    real deadline;
     #1.0;
-    #(watchdog_ms * 1.0e6);
-    fail($sformatf("watchdog after %0.1f ms of simulated time", watchdog_ms));
+    forever begin
+      deadline = 1.0 + watchdog_start + watchdog_ms * 1.0e6;
+      if ($realtime >= deadline) break;
+      #(deadline - $realtime < 1.0e5 ? deadline - $realtime : 1.0e5);
+    end
+    fail($sformatf("watchdog after %0.1f ms of simulated time", ($realtime - 1.0) / 1.0e6));
     finish_run();
   end
 
@@ -583,12 +587,9 @@ module slss_tb;
     int     value_i;
     int     value_q;
     #1.0;
-    if (test_clocking) begin
-      drive_test_port(antenna);
-    end
     n = start_sample;
     #(2.0 + (antenna == 1 ? rx_skew : 0.0));
-    forever begin
+    while (!test_clocking) begin
       port_sample(antenna, n, value_i, value_q);
       sample_count[antenna] = n;
       if (chain_record && n >= CHAIN_FLAG && n - CHAIN_FLAG < RECORD_SAMPLES) begin
@@ -625,6 +626,7 @@ module slss_tb;
       #(RX_QUARTER);
       n++;
     end
+    drive_test_port(antenna);
   endtask
 
   // In test mode both ports are captured on test_clk. A FIFO that overflows
@@ -2568,7 +2570,7 @@ module slss_tb;
   endtask
 
   // ==========================================================================
-  // Run: commands
+  // Part: commands
   // ==========================================================================
 
   task automatic expect_malformed(input logic [31:0] first_word, input int payload_words, input logic [31:0] payload);
@@ -3612,17 +3614,25 @@ module slss_tb;
   endtask
 
   // ==========================================================================
-  // Run: testmode
+  // Part: testmode
   // ==========================================================================
 
   // Every domain runs on test_clk, so a pair arrives each cycle and the FIFOs
-  // may overflow. Both ports must still reach the window alike.
+  // may overflow. Both ports must still reach the window alike. The part
+  // follows a functional run, and the reset below clears whatever the switch
+  // of clocks left in the design.
   task automatic run_testmode();
     logic [31:0] samples [2];
     logic [31:0] state;
     int          sync_reports;
     watchdog_ms = 0.5;
+
+    // every domain onto test_clk, ports restart at sample 0
+    @(negedge core_clk);
+    core_period = TEST_PERIOD;
+    test_clocking = 1'b1;
     test_mode = 1'b1;
+    repeat (2) @(negedge core_clk);
     allow_error(ERR_FIFO_OVERFLOW_A, 1'b1);
     allow_error(ERR_FIFO_OVERFLOW_B, 1'b1);
     reset_design();
@@ -3667,15 +3677,51 @@ module slss_tb;
   // Main sequence
   // ==========================================================================
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    if (test_name == "sync" || test_name == "ssstime") start_sample = SUBFRAME_SAMPLES - 2000;
+  function automatic void clear_errors();
     foreach (error_allowed[code]) begin
       error_allowed[code] = 1'b0;
       error_seen[code] = 0;
       error_lag[code] = 0;
       error_arg[code] = '0;
     end
+  endfunction
+
+  // A part that follows a run starts with an empty report log, no error
+  // allowed or seen and both ready inputs high, as a run of its own would.
+  // Its failures still fail the run.
+  task automatic start_part(input string name);
+    test_name = name;
+    watchdog_start = $realtime;
+    log_data.delete();
+    log_lag.delete();
+    log_time.delete();
+    response_queue.delete();
+    clear_errors();
+    smp_mode = READY_ALWAYS;
+    rpt_mode = READY_ALWAYS;
+    note("part starts");
+  endtask
+
+  // The commands and testmode parts need no sources and no subframe timing,
+  // so they follow the replace run instead of taking runs of their own. Both
+  // start from a core reset. CONTROL leaves reset with the antennas on until
+  // the commands part clears it, so that part starts well before a flag.
+  task automatic run_trailing_parts();
+    if (now_lag() % SUBFRAME_LAGS > SUBFRAME_LAGS - 400) begin
+      wait_until(int'(now_lag() / SUBFRAME_LAGS) + 1, 100);
+    end
+    start_part("commands");
+    run_commands();
+    start_part("testmode");
+    run_testmode();
+    test_name = run_name;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", run_name));
+    test_name = run_name;
+    if (test_name == "sync" || test_name == "ssstime") start_sample = SUBFRAME_SAMPLES - 2000;
+    clear_errors();
     load_stimulus();
     build_references();
     $display("[%s] run starts", test_name);
@@ -3685,11 +3731,12 @@ module slss_tb;
       "detect":       run_detect();
       "sss":          run_sss();
       "receive":      run_receive();
-      "commands":     run_commands();
       "sync":         run_sync();
       "newpeers":     run_newpeers();
-      "replace":      run_replace();
-      "testmode":     run_testmode();
+      "replace": begin
+        run_replace();
+        run_trailing_parts();
+      end
       "periodend":    run_periodend();
       "pairing":      run_pairing();
       "window":       run_window();
