@@ -85,20 +85,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 43,
+    "seconds": 69,
     "plusargs": [
       "+test=workload",
       "+test=detect",
       "+test=sss",
       "+test=receive",
-      "+test=commands",
       "+test=sync",
       "+test=newpeers",
       "+test=replace",
-      "+test=testmode",
       "+test=periodend",
       "+test=pairing",
-      "+test=window"
+      "+test=window",
+      "+test=leave",
+      "+test=ssstime"
     ]
   },
   "spec": "doc/specification.rst",
