@@ -453,9 +453,9 @@ The findings are listed below.
        for a pair, those of its first symbol, and the detection reports
        the first symbol's (specification, section 4.4).
      - bench run ``leave`` (both antennas leave by receive resets and by
-       CONTROL while a pair is pending), which failed on the RTL before
-       the change
-     - open
+       CONTROL while a pair is pending, and one input pair is lost before
+       a flag), which failed on the RTL before the change
+     - closed
    * - R34
      - The S-SSS detector was armed at the DETECT, which now comes 138
        lags after the second S-PSS symbol, with the writer near first +
@@ -467,9 +467,10 @@ The findings are listed below.
      - The peak detector announces a pair when it forms, and the manager
        arms the detector from that, so it starts once its window is
        written (specification, section 5.1).
-     - bench run ``ssstime`` (the SSS report against the time at which
-       the window is written), which failed on the RTL before the change
-     - open
+     - bench run ``ssstime`` (the SSS report at most 7,190 cycles after
+       the writer passes first + 401), which failed on the RTL before the
+       change (7,224 to 7,232 cycles) and passes after it (7,128 to 7,148)
+     - closed
    * - R35
      - The pairing table of R30 added 45,923 µm² of synthesized area, so
        the starting utilization of the frozen outline rose to 47.44%,
@@ -482,8 +483,9 @@ The findings are listed below.
        victim search keep fewer pipeline registers. The detection's lag
        and frequency product, which only the S-SSS arming used, are no
        longer kept with each pair.
-     - synthesis and the floorplan check of CI
-     - open
+     - synthesis (2,590,103 µm², 46.79% of the L) and the floorplan
+       check of CI
+     - closed
 
 2 Verification status
 =====================

@@ -1261,8 +1261,9 @@ R33      slss_peak_detector   Each table entry keeps its own subframe and
                               index and, for a pair, its first symbol's,
                               which the detection reports.
 R34      slss_peak_detector   A new pair is announced when its phase step is
-                              done, and the manager arms the S-SSS detector
-                              from it rather than from the DETECT.
+                              done.
+R34      slss_sync_manager    The S-SSS detector is armed from a new pair
+                              rather than from the DETECT.
 R35      slss_peak_detector   The pairing table, lag store and detection
                               registers are written through clock gates and
                               read by one-hot selects.
