@@ -461,7 +461,11 @@ set trunk_count        8
 set region_span        2000.0
 set spokes_per_hub     20
 set spoke_load         0.30
-set gate_load          0.05
+# A clone drives its registers directly, and sdlclkp_4 is the largest gate,
+# so its group is lighter than a leaf's. With 0.05 pF, run 36's routed
+# clones gave 306 registers 0.22 to 0.25 ns of slew at ss, and the ECO's
+# buffer for each of them took the insertion from 3.377 to 3.541 ns.
+set gate_load          0.035
 # Clock gates clone at the leaf level, each clone driving its registers.
 # The peak detector's table gates have registers spread over the bank, and
 # on run 36's placement cloning them at the second branch level gave 298
