@@ -950,10 +950,9 @@ skew of 0.7 ns.
 --------------------
 
 CORE_CLK enters on the south edge at x = 871 µm and passes the clock mux
-beside the pin, which has a copy of its own beside it. Its registers fill
-the L, up to about 3.3 mm of Manhattan distance from the pin. The tree is
-built by ``flow/cts.tcl`` from the bottom up and is then balanced from the
-top down with delay cells.
+beside the pin. Its registers fill the L, up to about 3.3 mm of Manhattan
+distance from the pin. The tree is built by ``flow/cts.tcl`` from the bottom
+up and is then balanced from the top down with delay cells.
 
 ==================  ======================================================
 Level               Structure
@@ -973,12 +972,10 @@ two eastern regions, where registers are sparse, spanned up to 2,776 µm
 with spokes of 1.3 mm, and as four regions their spokes reach at most
 950 µm. Each region's hub stands at the point that minimizes the distance
 to its farthest item. Each trunk runs north from the mux and then east or
-west to its hub. The mux drives the trunks to the western half of the
-hubs, its copy those to the eastern half, and neither drives anything
-else. A hub drives up to 20 spokes, so that every region is served by one
+west to its hub, and the mux drives only the trunks. A hub drives up to 20 spokes, so that every region is served by one
 branch level below its spokes. The SRAM clock pins have leaves of their own
 beside the pins. A clock gate is cloned for each group of at most 24 of its
-registers within 0.05 pF and 250 µm, and each clone stands among its group
+registers within 0.035 pF and 250 µm, and each clone stands among its group
 and drives it directly, in place of a leaf.
 
 The balance delays every subtree that is early by more than 0.08 ns, to
@@ -987,9 +984,9 @@ never passes that aim. In run 35's routed tree the delayed subtrees in the
 dense capture and detector area under the peer SRAMs read up to 0.24 ns
 later than the placement estimate, against at most 0.05 ns for the latest
 registers of the east arm, so the aim keeps them from setting the
-insertion. On run 36's placement the clock-tree stage reaches the registers
-in 3.036 to 3.428 ns at ss with the derate (placement estimate), a skew of
-0.392 ns against the limit of 0.7 ns.
+insertion. On run 36's placement the clock-tree stage of run 37 reaches the
+registers in 3.041 to 3.417 ns at ss with the derate (placement estimate),
+a skew of 0.376 ns against the limit of 0.7 ns.
 
 The repeater pitch follows from the 1 ns slew limit at the slow corner. The
 flow estimates clock wire at 0.35 Ω and 0.196 fF a micron, fitted to the

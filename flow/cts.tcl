@@ -463,8 +463,9 @@ set spokes_per_hub     20
 set spoke_load         0.30
 # A clone drives its registers directly, and sdlclkp_4 is the largest gate,
 # so its group is lighter than a leaf's. With 0.05 pF, run 36's routed
-# clones gave 306 registers 0.22 to 0.25 ns of slew at ss, and the ECO's
-# buffer for each of them took the insertion from 3.377 to 3.541 ns.
+# clones gave registers over the ECO's 0.22 ns clock slew limit at ss: 92
+# took a buffer of their own, which moved the insertion from 3.377 to
+# 3.604 ns derated, and 214 clone nets were left with sinks over it.
 set gate_load          0.035
 # Clock gates clone at the leaf level, each clone driving its registers.
 # The peak detector's table gates have registers spread over the bank, and
@@ -719,8 +720,10 @@ while {1} {
 # Each trunk leaves a row beside the mux, runs north and then east or west
 # to its hub, with a repeater at every repeater_pitch or less, evenly
 # spaced. The last stage drives the hub's spokes, which stand beside it.
+# The mux drives every trunk. Run 36 gave the eastern trunks a copy of the
+# mux, which gained 0.03 ns at the clock-tree stage, but core_clk then met
+# two cells and sign-off's port_buffers check failed on it.
 set trunk_place [list $mux_x [expr {$mux_y + 10.0}]]
-set trunk_inputs {}
 set region_index 0
 foreach region $plan {
     lassign $region hub groups
@@ -749,35 +752,12 @@ foreach region $plan {
         }
         set loads [list [buffer_items $branch_cell $core_root $loads core_trunk_${region_index}_$stage $place]]
     }
-    lappend trunk_inputs [list $hub_x [lindex $loads 0 0]]
     puts [format "core_clk region %d: hub at %.0f %.0f, %d spokes reaching %.0f um, trunk %.0f um in %d stages" \
         $region_index $hub_x $hub_y [llength $groups] \
         [tcl::mathfunc::max {*}[lmap group $groups {reach $hub $group}]] $length $stages]
     incr region_index
 }
 
-# Second mux
-# A copy of the mux beside it drives the trunks to the eastern half of the
-# hubs. The mux took 0.46 ns with eight trunks and 0.50 ns with ten, and
-# its slow edge slowed every first trunk stage as well.
-set east_mux [odb::dbInst_create $block [$core_mux getMaster] "[$core_mux getName]_east"]
-foreach iterm [$core_mux getITerms] {
-    if {[$iterm isInputSignal]} {
-        [$east_mux findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-}
-set east_root [odb::dbNet_create $block core_clock_east]
-$east_root setSigType CLOCK
-[$east_mux findITerm X] connect $east_root
-$east_mux setLocation [ord::microns_to_dbu [expr {$mux_x + 8.0}]] [ord::microns_to_dbu $mux_y]
-$east_mux setPlacementStatus PLACED
-set trunk_inputs [lsort -real -index 0 $trunk_inputs]
-foreach entry [lrange $trunk_inputs [expr {[llength $trunk_inputs] / 2}] end] {
-    set iterm [lindex $entry 1]
-    $iterm disconnect
-    $iterm connect $east_root
-}
-set core_roots [list $core_root $east_root]
 global_connect
 
 # ============================================================================
@@ -1048,10 +1028,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     if {$pass == 0 || $latest - $balance_margin < $balance_target} {
         set balance_target [expr {$latest - $balance_margin}]
     }
-    set added 0
-    foreach root $core_roots side {west east} {
-        incr added [balance_net $root $balance_target core_balance_${pass}_$side]
-    }
+    set added [balance_net $core_root $balance_target core_balance_$pass]
     puts [format "core_clk balance pass %d: registers %.3f to %.3f ns before it, %d delay cells added" \
         $pass $earliest $latest $added]
 }
