@@ -497,28 +497,30 @@ synthesis. Their results are listed below.
 Check            Result                                         Status
 ===============  =============================================  ============
 ``bench``        18 of 18 items, ``lag_cycles`` 17              pass
-``coverage``     97.94% of lines, 95.64% of branches (bar 90%)  pass
+``coverage``     97.94% of lines, 95.63% of branches (bar 90%)  pass
 ``mutants``      29 of 30 caught over all modules (bar 85%),    pass
                  20 of 20 in control logic (bar 70%)
-``size``         107,476 cells against 201,300                  pass
+``size``         103,248 cells against 201,300                  pass
 ``rtl``          7 of 7 items                                   pass
 ``crossings``    11 of 11 items                                 pass
 ``structure``    6 of 6 items                                   pass
 ``equiv``        6 of 6 items, final against synthesized        pass
 ``gatesim``      24 of 24 items                                 pass
-other checks     slack, electrical, clocks, DRC, LVS, IR and    pass
-                 the rest, in both modes at every corner
-own checks       scan, reset, lanes, SRAM margin, Liberty,      pass
-                 spares, at both corners
-own clock check  CORE_CLK 3.706 ns derated at ss (3.5 ns)       fail
+``slack``        setup -0.082 ns at ss on cmd_data[15]          fail
+``clocks``       180 ps of clock pin slew at tt on 584 pins     fail
+``electrical``   core_clk meets two cells (``port_buffers``)    fail
+other checks     DRC, LVS, antenna, IR, power and the rest,     pass
+                 in both modes at every corner
+own checks       scan, reset, lanes                             pass
+own clock check  CORE_CLK 3.604 ns derated at ss (3.5 ns)       fail
 ===============  =============================================  ============
 
-A passed bench run closes a row only as far as its checks reach. Every
-figure above is that of run 35, the release 1.2 build (``make signoff``
-with the release bars of a fresh clone of commit 0517470,
-``runs/35_release_1_2.rst``). The rows above that cite earlier runs were
-closed on their checks, and run 35 passed the same checks again. The one
-mutant that survives is the reset of FIFO A's running-flag synchronizer,
-which makes no difference at the ports because every register that reads
-the flag is held in reset with it (tb/test_plan.rst). The CORE_CLK
-insertion miss is listed in ``signoff/pending`` as ``core_clock_tree``.
+A passed bench run closes a row only as far as its checks reach. The
+figures above are those of run 36, ``make signoff`` of a fresh clone of
+commit ffad880 (``runs/36_pair_position_tree_layout.rst``), except bench,
+coverage and mutants, which were run with the testbench that adds the runs
+``leave`` and ``ssstime`` on the same RTL. Gatesim ran with the testbench
+of commit ffad880. The one mutant that survives is the reset of FIFO A's
+running-flag synchronizer, which makes no difference at the ports because
+every register that reads the flag is held in reset with it
+(tb/test_plan.rst). The misses are listed in ``signoff/pending``.

@@ -56,6 +56,8 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 33     fd09942   sign-off        -0.182     -0.420       +0.100  0               0       196,328 instances
 34     a56887d   ECO3, sign-off  +0.024     0            +0.100  ..              ..      196,327 instances
 35     0517470   sign-off        +0.024     0            +0.100  0               0       196,327 instances
+36     ffad880   sign-off        -0.082     -0.082       +0.087  0               0       193,094 instances, 46.79% start
+37     7d8a895   global route    +0.040     0            +0.056  2               ..      193,139 instances
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -181,6 +183,12 @@ with an empty build folder, release 1.2. A second sign-off run with
 ``--record`` on a copy of that build wrote ``runs/signoff.csv``. Its
 figures are sign-off's, its hold the worst over both modes and every
 corner, and its instances the third round's.
+Run 36 (``36_pair_position_tree_layout.rst``) is ``make signoff`` of a
+fresh clone of commit ffad880 (repairs R33 to R35 and a new CORE_CLK
+tree), with sign-off's figures and the third round's instances. Run 37 is
+the flow of commit 7d8a895 (clock gate clones of 0.035 pF) on a fresh clone
+seeded with run 36's placed stages, stopped in detailed routing; its
+figures are the flow's own after global-route sizing.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -226,4 +234,5 @@ Record                                     Subject
 ``32_rtl_repairs_layout.rst``              layout of the repaired RTL, make signoff (failed)
 ``33_eco_rounds_layout.rst``               three ECO rounds, make signoff (failed), sizing round
 ``35_release_1_2.rst``                     sizing round's release build, release 1.2
+``36_pair_position_tree_layout.rst``      pair position, early S-SSS arming, leaner table, new tree
 =========================================  ======================================================

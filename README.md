@@ -12,47 +12,63 @@ up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
 ## Status
 
-**Release 1.2 is commit 0517470.** Run 35 built a fresh clone of that
-commit with an empty build folder and an empty HOME at the pinned thread
-counts, and `make signoff SIGNOFF_ARGS=--release` on that build ended
-`SIGNOFF PASS slss: 31 passed; not applicable: frozen, levels, faults` (`runs/35_release_1_2.rst`). The views and manifest
-committed in `handoff/` equal that build's. Commits after 0517470 change
-records and documents only, never an input of a stage.
+**Release 1.2 is commit 0517470** and stays the signed-off release. Run 35
+built a fresh clone of that commit with an empty build folder and an empty
+HOME at the pinned thread counts, and `make signoff SIGNOFF_ARGS=--release`
+on that build ended `SIGNOFF PASS slss: 31 passed; not applicable: frozen,
+levels, faults` (`runs/35_release_1_2.rst`). The views and manifest
+committed in `handoff/` are still release 1.2's.
 
-Release 1.2 carries the repair of six RTL faults (design review R29 to
-R32: S-SSBs at the period end never armed the S-SSS detector, a PSBCH peak
-one symbol early took the first S-PSS as partner, the tracked position did
-not settle, the window truncated, word 7 bit 31 was cleared for an unmerged
-result, and IDs 336 and 337 had each other's class), each with a bench
-check that failed before the repair. The layout adds spare cells, decaps,
-clock nets held to met3 and met4, a manifest of the hand-off files, a tree
-whose hubs drive up to 20 spokes, a designed test clock to the receive
-muxes, and three ECO rounds in the flow, the last of which only sizes cells
-on the extracted wires. The repairs were laid out anew, so no ECO script or
-patch outside the flow is involved.
+The head is not signed off. Its RTL repairs three faults of release 1.2
+(design review R33 to R35): a detection pending while both antennas left
+was reported at a wrong index, the S-SSS detector was armed at the DETECT
+rather than when its window was written, and the pairing table raised the
+starting utilization to 47.44%. The bench runs `leave` and `ssstime` failed
+before the repairs and pass after them. The synthesized block is
+2,590,103 µm², 46.79% of the frozen L, inside the floorplan check's band of
+46% to 47%. The CORE_CLK tree clones clock gates at the leaf level, halves
+wide regions and aims delayed subtrees under the latest register.
 
-Two of the project's own targets are missed and listed in
-`signoff/pending`: CORE_CLK reaches its registers in up to 3.706 ns at ss
-with the specification's 5% derate, against 3.5 ns, and the starting
-utilization of the frozen outline is 47.44%, against 46%.
+Run 36 was `make signoff` of a fresh clone of commit ffad880, which holds
+those changes, with an empty build folder and an empty HOME
+(`runs/36_pair_position_tree_layout.rst`). It ended `SIGNOFF FAIL slss (not
+signed off): 25 passed; failed: slack, clocks, electrical, record; open:
+rebuilt`. DRC, LVS, antenna, IR, power, gate-level simulation and the other
+checks pass. The misses are below, and each is listed in `signoff/pending`.
 
-| Target | Limit | Measured, run 35 | Source |
-|---|---|---|---|
-| Throughput (lag_cycles) | at most 20 | 17 | sign-off `bench` |
-| Synthesized cells | at most 201,300 | 107,476 | sign-off `size` |
-| Starting utilization of the L | 46% | **47.44%** on the frozen outline | floorplan check |
-| Setup, every mode and corner | 0 | +0.024 ns (cmd_data[12] to the command state register) at ss in `func` | sign-off `slack` |
-| Hold, every mode and corner | 0 | +0.100 ns (`func` and `shift` at ff) | sign-off `slack` |
-| Recovery | 0 | +0.333 ns (core_rst_n to FIFO B's reset synchronizer) at ss | sign-off `slack` |
-| Slew | 1 ns | 0.865 ns at worst, at an SRAM address pin | sign-off `electrical` |
-| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **3.180 to 3.706 ns**, skew 0.526 ns (3.029 to 3.529 ns without the derate) | own clock check |
-| RXCLK insertion, derated at ss | 3 ns | 0.746 to 0.795 ns | own clock check |
-| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
-| Power, workload at tt | estimate | 192.5 mW | sign-off `power` |
-| Static IR drop | 3% | 0.043% | sign-off `ir` |
-| DRC, LVS, antenna, grid, routing | clean | pass | sign-off |
-| Spare cover | 150 µm | every cell within 150 µm (farthest 139.6 µm), 301 groups | own spare check |
-| CI time | 20 minutes | 826 s at the landing of commit 05f4a2b | CI |
+* Setup misses by 0.082 ns at ss on cmd_data[15] to the command state
+  register, whose clock comes 0.34 ns before that of the register from
+  which the port budget counts.
+* The routed tree reached its registers in 2.928 to 3.377 ns derated
+  before the ECO. Clock gate clones drove up to 0.05 pF straight from a
+  sdlclkp_4, so 584 register clock pins saw 180 ps of slew at tt against
+  150 ps, and the ECO's buffers for 92 of them took CORE_CLK to 3.604 ns.
+* core_clk met the clock mux and a copy of it for the eastern trunks, with
+  no buffer between (`port_buffers`).
+* The recorded figures are release 1.2's, and the committed views too.
+
+The head's flow keeps each clone under 0.035 pF and drops the copy of the
+clock mux. These two changes postdate run 36 and have been judged at the
+clock-tree stage only, at 3.066 to 3.443 ns derated on run 36's placement.
+The setup miss on the command port has a diagnosis but no fix yet.
+
+The table gives the targets against run 36 and against release 1.2.
+
+| Target | Limit | Measured, run 36 | Release 1.2, run 35 | Source |
+|---|---|---|---|---|
+| Throughput (lag_cycles) | at most 20 | 17 | 17 | sign-off `bench` |
+| Synthesized cells | at most 201,300 | 103,248 | 107,476 | sign-off `size` |
+| Starting utilization of the L | 46% | 46.79% on the frozen outline | **47.44%** | floorplan check |
+| Setup, every mode and corner | 0 | **-0.082 ns** (cmd_data[15] to the command state register) at ss in `func` | +0.024 ns | sign-off `slack` |
+| Hold, every mode and corner | 0 | +0.087 ns (`shift` at ff) | +0.100 ns | sign-off `slack` |
+| Slew, clock pins at tt | 150 ps | **180 ps** on 584 pins behind clock gate clones | within | sign-off `clocks` |
+| Power, workload at tt | estimate | 186.9 mW | 192.5 mW | sign-off `power` |
+| Static IR drop | 3% | 0.043% | 0.043% | sign-off `ir` |
+| DRC, LVS, antenna, grid, routing | clean | pass | pass | sign-off |
+| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **2.926 to 3.604 ns**, skew 0.678 ns (2.787 to 3.433 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
+| RXCLK insertion, derated at ss | 3 ns | 0.759 to 0.804 ns | 0.746 to 0.795 ns | own clock check |
+| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.531 ns, hold 0.752 ns, spread at most 0.045 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
+| CI time | 20 minutes | 947 s in a rehearsal of commit 0ab6aba | 826 s at the landing of commit 05f4a2b | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
 estimates on the SRAM paths. Misses are in bold.
