@@ -511,7 +511,8 @@ Check            Result                                         Status
 ``electrical``   core_clk meets two cells (``port_buffers``)    fail
 other checks     DRC, LVS, antenna, IR, power and the rest,     pass
                  in both modes at every corner
-own checks       scan, reset, lanes                             pass
+own checks       scan, reset, lanes, SRAM margin, spares        pass
+own Liberty      cmd_data[31] hold 0.021 ns better at ss        fail
 own clock check  CORE_CLK 3.604 ns derated at ss (3.5 ns)       fail
 ===============  =============================================  ============
 
