@@ -4,9 +4,9 @@
    Run 36: pair position, early S-SSS arming, leaner table, new tree
    ===========================================================================
 
-##############################################################
+#################################################################
 Run 36: Pair Position, Early S-SSS Arming, Leaner Table, New Tree
-##############################################################
+#################################################################
 
 1 Changes
 =========

@@ -234,5 +234,5 @@ Record                                     Subject
 ``32_rtl_repairs_layout.rst``              layout of the repaired RTL, make signoff (failed)
 ``33_eco_rounds_layout.rst``               three ECO rounds, make signoff (failed), sizing round
 ``35_release_1_2.rst``                     sizing round's release build, release 1.2
-``36_pair_position_tree_layout.rst``      pair position, early S-SSS arming, leaner table, new tree
+``36_pair_position_tree_layout.rst``       pair position, early S-SSS arming, leaner table, new tree
 =========================================  ======================================================

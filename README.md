@@ -45,6 +45,8 @@ checks pass. The misses are below, and each is listed in `signoff/pending`.
   150 ps, and the ECO's buffers for 92 of them took CORE_CLK to 3.604 ns.
 * core_clk met the clock mux and a copy of it for the eastern trunks, with
   no buffer between (`port_buffers`).
+* The own Liberty check finds cmd_data[31]'s hold slack 0.021 ns better in
+  the slow model than in the block, against 0.010 ns allowed.
 * The recorded figures are release 1.2's, and the committed views too.
 
 The head's flow keeps each clone under 0.035 pF and drops the copy of the
