@@ -31,15 +31,29 @@ estimate_parasitics -placement
 set guard_slack 0.5
 set nets [dict create]
 set endpoints 0
-foreach path_end [find_timing_paths -path_delay max -slack_max $guard_slack \
-                      -group_path_count 100000 -endpoint_path_count 4] {
-    incr endpoints
-    foreach pin [[$path_end path] pins] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && ![$pin is_top_level_port]} {
-            dict set nets [get_full_name $net] 1
+proc guard_paths {path_ends} {
+    upvar nets nets endpoints endpoints
+    foreach path_end $path_ends {
+        incr endpoints
+        foreach pin [[$path_end path] pins] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && ![$pin is_top_level_port]} {
+                dict set nets [get_full_name $net] 1
+            }
         }
     }
+}
+guard_paths [find_timing_paths -path_delay max -slack_max $guard_slack \
+                 -group_path_count 100000 -endpoint_path_count 4]
+# The four worst paths to an endpoint miss most bits of a bus that meets in
+# one decoder register, so each stream input's own paths are guarded as
+# well. Without that the shift-mode repair delays a port net that a tight
+# functional setup path shares. test_mode is left out, since it selects the
+# clock ahead of the ports' reference pin and a search from it does not end.
+set stream_inputs {cmd_data[*] cmd_valid sync_bs_frame sync_bs_valid rpt_ready cov_data[*] cov_valid smp_ready}
+foreach port [get_ports $stream_inputs] {
+    guard_paths [find_timing_paths -path_delay max -from $port -slack_max $guard_slack \
+                     -group_path_count 1000 -endpoint_path_count 1]
 }
 set out [open $out_dir/slss_cts_guarded_nets.txt w]
 puts $out [join [dict keys $nets] \n]
