@@ -880,7 +880,17 @@ window fanout are pipelined to that depth as section 4.1 states.
 The port budgets leave the block 13.02 - 7.0 = 6.0 ns on the south edge and
 13.02 - 5.2 = 7.8 ns at the notch, before the 0.40 ns of uncertainty. They
 count from the mean clock arrival at the registers, so insertion delay does
-not consume them. Outputs to the notch are registered at the notch pins.
+not consume them. The 5% derate does: sign-off takes the reference arrival
+late and the capturing register's early, with no common path credited, so
+at about 3 ns of insertion a port path loses about 0.3 ns at ss. Outputs to
+the notch are registered at the notch pins.
+
+The shift-mode hold repair after the clock tree adds delay cells of up to
+1.1 ns at ss, and the shift mode's 40 ns period does not see what they do
+to functional setup. It therefore keeps off every net of a functional setup
+path with less than 0.5 ns of slack, the worst four paths to each endpoint
+and the worst path from each stream input to each endpoint, so that its
+cells go behind the fan-out of the command port's input nets.
 
 **Receive capture.** Data and frame are valid 1.2 ns either side of each
 clock edge at the pins. The port delays are written against the launching
