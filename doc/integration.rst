@@ -218,8 +218,10 @@ deliver core_clk to the block and to the demodulator with matched insertion.
 ==============
 
 Inputs are driven by sky130_fd_sc_hd__buf_4 and outputs are loaded with
-10 fF in both modes. A weaker driver or a heavier load at the chip must be
-timed again against the block's Liberty. The budgets of the ``func`` mode
+10 fF in both modes. The Liberty models are characterized at that driver's
+slew (section 8), so a weaker driver at the chip must be timed again
+against the block's netlist and SPEF. A heavier load is covered by the
+models' output arcs. The budgets of the ``func`` mode
 are given below, as external delays. Those on CORE_CLK count from the mean
 clock arrival at the block's registers (section 5), so at the block's
 core_clk pin an input must arrive within the budget plus the mean arrival
@@ -285,31 +287,54 @@ against 3 ns.
 ==============
 
 The Liberty models are written by OpenSTA's ``write_timing_model`` from the
-functional constraints without their driving cells and port delays, one
-corner in each session. The writer times the block with every
+functional constraints without their driving cells, port delays and output
+loads, one corner in each session. The writer times the block with every
 ``set_timing_derate`` removed. A model written with the 5% derate, or with
 20% on both the delays and the timing checks, is identical to one written
 without any. The chip's derate covers the model's clock-to-output
 arcs, because they are delays, but not its setup and hold constraints,
 which are timing checks.
 
-``flow/views.tcl`` therefore times every setup and hold constraint of the
+The model's setup and hold constraints are scalars, and its arcs have no
+input slew index, so the block's response to the slew at its pins is fixed
+when the model is written. ``flow/views.tcl`` therefore first times the
+block with the SDC's driving cells alone and sets the slew that each input
+pin then sees, rise and fall, as the input transition of that pin. The
+driving cell's own delay is left out, because the chip's timer adds it at
+the pin. The output loads are left out as well, because the writer adds
+the SDC's load to every load index of its output arcs, so the chip's load
+would be counted twice. The table below gives the input slews of run 36,
+as each view's session prints them (``views: driving cells give``), and
+how far the models of run 36 that were written at ideal slews had the
+CORE_CLK tree (``max_clock_tree_path``, rising) early and the falling hold
+constraint of cmd_data[31] low.
+
+=============  ==============  ==============  ===================
+Corner         Slew (ns)       CORE_CLK tree   cmd_data[31] hold
+=============  ==============  ==============  ===================
+ss_100C_1v60   0.040 to 0.172  0.036 ns early  0.020 ns low
+tt_025C_1v80   0.023 to 0.101  0.018 ns early  0.009 ns low
+ff_n40C_1v95   0.017 to 0.072  0.010 ns early  0.004 ns low
+=============  ==============  ==============  ===================
+
+``flow/views.tcl`` then times every setup and hold constraint of the
 model again in the same session, from the block's own paths and in the
 writer's terms (data delay from the pin, less the clock delay to the
 register, plus the register's check, worst over the registers). It does so
 once without the derates, where each of the 463 constraints must equal the
 value written to within 0.02 ps, and once with them, and the derated value
-then replaces the written one. The view fails if a constraint is a table,
-has no path or differs from the written value. The derate adds the amounts
-below to the constraints of run 35 (ns), as each view's session prints
-them (``views: derates add``).
+then replaces the written one. The view fails if an input has no slew or
+keeps its driving cell after the session is cleared, or if a constraint is
+a table, has no path or differs from the written value.
+The derate adds the amounts below to the constraints of run 36 (ns), as
+each view's session prints them (``views: derates add``).
 
 =============  ================  ================
 Corner         Setup (235)       Hold (228)
 =============  ================  ================
-ss_100C_1v60   0.042 to 0.451    0.042 to 0.303
-tt_025C_1v80   0.022 to 0.239    0.022 to 0.168
-ff_n40C_1v95   0.015 to 0.155    0.015 to 0.111
+ss_100C_1v60   0.045 to 0.429    0.045 to 0.293
+tt_025C_1v80   0.023 to 0.231    0.023 to 0.159
+ff_n40C_1v95   0.015 to 0.148    0.015 to 0.104
 =============  ================  ================
 
 ``scripts/liberty_compare.tcl`` (``make check-liberty``) reads each model
@@ -319,34 +344,39 @@ netlist and SPEF at the same corner, under the same clocks, uncertainty,
 derates, drivers and loads. Both sessions give the port delays against the
 clock edge at the pin, and the CORE_CLK budgets are shifted by the mean
 arrival that the block session measures, so both time the same arrival. The
-figures of run 35 are below (slack in ns, difference as the Liberty's slack
-less the block's).
+figures of run 36's final database, with its views written by the present
+``flow/views.tcl``, are below (slack in ns, difference as the Liberty's
+slack less the block's).
 
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 Corner  Port          Setup,      Setup,      Diff.   Hold,       Hold,       Diff.
                       block       Liberty             block       Liberty
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
-ss      rxa_data[6]   0.533       0.532       -0.001  0.792       0.787       -0.005
-ss      rxb_data[6]   0.544       0.544       0.000   0.780       0.774       -0.006
-ss      cmd_data[31]  0.260       0.256       -0.004  0.770       0.776       +0.006
-ss      rpt_valid     4.616       4.600       -0.016  2.147       2.157       +0.010
-tt      rxa_data[6]   0.571       0.573       +0.002  0.933       0.931       -0.002
-tt      rxb_data[6]   0.576       0.577       +0.001  0.927       0.926       -0.001
-tt      cmd_data[31]  2.874       2.872       -0.002  0.368       0.372       +0.004
-tt      rpt_valid     5.938       5.925       -0.013  1.098       1.105       +0.007
-ff      rxa_data[6]   0.578       0.581       +0.003  1.010       1.009       -0.001
-ff      rxb_data[6]   0.581       0.583       +0.002  1.007       1.007       0.000
-ff      cmd_data[31]  3.923       3.923       0.000   0.207       0.210       +0.003
-ff      rpt_valid     6.479       6.472       -0.007  0.687       0.697       +0.010
+ss      rxa_data[6]   0.561       0.560       -0.001  0.760       0.759       -0.001
+ss      rxb_data[6]   0.552       0.551       -0.001  0.777       0.777       0.000
+ss      cmd_data[31]  0.459       0.458       -0.001  0.779       0.779       0.000
+ss      rpt_valid     5.719       5.719       0.000   1.071       1.073       +0.002
+tt      rxa_data[6]   0.585       0.585       0.000   0.915       0.915       0.000
+tt      rxb_data[6]   0.583       0.582       -0.001  0.924       0.924       0.000
+tt      cmd_data[31]  2.982       2.981       -0.001  0.377       0.377       0.000
+tt      rpt_valid     6.546       6.545       -0.001  0.539       0.540       +0.001
+ff      rxa_data[6]   0.586       0.586       0.000   1.001       1.000       -0.001
+ff      rxb_data[6]   0.584       0.584       0.000   1.006       1.006       0.000
+ff      cmd_data[31]  4.012       4.012       0.000   0.206       0.205       -0.001
+ff      rpt_valid     6.866       6.866       0.000   0.322       0.322       0.000
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 
-Every input's setup is within 0.004 ns of the block and its hold within
-0.006 ns. An output's hold slack is up to 0.010 ns better in the model,
-because OpenSTA writes one clock-to-output arc for each output, from the
-latest path, and the chip times hold on that arc too. ``check-liberty``
-fails on any difference above 0.010 ns, except at an output's hold, where
-it allows 0.020 ns. The chip should keep the output hold differences above
-as margin.
+Every slack of the model is within 0.002 ns of the block's. OpenSTA writes
+one clock-to-output arc for each output, from the latest path, and the
+chip times hold on that arc too, so an output's hold slack can be better
+in the model by the spread between its earliest and latest paths.
+``check-liberty`` fails on any difference above 0.010 ns, except at an
+output's hold, where it allows 0.020 ns.
+
+The committed models are release 1.2's, written at ideal input slews and
+with the SDC's load inside their output arcs. On run 35 they passed the
+check with differences of up to 0.006 ns at an input and 0.016 ns at an
+output.
 
 The model's ``area`` is the sum of the block's cell areas as the writer
 counts them, and the decap cells count into it. It reads 5,178,433 µm² at

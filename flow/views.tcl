@@ -262,20 +262,79 @@ close $sink
 file delete $spef.dated
 read_spef $spef
 
-# The model is written from the functional SDC less its driving cells and
-# port delays. The clock port's driver would be counted into every arc, and
-# the writer replaces the port delays with its own.
 set source [open constraints/slss_func.sdc]
 set lines [split [read $source] \n]
 close $source
+
+# ----------------------------------------------------------------------------
+# Input slews of the driving cells
+# ----------------------------------------------------------------------------
+# The model's checks are scalars and its arcs have no input slew index, so
+# the block is characterized at the slew that the SDC's driving cells give
+# at each input pin. A driving cell can't be removed again, so the slews are
+# measured with the driving cells alone, and the constraints and parasitics
+# are then cleared and read again.
+set drive_sdc $out_dir/drive_$view.sdc
+set sink [open $drive_sdc w]
+puts $sink [join [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\s}] \n]
+close $sink
+read_sdc $drive_sdc
+file delete $drive_sdc
+sta::find_delays
+
+set input_slews {}
+set slew_values {}
+foreach port [all_inputs] {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+        foreach limit {min max} {
+            set slew [sta::time_sta_ui [sta::Vertex_slew $vertex $edge $limit]]
+            dict set input_slews [get_full_name $port] $edge $limit $slew
+            lappend slew_values $slew
+        }
+    }
+}
+if {[tcl::mathfunc::min {*}$slew_values] <= 0} {
+    error "an input of $design_top has no slew from its driving cell at $corner_name"
+}
+puts [format "views: driving cells give %.3f to %.3f ns of slew at the %d inputs at %s" \
+    [tcl::mathfunc::min {*}$slew_values] [tcl::mathfunc::max {*}$slew_values] [dict size $input_slews] $corner_name]
+
+sta::clear_sta
+read_spef $spef
+
+# No driving cell left
+sta::find_delays
+foreach port [all_inputs] {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    if {[sta::Vertex_slew $vertex rise max] != 0 || [sta::Vertex_slew $vertex fall max] != 0} {
+        error "the driving cell of [get_full_name $port] outlived the cleared constraints"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+# The model is written from the functional SDC less its driving cells, port
+# delays and output loads. The clock port's driver would be counted into
+# every arc, and the writer replaces the port delays with its own. It also
+# adds the SDC's load to each load index of its output arcs, which would
+# count the chip's load twice.
 set model_sdc $out_dir/model_$view.sdc
 set sink [open $model_sdc w]
-puts $sink [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s}] \n]
+puts $sink [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_load)\s}] \n]
 close $sink
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_clock_latency -source 0 [all_clocks]
+dict for {name slews} $input_slews {
+    foreach edge {rise fall} {
+        foreach limit {min max} {
+            set_input_transition -$edge -$limit [dict get $slews $edge $limit] [get_ports $name]
+        }
+    }
+}
 set written $out_dir/${design_top}_$corner_name.lib.raw
 write_timing_model -library_name ${design_top}_$corner_name -cell_name $design_top $written
 file delete $model_sdc
