@@ -220,3 +220,79 @@ arrival. The ECO moves a port register only when it lies more than
 The starting utilization of 46.79% meets the floorplan check's band and
 is 0.79 points above 46%. The RTL before release 1.2's repairs (commit
 54ecb0a) synthesizes to 2,575,512 µm², 46.53%, with the same script.
+
+7 Liberty miss at ss
+====================
+
+The own Liberty check failed on run 36's slow model only:
+
+.. code-block:: text
+
+   cmd_data[31]  CORE_CLK      0.459     0.443    -0.016     0.779     0.800     0.021
+   LIBERTY FAIL  slow: cmd_data[31] hold slack 0.021 ns better in the Liberty
+
+The port was timed again on run 36's netlist and ss SPEF, and on the
+model in the check's wrapper, under the check's constraints with the
+sky130_fd_sc_hd__buf_4 driver on none, one or both of its pins. The slacks
+at ss are below (ns).
+
+=====================  ===========  ==========  ===========  ==========
+Driver on              Setup,       Hold,       Setup,       Hold,
+                       block        block       model        model
+=====================  ===========  ==========  ===========  ==========
+no pin                 0.406        0.845       0.406        0.845
+cmd_data[31] only      0.370        0.877       0.388        0.860
+core_clk only          0.494        0.747       0.460        0.784
+both, as in the check  0.458        0.779       0.443        0.800
+=====================  ===========  ==========  ===========  ==========
+
+Without drivers the model equals the block, so the constraint values, the
+single scalar for each port and the mean arrival that the check adds to
+the budget are right. The driver's own delay is the same into the model's
+lumped pin capacitance as into the extracted net (0.0605 against
+0.0607 ns at core_clk, 0.0158 against 0.0152 ns at cmd_data[31]). The
+difference is the slew. The model had been written at ideal input slews,
+while buf_4 gives core_clk 0.085 ns, which makes the clock mux 0.034 to
+0.037 ns slower in the block, and cmd_data[31] 0.042 to 0.045 ns, which
+delays the data by about 0.017 ns. Since the model's checks are scalars,
+the chip's timer can't add either.
+
+The output arcs had a second error that hid the first at rpt_valid.
+``write_timing_model`` adds the SDC's 10 fF to each load index of its
+output tables, so at 10 fF the arcs were about 0.035 ns late at ss,
+about as much as the ideal clock slew made them early.
+
+``flow/views.tcl`` now measures each input pin's slew with the SDC's
+driving cells alone, clears the session and writes the model with those
+slews as input transitions. It also leaves the output loads out of the
+constraints that the model is written from. The views of run 36's final
+database were written again with it (``VIEW=slow``, ``typical`` and
+``fast``), and the SPEF files equal run 36's byte for byte. The table compares the differences at ss (the
+Liberty's slack less the block's, ns) with either change alone.
+
+==================================  ===============  ===============
+Views of run 36 at ss               cmd_data[31],    rpt_valid,
+                                    setup / hold     setup / hold
+==================================  ===============  ===============
+as built                            -0.016 / +0.021  +0.003 / +0.006
+input slews only                    -0.001 / 0.000   -0.035 / +0.040
+output load left out only           -0.016 / +0.021  +0.037 / -0.032
+both                                -0.001 / 0.000   0.000 / +0.002
+==================================  ===============  ===============
+
+With both changes the check passes at every corner, with every
+difference within 0.002 ns (``make check-liberty``, table in the
+integration notes, section 8). It still fails on a bad model. With the
+two hold constraints of cmd_data[31] lowered by 0.05 ns in the new slow
+model it reports:
+
+.. code-block:: text
+
+   cmd_data[31]  CORE_CLK      0.459     0.458    -0.001     0.779     0.829     0.050
+   LIBERTY FAIL  slow: cmd_data[31] hold slack 0.050 ns better in the Liberty
+
+The committed views remain release 1.2's and were written the old way.
+The models are characterized at buf_4's slew only, so a weaker driver at
+the chip is not covered by them. The slews are measured after
+``sta::clear_sta``, which OpenSTA does not document, so the view stops
+if an input still has a driving cell after it.

@@ -52,7 +52,11 @@ checks pass. The misses are below, and each is listed in `signoff/pending`.
 The head's flow keeps each clone under 0.035 pF and drops the copy of the
 clock mux. These two changes postdate run 36 and have been judged at the
 clock-tree stage only, at 3.066 to 3.443 ns derated on run 36's placement.
-The setup miss on the command port has a diagnosis but no fix yet.
+The setup miss on the command port has a diagnosis but no fix yet. The
+Liberty miss came from models written at ideal input slews. The head's
+flow writes them at the slews of the SDC's driving cells, and run 36's
+views written again that way pass the check at every corner within
+0.002 ns.
 
 The table gives the targets against run 36 and against release 1.2.
 
