@@ -506,22 +506,23 @@ Check            Result                                         Status
 ``structure``    6 of 6 items                                   pass
 ``equiv``        6 of 6 items, final against synthesized        pass
 ``gatesim``      24 of 24 items                                 pass
-``slack``        setup -0.082 ns at ss on cmd_data[15]          fail
-``clocks``       180 ps of clock pin slew at tt on 584 pins     fail
-``electrical``   core_clk meets two cells (``port_buffers``)    fail
+``slack``        setup +0.016 ns (ss), hold +0.038 ns (shift,   pass
+                 ff)
+``clocks``       146.76 ps of clock pin slew at tt (150 ps)     pass
+``electrical``   every item, ``port_buffers`` clean             pass
 other checks     DRC, LVS, antenna, IR, power and the rest,     pass
                  in both modes at every corner
-own checks       scan, reset, lanes, SRAM margin, spares        pass
-own Liberty      cmd_data[31] hold 0.021 ns better at ss        fail
-own clock check  CORE_CLK 3.604 ns derated at ss (3.5 ns)       fail
+own checks       scan, reset, lanes                             pass
+own Liberty      every difference within 0.002 ns               pass
+own clock check  CORE_CLK 3.579 ns derated at ss (3.5 ns)       fail
 ===============  =============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. The
-figures above are those of run 36, ``make signoff`` of a fresh clone of
-commit ffad880 (``runs/36_pair_position_tree_layout.rst``), except bench,
-coverage and mutants, which were run with the testbench that adds the runs
-``leave`` and ``ssstime`` on the same RTL. Gatesim ran with the testbench
-of commit ffad880. The one mutant that survives is the reset of FIFO A's
+figures above are those of run 38, ``make signoff`` of a fresh clone of
+commit 00a56a8 (``runs/38_guarded_ports_layout.rst``), whose testbench
+holds the runs ``leave`` and ``ssstime``. The own Liberty check was run on
+the models that the present views stage wrote from run 38's final
+database. The one mutant that survives is the reset of FIFO A's
 running-flag synchronizer, which makes no difference at the ports because
 every register that reads the flag is held in reset with it
 (tb/test_plan.rst). The misses are listed in ``signoff/pending``.

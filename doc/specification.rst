@@ -727,9 +727,9 @@ asserted is lost. The capture registers of the receive ports have no reset.
 The outline is an L, 1.5 times as wide as tall, with a notch of 40% of the
 width and 45% of the height at the north-east corner for the PSBCH
 demodulator. The core area of the L follows from 46% utilization, counting
-cells and macros, of the frozen RTL. The outline is frozen with it, so the
-repaired RTL, whose peak detector holds pairs in its candidate table,
-starts at 47.44% of the L (run 32's synthesis, 2,626,189 µm²).
+cells and macros, of the frozen RTL. The outline is frozen with it, and the
+present RTL starts at 46.79% of the L (2,590,103 µm² synthesized in
+run 38).
 
 The macro area is taken from the LEF sizes.
 
@@ -990,13 +990,12 @@ and drives it directly, in place of a leaf.
 
 The balance delays every subtree that is early by more than 0.08 ns, to
 0.12 ns under the latest register of the undelayed tree, and a delay cell
-never passes that aim. In run 35's routed tree the delayed subtrees in the
-dense capture and detector area under the peer SRAMs read up to 0.24 ns
-later than the placement estimate, against at most 0.05 ns for the latest
-registers of the east arm, so the aim keeps them from setting the
-insertion. On run 36's placement the clock-tree stage of run 37 reaches the
-registers in 3.041 to 3.417 ns at ss with the derate (placement estimate),
-a skew of 0.376 ns against the limit of 0.7 ns.
+never passes that aim. Delayed subtrees in the dense capture and detector
+area under the peer SRAMs read up to 0.24 ns later after routing than on
+placement parasitics, against at most 0.05 ns for the latest registers of
+the east arm, so the aim keeps them from setting the insertion. Run 38's
+routed tree reaches the registers in 2.960 to 3.579 ns at ss with the
+derate, a skew of 0.619 ns, against the limits of 3.5 ns and 0.7 ns.
 
 The repeater pitch follows from the 1 ns slew limit at the slow corner. The
 flow estimates clock wire at 0.35 Ω and 0.196 fF a micron, fitted to the

@@ -58,6 +58,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 35     0517470   sign-off        +0.024     0            +0.100  0               0       196,327 instances
 36     ffad880   sign-off        -0.082     -0.082       +0.087  0               0       193,094 instances, 46.79% start
 37     7d8a895   global route    +0.040     0            +0.056  2               ..      193,139 instances
+38     00a56a8   sign-off        +0.016     0            +0.038  1               0       193,580 instances, 46.79% start
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -188,7 +189,12 @@ fresh clone of commit ffad880 (repairs R33 to R35 and a new CORE_CLK
 tree), with sign-off's figures and the third round's instances. Run 37 is
 the flow of commit 7d8a895 (clock gate clones of 0.035 pF) on a fresh clone
 seeded with run 36's placed stages, stopped in detailed routing; its
-figures are the flow's own after global-route sizing.
+figures are the flow's own after global-route sizing. Run 38
+(``38_guarded_ports_layout.rst``) is ``make signoff`` with ``--record`` of
+a fresh clone of commit 00a56a8 (port nets guarded from the shift-mode hold
+repair, the head's tree) with an empty build folder, with sign-off's
+figures, its hold the worst over both modes and every corner, and the
+third round's instances.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -235,4 +241,5 @@ Record                                     Subject
 ``33_eco_rounds_layout.rst``               three ECO rounds, make signoff (failed), sizing round
 ``35_release_1_2.rst``                     sizing round's release build, release 1.2
 ``36_pair_position_tree_layout.rst``       pair position, early S-SSS arming, leaner table, new tree
+``38_guarded_ports_layout.rst``            guarded port nets, new tree routed, recorded build
 =========================================  ======================================================

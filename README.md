@@ -8,73 +8,61 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Layout of run 35, cells coloured by unit, without fill](runs/slss_run35_final_small.png)
+![Layout of run 38, cells coloured by unit, without fill](runs/slss_run38_final_small.png)
 
 ## Status
 
-**Release 1.2 is commit 0517470** and stays the signed-off release. Run 35
-built a fresh clone of that commit with an empty build folder and an empty
-HOME at the pinned thread counts, and `make signoff SIGNOFF_ARGS=--release`
-on that build ended `SIGNOFF PASS slss: 31 passed; not applicable: frozen,
-levels, faults` (`runs/35_release_1_2.rst`). The views and manifest
-committed in `handoff/` are still release 1.2's.
+**Release 1.2 is commit 0517470** and stays the signed-off release until a
+release build of the head passes. Run 35 built a fresh clone of that commit
+with an empty build folder and an empty HOME at the pinned thread counts,
+and `make signoff SIGNOFF_ARGS=--release` on that build ended `SIGNOFF PASS
+slss: 31 passed; not applicable: frozen, levels, faults`
+(`runs/35_release_1_2.rst`).
 
-The head is not signed off. Its RTL repairs three faults of release 1.2
-(design review R33 to R35): a detection pending while both antennas left
-was reported at a wrong index, the S-SSS detector was armed at the DETECT
-rather than when its window was written, and the pairing table raised the
-starting utilization to 47.44%. The bench runs `leave` and `ssstime` failed
-before the repairs and pass after them. The synthesized block is
-2,590,103 µm², 46.79% of the frozen L, inside the floorplan check's band of
-46% to 47%. The CORE_CLK tree clones clock gates at the leaf level, halves
-wide regions and aims delayed subtrees under the latest register.
+The head repairs three faults of release 1.2 (design review R33 to R35). A
+detection pending while both antennas left was reported at a wrong index,
+the S-SSS detector was armed at the DETECT rather than when its window was
+written, and the pairing table raised the starting utilization to 47.44%.
+The bench runs `leave` and `ssstime` failed before the repairs and pass
+after them. The synthesized block is 2,590,103 µm², 46.79% of the frozen L,
+inside the floorplan check's band of 46% to 47%.
 
-Run 36 was `make signoff` of a fresh clone of commit ffad880, which holds
-those changes, with an empty build folder and an empty HOME
-(`runs/36_pair_position_tree_layout.rst`). It ended `SIGNOFF FAIL slss (not
-signed off): 25 passed; failed: slack, clocks, electrical, record; open:
-rebuilt`. DRC, LVS, antenna, IR, power, gate-level simulation and the other
-checks pass. The misses are below, and each is listed in `signoff/pending`.
+Run 38 was `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit
+00a56a8, which holds those repairs, the new CORE_CLK tree and the guard of
+the command port nets against the shift-mode hold repair, with an empty
+build folder and an empty HOME (`runs/38_guarded_ports_layout.rst`). Every
+sign-off check passed in both modes at every corner. The run ended
+`SIGNOFF FAIL` only because the pending rows of run 36's misses no longer
+had anything to cover and because the committed views were still release
+1.2's (`rebuilt`). Those rows are removed, and `handoff/` and
+`runs/signoff.csv` are now run 38's. The committed Liberty models were
+written from run 38's final database by the present views stage, which
+times them at the driving cells' input slews. `signoff run --only rebuilt`
+passes against them, and the own Liberty check passes at every corner.
 
-* Setup misses by 0.082 ns at ss on cmd_data[15] to the command state
-  register, whose clock comes 0.34 ns before that of the register from
-  which the port budget counts.
-* The routed tree reached its registers in 2.928 to 3.377 ns derated
-  before the ECO. Clock gate clones drove up to 0.05 pF straight from a
-  sdlclkp_4, so 584 register clock pins saw 180 ps of slew at tt against
-  150 ps, and the ECO's buffers for 92 of them took CORE_CLK to 3.604 ns.
-* core_clk met the clock mux and a copy of it for the eastern trunks, with
-  no buffer between (`port_buffers`).
-* The own Liberty check finds cmd_data[31]'s hold slack 0.021 ns better in
-  the slow model than in the block, against 0.010 ns allowed.
-* The recorded figures are release 1.2's, and the committed views too.
+The head is not yet signed off. Its release build, a fresh clone with
+`make signoff SIGNOFF_ARGS=--release`, has not been run. CORE_CLK reaches
+its registers in up to 3.579 ns at ss with the derate, which is under
+release 1.1's 3.587 ns but over the 3.5 ns target, and that miss stays
+listed in `signoff/pending`.
 
-The head's flow keeps each clone under 0.035 pF and drops the copy of the
-clock mux. These two changes postdate run 36 and have been judged at the
-clock-tree stage only, at 3.066 to 3.443 ns derated on run 36's placement.
-The setup miss on the command port has a diagnosis but no fix yet. The
-Liberty miss came from models written at ideal input slews. The head's
-flow writes them at the slews of the SDC's driving cells, and run 36's
-views written again that way pass the check at every corner within
-0.002 ns.
+The table gives the targets against run 38 and against release 1.2.
 
-The table gives the targets against run 36 and against release 1.2.
-
-| Target | Limit | Measured, run 36 | Release 1.2, run 35 | Source |
+| Target | Limit | Measured, run 38 | Release 1.2, run 35 | Source |
 |---|---|---|---|---|
 | Throughput (lag_cycles) | at most 20 | 17 | 17 | sign-off `bench` |
 | Synthesized cells | at most 201,300 | 103,248 | 107,476 | sign-off `size` |
 | Starting utilization of the L | 46% | 46.79% on the frozen outline | **47.44%** | floorplan check |
-| Setup, every mode and corner | 0 | **-0.082 ns** (cmd_data[15] to the command state register) at ss in `func` | +0.024 ns | sign-off `slack` |
-| Hold, every mode and corner | 0 | +0.087 ns (`shift` at ff) | +0.100 ns | sign-off `slack` |
-| Slew, clock pins at tt | 150 ps | **180 ps** on 584 pins behind clock gate clones | within | sign-off `clocks` |
-| Power, workload at tt | estimate | 186.9 mW | 192.5 mW | sign-off `power` |
+| Setup, every mode and corner | 0 | +0.016 ns (`func` at ss) | +0.024 ns | sign-off `slack` |
+| Hold, every mode and corner | 0 | +0.038 ns (`shift` at ff) | +0.100 ns | sign-off `slack` |
+| Slew, clock pins at tt | 150 ps | 146.76 ps | within | sign-off `clocks` |
+| Power, workload at tt | estimate | 194.1 mW | 192.5 mW | sign-off `power` |
 | Static IR drop | 3% | 0.043% | 0.043% | sign-off `ir` |
 | DRC, LVS, antenna, grid, routing | clean | pass | pass | sign-off |
-| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **2.926 to 3.604 ns**, skew 0.678 ns (2.787 to 3.433 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
-| RXCLK insertion, derated at ss | 3 ns | 0.759 to 0.804 ns | 0.746 to 0.795 ns | own clock check |
-| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.531 ns, hold 0.752 ns, spread at most 0.045 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
-| CI time | 20 minutes | 947 s in a rehearsal of commit 0ab6aba | 826 s at the landing of commit 05f4a2b | CI |
+| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **2.960 to 3.579 ns**, skew 0.619 ns (2.819 to 3.408 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
+| RXCLK insertion, derated at ss | 3 ns | 0.761 to 0.803 ns | 0.746 to 0.795 ns | own clock check |
+| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.523 ns, hold 0.739 ns, spread at most 0.055 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
+| CI time | 20 minutes | 919 s at the landing of commit 4ec9608 | 826 s at the landing of commit 05f4a2b | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
 estimates on the SRAM paths. Misses are in bold.
