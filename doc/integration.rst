@@ -19,13 +19,18 @@ demodulator across the inner edges of its notch. The ports, registers and
 formats are given in the interface document, and the sizes and timing plan
 in the specification.
 
-The figures in these notes are those of run 35 (``runs/35_release_1_2.rst``).
-It is ``make signoff`` of a fresh clone of commit 0517470 with an empty
-build folder, which lays out the repaired RTL with three ECO rounds, the
-third of them a sizing round. The committed views of ``handoff/`` equal
-the ones that it built from its final database. The verdict of run 35 is stated in the
-README. Every own check passes except the clock check, which fails at the
-slow corner on the CORE_CLK insertion (section 5).
+The figures in these notes are those of run 38
+(``runs/38_guarded_ports_layout.rst``). It is ``make signoff`` of a fresh
+clone of commit 00a56a8 with an empty build folder, which lays out the block
+with three ECO rounds, the third of them a sizing round. Its verdict is
+stated in the run record. The Liberty models of ``handoff/`` were written
+by the present ``flow/views.tcl`` from run 38's final database, and every
+other committed view equals the one that run 38 built. The scan, reset,
+lane and clock checks ran on that database, and each of them passes except
+the clock check, which fails at the slow corner on the CORE_CLK insertion
+(section 5). The Liberty check ran on the committed models and passes at
+every corner (section 8). The SRAM, spare and utilization checks were not
+run on run 38 (sections 12 and 14).
 
 2 Hand-off views
 ================
@@ -168,32 +173,32 @@ at its corner and one corner in the session. It times the clocks under the
 functional constraints twice: with the SDC's 5% late derate, the basis on
 which the specification states its targets and on which they are judged,
 and without it, as the Liberty models give the insertion to the chip. The
-table below gives the derated figures of run 35.
+table below gives the derated figures of run 38.
 
 ===================================  ==================  ==================  ============
 Clock and registers, derated         ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
 ===================================  ==================  ==================  ============
-CORE_CLK, flops                      3.180 to 3.706      1.145 to 1.355      at most 3.5
-CORE_CLK, SRAM clock pins            3.272 to 3.547      1.195 to 1.293      at most 3.5
-CORE_CLK, skew of all registers      0.526               0.211               0.7
-RXCLK_A, capture flops               0.750 to 0.795      0.260 to 0.274      at most 3
-RXCLK_B, capture flops               0.746 to 0.787      0.258 to 0.272      at most 3
+CORE_CLK, flops                      2.960 to 3.579      1.089 to 1.289      at most 3.5
+CORE_CLK, SRAM clock pins            3.113 to 3.366      1.140 to 1.234      at most 3.5
+CORE_CLK, skew of all registers      0.619               0.199               0.7
+RXCLK_A, capture flops               0.761 to 0.801      0.263 to 0.277      at most 3
+RXCLK_B, capture flops               0.765 to 0.803      0.265 to 0.278      at most 3
 ===================================  ==================  ==================  ============
 
 CORE_CLK misses its 3.5 ns target at the slow corner. With the derate its
-latest flop is reached 3.706 ns and its latest SRAM clock pin 3.547 ns
-after the pin, and the miss is listed in ``signoff/pending`` as
-``core_clock_tree``. Its skew and its fast-corner insertion meet their
-targets, and so do both receive clocks, whose slow-corner insertion is the
-figure that the per-lane table of section 7 gives.
-Without the derate CORE_CLK reaches its flops in 3.029 to 3.529 ns and the
-SRAM clock pins in 3.116 to 3.378 ns at the slow corner (skew 0.501 ns),
-and in 1.090 to 1.291 ns and 1.138 to 1.231 ns at the fast corner (skew
-0.201 ns). The receive capture flops are then reached in 0.710 to 0.757 ns
-at the slow corner and 0.246 to 0.261 ns at the fast corner. The tree is
+latest flop is reached 3.579 ns after the pin, and the miss is listed in
+``signoff/pending`` as ``core_clock_tree``. Its SRAM clock pins, its skew
+and its fast-corner insertion meet their targets, and so do both receive
+clocks, whose slow-corner insertion is the figure that the per-lane table
+of section 7 gives.
+Without the derate CORE_CLK reaches its flops in 2.819 to 3.408 ns and the
+SRAM clock pins in 2.964 to 3.206 ns at the slow corner (skew 0.589 ns),
+and in 1.037 to 1.227 ns and 1.085 to 1.176 ns at the fast corner (skew
+0.190 ns). The receive capture flops are then reached in 0.724 to 0.765 ns
+at the slow corner and 0.250 to 0.264 ns at the fast corner. The tree is
 described in the specification, section 10.5. The mean arrival at the
-CORE_CLK registers, with the derate, is 3.221 ns at ss_100C_1v60,
-1.783 ns at tt_025C_1v80 and 1.176 ns at ff_n40C_1v95 (``make
+CORE_CLK registers, with the derate, is 3.017 ns at ss_100C_1v60,
+1.673 ns at tt_025C_1v80 and 1.104 ns at ff_n40C_1v95 (``make
 check-liberty``). TEST_CLK has no insertion target.
 
 The Liberty models give the chip the clock tree delays below, which include
@@ -205,9 +210,9 @@ the pin, which the models give as scalars.
 =========  ==================  ==================  ==================
 Pin        ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =========  ==================  ==================  ==================
-core_clk   2.968 to 3.471      1.629 to 1.933      1.070 to 1.271
-rxclk_a    0.671 to 1.670      0.350 to 0.914      0.234 to 0.613
-rxclk_b    0.666 to 1.586      0.348 to 0.867      0.233 to 0.581
+core_clk   2.784 to 3.375      1.554 to 1.851      1.024 to 1.214
+rxclk_a    0.701 to 1.716      0.365 to 0.935      0.242 to 0.626
+rxclk_b    0.705 to 1.732      0.368 to 0.947      0.244 to 0.628
 =========  ==================  ==================  ==================
 
 No port of the block is on a divided clock. The notch budgets of section 6
@@ -272,14 +277,14 @@ below.
 
 The table that follows is generated by ``make check-lanes``
 (``scripts/lane_report.tcl`` at each corner, then
-``scripts/lane_table.tcl``) on run 35's final database, with the functional
+``scripts/lane_table.tcl``) on run 38's final database, with the functional
 constraints (5% derate, 0.65 ns setup and 0.05 ns hold uncertainty) and the
 script's own extraction at each corner. Its CSV is
 ``handoff/slss_top_lanes.csv``. Every lane meets setup and hold at both
-corners (worst setup margin 0.518 ns and hold margin 0.760 ns, both at the
+corners (worst setup margin 0.523 ns and hold margin 0.739 ns, both at the
 slow corner), the spread of the data-minus-clock arrival is at most
-0.035 ns against 0.4 ns, and the RXCLK insertion is at most 0.795 ns
-against 3 ns.
+0.039 ns at setup and 0.055 ns at hold against 0.4 ns, and the RXCLK
+insertion is at most 0.803 ns against 3 ns.
 
 .. include:: ../handoff/slss_top_lanes.rst
 
@@ -303,19 +308,17 @@ pin then sees, rise and fall, as the input transition of that pin. The
 driving cell's own delay is left out, because the chip's timer adds it at
 the pin. The output loads are left out as well, because the writer adds
 the SDC's load to every load index of its output arcs, so the chip's load
-would be counted twice. The table below gives the input slews of run 36,
-as each view's session prints them (``views: driving cells give``), and
-how far the models of run 36 that were written at ideal slews had the
-CORE_CLK tree (``max_clock_tree_path``, rising) early and the falling hold
-constraint of cmd_data[31] low.
+would be counted twice. The table below gives the slews at the 98 inputs
+of run 38, as each view's session prints them (``views: driving cells
+give``).
 
-=============  ==============  ==============  ===================
-Corner         Slew (ns)       CORE_CLK tree   cmd_data[31] hold
-=============  ==============  ==============  ===================
-ss_100C_1v60   0.040 to 0.172  0.036 ns early  0.020 ns low
-tt_025C_1v80   0.023 to 0.101  0.018 ns early  0.009 ns low
-ff_n40C_1v95   0.017 to 0.072  0.010 ns early  0.004 ns low
-=============  ==============  ==============  ===================
+=============  ==============
+Corner         Slew (ns)
+=============  ==============
+ss_100C_1v60   0.040 to 0.175
+tt_025C_1v80   0.024 to 0.103
+ff_n40C_1v95   0.017 to 0.073
+=============  ==============
 
 ``flow/views.tcl`` then times every setup and hold constraint of the
 model again in the same session, from the block's own paths and in the
@@ -326,15 +329,15 @@ value written to within 0.02 ps, and once with them, and the derated value
 then replaces the written one. The view fails if an input has no slew or
 keeps its driving cell after the session is cleared, or if a constraint is
 a table, has no path or differs from the written value.
-The derate adds the amounts below to the constraints of run 36 (ns), as
+The derate adds the amounts below to the constraints of run 38 (ns), as
 each view's session prints them (``views: derates add``).
 
 =============  ================  ================
 Corner         Setup (235)       Hold (228)
 =============  ================  ================
-ss_100C_1v60   0.045 to 0.429    0.045 to 0.293
-tt_025C_1v80   0.023 to 0.231    0.023 to 0.159
-ff_n40C_1v95   0.015 to 0.148    0.015 to 0.104
+ss_100C_1v60   0.045 to 0.443    0.045 to 0.294
+tt_025C_1v80   0.023 to 0.232    0.023 to 0.160
+ff_n40C_1v95   0.015 to 0.151    0.015 to 0.104
 =============  ================  ================
 
 ``scripts/liberty_compare.tcl`` (``make check-liberty``) reads each model
@@ -344,26 +347,25 @@ netlist and SPEF at the same corner, under the same clocks, uncertainty,
 derates, drivers and loads. Both sessions give the port delays against the
 clock edge at the pin, and the CORE_CLK budgets are shifted by the mean
 arrival that the block session measures, so both time the same arrival. The
-figures of run 36's final database, with its views written by the present
-``flow/views.tcl``, are below (slack in ns, difference as the Liberty's
-slack less the block's).
+figures of the committed models against run 38's final netlist and SPEF are
+below (slack in ns, difference as the Liberty's slack less the block's).
 
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 Corner  Port          Setup,      Setup,      Diff.   Hold,       Hold,       Diff.
                       block       Liberty             block       Liberty
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
-ss      rxa_data[6]   0.561       0.560       -0.001  0.760       0.759       -0.001
-ss      rxb_data[6]   0.552       0.551       -0.001  0.777       0.777       0.000
-ss      cmd_data[31]  0.459       0.458       -0.001  0.779       0.779       0.000
-ss      rpt_valid     5.719       5.719       0.000   1.071       1.073       +0.002
-tt      rxa_data[6]   0.585       0.585       0.000   0.915       0.915       0.000
-tt      rxb_data[6]   0.583       0.582       -0.001  0.924       0.924       0.000
-tt      cmd_data[31]  2.982       2.981       -0.001  0.377       0.377       0.000
-tt      rpt_valid     6.546       6.545       -0.001  0.539       0.540       +0.001
-ff      rxa_data[6]   0.586       0.586       0.000   1.001       1.000       -0.001
-ff      rxb_data[6]   0.584       0.584       0.000   1.006       1.006       0.000
-ff      cmd_data[31]  4.012       4.012       0.000   0.206       0.205       -0.001
-ff      rpt_valid     6.866       6.866       0.000   0.322       0.322       0.000
+ss      rxa_data[6]   0.565       0.564       -0.001  0.756       0.755       -0.001
+ss      rxb_data[6]   0.549       0.548       -0.001  0.780       0.779       -0.001
+ss      cmd_data[31]  0.438       0.437       -0.001  0.789       0.790       +0.001
+ss      rpt_valid     5.596       5.596       0.000   1.180       1.182       +0.002
+tt      rxa_data[6]   0.587       0.587       0.000   0.913       0.913       0.000
+tt      rxb_data[6]   0.581       0.580       -0.001  0.926       0.926       0.000
+tt      cmd_data[31]  2.997       2.996       -0.001  0.380       0.381       +0.001
+tt      rpt_valid     6.485       6.485       0.000   0.593       0.594       +0.001
+ff      rxa_data[6]   0.587       0.587       0.000   1.000       0.999       -0.001
+ff      rxb_data[6]   0.584       0.583       -0.001  1.007       1.006       -0.001
+ff      cmd_data[31]  4.022       4.022       0.000   0.210       0.209       -0.001
+ff      rpt_valid     6.825       6.825       0.000   0.358       0.359       +0.001
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 
 Every slack of the model is within 0.002 ns of the block's. OpenSTA writes
@@ -373,13 +375,8 @@ in the model by the spread between its earliest and latest paths.
 ``check-liberty`` fails on any difference above 0.010 ns, except at an
 output's hold, where it allows 0.020 ns.
 
-The committed models are release 1.2's, written at ideal input slews and
-with the SDC's load inside their output arcs. On run 35 they passed the
-check with differences of up to 0.006 ns at an input and 0.016 ns at an
-output.
-
 The model's ``area`` is the sum of the block's cell areas as the writer
-counts them, and the decap cells count into it. It reads 5,178,433 µm² at
+counts them, and the decap cells count into it. It reads 5,181,453 µm² at
 every corner, which is not the block's footprint, so the chip should take
 the block's size from the LEF.
 
@@ -409,8 +406,8 @@ block's straps with the same width, or stay off the L. The met5 straps pass
 over each SRAM and drop vias onto its met4 vccd1 and vssd1 rings.
 
 The specification limits the static drop to 3% on each rail with 5 mW in
-each SRAM. The sign-off of run 35 measured 0.042% (0.76 mV) on VDD and
-0.043% (0.78 mV) on VSS with the testbench's workload at 192.5 mW (typical
+each SRAM. The sign-off of run 38 measured 0.042% (0.76 mV) on VDD and
+0.043% (0.78 mV) on VSS with the testbench's workload at 194.1 mW (typical
 corner), fed at every met5 strap. The block's drop adds to the chip's drop from its pads
 to those straps, so the two must share the limit that applies at the chip.
 
@@ -440,10 +437,10 @@ pulse with scan_en low captures into all domains at once. The falling-edge
 receive capture registers stand at the heads of their chains, so no lockup
 latch is needed. In functional use test_mode and scan_en must be held low.
 
-The own scan check (``make check-scan``) traced 25,490 flops on the 8 chains
-of run 35's final database, 3,186 or 3,187 on each, and shifted a pattern
-through all of them in 6,438 cycles (``SCAN PASS  8 chains, 6438 shift
-cycles``). The 301 spare flops of section 14 are on no chain.
+The own scan check (``make check-scan``) traced 25,116 flops on the 8 chains
+of run 38's final database, 3,139 or 3,140 on each, and shifted a pattern
+through all of them in 6,344 cycles (``SCAN PASS  8 chains, 6344 shift
+cycles``). The 309 spare flops of section 14 are on no chain.
 
 12 Estimates
 ============
@@ -468,27 +465,27 @@ typical at ss and 0.90 times at ff, and 1.06 times typical at 1.70 V. The
 10% does not cover the 1.60 V and 1.95 V supplies of the slow and fast
 corners. The own SRAM check (``make check-sram``) therefore re-times each
 SRAM group with its delay derate raised until the worst path fails, and holds
-it to 1.25 late at the slow corner and 0.80 early at the fast corner. The
-table below gives its figures on run 35's final database with the
-check's own extraction at each corner.
+it to 1.25 late at the slow corner and 0.80 early at the fast corner, with
+the check's own extraction at each corner. The groups and bars are listed
+below. The check was not run on run 38's final database, so the slack of
+each group and the factor at which it fails were not measured.
 
-=====  =========  ======  ==========  =============  ================
-Group  Paths      Check   Slack (ns)  Fails at       Bar
-=====  =========  ======  ==========  =============  ================
-ring   launched   setup   4.860       above 10       1.25 late
-ring   captured   setup   6.219       above 10       1.25 late
-peer   launched   setup   2.014       6.590          1.25 late
-peer   captured   setup   9.077       above 10       1.25 late
-ring   launched   hold    6.777       none           0.80 early
-ring   captured   hold    0.294       none           0.80 early
-peer   launched   hold    6.641       none           0.80 early
-peer   captured   hold    0.157       none           0.80 early
-=====  =========  ======  ==========  =============  ================
+=====  =========  ======  ================
+Group  Paths      Check   Bar
+=====  =========  ======  ================
+ring   launched   setup   1.25 late
+ring   captured   setup   1.25 late
+peer   launched   setup   1.25 late
+peer   captured   setup   1.25 late
+ring   launched   hold    0.80 early
+ring   captured   hold    0.80 early
+peer   launched   hold    0.80 early
+peer   captured   hold    0.80 early
+=====  =========  ======  ================
 
-The slack is taken with the SDC's derates. Paths captured by an SRAM are
-searched with the factor on the SRAM's setup and hold checks as well, which
-the SDC's delay derate leaves alone. None means that the group still meets
-hold with the SRAM delays and checks at 0.
+The check takes the slack with the SDC's derates. Paths captured by an SRAM
+are searched with the factor on the SRAM's setup and hold checks as well,
+which the SDC's delay derate leaves alone.
 
 13 Notes for the demodulator's owner
 ====================================
@@ -509,12 +506,13 @@ same result carries the transfer's sidelink ID and position.
 14 Spare cells and metal-only changes
 =====================================
 
-The block carries 301 groups of spare cells for function changes made
-after the base layers (6,321 cells, 42,180 µm²,
-2.64% of the standard-cell area without fill, decap and tap cells). Every placed standard cell
-has a group's tie cell within 139.64 µm, inside the specification's
-150 µm. Their mix, grid and ties are given in the specification, section
-10.6. Each group is named by its grid index, and its cells by function
+The block carries 309 groups of spare cells for function changes made
+after the base layers, with one spare flop in each. Their mix, grid and
+ties are given in the specification, section 10.6, and every placed
+standard cell must have a group's tie cell within 150 µm. The spare
+check was not run on run 38's final database, so the spare cell count and
+area and the largest distance to a tie cell were not measured. Each group
+is named by its grid index, and its cells by function
 (``spare_07_03_nand2_0``, ``spare_07_03_dff``), so the chip's owner can
 find the nearest group to a cell by name and place. ``make check-spares``
 lists every group with its cells and its place.
