@@ -512,7 +512,7 @@ Check            Result                                         Status
 ``electrical``   every item, ``port_buffers`` clean             pass
 other checks     DRC, LVS, antenna, IR, power and the rest,     pass
                  in both modes at every corner
-own checks       scan, reset, lanes                             pass
+own checks       scan, reset, lanes, SRAM margin, spares        pass
 own Liberty      every difference within 0.002 ns               pass
 own clock check  CORE_CLK 3.579 ns derated at ss (3.5 ns)       fail
 ===============  =============================================  ============

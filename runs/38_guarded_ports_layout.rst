@@ -140,7 +140,16 @@ scan           8 chains, 6,344 shift cycles                          pass
 reset          13 control outputs known over 1,253 core cycles       pass
 lanes          setup 0.523 ns, hold 0.739 ns, spread 0.055 ns (ss)   pass
 clocks         CORE_CLK 2.960 to 3.579 ns derated at ss, over 3.5    fail
+SRAM margin    1.25 late, 0.80 early                                 pass
+Liberty        run 38's own models, every difference within 0.017    pass
+spares         309 groups, every cell within 134.36 µm of a tie      pass
+utilization    57.36% of the L, fill and decap left out              report
 =============  ====================================================  ======
+
+The Liberty row is the check on the models that this build wrote, at ideal
+input slews: at ss cmd_data[31]'s hold read 0.009 ns better in the model
+and rpt_valid's 0.017 ns, within the 0.010 ns and 0.020 ns allowed. The
+committed models of section 4 differ by at most 0.002 ns.
 
 The latest register, ``u_bank/u_capture/entry_lag[163]``, is eight cells
 from core_clk: the mux, two trunk buffers, a balance clkbuf_2, a spoke, a
