@@ -413,7 +413,8 @@ module slss_tb;
   // decimated index of its first S-PSS sample without the chain delay.
   // A split source sends its first S-PSS on antenna A twice, the second copy
   // 2 samples later at source_split amplitude, and its second S-PSS 1 sample
-  // late. Antenna B carries the PSBCH in both S-PSS symbols.
+  // late. Antenna B carries the PSBCH in both S-PSS symbols. A faded source
+  // scales its first and second S-PSS symbols by source_fade.
   int     source_count = 0;
   int     source_id [MAX_SOURCES];
   longint source_first [MAX_SOURCES];
@@ -426,6 +427,7 @@ module slss_tb;
   int     source_sss [MAX_SOURCES];
   real    source_lead [MAX_SOURCES];
   real    source_split [MAX_SOURCES];
+  real    source_fade [MAX_SOURCES][2];
 
   function automatic int add_source(input int id, input int spss_index, input int first_subframe,
                                     input int end_subframe, input real doppler_hz,
@@ -451,6 +453,7 @@ module slss_tb;
     source_sss[s]       = sss_slot[id];
     source_lead[s]      = 0.0;
     source_split[s]     = 0.0;
+    source_fade[s]      = '{1.0, 1.0};
     return s;
   endfunction
 
@@ -537,6 +540,7 @@ module slss_tb;
       end else if (symbol == 1 || symbol == 2) begin
         x_i = spss_i[source_sequence(s)][u];
         x_q = spss_q[source_sequence(s)][u];
+        gain = gain * source_fade[s][symbol - 1];
       end else if (symbol == 3 || symbol == 4) begin
         x_i = sss_i[source_sss[s]][u];
         x_q = sss_q[source_sss[s]][u];
@@ -3274,6 +3278,169 @@ module slss_tb;
   endtask
 
   // ==========================================================================
+  // Part: takeover
+  // ==========================================================================
+
+  // A group of nine sync-only S-SSBs fills the pairing table so that a new
+  // candidate needs an entry at the lag at which the pair of S-SSB A is
+  // reported. A's S-PSS fades between its symbols, so its second symbol
+  // pairs on the first one's margin and its entry holds the least margin of
+  // the table. Seven S-SSBs of sequence 1 start 3 lags after A's second
+  // symbol and hold the other entries. The first S-PSS of S-SSB B, of
+  // sequence 0, lies 138 lags after A's second symbol and takes A's entry.
+  // Entry 0 of a group is A, entries 1 to 7 the sequence 1 S-SSBs, entry 8 B.
+  localparam int TAKEOVER_SIZE  = 9;
+  localparam int TAKEOVER_SHIFT = 10;
+
+  int  takeover_sources [$];
+  int  takeover_thresholds [$];
+
+  // Port RMS of 60 to 120 per component, offsets within 5.7 kHz
+  real takeover_level [TAKEOVER_SIZE]   = '{1.25, 1.19, 1.50, 1.85, 1.72, 1.25, 1.28, 1.53, 1.20};
+  real takeover_doppler [TAKEOVER_SIZE] = '{2605.0, -887.0, -4347.0, 3499.0, -3674.0, -2449.0, 2186.0,
+                                            656.0, 2180.0};
+
+  function automatic void add_takeover_group(input int subframe, input int first, input int spacing,
+                                             input int threshold, input real rise, input real fall,
+                                             input int id_a, input int id_b, input int id_spread);
+    for (int k = 0; k < TAKEOVER_SIZE; k++) begin
+      int id;
+      int place;
+      int s;
+      if (k == 0) begin
+        id = id_a;
+        place = first;
+      end else if (k == TAKEOVER_SIZE - 1) begin
+        id = id_b;
+        place = first + 2 * SYMBOL_LAGS + 1;
+      end else begin
+        id = id_spread + k - 1;
+        place = first + SYMBOL_LAGS + 3 + spacing * (k - 1);
+      end
+      s = add_source(id, place - CHAIN_DELAY, subframe, subframe + 1, takeover_doppler[k],
+                     takeover_level[k], takeover_level[k], 1, 1'b1);
+      takeover_sources.push_back(s);
+    end
+    source_fade[takeover_sources[takeover_sources.size() - TAKEOVER_SIZE]] = '{rise, fall};
+    takeover_thresholds.push_back(threshold);
+  endfunction
+
+  // The chain model confirms each group before its reports are judged: every
+  // S-PSS symbol named above is a candidate, A's symbols pair, and A's second
+  // symbol has a lower margin P - T E than each first symbol of sequence 1.
+  function automatic void check_takeover_cases();
+    longint first_best;
+    longint first_energy;
+    longint fade_margin;
+    first_best = 0;
+    first_energy = 0;
+    fade_margin = 0;
+    for (int step = 0; step < takeover_sources.size() + takeover_sources.size() / TAKEOVER_SIZE; step++) begin
+      int         g;
+      int         k;
+      int         threshold;
+      longint     lag;
+      longint     power [4];
+      longint     best;
+      longint     energy;
+      longint     margin;
+      int         doppler;
+      bit         peak;
+      g = step / (TAKEOVER_SIZE + 1);
+      k = step % (TAKEOVER_SIZE + 1);
+      threshold = takeover_thresholds[g];
+      if (k <= 1) lag = expected_lag(takeover_sources[g * TAKEOVER_SIZE], 0) + k * SYMBOL_LAGS;
+      else lag = expected_lag(takeover_sources[g * TAKEOVER_SIZE + k - 1], 0);
+      view_lag(k >= 2 && k < TAKEOVER_SIZE ? 1 : 0, lag, 2'b11, power, best, doppler, peak);
+      energy = window_energy(2'b11, lag);
+      margin = best - threshold * energy;
+      note($sformatf("takeover model: %s, seq %0d, P %0d, E %0d, margin %0d",
+                     position_text(lag), k >= 2 && k < TAKEOVER_SIZE ? 1 : 0, best, energy, margin));
+      if (!peak || 2 * best < threshold * energy) begin
+        fail($sformatf("takeover model: no candidate at %s at THRESHOLD %0d (P %0d, E %0d)",
+                       position_text(lag), threshold, best, energy));
+      end
+      if (k == 0) begin
+        first_best = best;
+        first_energy = energy;
+      end else if (k == 1) begin
+        fade_margin = margin;
+        if (first_best + best < threshold * (first_energy + energy)) begin
+          fail($sformatf("takeover model: S-SSB A at %s does not pair", position_text(lag - SYMBOL_LAGS)));
+        end
+      end else if (k < TAKEOVER_SIZE && margin <= fade_margin) begin
+        fail($sformatf("takeover model: first symbol at %s has margin %0d, not above A's second symbol (%0d)",
+                       position_text(lag), margin, fade_margin));
+      end
+    end
+  endfunction
+
+  // A's DETECT carries its own first symbol exactly, since A is alone on the
+  // decimated grid there, and every DETECT metric is P1 + P2 of the model.
+  // Only A's DETECT is required. The table stays full through the second
+  // symbols of sequence 1, so the rule gives entries of B and of sequence 1
+  // away by margins that differ by a few percent and move with the noise.
+  function automatic void check_takeover_reports();
+    for (int n = 0; n < takeover_sources.size(); n++) begin
+      int          s;
+      logic [63:0] d;
+      s = takeover_sources[n];
+      if (n % TAKEOVER_SIZE == 0) check_detect(s, 0, 2'b11);
+      d = slot_detect(s, 0);
+      if (d == '0) continue;
+      if (int'(d[59]) != source_sequence(s)) begin
+        fail($sformatf("SL ID %0d at %s: %s has the wrong sequence",
+                       source_id[s], position_text(expected_lag(s, 0)), report_text(d)));
+      end
+      if (n % TAKEOVER_SIZE == 0 && report_lag(d) != expected_lag(s, 0)) begin
+        fail($sformatf("S-SSB A at %s: DETECT carries %s", position_text(expected_lag(s, 0)),
+                       position_text(report_lag(d))));
+      end
+      check_detect_metric(d, 2'b11);
+    end
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      d = log_data[r];
+      if (d[63:60] != RPT_DETECT) continue;
+      for (int g = 0; g < takeover_thresholds.size(); g++) begin
+        longint second;
+        second = expected_lag(takeover_sources[g * TAKEOVER_SIZE], 0) + SYMBOL_LAGS;
+        if (report_lag(d) >= second - TOLERANCE && report_lag(d) <= second + TOLERANCE) begin
+          fail($sformatf("DETECT at the second S-PSS symbol of S-SSB A at %s: %s",
+                         position_text(second - SYMBOL_LAGS), report_text(d)));
+        end
+      end
+    end
+  endfunction
+
+  // The part follows the pairing run and uses its chain record, which holds
+  // sf1 to sf4. Two groups share sf2, at indices 700 and 2106.
+  task automatic run_takeover();
+    watchdog_ms = 1.2;
+    source_count = 0;
+    exact_hypothesis = 1'b0;
+    add_takeover_group(2, 700, 17, 17, 1.52, 0.53, 0, 335, 343);
+    add_takeover_group(2, 2106, 17, 17, 1.52, 0.53, 17, 100, 336);
+    reset_and_configure(CTL_BASE | CTL_DET_RPT, 1);
+    write_register(REG_WINDOW_SHIFT, 32'(TAKEOVER_SHIFT));
+    write_register(REG_THRESHOLD, 32'd17);
+    chain_shift = TAKEOVER_SHIFT;
+    wait_until(2, 100);
+    calibrate_timebase();
+    wait_until(2, 2900);
+
+    // The pairing run's checks cached the ring before sf2 was recorded.
+    for (int a = 0; a < 2; a++) begin
+      ring_value[a][0].delete();
+      ring_value[a][1].delete();
+    end
+    check_takeover_cases();
+    check_takeover_reports();
+    check_no_stray_detect(0);
+    exact_hypothesis = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Run: window
   // ==========================================================================
 
@@ -3738,7 +3905,12 @@ module slss_tb;
         run_trailing_parts();
       end
       "periodend":    run_periodend();
-      "pairing":      run_pairing();
+      "pairing": begin
+        run_pairing();
+        start_part("takeover");
+        run_takeover();
+        test_name = run_name;
+      end
       "window":       run_window();
       "leave":        run_leave();
       "ssstime":      run_ssstime();
