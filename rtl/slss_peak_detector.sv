@@ -868,8 +868,8 @@ module slss_peak_detector
   // --------------------------------------------------------------------------
 
   // The two sequences are judged eight cycles apart and the step takes six,
-  // so a new pair starts it at once and its result is kept in the entry of
-  // the second symbol until the pair is reported.
+  // so a new pair starts it at once, and its result goes out with the pair
+  // below.
   slss_phase_step u_step (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -898,12 +898,12 @@ module slss_peak_detector
   // Detection
   // --------------------------------------------------------------------------
 
-  // The fields of a reported pair are read in the cycle after its last
-  // judging, before a new entry can overwrite them, and det_valid follows a
-  // cycle later.
+  // The fields of a reported pair are read in the cycle of its last judging,
+  // at the edge at which a hit in that cycle writes its new entry, so the
+  // entry that a new candidate takes is read before it is overwritten.
+  // det_valid follows two cycles later.
   logic                 report_valid;
   logic                 report_ready;
-  logic [HITS-1:0]      report_hot;
   logic                 detection_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -918,16 +918,10 @@ module slss_peak_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (report) begin
-      report_hot <= retire_select;
-    end
-  end
-
   // Detection fields, first symbol's position
   slss_clock_gate u_detection_gate (
     .clk         (clk),
-    .enable      (report_valid),
+    .enable      (report),
     .test_enable (scan_en),
     .gated_clk   (detection_clock)
   );
@@ -948,7 +942,7 @@ module slss_peak_detector
     first    = '0;
     second   = '0;
     for (int j = 0; j < HITS; j++) begin
-      if (report_hot[j]) begin
+      if (retire_select[j]) begin
         seq      = seq | table_seq[j];
         doppler  = doppler | table_first_doppler[j];
         present  = present | table_first_present[j];
