@@ -486,6 +486,22 @@ The findings are listed below.
      - synthesis (2,590,103 µm², 46.79% of the L) and the floorplan
        check of CI
      - closed
+   * - R36
+     - The R35 table writes a hit's entry at the edge that ends the hit's
+       cycle, and the detection registers read a reported pair one edge
+       later. With the table full, a new candidate in the lag of the report
+       can take the reporting entry as the one with the least margin, so
+       the DETECT carried the new entry's sequence, power and first-symbol
+       fields, which name the faded second S-PSS symbol of the S-SSB, and
+       an untracked candidate was made there.
+     - high
+     - The detection registers load in the cycle of the report, selected
+       by the registered retire select (specification, section 4.4). The
+       other readers of the table across a hit's write read in the hit's
+       cycle or latch at it.
+     - takeover part of bench run ``pairing`` (A's DETECT at its own index
+       with P1 + P2), which failed on the RTL before the change
+     - closed
 
 2 Verification status
 =====================

@@ -302,8 +302,10 @@ past the first S-PSS sample, whether or not it is reported later.
 
 The detector holds 8 candidates of both sequences, each for at most 138 lags.
 A new candidate takes a free entry, or else the entry with the least margin
-P - T E, so the strongest first symbols and pairs are kept. A pair held by a
-replaced entry is lost. The first lag after reset forms no candidate. The
+P - T E, so the strongest first symbols and pairs are kept. A pair held by an
+entry that is replaced before the lag of its report is lost, and one whose
+entry is replaced in that lag is still reported with its own fields. The
+first lag after reset forms no candidate. The
 frequency product of a pair is the sum over the present antennas of
 c2 conj(c1) for the first symbol's hypothesis, formed from 6-bit mantissas
 that share one shift per lag and hypothesis.
@@ -1273,4 +1275,7 @@ R34      slss_sync_manager    The S-SSS detector is armed from a new pair
 R35      slss_peak_detector   The pairing table, lag store and detection
                               registers are written through clock gates and
                               read by one-hot selects.
+R36      slss_peak_detector   A reported pair's fields are read in the cycle
+                              of its report, before a new candidate can take
+                              its entry.
 =======  ===================  ================================================
