@@ -516,29 +516,32 @@ Check            Result                                         Status
 ``coverage``     97.94% of lines, 95.63% of branches (bar 90%)  pass
 ``mutants``      29 of 30 caught over all modules (bar 85%),    pass
                  20 of 20 in control logic (bar 70%)
-``size``         103,248 cells against 201,300                  pass
+``size``         103,332 cells against 201,300                  pass
 ``rtl``          7 of 7 items                                   pass
 ``crossings``    11 of 11 items                                 pass
 ``structure``    6 of 6 items                                   pass
 ``equiv``        6 of 6 items, final against synthesized        pass
 ``gatesim``      24 of 24 items                                 pass
-``slack``        setup +0.016 ns (ss), hold +0.038 ns (shift,   pass
+``slack``        setup +0.042 ns (ss), hold +0.072 ns (shift,   pass
                  ff)
-``clocks``       146.76 ps of clock pin slew at tt (150 ps)     pass
+``clocks``       135.65 ps of clock pin slew at tt (150 ps)     pass
 ``electrical``   every item, ``port_buffers`` clean             pass
 other checks     DRC, LVS, antenna, IR, power and the rest,     pass
                  in both modes at every corner
 own checks       scan, reset, lanes, SRAM margin, spares        pass
 own Liberty      every difference within 0.002 ns               pass
-own clock check  CORE_CLK 3.579 ns derated at ss (3.5 ns)       fail
+own clock check  CORE_CLK 3.585 ns derated at ss (3.5 ns), skew  fail
+                 0.735 ns (0.7 ns)
 ===============  =============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. The
-figures above are those of run 38, ``make signoff`` of a fresh clone of
-commit 00a56a8 (``runs/38_guarded_ports_layout.rst``), whose testbench
-holds the runs ``leave`` and ``ssstime``. The own Liberty check was run on
-the models that the present views stage wrote from run 38's final
-database. The one mutant that survives is the reset of FIFO A's
+figures above are those of run 39, ``make signoff`` of a fresh clone of
+commit 2418553 (``runs/39_report_fields_layout.rst``), whose testbench
+holds the runs ``leave`` and ``ssstime`` but not the takeover part of the
+pairing run. The bench, coverage and mutant figures with the takeover part
+are the same (tb/test_plan.rst), and gatesim of the testbench with it
+passed 24 of 24 items on run 39's final netlist. The own Liberty check was
+run on run 39's own models. The one mutant that survives is the reset of FIFO A's
 running-flag synchronizer, which makes no difference at the ports because
 every register that reads the flag is held in reset with it
 (tb/test_plan.rst). The misses are listed in ``signoff/pending``.

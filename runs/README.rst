@@ -59,6 +59,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 36     ffad880   sign-off        -0.082     -0.082       +0.087  0               0       193,094 instances, 46.79% start
 37     7d8a895   global route    +0.040     0            +0.056  2               ..      193,139 instances
 38     00a56a8   sign-off        +0.016     0            +0.038  1               0       193,580 instances, 46.79% start
+39     2418553   sign-off        +0.042     0            +0.072  2               0       193,441 instances, 46.79% start
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -242,4 +243,5 @@ Record                                     Subject
 ``35_release_1_2.rst``                     sizing round's release build, release 1.2
 ``36_pair_position_tree_layout.rst``       pair position, early S-SSS arming, leaner table, new tree
 ``38_guarded_ports_layout.rst``            guarded port nets, new tree routed, recorded build
+``39_report_fields_layout.rst``           detection fields read at the report, recorded build
 =========================================  ======================================================

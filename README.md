@@ -8,7 +8,7 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Layout of run 38, cells coloured by unit, without fill](runs/slss_run38_final_small.png)
+![Layout of run 39, cells coloured by unit, without fill](runs/slss_run39_final_small.png)
 
 ## Status
 
@@ -19,49 +19,48 @@ and `make signoff SIGNOFF_ARGS=--release` on that build ended `SIGNOFF PASS
 slss: 31 passed; not applicable: frozen, levels, faults`
 (`runs/35_release_1_2.rst`).
 
-The head repairs three faults of release 1.2 (design review R33 to R35). A
+The head repairs four faults of release 1.2 (design review R33 to R36). A
 detection pending while both antennas left was reported at a wrong index,
 the S-SSS detector was armed at the DETECT rather than when its window was
-written, and the pairing table raised the starting utilization to 47.44%.
-The bench runs `leave` and `ssstime` failed before the repairs and pass
-after them. The synthesized block is 2,590,103 µm², 46.79% of the frozen L,
-inside the floorplan check's band of 46% to 47%.
+written, the pairing table raised the starting utilization to 47.44%, and
+the leaner table then read a reported pair's fields one edge after a new
+candidate could take its entry. The bench runs `leave` and `ssstime` and
+the takeover part of the `pairing` run failed before the repairs and pass
+after them. The synthesized block is 2,590,172 µm², 46.79% of the frozen
+L, inside the floorplan check's band of 46% to 47%.
 
-Run 38 was `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit
-00a56a8, which holds those repairs, the new CORE_CLK tree and the guard of
-the command port nets against the shift-mode hold repair, with an empty
-build folder and an empty HOME (`runs/38_guarded_ports_layout.rst`). Every
+Run 39 was `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit
+2418553, which holds the head's RTL and flow, with an empty build folder
+and an empty HOME (`runs/39_report_fields_layout.rst`). Every
 sign-off check passed in both modes at every corner. The run ended
-`SIGNOFF FAIL` only because the pending rows of run 36's misses no longer
-had anything to cover and because the committed views were still release
-1.2's (`rebuilt`). Those rows are removed, and `handoff/` and
-`runs/signoff.csv` are now run 38's. The committed Liberty models were
-written from run 38's final database by the present views stage, which
-times them at the driving cells' input slews. `signoff run --only rebuilt`
-passes against them, and the own Liberty check passes at every corner.
+`SIGNOFF FAIL slss (not signed off): 29 passed; failed: rebuilt` only
+because the committed views were still run 38's.
+`handoff/` and `runs/signoff.csv` are now run 39's. The head adds the
+takeover part to the testbench, and `signoff run --only gatesim` of the
+head on run 39's final netlist passed 24 of 24 items.
 
 The head is not yet signed off. Its release build, a fresh clone with
 `make signoff SIGNOFF_ARGS=--release`, has not been run. CORE_CLK reaches
-its registers in up to 3.579 ns at ss with the derate, which is under
-release 1.1's 3.587 ns but over the 3.5 ns target, and that miss stays
-listed in `signoff/pending`.
+its registers in up to 3.585 ns at ss with the derate, under release 1.1's
+3.587 ns but over the 3.5 ns target, and its skew is 0.735 ns against
+0.7 ns. Both misses stay listed in `signoff/pending`.
 
-The table gives the targets against run 38 and against release 1.2.
+The table gives the targets against run 39 and against release 1.2.
 
-| Target | Limit | Measured, run 38 | Release 1.2, run 35 | Source |
+| Target | Limit | Measured, run 39 | Release 1.2, run 35 | Source |
 |---|---|---|---|---|
 | Throughput (lag_cycles) | at most 20 | 17 | 17 | sign-off `bench` |
-| Synthesized cells | at most 201,300 | 103,248 | 107,476 | sign-off `size` |
+| Synthesized cells | at most 201,300 | 103,332 | 107,476 | sign-off `size` |
 | Starting utilization of the L | 46% | 46.79% on the frozen outline | **47.44%** | floorplan check |
-| Setup, every mode and corner | 0 | +0.016 ns (`func` at ss) | +0.024 ns | sign-off `slack` |
-| Hold, every mode and corner | 0 | +0.038 ns (`shift` at ff) | +0.100 ns | sign-off `slack` |
-| Slew, clock pins at tt | 150 ps | 146.76 ps | within | sign-off `clocks` |
-| Power, workload at tt | estimate | 194.1 mW | 192.5 mW | sign-off `power` |
+| Setup, every mode and corner | 0 | +0.042 ns (`func` at ss) | +0.024 ns | sign-off `slack` |
+| Hold, every mode and corner | 0 | +0.072 ns (`shift` at ff) | +0.100 ns | sign-off `slack` |
+| Slew, clock pins at tt | 150 ps | 135.65 ps | within | sign-off `clocks` |
+| Power, workload at tt | estimate | 194.2 mW | 192.5 mW | sign-off `power` |
 | Static IR drop | 3% | 0.043% | 0.043% | sign-off `ir` |
 | DRC, LVS, antenna, grid, routing | clean | pass | pass | sign-off |
-| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **2.960 to 3.579 ns**, skew 0.619 ns (2.819 to 3.408 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
-| RXCLK insertion, derated at ss | 3 ns | 0.761 to 0.803 ns | 0.746 to 0.795 ns | own clock check |
-| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.523 ns, hold 0.739 ns, spread at most 0.055 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
+| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **2.850 to 3.585 ns**, **skew 0.735 ns** (2.714 to 3.414 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
+| RXCLK insertion, derated at ss | 3 ns | 0.759 to 0.801 ns | 0.746 to 0.795 ns | own clock check |
+| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.522 ns, hold 0.745 ns, spread at most 0.046 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
 | CI time | 20 minutes | 919 s at the landing of commit 4ec9608 | 826 s at the landing of commit 05f4a2b | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
