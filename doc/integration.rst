@@ -187,8 +187,8 @@ RXCLK_B, capture flops               0.759 to 0.801      0.263 to 0.277      at 
 CORE_CLK misses two targets at the slow corner, where the check reports
 ``CLOCKS FAIL``. With the derate its latest flop is reached 3.585 ns after
 the pin, against 3.5 ns, and its registers are spread over 0.735 ns,
-against 0.7 ns. The insertion miss is listed in ``signoff/pending`` as
-``core_clock_tree``. The skew miss is new in run 39 (run 38 had
+against 0.7 ns. The misses are listed in ``signoff/pending`` as ``core_clock_tree``
+and ``core_clock_skew``. The skew miss is new in run 39 (run 38 had
 0.619 ns). The SRAM clock pins and every fast-corner figure meet their
 targets, and so do both receive clocks, whose slow-corner insertion is the
 figure that the per-lane table of section 7 gives.
@@ -302,10 +302,8 @@ rxb   Q, fall  ff_n40C_1v95  0.590       0.996      0.007               0.012   
 ====  =======  ============  ==========  =========  ==================  =================  ==============
 
 The check also writes the margins of every lane, edge and corner as a
-table and a CSV. The copies committed in ``handoff/``
-(``slss_top_lanes.rst``, included below, and ``slss_top_lanes.csv``) are
-still those of run 38, and a lane's margin in them differs from run 39's
-by up to 0.069 ns.
+table and a CSV, committed as ``handoff/slss_top_lanes.rst`` (included
+below) and ``handoff/slss_top_lanes.csv``.
 
 .. include:: ../handoff/slss_top_lanes.rst
 
