@@ -115,7 +115,10 @@ netlist and pin order, the three corners' SPEF and Liberty models at the
 driving cells' input slews, and both modes' SDC. The LEF and pin order
 equal run 38's, since the ports and their places did not change. The own
 Liberty check on these models passes at ss, tt and ff with no difference
-over 0.002 ns.
+over 0.002 ns. With them committed, ``signoff run --only rebuilt`` of commit
+dd83700 against this build passes 8 of 8 items. CI's rehearsal of commit
+edc608f from a clean clone with an empty HOME passed all nine steps in
+974 s.
 
 5 Own checks
 ============

@@ -35,7 +35,8 @@ and an empty HOME (`runs/39_report_fields_layout.rst`). Every
 sign-off check passed in both modes at every corner. The run ended
 `SIGNOFF FAIL slss (not signed off): 29 passed; failed: rebuilt` only
 because the committed views were still run 38's.
-`handoff/` and `runs/signoff.csv` are now run 39's. The head adds the
+`handoff/` and `runs/signoff.csv` are now run 39's, and `signoff run
+--only rebuilt` passes against them. The head adds the
 takeover part to the testbench, and `signoff run --only gatesim` of the
 head on run 39's final netlist passed 24 of 24 items.
 
