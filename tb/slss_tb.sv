@@ -1270,6 +1270,118 @@ module slss_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // S-SSS detector
+  // --------------------------------------------------------------------------
+
+  localparam int SSS_OFFSET = 274;
+
+  // SL ID and metric of the S-SSS symbol of an S-SSB whose first S-PSS
+  // sample lies at a bench lag, with the runner-up candidate sum and the
+  // counts of samples, bin components and differential bins at their limits.
+  // The window starts at an even ring position, and the bench lag of ring
+  // position 0 is CHAIN_FLAG / 8.
+  function automatic void sss_model(input longint first, input int nid2, input logic [1:0] present,
+                                    output int id, output int metric, output int runner_up,
+                                    output int limits [3]);
+    int     cosine [128];
+    int     sine [128];
+    int     x0 [127];
+    int     x1 [127];
+    int     samples [2][2][128];
+    int     bin_re [2][127];
+    int     bin_im [2][127];
+    int     differential [126];
+    int     shift;
+    longint start;
+    int     best;
+    limits = '{0, 0, 0};
+
+    // twiddles round(3 cos) and round(3 sin), no value near a tie
+    for (int p = 0; p < 128; p++) begin
+      cosine[p] = int'(3.0 * $cos(TWO_PI * real'(p) / 128.0));
+      sine[p] = int'(3.0 * $sin(TWO_PI * real'(p) / 128.0));
+    end
+
+    // m-sequences of TS 38.211, section 8.4.2.2
+    for (int i = 0; i < 127; i++) begin
+      x0[i] = (i == 0) ? 1 : 0;
+      x1[i] = (i == 0) ? 1 : 0;
+    end
+    for (int i = 0; i < 120; i++) begin
+      x0[i + 7] = (x0[i + 4] + x0[i]) % 2;
+      x1[i + 7] = (x1[i + 1] + x1[i]) % 2;
+    end
+
+    // samples
+    start = ((first - CHAIN_FLAG / 8 + SSS_OFFSET) & ~longint'(1)) + CHAIN_FLAG / 8;
+    shift = chain_shift > 2 ? chain_shift - 2 : 0;
+    for (int k = 0; k < 512; k++) begin
+      int x;
+      x = present[k / 256] ? clamp(ring_sample(k / 256, (k / 128) % 2, start + k % 128) >>> shift, -31, 31) : 0;
+      samples[k / 256][(k / 128) % 2][k % 128] = x;
+      if (x == 31 || x == -31) limits[0]++;
+    end
+
+    // bins of elements 0 to 126, subcarrier n - 63
+    for (int a = 0; a < 2; a++) begin
+      for (int n = 0; n < 127; n++) begin
+        int re;
+        int im;
+        re = 0;
+        im = 0;
+        for (int t = 0; t < 128; t++) begin
+          int p;
+          p = ((n - 63) * t) & 127;
+          re += samples[a][0][t] * cosine[p] + samples[a][1][t] * sine[p];
+          im += samples[a][1][t] * cosine[p] - samples[a][0][t] * sine[p];
+        end
+        bin_re[a][n] = clamp(re >>> 3, -127, 127);
+        bin_im[a][n] = clamp(im >>> 3, -127, 127);
+        if (bin_re[a][n] == 127 || bin_re[a][n] == -127) limits[1]++;
+        if (bin_im[a][n] == 127 || bin_im[a][n] == -127) limits[1]++;
+      end
+    end
+
+    // differential bins, real part summed over the antennas
+    for (int k = 0; k < 126; k++) begin
+      int sum;
+      sum = 0;
+      for (int a = 0; a < 2; a++) sum += bin_re[a][k + 1] * bin_re[a][k] + bin_im[a][k + 1] * bin_im[a][k];
+      differential[k] = clamp(sum >>> 7, -127, 127);
+      if (differential[k] == 127 || differential[k] == -127) limits[2]++;
+    end
+
+    // candidates, the lower N_ID,1 on a tie
+    best = 0;
+    runner_up = 0;
+    id = 0;
+    for (int nid1 = 0; nid1 < 336; nid1++) begin
+      int m0;
+      int m1;
+      int sum;
+      int previous;
+      m0 = 15 * (nid1 / 112) + 5 * nid2;
+      m1 = nid1 % 112;
+      sum = 0;
+      previous = (1 - 2 * x0[m0 % 127]) * (1 - 2 * x1[m1 % 127]);
+      for (int k = 0; k < 126; k++) begin
+        int next;
+        next = (1 - 2 * x0[(k + 1 + m0) % 127]) * (1 - 2 * x1[(k + 1 + m1) % 127]);
+        sum += previous * next * differential[k];
+        previous = next;
+      end
+      if (nid1 == 0 || sum > best) begin
+        runner_up = (nid1 == 0) ? sum : best;
+        best = sum;
+        id = nid1 + 336 * nid2;
+      end else if (nid1 == 1 || sum > runner_up) begin
+        runner_up = sum;
+      end
+    end
+    metric = best > 0 ? best : 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Peer measurement
   // --------------------------------------------------------------------------
 
@@ -1711,6 +1823,35 @@ module slss_tb;
     end
   endtask
 
+  // The chain model takes bench lag L as ring position L - CHAIN_FLAG / 8.
+  // That holds while the first index accepted after core reset came at the
+  // first flag and none has been skipped since, so the newest ring position
+  // (SAMPLES_IN less 1) must equal the bench lag of TIMEBASE less that
+  // offset. TIMEBASE is read between two equal SAMPLES_IN values.
+  task automatic expect_ring_origin();
+    logic [31:0] samples_before;
+    logic [31:0] timebase;
+    logic [31:0] samples_after;
+    longint      newest;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_register(REG_SAMPLES_IN, samples_before);
+      read_register(REG_TIMEBASE, timebase);
+      read_register(REG_SAMPLES_IN, samples_after);
+      if (samples_before == samples_after) break;
+    end
+    if (samples_before != samples_after) begin
+      fail("SAMPLES_IN changed during each of eight reads of TIMEBASE");
+      return;
+    end
+    newest = design_lag(timebase[27:12], timebase[11:0]);
+    note($sformatf("SAMPLES_IN %0d at TIMEBASE %0d.%0d (%s)", samples_after, timebase[27:12], timebase[11:0],
+                   position_text(newest)));
+    if (newest - CHAIN_FLAG / 8 != longint'(samples_after) - 1) begin
+      fail($sformatf("ring position %0d at %s, the chain model assumes %0d", longint'(samples_after) - 1,
+                     position_text(newest), newest - CHAIN_FLAG / 8));
+    end
+  endtask
+
   // SAMPLES_IN and TIMEBASE must advance with the input, sample for sample
   longint snap_samples = 0;
   longint snap_timebase = 0;
@@ -1954,6 +2095,33 @@ module slss_tb;
         if (int'(d[59:50]) == source_id[s] && slot_near(s, report_lag(d)) >= 0) matched = 1;
       end
       if (matched == 0) fail($sformatf("SSS report matches no source: %s", report_text(d)));
+    end
+  endfunction
+
+  // Every SSS report against the detector model at the position that the
+  // report carries, with the sequence of the source found there
+  function automatic void check_sss_exact(input logic [1:0] present);
+    for (int r = 0; r < log_data.size(); r++) begin
+      logic [63:0] d;
+      longint      first;
+      int          seq;
+      int          id;
+      int          metric;
+      int          runner_up;
+      int          limits [3];
+      d = log_data[r];
+      if (d[63:60] != RPT_SSS) continue;
+      first = report_lag(d);
+      seq = -1;
+      for (int s = 0; s < source_count; s++) if (slot_near(s, first) >= 0) seq = source_sequence(s);
+      if (seq < 0) continue;
+      sss_model(first, seq, present, id, metric, runner_up, limits);
+      note($sformatf({"S-SSS model at %s: SL ID %0d metric %0d, runner-up %0d, at their limits %0d of 512 ",
+                      "samples, %0d of 508 bin components and %0d of 126 differential bins"},
+                     position_text(first), id, metric, runner_up, limits[0], limits[1], limits[2]));
+      if (int'(d[59:50]) != id || int'(d[21:0]) != metric) begin
+        fail($sformatf("%s, the model gives SL ID %0d metric %0d", report_text(d), id, metric));
+      end
     end
   endfunction
 
@@ -2343,6 +2511,15 @@ module slss_tb;
     check_sss(s_first, lag_of(4, 0));
     check_sss(s_second, lag_of(4, 0));
     check_no_other_sss(0);
+
+    // Each stream check built the ring ahead of the pairs recorded so far,
+    // so the ring is built again before the detector model reads it.
+    expect_ring_origin();
+    for (int a = 0; a < 2; a++) begin
+      ring_value[a][0].delete();
+      ring_value[a][1].delete();
+    end
+    check_sss_exact(2'b11);
 
     // PEER reports of peer 5 at the rollovers of sf1 (its written fields), sf2
     // and sf3, and its last read-back, against the model's captures and merges
