@@ -2109,6 +2109,7 @@ module slss_tb;
       int          metric;
       int          runner_up;
       int          limits [3];
+      string       limit_text;
       d = log_data[r];
       if (d[63:60] != RPT_SSS) continue;
       first = report_lag(d);
@@ -2116,14 +2117,30 @@ module slss_tb;
       for (int s = 0; s < source_count; s++) if (slot_near(s, first) >= 0) seq = source_sequence(s);
       if (seq < 0) continue;
       sss_model(first, seq, present, id, metric, runner_up, limits);
-      note($sformatf({"S-SSS model at %s: SL ID %0d metric %0d, runner-up %0d, at their limits %0d of 512 ",
-                      "samples, %0d of 508 bin components and %0d of 126 differential bins"},
-                     position_text(first), id, metric, runner_up, limits[0], limits[1], limits[2]));
+      limit_text = $sformatf("%0d of 512 samples, %0d of 508 bin components and %0d of 126 differential bins",
+                             limits[0], limits[1], limits[2]);
+      note($sformatf("S-SSS model at %s: SL ID %0d metric %0d, runner-up %0d, at their limits %s",
+                     position_text(first), id, metric, runner_up, limit_text));
       if (int'(d[59:50]) != id || int'(d[21:0]) != metric) begin
         fail($sformatf("%s, the model gives SL ID %0d metric %0d", report_text(d), id, metric));
       end
     end
   endfunction
+
+  // Runs that set sss_exact compare their SSS reports with the model once
+  // they end. The model is called from this task alone, because each call
+  // site would add a copy of it. Each stream check built the ring ahead of
+  // the pairs recorded so far, so the ring is built again here.
+  bit sss_exact = 1'b0;
+
+  task automatic check_sss_model();
+    expect_ring_origin();
+    for (int a = 0; a < 2; a++) begin
+      ring_value[a][0].delete();
+      ring_value[a][1].delete();
+    end
+    check_sss_exact(2'b11);
+  endtask
 
   // Word 1 of a peer that stands still, as read after each merge. Its
   // integer index never returns to a value that it has left, and from the
@@ -2451,6 +2468,7 @@ module slss_tb;
     // bit for bit.
     chain_record = 1'b1;
     chain_shift = 0;
+    sss_exact = 1'b1;
     chain_derot = '{DEROT_STEP, DEROT_STEP};
     reset_and_configure(CTL_BASE | CTL_SSS | CTL_SAMPLES | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_WINDOW_SHIFT, 32'd0);
@@ -2511,15 +2529,6 @@ module slss_tb;
     check_sss(s_first, lag_of(4, 0));
     check_sss(s_second, lag_of(4, 0));
     check_no_other_sss(0);
-
-    // Each stream check built the ring ahead of the pairs recorded so far,
-    // so the ring is built again before the detector model reads it.
-    expect_ring_origin();
-    for (int a = 0; a < 2; a++) begin
-      ring_value[a][0].delete();
-      ring_value[a][1].delete();
-    end
-    check_sss_exact(2'b11);
 
     // PEER reports of peer 5 at the rollovers of sf1 (its written fields), sf2
     // and sf3, and its last read-back, against the model's captures and merges
@@ -3889,6 +3898,12 @@ module slss_tb;
     foreach (sources[k]) begin
       sources[k] = add_source(ids[k], places[k] - CHAIN_DELAY, k + 1, k + 2, dopplers[k], gains[k][0], gains[k][1]);
     end
+
+    // The detector model sees these samples mostly below its limit of 31,
+    // which clips almost every sample of the sss run.
+    chain_record = 1'b1;
+    chain_shift = 7;
+    sss_exact = 1'b1;
     reset_and_configure(CTL_BASE | CTL_SSS | CTL_SAMPLES | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_SSS_REVISIT, 32'd255);
     write_register(REG_PEER_TIMEOUT, 32'd255);
@@ -4093,6 +4108,7 @@ module slss_tb;
       "ssstime":      run_ssstime();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    if (sss_exact) check_sss_model();
 
     wait_cycles(50);
     finish_run();
