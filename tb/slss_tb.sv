@@ -2099,9 +2099,10 @@ module slss_tb;
   endfunction
 
   // Every SSS report against the detector model at the position that the
-  // report carries, with the sequence of the source found there
+  // report carries, with the sequence of the source found there. The latest
+  // report goes first, so that the ring is built only once.
   function automatic void check_sss_exact(input logic [1:0] present);
-    for (int r = 0; r < log_data.size(); r++) begin
+    for (int r = log_data.size() - 1; r >= 0; r--) begin
       logic [63:0] d;
       longint      first;
       int          seq;
