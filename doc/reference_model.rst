@@ -421,7 +421,9 @@ In those runs the detector reported its result 7,151 cycles (93 µs) after it wa
 the symbol already written. The sample window and the lanes are compared in the testbench's
 ``sss`` run, through a model of the receive chain in the testbench that reads ``chain_tables.hex``
 (decimator taps and S-PSS sign references). Both reduce each sample with the rounded shift of
-section 5, and the run compares them word for word at WINDOW_SHIFT 0.
+section 5, and the run compares them word for word at WINDOW_SHIFT 0. The same model carries
+the arithmetic of section 8, and the ``sss`` and ``ssstime`` runs require the SL ID and metric
+of every SSS report to equal it, at WINDOW_SHIFT 0 and 7.
 
 The peak detector applies the threshold of section 7 to each symbol and the pair condition
 P1 + P2 >= THRESHOLD x (E1 + E2), and reports P1 + P2 (26 bits) as its metric. It keeps a
