@@ -876,6 +876,15 @@ module slss_tb;
     write_peer(index, words);
   endtask
 
+  // STATUS bits 15:8 against the tracked entries that the run expects
+  task automatic expect_tracked(input int expected, input string label);
+    logic [31:0] status;
+    read_register(REG_STATUS, status);
+    if (int'(status[15:8]) != expected) begin
+      fail($sformatf("%s: STATUS %08h, expected bits 15:8 %0d", label, status, expected));
+    end
+  endtask
+
   // ==========================================================================
   // Receive-chain model
   // ==========================================================================
@@ -2615,6 +2624,7 @@ module slss_tb;
     reset_design();
     foreach (rw_address[r]) expect_register(rw_address[r], rw_reset[r]);
     write_register(REG_CONTROL, 32'h0);
+    expect_tracked(0, "after core reset");
 
     // field widths and independent storage
     foreach (rw_address[r]) begin
@@ -2664,10 +2674,12 @@ module slss_tb;
     pattern[6] = 32'h1111_2222;
     pattern[7] = 32'h0;
     write_peer(0, pattern);
+    expect_tracked(1, "PEER_WRITE of tracked peer 0");
     pattern[0][29:20] = 10'd17;
     pattern[0][19] = 1'b0;
     pattern[3] = 32'h5A5A_A5A5;
     write_peer(63, pattern);
+    expect_tracked(2, "PEER_WRITE of tracked peer 63");
     read_peer(63, words);
     foreach (words[w]) if (words[w] != pattern[w]) fail($sformatf("peer 63 word %0d reads %08h, wrote %08h", w, words[w], pattern[w]));
     pattern[0][29:20] = 10'd400;
@@ -2681,6 +2693,7 @@ module slss_tb;
     wait_cycles(40);
     read_peer(0, words);
     if (words[0][16:15] != 2'b11) fail($sformatf("peer 0 word 0 %08h after inCoverage 1 from the demodulator", words[0]));
+    expect_tracked(2, "coverage word of tracked peer 0");
     send_coverage({8'h01, 1'b0, 1'b1, 6'd0});
     wait_cycles(40);
     read_peer(0, words);
@@ -2689,6 +2702,7 @@ module slss_tb;
     wait_cycles(40);
     read_peer(0, words);
     if (words[0][16:15] != 2'b11) fail($sformatf("peer 0 word 0 %08h after a coverage word with a failed CRC", words[0]));
+    expect_tracked(2, "ignored coverage words");
 
     // PEER_CLEAR of one entry, then of all
     send_word(header(OP_PEER_CLEAR, 0, 63));
@@ -2696,9 +2710,11 @@ module slss_tb;
     if (words[0][31] != 1'b0) fail($sformatf("peer 63 word 0 %08h after PEER_CLEAR", words[0]));
     read_peer(0, words);
     if (words[0][31] != 1'b1) fail($sformatf("peer 0 word 0 %08h after PEER_CLEAR of peer 63", words[0]));
+    expect_tracked(1, "PEER_CLEAR of peer 63");
     send_word(header(OP_PEER_CLEAR, 0, 16'hFFFF));
     read_peer(0, words);
     if (words[0][31] != 1'b0) fail($sformatf("peer 0 word 0 %08h after PEER_CLEAR of all", words[0]));
+    expect_tracked(0, "PEER_CLEAR of all");
 
     // cmd_ready low while a response waits for the report stream
     rpt_mode = READY_LOW;
@@ -3025,25 +3041,37 @@ module slss_tb;
     longint      deadline;
     int          s_new;
     int          replaced;
+    int          tracked;
     int          peer_reports;
+    bit          marked;
     watchdog_ms = 5.0;
     s_new = add_source(17, 151, 1, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
     reset_and_configure(CTL_BASE | CTL_SSS | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_SSS_REVISIT, 32'd1);
     install_peer(9, 0, 2, 150 + CHAIN_DELAY, 0);
+    expect_tracked(1, "SL ID 0 written");
     if (now_lag() >= lag_of(1, 0)) fail("registers and peer written after the first flag");
     wait_until(1, 40);
     calibrate_timebase();
 
     // Tracked SL ID 0 is due at the first rollover, and SL ID 17 sends one lag
-    // later on the same sequence. The old entry goes once a second check
-    // finds another ID.
+    // later on the same sequence. The first check marks the old entry and
+    // then creates a tracked entry for SL ID 17 in a job of its own, so the
+    // count is read 600 cycles after the mark is first seen. The old entry
+    // goes once a second check, an occasion later, finds another ID.
     deadline = lag_of(3, 1000);
     words[0] = 32'h8000_0000;
+    marked = 1'b0;
     while (now_lag() < deadline && words[0][31] && words[0][29:20] == 10'd0) begin
       pause(600);
       read_peer(9, words);
+      if (!marked && words[0][31] && words[0][7]) begin
+        marked = 1'b1;
+        pause(600);
+        expect_tracked(2, "SL ID 0 marked, SL ID 17 created");
+      end
     end
+    if (!marked) fail("SL ID 0 never read with its ID mismatch mark");
     identified = find_sss(s_new, deadline);
     if (identified < 0) begin
       fail("SL ID 17 in place of tracked SL ID 0 was not identified");
@@ -3052,9 +3080,11 @@ module slss_tb;
     end
 
     replaced = 0;
+    tracked = 0;
     peer_reports = 0;
     for (int index = 0; index < 64; index++) begin
       read_peer(index, words);
+      if (words[0][31] && words[0][30]) tracked++;
       if (words[0][31] && int'(words[0][29:20]) == 0) begin
         fail($sformatf("peer %0d still holds SL ID 0: %08h %08h", index, words[0], words[1]));
       end
@@ -3066,6 +3096,7 @@ module slss_tb;
       end
     end
     if (replaced != 1) fail($sformatf("%0d valid entries hold SL ID 17", replaced));
+    expect_tracked(tracked, "SL ID 0 removed");
     for (int r = 0; r < log_data.size(); r++) begin
       logic [63:0] d;
       d = log_data[r];
