@@ -3003,6 +3003,7 @@ module slss_tb;
     while (count_reports(RPT_OCCASION, 0) < 1 && now_lag() < lag_of(1, 1000)) pause(100);
     occasions = count_reports(RPT_OCCASION, 0);
     install_peer(20, 400, 1, 150 + CHAIN_DELAY, occasions - 7);
+    expect_tracked(1, "peer 20 written");
     while (count_reports(RPT_OCCASION, 0) < occasions + 1 && now_lag() < lag_of(2, 1000)) pause(100);
     read_peer(20, words);
     if (words[4][7:0] != 8'd8 || words[4][31:16] != 16'(occasions - 7)) begin
@@ -3012,12 +3013,15 @@ module slss_tb;
 
     // Peer 20 is captured and merged in sf2, sf3 and sf4, and word 1 is read
     // after each merge. New peaks are found in sf1, then one S-SSS target is
-    // served in each of sf2, sf3 and sf4.
+    // served in each of sf2, sf3 and sf4. Each new peak becomes tracked with
+    // its SSS report, which comes after index 1400.
     positions.push_back(words[1]);
     for (int subframe = 2; subframe <= 4; subframe++) begin
       wait_until(subframe, 900);
       read_peer(20, words);
       positions.push_back(words[1]);
+      expect_tracked(1 + int'(find_sss(s_new[0], now_lag()) >= 0) + int'(find_sss(s_new[1], now_lag()) >= 0),
+                     $sformatf("peer 20 and the new peaks identified by sf%0d.900", subframe));
     end
     check_settled(20, positions, 1);
     deadline = lag_of(4, 2100);
@@ -3029,6 +3033,7 @@ module slss_tb;
     check_sss(s_new[1], deadline);
     check_sss(s_tracked, deadline);
     check_no_other_sss(0);
+    expect_tracked(3, "peer 20 checked, both new peaks tracked");
   endtask
 
   // ==========================================================================
@@ -3754,6 +3759,7 @@ module slss_tb;
       words[1] = {20'd0, 12'(places[k])};
       write_peer(k + 1, words);
     end
+    expect_tracked(0, "untracked candidates written");
     if (now_lag() >= lag_of(1, 0)) fail("registers and candidates written after the first flag");
     word_timing = 1'b1;
     wait_until(1, 100);
@@ -3769,6 +3775,7 @@ module slss_tb;
     end
     check_no_other_sss(0);
     if (streams_aborted != 0) fail($sformatf("%0d sample streams aborted with smp_ready high", streams_aborted));
+    expect_tracked(count_reports(RPT_SSS, 0), "candidates identified");
 
     // transfers in the order of the SSS reports, each from its own position
     for (int r = 0; r < log_data.size(); r++) begin
