@@ -2298,6 +2298,13 @@ module slss_tb;
     write_register(REG_DEROT_FREQ_A, 32'(DEROT_STEP));
     write_register(REG_DEROT_FREQ_B, 32'(DEROT_STEP));
     install_peer(5, 336, 1, 1500 + CHAIN_DELAY, 0);
+    expect_tracked(1, "peer 5 written");
+
+    // A coverage word of peer 5 puts a short manager job ahead of the
+    // creations. SL ID 336 ranks as any other peer either way.
+    send_coverage({8'h00, 1'b0, 1'b1, 6'd5});
+    wait_cycles(40);
+    expect_tracked(1, "coverage word of peer 5");
     if (now_lag() >= lag_of(1, 0)) fail("registers and peer written after the first flag");
     wait_until(1, 100);
     calibrate_timebase();
@@ -2352,6 +2359,7 @@ module slss_tb;
     check_sss(s_first, lag_of(4, 0));
     check_sss(s_second, lag_of(4, 0));
     check_no_other_sss(0);
+    expect_tracked(1 + count_reports(RPT_SSS, 0), "peer 5 and the new peaks identified");
 
     // PEER reports of peer 5 at the rollovers of sf1 (its written fields), sf2
     // and sf3, and its last read-back, against the model's captures and merges
@@ -2845,6 +2853,15 @@ module slss_tb;
     write_register(REG_GNSS_TIMEOUT, 32'd1);
     write_register(REG_BS_TIMEOUT, 32'd1);
     for (int k = 0; k < 32; k++) install_peer(2 * k, 336 + k, (k + 2) % 4, 200 + 105 * k + CHAIN_DELAY, 0);
+    expect_tracked(32, "32 peers written");
+
+    // A coverage word is applied between the writes and the first rollover,
+    // so that the count of tracked peers meets a short manager job before the
+    // expiries. SL ID 338 ranks as any other peer in and out of coverage, so
+    // the word changes no level.
+    send_coverage({8'h00, 1'b1, 1'b1, 6'd4});
+    wait_cycles(40);
+    expect_tracked(32, "coverage word of peer 4");
     if (now_lag() >= lag_of(1, 0)) fail("peers installed after the first flag");
     wait_until(1, 100);
     calibrate_timebase();
@@ -2911,8 +2928,10 @@ module slss_tb;
                        words[6], count_reports(RPT_OCCASION, 0) - 1));
       end
     end
+    expect_tracked(1, "peers of sf1 expired");
     wait_until(4, 100);
     expect_sync(0, 0, "peers expired");
+    expect_tracked(0, "peers expired");
 
     occasions = 0;
     foreach (seen[k]) seen[k] = 0;
