@@ -876,6 +876,15 @@ module slss_tb;
     write_peer(index, words);
   endtask
 
+  // STATUS bits 15:8 against the tracked entries that the run expects
+  task automatic expect_tracked(input int expected, input string label);
+    logic [31:0] status;
+    read_register(REG_STATUS, status);
+    if (int'(status[15:8]) != expected) begin
+      fail($sformatf("%s: STATUS %08h, expected bits 15:8 %0d", label, status, expected));
+    end
+  endtask
+
   // ==========================================================================
   // Receive-chain model
   // ==========================================================================
@@ -2476,6 +2485,13 @@ module slss_tb;
     write_register(REG_DEROT_FREQ_A, 32'(DEROT_STEP));
     write_register(REG_DEROT_FREQ_B, 32'(DEROT_STEP));
     install_peer(5, 336, 1, 1500 + CHAIN_DELAY, 0);
+    expect_tracked(1, "peer 5 written");
+
+    // A coverage word of peer 5 puts a short manager job ahead of the
+    // creations. SL ID 336 ranks as any other peer either way.
+    send_coverage({8'h00, 1'b0, 1'b1, 6'd5});
+    wait_cycles(40);
+    expect_tracked(1, "coverage word of peer 5");
     if (now_lag() >= lag_of(1, 0)) fail("registers and peer written after the first flag");
     wait_until(1, 100);
     calibrate_timebase();
@@ -2530,6 +2546,7 @@ module slss_tb;
     check_sss(s_first, lag_of(4, 0));
     check_sss(s_second, lag_of(4, 0));
     check_no_other_sss(0);
+    expect_tracked(1 + count_reports(RPT_SSS, 0), "peer 5 and the new peaks identified");
 
     // PEER reports of peer 5 at the rollovers of sf1 (its written fields), sf2
     // and sf3, and its last read-back, against the model's captures and merges
@@ -2802,6 +2819,7 @@ module slss_tb;
     reset_design();
     foreach (rw_address[r]) expect_register(rw_address[r], rw_reset[r]);
     write_register(REG_CONTROL, 32'h0);
+    expect_tracked(0, "after core reset");
 
     // field widths and independent storage
     foreach (rw_address[r]) begin
@@ -2851,10 +2869,12 @@ module slss_tb;
     pattern[6] = 32'h1111_2222;
     pattern[7] = 32'h0;
     write_peer(0, pattern);
+    expect_tracked(1, "PEER_WRITE of tracked peer 0");
     pattern[0][29:20] = 10'd17;
     pattern[0][19] = 1'b0;
     pattern[3] = 32'h5A5A_A5A5;
     write_peer(63, pattern);
+    expect_tracked(2, "PEER_WRITE of tracked peer 63");
     read_peer(63, words);
     foreach (words[w]) if (words[w] != pattern[w]) fail($sformatf("peer 63 word %0d reads %08h, wrote %08h", w, words[w], pattern[w]));
     pattern[0][29:20] = 10'd400;
@@ -2868,6 +2888,7 @@ module slss_tb;
     wait_cycles(40);
     read_peer(0, words);
     if (words[0][16:15] != 2'b11) fail($sformatf("peer 0 word 0 %08h after inCoverage 1 from the demodulator", words[0]));
+    expect_tracked(2, "coverage word of tracked peer 0");
     send_coverage({8'h01, 1'b0, 1'b1, 6'd0});
     wait_cycles(40);
     read_peer(0, words);
@@ -2876,6 +2897,7 @@ module slss_tb;
     wait_cycles(40);
     read_peer(0, words);
     if (words[0][16:15] != 2'b11) fail($sformatf("peer 0 word 0 %08h after a coverage word with a failed CRC", words[0]));
+    expect_tracked(2, "ignored coverage words");
 
     // PEER_CLEAR of one entry, then of all
     send_word(header(OP_PEER_CLEAR, 0, 63));
@@ -2883,9 +2905,11 @@ module slss_tb;
     if (words[0][31] != 1'b0) fail($sformatf("peer 63 word 0 %08h after PEER_CLEAR", words[0]));
     read_peer(0, words);
     if (words[0][31] != 1'b1) fail($sformatf("peer 0 word 0 %08h after PEER_CLEAR of peer 63", words[0]));
+    expect_tracked(1, "PEER_CLEAR of peer 63");
     send_word(header(OP_PEER_CLEAR, 0, 16'hFFFF));
     read_peer(0, words);
     if (words[0][31] != 1'b0) fail($sformatf("peer 0 word 0 %08h after PEER_CLEAR of all", words[0]));
+    expect_tracked(0, "PEER_CLEAR of all");
 
     // cmd_ready low while a response waits for the report stream
     rpt_mode = READY_LOW;
@@ -3016,6 +3040,15 @@ module slss_tb;
     write_register(REG_GNSS_TIMEOUT, 32'd1);
     write_register(REG_BS_TIMEOUT, 32'd1);
     for (int k = 0; k < 32; k++) install_peer(2 * k, 336 + k, (k + 2) % 4, 200 + 105 * k + CHAIN_DELAY, 0);
+    expect_tracked(32, "32 peers written");
+
+    // A coverage word is applied between the writes and the first rollover,
+    // so that the count of tracked peers meets a short manager job before the
+    // expiries. SL ID 338 ranks as any other peer in and out of coverage, so
+    // the word changes no level.
+    send_coverage({8'h00, 1'b1, 1'b1, 6'd4});
+    wait_cycles(40);
+    expect_tracked(32, "coverage word of peer 4");
     if (now_lag() >= lag_of(1, 0)) fail("peers installed after the first flag");
     wait_until(1, 100);
     calibrate_timebase();
@@ -3082,8 +3115,10 @@ module slss_tb;
                        words[6], count_reports(RPT_OCCASION, 0) - 1));
       end
     end
+    expect_tracked(1, "peers of sf1 expired");
     wait_until(4, 100);
     expect_sync(0, 0, "peers expired");
+    expect_tracked(0, "peers expired");
 
     occasions = 0;
     foreach (seen[k]) seen[k] = 0;
@@ -3174,6 +3209,7 @@ module slss_tb;
     while (count_reports(RPT_OCCASION, 0) < 1 && now_lag() < lag_of(1, 1000)) pause(100);
     occasions = count_reports(RPT_OCCASION, 0);
     install_peer(20, 400, 1, 150 + CHAIN_DELAY, occasions - 7);
+    expect_tracked(1, "peer 20 written");
     while (count_reports(RPT_OCCASION, 0) < occasions + 1 && now_lag() < lag_of(2, 1000)) pause(100);
     read_peer(20, words);
     if (words[4][7:0] != 8'd8 || words[4][31:16] != 16'(occasions - 7)) begin
@@ -3183,12 +3219,15 @@ module slss_tb;
 
     // Peer 20 is captured and merged in sf2, sf3 and sf4, and word 1 is read
     // after each merge. New peaks are found in sf1, then one S-SSS target is
-    // served in each of sf2, sf3 and sf4.
+    // served in each of sf2, sf3 and sf4. Each new peak becomes tracked with
+    // its SSS report, which comes after index 1400.
     positions.push_back(words[1]);
     for (int subframe = 2; subframe <= 4; subframe++) begin
       wait_until(subframe, 900);
       read_peer(20, words);
       positions.push_back(words[1]);
+      expect_tracked(1 + int'(find_sss(s_new[0], now_lag()) >= 0) + int'(find_sss(s_new[1], now_lag()) >= 0),
+                     $sformatf("peer 20 and the new peaks identified by sf%0d.900", subframe));
     end
     check_settled(20, positions, 1);
     deadline = lag_of(4, 2100);
@@ -3200,6 +3239,7 @@ module slss_tb;
     check_sss(s_new[1], deadline);
     check_sss(s_tracked, deadline);
     check_no_other_sss(0);
+    expect_tracked(3, "peer 20 checked, both new peaks tracked");
   endtask
 
   // ==========================================================================
@@ -3212,25 +3252,37 @@ module slss_tb;
     longint      deadline;
     int          s_new;
     int          replaced;
+    int          tracked;
     int          peer_reports;
+    bit          marked;
     watchdog_ms = 5.0;
     s_new = add_source(17, 151, 1, 6, 1500.0, 1.0, 1.0, 1, 1'b1);
     reset_and_configure(CTL_BASE | CTL_SSS | CTL_PEER_RPT | CTL_DET_RPT, 1);
     write_register(REG_SSS_REVISIT, 32'd1);
     install_peer(9, 0, 2, 150 + CHAIN_DELAY, 0);
+    expect_tracked(1, "SL ID 0 written");
     if (now_lag() >= lag_of(1, 0)) fail("registers and peer written after the first flag");
     wait_until(1, 40);
     calibrate_timebase();
 
     // Tracked SL ID 0 is due at the first rollover, and SL ID 17 sends one lag
-    // later on the same sequence. The old entry goes once a second check
-    // finds another ID.
+    // later on the same sequence. The first check marks the old entry and
+    // then creates a tracked entry for SL ID 17 in a job of its own, so the
+    // count is read 600 cycles after the mark is first seen. The old entry
+    // goes once a second check, an occasion later, finds another ID.
     deadline = lag_of(3, 1000);
     words[0] = 32'h8000_0000;
+    marked = 1'b0;
     while (now_lag() < deadline && words[0][31] && words[0][29:20] == 10'd0) begin
       pause(600);
       read_peer(9, words);
+      if (!marked && words[0][31] && words[0][7]) begin
+        marked = 1'b1;
+        pause(600);
+        expect_tracked(2, "SL ID 0 marked, SL ID 17 created");
+      end
     end
+    if (!marked) fail("SL ID 0 never read with its ID mismatch mark");
     identified = find_sss(s_new, deadline);
     if (identified < 0) begin
       fail("SL ID 17 in place of tracked SL ID 0 was not identified");
@@ -3239,9 +3291,11 @@ module slss_tb;
     end
 
     replaced = 0;
+    tracked = 0;
     peer_reports = 0;
     for (int index = 0; index < 64; index++) begin
       read_peer(index, words);
+      if (words[0][31] && words[0][30]) tracked++;
       if (words[0][31] && int'(words[0][29:20]) == 0) begin
         fail($sformatf("peer %0d still holds SL ID 0: %08h %08h", index, words[0], words[1]));
       end
@@ -3253,6 +3307,7 @@ module slss_tb;
       end
     end
     if (replaced != 1) fail($sformatf("%0d valid entries hold SL ID 17", replaced));
+    expect_tracked(tracked, "SL ID 0 removed");
     for (int r = 0; r < log_data.size(); r++) begin
       logic [63:0] d;
       d = log_data[r];
@@ -3916,6 +3971,7 @@ module slss_tb;
       words[1] = {20'd0, 12'(places[k])};
       write_peer(k + 1, words);
     end
+    expect_tracked(0, "untracked candidates written");
     if (now_lag() >= lag_of(1, 0)) fail("registers and candidates written after the first flag");
     word_timing = 1'b1;
     wait_until(1, 100);
@@ -3931,6 +3987,7 @@ module slss_tb;
     end
     check_no_other_sss(0);
     if (streams_aborted != 0) fail($sformatf("%0d sample streams aborted with smp_ready high", streams_aborted));
+    expect_tracked(count_reports(RPT_SSS, 0), "candidates identified");
 
     // transfers in the order of the SSS reports, each from its own position
     for (int r = 0; r < log_data.size(); r++) begin
