@@ -85,7 +85,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 69,
+    "seconds": 85,
     "plusargs": [
       "+test=workload",
       "+test=detect",

@@ -40,6 +40,14 @@ because the committed views were still run 38's.
 takeover part to the testbench, and `signoff run --only gatesim` of the
 head on run 39's final netlist passed 24 of 24 items.
 
+The head also adds two checks that the testbench lacked (issue 41). Every
+SSS report of the `sss` and `ssstime` runs must equal a bit-exact model of
+the S-SSS detector in SL ID and metric, and STATUS bits 15:8 must equal the
+number of tracked peers at 24 points in six runs. A one-line fault in the
+detector's twiddles and one in the tracked-peer count passed every test
+before, and each now fails these checks (`tb/test_plan.rst`, section 5). The
+RTL is unchanged.
+
 The head is not yet signed off. Its release build, a fresh clone with
 `make signoff SIGNOFF_ARGS=--release`, has not been run. CORE_CLK reaches
 its registers in up to 3.585 ns at ss with the derate, under release 1.1's
