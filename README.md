@@ -36,9 +36,7 @@ sign-off check passed in both modes at every corner. The run ended
 `SIGNOFF FAIL slss (not signed off): 29 passed; failed: rebuilt` only
 because the committed views were still run 38's.
 `handoff/` and `runs/signoff.csv` are now run 39's, and `signoff run
---only rebuilt` passes against them. The head adds the
-takeover part to the testbench, and `signoff run --only gatesim` of the
-head on run 39's final netlist passed 24 of 24 items.
+--only rebuilt` passes against run 39's build.
 
 The head also adds two checks that the testbench lacked (issue 41). Every
 SSS report of the `sss` and `ssstime` runs must equal a bit-exact model of
@@ -46,7 +44,14 @@ the S-SSS detector in SL ID and metric, and STATUS bits 15:8 must equal the
 number of tracked peers at 24 points in six runs. A one-line fault in the
 detector's twiddles and one in the tracked-peer count passed every test
 before, and each now fails these checks (`tb/test_plan.rst`, section 5). The
-RTL is unchanged.
+RTL is unchanged. Run 40 rebuilt the head's layout from a fresh clone of
+commit 4692b7c, whose stage inputs equal run 39's, and `signoff run --only
+gatesim` of commit 9d5e074 on its netlists passed 24 of 24 items
+(`runs/40_head_rebuild_gatesim.rst`). That rebuild does not reproduce
+run 39. Its figures equal run 39's through global routing and part at the
+routed database, and `signoff run --only rebuilt` against it passes only 2
+of 8 items, so a release build of the head would fail that check too. The
+item is listed in `signoff/pending` as `views_rebuild`.
 
 The head is not yet signed off. Its release build, a fresh clone with
 `make signoff SIGNOFF_ARGS=--release`, has not been run. CORE_CLK reaches
@@ -70,7 +75,7 @@ The table gives the targets against run 39 and against release 1.2.
 | CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **2.850 to 3.585 ns**, **skew 0.735 ns** (2.714 to 3.414 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
 | RXCLK insertion, derated at ss | 3 ns | 0.759 to 0.801 ns | 0.746 to 0.795 ns | own clock check |
 | Receive capture margins, lane spread | 0, 0.4 ns | setup 0.522 ns, hold 0.745 ns, spread at most 0.046 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
-| CI time | 20 minutes | 919 s at the landing of commit 4ec9608 | 826 s at the landing of commit 05f4a2b | CI |
+| CI time | 20 minutes | 945 s at the landing of commit 4692b7c, 1,049 s in a rehearsal of commit 9d5e074 | 826 s at the landing of commit 05f4a2b | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
 estimates on the SRAM paths. Misses are in bold.
