@@ -538,10 +538,11 @@ A passed bench run closes a row only as far as its checks reach. The
 figures above are those of run 39, ``make signoff`` of a fresh clone of
 commit 2418553 (``runs/39_report_fields_layout.rst``), whose testbench
 holds the runs ``leave`` and ``ssstime`` but not the takeover part of the
-pairing run. The bench, coverage and mutant figures with the takeover part
-are the same (tb/test_plan.rst), and gatesim of the testbench with it
-passed 24 of 24 items on run 39's final netlist. The own Liberty check was
-run on run 39's own models. The one mutant that survives is the reset of FIFO A's
+pairing run, the S-SSS model or the tracked-peer count checks. The bench,
+coverage and mutant figures of the present testbench are the same
+(tb/test_plan.rst), and its gatesim passed 24 of 24 items on the netlists
+of run 40, a rebuild of the same RTL (``runs/40_head_rebuild_gatesim.rst``).
+The own Liberty check was run on run 39's own models. The one mutant that survives is the reset of FIFO A's
 running-flag synchronizer, which makes no difference at the ports because
 every register that reads the flag is held in reset with it
 (tb/test_plan.rst). The misses are listed in ``signoff/pending``.
