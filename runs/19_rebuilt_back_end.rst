@@ -24,7 +24,7 @@ sign-off, the own clock report and the utilization over the L were run on
 that database. ``make views``, the kit's DRC deck and a whole sign-off run
 were not.
 
-It carries every fix of the closure issue that could be judged before
+It carries every fix of the closure work that could be judged before
 routing:
 
 * synthesis keeps every RTL register under its own name, so that the

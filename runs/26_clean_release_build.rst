@@ -16,7 +16,7 @@ Run 26 is ``make signoff FLOW_THREADS=8`` in a fresh clone of commit
 clock-tree experiment of run 27 (4 to 7 threads) beside it. It is the first
 build from a clean checkout of the flow that runs both ECO rounds of commit
 85368ca (runs 24 and 25 made their rounds on earlier databases), and it was
-meant as the release run of issue 11. The machine is faster than the one of
+meant as the release run. The machine is faster than the one of
 runs 21 to 25: the back end took 6,635 s where run 23's detailed route
 alone took 5,238 s.
 

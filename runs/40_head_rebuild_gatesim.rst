@@ -11,7 +11,7 @@ Run 40: Rebuild of the Head's Layout, Gate-Level Bench
 1 Purpose
 =========
 
-Issue 41 adds two checks to the testbench and changes no RTL, flow or
+The head adds two checks to the testbench and changes no RTL, flow or
 constraint. The gate-level check of the sign-off runs the bench on the
 synthesized and final netlists, so the new bench needs a layout of the
 head's RTL. Run 40 is ``make finish`` and ``make views`` of a fresh clone of

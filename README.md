@@ -38,20 +38,18 @@ because the committed views were still run 38's.
 `handoff/` and `runs/signoff.csv` are now run 39's, and `signoff run
 --only rebuilt` passes against run 39's build.
 
-The head also adds two checks that the testbench lacked (issue 41). Every
-SSS report of the `sss` and `ssstime` runs must equal a bit-exact model of
-the S-SSS detector in SL ID and metric, and STATUS bits 15:8 must equal the
-number of tracked peers at 24 points in six runs. A one-line fault in the
-detector's twiddles and one in the tracked-peer count passed every test
-before, and each now fails these checks (`tb/test_plan.rst`, section 5). The
-RTL is unchanged. Run 40 rebuilt the head's layout from a fresh clone of
-commit 4692b7c, whose stage inputs equal run 39's, and `signoff run --only
-gatesim` of commit 9d5e074 on its netlists passed 24 of 24 items
-(`runs/40_head_rebuild_gatesim.rst`). That rebuild does not reproduce
-run 39. Its figures equal run 39's through global routing and part at the
-routed database, and `signoff run --only rebuilt` against it passes only 2
-of 8 items, so a release build of the head would fail that check too. The
-item is listed in `signoff/pending` as `views_rebuild`.
+The testbench compares every SSS report of the `sss` and `ssstime` runs
+with a bit-exact model of the S-SSS detector, and STATUS bits 15:8 with the
+number of tracked peers (`tb/test_plan.rst`, section 5).
+
+Run 40 rebuilt the head's layout from a fresh clone of commit 4692b7c, whose
+stage inputs equal run 39's, and `signoff run --only gatesim` of commit
+9d5e074 on its netlists passed 24 of 24 items
+(`runs/40_head_rebuild_gatesim.rst`). That rebuild does not reproduce run
+39. Its figures equal run 39's through global routing and part at the routed
+database, and `signoff run --only rebuilt` against it passes only 2 of 8
+items, so a release build of the head would fail that check too. The item is
+listed in `signoff/pending` as `views_rebuild`.
 
 The head is not yet signed off. Its release build, a fresh clone with
 `make signoff SIGNOFF_ARGS=--release`, has not been run. CORE_CLK reaches
