@@ -459,11 +459,16 @@ proc earliest_of {registers arrivals} {
 }
 
 # Takes up to budget off every path from iterm down to its registers;
-# taken is what the cells above have taken already.
-proc take_down {iterm budget taken floor arrivals} {
+# taken is what the cells above have taken already. With a limit instead,
+# only subtrees whose latest register lies over it give up delay, and as
+# much as the floor allows.
+proc take_down {iterm budget taken floor arrivals {limit ""}} {
     global delay_cells takedown_tolerance takedown_cells takedown_nets
     set registers [registers_below $iterm $arrivals]
     if {[llength $registers] == 0 || [dict exists $arrivals $iterm]} {
+        return
+    }
+    if {$limit ne "" && [latest_of $registers $arrivals] - $taken - $limit <= $takedown_tolerance} {
         return
     }
     set inst   [$iterm getInst]
@@ -474,7 +479,7 @@ proc take_down {iterm budget taken floor arrivals} {
     set loads  [tree_loads $output]
     if {![dict exists $delay_cells $master] || [llength $loads] != 1 || $room <= 0} {
         foreach load $loads {
-            take_down $load $budget $taken $floor $arrivals
+            take_down $load $budget $taken $floor $arrivals $limit
         }
         return
     }
@@ -496,7 +501,7 @@ proc take_down {iterm budget taken floor arrivals} {
         odb::dbNet_destroy $output
         dict set takedown_nets [$input_net getName] 1
         lappend takedown_cells [list $name $master removed $delay $registers]
-        take_down [lindex $loads 0] [expr {$budget - $delay}] [expr {$taken + $delay}] $floor $arrivals
+        take_down [lindex $loads 0] [expr {$budget - $delay}] [expr {$taken + $delay}] $floor $arrivals $limit
         return
     }
 
@@ -509,7 +514,7 @@ proc take_down {iterm budget taken floor arrivals} {
         }
     }
     if {$shorter eq ""} {
-        take_down [lindex $loads 0] $budget $taken $floor $arrivals
+        take_down [lindex $loads 0] $budget $taken $floor $arrivals $limit
         return
     }
     set kept [$inst isDoNotTouch]
@@ -517,7 +522,7 @@ proc take_down {iterm budget taken floor arrivals} {
     replace_cell $name $shorter
     $inst setDoNotTouch $kept
     lappend takedown_cells [list $name $master $shorter $saved $registers]
-    take_down [lindex $loads 0] [expr {$budget - $saved}] [expr {$taken + $saved}] $floor $arrivals
+    take_down [lindex $loads 0] [expr {$budget - $saved}] [expr {$taken + $saved}] $floor $arrivals $limit
 }
 
 # Tree nets over the design's slew limit at a buffer input. A spoke of the
@@ -640,6 +645,44 @@ if {[llength $repeater_nets] > 0} {
     puts "eco: balance delay take-down below the tree repeaters\n[join $tree_takedowns \n]"
 }
 
+# Balance trim at the latest registers
+# The tree was balanced on placement parasitics, and on routed wires a
+# delayed subtree can arrive later than it aimed. A subtree whose latest
+# register lies more than skew_aim after the tree's earliest gives up its
+# balance delay cells, or takes shorter ones, as far as no register below
+# it comes earlier than the tree's earliest. The aim stays 0.04 ns under
+# the 0.7 ns skew target for the later rounds and for the rewired nets,
+# which this session estimates. The sizing round leaves the tree as it is.
+set skew_aim    0.66
+set tree_trims  {}
+if {!$sizing_round} {
+    set trim_before [register_arrivals]
+    set floor       [tcl::mathfunc::min {*}[dict values $trim_before]]
+    set trim_limit  [expr {$floor + $skew_aim}]
+    set first_trim  [llength $takedown_cells]
+    set known_nets  [dict keys $takedown_nets]
+    foreach load [tree_loads [[$block findBTerm core_clk] getNet]] {
+        take_down $load 1e9 0.0 $floor $trim_before $trim_limit
+    }
+    foreach name [dict keys $takedown_nets] {
+        if {$name ni $known_nets} {
+            est::estimate_parasitic_net [get_nets $name]
+            lappend rewired_nets [$block findNet $name]
+        }
+    }
+    set trim_after [register_arrivals]
+    lappend tree_trims [format "%-40s %-34s %-34s %8s %9s %s" instance was now "planned" registers "latest below (ns)"]
+    foreach item [lrange $takedown_cells $first_trim end] {
+        lassign $item name master action saved registers
+        lappend tree_trims [format "%-40s %-34s %-34s %8.3f %9d %.3f to %.3f" $name $master $action $saved \
+            [llength $registers] [latest_of $registers $trim_before] [latest_of $registers $trim_after]]
+    }
+    lappend tree_trims [format "registers %.3f to %.3f ns before the trim, %.3f to %.3f after it, limit %.3f" \
+        $floor [tcl::mathfunc::max {*}[dict values $trim_before]] \
+        [tcl::mathfunc::min {*}[dict values $trim_after]] [tcl::mathfunc::max {*}[dict values $trim_after]] $trim_limit]
+    puts "eco: balance trim at the latest registers\n[join $tree_trims \n]"
+}
+
 set insertion_after [core_insertion]
 puts "eco: CORE_CLK insertion at the slow corner after the clock edits: $insertion_after"
 
@@ -656,6 +699,8 @@ puts $out "\nTree nets given a repeater (slew at a buffer input over $tree_slew_
 puts $out [join $tree_repeaters \n]
 puts $out "\nBalance delay cells taken down below the tree repeaters"
 puts $out [join $tree_takedowns \n]
+puts $out "\nBalance delay cells trimmed at the latest registers (skew aim $skew_aim ns, slow, derated)"
+puts $out [join $tree_trims \n]
 puts $out "\nCORE_CLK insertion at the slow corner, derated, edited nets estimated"
 puts $out "before the clock edits: $insertion_before"
 puts $out "after the clock edits:  $insertion_after"
