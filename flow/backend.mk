@@ -65,37 +65,37 @@ views:  $(HANDOFF)/views.done
 # Content stamps
 # ----------------------------------------------------------------------------
 $(SLSS)/cts/inputs.sha: $(CTS_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(FLOW_THREADS))
 
 $(SLSS)/grt/inputs.sha: $(GRT_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(FLOW_THREADS))
 
 $(SLSS)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(ROUTE_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(ROUTE_THREADS))
 
 $(SLSS)/eco/inputs.sha: $(ECO_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(FLOW_THREADS))
 
 $(SLSS)/eco/route_inputs.sha: $(ECO_ROUTE_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(FLOW_THREADS))
 
 $(SLSS)/eco2/inputs.sha: $(ECO2_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(FLOW_THREADS))
 
 $(SLSS)/eco2/route_inputs.sha: $(ECO2_ROUTE_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(FLOW_THREADS))
 
 $(SLSS)/eco3/inputs.sha: $(ECO3_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(FLOW_THREADS))
 
 $(SLSS)/eco3/route_inputs.sha: $(ECO3_ROUTE_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; echo threads $(FLOW_THREADS))
+	$(call stamp,$(OPENROAD_ID); echo threads $(FLOW_THREADS))
 
 $(SLSS)/final/inputs.sha: $(FINISH_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version; klayout -v)
+	$(call stamp,$(OPENROAD_ID); $(KLAYOUT_ID))
 
 $(HANDOFF)/inputs.sha: $(VIEWS_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version)
+	$(call stamp,$(OPENROAD_ID))
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -38,9 +38,25 @@ FORCE:
 # ----------------------------------------------------------------------------
 # A stage reruns only when the hash of its inputs changes. The stamp is
 # rewritten only then, so a touched but unchanged file rebuilds nothing.
+# The version that a tool prints names its release only, so the stamp also
+# holds the hash of each tool's executable and libraries (flow/tool_id.tcl,
+# flow/tool_id.py) and of the kit files that the stages read. A stage then
+# reruns when the installation changes, and its stamp names the one it ran on.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_FILES    := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/sky130hd.lyt \
+                $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v $(FLOW_HOME)/util/def2stream.py \
+                $(foreach corner,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,$(CELL_KIT)/lib/sky130_fd_sc_hd__$(corner).lib) \
+                $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/gds/$(name).gds) \
+                $(foreach rc,max min nom,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
+OPENROAD_ID  := $(OPENROAD) -no_init -no_splash -exit flow/tool_id.tcl
+YOSYS_ID     := $(YOSYS) -q -c flow/tool_id.tcl; sha256sum $$(command -v yosys-abc)
+KLAYOUT_ID   := klayout -zz -r flow/tool_id.py
+
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(1); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(KIT_FILES); $(1); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 endef
@@ -54,16 +70,16 @@ define run_stage
 endef
 
 $(SLSS)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(YOSYS) -V)
+	$(call stamp,$(YOSYS_ID))
 
 $(SLSS)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version)
+	$(call stamp,$(OPENROAD_ID))
 
 $(SLSS)/global/inputs.sha: $(GLOBAL_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version)
+	$(call stamp,$(OPENROAD_ID))
 
 $(SLSS)/place/inputs.sha: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(OPENROAD) -version)
+	$(call stamp,$(OPENROAD_ID))
 
 # ----------------------------------------------------------------------------
 # SRAM run-time views
