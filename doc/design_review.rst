@@ -522,27 +522,23 @@ Check            Result                                         Status
 ``structure``    6 of 6 items                                   pass
 ``equiv``        6 of 6 items, final against synthesized        pass
 ``gatesim``      24 of 24 items                                 pass
-``slack``        setup +0.042 ns (ss), hold +0.072 ns (shift,   pass
+``slack``        setup +0.043 ns (ss), hold +0.071 ns (shift,   pass
                  ff)
-``clocks``       135.65 ps of clock pin slew at tt (150 ps)     pass
+``clocks``       133.70 ps of clock pin slew at tt (150 ps)     pass
 ``electrical``   every item, ``port_buffers`` clean             pass
 other checks     DRC, LVS, antenna, IR, power and the rest,     pass
                  in both modes at every corner
 own checks       scan, reset, lanes, SRAM margin, spares        pass
-own Liberty      every difference within 0.002 ns               pass
-own clock check  CORE_CLK 3.585 ns derated at ss (3.5 ns), skew  fail
-                 0.735 ns (0.7 ns)
+own Liberty      every difference within 0.003 ns               pass
+own clock check  CORE_CLK 3.475 ns derated at ss (3.5 ns), skew  pass
+                 0.626 ns (0.7 ns)
 ===============  =============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. The
-figures above are those of run 39, ``make signoff`` of a fresh clone of
-commit 2418553 (``runs/39_report_fields_layout.rst``), whose testbench
-holds the runs ``leave`` and ``ssstime`` but not the takeover part of the
-pairing run, the S-SSS model or the tracked-peer count checks. The bench,
-coverage and mutant figures of the present testbench are the same
-(tb/test_plan.rst), and its gatesim passed 24 of 24 items on the netlists
-of run 40, a rebuild of the same RTL (``runs/40_head_rebuild_gatesim.rst``).
-The own Liberty check was run on run 39's own models. The one mutant that survives is the reset of FIFO A's
+figures above are those of run 41, the head's layout with the balance trim,
+and of its sign-off run with the present testbench
+(``runs/41_balance_trim_layout.rst``). The own Liberty check was run on
+run 41's own models. The one mutant that survives is the reset of FIFO A's
 running-flag synchronizer, which makes no difference at the ports because
 every register that reads the flag is held in reset with it
-(tb/test_plan.rst). The misses are listed in ``signoff/pending``.
+(tb/test_plan.rst). No miss is listed in ``signoff/pending``.

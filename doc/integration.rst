@@ -19,17 +19,14 @@ demodulator across the inner edges of its notch. The ports, registers and
 formats are given in the interface document, and the sizes and timing plan
 in the specification.
 
-The figures in these notes are those of run 39
-(``runs/39_report_fields_layout.rst``). It is ``make signoff`` of a fresh
-clone of commit 2418553 with an empty build folder, which lays out the block
-with three ECO rounds, the third of them a sizing round. Its verdict is
-stated in the run record. Every view committed in ``handoff/``, the Liberty
-models among them, is the one that run 39 wrote. The reset check ran on
-run 39's synthesized netlist, and the scan, lane, clock, SRAM and spare
-checks on its final database. Each of them passes except the clock check,
-which fails at the slow corner on the CORE_CLK insertion and skew
-(section 5). The Liberty check ran on the committed models and passes at
-every corner (section 8).
+The figures in these notes are those of run 41
+(``runs/41_balance_trim_layout.rst``). It lays out the block with three ECO
+rounds after detailed routing, the third of them a sizing round, and its
+sign-off is stated in the run record. Every view committed in ``handoff/``,
+the Liberty models among them, is the one that run 41 wrote. The reset
+check ran on run 41's synthesized netlist, and the scan, lane, clock, SRAM
+and spare checks on its final database. Each of them passes. The Liberty
+check ran on the committed models and passes at every corner (section 8).
 
 2 Hand-off views
 ================
@@ -172,34 +169,31 @@ at its corner and one corner in the session. It times the clocks under the
 functional constraints twice: with the SDC's 5% late derate, the basis on
 which the specification states its targets and on which they are judged,
 and without it, as the Liberty models give the insertion to the chip. The
-table below gives the derated figures of run 39.
+table below gives the derated figures of run 41.
 
 ===================================  ==================  ==================  ============
 Clock and registers, derated         ss_100C_1v60 (ns)   ff_n40C_1v95 (ns)   Target (ns)
 ===================================  ==================  ==================  ============
-CORE_CLK, flops                      2.850 to 3.585      1.035 to 1.307      at most 3.5
-CORE_CLK, SRAM clock pins            2.878 to 3.283      1.079 to 1.191      at most 3.5
-CORE_CLK, skew of all registers      0.735               0.272               0.7
-RXCLK_A, capture flops               0.762 to 0.799      0.263 to 0.276      at most 3
-RXCLK_B, capture flops               0.759 to 0.801      0.263 to 0.277      at most 3
+CORE_CLK, flops                      2.849 to 3.475      1.035 to 1.248      at most 3.5
+CORE_CLK, SRAM clock pins            2.879 to 3.275      1.079 to 1.188      at most 3.5
+CORE_CLK, skew of all registers      0.626               0.213               0.7
+RXCLK_A, capture flops               0.762 to 0.798      0.263 to 0.276      at most 3
+RXCLK_B, capture flops               0.760 to 0.801      0.263 to 0.277      at most 3
 ===================================  ==================  ==================  ============
 
-CORE_CLK misses two targets at the slow corner, where the check reports
-``CLOCKS FAIL``. With the derate its latest flop is reached 3.585 ns after
-the pin, against 3.5 ns, and its registers are spread over 0.735 ns,
-against 0.7 ns. The misses are listed in ``signoff/pending`` as ``core_clock_tree``
-and ``core_clock_skew``. The skew miss is new in run 39 (run 38 had
-0.619 ns). The SRAM clock pins and every fast-corner figure meet their
-targets, and so do both receive clocks, whose slow-corner insertion is the
-figure that the per-lane table of section 7 gives.
-Without the derate CORE_CLK reaches its flops in 2.714 to 3.414 ns and the
-SRAM clock pins in 2.741 to 3.127 ns at the slow corner (skew 0.700 ns),
-and in 0.986 to 1.245 ns and 1.028 to 1.134 ns at the fast corner (skew
-0.259 ns). The receive capture flops are then reached in 0.723 to 0.763 ns
+Every clock meets its targets at both corners, where the check reports
+``CLOCKS PASS``. The first two ECO rounds trim the CORE_CLK balance on the
+routed tree (the specification, section 10.5), and the receive clocks'
+slow-corner insertion is the figure that the per-lane table of section 7
+gives.
+Without the derate CORE_CLK reaches its flops in 2.713 to 3.310 ns and the
+SRAM clock pins in 2.741 to 3.119 ns at the slow corner (skew 0.596 ns),
+and in 0.986 to 1.189 ns and 1.028 to 1.132 ns at the fast corner (skew
+0.203 ns). The receive capture flops are then reached in 0.724 to 0.763 ns
 at the slow corner and 0.251 to 0.264 ns at the fast corner. The tree is
 described in the specification, section 10.5. The mean arrival at the
-CORE_CLK registers, with the derate, is 2.932 ns at ss_100C_1v60,
-1.625 ns at tt_025C_1v80 and 1.075 ns at ff_n40C_1v95 (``make
+CORE_CLK registers, with the derate, is 2.930 ns at ss_100C_1v60,
+1.624 ns at tt_025C_1v80 and 1.074 ns at ff_n40C_1v95 (``make
 check-liberty``). TEST_CLK has no insertion target.
 
 The Liberty models give the chip the clock tree delays below, which include
@@ -211,9 +205,9 @@ the pin, which the models give as scalars.
 =========  ==================  ==================  ==================
 Pin        ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =========  ==================  ==================  ==================
-core_clk   2.679 to 3.381      1.477 to 1.899      0.973 to 1.232
-rxclk_a    0.703 to 1.722      0.366 to 0.938      0.243 to 0.629
-rxclk_b    0.700 to 1.768      0.365 to 0.962      0.242 to 0.637
+core_clk   2.678 to 3.277      1.476 to 1.792      0.973 to 1.176
+rxclk_a    0.702 to 1.721      0.365 to 0.938      0.242 to 0.629
+rxclk_b    0.701 to 1.767      0.365 to 0.961      0.242 to 0.636
 =========  ==================  ==================  ==================
 
 No port of the block is on a divided clock. The notch budgets of section 6
@@ -280,25 +274,25 @@ The lane check (``make check-lanes``, which runs
 ``scripts/lane_report.tcl`` at each corner and then
 ``scripts/lane_table.tcl``) times every lane with the functional
 constraints (5% derate, 0.65 ns setup and 0.05 ns hold uncertainty) and the
-script's own extraction at each corner. On run 39's final database it gave
+script's own extraction at each corner. On run 41's final database it gave
 LANES PASS at both corners. Every lane meets setup and hold at both corners
 (worst setup margin 0.522 ns and hold margin 0.745 ns, both at the slow
 corner), the spread of the data-minus-clock arrival is at most 0.032 ns at
-setup and 0.046 ns at hold against 0.4 ns, and the RXCLK insertion is at
-most 0.801 ns against 3 ns. The worst figures of run 39 for each port, edge
+setup and 0.045 ns at hold against 0.4 ns, and the RXCLK insertion is at
+most 0.801 ns against 3 ns. The worst figures of run 41 for each port, edge
 and corner are listed below.
 
 ====  =======  ============  ==========  =========  ==================  =================  ==============
 Port  Edge     Corner        Setup (ns)  Hold (ns)  Spread, setup (ns)  Spread, hold (ns)  Insertion (ns)
 ====  =======  ============  ==========  =========  ==================  =================  ==============
-rxa   I, rise  ss_100C_1v60  0.522       0.792      0.032               0.045              0.762 to 0.764
-rxa   I, rise  ff_n40C_1v95  0.576       1.011      0.009               0.016              0.263 to 0.264
-rxa   Q, fall  ss_100C_1v60  0.554       0.757      0.032               0.046              0.798 to 0.799
-rxa   Q, fall  ff_n40C_1v95  0.585       1.000      0.009               0.016              0.275 to 0.276
-rxb   I, rise  ss_100C_1v60  0.535       0.786      0.023               0.027              0.759 to 0.760
-rxb   I, rise  ff_n40C_1v95  0.579       1.009      0.007               0.012              0.263 to 0.264
-rxb   Q, fall  ss_100C_1v60  0.573       0.745      0.023               0.027              0.800 to 0.801
-rxb   Q, fall  ff_n40C_1v95  0.590       0.996      0.007               0.012              0.276 to 0.277
+rxa   I, rise  ss_100C_1v60  0.522       0.793      0.032               0.045              0.762 to 0.764
+rxa   I, rise  ff_n40C_1v95  0.576       1.011      0.009               0.015              0.263 to 0.264
+rxa   Q, fall  ss_100C_1v60  0.554       0.758      0.032               0.045              0.798 to 0.798
+rxa   Q, fall  ff_n40C_1v95  0.585       1.000      0.009               0.015              0.275 to 0.276
+rxb   I, rise  ss_100C_1v60  0.537       0.786      0.023               0.027              0.760 to 0.761
+rxb   I, rise  ff_n40C_1v95  0.580       1.009      0.007               0.011              0.263 to 0.264
+rxb   Q, fall  ss_100C_1v60  0.574       0.745      0.023               0.027              0.800 to 0.801
+rxb   Q, fall  ff_n40C_1v95  0.591       0.996      0.007               0.011              0.276 to 0.277
 ====  =======  ============  ==========  =========  ==================  =================  ==============
 
 The check also writes the margins of every lane, edge and corner as a
@@ -328,15 +322,15 @@ driving cell's own delay is left out, because the chip's timer adds it at
 the pin. The output loads are left out as well, because the writer adds
 the SDC's load to every load index of its output arcs, so the chip's load
 would be counted twice. The table below gives the slews at the 98 inputs
-of run 39, as each view's session prints them (``views: driving cells
+of run 41, as each view's session prints them (``views: driving cells
 give``).
 
 =============  ==============
 Corner         Slew (ns)
 =============  ==============
-ss_100C_1v60   0.040 to 0.176
-tt_025C_1v80   0.023 to 0.104
-ff_n40C_1v95   0.017 to 0.074
+ss_100C_1v60   0.040 to 0.175
+tt_025C_1v80   0.023 to 0.103
+ff_n40C_1v95   0.017 to 0.073
 =============  ==============
 
 ``flow/views.tcl`` then times every setup and hold constraint of the
@@ -348,14 +342,14 @@ value written to within 0.02 ps, and once with them, and the derated value
 then replaces the written one. The view fails if an input has no slew or
 keeps its driving cell after the session is cleared, or if a constraint is
 a table, has no path or differs from the written value.
-The derate adds the amounts below to the constraints of run 39 (ns), as
+The derate adds the amounts below to the constraints of run 41 (ns), as
 each view's session prints them (``views: derates add``).
 
 =============  ================  ================
 Corner         Setup (235)       Hold (228)
 =============  ================  ================
-ss_100C_1v60   0.045 to 0.439    0.045 to 0.259
-tt_025C_1v80   0.023 to 0.231    0.023 to 0.142
+ss_100C_1v60   0.045 to 0.440    0.045 to 0.259
+tt_025C_1v80   0.023 to 0.232    0.023 to 0.142
 ff_n40C_1v95   0.015 to 0.150    0.015 to 0.093
 =============  ================  ================
 
@@ -366,28 +360,28 @@ netlist and SPEF at the same corner, under the same clocks, uncertainty,
 derates, drivers and loads. Both sessions give the port delays against the
 clock edge at the pin, and the CORE_CLK budgets are shifted by the mean
 arrival that the block session measures, so both time the same arrival. The
-figures of the committed models against run 39's final netlist and SPEF are
+figures of the committed models against run 41's final netlist and SPEF are
 below (slack in ns, difference as the Liberty's slack less the block's).
 
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 Corner  Port          Setup,      Setup,      Diff.   Hold,       Hold,       Diff.
                       block       Liberty             block       Liberty
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
-ss      rxa_data[6]   0.558       0.557       -0.001  0.771       0.770       -0.001
-ss      rxb_data[6]   0.555       0.554       -0.001  0.769       0.768       -0.001
-ss      cmd_data[31]  0.344       0.343       -0.001  1.525       1.525       0.000
-ss      rpt_valid     5.681       5.681       0.000   1.172       1.174       +0.002
-tt      rxa_data[6]   0.584       0.583       -0.001  0.921       0.921       0.000
+ss      rxa_data[6]   0.557       0.557       0.000   0.771       0.770       -0.001
+ss      rxb_data[6]   0.555       0.555       0.000   0.769       0.768       -0.001
+ss      cmd_data[31]  0.346       0.346       0.000   1.522       1.521       -0.001
+ss      rpt_valid     5.677       5.677       0.000   1.175       1.178       +0.003
+tt      rxa_data[6]   0.583       0.583       0.000   0.922       0.921       -0.001
 tt      rxb_data[6]   0.582       0.582       0.000   0.921       0.920       -0.001
-tt      cmd_data[31]  2.964       2.964       0.000   0.780       0.779       -0.001
-tt      rpt_valid     6.534       6.534       0.000   0.588       0.590       +0.002
+tt      cmd_data[31]  2.966       2.965       -0.001  0.778       0.777       -0.001
+tt      rpt_valid     6.532       6.532       0.000   0.590       0.591       +0.001
 ff      rxa_data[6]   0.585       0.585       0.000   1.004       1.003       -0.001
-ff      rxb_data[6]   0.584       0.584       0.000   1.004       1.003       -0.001
-ff      cmd_data[31]  4.027       4.026       -0.001  0.470       0.470       0.000
-ff      rpt_valid     6.858       6.859       +0.001  0.348       0.348       0.000
+ff      rxb_data[6]   0.585       0.584       -0.001  1.004       1.003       -0.001
+ff      cmd_data[31]  4.028       4.027       -0.001  0.469       0.469       0.000
+ff      rpt_valid     6.858       6.857       -0.001  0.349       0.349       0.000
 ======  ============  ==========  ==========  ======  ==========  ==========  ======
 
-Every slack of the model is within 0.002 ns of the block's. OpenSTA writes
+Every slack of the model is within 0.003 ns of the block's. OpenSTA writes
 one clock-to-output arc for each output, from the latest path, and the
 chip times hold on that arc too, so an output's hold slack can be better
 in the model by the spread between its earliest and latest paths.
@@ -395,7 +389,7 @@ in the model by the spread between its earliest and latest paths.
 output's hold, where it allows 0.020 ns.
 
 The model's ``area`` is the sum of the block's cell areas as the writer
-counts them, and the decap cells count into it. It reads 5,181,789 µm² at
+counts them, and the decap cells count into it. It reads 5,181,815 µm² at
 every corner, which is not the block's footprint, so the chip should take
 the block's size from the LEF.
 
@@ -425,7 +419,7 @@ block's straps with the same width, or stay off the L. The met5 straps pass
 over each SRAM and drop vias onto its met4 vccd1 and vssd1 rings.
 
 The specification limits the static drop to 3% on each rail with 5 mW in
-each SRAM. The sign-off of run 39 measured 0.042% (0.76 mV) on VDD and
+each SRAM. The sign-off of run 41 measured 0.042% (0.76 mV) on VDD and
 0.043% (0.78 mV) on VSS with the testbench's workload at 194.2 mW (typical
 corner), fed at every met5 strap. The block's drop adds to the chip's drop
 from its pads to those straps, so the two must share the limit that applies
@@ -458,7 +452,7 @@ receive capture registers stand at the heads of their chains, so no lockup
 latch is needed. In functional use test_mode and scan_en must be held low.
 
 The own scan check (``make check-scan``) traced 25,108 flops on the 8 chains
-of run 39's final database, 3,138 or 3,139 on each, and shifted a pattern
+of run 41's final database, 3,138 or 3,139 on each, and shifted a pattern
 through all of them in 6,342 cycles (``SCAN PASS  8 chains, 6342 shift
 cycles``). The 313 spare flops of section 14 are on no chain.
 
@@ -486,20 +480,20 @@ typical at ss and 0.90 times at ff, and 1.06 times typical at 1.70 V. The
 corners. The own SRAM check (``make check-sram``) therefore re-times each
 SRAM group with its delay derate raised until the worst path fails, and holds
 it to 1.25 late at the slow corner and 0.80 early at the fast corner. The
-table below gives its figures on run 39's final database with the check's
+table below gives its figures on run 41's final database with the check's
 own extraction at each corner.
 
 =====  =========  ======  ==========  =============  ================
 Group  Paths      Check   Slack (ns)  Fails at       Bar
 =====  =========  ======  ==========  =============  ================
-ring   launched   setup   4.839       above 10       1.25 late
-ring   captured   setup   6.924       above 10       1.25 late
-peer   launched   setup   2.237       7.244          1.25 late
-peer   captured   setup   9.396       above 10       1.25 late
-ring   launched   hold    6.649       none           0.80 early
+ring   launched   setup   4.803       above 10       1.25 late
+ring   captured   setup   6.938       above 10       1.25 late
+peer   launched   setup   2.237       7.243          1.25 late
+peer   captured   setup   9.415       above 10       1.25 late
+ring   launched   hold    6.647       none           0.80 early
 ring   captured   hold    0.250       none           0.80 early
 peer   launched   hold    6.710       none           0.80 early
-peer   captured   hold    0.127       none           0.80 early
+peer   captured   hold    0.128       none           0.80 early
 =====  =========  ======  ==========  =============  ================
 
 The slack is taken with the SDC's derates. Paths captured by an SRAM are

@@ -731,7 +731,7 @@ width and 45% of the height at the north-east corner for the PSBCH
 demodulator. The core area of the L follows from 46% utilization, counting
 cells and macros, of the frozen RTL. The outline is frozen with it, and the
 present RTL starts at 46.79% of the L (2,590,172 µm² synthesized in
-run 39).
+run 41).
 
 The macro area is taken from the LEF sizes.
 
@@ -995,11 +995,15 @@ The balance delays every subtree that is early by more than 0.08 ns, to
 never passes that aim. Delayed subtrees in the dense capture and detector
 area under the peer SRAMs read up to 0.24 ns later after routing than on
 placement parasitics, against at most 0.05 ns for the latest registers of
-the east arm, so the aim keeps them from setting the insertion. Run 39's
-routed tree reaches the registers in 2.850 to 3.585 ns at ss with the
-derate, a skew of 0.735 ns, against the limits of 3.5 ns and 0.7 ns. Its
-latest registers lie behind a balance delay that came out later after
-routing than the aim set on placement parasitics.
+the east arm, so the aim keeps them from setting the insertion. On the
+routed wires a delayed subtree can still arrive later than it aimed, so
+the first two ECO rounds trim the balance on the extracted parasitics. A
+subtree whose latest register lies more than 0.66 ns (derated, ss) after
+the tree's earliest register gives up its delay cells, or takes shorter
+ones, as far as none of its registers comes earlier than the tree's
+earliest. Run 41's routed tree reaches the registers in 2.849 to 3.475 ns
+at ss with the derate, a skew of 0.626 ns, against the limits of 3.5 ns and
+0.7 ns.
 
 The repeater pitch follows from the 1 ns slew limit at the slow corner. The
 flow estimates clock wire at 0.35 Ω and 0.196 fF a micron, fitted to the

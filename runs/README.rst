@@ -61,6 +61,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 38     00a56a8   sign-off        +0.016     0            +0.038  1               0       193,580 instances, 46.79% start
 39     2418553   sign-off        +0.042     0            +0.072  2               0       193,441 instances, 46.79% start
 40     4692b7c   views           +0.041     0            +0.100  2               ..      193,426 instances, views differ from run 39
+41     a00103e   sign-off        +0.043     0            +0.071  2               0       193,419 instances, CORE_CLK 3.475 ns
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -246,4 +247,5 @@ Record                                     Subject
 ``38_guarded_ports_layout.rst``            guarded port nets, new tree routed, recorded build
 ``39_report_fields_layout.rst``            detection fields read at the report, recorded build
 ``40_head_rebuild_gatesim.rst``            rebuild of the head's stage inputs, gate-level bench
+``41_balance_trim_layout.rst``             balance trim on the routed tree, repeated build
 =========================================  ======================================================

@@ -8,7 +8,7 @@ sequences on both antennas under four Doppler hypotheses. It resolves the 672
 sidelink IDs from the S-SSS, ranks GNSS, base-station and peer sources, tracks
 up to 64 peers and streams corrected S-SSB samples to the PSBCH demodulator.
 
-![Layout of run 39, cells coloured by unit, without fill](runs/slss_run39_final_small.png)
+![Layout of run 41, cells coloured by unit, without fill](runs/slss_run41_final_small.png)
 
 ## Status
 
@@ -29,51 +29,52 @@ the takeover part of the `pairing` run failed before the repairs and pass
 after them. The synthesized block is 2,590,172 µm², 46.79% of the frozen
 L, inside the floorplan check's band of 46% to 47%.
 
-Run 39 was `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit
-2418553, which holds the head's RTL and flow, with an empty build folder
-and an empty HOME (`runs/39_report_fields_layout.rst`). Every
-sign-off check passed in both modes at every corner. The run ended
-`SIGNOFF FAIL slss (not signed off): 29 passed; failed: rebuilt` only
-because the committed views were still run 38's.
-`handoff/` and `runs/signoff.csv` are now run 39's, and `signoff run
---only rebuilt` passes against run 39's build.
-
 The testbench compares every SSS report of the `sss` and `ssstime` runs
 with a bit-exact model of the S-SSS detector, and STATUS bits 15:8 with the
 number of tracked peers (`tb/test_plan.rst`, section 5).
 
-Run 40 rebuilt the head's layout from a fresh clone of commit 4692b7c, whose
-stage inputs equal run 39's, and `signoff run --only gatesim` of commit
-9d5e074 on its netlists passed 24 of 24 items
-(`runs/40_head_rebuild_gatesim.rst`). That rebuild does not reproduce run
-39. Its figures equal run 39's through global routing and part at the routed
-database, and `signoff run --only rebuilt` against it passes only 2 of 8
-items, so a release build of the head would fail that check too. The item is
-listed in `signoff/pending` as `views_rebuild`.
+The first two ECO rounds trim the CORE_CLK balance on the routed tree. A
+subtree whose latest register lies more than 0.66 ns after the tree's
+earliest gives up its balance delay cells, as far as none of its registers
+comes earlier than the earliest. Run 41 laid out the head this way
+(`runs/41_balance_trim_layout.rst`). It reused run 40's databases through
+detailed routing, whose stage inputs equal the head's, and ran the ECO
+rounds, the finish and the views. CORE_CLK now reaches its registers in
+2.849 to 3.475 ns at ss with the derate, a skew of 0.626 ns, and the own
+clock check passes at both corners. A second build of the same folder gave
+the same databases, GDS, views and manifest byte for byte, and every stage
+through detailed routing, built again from the stage before, matched run
+40. `signoff run signoff/slss.toml --record` on run 41's build passed every
+check in both modes at every corner but `rebuilt`, which compared run 39's
+committed views, and ended `SIGNOFF FAIL slss (not signed off): 29 passed;
+failed: rebuilt`. `handoff/` and `runs/signoff.csv` are now run 41's, and
+`signoff run --only rebuilt` passes against the repeated build.
 
-The head is not yet signed off. Its release build, a fresh clone with
-`make signoff SIGNOFF_ARGS=--release`, has not been run. CORE_CLK reaches
-its registers in up to 3.585 ns at ss with the derate, under release 1.1's
-3.587 ns but over the 3.5 ns target, and its skew is 0.735 ns against
-0.7 ns. Both misses stay listed in `signoff/pending`.
+The head is not yet signed off. Its release build, a fresh clone with `make
+signoff SIGNOFF_ARGS=--release`, has not been run. Run 40 rebuilt the stage
+inputs of run 39, which had been built earlier on another machine, and did
+not reproduce it. The cause was not found, since every stage repeats
+exactly on the machine of runs 40 and 41. The stage stamps now hash the
+tools and kit files that a stage reads, so a changed installation reruns
+the stages.
 
-The table gives the targets against run 39 and against release 1.2.
+The table gives the targets against run 41 and against release 1.2.
 
-| Target | Limit | Measured, run 39 | Release 1.2, run 35 | Source |
+| Target | Limit | Measured, run 41 | Release 1.2, run 35 | Source |
 |---|---|---|---|---|
 | Throughput (lag_cycles) | at most 20 | 17 | 17 | sign-off `bench` |
 | Synthesized cells | at most 201,300 | 103,332 | 107,476 | sign-off `size` |
 | Starting utilization of the L | 46% | 46.79% on the frozen outline | **47.44%** | floorplan check |
-| Setup, every mode and corner | 0 | +0.042 ns (`func` at ss) | +0.024 ns | sign-off `slack` |
-| Hold, every mode and corner | 0 | +0.072 ns (`shift` at ff) | +0.100 ns | sign-off `slack` |
-| Slew, clock pins at tt | 150 ps | 135.65 ps | within | sign-off `clocks` |
+| Setup, every mode and corner | 0 | +0.043 ns (`func` at ss) | +0.024 ns | sign-off `slack` |
+| Hold, every mode and corner | 0 | +0.071 ns (`shift` at ff) | +0.100 ns | sign-off `slack` |
+| Slew, clock pins at tt | 150 ps | 133.70 ps | within | sign-off `clocks` |
 | Power, workload at tt | estimate | 194.2 mW | 192.5 mW | sign-off `power` |
 | Static IR drop | 3% | 0.043% | 0.043% | sign-off `ir` |
 | DRC, LVS, antenna, grid, routing | clean | pass | pass | sign-off |
-| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | **2.850 to 3.585 ns**, **skew 0.735 ns** (2.714 to 3.414 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
-| RXCLK insertion, derated at ss | 3 ns | 0.759 to 0.801 ns | 0.746 to 0.795 ns | own clock check |
-| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.522 ns, hold 0.745 ns, spread at most 0.046 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
-| CI time | 20 minutes | 945 s at the landing of commit 4692b7c, 1,049 s in a rehearsal of commit 9d5e074 | 826 s at the landing of commit 05f4a2b | CI |
+| CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | 2.849 to 3.475 ns, skew 0.626 ns (2.713 to 3.310 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
+| RXCLK insertion, derated at ss | 3 ns | 0.760 to 0.801 ns | 0.746 to 0.795 ns | own clock check |
+| Receive capture margins, lane spread | 0, 0.4 ns | setup 0.522 ns, hold 0.745 ns, spread at most 0.045 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
+| CI time | 20 minutes | 945 s at the landing of commit 4692b7c, 1,480 s in a rehearsal of commit 7b66df6 beside a sign-off run | 826 s at the landing of commit 05f4a2b | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
 estimates on the SRAM paths. Misses are in bold.
