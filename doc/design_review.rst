@@ -530,8 +530,8 @@ other checks     DRC, LVS, antenna, IR, power and the rest,     pass
                  in both modes at every corner
 own checks       scan, reset, lanes, SRAM margin, spares        pass
 own Liberty      every difference within 0.003 ns               pass
-own clock check  CORE_CLK 3.475 ns derated at ss (3.5 ns), skew  pass
-                 0.626 ns (0.7 ns)
+own clock check  CORE_CLK 3.475 ns derated at ss (3.5 ns),       pass
+                 skew 0.626 ns (0.7 ns)
 ===============  =============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. The

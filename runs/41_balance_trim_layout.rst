@@ -76,7 +76,7 @@ the same netlist. Run 41 is ``make finish views`` of commit a00103e on a
 copy of run 40's build folder, so it reused run 40's databases through
 detailed routing, ran the three ECO rounds, the finish and the views, and
 took 4,803 s. A second copy of the same folder, built the same way beside
-it, gave the same files (section 5).
+it in 4,488 s, gave the same files (section 5).
 
 The table gives the flow's own timing summaries at ss after each stage,
 and the CORE_CLK insertion that each ECO session read, derated.
@@ -139,33 +139,36 @@ through global routing, yet it parted at the routed database. The table
 lists what was built twice on this machine to find where, with the
 databases compared byte for byte.
 
-=========================================  ==============================  =========
-Built again                                Compared with                   Result
-=========================================  ==============================  =========
-``make global_route`` of a fresh clone of   run 40's netlist and every      equal
-commit 4692b7c in another folder            database through global route
-global route sizing, CPU features AVX2      run 40's global route database  equal
+======================================  ==============================  =========
+Built again                             Compared with                   Result
+======================================  ==============================  =========
+``make global_route`` of a fresh clone  run 40's netlist and every      equal
+of commit 4692b7c in another folder     database through global route
+global route sizing, CPU features AVX2  run 40's global route database  equal
 and FMA masked (``GLIBC_TUNABLES``)
-global route sizing on 6 cores at 8         run 40's global route database  equal
+global route sizing on 6 cores at 8     run 40's global route database  equal
 threads (``taskset``)
-detailed routing from run 40's global      run 40's routed databases,      equal
-route, 12 threads, load of 23 on 15         first and after the antenna
-cores, 8,672 s against 6,509 s              rounds
-extraction of run 40's routed database     run 40's SPEF, both corners     equal but
-                                                                           ``*DATE``
-first ECO round, edits, twice              each other                      equal
-ECO rounds, finish and views, in two       each other: every ECO           equal
-folders                                    database, the final database,
-                                           DEF and GDS, the netlist, LEF,
-                                           pins, three Liberty models,
-                                           three SPEF, both SDCs and the
-                                           manifest
-=========================================  ==============================  =========
+detailed routing from run 40's global   run 40's routed databases,      equal
+route, 12 threads, load of 23 on 15     first and after the antenna
+cores, 8,672 s against 6,509 s          rounds
+extraction of run 40's routed database  run 40's SPEF, both corners     equal but
+                                                                        ``*DATE``
+first ECO round, edits, twice           each other                      equal
+ECO rounds, finish and views, in two    each other: every ECO           equal
+folders                                 database, the final database,
+                                        DEF and GDS, the netlist, LEF,
+                                        pins, three Liberty models,
+                                        three SPEF, both SDCs and the
+                                        manifest
+======================================  ==============================  =========
+
+With run 41's views committed (commit 1a82e49), ``signoff run --only
+lock,rebuilt`` against the repeated build passed 8 of 8 items.
 
 Every stage repeats exactly on this machine, whatever the folder, the load,
 the number of cores or the CPU features that the math library dispatches
-on. Run 39 was built on the machine of an earlier session, whose build
-folder is gone, so the stage at which run 40 parted from it and the cause
+on. Run 39 was built earlier on another machine, whose build folder is
+gone, so the stage at which run 40 parted from it and the cause
 could not be found. The stamps named the tools only by the release that
 ``openroad -version`` prints, which stays 26Q2 for any build of that
 quarter, and did not hash the kit's cell views, so a changed installation

@@ -138,7 +138,8 @@ first ECO round, on the routed database), `make eco2_edit`, `make eco2`,
 one before's result), `make finish` (from the third round's database, or
 with `FINISH_FROM=eco2`, `eco` or `route` from an earlier one) and
 `make views` (checkpoints under
-`build/slss/<stage>/`, each stage rerun when the content of its inputs
+`build/slss/<stage>/`, each stage rerun when the content of its inputs,
+the tools' executables and libraries or the kit files that it reads
 changes), `make tables` (reference model), and `make signoff`, which builds
 to GDS and the hand-off views, runs `signoff run signoff/slss.toml` in both
 modes at every corner and then the own checks (`make checks`). A release is
