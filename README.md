@@ -41,14 +41,14 @@ comes earlier than the earliest. Run 41 laid out the head this way
 detailed routing, whose stage inputs equal the head's, and ran the ECO
 rounds, the finish and the views. CORE_CLK now reaches its registers in
 2.849 to 3.475 ns at ss with the derate, a skew of 0.626 ns, and the own
-clock check passes at both corners. A second build of the same folder gave
-the same databases, GDS, views and manifest byte for byte, and every stage
-through detailed routing, built again from the stage before, matched run
-40. `signoff run signoff/slss.toml --record` on run 41's build passed every
-check in both modes at every corner but `rebuilt`, which compared run 39's
-committed views, and ended `SIGNOFF FAIL slss (not signed off): 29 passed;
-failed: rebuilt`. `handoff/` and `runs/signoff.csv` are now run 41's, and
-`signoff run --only rebuilt` passes against the repeated build.
+clock check passes at both corners. A second build on a copy of the folder
+gave the same databases, GDS, views and manifest byte for byte, and every
+stage through detailed routing, built again from the stage before, matched
+run 40. `signoff run signoff/slss.toml --record` on run 41's build passed
+every check in both modes at every corner but `rebuilt`, which compared run
+39's committed views, and ended `SIGNOFF FAIL slss (not signed off): 29
+passed; failed: rebuilt`. `handoff/` and `runs/signoff.csv` are now run
+41's, and `signoff run --only rebuilt` passes against the repeated build.
 
 The head is not yet signed off. Its release build, a fresh clone with `make
 signoff SIGNOFF_ARGS=--release`, has not been run. Run 40 rebuilt the stage
