@@ -74,7 +74,7 @@ The table gives the targets against run 41 and against release 1.2.
 | CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | 2.849 to 3.475 ns, skew 0.626 ns (2.713 to 3.310 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
 | RXCLK insertion, derated at ss | 3 ns | 0.760 to 0.801 ns | 0.746 to 0.795 ns | own clock check |
 | Receive capture margins, lane spread | 0, 0.4 ns | setup 0.522 ns, hold 0.745 ns, spread at most 0.045 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
-| CI time | 20 minutes | 945 s at the landing of commit 4692b7c, 1,480 s in a rehearsal of commit 7b66df6 beside a sign-off run | 826 s at the landing of commit 05f4a2b | CI |
+| CI time | 20 minutes | 1,217 s at the landing of commit 19647c7, 1,406 s in a rehearsal of commit 1a82e49 | 826 s at the landing of commit 05f4a2b | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
 estimates on the SRAM paths. Misses are in bold.
