@@ -16,7 +16,7 @@ HANDOFF      := $(SLSS)/handoff
 TOOL_ENV     := env FLOW_THREADS=$(FLOW_THREADS)
 ANALYSIS     := flow/config.tcl flow/analysis.tcl flow/timing_reports.tcl
 
-CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_guard.tcl flow/cts_shift.tcl flow/cts_final.tcl \
+CTS_INPUTS    := $(SLSS)/place/slss_place.odb $(ANALYSIS) flow/cts.tcl flow/cts_mirror.tcl flow/cts_guard.tcl flow/cts_shift.tcl flow/cts_final.tcl \
                  constraints/slss_func.sdc constraints/slss_shift.sdc $(SRAM_VIEWS)
 GRT_INPUTS    := $(SLSS)/cts/slss_cts.odb $(ANALYSIS) flow/global_route.tcl flow/global_route_size.tcl flow/clock_layers.tcl constraints/slss_func.sdc $(SRAM_VIEWS)
 ROUTE_INPUTS  := $(SLSS)/grt/slss_global_route.odb flow/config.tcl flow/analysis.tcl flow/detail_route.tcl \
@@ -103,11 +103,15 @@ $(HANDOFF)/inputs.sha: $(VIEWS_INPUTS) FORCE
 # Global and detailed routing are stages of their own, so that timing and
 # congestion are judged on the guides (make global_route) before the
 # detailed router starts.
-# Shift mode gets its hold repair in a session of its own, because the port
-# delays of one mode can't be replaced by the other's in one session, and
-# the functional repair runs once more after it.
+# Mirroring after the functional repair runs in a session of its own
+# (flow/cts_mirror.tcl), since its result depends on the state that the
+# repair leaves in the session. Shift mode gets its hold repair in a
+# session of its own, because the port delays of one mode can't be
+# replaced by the other's in one session, and the functional repair runs
+# once more after it.
 $(SLSS)/cts/slss_cts.odb: $(SLSS)/cts/inputs.sha
 	$(call run_stage,cts,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts.tcl)
+	$(call run_stage,cts_mirror,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_mirror.tcl)
 	$(call run_stage,cts_guard,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_guard.tcl)
 	$(call run_stage,cts_shift,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_shift.tcl)
 	$(call run_stage,cts_final,$(TOOL_ENV) $(OPENROAD) -no_init -exit flow/cts_final.tcl)

@@ -1085,24 +1085,7 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length -
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_utilization $max_utilization
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Checkpoint and reports
-# ----------------------------------------------------------------------------
-write_db $out_dir/slss_cts_func.odb
-
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    report_clock_latency -scenes $corner > $out_dir/slss_cts_latency_$corner.rpt
-    report_clock_skew -scenes $corner > $out_dir/slss_cts_skew_$corner.rpt
-}
-report_capture_window $out_dir/slss_cts_capture.rpt
-report_stage_summary $out_dir/slss_cts_summary.txt "clock trees, functional mode after repair"
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $out_dir/slss_cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $out_dir/slss_cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/slss_cts_electrical.rpt
-report_design_area
+# Mirroring, the checkpoint and the reports follow in a session of their
+# own (flow/cts_mirror.tcl).
+write_db $out_dir/slss_cts_legal.odb

@@ -20,7 +20,8 @@ SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.tcl flow/synth.tcl flow
 FLOORPLAN_INPUTS := $(SLSS)/synth/slss_synth.v flow/config.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_VIEWS)
 GLOBAL_INPUTS    := $(SLSS)/floorplan/slss_floorplan.odb flow/config.tcl flow/global_place.tcl flow/place_setup.tcl \
                     flow/stitch.tcl flow/fanout_tree.tcl flow/place_guides.tcl constraints/slss_func.sdc
-PLACE_INPUTS     := $(SLSS)/global/slss_global.odb flow/config.tcl flow/place.tcl flow/place_setup.tcl flow/spares.tcl flow/spare_groups.tcl \
+PLACE_INPUTS     := $(SLSS)/global/slss_global.odb flow/config.tcl flow/place.tcl flow/place_final.tcl flow/place_setup.tcl \
+                    flow/spares.tcl flow/spare_groups.tcl \
                     constraints/slss_func.sdc
 
 .PHONY: synth floorplan global_place place FORCE
@@ -109,6 +110,7 @@ $(SLSS)/global/slss_global.odb: $(SLSS)/global/inputs.sha
 
 $(SLSS)/place/slss_place.odb: $(SLSS)/place/inputs.sha
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+	$(call run_stage,place_final,$(OPENROAD) -no_init -exit flow/place_final.tcl)
 
 $(SLSS)/place/slss_place.png: $(SLSS)/place/slss_place.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(SLSS)/place/slss_place.odb $@ --openroad $(OPENROAD)
