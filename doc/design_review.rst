@@ -502,6 +502,20 @@ The findings are listed below.
      - takeover part of bench run ``pairing`` (A's DETECT at its own index
        with P1 + P2), which failed on the RTL before the change
      - closed
+   * - R37
+     - A build of the same commit gave another layout and other views
+       than the build before it. optimize_mirroring, run at placement and
+       at the tree stage in the session of the threaded repairs, depends
+       on the state that they leave: from one global placement, four
+       placement stages gave three different databases.
+     - high
+     - Each stage legalizes and writes its database, and a session of
+       its own reads it and mirrors (``flow/place_final.tcl``,
+       ``flow/cts_mirror.tcl``). That session gave the same database in
+       each of sixteen trials at placement.
+     - ``rebuilt`` under ``--release`` of a fresh clone, against views
+       committed from an earlier build of the same commit
+     - open
 
 2 Verification status
 =====================
@@ -535,10 +549,11 @@ own clock check  CORE_CLK 3.475 ns derated at ss (3.5 ns),       pass
 ===============  =============================================  ============
 
 A passed bench run closes a row only as far as its checks reach. The
-figures above are those of run 41, the head's layout with the balance trim,
-and of its sign-off run with the present testbench
+figures above are those of run 41, a layout of the head's RTL with the
+balance trim, before R37, and of its sign-off run with the present testbench
 (``runs/41_balance_trim_layout.rst``). The own Liberty check was run on
 run 41's own models. The one mutant that survives is the reset of FIFO A's
 running-flag synchronizer, which makes no difference at the ports because
 every register that reads the flag is held in reset with it
-(tb/test_plan.rst). No miss is listed in ``signoff/pending``.
+(tb/test_plan.rst). ``signoff/pending`` lists ``views_rebuild``: the
+committed views are run 41's, which the head no longer builds since R37.

@@ -27,6 +27,10 @@ the Liberty models among them, is the one that run 41 wrote. The reset
 check ran on run 41's synthesized netlist, and the scan, lane, clock, SRAM
 and spare checks on its final database. Each of them passes. The Liberty
 check ran on the committed models and passes at every corner (section 8).
+Since design review R37 the head mirrors cells in sessions of their own
+and builds another layout, run 42
+(``runs/42_mirroring_sessions_layout.rst``), whose views are not yet
+committed (``signoff/pending``, ``views_rebuild``).
 
 2 Hand-off views
 ================

@@ -62,6 +62,7 @@ Run    Commit    Stage reached   WNS (ns)   TNS (ns)     Hold    Overflow       
 39     2418553   sign-off        +0.042     0            +0.072  2               0       193,441 instances, 46.79% start
 40     4692b7c   views           +0.041     0            +0.100  2               ..      193,426 instances, views differ from run 39
 41     a00103e   sign-off        +0.043     0            +0.071  2               0       193,419 instances, CORE_CLK 3.475 ns
+42     6dc8f08   ECO2, stopped   +0.039     0            +0.100  2               ..      193,433 instances, views not written
 =====  ========  ==============  =========  ===========  ======  ==============  ======  =============================
 
 Runs 06 to 08 were made in this order on 8 threads. Run 06 is the
@@ -198,6 +199,17 @@ a fresh clone of commit 00a56a8 (port nets guarded from the shift-mode hold
 repair, the head's tree) with an empty build folder, with sign-off's
 figures, its hold the worst over both modes and every corner, and the
 third round's instances.
+Run 39 (``39_report_fields_layout.rst``) is ``make signoff`` with
+``--record`` of a fresh clone of commit 2418553 with an empty build folder.
+Run 40 (``40_head_rebuild_gatesim.rst``) is ``make finish`` and ``make
+views`` of a fresh clone of commit 4692b7c, whose stage inputs equal run
+39's, and its figures are the flow's own after the third round. Run 41
+(``41_balance_trim_layout.rst``) is ``make finish views`` of commit
+a00103e on a copy of run 40's build, with ``signoff run --record``. Run 42
+(``42_mirroring_sessions_layout.rst``) is ``make signoff`` of a fresh
+clone of commit 6dc8f08 with an empty build folder, stopped in the third
+ECO round; its figures are the flow's own after the second round, and its
+hold the worst of both corners there.
 
 Run 03a was placed from the RTL of commit 03eb69a, before the peak
 detector's fix that its worst path led to (commit f9a9ad4). Overflow is the global-route estimate that the placement stage
@@ -248,4 +260,5 @@ Record                                     Subject
 ``39_report_fields_layout.rst``            detection fields read at the report, recorded build
 ``40_head_rebuild_gatesim.rst``            rebuild of the head's stage inputs, gate-level bench
 ``41_balance_trim_layout.rst``             balance trim on the routed tree, repeated build
+``42_mirroring_sessions_layout.rst``       mirroring in sessions of its own, layout of the head
 =========================================  ======================================================

@@ -37,26 +37,30 @@ The first two ECO rounds trim the CORE_CLK balance on the routed tree. A
 subtree whose latest register lies more than 0.66 ns after the tree's
 earliest gives up its balance delay cells, as far as none of its registers
 comes earlier than the earliest. Run 41 laid out the head this way
-(`runs/41_balance_trim_layout.rst`). It reused run 40's databases through
-detailed routing, whose stage inputs equal the head's, and ran the ECO
-rounds, the finish and the views. CORE_CLK now reaches its registers in
-2.849 to 3.475 ns at ss with the derate, a skew of 0.626 ns, and the own
-clock check passes at both corners. A second build on a copy of the folder
-gave the same databases, GDS, views and manifest byte for byte, and every
-stage through detailed routing, built again from the stage before, matched
-run 40. `signoff run signoff/slss.toml --record` on run 41's build passed
-every check in both modes at every corner but `rebuilt`, which compared run
-39's committed views, and ended `SIGNOFF FAIL slss (not signed off): 29
-passed; failed: rebuilt`. `handoff/` and `runs/signoff.csv` are now run
-41's, and `signoff run --only rebuilt` passes against the repeated build.
+(`runs/41_balance_trim_layout.rst`), and `signoff run signoff/slss.toml
+--record` on its build passed every check in both modes at every corner
+but `rebuilt`, which compared run 39's committed views. `runs/signoff.csv`
+is run 41's record.
 
-The head is not yet signed off. Its release build, a fresh clone with `make
-signoff SIGNOFF_ARGS=--release`, has not been run. Run 40 rebuilt the stage
-inputs of run 39, which had been built earlier on another machine, and did
-not reproduce it. The cause was not found, since every stage repeats
-exactly on the machine of runs 40 and 41. The stage stamps now hash the
-tools and kit files that a stage reads, so a changed installation reruns
-the stages.
+Placement and the tree stage mirror cells in a session of their own
+(design review R37). Run in the session of the threaded repairs,
+`optimize_mirroring` gave different databases from one global placement,
+so a fresh clone of the head did not reproduce run 41's views, and no
+mirroring that depends on the database alone gives run 41's placement.
+Run 42 is the layout of the head with this change, `make signoff` of a
+fresh clone of commit 6dc8f08 with an empty build folder and an empty
+HOME at the pinned thread counts (`runs/42_mirroring_sessions_layout.rst`).
+Its placement, trees and global route equal those of a second build from
+the same global placement byte for byte. Its routed database reads -0.379 ns at ss
+before the ECO, and the second ECO round +0.039 ns with CORE_CLK at 2.850
+to 3.474 ns derated, in the flow's own timing.
+
+The head is not yet signed off. The committed views are run 41's, which
+the head no longer builds (`signoff/pending`, `views_rebuild`). Run 42 was
+stopped before its views, own checks and sign-off. Its views are to be
+committed and recorded, and the release build, `make signoff
+SIGNOFF_ARGS=--release` of a fresh clone of the head, is to follow. The
+figures below are run 41's.
 
 The table gives the targets against run 41 and against release 1.2.
 
@@ -74,7 +78,7 @@ The table gives the targets against run 41 and against release 1.2.
 | CORE_CLK insertion, skew, derated at ss | 3.5 ns, 0.7 ns | 2.849 to 3.475 ns, skew 0.626 ns (2.713 to 3.310 ns without the derate) | **3.180 to 3.706 ns**, skew 0.526 ns | own clock check |
 | RXCLK insertion, derated at ss | 3 ns | 0.760 to 0.801 ns | 0.746 to 0.795 ns | own clock check |
 | Receive capture margins, lane spread | 0, 0.4 ns | setup 0.522 ns, hold 0.745 ns, spread at most 0.045 ns | setup 0.518 ns, hold 0.760 ns, spread at most 0.035 ns | own lane check |
-| CI time | 20 minutes | 1,217 s at the landing of commit 19647c7, 1,406 s in a rehearsal of commit 1a82e49 | 826 s at the landing of commit 05f4a2b | CI |
+| CI time | 20 minutes | **1,361 s** at the landing of commit fb8eab3; 1,727 s in a rehearsal of commit 6dc8f08 beside a detailed routing run | 826 s at the landing of commit 05f4a2b | CI |
 
 Figures at the slow corner rest on the SRAMs' typical-only views and are
 estimates on the SRAM paths. Misses are in bold.
@@ -118,7 +122,9 @@ of commit 31cf3c3 on the present machine, passed in 1,257 s (21 minutes),
 against the 20 minutes aimed at. On the landing of commit 05f4a2b (twelve
 bench runs, the repaired RTL, nine steps) CI passed in 826 s, within the
 target, and a rehearsal of commit 8481197 from a clean clone with an empty
-HOME passed all nine steps in 818 s.
+HOME passed all nine steps in 818 s. A rehearsal of commit 6dc8f08, whose
+placement stage mirrors in a session of its own, passed all nine steps in
+1,727 s beside a detailed routing run on 12 threads.
 
 The project's own checks beyond CI (scan shift through every chain, a
 four-state reset simulation, the per-lane receive report, clock insertion
