@@ -68,7 +68,9 @@ No mirroring gives run 40's placement from the database alone, so the
 fixed flow cannot reproduce run 41's layout. The tree stage reached run
 40's database only from a placement that no fresh session gives. Leaving
 the mirroring out at placement, tried once from the same legalized
-placement, gave a third tree-stage database (254bbff4b4cd).
+placement, gave a third tree-stage database (254bbff4b4cd). The message
+of commit 6dc8f08 expected the fixed flow to reach run 40's tree-stage
+database, and the side build of section 3 showed that it does not.
 
 3 Build
 =======
